@@ -11,8 +11,8 @@ meet on one resource. It is complete enough to verify the design from.
 Each port ``N`` (0 to 7) is served by one partition, ``ibw_port`` instance
 ``u_portN``. The shared logic, ``ibw_spine``, is instance ``u_spine`` of the
 top level ``ibw_top``. ``CONTEXTS`` is the number of channels a port can
-interleave and is 16 in this release, so channel fields are
-``CHANNEL_BITS`` = 4 bits wide. Both are set in the package ``ibw_pkg``.
+interleave and is 8 in this release, so channel fields are
+``CHANNEL_BITS`` = 3 bits wide. Both are set in the package ``ibw_pkg``.
 
 Clocks and resets
 -----------------
@@ -43,7 +43,7 @@ segN_valid     in    1      a segment is offered
 segN_ready     out   1      the port accepts a segment this cycle
 segN_start     in    1      first segment of a packet
 segN_end       in    1      last segment of a packet
-segN_channel   in    4      channel of the packet, below ``CONTEXTS``
+segN_channel   in    3      channel of the packet, below ``CONTEXTS``
 segN_bytes     in    6      valid bytes, 32 except in a last segment (1 to 32)
 segN_data      in    256    bytes, byte 0 in bits 7:0
 ============== ===== ====== ============================================
@@ -61,7 +61,7 @@ drainN_valid   out   1      a beat is offered
 drainN_ready   in    1      the engine accepts the beat
 drainN_data    out   256    the page slot's 32 bytes, as written
 drainN_tag     out   8      sequence tag of the packet
-drainN_channel out   4      channel of the packet
+drainN_channel out   3      channel of the packet
 drainN_page    out   7      page index within the packet, 0 to 71
 drainN_beat    out   2      slot within the page, 0 to 3
 drainN_last    out   1      last beat of this page
@@ -236,9 +236,10 @@ Held pages
    ``PAGES`` reads the count.
 
 Input acceptance
-   ``segN_ready`` is low while the port is in reset, and while fewer log
-   entries are free than the input stage may need. Otherwise it is high:
-   lack of pages never stalls the input. Every accepted start is therefore
+   ``segN_ready`` is low while the port is in reset, while fewer log
+   entries are free than the input stage may need, and while the buffer in
+   front of the log's write port is full. Otherwise it is high: lack of
+   pages never stalls the input. Every accepted start is therefore
    assigned a pending-commit log entry at once and receives its verdict. The
    log holds 64 entries. An entry is held from its start until the packet's
    descriptor is sent, or its drop is complete. At most ``CONTEXTS`` of them

@@ -1,7 +1,10 @@
 package ibw_pkg;
 
+  // each unit imports only part of the package
+  /* verilator lint_off UNUSEDPARAM */
+
   // sizing
-  localparam int CONTEXTS = 16;
+  localparam int CONTEXTS = 8;
   localparam int CHANNEL_BITS = $clog2(CONTEXTS);
   localparam int PORTS = 8;
 
@@ -46,5 +49,7 @@ package ibw_pkg;
   // apb
   localparam int APB_ADDR_BITS = 12;
   localparam int APB_DATA_BITS = 32;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

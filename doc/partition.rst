@@ -1,0 +1,199 @@
+Partition
+=========
+
+The partition, ``ibw_port`` (instances ``u_port0`` to ``u_port7``), writes
+one port's segments into pages, holds each packet until its verdict, sends
+forwarded pages to the buffer transfer engine and commits descriptors to the
+spine. Every flip-flop takes a synchronous reset from one ``ibw_reset_sync``.
+The partition instantiates no clock gate. ``scan_out`` is tied low in the RTL
+because the four chains are stitched after synthesis.
+
+Units
+-----
+
+=================== ======================== =========================================
+Unit                Module                   Contents
+=================== ======================== =========================================
+input stage and     ``ibw_port_writer``      segment port registers, tag counter,
+page writer                                  context table, page store and chain
+                                             writes, end and truncation events
+free-page pool      ``ibw_port_pool``        128-bit free bitmap, one held candidate
+                                             page per bank, held-page count
+commit              ``ibw_port_commit``      verdict port registers, entry state and
+                                             tag match, log, event queue, walk and
+                                             send queues, descriptor sender, credits
+rollback walker     ``ibw_port_walker``      one chain walk at a time
+drain reader        ``ibw_port_drain``       queued-page bitmap, two open pages,
+                                             output register and skid buffer, abort
+                                             beats
+=================== ======================== =========================================
+
+Two generic modules serve several units: ``ibw_port_first_set`` finds the lowest set
+bit of a vector with a balanced tree, and ``ibw_port_fifo`` is a queue of
+flip-flops.
+
+Memories
+--------
+
+=============== ============================= ================================ ==================================
+Memory          Word                          Read port                        Write port
+=============== ============================= ================================ ==================================
+page store      one 256-bit slot, four 64-bit drain, in the bank that the      writer, address ``{page[6:1],
+                slices, address ``{page[6:1], writer leaves free               slot}`` in bank ``page[0]``
+                slot}``
+shadow chain    next page, byte count minus   walker, then drain               writer, one write per segment
+                one, end flag, tag, page
+                index, channel
+pending-commit  length minus one, head page,  descriptor sender, then walk     verdict event, else the oldest end
+log             last page, payload            start                            or truncation event (write mask)
+=============== ============================= ================================ ==================================
+
+The chain word holds the next page in bits 6:0, the byte count minus one in
+bits 13:7, the end flag in bit 14, the tag in bits 22:15, the page index in
+bits 29:23 and the channel from bit 30. The log word holds the length minus
+one in bits 13:0, the head page in bits 20:14, the last page of the walk in
+bits 27:21 and the payload in bits 63:32. A read and a write never meet on
+one entry of the chain or the log, and the wrappers assert it.
+
+The byte count minus one of a page is ``{slots - 1, bytes of its last
+segment - 1}``, so the drain takes both the beat count and the byte count of
+the last beat from it.
+
+Beside the log, each of the 64 entries has flip-flops for its tag, channel,
+and the flags busy, awaiting verdict, quota drop, no-buffer drop, verdict
+landed, forward, end landed, walk done, descriptor sent and abort taken.
+
+Segment pipeline
+----------------
+
+Cycles are counted from the edge that registers the segment at the port.
+
+===== ========================================================================
+Cycle Writer action
+===== ========================================================================
+1     The segment and ``seg_ready`` are registered at the port. ``seg_ready``
+      comes from free-entry and event-queue counts only.
+2     The channel's context is read and written back in the same cycle, so
+      back-to-back segments of one channel need no forwarding. A start takes
+      the held free entry and the next tag, and is dropped whole if the
+      held-page count is at least the quota (a quota above 128 acts as 128).
+      Otherwise it takes the held page of the bank given by its tag's low bit,
+      or of the other bank. A segment that fills a page of a packet that goes
+      on takes the next page at once, preferring the other bank. The end or
+      truncation event enters the event queue.
+3     The slot is written to the page store. A page that closed in cycle 2 is
+      written to the chain: a full page with its next page, the last page
+      with its byte count and end flag. A closed page of a forwarded packet
+      is handed to the drain.
+===== ========================================================================
+
+A packet is truncated when a page fills and no next page can be taken, or
+when it has reached 9,216 bytes without its end. The segments after that page
+are discarded. Before a verdict, a truncation event frees the written pages
+by a walk. After a forward verdict, the written pages have all gone to the
+drain, and the entry is marked for an abort beat.
+
+Verdict pipeline
+----------------
+
+Cycles are numbered as in the specification's latency table, each ending at a
+rising edge of ``clk``.
+
+===== ========================================================================
+Cycle Commit action
+===== ========================================================================
+2     The verdict is registered at the port.
+3     The tag is matched against the 64 entries that await a verdict, and
+      against a start in the writer's cycle 2. A verdict that matches none
+      gives a ``drop_stray`` pulse. The matched entry's channel is
+      registered with it.
+4     The context of that channel shows whether the packet is still open.
+      The verdict takes the log write port, which gives it priority over
+      queued events, and writes the payload, or for an open packet the head
+      page and the last page of its walk. A packet that is ready to send is
+      queued for the sender.
+5     The sender reads the log entry while it holds a credit.
+6     The descriptor is registered at the port.
+===== ========================================================================
+
+A segment's end event reaches the log write port in the writer's cycle 3 at
+the earliest, so a descriptor leaves four cycles after either port register.
+Every write lands before any read of the same entry.
+
+An entry is queued for a walk and, for a forward, for the sender by
+whichever of the verdict and the end event lands second. The single write
+port orders the two, so no flag needs forwarding.
+
+================================= ====================== ============================
+Verdict finds                     Log write              Walk
+================================= ====================== ============================
+open packet, forward              head, last, payload    head to the page before the
+                                                         open page, none if the open
+                                                         page is the head
+open packet, drop                 head, last             head to the open page
+ended packet, forward             payload                head to tail
+ended packet, drop                none                   head to tail
+quota or no-buffer drop           none                   none, verdict consumed
+================================= ====================== ============================
+
+An entry is released once its verdict has landed and its walk is done, and,
+for a forward, once its descriptor is sent or, for a truncated forward, its
+abort beat is taken. A quota drop is released at its verdict. One entry is
+released a cycle.
+
+``seg_ready`` is low while fewer than three entries are free, which covers
+the starts in the port register and on the pins. It is also low while the
+event queue holds two or more events, because verdicts can hold the log
+write port for many cycles and the queue has four places.
+
+Walker and drain
+----------------
+
+The walker reads a walk's head and last page from the log, then visits one
+page a cycle. It frees the page for a drop or hands it to the drain for a
+forward. It stops when the visited page equals the last page, and it reads
+the chain only for pages before that one, so the next-page field of the read
+data addresses the following read with no register between. Every chain entry that a walk
+reads was written in or before the cycle of the walk's log write, and the
+walk's first chain read comes two cycles later.
+
+The drain holds handed pages in a 128-bit bitmap, with one held candidate
+page per bank. An empty open page is filled when the walker leaves the chain
+read port free, from the bank opposite the other open page where it can. Each
+cycle the drain reads one beat of an open page whose bank the writer is not
+writing. Beats go through a read register, a two-beat skid buffer and the
+output register, and a read is issued only while those three places cannot
+overflow. ``drain_ready`` advances the output register and the skid buffer
+in its own cycle, and a page is freed one cycle after its last beat is taken.
+
+An abort beat waits until every page that was queued or open when the abort
+was requested has issued its beats, then follows them through the same
+pipeline.
+
+Same-cycle rules
+----------------
+
+=============================================== ==============================================
+Rule of the interface specification             Implementation
+=============================================== ==============================================
+Writer and drain on one page-store bank         The drain issues only from an open page in the
+                                                other bank.
+Page freed and page allocated in one cycle      Frees set the bitmap at the edge. Each bank's
+                                                held candidate is replaced by the lowest free
+                                                page other than itself whenever it is taken.
+Verdict with the ending or page-closing segment The verdict reads the context one cycle after
+                                                the segment updated it. A segment in the
+                                                verdict's cycle sees the new mode first.
+Verdict before the next page closes             The walk ends at the page before the open
+                                                page. The writer hands over the open page and
+                                                later pages as they close.
+Two packets ready to send in one cycle          Cannot occur: readiness follows a log write,
+                                                one a cycle. The send queue keeps the order.
+Forward walk and drain on the chain read port   The drain reads only while no walk is active.
+Log end write and verdict payload write         The verdict writes first and the event waits
+                                                in the event queue. Send follows the later.
+Back-to-back segments of one channel            The context is read and written in one cycle.
+Entry release and queued walk                   Release needs the walk-done flag.
+Forward verdict while the walker is busy        The walk's last page is stored in the log at
+                                                the verdict.
+=============================================== ==============================================

@@ -1,0 +1,198 @@
+Spine
+=====
+
+The spine, ``ibw_spine`` (instance ``u_spine`` of ``ibw_top``), is the soft
+logic between the two rows of partitions. It sends each verdict to the
+partition that it names, merges the partitions' descriptors onto the queue
+manager's stream, and holds the APB slave, the quotas, the credit count and
+the drop counters. Every register of the register map lives in the ``clk``
+domain. Only the APB slave runs on ``pclk``.
+
+Units
+-----
+
+=================== ======================== ======= =====================================
+Unit                Module                   Clock   Contents
+=================== ======================== ======= =====================================
+verdict fan-out     ``ibw_spine_verdict``    clk     east input register, one register
+                                                     group beside each partition
+descriptor queues   ``ibw_spine_queue``      clk     one per port, four entries, partition
+                                                     credit return
+descriptor merge    ``ibw_spine_merge``      clk     round-robin arbiter, east output
+                                                     register, credit count
+drop counters       ``ibw_spine_counters``   clk     48 counters of 32 bits, entry
+                                                     registers of the drop pulses
+register block      ``ibw_spine_regs``       clk     core side of the crossing, address
+                                                     decode, quotas, page counts
+APB slave           ``ibw_spine_apb``        pclk    APB side of the crossing
+=================== ======================== ======= =====================================
+
+``rst_n`` reaches the ``clk`` units through one ``ibw_reset_sync`` and
+``presetn`` reaches the APB slave through another. Every flip-flop has a
+synchronous reset or none. The only synchronizers are ``ibw_sync`` instances,
+three in all: the request into ``clk``, and the acknowledge and the core's
+reset state into ``pclk``. The spine instantiates no clock gate. Its scan
+outputs are tied low in the RTL because the chains are stitched after
+synthesis, chains 32 to 34 on ``clk`` and chain 35 on ``pclk``.
+
+Every signal that faces a partition leaves from a flip-flop or enters one:
+the verdict register groups, ``part_desc_credit`` and ``part_quota`` on the
+way out, and the queue entries, the drop pulse registers and the page count
+registers on the way in. The verdict input and the descriptor output are
+registered at the east edge.
+
+Verdict and descriptor pipeline
+-------------------------------
+
+The spine takes two of the eight cycles of the verdict-to-descriptor budget
+on each side of the partition. Cycles are numbered as in the specification's
+latency table, each ending at a rising edge of ``clk``.
+
+===== ====================================================================
+Cycle Spine action
+===== ====================================================================
+1     The verdict is registered at the east edge. The port field is decoded
+      into eight valid bits on the way in.
+2     The valid bit of the named port and the tag, drop flag and payload are
+      registered beside that partition. The other ports' fields keep their
+      values, so only one long bus switches for each verdict.
+7     The partition's descriptor is registered into the free entry of its
+      port queue.
+8     The merge picks one non-empty queue, prepends the port number and
+      registers the descriptor at the east edge.
+===== ====================================================================
+
+The queue entry is the input register of the descriptor bus, so an empty
+queue adds no cycle and needs no bypass. The entry at the write pointer loads
+the bus in every cycle while the queue is not full. Its enable therefore
+depends only on local state and not on the valid bit from the far partition.
+The valid bit only advances the write pointer.
+
+A descriptor that meets others in the merge waits at most seven cycles for
+the round robin, and longer only while the queue manager holds no credit.
+
+Drop verdicts are counted from the east input register in cycle 2, in the
+port's ``VERDICT_DROPS`` and in the ``REASON_DROPS`` counter of the verdict's
+reason. A verdict that arrives while the spine's reset is asserted is not
+registered, so it is neither sent nor counted. The reset synchronizer holds
+the reset for two edges after ``rst_n`` rises, or three when its first
+flip-flop misses the rise, and verdicts in those cycles are discarded.
+
+Credit loops
+------------
+
+Two credit loops keep the descriptor path lossless without a ready signal.
+
+Partition to spine
+   Each partition starts with four credits (``SPINE_QUEUE_DEPTH``) after a
+   core reset and sends a descriptor only while it holds one. The spine pulses
+   ``part_desc_credit`` from a register in the cycle after it pops an entry.
+   A queue that holds four entries has therefore given out all four credits,
+   and no descriptor can arrive for it. Four credits sustain one descriptor a
+   cycle from a single port while the loop from a pop to the next entry takes
+   at most four cycles, two of which are the spine's credit register and
+   queue entry. Eight ports need only one descriptor each in eight cycles.
+
+Spine to queue manager
+   The count starts at 16 (``CREDIT_DEFAULT``) and is read and written as
+   ``CREDITS``. Each descriptor sent takes one credit and each cycle with
+   ``desc_credit`` high returns one. ``desc_credit`` is registered at the east
+   edge, and a credit returned in that register can be spent in the same
+   cycle, so a send is allowed while the count is nonzero or a return is
+   pending. A write to ``CREDITS`` sets the count and takes precedence over a
+   send or a return in the same cycle.
+
+The merge sends one descriptor in every cycle in which a queue is non-empty
+and a credit is held. It needs no idle cycle between ports or between two
+descriptors of one port. The arbiter gives priority to the ports after the
+last one served, in ascending order, and starts at port 0 after reset.
+
+APB crossing
+------------
+
+An access crosses from ``pclk`` to ``clk`` with a four-phase request and
+acknowledge handshake.
+
+#. The APB slave registers the address, the write flag and the low eight bits
+   of the write data in ``pclk`` flip-flops, and raises the request in the
+   same edge. Only eight bits are held because no register is wider on
+   writes.
+#. The request passes through ``ibw_sync`` into ``clk``. In the first cycle in
+   which the synchronized request is high and the acknowledge is low, the
+   register block decodes the held address, performs the write, and
+   registers the read data and the error flag. The held fields have been
+   stable for at least one ``clk`` cycle by then, which is the qualified
+   crossing that the constraints time with a maximum delay of one ``clk``
+   period.
+#. The acknowledge, a ``clk`` flip-flop that follows the synchronized
+   request, rises one cycle later and passes through ``ibw_sync`` into
+   ``pclk``. The read data and error flags do not change while the request is
+   high.
+#. The APB slave registers the response, drops the request and raises
+   ``apb_ready`` for one cycle of the access phase.
+#. The acknowledge falls once the core sees the request low. The APB slave
+   starts no new request until it sees the acknowledge low, so an access
+   waits a few ``pclk`` cycles when it follows the previous one at once.
+
+``apb_ready`` stays low while an access crosses, which takes three wait
+states, or four when the access follows the previous one at once.
+``apb_rdata``, ``apb_ready`` and ``apb_slverr`` are driven from ``pclk``
+flip-flops.
+
+Core reset
+   A ``clk`` flip-flop that is low while the core is in reset passes through
+   ``ibw_sync`` into ``pclk``. An access that starts while the APB side sees
+   the core in reset does not cross. It ends in the first cycle of its access
+   phase with ``apb_slverr`` high. A core reset that begins while an access
+   crosses cannot hang the APB side, because the acknowledge follows the
+   request even in reset. A request that reaches the core during reset is
+   answered with an error and no effect. A request served before the reset
+   began keeps its normal response, and its write is undone by the reset.
+
+APB reset
+   ``presetn`` resets the request, ``apb_ready``, ``apb_slverr`` and
+   ``apb_rdata``, and abandons an access in flight. The held address and data
+   have no reset, so they stay stable under a core that is still serving the
+   abandoned request, which it completes. The slave leaves reset two ``pclk``
+   cycles after ``presetn`` rises. An access that began meanwhile is taken up
+   in its access phase, waits there, and is served once the acknowledge of
+   any abandoned request has fallen.
+
+Register map implementation
+---------------------------
+
+The register block decodes the held address in the ``clk`` domain. An
+address with its two low bits set is not listed.
+
+=============== =============================== ============================================
+Address bits    Registers                       Source
+=============== =============================== ============================================
+11:5 = 0        ``QUOTA`` N = bits 4:2          ``part_quota`` output registers
+all = 0x020     ``CREDITS``                     credit count in the merge
+11:5 = 2        ``PAGES`` N = bits 4:2          ``part_pages`` entry registers
+11:7 = 2        port counters, N = bits 6:4,    counters, bits 3:2 select
+                kind = bits 3:2                 ``VERDICT_DROPS``, ``QUOTA_DROPS``,
+                                                ``NOBUF_DROPS``, ``STRAY``
+11:6 = 8        ``REASON_DROPS`` R = bits 5:2   counters
+=============== =============================== ============================================
+
+A write to ``QUOTA`` or ``CREDITS`` stores bits 7:0. A write to any other
+listed address, an unlisted address, or an access served while the core is
+in reset ends with ``apb_slverr`` high, leaves every register unchanged and
+returns zero. A write returns zero read data. ``QUOTA`` values above 128 are
+stored as written, and the partition treats them as 128.
+
+Every counter is a 32-bit incrementer that receives at most one event a
+cycle: each verdict names one port and one reason, and each partition pulse
+has its own counter. Several ports can therefore report drops in one cycle
+without a multi-operand adder and without losing an event. The partition
+pulses ``part_drop_quota``, ``part_drop_nobuf`` and ``part_drop_stray`` are
+registered on entry and counted one cycle later. The counters wrap and are
+cleared by the core reset.
+
+Size
+----
+
+A generic synthesis of the spine (Yosys ``synth``, before technology mapping)
+gives 14,092 cells, 4,267 of them flip-flops. The descriptor queues hold
+1,952 of the flip-flops and the counters 1,536.

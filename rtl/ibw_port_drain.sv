@@ -1,0 +1,365 @@
+module ibw_port_drain
+  import ibw_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         reset_n,
+
+  // pages ready to send
+  input  logic                         writer_handoff_valid,
+  input  logic [PAGE_BITS-1:0]         writer_handoff_page,
+  input  logic                         walker_handoff_valid,
+  input  logic [PAGE_BITS-1:0]         walker_handoff_page,
+
+  // chain read when the walker leaves the port free
+  input  logic                         chain_port_free,
+  output logic                         chain_read,
+  output logic [PAGE_BITS-1:0]         chain_raddr,
+  input  logic [PAGE_BITS-1:0]         chain_bytes,
+  input  logic [TAG_BITS-1:0]          chain_tag,
+  input  logic [PAGE_INDEX_BITS-1:0]   chain_index,
+  input  logic [CHANNEL_BITS-1:0]      chain_channel,
+
+  // page store read in the bank the writer leaves free
+  input  logic                         write_valid,
+  input  logic                         write_bank,
+  output logic                         read_valid,
+  output logic                         read_bank,
+  output logic [7:0]                   read_addr,
+  input  logic [1:0][DATA_BITS-1:0]    read_data,
+
+  // abort beat of a truncated forwarded packet
+  input  logic                         abort_valid,
+  input  logic [TAG_BITS-1:0]          abort_tag,
+  input  logic [CHANNEL_BITS-1:0]      abort_channel,
+  output logic                         abort_accept,
+
+  // drain port
+  output logic                         drain_valid,
+  input  logic                         drain_ready,
+  output logic [DATA_BITS-1:0]         drain_data,
+  output logic [TAG_BITS-1:0]          drain_tag,
+  output logic [CHANNEL_BITS-1:0]      drain_channel,
+  output logic [PAGE_INDEX_BITS-1:0]   drain_page,
+  output logic [SLOT_BITS-1:0]         drain_beat,
+  output logic                         drain_last,
+  output logic [BYTE_BITS-1:0]         drain_bytes,
+  output logic                         drain_abort,
+
+  // a page is freed once its last beat is taken
+  output logic                         free_valid,
+  output logic [PAGE_BITS-1:0]         free_page
+);
+
+  localparam int BANK_PAGES = PAGES / 2;
+  localparam int BANK_INDEX_BITS = PAGE_BITS - 1;
+  localparam int OPEN_PAGES = 2;
+  localparam int SKID_DEPTH = 2;
+  localparam int OUTPUT_PLACES = SKID_DEPTH + 1;
+  localparam logic [BYTE_BITS-1:0] FULL_BEAT = BYTE_BITS'(DATA_BITS / 8);
+
+  localparam logic [1:0] SLOT_EMPTY  = 2'd0;
+  localparam logic [1:0] SLOT_LOAD   = 2'd1;
+  localparam logic [1:0] SLOT_ACTIVE = 2'd2;
+
+  // beat record: data, tag, channel, page index, beat, last, bytes, abort, page number
+  localparam int INFO_BITS = TAG_BITS + CHANNEL_BITS + PAGE_INDEX_BITS + SLOT_BITS + 1 + BYTE_BITS + 1 + PAGE_BITS;
+  localparam int BEAT_BITS = DATA_BITS + INFO_BITS;
+
+  // pages waiting for the drain
+  logic [PAGES-1:0] queued;
+  logic [PAGES-1:0] queued_next;
+  logic [PAGES-1:0] fill_mask;
+
+  logic [1:0]                      held_found;
+  logic [1:0][BANK_INDEX_BITS-1:0] held_index;
+  logic [1:0]                      next_found;
+  logic [1:0][BANK_INDEX_BITS-1:0] next_index;
+
+  // open pages
+  logic [OPEN_PAGES-1:0][1:0]                   slot_state;
+  logic [OPEN_PAGES-1:0][PAGE_BITS-1:0]         slot_page;
+  logic [OPEN_PAGES-1:0][SLOT_BITS-1:0]         slot_beat;
+  logic [OPEN_PAGES-1:0][SLOT_BITS-1:0]         slot_last_beat;
+  logic [OPEN_PAGES-1:0][BYTE_BITS-1:0]         slot_last_bytes;
+  logic [OPEN_PAGES-1:0][TAG_BITS-1:0]          slot_tag;
+  logic [OPEN_PAGES-1:0][PAGE_INDEX_BITS-1:0]   slot_index;
+  logic [OPEN_PAGES-1:0][CHANNEL_BITS-1:0]      slot_channel;
+  logic [OPEN_PAGES-1:0]                        slot_before_abort;
+  logic                                         load_valid;
+  logic                                         load_slot;
+  logic                                         turn;
+
+  // abort engine
+  logic                    abort_pending;
+  logic [TAG_BITS-1:0]     pending_tag;
+  logic [CHANNEL_BITS-1:0] pending_channel;
+  logic [PAGES-1:0]        abort_snapshot;
+  logic                    abort_clear;
+
+  // read pipeline and output buffer
+  logic                                 pipe_valid;
+  logic                                 pipe_bank;
+  logic [INFO_BITS-1:0]                 pipe_info;
+  logic                                 out_valid;
+  logic [BEAT_BITS-1:0]                 out_beat;
+  logic [SKID_DEPTH-1:0][BEAT_BITS-1:0] skid;
+  logic [1:0]                           skid_count;
+
+  // slot fill
+  logic                  fill;
+  logic                  fill_slot;
+  logic                  fill_bank;
+  logic                  prefer_bank;
+  logic [PAGE_BITS-1:0]  fill_page;
+
+  always_comb begin
+    fill_slot = slot_state[0] != SLOT_EMPTY;
+    if (slot_state[!fill_slot] != SLOT_EMPTY) begin
+      prefer_bank = !slot_page[!fill_slot][0];
+    end else begin
+      prefer_bank = 1'b0;
+    end
+    fill_bank = held_found[prefer_bank] ? prefer_bank : !prefer_bank;
+    fill_page = {held_index[fill_bank], fill_bank};
+    fill = chain_port_free && slot_state[fill_slot] == SLOT_EMPTY && held_found != '0;
+  end
+
+  assign chain_read = fill;
+  assign chain_raddr = fill_page;
+
+  always_comb begin
+    fill_mask = '0;
+    if (fill) begin
+      fill_mask[fill_page] = 1'b1;
+    end
+    queued_next = queued & ~fill_mask;
+    if (writer_handoff_valid) begin
+      queued_next[writer_handoff_page] = 1'b1;
+    end
+    if (walker_handoff_valid) begin
+      queued_next[walker_handoff_page] = 1'b1;
+    end
+  end
+
+  // next candidate per bank, as for page allocation
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic [BANK_PAGES-1:0]      bank_queued;
+    logic                       spare_found;
+    logic [BANK_INDEX_BITS-1:0] spare_index;
+
+    always_comb begin
+      for (int slot = 0; slot < BANK_PAGES; slot++) begin
+        bank_queued[slot] = queued[2*slot+bank];
+      end
+      if (held_found[bank]) begin
+        bank_queued[held_index[bank]] = 1'b0;
+      end
+    end
+
+    ibw_port_first_set #(
+      .WIDTH (BANK_PAGES)
+    ) u_first (
+      .bits  (bank_queued),
+      .found (spare_found),
+      .index (spare_index)
+    );
+
+    always_comb begin
+      if ((fill && fill_bank == bank) || !held_found[bank]) begin
+        next_found[bank] = spare_found;
+        next_index[bank] = spare_index;
+      end else begin
+        next_found[bank] = 1'b1;
+        next_index[bank] = held_index[bank];
+      end
+    end
+  end
+
+  // beat issue, writer's bank excluded
+  logic [OPEN_PAGES-1:0] eligible;
+  logic                  room;
+  logic                  issue;
+  logic                  issue_slot;
+  logic                  issue_abort;
+  logic                  issue_last;
+
+  always_comb begin
+    for (int open = 0; open < OPEN_PAGES; open++) begin
+      eligible[open] = slot_state[open] == SLOT_ACTIVE && !(write_valid && write_bank == slot_page[open][0]);
+    end
+    room = 3'(out_valid) + 3'(skid_count) + 3'(pipe_valid) < 3'(OUTPUT_PLACES);
+    abort_clear = abort_snapshot == '0 && slot_before_abort == '0;
+    issue_abort = room && abort_pending && abort_clear;
+    issue = room && !issue_abort && eligible != '0;
+    issue_slot = eligible[turn] ? turn : !turn;
+    issue_last = slot_beat[issue_slot] == slot_last_beat[issue_slot];
+  end
+
+  assign read_valid = issue;
+  assign read_bank = slot_page[issue_slot][0];
+  assign read_addr = {slot_page[issue_slot][PAGE_BITS-1:1], slot_beat[issue_slot]};
+  assign abort_accept = abort_valid && !abort_pending;
+
+  // slots
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      queued <= '0;
+      held_found <= '0;
+      held_index <= '0;
+      slot_state <= '0;
+      slot_page <= '0;
+      slot_beat <= '0;
+      slot_last_beat <= '0;
+      slot_last_bytes <= '0;
+      slot_tag <= '0;
+      slot_index <= '0;
+      slot_channel <= '0;
+      slot_before_abort <= '0;
+      load_valid <= 1'b0;
+      load_slot <= 1'b0;
+      turn <= 1'b0;
+      abort_pending <= 1'b0;
+      pending_tag <= '0;
+      pending_channel <= '0;
+      abort_snapshot <= '0;
+    end else begin
+      queued <= queued_next;
+      held_found <= next_found;
+      held_index <= next_index;
+
+      load_valid <= fill;
+      load_slot <= fill_slot;
+      if (load_valid) begin
+        slot_state[load_slot] <= SLOT_ACTIVE;
+        slot_last_beat[load_slot] <= chain_bytes[6:5];
+        slot_last_bytes[load_slot] <= BYTE_BITS'(chain_bytes[4:0]) + 1'b1;
+        slot_tag[load_slot] <= chain_tag;
+        slot_index[load_slot] <= chain_index;
+        slot_channel[load_slot] <= chain_channel;
+      end
+
+      if (issue) begin
+        turn <= !issue_slot;
+        slot_beat[issue_slot] <= slot_beat[issue_slot] + 1'b1;
+        if (issue_last) begin
+          slot_state[issue_slot] <= SLOT_EMPTY;
+          slot_before_abort[issue_slot] <= 1'b0;
+        end
+      end
+
+      if (fill) begin
+        slot_state[fill_slot] <= SLOT_LOAD;
+        slot_page[fill_slot] <= fill_page;
+        slot_beat[fill_slot] <= '0;
+        slot_before_abort[fill_slot] <= abort_pending && abort_snapshot[fill_page];
+      end
+
+      // every page queued before the abort is sent ahead of it
+      if (abort_accept) begin
+        abort_pending <= 1'b1;
+        pending_tag <= abort_tag;
+        pending_channel <= abort_channel;
+        abort_snapshot <= queued & ~fill_mask;
+        for (int open = 0; open < OPEN_PAGES; open++) begin
+          slot_before_abort[open] <= (slot_state[open] != SLOT_EMPTY && !(issue && issue_slot == 1'(open) && issue_last))
+                                  || (fill && fill_slot == 1'(open));
+        end
+      end else begin
+        abort_snapshot <= abort_snapshot & ~fill_mask;
+        if (issue_abort) begin
+          abort_pending <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // read pipeline
+  logic [INFO_BITS-1:0] issue_info;
+  logic [BEAT_BITS-1:0] arriving;
+
+  always_comb begin
+    if (issue_abort) begin
+      issue_info = {pending_tag, pending_channel, PAGE_INDEX_BITS'(0), SLOT_BITS'(0), 1'b1, BYTE_BITS'(0), 1'b1, PAGE_BITS'(0)};
+    end else begin
+      issue_info = {slot_tag[issue_slot], slot_channel[issue_slot], slot_index[issue_slot], slot_beat[issue_slot],
+                    issue_last, issue_last ? slot_last_bytes[issue_slot] : FULL_BEAT, 1'b0, slot_page[issue_slot]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pipe_valid <= 1'b0;
+      pipe_bank <= 1'b0;
+      pipe_info <= '0;
+    end else begin
+      pipe_valid <= issue || issue_abort;
+      pipe_bank <= read_bank;
+      pipe_info <= issue_info;
+    end
+  end
+
+  logic pipe_abort;
+
+  assign pipe_abort = pipe_info[PAGE_BITS];
+  assign arriving = {pipe_abort ? DATA_BITS'(0) : read_data[pipe_bank], pipe_info};
+
+  // output register and skid buffer, advanced by the ready input of this cycle
+  logic taken;
+  logic out_free;
+
+  assign taken = out_valid && drain_ready;
+  assign out_free = !out_valid || taken;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_valid <= 1'b0;
+      out_beat <= '0;
+      skid <= '0;
+      skid_count <= '0;
+    end else begin
+      if (out_free) begin
+        if (skid_count != '0) begin
+          out_valid <= 1'b1;
+          out_beat <= skid[0];
+          skid[0] <= skid[1];
+          if (pipe_valid) begin
+            skid[skid_count - 1'b1] <= arriving;
+          end else begin
+            skid_count <= skid_count - 1'b1;
+          end
+        end else begin
+          out_valid <= pipe_valid;
+          out_beat <= arriving;
+        end
+      end else if (pipe_valid) begin
+        skid[skid_count[0]] <= arriving;
+        skid_count <= skid_count + 1'b1;
+      end
+    end
+  end
+
+  logic out_abort;
+  logic [PAGE_BITS-1:0] out_page;
+
+  assign {drain_data, drain_tag, drain_channel, drain_page, drain_beat, drain_last, drain_bytes, out_abort, out_page} = out_beat;
+  assign drain_valid = out_valid;
+  assign drain_abort = out_abort;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      free_valid <= 1'b0;
+      free_page <= '0;
+    end else begin
+      free_valid <= taken && drain_last && !out_abort;
+      free_page <= out_page;
+    end
+  end
+
+  skid_room: assert property (@(posedge clk) disable iff (!reset_n) !(pipe_valid && !out_free && skid_count == 2'(SKID_DEPTH)));
+  no_write_conflict: assert property (@(posedge clk) disable iff (!reset_n) !(issue && write_valid && write_bank == read_bank));
+  handoffs_distinct: assert property (@(posedge clk) disable iff (!reset_n)
+    !(writer_handoff_valid && walker_handoff_valid && writer_handoff_page == walker_handoff_page));
+  handoff_not_queued: assert property (@(posedge clk) disable iff (!reset_n)
+    !(writer_handoff_valid && queued[writer_handoff_page]) && !(walker_handoff_valid && queued[walker_handoff_page]));
+
+endmodule

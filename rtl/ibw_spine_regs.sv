@@ -1,0 +1,154 @@
+module ibw_spine_regs
+  import ibw_pkg::*;
+(
+  input  logic                                         clk,
+  input  logic                                         rst_n,
+
+  // crossing from the apb clock
+  input  logic                                         request,
+  input  logic [APB_ADDR_BITS-1:0]                     hold_addr,
+  input  logic                                         hold_write,
+  input  logic [QUOTA_BITS-1:0]                        hold_wdata,
+  output logic                                         acknowledge,
+  output logic                                         response_error,
+  output logic [APB_DATA_BITS-1:0]                     response_data,
+  output logic                                         core_ready,
+
+  // partitions
+  output logic [PORTS-1:0][QUOTA_BITS-1:0]             part_quota,
+  input  logic [PORTS-1:0][QUOTA_BITS-1:0]             part_pages,
+
+  // credits, kept by the merge
+  output logic                                         credits_write,
+  output logic [CREDIT_BITS-1:0]                       credits_wdata,
+  input  logic [CREDIT_BITS-1:0]                       credits,
+
+  // counters
+  input  logic [PORTS-1:0][APB_DATA_BITS-1:0]          verdict_drops,
+  input  logic [PORTS-1:0][APB_DATA_BITS-1:0]          quota_drops,
+  input  logic [PORTS-1:0][APB_DATA_BITS-1:0]          nobuf_drops,
+  input  logic [PORTS-1:0][APB_DATA_BITS-1:0]          stray_count,
+  input  logic [2**REASON_BITS-1:0][APB_DATA_BITS-1:0] reason_drops
+);
+
+  localparam int PORT_BITS = $clog2(PORTS);
+
+  // register map
+  localparam logic [APB_ADDR_BITS-1:0] QUOTA_BASE = 12'h000;
+  localparam logic [APB_ADDR_BITS-1:0] CREDITS_ADDR = 12'h020;
+  localparam logic [APB_ADDR_BITS-1:0] PAGES_BASE = 12'h040;
+  localparam logic [APB_ADDR_BITS-1:0] COUNTERS_BASE = 12'h100;
+  localparam logic [APB_ADDR_BITS-1:0] REASONS_BASE = 12'h200;
+
+  // port counters, in address order within a port's 16 bytes
+  localparam logic [1:0] VERDICT_DROPS_KIND = 2'd0;
+  localparam logic [1:0] QUOTA_DROPS_KIND = 2'd1;
+  localparam logic [1:0] NOBUF_DROPS_KIND = 2'd2;
+
+  logic                             request_synced;
+  logic                             serve;
+  logic [PORTS-1:0][QUOTA_BITS-1:0] pages;
+  logic [PORT_BITS-1:0]             word_port;
+  logic [REASON_BITS-1:0]           word_reason;
+  logic [PORT_BITS-1:0]             counter_port;
+  logic [1:0]                       counter_kind;
+  logic                             quota_hit;
+  logic                             credits_hit;
+  logic                             pages_hit;
+  logic                             counters_hit;
+  logic                             reasons_hit;
+  logic                             listed;
+  logic                             refused;
+  logic [APB_DATA_BITS-1:0]         read_data;
+
+  ibw_sync u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_synced)
+  );
+
+  // core state, for the apb side's reset check
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  // handshake
+  // the acknowledge follows the request even while the core is in reset, so a
+  // crossing in flight is always answered, with an error and no effect if the
+  // core is in reset when it arrives
+  always_ff @(posedge clk) begin
+    acknowledge <= request_synced;
+  end
+
+  assign serve = request_synced && !acknowledge;
+
+  // address decode
+  assign word_port = hold_addr[2 +: PORT_BITS];
+  assign word_reason = hold_addr[2 +: REASON_BITS];
+  assign counter_port = hold_addr[4 +: PORT_BITS];
+  assign counter_kind = hold_addr[3:2];
+  assign quota_hit = (hold_addr[APB_ADDR_BITS-1:5] == QUOTA_BASE[APB_ADDR_BITS-1:5]);
+  assign credits_hit = (hold_addr == CREDITS_ADDR);
+  assign pages_hit = (hold_addr[APB_ADDR_BITS-1:5] == PAGES_BASE[APB_ADDR_BITS-1:5]);
+  assign counters_hit = (hold_addr[APB_ADDR_BITS-1:7] == COUNTERS_BASE[APB_ADDR_BITS-1:7]);
+  assign reasons_hit = (hold_addr[APB_ADDR_BITS-1:6] == REASONS_BASE[APB_ADDR_BITS-1:6]);
+  assign listed = (hold_addr[1:0] == 2'b00) && (quota_hit || credits_hit || pages_hit || counters_hit || reasons_hit);
+  assign refused = !rst_n || !listed || (hold_write && !quota_hit && !credits_hit);
+
+  // read data
+  always_comb begin
+    read_data = '0;
+    if (quota_hit) begin
+      read_data[QUOTA_BITS-1:0] = part_quota[word_port];
+    end else if (credits_hit) begin
+      read_data[CREDIT_BITS-1:0] = credits;
+    end else if (pages_hit) begin
+      read_data[QUOTA_BITS-1:0] = pages[word_port];
+    end else if (counters_hit) begin
+      case (counter_kind)
+        VERDICT_DROPS_KIND: read_data = verdict_drops[counter_port];
+        QUOTA_DROPS_KIND: read_data = quota_drops[counter_port];
+        NOBUF_DROPS_KIND: read_data = nobuf_drops[counter_port];
+        default: read_data = stray_count[counter_port];
+      endcase
+    end else if (reasons_hit) begin
+      read_data = reason_drops[word_reason];
+    end
+  end
+
+  // response, held until the request falls
+  always_ff @(posedge clk) begin
+    if (serve) begin
+      response_error <= refused;
+      response_data <= (refused || hold_write) ? '0 : read_data;
+    end
+  end
+
+  // writes
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (!rst_n) begin
+        part_quota[port] <= QUOTA_BITS'(QUOTA_DEFAULT);
+      end else if (serve && hold_write && !refused && quota_hit && word_port == PORT_BITS'(port)) begin
+        part_quota[port] <= hold_wdata;
+      end
+    end
+  end
+
+  assign credits_write = serve && hold_write && !refused && credits_hit;
+  assign credits_wdata = hold_wdata;
+
+  // page counts, registered on entry
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pages <= '0;
+    end else begin
+      pages <= part_pages;
+    end
+  end
+
+endmodule

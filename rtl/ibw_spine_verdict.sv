@@ -1,0 +1,69 @@
+module ibw_spine_verdict
+  import ibw_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  // packet processor
+  input  logic                               verdict_valid,
+  input  logic [VERDICT_BITS-1:0]            verdict_data,
+
+  // arrivals, for the counters
+  output logic [PORTS-1:0]                   arrive,
+  output logic                               arrive_drop,
+  output logic [REASON_BITS-1:0]             arrive_reason,
+
+  // partitions
+  output logic [PORTS-1:0]                   part_verdict_valid,
+  output logic [PORTS-1:0][TAG_BITS-1:0]     part_verdict_tag,
+  output logic [PORTS-1:0]                   part_verdict_drop,
+  output logic [PORTS-1:0][PAYLOAD_BITS-1:0] part_verdict_payload
+);
+
+  localparam int PORT_BITS = $clog2(PORTS);
+
+  logic [PORT_BITS-1:0]    verdict_port;
+  logic [TAG_BITS-1:0]     arrive_tag;
+  logic [PAYLOAD_BITS-1:0] arrive_payload;
+
+  assign verdict_port = verdict_data[VERDICT_BITS-1 -: PORT_BITS];
+
+  // input register at the east edge, port decoded on entry
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        arrive[port] <= verdict_valid && (verdict_port == PORT_BITS'(port));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrive_tag <= verdict_data[PAYLOAD_BITS+REASON_BITS+1 +: TAG_BITS];
+    arrive_drop <= verdict_data[PAYLOAD_BITS+REASON_BITS];
+    arrive_reason <= verdict_data[PAYLOAD_BITS +: REASON_BITS];
+    arrive_payload <= verdict_data[PAYLOAD_BITS-1:0];
+  end
+
+  // port registers beside each partition
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_verdict_valid <= '0;
+    end else begin
+      part_verdict_valid <= arrive;
+    end
+  end
+
+  // fields change only for the port's own verdicts, to keep the long buses quiet
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (arrive[port]) begin
+        part_verdict_tag[port] <= arrive_tag;
+        part_verdict_drop[port] <= arrive_drop;
+        part_verdict_payload[port] <= arrive_payload;
+      end
+    end
+  end
+
+endmodule
