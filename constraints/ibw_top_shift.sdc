@@ -1,0 +1,62 @@
+source /opt/signoff/sdc.tcl
+
+# both clocks at the tester's shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 25 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# shift mode: scan_mode high bypasses the reset synchronizers and opens the
+# clock gates, scan_en high selects the chains at every flop
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# boundary drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# scan chains and test controls, west edge
+set test_inputs [get_ports {scan_in scan_en scan_mode rst_n}]
+set_input_delay {*}$core_outside -max 4000 $test_inputs
+set_input_delay {*}$core_outside -min 0 $test_inputs
+set_output_delay {*}$core_outside -max 4000 [get_ports scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
+set_input_delay {*}$apb_outside -max 4000 [get_ports presetn]
+set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
+
+# functional ports keep their functional budgets
+set port_inputs [get_ports {seg*_valid seg*_start seg*_end seg*_channel seg*_bytes seg*_data drain*_ready}]
+set port_outputs [get_ports {seg*_ready drain*_valid drain*_data drain*_tag drain*_channel drain*_page drain*_beat drain*_last drain*_bytes drain*_abort}]
+set_input_delay {*}$core_outside -max 355 $port_inputs
+set_input_delay {*}$core_outside -min 0 $port_inputs
+set_output_delay {*}$core_outside -max 400 $port_outputs
+set_output_delay {*}$core_outside -min 0 $port_outputs
+
+set east_inputs [get_ports {verdict_valid verdict_data desc_credit}]
+set_input_delay {*}$core_outside -max 490 $east_inputs
+set_input_delay {*}$core_outside -min 0 $east_inputs
+set_output_delay {*}$core_outside -max 445 [get_ports {desc_valid desc_data}]
+set_output_delay {*}$core_outside -min 0 [get_ports {desc_valid desc_data}]
+
+set apb_inputs [get_ports {apb_addr apb_sel apb_enable apb_write apb_wdata}]
+set apb_outputs [get_ports {apb_rdata apb_ready apb_slverr}]
+set_input_delay {*}$apb_outside -max 4500 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 4500 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# the apb handshake still crosses between the two clocks, which run from
+# separate pins, so its paths keep the functional bound and no hold check
+set_max_delay -ignore_clock_latency 889 -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

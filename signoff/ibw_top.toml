@@ -1,0 +1,135 @@
+include = "signoff/ibw_top.limits.toml"
+design = "designs/ibw_top.json"
+
+[vars]
+port_views = "build/ibw_port/views"
+
+[files]
+synth = "build/ibw_top/synth/ibw_top.v"
+def = "build/ibw_top/flow/results/asap7/ibw_top/base/6_final.def"
+gds = "build/ibw_top/flow/results/asap7/ibw_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ibw_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ibw_top_shift.sdc"]
+
+# the hardened partition, with a timing view for each corner of its own run
+[[macro]]
+name = "ibw_port"
+lef = "$port_views/ibw_port.lef"
+gds = "build/ibw_port/flow/results/asap7/ibw_port/base/6_final.gds"
+lib = { slow = "$port_views/ibw_port_slow.lib", typical = "$port_views/ibw_port_typical.lib", fast = "$port_views/ibw_port_fast.lib" }
+
+# memories inside the partition, with our models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after floorplan, the rtl ties scan_out low"
+
+# resets, each taken through its own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, synchronized in the spine and in every partition"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "apb reset pin, synchronized to pclk in the spine"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester drives both resets in step with the shift clocks"
+
+# apb handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_apb.request*"]
+reason = "apb request, two-flop synchronizer into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_regs.acknowledge*", "u_spine.u_regs.core_ready*"]
+reason = "acknowledge and core reset state, two-flop synchronizers into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_apb.hold_*"]
+reason = "address and write data are held from before the request until its acknowledge, and read in clk only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_regs.response_*"]
+reason = "read data and error are held from before the acknowledge until the next request, and read in pclk only under the synchronized acknowledge"
+
+# budgets that the specification leaves open: scan pins in functional mode,
+# and in shift mode the functional ports keep their functional budgets
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "seg*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "drain*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "verdict_*"
+modes = ["shift"]
+input_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.490]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
