@@ -1,0 +1,279 @@
+Floorplan and power plan
+========================
+
+The ``ibw_port`` partition is a rectangle of 150.768 x 122.580 um with its
+port edge (segments and drain) to the south and its spine edge (verdicts,
+descriptors, quota, drop events, reset, scan and ``clk``) to the north. The
+eight page store macros stand in two rows of two facing pairs in the upper
+two thirds of the core. Each pair holds the bank 0 and bank 1 macros of one
+64-bit slice, with their pins facing each other across a 20 um channel that
+opens south onto the datapath band along the port edge. The two register
+files stand against the spine edge on either side of the control logic.
+The partition routes on M1 to M5 and brings its supplies out as M5 straps.
+
+.. image:: images/ibw_port_placed.png
+   :width: 480
+
+Eight copies make up ``ibw_top``, four to a row, with the north row
+mirrored about the x axis so that its port edge faces the north die edge.
+
+Partition size
+--------------
+
+The die is derived by ``flow/floorplan.py`` from the synthesized netlist and
+written to ``flow/ibw_port/floorplan.mk``, which is committed with the
+generator's name in its first line. The area counts every cell of the
+netlist, the growth of each plain flop into the scan flop of the same drive
+(``DFFHQNx1`` 0.2916 um2 to ``SDFHx1`` 0.3645 um2), and the macros. The
+core must hold that area at 54% utilization.
+
+====================================== ==============
+Item                                   Area (um2)
+====================================== ==============
+cells of the netlist (23,153)          3,129.7
+scan swap of 4,927 flops               359.2
+page store, 8 x 16.72 x 42.0           5,617.9
+shadow pointer chain, 8.36 x 33.6      280.9
+pending-commit log, 8.36 x 28.0        234.1
+total                                  9,621.8
+core at 54%                            17,818
+====================================== ==============
+
+The aspect ratio comes from the top outline. With partitions of width W and
+height H, channels of 10 um between partitions, margins of 6 um and a spine
+strip of 36 um, the outline is 4W + 42 by 2H + 48 um, and a ratio of 2.2
+gives W = 1.1 H + 15.9. The core lies 1.08 um inside the die on every side,
+which leaves room for the pins outside the supply straps. Solving for the
+core area and rounding up gives the die below. The width is a multiple of
+0.432 um (8 placement sites, 9 M5 tracks) so that every copy sits on the
+top's M5 tracks, and the height a multiple of 0.54 um (two rows) so that a
+mirrored copy keeps its rails in step.
+
+================== ======================== =====================
+Item               Partition                Top
+================== ======================== =====================
+die (um)           150.768 x 122.580        645.408 x 293.220
+core (um)          148.608 x 120.420        633.408 x 281.220
+utilization        53.8% at the netlist     ratio 2.201
+================== ======================== =====================
+
+``make settings-ibw_port`` rewrites both settings files from the current
+netlist. The outline is fixed by committing them, so a later netlist does
+not move the layout unless the settings are regenerated.
+
+Macro placement
+---------------
+
+``flow/scripts/macro_place.tcl`` finds the macros by master name and reads
+the bank and slice of each page macro from the two indexes in its instance
+path (the one with two values is the bank). It places them relative to the
+core edges, with no typed coordinates:
+
+============================ ============== ==================================
+Macro                        Orientation    Place
+============================ ============== ==================================
+page, bank 0, slices 0 and 2 MY             west pair, flush with the west core edge
+page, bank 1, slices 0 and 2 R0             west pair, 20 um east of its bank 0 macro
+page, bank 0, slices 1 and 3 MY             east pair, 20 um west of its bank 1 macro
+page, bank 1, slices 1 and 3 R0             east pair, flush with the east core edge
+page, slices 0 and 1                        lower row
+page, slices 2 and 3                        upper row, flush with the spine edge
+shadow pointer chain         MY             against the west pair, flush with the spine edge
+pending-commit log           R0             against the east pair, flush with the spine edge
+============================ ============== ==================================
+
+All signal pins of the three macros lie on their west edge on M4, so MY
+turns bank 0's pins east to face bank 1's, and the register files' pins face
+the control logic between them. The macros block M1 to M4, so only M5 passes
+over them. Macro origins are snapped down to the M4 pitch, which
+puts every macro pin on an M4 track.
+
+The channel width follows from the wires that it carries. Each page macro
+has 139 signal pins, and the channel of a lower pair also carries the wires
+of the pair above it, about 556 in all. With 2 um halos the channel keeps
+16 um of rows, above the 14 um below which rows get no taps, and its 20 um
+hold about 970 vertical tracks on M3 and M5.
+
+The remaining core is the datapath band of 36.4 um along the port edge and
+the middle column between the pairs, 41.7 um wide below the register files
+and 25.0 um beside them. Macros are flush with the core edges or at least
+14 um from them, so that no row beside a macro is left without taps.
+
+Pins
+----
+
+``flow/scripts/pins.tcl`` places every signal pin on M5 at the die edge, on
+the M5 track grid, four tracks (0.192 um) apart. Pins are found by port
+name.
+
+================================ ======== ==========================================
+Ports                            Edge     Place
+================================ ======== ==========================================
+``seg_data``, ``drain_data``     south    bits of slices 0 and 2 centred under the west
+                                          channel, 1 and 3 under the east channel,
+                                          segment and drain bit side by side
+other ``seg_*`` and ``drain_*``  south    centred on the die
+``clk``                          north    middle of the edge
+``verdict_*``, ``quota``,        north    west of ``clk``
+``rst_n``, ``scan_en``,
+``scan_mode``, ``scan_in``
+``desc_*``, ``drop_*``,          north    east of ``clk``
+``pages``, ``scan_out``
+================================ ======== ==========================================
+
+Power grid
+----------
+
+``flow/scripts/pdn.tcl`` builds one grid for ``VDD`` and ``VSS``:
+
+============== ====================================================
+Layer          Shapes
+============== ====================================================
+M1, M2         rails along every row, 0.018 um, joined M1 to M2
+M5             strap pairs across the core, 0.12 um wide, 0.072 um
+               apart, every 1.8 um, joined to M2 by via stacks
+M4 to M5       each macro's M4 supply pins, joined to every strap that
+               crosses the macro (nine pairs over a page macro)
+============== ====================================================
+
+The M5 straps are the partition's supply pins. The top level joins them
+from M6. The static drop limit of the partition is 1% of the supply, the
+top taking the other 2% of the 3%.
+
+The strap pitch was set by the drop. The rails are thin (0.018 um on M1
+and M2), so the drop gathers where a row starts beside a macro halo and the
+nearest strap of its net falls inside the halo, up to one pitch from the
+first via. The clusters of large buffers that drive the page macros'
+address pins sit at such row ends in the middle column. With the macros at
+their Liberty power (38 mW in all) and an input activity of 0.2, the grid
+analysis at the slow corner gave the figures below, the first three on one
+placement with the grid rebuilt, the last after the whole flow at 1.8 um.
+
+==================== ============= =============
+Strap pitch          VDD drop      VSS drop
+==================== ============= =============
+2.7 um               0.98%         1.47%
+1.8 um               0.50%         0.55%
+1.35 um              0.52%         0.37%
+1.8 um, final        0.68%         0.51%
+==================== ============= =============
+
+At 1.8 um the straps take about a fifth of the M5 tracks, which the
+trial route carried without overflow.
+
+These are estimates. The sign-off analysis uses the workload's activity and
+the assumed macro power of 2.0, 1.5 and 1.0 mW (18.5 mW for the partition),
+about half of the Liberty figure.
+
+Scan
+----
+
+ASAP7 has no scan replacement in the flow, so the scan logic is inserted by
+two scripts on the database.
+
+After the floorplan, ``flow/scripts/scan_swap.tcl`` replaces every
+``DFFHQNx1`` to ``x3`` by ``SDFHx1`` to ``x3`` of the same flavour, keeps
+its connections and joins ``SE`` to ``scan_en``. It stops on any other
+sequential cell apart from the clock gates. ``SDFH`` has only an inverted
+output, so every chain inverts at each flop.
+
+After global placement, ``flow/scripts/scan_stitch.tcl`` builds the chains
+by location:
+
+- Flops are grouped by the clock port that their clock pin traces back to,
+  through clock gates and buffers, and the four chains are shared among the
+  clock domains by flop count. ``ibw_port`` has one domain, ``clk``.
+- Each chain takes a vertical strip of equal flop count. It runs south
+  through the west half of its strip and back north through the east half,
+  in rows of 2.16 um, so both ends lie near the spine edge.
+- The second stage of each synchronizer follows its first stage, so that
+  the first stage drives nothing else and no chain ends on it.
+- Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The tie cell that
+  held the output low is removed.
+- ``scan_en`` drives 24-flop leaves through two levels of ``BUFx4``, in
+  place of any buffering that placement gave it. The new cells are then
+  joined to the supplies.
+
+Placement
+---------
+
+The flow runs from the synthesized netlist with the slow corner first
+(``CORNER = WC``, ``CORNERS = slow fast``) and the macros' typical views in
+both, at a placement density of 0.60, timing- and routability-driven. The
+figures are from ``make report-ibw_port`` on the placed database, with
+estimated wires and ideal clocks, and so are estimates. Congestion is from
+a trial global route of the placed cells, clock included.
+
+============================== ==================
+Figure                         Placed
+============================== ==================
+setup WNS at SS                +82.7 ps
+setup TNS at SS                0 ps
+cells                          27,760
+cell area                      3,737.1 um2
+utilization, macros included   55.2%
+global route usage             24.4%
+global route overflow          0 tracks
+scan chains                    1,231 to 1,232 flops
+scan enable tree               20 branches
+============================== ==================
+
+The worst path at SS runs from ``u_commit.u_walk_queue.read_pointer`` to
+``u_commit.fetch_forward`` through 22 cells. The placed netlist, with its
+scan chains, is proved equal to the RTL with ``scan_en`` held low.
+
+A partial placement blockage of 40% over the pin channels was tried on an
+earlier netlist and made things worse (WNS from +46.4 to -215.6 ps,
+overflow from 16 to 733 tracks), because it pushed the macro interface
+logic out to the channel mouths. The channels are left open.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads the placed DEF, the flow settings and
+the LEF files, and fails on any of these:
+
+- die and core differ from the generated settings, the utilization target
+  is not 54%, or the placed utilization passes 60%
+- a page macro is not MY for bank 0 and R0 for bank 1, a pair's pin edges
+  are not one channel width apart, the page macros do not form two rows, or
+  the datapath band is under 14 um
+- a register file is turned or off the spine edge
+- a cell lies within 2 um of a macro
+- a signal pin is off its edge or not on M5, or ``clk`` is more than 1 um
+  from the middle of the spine edge
+- ``MAX_ROUTING_LAYER`` is not M5, or a supply wire lies above M5
+- a plain flop is left, a flop is on no chain or on two, a chain does not
+  run from its ``scan_in`` to its ``scan_out``, mixes clock domains, or ends
+  on a synchronizer's first stage, or a ``scan_en`` net drives more than 32
+  flops
+
+It also fails when a file cannot be read or parsed.
+``make check-floorplan-ibw_port-bad`` turns one bank 1 macro to MY in a
+copy of the DEF and passes only if the check refuses it.
+
+Make targets
+------------
+
+=============================== =============================================
+Target                          Does
+=============================== =============================================
+``settings-ibw_port``           writes both floorplan settings from the netlist
+``import-ibw_port``             reads the netlist and SDC into the flow
+``floorplan-ibw_port``          floorplan, scan swap, macros, pins, taps, grid
+``place-ibw_port``              global placement, stitching, repair,
+                                detailed placement
+``report-ibw_port``             figures, DEF and netlist of the placed design
+``picture-ibw_port``            the picture above
+``check-floorplan-ibw_port``    the floorplan and scan check
+=============================== =============================================
+
+Each stage starts again only when its own inputs, scripts or settings have
+changed. The flow runs on 8 threads (``FLOW_THREADS``).
+
+Not yet run
+-----------
+
+Clock tree synthesis, routing and the top level's placement are not covered
+here. Timing after placement uses ideal clocks, and the macros' timing and
+power rest on typical-only views.

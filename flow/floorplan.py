@@ -1,0 +1,214 @@
+#!/usr/bin/env python3
+"""Sizes the ibw_port die from its netlist, and the ibw_top outline from that die."""
+
+import argparse
+import gzip
+import math
+import re
+import sys
+from pathlib import Path
+
+# targets
+UTILIZATION = 0.54
+OUTLINE_RATIO = 2.2
+
+# top outline, microns
+PARTITION_CHANNEL = 10.0
+TOP_MARGIN = 6.0
+SPINE_STRIP = 36.0
+
+# partition layout, microns
+CORE_MARGIN_X = 1.08
+CORE_MARGIN_Y = 1.08
+PAGE_CHANNEL = 20.0
+MIN_ROW_PIECE = 14.0
+
+# asap7 grid: 8 sites of 0.054 are 9 M5 tracks of 0.048, and two rows of
+# 0.27 keep the rails in step under a mirrored copy
+GRID_X = 0.432
+GRID_Y = 0.54
+
+# each plain flop becomes the scan flop of the same drive
+SCAN_SWAP = {
+    "DFFHQNx1": "SDFHx1",
+    "DFFHQNx2": "SDFHx2",
+    "DFFHQNx3": "SDFHx3",
+}
+
+PAGE_MACRO = "fakeram_256x64"
+CHAIN_MACRO = "fakeregfile_128x64"
+LOG_MACRO = "fakeregfile_64x64"
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\(", re.M)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
+
+
+def read_text(path):
+    path = Path(path)
+    if path.suffix == ".gz":
+        with gzip.open(path, "rt") as handle:
+            return handle.read()
+    return path.read_text()
+
+
+def liberty_areas(paths):
+    areas = {}
+    for path in paths:
+        text = read_text(path)
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{(.*?)\barea\s*:\s*([\d.eE+-]+)", text, re.S):
+            areas.setdefault(match.group(1), float(match.group(3)))
+    return areas
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = read_text(path)
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def netlist_masters(path, top):
+    text = read_text(path)
+    modules = {}
+    for match in re.finditer(r"^\s*module\s+(\S+?)\s*[(;#](.*?)^\s*endmodule", text, re.S | re.M):
+        counts = {}
+        for inst in INSTANCE.finditer(match.group(2)):
+            master = inst.group(1)
+            if master in KEYWORDS:
+                continue
+            counts[master] = counts.get(master, 0) + 1
+        modules[match.group(1)] = counts
+    if top not in modules:
+        sys.exit(f"floorplan: module {top} not found in {path}")
+
+    def flatten(name, factor, total):
+        for master, count in modules[name].items():
+            if master in modules:
+                flatten(master, factor * count, total)
+            else:
+                total[master] = total.get(master, 0) + factor * count
+        return total
+
+    return flatten(top, 1, {})
+
+
+def snap(value, grid):
+    return round(math.ceil(value / grid - 1e-9) * grid, 4)
+
+
+def partition_size(core_area):
+    # the top's 4 W + 3 c + 2 m = R (2 H + s + 2 m) ties the die width W to
+    # its height H, and the core inside the die must hold the area
+    slope = 2 * OUTLINE_RATIO / 4
+    offset = (OUTLINE_RATIO * (SPINE_STRIP + 2 * TOP_MARGIN) - 3 * PARTITION_CHANNEL - 2 * TOP_MARGIN) / 4
+    low, high = 2 * CORE_MARGIN_Y, 10000.0
+    for _ in range(100):
+        height = (low + high) / 2
+        width = slope * height + offset
+        if (width - 2 * CORE_MARGIN_X) * (height - 2 * CORE_MARGIN_Y) < core_area:
+            low = height
+        else:
+            high = height
+    return slope * high + offset, high
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="ibw_port")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--port-out", required=True, help="partition settings to write")
+    parser.add_argument("--top-out", help="top outline settings to write")
+    args = parser.parse_args()
+
+    areas = liberty_areas(args.liberty)
+    sizes = lef_sizes(args.lef)
+    masters = netlist_masters(args.netlist, args.top)
+
+    cell_area = 0.0
+    scan_area = 0.0
+    macro_area = 0.0
+    macros = {}
+    flops = 0
+    missing = []
+    for master, count in masters.items():
+        if master in sizes:
+            width, height = sizes[master]
+            macro_area += count * width * height
+            macros[master] = count
+            continue
+        if master not in areas:
+            missing.append(master)
+            continue
+        cell_area += count * areas[master]
+        stem = master.split("_ASAP7")[0]
+        if stem in SCAN_SWAP:
+            scan_master = master.replace(stem, SCAN_SWAP[stem])
+            if scan_master not in areas:
+                missing.append(scan_master)
+                continue
+            scan_area += count * (areas[scan_master] - areas[master])
+            flops += count
+    if missing:
+        sys.exit("floorplan: no area for " + " ".join(sorted(missing)))
+    for master, expected in ((PAGE_MACRO, 8), (CHAIN_MACRO, 1), (LOG_MACRO, 1)):
+        if macros.get(master, 0) != expected:
+            sys.exit(f"floorplan: {macros.get(master, 0)} instances of {master}, expected {expected}")
+
+    needed = (cell_area + scan_area + macro_area) / UTILIZATION
+    die_width, die_height = partition_size(needed)
+    die_width = snap(die_width, GRID_X)
+    die_height = snap(die_height, GRID_Y)
+    core = (CORE_MARGIN_X, CORE_MARGIN_Y, round(die_width - CORE_MARGIN_X, 4), round(die_height - CORE_MARGIN_Y, 4))
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+
+    # two facing pairs a row, with the register files beside the inner pair
+    page_width, page_height = sizes[PAGE_MACRO]
+    chain_width = sizes[CHAIN_MACRO][0]
+    log_width = sizes[LOG_MACRO][0]
+    middle = core_width - 4 * page_width - 2 * PAGE_CHANNEL - chain_width - log_width
+    band = core_height - 2 * page_height
+    if middle < MIN_ROW_PIECE or band < MIN_ROW_PIECE:
+        sys.exit(f"floorplan: middle column {middle:.2f} um or datapath band {band:.2f} um under {MIN_ROW_PIECE} um")
+
+    utilization = (cell_area + scan_area + macro_area) / (core_width * core_height)
+    lines = [
+        "# generated by flow/floorplan.py from the synthesized netlist; do not edit",
+        f"# cells {cell_area:.1f} um2, scan swap +{scan_area:.1f} um2 on {flops} flops, macros {macro_area:.1f} um2",
+        f"# utilization {100 * utilization:.1f}% of the core, middle column {middle:.2f} um, datapath band {band:.2f} um",
+        f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}",
+        f"export CORE_AREA = {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}",
+        f"export PAGE_CHANNEL_WIDTH = {PAGE_CHANNEL:.1f}",
+        f"export FLOORPLAN_UTILIZATION = {UTILIZATION:.2f}",
+        "",
+    ]
+    Path(args.port_out).write_text("\n".join(lines))
+    print(f"partition {die_width:.3f} x {die_height:.3f} um, utilization {100 * utilization:.1f}%")
+
+    if args.top_out:
+        top_width = snap(4 * die_width + 3 * PARTITION_CHANNEL + 2 * TOP_MARGIN, GRID_X)
+        top_height = snap(2 * die_height + SPINE_STRIP + 2 * TOP_MARGIN, GRID_Y)
+        spine = (TOP_MARGIN + die_height, TOP_MARGIN + die_height + SPINE_STRIP)
+        lines = [
+            "# generated by flow/floorplan.py from the partition size; do not edit",
+            f"# outline ratio {top_width / top_height:.3f}",
+            f"export DIE_AREA = 0 0 {top_width:.3f} {top_height:.3f}",
+            f"export CORE_AREA = {TOP_MARGIN:.3f} {TOP_MARGIN:.3f} {top_width - TOP_MARGIN:.3f} {top_height - TOP_MARGIN:.3f}",
+            f"export PARTITION_WIDTH = {die_width:.3f}",
+            f"export PARTITION_HEIGHT = {die_height:.3f}",
+            f"export PARTITION_CHANNEL = {PARTITION_CHANNEL:.3f}",
+            f"export SPINE_STRIP = {spine[0]:.3f} {spine[1]:.3f}",
+            "",
+        ]
+        Path(args.top_out).write_text("\n".join(lines))
+        print(f"top {top_width:.3f} x {top_height:.3f} um")
+
+
+if __name__ == "__main__":
+    main()

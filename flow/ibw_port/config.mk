@@ -1,0 +1,45 @@
+FLOW_SETTINGS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = ibw_port
+export DESIGN_NICKNAME = ibw_port
+export PLATFORM = asap7
+
+# libraries, slow corner first
+export ASAP7_USE_VT ?= RVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_VIEWS = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_VIEWS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+FLOORPLAN_SETTINGS ?= $(FLOW_SETTINGS)/ibw_port/floorplan.mk
+include $(FLOORPLAN_SETTINGS)
+export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)/scripts/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS)/scripts/pins.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# power grid
+export PDN_TCL = $(FLOW_SETTINGS)/scripts/pdn.tcl
+export STRAP_PITCH = 1.8
+export STRAP_OFFSET = 0.9
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 4
+
+# routing, M5 and below
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5

@@ -1,0 +1,108 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+
+# inputs and outputs of the partition's layout
+IBW_PORT_SYNTH ?= build/ibw_port/synth
+PORT_NETLIST ?= $(IBW_PORT_SYNTH)/ibw_port.v
+PORT_SDC ?= $(IBW_PORT_SYNTH)/ibw_port.sdc
+PORT_FLOORPLAN ?= flow/ibw_port/floorplan.mk
+PORT_WORK ?= build/ibw_port/flow
+PORT_IMAGE ?= doc/images/ibw_port_placed.png
+IBW_PORT_LAYOUT_NETLIST ?= build/ibw_port/layout/ibw_port.v
+
+PORT_RESULTS = $(PORT_WORK)/results/asap7/ibw_port/base
+PORT_REPORTS = $(PORT_WORK)/reports/asap7/ibw_port/base
+PORT_LOGS = $(PORT_WORK)/logs/asap7/ibw_port/base
+PORT_SCRIPTS = flow/scripts
+PORT_SETTINGS = flow/ibw_port/config.mk $(PORT_FLOORPLAN)
+
+MACRO_VIEWS = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+LAYOUT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(wildcard $(ASAP7)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(foreach macro,$(MACRO_VIEWS),$(ASAP7)/lef/$(macro).lef)
+
+# the platform's list is replaced on the command line, so DFFHQx4 is barred too
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# threshold flavours that the netlist uses, RVT first
+PORT_VT = $(strip RVT $(if $(shell grep -ls '_ASAP7_75t_L\b' $(PORT_NETLIST)),LVT) $(if $(shell grep -ls '_ASAP7_75t_SL\b' $(PORT_NETLIST)),SLVT))
+
+PORT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/ibw_port/config.mk) \
+  FLOORPLAN_SETTINGS=$(abspath $(PORT_FLOORPLAN)) \
+  WORK_HOME=$(abspath $(PORT_WORK)) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+  ASAP7_USE_VT='$(PORT_VT)'
+
+.PHONY: flow-router settings-ibw_port import-ibw_port floorplan-ibw_port place-ibw_port report-ibw_port \
+  picture-ibw_port check-floorplan-ibw_port check-floorplan-ibw_port-bad
+
+flow-router:
+	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set"; exit 1; }
+
+# die size from the netlist; the settings are committed
+settings-ibw_port: $(PORT_NETLIST)
+	python3 flow/floorplan.py --netlist $(PORT_NETLIST) \
+	  --liberty $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*) \
+	    $(foreach macro,$(MACRO_VIEWS),$(ASAP7)/lib/NLDM/$(macro).lib) \
+	  --lef $(foreach macro,$(MACRO_VIEWS),$(ASAP7)/lef/$(macro).lef) \
+	  --port-out $(PORT_FLOORPLAN) --top-out flow/ibw_top/floorplan.mk
+
+# each stage starts again when its inputs, scripts or settings change
+$(PORT_RESULTS)/1_synth.odb: $(PORT_NETLIST) $(PORT_SDC) | flow-router
+	mkdir -p $(PORT_RESULTS)
+	cp $(PORT_NETLIST) $(PORT_RESULTS)/1_2_yosys.v
+	cp $(PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc
+	$(PORT_FLOW) do-1_synth
+
+$(PORT_RESULTS)/2_1_floorplan.odb: $(PORT_RESULTS)/1_synth.odb $(PORT_SETTINGS) $(PORT_SCRIPTS)/scan_swap.tcl
+	$(PORT_FLOW) do-2_1_floorplan
+
+$(PORT_RESULTS)/2_3_floorplan_tapcell.odb: $(PORT_RESULTS)/2_1_floorplan.odb $(PORT_SCRIPTS)/macro_place.tcl $(PORT_SCRIPTS)/pins.tcl
+	$(PORT_FLOW) do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+
+$(PORT_RESULTS)/2_floorplan.odb: $(PORT_RESULTS)/2_3_floorplan_tapcell.odb $(PORT_SCRIPTS)/pdn.tcl
+	$(PORT_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(PORT_RESULTS)/3_3_place_gp.odb: $(PORT_RESULTS)/2_floorplan.odb $(PORT_SCRIPTS)/scan_stitch.tcl
+	$(PORT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/3_3_place_gp.odb
+	$(PORT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# figures, the DEF and the netlist of the placed partition
+$(PORT_RESULTS)/3_place.def: $(PORT_RESULTS)/3_place.odb $(PORT_SCRIPTS)/report_place.tcl
+	mkdir -p $(dir $(IBW_PORT_LAYOUT_NETLIST))
+	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(PORT_SCRIPTS)/report_place.tcl) RUN_LOG_NAME_STEM=3_report \
+	  LAYOUT_NETLIST=$(abspath $(IBW_PORT_LAYOUT_NETLIST))
+	awk '/^Total /{print "route_usage_pct", $$4 + 0; print "route_overflow", $$NF}' \
+	  $(PORT_LOGS)/3_report.log >> $(PORT_REPORTS)/3_place_summary.txt
+
+$(PORT_IMAGE): $(PORT_RESULTS)/3_place.def $(PORT_SCRIPTS)/picture.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(abspath $<) \
+	  IMAGE_FILE=$(abspath $(PORT_REPORTS)/3_place.png) IMAGE_WIDTH=640 \
+	  openroad -no_init -no_splash -exit $(PORT_SCRIPTS)/picture.tcl
+	convert $(PORT_REPORTS)/3_place.png -colors 8 -strip $@
+
+import-ibw_port: $(PORT_RESULTS)/1_synth.odb
+floorplan-ibw_port: $(PORT_RESULTS)/2_floorplan.odb
+place-ibw_port: $(PORT_RESULTS)/3_place.odb
+report-ibw_port: $(PORT_RESULTS)/3_place.def
+	cat $(PORT_REPORTS)/3_place_summary.txt
+picture-ibw_port: $(PORT_IMAGE)
+
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/ibw_port/config.mk --floorplan $(PORT_FLOORPLAN) \
+  --lef $(LAYOUT_LEFS) --def
+
+check-floorplan-ibw_port: $(PORT_RESULTS)/3_place.def
+	$(CHECK_FLOORPLAN) $<
+
+# the check must refuse a bank 1 page macro turned to face away from its pair
+check-floorplan-ibw_port-bad: $(PORT_RESULTS)/3_place.def
+	awk '!done && index($$0, "g_bank\\[1\\]") && / fakeram_256x64 .* N ;$$/ {sub(/ N ;$$/, " FN ;"); done = 1} {print}' \
+	  $< > $(PORT_RESULTS)/3_place_bad.def
+	! cmp -s $< $(PORT_RESULTS)/3_place_bad.def
+	! $(CHECK_FLOORPLAN) $(PORT_RESULTS)/3_place_bad.def
