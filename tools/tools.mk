@@ -94,3 +94,7 @@ eqcheck-ibw_port-layout: $(IBW_PORT_SYNTH)/ibw_port.v $(IBW_PORT_PLACED_DEF)
 	python3 tools/remove_ports.py $(EQCHECK_REAL)/ibw_port_layout/placed.v $(EQCHECK_REAL)/ibw_port_layout/in/net.v --port scan_out
 	cd $(EQCHECK_REAL)/ibw_port_layout && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep "Verdict" eqcheck.out; exit $$status
+
+# four-state simulation: $(1) file list, $(2) top, $(3) work folder
+SIM_THREADS ?= 3
+SIM_FOUR_STATE = $(POPPY) sim --threads $(SIM_THREADS) --cache $(3)/cache -f $(1) --top $(2)
