@@ -33,13 +33,33 @@
   "bench": {
     "top": "ibw_tb",
     "files": [
+      "rtl/ibw_spine_verdict.sv",
+      "rtl/ibw_spine_queue.sv",
+      "rtl/ibw_spine_merge.sv",
+      "rtl/ibw_spine_counters.sv",
+      "rtl/ibw_spine_apb.sv",
+      "rtl/ibw_spine_regs.sv",
+      "rtl/ibw_spine.sv",
+      "rtl/ibw_top.sv",
+      "tb/ibw_tb_pkg.sv",
       "tb/ibw_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
+    "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=registers",
+      "+test=same_cycle",
+      "+test=log_full",
+      "+test=drain_stall",
+      "+test=long_packet",
+      "+test=interleave",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

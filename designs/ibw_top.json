@@ -53,13 +53,24 @@
   "bench": {
     "top": "ibw_tb",
     "files": [
+      "tb/ibw_tb_pkg.sv",
       "tb/ibw_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=registers",
+      "+test=same_cycle",
+      "+test=log_full",
+      "+test=drain_stall",
+      "+test=long_packet",
+      "+test=interleave",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

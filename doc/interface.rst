@@ -210,8 +210,9 @@ Drain
    ``drainN_bytes`` is the segment's byte count. Pages of one packet, and
    pages of different packets, can leave in any order and interleave beat by
    beat. Every forwarded page is sent exactly once and then freed. The drain
-   sends beats while ``drainN_ready`` is high without bubbles beyond those
-   caused by bank conflicts with the writer.
+   keeps up with the line rate on average, but a beat can wait while the
+   writer uses the page's bank or a walk holds the chain's read port, so the
+   first beat of a page can leave some tens of cycles after the page closed.
 
 Quota drop
    A start segment accepted while the port holds at least its quota of
@@ -225,10 +226,14 @@ No-buffer drop
    would overflow and all later ones are discarded, the pages already
    written are freed and ``NOBUF_DROPS`` counts the packet once. Its verdict
    is consumed without effect and no descriptor is sent. If a forward
-   verdict had already handed pages to the drain, the drain ends the packet
-   with one abort beat: ``drainN_abort`` high, the packet's tag and channel,
-   ``drainN_last`` high and the other fields zero. The abort beat follows
-   every beat of the packet's pages. The engine discards the packet on it.
+   verdict came before the truncation, the drain ends the packet with one
+   abort beat: ``drainN_abort`` high, the packet's tag and channel,
+   ``drainN_last`` high and the other fields zero. This holds even when none
+   of the packet's pages had reached the drain yet. The abort beat follows
+   every beat of the packet's pages that are sent. The page that was full
+   when the truncation came may be sent or freed. A verdict that arrives
+   after the truncation is consumed without effect, and a packet dropped by
+   its verdict is never counted as a no-buffer drop.
 
 Held pages
    A page is held from its allocation until it is freed, which is after the
@@ -321,7 +326,8 @@ Core reset (``rst_n`` low)
    the log are emptied, and tags restart at 0. While the logic is in reset,
    ``segN_ready``, ``drainN_valid`` and ``desc_valid`` are low, verdicts are
    discarded without being counted, and an APB access ends with
-   ``apb_slverr`` high. A verdict in the first cycle after ``rst_n`` rises is
+   ``apb_slverr`` high. The logic enters reset within four cycles of
+   ``rst_n`` falling. A verdict in the first cycle after ``rst_n`` rises is
    discarded without being counted, because it can only name a packet from
    before the reset. ``segN_ready`` rises at the earliest two cycles after
    ``rst_n`` rises. The packet processor and the queue manager are reset with

@@ -130,6 +130,7 @@ module ibw_port
   ibw_port_writer u_writer (
     .clk               (clk),
     .reset_n           (reset_n),
+    .pin_reset_n       (rst_n),
     .seg_valid         (seg_valid),
     .seg_ready         (seg_ready),
     .seg_start         (seg_start),
@@ -197,6 +198,7 @@ module ibw_port
   ibw_port_pool u_pool (
     .clk              (clk),
     .reset_n          (reset_n),
+    .pin_reset_n      (rst_n),
     .alloc_valid      (alloc_valid),
     .alloc_bank       (alloc_bank),
     .candidate_found  (page_found),
@@ -225,6 +227,7 @@ module ibw_port
   ibw_port_commit u_commit (
     .clk               (clk),
     .reset_n           (reset_n),
+    .pin_reset_n       (rst_n),
     .verdict_valid     (verdict_valid),
     .verdict_tag       (verdict_tag),
     .verdict_drop      (verdict_drop),
@@ -309,7 +312,8 @@ module ibw_port
   assign chain_raddr = walker_chain_read ? walker_chain_raddr : drain_chain_raddr;
 
   ibw_sram_chain u_chain (
-    .clk   (clk),
+    .clk         (clk),
+    .pin_reset_n (rst_n),
     .read  (chain_read),
     .raddr (chain_raddr),
     .rdata (chain_rdata),
@@ -323,6 +327,7 @@ module ibw_port
   ibw_port_walker u_walker (
     .clk           (clk),
     .reset_n       (reset_n),
+    .pin_reset_n   (rst_n),
     .fetch_valid   (fetch_valid),
     .fetch_forward (fetch_forward),
     .fetch_head    (fetch_head),
@@ -348,6 +353,7 @@ module ibw_port
   ibw_port_drain u_drain (
     .clk                  (clk),
     .reset_n              (reset_n),
+    .pin_reset_n          (rst_n),
     .writer_handoff_valid (writer_handoff_valid),
     .writer_handoff_page  (writer_handoff_page),
     .walker_handoff_valid (walker_handoff_valid),

@@ -3,6 +3,7 @@ module ibw_port_commit
 (
   input  logic                         clk,
   input  logic                         reset_n,
+  input  logic                         pin_reset_n,
 
   // verdict port
   input  logic                         verdict_valid,
@@ -235,6 +236,7 @@ module ibw_port_commit
   ) u_event_queue (
     .clk       (clk),
     .reset_n   (reset_n),
+    .pin_reset_n (pin_reset_n),
     .push      (event_valid),
     .push_data ({event_kind, event_entry, event_head, event_last, event_length}),
     .pop       (event_pop),
@@ -316,6 +318,7 @@ module ibw_port_commit
   ) u_walk_queue (
     .clk       (clk),
     .reset_n   (reset_n),
+    .pin_reset_n (pin_reset_n),
     .push      (walk_push),
     .push_data (log_waddr),
     .pop       (walk_pop),
@@ -330,6 +333,7 @@ module ibw_port_commit
   ) u_send_queue (
     .clk       (clk),
     .reset_n   (reset_n),
+    .pin_reset_n (pin_reset_n),
     .push      (send_push),
     .push_data (log_waddr),
     .pop       (send_pop),
@@ -359,7 +363,8 @@ module ibw_port_commit
   assign log_raddr = send_pop ? send_head : walk_head;
 
   ibw_sram_log u_log (
-    .clk   (clk),
+    .clk         (clk),
+    .pin_reset_n (pin_reset_n),
     .read  (log_read),
     .raddr (log_raddr),
     .rdata (log_rdata),
@@ -535,7 +540,8 @@ module ibw_port_commit
     end
   end
 
-  event_room: assert property (@(posedge clk) disable iff (!reset_n) !(event_valid && event_count == (EVENT_DEPTH_BITS+1)'(EVENT_DEPTH) && !event_pop));
-  start_has_entry: assert property (@(posedge clk) disable iff (!reset_n) !(start_valid && entry_busy[held_entry]));
+  // the reset pin holds the checks off until the synchronized reset is known
+  event_room: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n) !(event_valid && event_count == (EVENT_DEPTH_BITS+1)'(EVENT_DEPTH) && !event_pop));
+  start_has_entry: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n) !(start_valid && entry_busy[held_entry]));
 
 endmodule

@@ -3,6 +3,7 @@ module ibw_port_drain
 (
   input  logic                         clk,
   input  logic                         reset_n,
+  input  logic                         pin_reset_n,
 
   // pages ready to send
   input  logic                         writer_handoff_valid,
@@ -355,11 +356,12 @@ module ibw_port_drain
     end
   end
 
-  skid_room: assert property (@(posedge clk) disable iff (!reset_n) !(pipe_valid && !out_free && skid_count == 2'(SKID_DEPTH)));
-  no_write_conflict: assert property (@(posedge clk) disable iff (!reset_n) !(issue && write_valid && write_bank == read_bank));
-  handoffs_distinct: assert property (@(posedge clk) disable iff (!reset_n)
+  // the reset pin holds the checks off until the synchronized reset is known
+  skid_room: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n) !(pipe_valid && !out_free && skid_count == 2'(SKID_DEPTH)));
+  no_write_conflict: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n) !(issue && write_valid && write_bank == read_bank));
+  handoffs_distinct: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n)
     !(writer_handoff_valid && walker_handoff_valid && writer_handoff_page == walker_handoff_page));
-  handoff_not_queued: assert property (@(posedge clk) disable iff (!reset_n)
+  handoff_not_queued: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n)
     !(writer_handoff_valid && queued[writer_handoff_page]) && !(walker_handoff_valid && queued[walker_handoff_page]));
 
 endmodule

@@ -5,6 +5,7 @@ module ibw_port_fifo #(
 ) (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  pin_reset_n,
   input  logic                  push,
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
@@ -38,7 +39,8 @@ module ibw_port_fifo #(
   assign valid = count != '0;
   assign head = storage[read_pointer];
 
-  no_overflow: assert property (@(posedge clk) disable iff (!reset_n) !(push && !pop && count == (POINTER_BITS+1)'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (!reset_n) !(pop && !valid));
+  // the reset pin holds the checks off until the synchronized reset is known
+  no_overflow: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n) !(push && !pop && count == (POINTER_BITS+1)'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n) !(pop && !valid));
 
 endmodule

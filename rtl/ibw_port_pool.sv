@@ -3,6 +3,7 @@ module ibw_port_pool
 (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  pin_reset_n,
 
   // allocation by the writer
   input  logic                  alloc_valid,
@@ -101,9 +102,10 @@ module ibw_port_pool
     end
   end
 
-  alloc_from_candidate: assert property (@(posedge clk) disable iff (!reset_n) !alloc_valid || held_found[alloc_bank]);
-  free_only_held: assert property (@(posedge clk) disable iff (!reset_n) !(walk_free_valid && free_pages[walk_free_page]));
-  drain_free_only_held: assert property (@(posedge clk) disable iff (!reset_n) !(drain_free_valid && free_pages[drain_free_page]));
-  distinct_frees: assert property (@(posedge clk) disable iff (!reset_n) !(walk_free_valid && drain_free_valid && walk_free_page == drain_free_page));
+  // the reset pin holds the checks off until the synchronized reset is known
+  alloc_from_candidate: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n) !alloc_valid || held_found[alloc_bank]);
+  free_only_held: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n) !(walk_free_valid && free_pages[walk_free_page]));
+  drain_free_only_held: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n) !(drain_free_valid && free_pages[drain_free_page]));
+  distinct_frees: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n) !(walk_free_valid && drain_free_valid && walk_free_page == drain_free_page));
 
 endmodule

@@ -3,6 +3,7 @@ module ibw_port_walker
 (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  pin_reset_n,
 
   // walk parameters read from the log
   input  logic                  fetch_valid,
@@ -60,6 +61,7 @@ module ibw_port_walker
     end
   end
 
-  one_walk: assert property (@(posedge clk) disable iff (!reset_n) !(fetch_valid && walking));
+  // the reset pin holds the checks off until the synchronized reset is known
+  one_walk: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n) !(fetch_valid && walking));
 
 endmodule

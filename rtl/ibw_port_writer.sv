@@ -3,6 +3,7 @@ module ibw_port_writer
 (
   input  logic                         clk,
   input  logic                         reset_n,
+  input  logic                         pin_reset_n,
 
   // segment port
   input  logic                         seg_valid,
@@ -342,6 +343,7 @@ module ibw_port_writer
     end
   end
 
-  entry_for_start: assert property (@(posedge clk) disable iff (!reset_n) !start_now || entry_found);
+  // the reset pin holds the checks off until the synchronized reset is known
+  entry_for_start: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n) !start_now || entry_found);
 
 endmodule

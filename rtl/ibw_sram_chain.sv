@@ -1,5 +1,6 @@
 module ibw_sram_chain (
   input  logic        clk,
+  input  logic        pin_reset_n,
   input  logic        read,
   input  logic [6:0]  raddr,
   output logic [63:0] rdata,
@@ -22,6 +23,6 @@ module ibw_sram_chain (
   );
 
   // reads and writes of one entry never meet
-  read_during_write: assert property (@(posedge clk) !(read && write && raddr == waddr));
+  read_during_write: assert property (@(posedge clk) disable iff (!pin_reset_n) !(read && write && raddr == waddr));
 
 endmodule

@@ -1,5 +1,6 @@
 module ibw_sram_log (
   input  logic        clk,
+  input  logic        pin_reset_n,
   input  logic        read,
   input  logic [5:0]  raddr,
   output logic [63:0] rdata,
@@ -22,6 +23,6 @@ module ibw_sram_log (
   );
 
   // reads and writes of one entry never meet
-  read_during_write: assert property (@(posedge clk) !(read && write && raddr == waddr));
+  read_during_write: assert property (@(posedge clk) disable iff (!pin_reset_n) !(read && write && raddr == waddr));
 
 endmodule

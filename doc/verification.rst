@@ -1,0 +1,235 @@
+Verification
+============
+
+The top-level testbench ``ibw_tb`` (``tb/ibw_tb.sv`` with the package
+``tb/ibw_tb_pkg.sv``) instantiates ``ibw_top`` once as ``dut`` and works only
+through its pins. It stands in for every neighbour of the block: the MAC tiles
+that offer segments, the packet processor that sends verdicts, the queue
+manager that takes descriptors and returns credits, the buffer transfer
+engines that take drain beats, and an APB master. A scoreboard built from the
+interface specification predicts every beat, descriptor and register value
+and compares them with what the pins show. Every partition is tested where it
+stands, and port 0 carries the most directed cases.
+
+Each run is chosen by ``+test=NAME`` and seeded by ``+seed=N`` (default 1).
+The clock period is taken from ``+period_ns`` (default 0.889), and ``pclk``
+runs at 10 ns. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and a
+non-zero exit after printing the first 40 errors. A watchdog ends a run that
+reaches its cycle limit.
+
+Bench models
+------------
+
+======================= ====================================================
+Model                   Behaviour
+======================= ====================================================
+MAC tile, per port      Offers the segments of queued packets at a set line
+                        rate (packet bytes plus 20 per packet), interleaving
+                        up to a set number of channels segment by segment, and
+                        holds an offered segment until it is taken. Data are
+                        a hash of the packet and segment numbers, so every
+                        byte is checked.
+Packet processor        Numbers accepted starts per port from 0 and sends at
+                        most one verdict per cycle over all ports. Each
+                        verdict is placed in a free cycle near its wanted
+                        delay and never later than 320 cycles after the
+                        packet's first segment. Directed cases place a
+                        verdict in an exact cycle.
+Queue manager           Holds a set number of slots (16, the ``CREDITS`` reset
+                        value), frees each slot after a short delay and
+                        returns one credit per cycle. A descriptor that
+                        arrives with every slot in use is an error. Tests can
+                        withhold credits.
+Buffer transfer engine  Holds ``drainN_ready`` high, low, or high in a set
+                        share of cycles at random.
+APB master              One access at a time, with a time-out, and the
+                        abandoned access of the APB reset case.
+======================= ====================================================
+
+The packet processor and the queue manager restart with ``rst_n``, as the
+interface specification states.
+
+Checks
+------
+
+The scoreboard applies these rules to every run.
+
+======================= ===================================================
+Rule                    Check
+======================= ===================================================
+Drain                   Every forwarded page is sent exactly once. Each beat
+                        carries the segment's data, bytes, beat index, page
+                        index, tag and channel, beats of a page leave in
+                        order, and the last flag marks the page's last beat.
+Drain                   A beat is held unchanged until it is taken.
+Verdicts                No beat or descriptor of a dropped packet, and no
+                        beat before the forward verdict or before its
+                        segment was accepted.
+Quota drop              A quota-dropped packet sends nothing, and its verdict
+                        is consumed and not stray.
+No-buffer drop          A truncated packet sends no descriptor. If it was
+                        forwarded before the truncation, one abort beat with
+                        its tag and channel, last set and the other fields
+                        zero follows every beat of its handed-over pages.
+Descriptors             One descriptor per forwarded packet, with port, tag,
+                        length, channel and payload, after both its verdict
+                        and its last segment. Descriptors of one port keep
+                        the order in which their packets became ready, for
+                        packets ready more than 12 cycles apart.
+Credits                 No descriptor arrives while every queue manager slot
+                        is in use.
+Registers               Drops per port and per reason, quota drops,
+                        no-buffer drops and stray verdicts, read over APB at
+                        the end of every run, equal the scoreboard's counts.
+Held pages              ``PAGES`` reads 0 for every port at the end of every
+                        run.
+Core reset              ``segN_ready``, ``drainN_valid`` and ``desc_valid``
+                        are low while the logic is in reset, and
+                        ``segN_ready`` stays low in the first two cycles after
+                        ``rst_n`` rises. None of them is unknown after reset.
+Input acceptance        Every packet drains out before the run ends.
+======================= ===================================================
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``. The random run is used twice, with
+``+seed=1`` and ``+seed=2``.
+
+============= ================================================================ ==================
+Run           What the run does                                                Covers
+============= ================================================================ ==================
+workload      All eight ports receive 160- and 161-byte packets at 201 Gb/s     R5, R6, R11, R12
+              with up to three channels interleaved, one packet in eight
+              dropped, verdicts within 320 cycles and a quarter of them
+              before the packet's end. Any local drop fails the run. A quiet
+              phase then sends isolated packets of 32 to 9,216 bytes with
+              verdicts before and after their ends to measure the commit
+              latency.
+core_reset    Traffic on every port with credits in flight, then ``rst_n``      R7, R8, R9,
+              low for 160 cycles at a nonzero tag. A verdict during reset and   Resets
+              one in the first cycle after it are discarded and not counted.
+              An APB access during reset ends with PSLVERR, and the access in
+              the first ``pclk`` cycle after the rise either fails with no
+              effect or is served. Registers read their reset values and
+              traffic restarts with tags from 0.
+apb_reset     Traffic on every port while ``presetn`` falls in the wait states  Resets
+              of a write and later of a read. The access in the first ``pclk``
+              cycle after each rise is served. The abandoned write lands or
+              not, and no other register changes.
+registers     Reset values of every register, PSLVERR for unmapped and          Registers,
+              misaligned addresses and for writes to read-only registers,       Credits,
+              bits 7:0 of ``QUOTA`` and ``CREDITS``. Three credits allow        Quota drop,
+              exactly three descriptors. Quota 0 drops every start, a start is  Verdicts
+              dropped exactly at the quota, and a quota of 255 acts as 128.
+              Stray verdicts for an unused tag, a decided packet, an open
+              decided packet and the wrong port, and drop verdicts of every
+              reason.
+same_cycle    On ports 0 and 6, forward and drop verdicts from three cycles     R3, R4, Rules
+              before to three after a packet's ending segment, page-closing     where requests
+              segment and first segment of a new page, and in the cycle of a    meet
+              one-segment packet. Back-to-back packets of one channel. Two
+              packets of one port, and of two ports, ready to send in the
+              same cycle.
+log_full      Credits withheld for 400 cycles while single-page packets are     R1, R4, second
+              forwarded on port 0 until the log fills. Then a 1,518-byte        round case 3
+              packet is kept open among short packets on the other channels
+              while the log fills. Every start gets its verdict and
+              everything drains when credits return.
+drain_stall   A hundred forwarded single-page packets are held by a stalled     R2, second
+              drain, so that log entries are reused (``PAGES`` reads 100).      round cases 2
+              Short packets commit while the walker hands over a 9,216-byte     and 5
+              packet. A forward and a drop arrive for open packets while the
+              walker is busy.
+long_packet   9,216-byte packets with early and late verdicts, and 9,217-byte   R5, R10, second
+              packets forwarded before and after the truncation. Port 3 runs    round case 4
+              out of pages after the cut-through of a forwarded packet began,
+              with 124 pages held by the stalled drain.
+interleave    Every channel of ports 0 and 4 carries 1,518-byte packets at      R11, second
+              201 Gb/s with no local drop. A 9,216-byte packet stays open on    round case 1
+              channel 0 of ports 0 and 3 while the tags wrap under short
+              packets on the other channels.
+random        Random lengths of 1 to 2,000 bytes on every port, a quarter       all rules above
+              dropped, drain backpressure, random verdict timing and stray
+              verdicts.
+============= ================================================================ ==================
+
+R13 and R14 concern the clock tree and cell counts and are not covered by
+simulation.
+
+Figures
+-------
+
+The workload run prints two figures.
+
+``FIGURE port_gbps X`` is the lowest per-port accepted line rate. For each
+port it counts the bytes of every segment accepted in a window of 6,000 cycles
+after 500 cycles of warm-up, adds 20 bytes for every start among them, and
+divides by the window's length at the bench's clock period. The offered rate
+is 201 Gb/s, and the MAC tile model can catch up on at most 104 bytes, two full
+segments with their overhead, after cycles with ``segN_ready`` low. The requirement is 200 Gb/s.
+
+``FIGURE commit_latency_cycles N`` is the longest latency of the quiet phase,
+counted from the later of the verdict at ``verdict_data`` and the last
+segment at ``segN_data`` to ``desc_valid``. Only one packet is in flight, the
+queue manager has credit, and no other port has a descriptor waiting. The
+requirement is 12 cycles.
+
+The run also prints, for each port, the cycles in which ``segN_ready`` was low
+with a segment offered, and the cycles in which the drain was idle with
+``drainN_ready`` high while a forwarded page had been fully written and its
+verdict given more than 16 cycles before. These observations do not depend on
+the bank of a page, which the pins do not show.
+
+Every run prints ``FIGURE cycles N``, its length in clock cycles.
+
+Trace
+-----
+
+With ``+trace`` every run prints one line per event for the reference model.
+The cycle is the number of the rising ``clk`` edge, counted from 0 at time 0,
+at which the event is sampled. Numbers are decimal unless stated.
+
+=============================================================================================== ==================================
+Line                                                                                            Event
+=============================================================================================== ==================================
+``T <cycle> SEG <port> <start> <end> <channel> <bytes> <data, 64 hex>``                         segment transfer
+``T <cycle> VERDICT <port> <tag> <drop> <reason> <payload, 8 hex>``                             verdict at the pins
+``T <cycle> DRAIN <port> <tag> <channel> <page> <beat> <last> <bytes> <abort> <data, 64 hex>``  drain transfer
+``T <cycle> DESC <port> <tag> <length> <channel> <payload, 8 hex>``                              descriptor
+``T <cycle> RESET <value>``                                                                     ``rst_n`` sampled low (1) or high
+                                                                                                (0) for the first time
+``T <cycle> COUNTERS <port> <verdict drops> <quota drops> <no-buffer drops> <stray>``           counters read at the end of a run
+=============================================================================================== ==================================
+
+Verdicts are printed also while the core is in reset. A verdict in the same
+cycle as ``RESET 0`` is the one in the first cycle after the rise.
+
+Readings of the specification
+-----------------------------
+
+Where the interface specification leaves a choice, the bench accepts every
+outcome that it allows.
+
+- No delay is given for the logic to enter reset, so outputs are judged from
+  six cycles after ``rst_n`` falls. Beats and descriptors in those six
+  cycles are ignored.
+- A packet truncated at a page boundary may or may not send its last full
+  page before the abort beat, because the specification does not say whether
+  that page closed. Pages before it must be sent, and a partial page never
+  is.
+- ``CREDITS`` is read only when every credit has returned, since during
+  traffic it may give the live count.
+- An APB access in the first ``pclk`` cycle after ``rst_n`` rises may end
+  with PSLVERR and no effect, or be served. Accesses started five or more
+  ``pclk`` cycles after the rise must be served.
+- A verdict in the same cycle as a packet's start segment acts on that
+  packet.
+- The drain data are compared over all 32 bytes, as written.
+
+Running
+-------
+
+``make bench`` builds the bench in Verilator and runs every run from the
+project root, printing each run's time. ``make bench-poppy`` runs the same
+runs in the four-state simulator. Logs are kept under ``build/bench``.
