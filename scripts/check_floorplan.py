@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed ibw_port DEF and the flow's settings to the floorplan and scan targets."""
+"""Holds a placed ibw_port or ibw_top DEF and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import re
@@ -17,6 +17,18 @@ UTILIZATION_GROWTH = 0.06
 TOP_LAYER = "M5"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SCAN_ENABLE_FANOUT = 32
+
+# top level: two rows of four partitions around the spine strip, routed to M7
+PARTITIONS = 8
+TOP_FIRST_CHAIN = 32
+TOP_ROUTING_LAYER = "M7"
+OUTLINE_RATIO = 2.2
+OUTLINE_TOLERANCE = 0.05
+MAX_CHANNEL = 12.0
+GRID_X = 0.432
+GRID_Y = 0.54
+PARTITION_PIN_LAYER = "M5"
+SIDE_PIN_LAYER = "M4"
 
 
 class CheckError(Exception):
@@ -51,14 +63,21 @@ def read_lefs(paths):
             if not size or not kind:
                 raise CheckError(f"{path}: macro {match.group(1)} has no SIZE or CLASS")
             pins = {}
-            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.S | re.M):
+            shapes = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
                 pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+                rect = re.search(r"LAYER\s+(\S+)\s*;\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))
+                if rect:
+                    x0, y0, x1, y1 = (float(value) for value in rect.groups()[1:])
+                    shapes[pin.group(1)] = (rect.group(1), (x0 + x1) / 2, (y0 + y1) / 2)
             masters[match.group(1)] = {
                 "width": float(size.group(1)),
                 "height": float(size.group(2)),
                 "class": kind.group(1),
                 "pins": pins,
+                "shapes": shapes,
+                "layers": set(re.findall(r"^\s*LAYER\s+(\S+)\s*;", body, re.M)),
             }
     if not masters:
         raise CheckError("no cells in the LEF files")
@@ -141,6 +160,8 @@ class Checker:
         self.settings = settings
         self.failures = []
         self.passes = []
+        self.chains = list(range(CHAINS))
+        self.top_layer = TOP_LAYER
 
     def expect(self, condition, message):
         (self.passes if condition else self.failures).append(message)
@@ -271,10 +292,10 @@ class Checker:
 
     def check_layers(self):
         top = self.settings.get("MAX_ROUTING_LAYER")
-        self.expect(top == TOP_LAYER, f"MAX_ROUTING_LAYER {top}, wanted {TOP_LAYER}")
-        above = {layer for layer in self.design["special_layers"] if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(TOP_LAYER)}
-        self.expect(not above, f"no supply wire above {TOP_LAYER} ({sorted(above)})")
-        self.expect(TOP_LAYER in self.design["special_layers"], f"supply straps on {TOP_LAYER}")
+        self.expect(top == self.top_layer, f"MAX_ROUTING_LAYER {top}, wanted {self.top_layer}")
+        above = {layer for layer in self.design["special_layers"] if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(self.top_layer)}
+        self.expect(not above, f"no supply wire above {self.top_layer} ({sorted(above)})")
+        self.expect(self.top_layer in self.design["special_layers"], f"supply straps on {self.top_layer}")
 
     def driver_and_loads(self, net):
         driver = None
@@ -343,7 +364,7 @@ class Checker:
         self.expect(not plain, f"every flop is a scan flop ({len(plain)} plain, first {plain[:3]})")
         seen = set()
         chains = []
-        for index in range(CHAINS):
+        for index in self.chains:
             start = f"scan_in[{index}]"
             if start not in self.design["pins"] or f"scan_out[{index}]" not in self.design["pins"]:
                 self.failures.append(f"chain {index}: no scan_in or scan_out port")
@@ -386,6 +407,134 @@ class Checker:
         self.expect(0 < widest <= SCAN_ENABLE_FANOUT, f"scan enable through a buffer tree (widest leaf {widest} flops)")
 
 
+class TopChecker(Checker):
+    """Holds a placed ibw_top to its outline, partition grid, pin sides and layers."""
+
+    def __init__(self, design, masters, settings):
+        super().__init__(design, masters, settings)
+        self.chains = list(range(TOP_FIRST_CHAIN, TOP_FIRST_CHAIN + CHAINS))
+        self.top_layer = TOP_ROUTING_LAYER
+
+    def check_outline(self):
+        die = self.number("DIE_AREA")
+        self.expect(all(abs(a - b) < 0.002 for a, b in zip(die, self.design["die"])),
+                    f"die {self.design['die']} is the settings' {die}")
+        width, height = die[2] - die[0], die[3] - die[1]
+        ratio = width / height
+        self.expect(abs(ratio - OUTLINE_RATIO) <= OUTLINE_TOLERANCE,
+                    f"outline {width:.3f} x {height:.3f} um, ratio {ratio:.3f} within {OUTLINE_TOLERANCE} of {OUTLINE_RATIO}")
+
+    def partitions(self):
+        found = {}
+        for name, component in self.design["components"].items():
+            match = re.match(r"^u_port(\d+)$", name)
+            if match and self.masters.get(component["master"], {}).get("class") == "BLOCK":
+                found[int(match.group(1))] = name
+        if sorted(found) != list(range(PARTITIONS)):
+            raise CheckError(f"partitions {sorted(found)}, wanted u_port0 to u_port{PARTITIONS - 1}")
+        return found
+
+    def check_partitions(self):
+        die = self.design["die"]
+        origin_x, origin_y = self.number("PARTITION_ORIGIN")
+        strip = self.number("SPINE_STRIP")
+        boxes = {}
+        for port, name in self.partitions().items():
+            component = self.design["components"][name]
+            north = port >= PARTITIONS // 2
+            wanted = "FS" if north else "N"
+            self.expect(component["orient"] == wanted, f"{name} is {component['orient']}, wanted {wanted} (MX in the north row)")
+            boxes[port] = self.box(name)
+            x0, y0, x1, y1 = boxes[port]
+            on_grid = abs(x0 / GRID_X - round(x0 / GRID_X)) < 1e-3 and abs(y0 / GRID_Y - round(y0 / GRID_Y)) < 1e-3
+            self.expect(on_grid, f"{name} at ({x0:.3f}, {y0:.3f}) on the {GRID_X} x {GRID_Y} um grid")
+            edge_gap = die[3] - y1 if north else y0 - die[1]
+            self.expect(abs(edge_gap - origin_y) < 0.001, f"{name} {edge_gap:.3f} um from its die edge, wanted {origin_y}")
+
+        columns = PARTITIONS // 2
+        for row in (range(columns), range(columns, PARTITIONS)):
+            ports = list(row)
+            lefts = [boxes[port][0] for port in ports]
+            self.expect(lefts == sorted(lefts), f"ports {ports[0]} to {ports[-1]} west to east")
+            self.expect(abs(lefts[0] - die[0] - origin_x) < 0.001 and abs(die[2] - boxes[ports[-1]][2] - origin_x) < 0.001,
+                        f"row of ports {ports[0]} to {ports[-1]} {origin_x} um from the west and east edges")
+            for west, east in zip(ports, ports[1:]):
+                gap = boxes[east][0] - boxes[west][2]
+                self.expect(0 < gap <= MAX_CHANNEL, f"channel of {gap:.3f} um between ports {west} and {east}, at most {MAX_CHANNEL}")
+        for south in range(columns):
+            north = south + columns
+            self.expect(abs(boxes[south][0] - boxes[north][0]) < 0.001, f"ports {south} and {north} in one column")
+            self.expect(abs(boxes[south][3] - strip[0]) < 0.001 and abs(boxes[north][1] - strip[1]) < 0.001,
+                        f"spine strip {strip[0]} to {strip[1]} um between ports {south} and {north}")
+
+        # spine cells in the strip, clear of the partitions
+        halo = self.number("MACRO_ROWS_HALO_Y")[0]
+        outside = []
+        for name, component in self.design["components"].items():
+            if self.masters[component["master"]]["class"] != "CORE":
+                continue
+            x0, y0, x1, y1 = self.box(name)
+            if y0 < strip[0] + halo - 0.001 or y1 > strip[1] - halo + 0.001:
+                outside.append(name)
+        self.expect(not outside, f"every cell in the spine strip, {halo} um clear of the partitions ({len(outside)} out, first {outside[:3]})")
+
+    def check_pins(self):
+        die = self.design["die"]
+        strip = self.number("SPINE_STRIP")
+        origin_x, origin_y = self.number("PARTITION_ORIGIN")
+        owner = {}
+        for net, connections in self.design["nets"].items():
+            for inst, pin in connections:
+                if inst != "PIN" and re.match(r"^u_port\d+$", inst):
+                    owner.setdefault(net, (inst, pin))
+        wrong = []
+        counts = {"partition": 0, "east": 0, "west": 0}
+        for name, pin in self.design["pins"].items():
+            if pin["use"] in ("POWER", "GROUND"):
+                if pin["layer"] != self.top_layer:
+                    wrong.append(f"supply {name} on {pin['layer']}")
+                continue
+            if pin["x"] is None or pin["layer"] is None:
+                wrong.append(f"{name} unplaced")
+                continue
+            port = re.match(r"^(?:seg|drain)(\d+)_", name)
+            if port:
+                counts["partition"] += 1
+                number = int(port.group(1))
+                edge_y = die[3] if number >= PARTITIONS // 2 else die[1]
+                if abs(pin["y"] - edge_y) > 1.0 or pin["layer"] != PARTITION_PIN_LAYER:
+                    wrong.append(f"{name} off its edge or not on {PARTITION_PIN_LAYER}")
+                    continue
+                target = owner.get(pin["net"])
+                if target is None or target[0] != f"u_port{number}":
+                    wrong.append(f"{name} does not reach u_port{number}")
+                    continue
+                component = self.design["components"][target[0]]
+                shape = self.masters[component["master"]]["shapes"].get(target[1])
+                if shape is None or abs(component["x"] + shape[1] - pin["x"]) > 0.001:
+                    wrong.append(f"{name} not over {target[0]}/{target[1]}")
+                continue
+            if name == "clk":
+                if not (pin["x"] <= die[0] + origin_x and pin["y"] <= die[1] + origin_y):
+                    wrong.append(f"clk at ({pin['x']}, {pin['y']}) outside the southwest corner")
+                continue
+            side = "east" if re.match(r"^(verdict|desc)_", name) else "west"
+            edge_x = die[2] if side == "east" else die[0]
+            counts[side] += 1
+            if abs(pin["x"] - edge_x) > 1.0 or not strip[0] <= pin["y"] <= strip[1] or pin["layer"] != SIDE_PIN_LAYER:
+                wrong.append(f"{name} off the {side} edge beside the spine strip or not on {SIDE_PIN_LAYER}")
+        self.expect(not wrong, f"every pin on its side and layer ({counts}, {len(wrong)} wrong, first {wrong[:3]})")
+
+    def check_layers(self):
+        super().check_layers()
+        for master in {component["master"] for component in self.design["components"].values()}:
+            if self.masters[master]["class"] != "BLOCK":
+                continue
+            used = {layer for layer in self.masters[master]["layers"] if layer in LAYERS}
+            above = sorted(layer for layer in used if LAYERS.index(layer) > LAYERS.index(TOP_LAYER))
+            self.expect(not above, f"{master} uses no layer above {TOP_LAYER} ({above})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -393,15 +542,21 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--level", choices=["partition", "top"], default="partition")
     args = parser.parse_args()
 
     try:
         settings = read_settings([args.config, args.floorplan])
         masters = read_lefs(args.lef)
         design = read_def(args.def_file)
-        checker = Checker(design, masters, settings)
-        checker.check_outline()
-        checker.check_macros()
+        if args.level == "top":
+            checker = TopChecker(design, masters, settings)
+            checker.check_outline()
+            checker.check_partitions()
+        else:
+            checker = Checker(design, masters, settings)
+            checker.check_outline()
+            checker.check_macros()
         checker.check_pins()
         checker.check_layers()
         checker.check_scan()

@@ -1,0 +1,64 @@
+FLOW_SETTINGS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = ibw_top
+export DESIGN_NICKNAME = ibw_top
+export PLATFORM = asap7
+
+# libraries, slow corner first; the partition's views come from the make
+# include, so that the placed abstract and the routed views can be swapped
+export ASAP7_USE_VT ?= RVT
+export CORNER = WC
+export CORNERS = slow fast
+IBW_PORT_VIEWS ?= $(FLOW_SETTINGS)/../build/ibw_top/abstract
+export ADDITIONAL_LEFS = $(IBW_PORT_VIEWS)/ibw_port.lef
+export ADDITIONAL_LIBS = $(IBW_PORT_VIEWS)/ibw_port_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(IBW_PORT_VIEWS)/ibw_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(IBW_PORT_VIEWS)/ibw_port_fast.lib
+
+# floorplan
+FLOORPLAN_SETTINGS ?= $(FLOW_SETTINGS)/ibw_top/floorplan.mk
+include $(FLOORPLAN_SETTINGS)
+export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)/scripts/top_macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS)/scripts/top_pins.tcl
+
+# rows only in the spine strip: the row halo beside a partition is wider than
+# half a channel and than a margin, so no row is left between partitions
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 6
+export MACRO_ROWS_HALO_Y = 2
+
+# power grid
+export PDN_TCL = $(FLOW_SETTINGS)/scripts/top_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/scripts/top_global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_SETTINGS)/scripts/top_resize.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 32
+
+# clock tree, an H-tree on M6 and M7 with the tool's trees under the spine
+# taps; the tree's own buffers are the only SLVT cells, which the flow's
+# repairs may not use
+export HTREE_BUFFER = BUFx12f_ASAP7_75t_SL
+export HTREE_TRUNK_SEGMENT = 160
+export HTREE_LINE_OFFSET = 2.16
+export HTREE_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+export HTREE_SPINE_DELAY_STAGES = 4
+
+# the tool builds only the spine's trees under the two taps and the apb
+# clock's tree; given no list, it would buffer the H-tree again
+export CTS_ARGS = -clk_nets {spine_clock_west spine_clock_east pclk}
+
+# port budgets follow the built tree, so repair waits until the constraints
+# are read again with the tree in place
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# routing, M7 and below
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
