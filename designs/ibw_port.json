@@ -58,6 +58,7 @@
       "+test=drain_stall",
       "+test=long_packet",
       "+test=interleave",
+      "+test=truncation",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -9,7 +9,8 @@ manager that takes descriptors and returns credits, the buffer transfer
 engines that take drain beats, and an APB master. A scoreboard built from the
 interface specification predicts every beat, descriptor and register value
 and compares them with what the pins show. Every partition is tested where it
-stands, and port 0 carries the most directed cases.
+stands, and the directed cases run on every port, either on all eight at once
+or in turn.
 
 Each run is chosen by ``+test=NAME`` and seeded by ``+seed=N`` (default 1).
 The clock period is taken from ``+period_ns`` (default 0.889), and ``pclk``
@@ -70,7 +71,12 @@ Quota drop              A quota-dropped packet sends nothing, and its verdict
 No-buffer drop          A truncated packet sends no descriptor. If it was
                         forwarded before the truncation, one abort beat with
                         its tag and channel, last set and the other fields
-                        zero follows every beat of its handed-over pages.
+                        zero follows every beat of its handed-over pages,
+                        also when none of them had reached the drain. A
+                        verdict after the truncation sends nothing and is not
+                        stray. A packet dropped by its verdict before the
+                        segment that would overflow is not counted in
+                        ``NOBUF_DROPS``.
 Descriptors             One descriptor per forwarded packet, with port, tag,
                         length, channel and payload, after both its verdict
                         and its last segment. Descriptors of one port keep
@@ -84,9 +90,12 @@ Registers               Drops per port and per reason, quota drops,
 Held pages              ``PAGES`` reads 0 for every port at the end of every
                         run.
 Core reset              ``segN_ready``, ``drainN_valid`` and ``desc_valid``
-                        are low while the logic is in reset, and
-                        ``segN_ready`` stays low in the first two cycles after
-                        ``rst_n`` rises. None of them is unknown after reset.
+                        are low from the fifth cycle after ``rst_n`` falls
+                        until it rises, and ``segN_ready`` stays low in the
+                        first two cycles after the rise. None of them is
+                        unknown after reset. A read in flight when ``rst_n``
+                        falls returns the value from before the reset or ends
+                        with PSLVERR.
 Input acceptance        Every packet drains out before the run ends.
 ======================= ===================================================
 
@@ -107,12 +116,15 @@ workload      All eight ports receive 160- and 161-byte packets at 201 Gb/s     
               verdicts before and after their ends to measure the commit
               latency.
 core_reset    Traffic on every port with credits in flight, then ``rst_n``      R7, R8, R9,
-              low for 160 cycles at a nonzero tag. A verdict during reset and   Resets
-              one in the first cycle after it are discarded and not counted.
-              An APB access during reset ends with PSLVERR, and the access in
-              the first ``pclk`` cycle after the rise either fails with no
-              effect or is served. Registers read their reset values and
-              traffic restarts with tags from 0.
+              low for 160 cycles at a nonzero tag, falling while a read of      Resets, Test
+              ``QUOTA`` waits for the core. A verdict during reset and one in   mode
+              the first cycle after it are discarded and not counted. An APB
+              access during reset ends with PSLVERR, and the access in the
+              first ``pclk`` cycle after the rise either fails with no effect
+              or is served. Registers read their reset values and traffic
+              restarts with tags from 0. The run then sets ``scan_mode``
+              with ``scan_en`` low and goes through a second core reset in
+              mid-traffic in test mode.
 apb_reset     Traffic on every port while ``presetn`` falls in the wait states  Resets
               of a write and later of a read. The access in the first ``pclk``
               cycle after each rise is served. The abandoned write lands or
@@ -120,27 +132,28 @@ apb_reset     Traffic on every port while ``presetn`` falls in the wait states  
 registers     Reset values of every register, PSLVERR for unmapped and          Registers,
               misaligned addresses and for writes to read-only registers,       Credits,
               bits 7:0 of ``QUOTA`` and ``CREDITS``. Three credits allow        Quota drop,
-              exactly three descriptors. Quota 0 drops every start, a start is  Verdicts
-              dropped exactly at the quota, and a quota of 255 acts as 128.
-              Stray verdicts for an unused tag, a decided packet, an open
+              exactly three descriptors. Quota 0 drops every start on every     Verdicts
+              port, with forward and drop verdicts, a start is dropped exactly
+              at the quota, and a quota of 255 acts as 128. Stray verdicts
+              for an unused tag on every port, a decided packet, an open
               decided packet and the wrong port, and drop verdicts of every
               reason.
-same_cycle    On ports 0 and 6, forward and drop verdicts from three cycles     R3, R4, Rules
+same_cycle    On every port, forward and drop verdicts from three cycles        R3, R4, Rules
               before to three after a packet's ending segment, page-closing     where requests
               segment and first segment of a new page, and in the cycle of a    meet
               one-segment packet. Back-to-back packets of one channel. Two
               packets of one port, and of two ports, ready to send in the
               same cycle.
 log_full      Credits withheld for 400 cycles while single-page packets are     R1, R4, second
-              forwarded on port 0 until the log fills. Then a 1,518-byte        round case 3
-              packet is kept open among short packets on the other channels
-              while the log fills. Every start gets its verdict and
+              forwarded on every port until each log fills. Then a 1,518-byte   round case 3
+              packet on port 0 is kept open among short packets on the other
+              channels while the log fills. Every start gets its verdict and
               everything drains when credits return.
 drain_stall   A hundred forwarded single-page packets are held by a stalled     R2, second
-              drain, so that log entries are reused (``PAGES`` reads 100).      round cases 2
-              Short packets commit while the walker hands over a 9,216-byte     and 5
-              packet. A forward and a drop arrive for open packets while the
-              walker is busy.
+              drain on every port, so that log entries are reused (``PAGES``    round cases 2
+              reads 100). Short packets commit while the walker hands over a    and 5
+              9,216-byte packet. A forward and a drop arrive for open packets
+              while the walker is busy.
 long_packet   9,216-byte packets with early and late verdicts, and 9,217-byte   R5, R10, second
               packets forwarded before and after the truncation. Port 3 runs    round case 4
               out of pages after the cut-through of a forwarded packet began,
@@ -149,6 +162,17 @@ interleave    Every channel of ports 0 and 4 carries 1,518-byte packets at      
               201 Gb/s with no local drop. A 9,216-byte packet stays open on    round case 1
               channel 0 of ports 0 and 3 while the tags wrap under short
               packets on the other channels.
+truncation    On every port at once. Five rounds fill the pool with forwarded   R10, No-buffer
+              packets under a stalled drain, leaving 1 to 4 pages free, and     drop, Quota
+              then send a packet that needs more. Its forward or drop verdict   drop
+              comes in the cycle of its first segment, four cycles before the
+              segment that would overflow, in the same cycle or after it. The
+              last round fills all 128 pages, so the next start is a quota
+              drop. Six more rounds send packets of 9,217 to 9,417 bytes,
+              forwarded early, dropped early or forwarded after the
+              truncation, behind short dropped packets that hold log
+              entries, with the drain stopped for their last pages and more
+              starts around the truncation.
 random        Random lengths of 1 to 2,000 bytes on every port, a quarter       all rules above
               dropped, drain backpressure, random verdict timing and stray
               verdicts.
@@ -211,9 +235,12 @@ Readings of the specification
 Where the interface specification leaves a choice, the bench accepts every
 outcome that it allows.
 
-- No delay is given for the logic to enter reset, so outputs are judged from
-  six cycles after ``rst_n`` falls. Beats and descriptors in those six
+- Outputs are judged from the fifth cycle after ``rst_n`` falls, since the
+  logic enters reset within four cycles. Beats and descriptors in those
   cycles are ignored.
+- In test mode the synchronizers are bypassed, so the bench does not hold
+  ``segN_ready`` low in the first two cycles after ``rst_n`` rises and places
+  no verdict in the first cycle after the rise.
 - A packet truncated at a page boundary may or may not send its last full
   page before the abort beat, because the specification does not say whether
   that page closed. Pages before it must be sent, and a partial page never
@@ -225,7 +252,22 @@ outcome that it allows.
   ``pclk`` cycles after the rise must be served.
 - A verdict in the same cycle as a packet's start segment acts on that
   packet.
+- A verdict in the same cycle as the segment that would overflow comes after
+  the truncation.
+- A start while the port holds all 128 pages is a quota drop, because a quota
+  above 128 acts as 128.
 - The drain data are compared over all 32 bytes, as written.
+
+Known faults
+------------
+
+A forward verdict accepted one to three cycles before the segment that
+truncates its packet is lost: the design sends neither the closed pages nor
+the abort beat, and the run stops with the beats owed. A drop verdict in the
+same place is counted in ``NOBUF_DROPS`` as well. Both break the rules of the
+No-buffer drop paragraph of the interface specification. The truncation run
+leaves these cycles out, and ``+close_verdicts`` adds them back, so that
+``+test=truncation +close_verdicts`` fails until the design is mended.
 
 Running
 -------

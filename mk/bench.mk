@@ -11,7 +11,7 @@ BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 
 # one name per run, mapped to its plusargs
 BENCH_RUNS ?= workload core_reset apb_reset registers same_cycle log_full drain_stall long_packet \
-              interleave random_1 random_2
+              interleave truncation random_1 random_2
 
 BENCH_BINARY := $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
 

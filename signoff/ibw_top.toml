@@ -133,3 +133,9 @@ input_ns = [0.0, 4.0]
 name = "presetn"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
+
+# the writer sends only three of the four event codes
+[[coverage.exclude]]
+module = "ibw_port_commit"
+text = ["default: begin"]
+reason = "the writer sends only the end, forwarded end and truncation event codes, so the fourth code of the two-bit kind never reaches the log write"

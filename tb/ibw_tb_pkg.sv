@@ -13,9 +13,8 @@ package ibw_tb_pkg;
   // segments with their overhead
   localparam real MAX_CATCH_UP = 104.0;
 
-  // the specification gives no delay for entering reset, so outputs are
-  // judged from this many cycles after rst_n falls
-  localparam int RESET_ENTRY_CYCLES = 6;
+  // the logic enters reset within this many cycles of rst_n falling
+  localparam int RESET_ENTRY_CYCLES = 4;
 
   // packet fates planned by a test
   localparam int FATE_NORMAL = 0;
