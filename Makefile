@@ -13,6 +13,7 @@ help:
 	@echo "make ci          the checks that run at every landing"
 	@echo "make bench       every testbench run on the RTL"
 	@echo "make model       the protocol models (outside CI)"
+	@echo "make checks      scan shift, four-state after reset and cell mix checks"
 	@echo "make place-ibw_port, place-ibw_top   layout through placement"
 
 # continuous integration
@@ -33,4 +34,4 @@ ci-early: $(PORT_RESULTS)/3_place.def $(IBW_TOP_SYNTH)/ibw_top.v
 	$(SIGNOFF) run signoff/ibw_port.toml --early $(PORT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ci_port_early
 	$(SIGNOFF) run signoff/ibw_top.toml --early $(IBW_TOP_SYNTH)/ibw_top.v --out $(SIGNOFF_OUT)/ci_top_early
 
-ci-checks: model-check
+ci-checks: model-check checks checks-bad

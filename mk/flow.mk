@@ -106,3 +106,61 @@ check-floorplan-ibw_port-bad: $(PORT_RESULTS)/3_place.def
 	  $< > $(PORT_RESULTS)/3_place_bad.def
 	! cmp -s $< $(PORT_RESULTS)/3_place_bad.def
 	! $(CHECK_FLOORPLAN) $(PORT_RESULTS)/3_place_bad.def
+
+# from the clock tree on the delay cells (HB*) are free for hold repair; the
+# platform's list bars them with every other cell of the xp drives
+BACKEND_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+BACKEND_THREADS ?= 4
+
+PORT_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/ibw_port/config.mk) \
+  FLOORPLAN_SETTINGS=$(abspath $(PORT_FLOORPLAN)) \
+  WORK_HOME=$(abspath $(PORT_WORK)) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(BACKEND_THREADS) \
+  DONT_USE_CELLS='$(BACKEND_DONT_USE)' \
+  ASAP7_USE_VT='$(PORT_VT)'
+
+PORT_VIEWS ?= build/ibw_port/views
+PORT_CORNERS = slow typical fast
+
+.PHONY: cts-ibw_port grt-ibw_port route-ibw_port final-ibw_port gds-ibw_port views-ibw_port
+
+$(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb $(PORT_SCRIPTS)/port_cts_pre.tcl $(PORT_SCRIPTS)/port_cts_post.tcl \
+  constraints/ibw_port.sdc
+	$(PORT_BACKEND) do-4_1_cts do-4_cts
+
+$(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_cts.odb $(PORT_SCRIPTS)/port_route.tcl
+	$(PORT_BACKEND) do-5_1_grt
+
+$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb
+	$(PORT_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(PORT_RESULTS)/6_final.def: $(PORT_RESULTS)/5_route.odb $(PORT_SCRIPTS)/port_final_report.tcl
+	$(PORT_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cat $(PORT_REPORTS)/6_final_summary.txt
+
+$(PORT_RESULTS)/6_final.gds: $(PORT_RESULTS)/6_final.def
+	$(PORT_BACKEND) do-gds
+
+# one session for each corner with only its libraries loaded, from the
+# constraints without the driving cells, which the models would count into
+# every arc
+$(PORT_VIEWS)/ibw_port.sdc: constraints/ibw_port.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(PORT_VIEWS)/ibw_port_%.lib: $(PORT_RESULTS)/6_final.def $(PORT_VIEWS)/ibw_port.sdc $(PORT_SCRIPTS)/port_views.tcl
+	$(PORT_BACKEND) run RUN_SCRIPT=$(abspath $(PORT_SCRIPTS)/port_views.tcl) RUN_LOG_NAME_STEM=7_views_$* \
+	  CORNERS=$* VIEW_SDC=$(abspath $(PORT_VIEWS)/ibw_port.sdc) VIEW_DIR=$(abspath $(PORT_VIEWS))
+
+$(PORT_VIEWS)/ibw_port.lef: $(PORT_VIEWS)/ibw_port_slow.lib
+
+cts-ibw_port: $(PORT_RESULTS)/4_cts.odb
+grt-ibw_port: $(PORT_RESULTS)/5_1_grt.odb
+route-ibw_port: $(PORT_RESULTS)/5_route.odb
+final-ibw_port: $(PORT_RESULTS)/6_final.def
+gds-ibw_port: $(PORT_RESULTS)/6_final.gds
+views-ibw_port: $(foreach corner,$(PORT_CORNERS),$(PORT_VIEWS)/ibw_port_$(corner).lib) $(PORT_VIEWS)/ibw_port.lef

@@ -39,11 +39,11 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "core reset pin, taken through the partition's own two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizer, and the tester drives rst_n in step with the shift clock"
+# the length is formed from the byte count minus one in five bits
+[[allow]]
+what = "unread_input"
+names = ["seg_bytes[5]"]
+reason = "a segment carries 1 to 32 bytes and the design keeps the count as bytes minus one in five bits, so bit 5, set only for 32, carries nothing more"
 
 # partition budgets, derived from the top's in the budget document
 [[timing.port]]

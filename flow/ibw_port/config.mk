@@ -43,3 +43,22 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+
+# clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL = $(FLOW_SETTINGS)/scripts/port_cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SETTINGS)/scripts/port_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PORT_CONSTRAINTS = $(abspath $(FLOW_SETTINGS)/../constraints/ibw_port.sdc)
+
+# repair margins in ps; the hold margin covers the difference between the
+# partition timed alone and timed flat in the top
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/scripts/port_route.tcl
+
+# finishing and views
+export POST_FINAL_REPORT_TCL = $(FLOW_SETTINGS)/scripts/port_final_report.tcl
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

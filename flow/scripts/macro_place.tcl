@@ -63,7 +63,9 @@ foreach inst $pages numbers $indexes {
   } else {
     set pair_left [expr {$core_right - 2 * $page_width - $channel}]
   }
-  set y [expr {$upper_row - (1 - $slice / 2) * $page_height}]
+  # four M4 tracks between the rows: abutting rows put the upper row's first
+  # read pin 0.048 um from the macro below, against 0.072 um of M4 spacing
+  set y [expr {$upper_row - (1 - $slice / 2) * ($page_height + 4 * $pin_pitch / double($dbu))}]
   if {$bank == 0} {
     place_macro -macro_name [$inst getName] -location [list $pair_left $y] -orientation MY
   } else {

@@ -1,0 +1,167 @@
+Partition clock tree, routing and views
+=======================================
+
+The placed ``ibw_port`` partition (see the floorplan document) is taken
+through clock tree synthesis, global and detailed routing, filler insertion
+and the GDS merge, and its abstract and timing views are written for the
+top level. The flow runs the stock stages with the settings in
+``flow/ibw_port/config.mk`` and the hooks ``flow/scripts/port_*.tcl``.
+Every stage is timed at the slow and the fast corner together.
+
+Clock tree
+----------
+
+The tree is built from the ``clk`` pin in the middle of the spine edge to
+the 4,927 scan flops. Its cells are ``BUFx4``, ``BUFx8`` and ``BUFx12`` of
+the RVT flavour. It is routed on M4 and M5, and its wires are estimated with
+the resistance and capacitance of M5 in place of the platform's figure for
+clock wires.
+
+The ten memories are taken off ``clk`` before the tree is built. With them
+among the sinks, a trial tree was about 20 ps slower to every register.
+Once the register tree stands, each memory gets a ``BUFx12`` just outside
+its halo, beside its clock pin, fed from the net that feeds the nearest leaf
+buffer. No register lies over a macro, so a memory's pin can be 59 um from
+the nearest leaf, and the memories are clocked up to 44 ps after the
+registers' mean arrival at SS. Feeding them nearer the root clocked them
+with the registers, but the long wires slowed the branches that they hung
+on by about 20 ps, and the port registers must stay near the mean arrival.
+
+==================================== ============== ==============
+Figure, after routing                SS             FF
+==================================== ============== ==============
+tree depth                           6 levels       6 levels
+clock buffers                        198 and 10     198 and 10
+register clock arrival               263 to 318 ps  140 to 171 ps
+mean register clock arrival          275 ps         148 ps
+memory clock arrival                 286 to 318 ps  154 to 171 ps
+==================================== ============== ==============
+
+Arrivals are the mean of early and late arrival with the 5% derates, as the
+port budgets count them. The top's budget leaves about 350 ps for the
+partition's own tree.
+
+Timing repair
+-------------
+
+Port delays count from the mean clock arrival at the registers, which only
+exists once the tree is built. The repair of the tree stage is therefore
+left out of the stock step, and the post-tree hook reads the constraints
+again with the tree marked as built before it repairs setup and hold and
+legalizes the placement.
+
+The flow's constraints give ``rst_n`` a bound on its maximum delay and no
+hold check, as functional mode needs. In shift mode ``rst_n`` is driven with
+the shift clock like a scan input and has a hold check into the reset
+synchronizer, which missed by 30 ps at SS until the layout was repaired
+against it. The post-tree hook therefore gives ``rst_n`` the shift mode's
+minimum input delay and takes back the hold exception, and the later stages
+read the constraints as that hook writes them.
+
+Both repairs aim at 10 ps of slack beyond the check. The hold margin is
+kept for the difference between the partition timed alone and timed flat
+in the top, which the top's flat timing measures, and for the shift from
+global-route parasitics to extraction. From the tree on, the delay cells
+``HB1xp67`` to ``HB4xp67`` are allowed for hold repair. The platform's list
+of barred cells keeps every cell of the ``xp`` drives out, so the back-end
+stages take a list that bars the others by name.
+
+Two scan chains end on a flop whose output also feeds functional logic, so
+their ``scan_out`` pins had no cell of their own at the port. The post-tree
+hook gives every such output a ``BUFx2`` at its pin and marks it as not to
+be touched by later repairs. The stitch also leaves the net that tied
+``scan_out[0]`` low under the port's name, and the written netlist then
+joined it to the port. The hook renames every net that bears the name of a
+port which it no longer reaches.
+
+Routing
+-------
+
+Signals route on M2 to M5 and clocks on M4 and M5. The platform keeps a
+quarter of the tracks of every layer back from global routing for the
+detailed route. With that reserve a few edges in the middle column, below
+the lower macro row, came out one track over, so the partition keeps a
+tenth back. Global routing then has no overflow, and the detailed route
+closes everywhere but at the four places below. The kit has no antenna
+rules, so antenna repair finds nothing. Filler cells close the rows after
+routing. There is no metal fill.
+
+The detailed route leaves four spacing violations on M4, one at each page
+macro of the upper row. The lowest pin of a page macro (``rd_out[0]``) lies
+0.048 um above its bottom edge, and the macro below it abuts, so the wire
+into that pin lies 0.048 um from the lower macro's obstruction, which counts
+as wide metal and needs 0.072 um. A gap of four M4 tracks (0.192 um) between
+the two macro rows removes all four, which a trial of the whole flow with
+that gap confirmed. The gap belongs to the macro placement and is not yet
+made.
+
+Results
+-------
+
+The figures are from the whole sign-off run on the routed layout, in both
+modes, with extracted parasitics, except the route figures and the hold
+cells, which are from the flow. Paths through the memories rest on their
+typical-only views, and the memories' power on the assumed figures, so those
+are estimates.
+
+============================== ==================
+Figure                         Routed
+============================== ==================
+setup WNS, SS                  +64.3 ps
+hold WNS, FF                   +8.5 ps
+hold WNS, SS                   +31.9 ps
+register clock skew            43 ps
+port register skew             31 ps
+clock slew at the registers    27 ps
+static drop                    0.26%
+global route overflow          0 tracks
+detailed route violations      4 (macro abutment)
+placed cells                   26,629
+cell area                      3,805 um2
+hold cells                     1,436 (90 um2, 2.4%)
+utilization, macros included   56.0%
+============================== ==================
+
+Views
+-----
+
+The views are written from the final database and its extracted
+parasitics, in one session for each corner with only that corner's
+libraries loaded. With several corners loaded, every view would carry the
+slow corner's clock-to-output times. They are written from
+``constraints/ibw_port.sdc`` without its ``set_driving_cell`` lines, because
+the timing model would otherwise count the driving cell of the clock port
+into every arc. The source latency is set to zero, so the views carry the
+partition's own tree and the top adds its own.
+
+================================================ ==============================
+File under ``build/ibw_port``                    Contents
+================================================ ==============================
+``flow/results/asap7/ibw_port/base/6_final.def`` routed layout
+``flow/results/asap7/ibw_port/base/6_final.gds`` merged GDS (memories empty)
+``flow/results/asap7/ibw_port/base/6_final.v``   final netlist
+``views/ibw_port.lef``                           abstract
+``views/ibw_port_slow.lib``                      timing model, SS
+``views/ibw_port_typical.lib``                   timing model, TT
+``views/ibw_port_fast.lib``                      timing model, FF
+================================================ ==============================
+
+Make targets
+------------
+
+================== =================================================
+Target             Does
+================== =================================================
+``cts-ibw_port``   clock tree, memory clocks, output buffers, repair
+``grt-ibw_port``   global route with repair
+``route-ibw_port`` detailed route and filler cells
+``final-ibw_port`` final database, DEF, netlist, parasitics, report
+``gds-ibw_port``   GDS merge
+``views-ibw_port`` abstract and the three timing models
+================== =================================================
+
+Each target starts again from the first stage whose inputs or hooks have
+changed. A change to ``flow/ibw_port/config.mk`` restarts the flow from the
+floorplan. The stages from the tree on run on 4 threads
+(``BACKEND_THREADS``), and take about a minute from the tree to the views.
+The whole flow from the netlist takes under two minutes.

@@ -1,0 +1,141 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# leaf buffers of the register tree, by place, with the nets that feed them
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![dict exists $leaves [$driver getName]]} {
+      dict set leaves [$driver getName] [list [[$driver findITerm A] getNet] {*}[centre [$driver getBBox]]]
+    }
+  }
+}
+
+# each memory gets a buffer of its own beside its clock pin, fed from the
+# net that feeds the nearest leaf buffer. a feed nearer the root would clock
+# it with the registers, but the long wires slow the branches that they hang
+# on, so the memories are left up to about 45 ps late at SS and hold repair
+# pads their inputs
+set memories {}
+foreach iterm $::port_macro_clock_pins {
+  dict lappend memories [[$iterm getInst] getName] $iterm
+}
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set count 0
+dict for {name pins} $memories {
+  lassign [centre [[lindex $pins 0] getBBox]] x y
+  set best ""
+  set best_distance inf
+  dict for {leaf place} $leaves {
+    lassign $place feed leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $feed
+      set best_distance $distance
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$count]
+  set net [odb::dbNet_create $block memory_clock_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+
+  # just outside the halo on the pin edge; legalization finds the site
+  set macro [$block findInst $name]
+  set box [$macro getBBox]
+  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+    set buffer_x [expr {[$box xMin] - int(2.5 * $dbu) - [$buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + int(2.5 * $dbu)}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 932 [format "%s clocked from %s, %.1f um from its leaf" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr count
+}
+
+# an output that shares its net with inner loads gets a buffer of its own;
+# the chain ends are such outputs, joined to their last flop by the stitch
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$count]
+  set port_net [odb::dbNet_create $block port_net_$count]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  lassign [centre [$bterm getBBox]] x y
+  $buffer setLocation $x [expr {min(max($y, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [$buffer_master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 933 "[$bterm getName] buffered from [$driver getName]"
+  incr count
+}
+
+# the stitch moved the scan outputs off the nets that tied them low, and
+# such a net keeps the port's name, which the written netlist would join to
+# the port again
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    set name [string map {[ _ ] {}} [$net getName]]_inner
+    utl::info FLW 934 "net [$net getName] renamed $name"
+    $net rename $name
+  }
+}
+
+global_connect
+detailed_placement
+if {$count > 0} {
+  set_dont_touch [get_cells port_buffer_*]
+}
+
+# port budgets follow the built tree, so the constraints are read again
+set ::clock_tree_built 1
+source $::env(PORT_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+
+# shift mode times rst_n like a scan input and checks hold from it into the
+# reset synchronizer, which the flow's constraints leave untimed; the later
+# stages read the constraints as written here
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+unset_path_exceptions -hold -from [get_ports rst_n]
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,26 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slacks are at
+SS for setup and the worst corner for hold, from the flow's final report
+with extracted parasitics unless the stage is a sign-off run. Area is the
+standard-cell area without fillers and taps.
+
+============================= ================ ========== ======== ========== ========== ===== =========== =========================
+Run                           Stage reached    WNS (ps)   TNS (ps) Hold (ps)  Overflow   DRC   Area (um2)  Record
+============================= ================ ========== ======== ========== ========== ===== =========== =========================
+ibw_port, memory clock tries  clock tree       see record 0        see record --         --    --          ``port_clock_tree.rst``
+ibw_port, reserve 25%         GDS and views    +32.5      0        +12.2      3          4     3,800.8     ``port_route.rst``
+ibw_port, reserve 20%         GDS and views    +36.0      0        +11.2      1          4     3,803.9     ``port_route.rst``
+ibw_port, reserve 15%         GDS and views    +29.1      0        +10.1      0          4     --          ``port_route.rst``
+ibw_port, output buffers      GDS and views    +44.2      0        +10.2      0          4     3,806.3     ``port_route.rst``
+ibw_port, first sign-off      sign-off         +61.6      0        -30.5      0          4     3,811       ``port_signoff.rst``
+ibw_port, rst_n hold, 15%     GDS and views    +31.2      0        +10.5      1          4     3,799.7     ``port_route.rst``
+ibw_port, rst_n hold, 10%     GDS and views    +44.1      0        +10.4      0          4     3,800.4     ``port_route.rst``
+ibw_port, second sign-off     sign-off         +64.3      0        +8.5       0          4     3,805.1     ``port_signoff.rst``
+ibw_port, third sign-off      sign-off, OPEN   +64.3      0        +8.5       0          4     3,805.1     ``port_signoff.rst``
+ibw_port, macro rows apart    detailed route   +34.6      0        +10.0      0          0     --          ``port_route.rst``
+============================= ================ ========== ======== ========== ========== ===== =========== =========================
+
+The last row is a trial of a floorplan change on the same netlist. Its
+slacks are from the clock tree stage, before routing.
