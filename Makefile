@@ -34,4 +34,4 @@ ci-early: $(PORT_RESULTS)/3_place.def $(IBW_TOP_SYNTH)/ibw_top.v
 	$(SIGNOFF) run signoff/ibw_port.toml --early $(PORT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ci_port_early
 	$(SIGNOFF) run signoff/ibw_top.toml --early $(IBW_TOP_SYNTH)/ibw_top.v --out $(SIGNOFF_OUT)/ci_top_early
 
-ci-checks: model-check checks checks-bad
+ci-checks: model-test model-bench checks checks-bad

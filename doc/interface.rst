@@ -202,7 +202,10 @@ Descriptors
    waiting. The latency is counted from the verdict at ``verdict_data`` or
    the last segment at ``segN_data``, whichever is accepted later, to
    ``desc_valid``. Descriptors of one port leave in the order their packets
-   became ready to send. The spine merges the ports round-robin.
+   became ready to send, except that two packets that became ready at most
+   two cycles apart can leave in either order, because a verdict takes two
+   cycles longer than a last segment to reach the log. The spine merges the
+   ports round-robin.
 
 Drain
    A forwarded page is sent as beats 0 to n-1 in order, where n is the
@@ -222,7 +225,9 @@ Quota drop
 
 No-buffer drop
    A packet whose next page cannot be allocated because none is free, or
-   whose length would pass 9,216 bytes, is truncated. The segment that
+   whose length would pass 9,216 bytes, is truncated. The next page is taken
+   when a page fills, so a packet that finds no free page is truncated at
+   the close of the page whose successor cannot be allocated. The segment that
    would overflow and all later ones are discarded, the pages already
    written are freed and ``NOBUF_DROPS`` counts the packet once. Its verdict
    is consumed without effect and no descriptor is sent. If a forward
@@ -349,6 +354,9 @@ Test mode
 
 With ``scan_mode`` high the reset synchronizers pass ``rst_n`` and
 ``presetn`` straight through and every clock gate is open. With ``scan_en``
+low the design then works as in functional operation, except that the logic
+leaves reset in the cycle after ``rst_n`` rises, so ``segN_ready`` can rise
+one cycle after it. With ``scan_en``
 also high, each chain shifts one bit per clock from ``scan_in`` to
 ``scan_out``. Shift runs at 100 MHz on both clocks. The page store, chain
 and log memories are not on the chains.

@@ -81,6 +81,7 @@ module ibw_tb;
   logic                       apb_slverr;
   logic                       scan_en = 1'b0;
   logic                       scan_mode = 1'b0;
+  logic                       mode_sampled = 1'b0;
   logic [TOP_CHAINS-1:0]      scan_in = '0;
   logic [TOP_CHAINS-1:0]      scan_out;
 
@@ -919,6 +920,10 @@ module ibw_tb;
       if (rst_n) reset_rise_edge = edge_number;
       else reset_fall_edge = edge_number;
       if (trace) $display("T %0d RESET %0d", edge_number, rst_n ? 0 : 1);
+    end
+    if (scan_mode !== mode_sampled) begin
+      mode_sampled = scan_mode;
+      if (trace) $display("T %0d TESTMODE %0d", edge_number, scan_mode ? 1 : 0);
     end
     for (int port = 0; port < PORTS; port++) begin
       observe_segment(port, edge_number);
