@@ -21,7 +21,8 @@ free-page pool      ``ibw_port_pool``        128-bit free bitmap, one held candi
                                              page per bank, held-page count
 commit              ``ibw_port_commit``      verdict port registers, entry state and
                                              tag match, log, event queue, walk and
-                                             send queues, descriptor sender, credits
+                                             send queues, descriptor sender, credits,
+                                             no-buffer count
 rollback walker     ``ibw_port_walker``      one chain walk at a time
 drain reader        ``ibw_port_drain``       queued-page bitmap, two open pages,
                                              output register and skid buffer, abort
@@ -79,19 +80,23 @@ Cycle Writer action
       held-page count is at least the quota (a quota above 128 acts as 128).
       Otherwise it takes the held page of the bank given by its tag's low bit,
       or of the other bank. A segment that fills a page of a packet that goes
-      on takes the next page at once, preferring the other bank. The end or
-      truncation event enters the event queue.
+      on takes the next page at once, preferring the other bank, or marks the
+      context full when it cannot. The end or truncation event enters the
+      event queue.
 3     The slot is written to the page store. A page that closed in cycle 2 is
       written to the chain: a full page with its next page, the last page
       with its byte count and end flag. A closed page of a forwarded packet
       is handed to the drain.
 ===== ========================================================================
 
-A packet is truncated when a page fills and no next page can be taken, or
-when it has reached 9,216 bytes without its end. The segments after that page
-are discarded. Before a verdict, a truncation event frees the written pages
-by a walk. After a forward verdict, the written pages have all gone to the
-drain, and the entry is marked for an abort beat.
+When a page fills and no next page can be taken, or the packet has reached
+9,216 bytes without its end, the context is marked full. The packet's next
+segment truncates it, and that segment and every later one are discarded. If
+no verdict has reached the context by then, a truncation event walks the pages
+from the head to the full page. The walk frees them, or hands them to the
+drain if a forward verdict has landed before it starts. After a forward
+verdict, every written page has gone to the drain or is on its walk, and the
+entry is marked for an abort beat.
 
 Verdict pipeline
 ----------------
@@ -120,6 +125,18 @@ A segment's end event reaches the log write port in the writer's cycle 3 at
 the earliest, so a descriptor leaves four cycles after either port register.
 Every write lands before any read of the same entry.
 
+A verdict reaches cycle 4 three cycles after a segment accepted at the pins in
+the same cycle reaches the writer's cycle 2. A verdict accepted three or more
+cycles before the truncating segment therefore finds the context still open,
+and one accepted in the same cycle or later must find the entry truncated. To
+keep that order for the two cycles between, the entry's no-buffer flag is set
+two cycles after the writer's truncation, and a verdict for an entry whose
+truncation is on its way records only whether it forwards. The truncation
+event leaves the event queue only once the flag is set, so its walk starts
+after every earlier verdict has landed. The ``drop_nobuf`` pulse follows the
+flag by one cycle and is withheld when a drop verdict landed first. Start
+drops are delayed to match, so that two pulses never fall in one cycle.
+
 An entry is queued for a walk and, for a forward, for the sender by
 whichever of the verdict and the end event lands second. The single write
 port orders the two, so no flag needs forwarding.
@@ -130,7 +147,10 @@ Verdict finds                     Log write              Walk
 open packet, forward              head, last, payload    head to the page before the
                                                          open page, none if the open
                                                          page is the head
+open packet, full page, forward   head, last, payload    head to the full page
 open packet, drop                 head, last             head to the open page
+truncation on its way             none                   none, the truncation's walk
+                                                         covers the pages
 ended packet, forward             payload                head to tail
 ended packet, drop                none                   head to tail
 quota or no-buffer drop           none                   none, verdict consumed

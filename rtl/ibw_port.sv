@@ -97,7 +97,7 @@ module ibw_port
   logic                       lookup_active;
   logic [ENTRY_BITS-1:0]      lookup_entry;
   logic                       lookup_normal;
-  logic                       lookup_discard;
+  logic                       lookup_overflow;
   logic [PAGE_BITS-1:0]       lookup_head;
   logic [PAGE_BITS-1:0]       lookup_current;
   logic [PAGE_BITS-1:0]       lookup_previous;
@@ -156,7 +156,7 @@ module ibw_port
     .lookup_active     (lookup_active),
     .lookup_entry      (lookup_entry),
     .lookup_normal     (lookup_normal),
-    .lookup_discard    (lookup_discard),
+    .lookup_overflow   (lookup_overflow),
     .lookup_head       (lookup_head),
     .lookup_current    (lookup_current),
     .lookup_previous   (lookup_previous),
@@ -185,8 +185,7 @@ module ibw_port
     .handoff_page      (writer_handoff_page),
     .no_buffer_valid   (no_buffer_valid),
     .no_buffer_entry   (no_buffer_entry),
-    .drop_quota        (drop_quota),
-    .drop_nobuf        (drop_nobuf)
+    .drop_quota        (drop_quota)
   );
 
   // free pages
@@ -236,6 +235,7 @@ module ibw_port
     .desc_data         (desc_data),
     .desc_credit       (desc_credit),
     .drop_stray        (drop_stray),
+    .drop_nobuf        (drop_nobuf),
     .accept_segments   (accept_segments),
     .entry_found       (entry_found),
     .entry_candidate   (entry_candidate),
@@ -248,7 +248,7 @@ module ibw_port
     .lookup_active     (lookup_active),
     .lookup_entry      (lookup_entry),
     .lookup_normal     (lookup_normal),
-    .lookup_discard    (lookup_discard),
+    .lookup_overflow   (lookup_overflow),
     .lookup_head       (lookup_head),
     .lookup_current    (lookup_current),
     .lookup_previous   (lookup_previous),

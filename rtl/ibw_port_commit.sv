@@ -17,6 +17,7 @@ module ibw_port_commit
   input  logic                         desc_credit,
 
   output logic                         drop_stray,
+  output logic                         drop_nobuf,
   output logic                         accept_segments,
 
   // starts from the writer
@@ -33,7 +34,7 @@ module ibw_port_commit
   input  logic                         lookup_active,
   input  logic [ENTRY_BITS-1:0]        lookup_entry,
   input  logic                         lookup_normal,
-  input  logic                         lookup_discard,
+  input  logic                         lookup_overflow,
   input  logic [PAGE_BITS-1:0]         lookup_head,
   input  logic [PAGE_BITS-1:0]         lookup_current,
   input  logic [PAGE_BITS-1:0]         lookup_previous,
@@ -201,8 +202,34 @@ module ibw_port_commit
     end
   end
 
+  // truncations reach the entry state two cycles after the writer's, in step
+  // with the verdict pipeline, so a verdict accepted at the pins before the
+  // truncating segment still finds the entry untruncated
+  logic                  truncate_valid;
+  logic [ENTRY_BITS-1:0] truncate_entry;
+  logic                  truncate_count;
+  logic [ENTRY_BITS-1:0] truncate_count_entry;
+  logic [2:0]            start_no_page_delay;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      truncate_valid <= 1'b0;
+      truncate_entry <= '0;
+      truncate_count <= 1'b0;
+      truncate_count_entry <= '0;
+      start_no_page_delay <= '0;
+    end else begin
+      truncate_valid <= no_buffer_valid;
+      truncate_entry <= no_buffer_entry;
+      truncate_count <= truncate_valid;
+      truncate_count_entry <= truncate_entry;
+      start_no_page_delay <= {start_no_page_delay[1:0], start_valid && start_no_page};
+    end
+  end
+
   // verdict against the packet's state
   logic open_match;
+  logic truncating;
   logic local_drop;
   logic open_packet;
   logic verdict_forward;
@@ -211,7 +238,9 @@ module ibw_port_commit
 
   always_comb begin
     open_match = lookup_active && lookup_entry == matched_entry;
-    local_drop = entry_quota[matched_entry] || entry_no_buffer[matched_entry] || (open_match && lookup_discard);
+    truncating = (no_buffer_valid && no_buffer_entry == matched_entry)
+              || (truncate_valid && truncate_entry == matched_entry);
+    local_drop = entry_quota[matched_entry] || entry_no_buffer[matched_entry];
     open_packet = open_match && lookup_normal && !local_drop;
     verdict_forward = !matched_drop && !local_drop;
   end
@@ -246,7 +275,13 @@ module ibw_port_commit
   );
 
   assign {queued_kind, queued_entry, queued_head, queued_last, queued_length} = event_head_data;
-  assign event_pop = event_ready && !matched_valid;
+
+  // a truncation waits until it has reached the entry state, so that the walk
+  // starts only after every verdict accepted before it has landed
+  logic event_open;
+
+  assign event_open = event_ready && (queued_kind != EVENT_TRUNCATE || entry_no_buffer[queued_entry]);
+  assign event_pop = event_open && !matched_valid;
 
   // log write port
   logic                  log_write;
@@ -265,19 +300,19 @@ module ibw_port_commit
     log_waddr = matched_valid ? matched_entry : queued_entry;
     if (matched_valid) begin
       log_wdata[HEAD_LSB +: PAGE_BITS] = lookup_head;
-      log_wdata[LAST_LSB +: PAGE_BITS] = matched_drop ? lookup_current : lookup_previous;
+      log_wdata[LAST_LSB +: PAGE_BITS] = (matched_drop || lookup_overflow) ? lookup_current : lookup_previous;
       log_wdata[PAYLOAD_LSB +: PAYLOAD_BITS] = matched_payload;
       if (open_packet) begin
         log_write = 1'b1;
         log_wmask = HEAD_MASK | LAST_MASK | (verdict_forward ? PAYLOAD_MASK : '0);
-        walk_push = matched_drop || !lookup_first_page;
-      end else if (!local_drop) begin
+        walk_push = matched_drop || lookup_overflow || !lookup_first_page;
+      end else if (!local_drop && !truncating) begin
         log_write = verdict_forward;
         log_wmask = verdict_forward ? PAYLOAD_MASK : '0;
         walk_push = entry_ended[matched_entry];
         send_push = entry_ended[matched_entry] && verdict_forward;
       end
-    end else if (event_ready) begin
+    end else if (event_open) begin
       log_write = 1'b1;
       log_wdata[LENGTH_LSB +: LENGTH_BITS] = queued_length;
       log_wdata[HEAD_LSB +: PAGE_BITS] = queued_head;
@@ -475,6 +510,7 @@ module ibw_port_commit
       abort_valid <= 1'b0;
       abort_tag <= '0;
       abort_channel <= '0;
+      drop_nobuf <= 1'b0;
     end else begin
       if (start_valid || !held_entry_found) begin
         held_entry_found <= spare_entry_found;
@@ -504,16 +540,21 @@ module ibw_port_commit
       if (matched_valid) begin
         entry_verdict[matched_entry] <= 1'b1;
         entry_forward[matched_entry] <= verdict_forward;
-        if (open_packet && verdict_forward && lookup_first_page) begin
+        if (open_packet && verdict_forward && lookup_first_page && !lookup_overflow) begin
           entry_walked[matched_entry] <= 1'b1;
         end
-      end else if (event_ready) begin
+      end else if (event_open) begin
         entry_ended[queued_entry] <= 1'b1;
       end
 
-      if (no_buffer_valid) begin
-        entry_no_buffer[no_buffer_entry] <= 1'b1;
+      if (truncate_valid) begin
+        entry_no_buffer[truncate_entry] <= 1'b1;
       end
+
+      // a packet dropped by its verdict before the truncation is not counted,
+      // and start drops take the same delay so that two counts never meet
+      drop_nobuf <= start_no_page_delay[2]
+                 || (truncate_count && !(entry_verdict[truncate_count_entry] && !entry_forward[truncate_count_entry]));
 
       if (walk_done) begin
         entry_walked[walk_done_entry] <= 1'b1;

@@ -39,7 +39,7 @@ module ibw_port_writer
   output logic                         lookup_active,
   output logic [ENTRY_BITS-1:0]        lookup_entry,
   output logic                         lookup_normal,
-  output logic                         lookup_discard,
+  output logic                         lookup_overflow,
   output logic [PAGE_BITS-1:0]         lookup_head,
   output logic [PAGE_BITS-1:0]         lookup_current,
   output logic [PAGE_BITS-1:0]         lookup_previous,
@@ -79,8 +79,7 @@ module ibw_port_writer
   output logic                         no_buffer_valid,
   output logic [ENTRY_BITS-1:0]        no_buffer_entry,
 
-  output logic                         drop_quota,
-  output logic                         drop_nobuf
+  output logic                         drop_quota
 );
 
   localparam logic [1:0] MODE_NORMAL  = 2'd0;
@@ -137,12 +136,13 @@ module ibw_port_writer
   logic [CONTEXTS-1:0][PAGE_BITS-1:0]         context_previous;
   logic [CONTEXTS-1:0][PAGE_INDEX_BITS-1:0]   context_index;
   logic [CONTEXTS-1:0][SLOT_BITS-1:0]         context_slot;
+  logic [CONTEXTS-1:0]                        context_overflow;
 
   // verdict stage lookup
   assign lookup_active = context_active[lookup_channel];
   assign lookup_entry = context_entry[lookup_channel];
   assign lookup_normal = context_mode[lookup_channel] == MODE_NORMAL;
-  assign lookup_discard = context_mode[lookup_channel] == MODE_DISCARD;
+  assign lookup_overflow = context_overflow[lookup_channel];
   assign lookup_head = context_head[lookup_channel];
   assign lookup_current = context_current[lookup_channel];
   assign lookup_previous = context_previous[lookup_channel];
@@ -157,6 +157,7 @@ module ibw_port_writer
   logic [PAGE_INDEX_BITS-1:0] index_now;
   logic [SLOT_BITS-1:0]       slot_now;
   logic                       active_now;
+  logic                       overflow_now;
 
   always_comb begin
     active_now = context_active[in_channel];
@@ -170,6 +171,7 @@ module ibw_port_writer
     current_now = context_current[in_channel];
     index_now = context_index[in_channel];
     slot_now = context_slot[in_channel];
+    overflow_now = context_overflow[in_channel];
   end
 
   // tag counter
@@ -179,6 +181,7 @@ module ibw_port_writer
   logic                  quota_limit_hit;
   logic [QUOTA_BITS-1:0] quota_limit;
   logic                  start_now;
+  logic                  continue_now;
   logic                  extend_now;
   logic                  page_full;
   logic                  need_page;
@@ -190,6 +193,7 @@ module ibw_port_writer
   logic                  close_end;
   logic                  close_full;
   logic                  truncate;
+  logic                  overflow_next;
   logic [PAGE_BITS-1:0]  written_page;
   logic [SLOT_BITS-1:0]  written_slot;
   logic [PAGE_INDEX_BITS-1:0] written_index;
@@ -201,7 +205,13 @@ module ibw_port_writer
     quota_limit = (quota > QUOTA_BITS'(PAGES)) ? QUOTA_BITS'(PAGES) : quota;
     quota_limit_hit = pages >= quota_limit;
     start_now = in_valid && in_start;
-    extend_now = in_valid && !in_start && active_now && (mode_now == MODE_NORMAL || mode_now == MODE_FORWARD);
+
+    // a page that fills with no next page only marks the context, and the
+    // packet's next segment truncates it, so a verdict accepted between the
+    // two still acts on the packet before the truncation
+    continue_now = in_valid && !in_start && active_now && (mode_now == MODE_NORMAL || mode_now == MODE_FORWARD);
+    extend_now = continue_now && !overflow_now;
+    truncate = continue_now && overflow_now;
     page_full = slot_now == LAST_SLOT;
 
     preferred_bank = in_start ? tag_counter[0] : !current_now[0];
@@ -214,7 +224,7 @@ module ibw_port_writer
     start_written = start_now && !quota_limit_hit && page_available;
     close_end = (start_written || extend_now) && in_end;
     close_full = extend_now && page_full && !in_end;
-    truncate = close_full && !(need_page && page_available);
+    overflow_next = close_full && !(need_page && page_available);
 
     written_page = in_start ? new_page : current_now;
     written_slot = in_start ? '0 : slot_now;
@@ -265,6 +275,7 @@ module ibw_port_writer
       context_previous <= '0;
       context_index <= '0;
       context_slot <= '0;
+      context_overflow <= '0;
     end else begin
       if (verdict_apply) begin
         context_mode[lookup_channel] <= verdict_drop ? MODE_DROP : MODE_FORWARD;
@@ -280,13 +291,16 @@ module ibw_port_writer
         context_current[in_channel] <= new_page;
         context_index[in_channel] <= '0;
         context_slot[in_channel] <= SLOT_BITS'(1);
+        context_overflow[in_channel] <= 1'b0;
       end else if (in_valid && active_now) begin
         context_mode[in_channel] <= truncate ? MODE_DISCARD : mode_now;
         if (in_end) begin
           context_active[in_channel] <= 1'b0;
         end else if (extend_now) begin
           context_slot[in_channel] <= slot_now + 1'b1;
-          if (close_full && !truncate) begin
+          if (overflow_next) begin
+            context_overflow[in_channel] <= 1'b1;
+          end else if (close_full) begin
             context_previous[in_channel] <= current_now;
             context_current[in_channel] <= new_page;
             context_index[in_channel] <= index_now + 1'b1;
@@ -316,7 +330,6 @@ module ibw_port_writer
       no_buffer_valid <= 1'b0;
       no_buffer_entry <= '0;
       drop_quota <= 1'b0;
-      drop_nobuf <= 1'b0;
     end else begin
       write_valid <= start_written || extend_now;
       write_page <= written_page;
@@ -339,7 +352,6 @@ module ibw_port_writer
       no_buffer_entry <= written_entry;
 
       drop_quota <= start_now && quota_limit_hit;
-      drop_nobuf <= truncate || (start_now && start_no_page);
     end
   end
 
