@@ -226,8 +226,9 @@ Quota drop
 No-buffer drop
    A packet whose next page cannot be allocated because none is free, or
    whose length would pass 9,216 bytes, is truncated. The next page is taken
-   when a page fills, so a packet that finds no free page is truncated at
-   the close of the page whose successor cannot be allocated. The segment that
+   when a page fills. If none is free, the packet is truncated at its next
+   segment, which would need that page, and a verdict accepted before that
+   segment counts as before the truncation. The segment that
    would overflow and all later ones are discarded, the pages already
    written are freed and ``NOBUF_DROPS`` counts the packet once. Its verdict
    is consumed without effect and no descriptor is sent. If a forward
