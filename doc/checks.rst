@@ -122,3 +122,134 @@ In ``cell_mix_slvt.v`` three of ten inverters are SLVT, and the check fails
 with 30.00% of cells. In ``cell_mix_hold.v`` two hold buffers beside two
 flops and a buffer give 15.09% of cell area, and the check fails on that
 limit.
+
+Flat timing
+-----------
+
+The sign-off command times the top with the partition's Liberty views, so it
+sees neither the paths inside the partitions nor the partitions' clock trees.
+``scripts/flat_timing.tcl`` times both levels flat in the router's timer. It
+reads the top's routed netlist and the routed partition netlist, links
+``ibw_top`` with the eight copies ``u_port0`` to ``u_port7``, reads the top's
+extracted parasitics, and reads the partition's parasitics under each copy
+(``read_spef -path``). Each session holds one mode and one corner, with only
+that corner's libraries loaded: the RVT, LVT and SLVT cells and the three
+memories, whose typical view serves both corners. The constraints are the
+top's own for the mode (``constraints/ibw_top_func.sdc`` or
+``constraints/ibw_top_shift.sdc``), followed by the 10% memory derate, whose
+lines are taken from the partition's constraints because the top holds no
+memory. The clock tree is marked as built, so the port delays count from the
+mean clock arrival, which in a flat session is the mean over the flops of
+both levels.
+
+============================ ========================================== ==========================================
+Target                       Measures                                   Limit
+============================ ========================================== ==========================================
+``flat-timing``              setup and hold in functional and shift     no negative slack
+                             mode, at SS and FF
+``clock-latency``            clock arrival at every flop of both        insertion delay at most 595 ps, skew at
+                             levels, functional mode, at SS and FF      most 100 ps
+============================ ========================================== ==========================================
+
+Every session runs before the verdict, and each writes its report to
+``build/flat`` (``timing_MODE_CORNER.txt`` and ``latency_func_CORNER.txt``).
+A session takes about 30 seconds on one thread, so ``flat-timing`` takes two
+minutes and ``clock-latency`` one.
+
+Inputs
+~~~~~~
+
+The flows' final netlists and parasitics are read by default. A whole
+sign-off run writes its own netlist and one parasitics file for each corner,
+and the variables below point the check at those instead. The kit has one set
+of extraction rules, so the sign-off command's SS and FF files are the same,
+and the flow's single file serves both corners.
+
+============================================= ==================================================
+Variable                                      Default
+============================================= ==================================================
+``FLAT_TOP_NETLIST``                          ``6_final.v`` of the top's flow
+``FLAT_TOP_SPEF_slow``, ``_fast``             ``6_final.spef`` of the top's flow
+``FLAT_PORT_NETLIST``                         ``6_final.v`` of the partition's flow
+``FLAT_PORT_SPEF_slow``, ``_fast``            ``6_final.spef`` of the partition's flow
+``FLAT_TOP_SIGNOFF``, ``FLAT_PORT_SIGNOFF``   empty, or the output folder of a whole sign-off
+                                              run, whose ``layout/final.v`` and
+                                              ``parasitics/SS.spef`` and ``FF.spef`` are then
+                                              read
+============================================= ==================================================
+
+Session checks
+~~~~~~~~~~~~~~
+
+A session stops with an error, before it reports any figure, when:
+
+- a library, netlist, parasitics or constraints file is missing or empty
+- a parasitics file names another design than its level in its header
+- a net of a level's netlist with two or more connections has no parasitics
+  in that level's file (``scripts/spef_coverage.py``)
+- a leaf instance is linked to no library cell, a copy is not linked to the
+  partition netlist, or there are not eight copies
+- a driver with a load has no parasitics
+- a register has no clock
+
+The coverage of each file is checked against its own netlist because the
+timer counts a net that crosses a partition pin as annotated once its top
+part is. A partition file without the parasitics of ``clk`` passed the
+timer's own count, and only the file check refused it. Unused memory outputs
+and unused input bits drive no load and have no wire, so they pass the
+driver check.
+
+Timing report
+~~~~~~~~~~~~~
+
+The timing report gives the worst and total negative slack and the number of
+failing endpoints for setup and hold. It then reports the paths across the
+partition boundary in four classes, each with its worst slack, total negative
+slack, failing endpoints and worst path. The worst paths of each group follow
+in full, and the report ends with every failing endpoint and the start of its
+worst path.
+
+=========================== ==========================================================
+Class                       Paths
+=========================== ==========================================================
+spine to partition          from a spine register through a partition input pin
+partition to spine          through a partition output pin to a spine register
+top inputs to partition     from a top input through a partition input pin
+partition to top outputs    through a partition output pin to a top output
+=========================== ==========================================================
+
+Clock latency
+~~~~~~~~~~~~~
+
+The latency check takes the rising clock arrival at the clock pin of every
+flop that ``clk`` reaches, midway between the early and the late derate. That
+is the tree's delay without the 5% variation, as the port budgets count it.
+Memories are not flops and are left out. The insertion delay is the latest of
+these arrivals, and the skew is the latest minus the earliest over the flops
+of both levels. The report gives the count, earliest, mean and latest arrival
+for the spine and for each copy, and the latest arrival with the late derate
+for reference.
+
+Bad inputs
+~~~~~~~~~~
+
+``make flat-timing-bad`` and ``make clock-latency-bad`` pass only when the
+check stops on each planted fault with the message of that fault. All run in
+functional mode at SS.
+
+================ ============================================ =======================================
+Case             Planted fault                                Refusal
+================ ============================================ =======================================
+``wrong_spef``   the top's parasitics read as the             the file describes ``ibw_top``, not
+                 partition's                                  ``ibw_port``
+``short_spef``   the partition's parasitics without their     one wired net of ``ibw_port`` without
+                 first net (``clk``)                          parasitics
+``unlinked``     one partition buffer given a master of no    eight instances not linked, one a copy
+                 library
+``unclocked``    one spine flop with its clock pin tied low   a register without a clock
+``short_period`` the core clock 200 ps shorter in a copy of   spine to partition setup at -60.2 ps
+                 the constraints
+``slow_column``  ``htree_column_3`` shrunk to                 insertion delay 623.6 ps and skew
+                 ``BUFx2_ASAP7_75t_R`` in a copy of the top   116.1 ps
+                 netlist
+================ ============================================ =======================================
