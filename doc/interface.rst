@@ -201,11 +201,12 @@ Descriptors
    two when the queue manager has credit and no other port's descriptor is
    waiting. The latency is counted from the verdict at ``verdict_data`` or
    the last segment at ``segN_data``, whichever is accepted later, to
-   ``desc_valid``. Descriptors of one port leave in the order their packets
-   became ready to send, except that two packets that became ready at most
-   two cycles apart can leave in either order, because a verdict takes two
-   cycles longer than a last segment to reach the log. The spine merges the
-   ports round-robin.
+   ``desc_valid``. The order of descriptors is free, also within one port.
+   A packet is recorded as ready when the later of its verdict and its end
+   lands in the pending-commit log, whose one write port serves both, so an
+   end that meets verdicts of the same port waits for them and can be
+   overtaken. The queue manager tells descriptors apart by port, tag and
+   channel. The spine merges the ports round-robin.
 
 Drain
    A forwarded page is sent as beats 0 to n-1 in order, where n is the

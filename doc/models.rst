@@ -240,37 +240,37 @@ Each counterexample, from the findings and from the broken variants, is a
 directed test for the top-level testbench. They are given at the design's
 size.
 
-======================================================== ================================================
-Case                                                     Expected
-======================================================== ================================================
-Forward verdict for a packet of 6 segments after its     pages 0 and 1 each drained once, then the
+======================================================== ================================================ =======================
+Case                                                     Expected                                         Covered by
+======================================================== ================================================ =======================
+Forward verdict for a packet of 6 segments after its     pages 0 and 1 each drained once, then the        drain_stall
 5th segment, with the walker busy on an earlier drop     descriptor
 walk of a long packet, and the end before the walk
 starts
-One-segment packets every cycle on two channels, with a  every descriptor has its packet's payload and
+One-segment packets every cycle on two channels, with a  every descriptor has its packet's payload and    same_cycle
 forward verdict every cycle for ended packets            length, and ready drops for single cycles
-Forward verdict in the same cycle as a page-closing      every page drained once, including the one
+Forward verdict in the same cycle as a page-closing      every page drained once, including the one       same_cycle
 segment, and in the same cycle as the last segment       just closed
-Drop verdict in the same cycle as a page-closing or      every page freed (``PAGES`` returns to 0),
+Drop verdict in the same cycle as a page-closing or      every page freed (``PAGES`` returns to 0),       same_cycle
 last segment                                             nothing drained
-A packet ends in the same cycle as a forward verdict     both descriptors sent
+A packet ends in the same cycle as a forward verdict     both descriptors sent                            same_cycle
 for another, ended packet
-Verdict for an ended packet in the same cycle as the     descriptor payload is the verdict's
+Verdict for an ended packet in the same cycle as the     descriptor payload is the verdict's              same_cycle
 end of another packet
-Two starts in consecutive cycles with one entry free     both packets complete, ready low for the second
+Two starts in consecutive cycles with one entry free     both packets complete, ready low for the second  log_full
                                                          until an entry frees
-Forward verdict early, then a packet passing 9,216       drained pages, then one abort beat after every
+Forward verdict early, then a packet passing 9,216       drained pages, then one abort beat after every   long_packet, truncation
 bytes, and again with no free page                       beat of them, no descriptor
-A forwarded packet still open while a packet 256 starts  each verdict acts on its own packet
+A forwarded packet still open while a packet 256 starts  each verdict acts on its own packet              interleave
 later, with the same tag, awaits its verdict
-Quota drop, then its verdict                             not counted as stray, no beat, no descriptor
-Drop verdict for an open packet of two or more pages     every page freed, including the open one
-Drop verdict while the walker is busy, then starts       no page of the new packets is freed or sent by
+Quota drop, then its verdict                             not counted as stray, no beat, no descriptor     registers, truncation
+Drop verdict for an open packet of two or more pages     every page freed, including the open one         same_cycle
+Drop verdict while the walker is busy, then starts       no page of the new packets is freed or sent by   log_full
 that reuse the entry                                     the old walk
-Sixteen open forwarded packets while the log fills       every packet completes
+Sixteen open forwarded packets while the log fills       every packet completes                           log_full
 with ended packets awaiting verdicts
-Drain ready low while the writer writes the same bank    no beat lost or repeated
-======================================================== ================================================
+Drain ready low while the writer writes the same bank    no beat lost or repeated                         drain_stall
+======================================================== ================================================ =======================
 
 Reference model
 ---------------

@@ -72,16 +72,16 @@ No-buffer drop          A truncated packet sends no descriptor. If it was
                         forwarded before the truncation, one abort beat with
                         its tag and channel, last set and the other fields
                         zero follows every beat of its handed-over pages,
-                        also when none of them had reached the drain. A
-                        verdict after the truncation sends nothing and is not
-                        stray. A packet dropped by its verdict before the
-                        segment that would overflow is not counted in
-                        ``NOBUF_DROPS``.
+                        also when none of them had reached the drain. The
+                        page that was full when the truncation came is sent
+                        whole or not at all. A verdict after the truncation
+                        sends nothing and is not stray. A packet dropped by
+                        its verdict before the segment that would overflow
+                        is not counted in ``NOBUF_DROPS``.
 Descriptors             One descriptor per forwarded packet, with port, tag,
                         length, channel and payload, after both its verdict
-                        and its last segment. Descriptors of one port keep
-                        the order in which their packets became ready, for
-                        packets ready more than 12 cycles apart.
+                        and its last segment. Their order is free, as the
+                        specification states, so it is not checked.
 Credits                 No descriptor arrives while every queue manager slot
                         is in use.
 Registers               Drops per port and per reason, quota drops,
@@ -143,43 +143,66 @@ same_cycle    On every port, forward and drop verdicts from three cycles        
               segment and first segment of a new page, and in the cycle of a    meet
               one-segment packet. Back-to-back packets of one channel. Two
               packets of one port, and of two ports, ready to send in the
-              same cycle.
+              same cycle. On every port in turn, one-segment packets every
+              cycle on two channels with a forward verdict every cycle. A
+              verdict that misses its planned cycle fails the run.
 log_full      Credits withheld for 400 cycles while single-page packets are     R1, R4, second
               forwarded on every port until each log fills. Then a 1,518-byte   round case 3
               packet on port 0 is kept open among short packets on the other
               channels while the log fills. Every start gets its verdict and
-              everything drains when credits return.
+              everything drains when credits return. On every port in turn,
+              the log fills with one-segment packets under withheld credits
+              and credits then return one at a time while starts are offered
+              every cycle. Two ports at a time, a drop verdict waits behind
+              the drop walk of a 9,216-byte packet while packets with late
+              verdicts fill the log, and every channel holds an open
+              forwarded 1,518-byte packet while the log is full of ended
+              packets awaiting verdicts. Each of these cases fails the run if
+              the port never waited for an entry.
 drain_stall   A hundred forwarded single-page packets are held by a stalled     R2, second
               drain on every port, so that log entries are reused (``PAGES``    round cases 2
               reads 100). Short packets commit while the walker hands over a    and 5
               9,216-byte packet. A forward and a drop arrive for open packets
-              while the walker is busy.
+              while the walker is busy. On every port, a packet of ten
+              segments sent every other cycle is forwarded after its ninth
+              segment while the walker frees a dropped 9,216-byte packet, and
+              ends before its own walk can start.
 long_packet   9,216-byte packets with early and late verdicts, and 9,217-byte   R5, R10, second
               packets forwarded before and after the truncation. Port 3 runs    round case 4
               out of pages after the cut-through of a forwarded packet began,
-              with 124 pages held by the stalled drain.
+              with 124 pages held by the stalled drain. On every port, a
+              packet of channel 2 is forwarded on its first page while a
+              9,472-byte packet of channel 0 discards its segments after the
+              truncation.
 interleave    Every channel of ports 0 and 4 carries 1,518-byte packets at      R11, second
               201 Gb/s with no local drop. A 9,216-byte packet stays open on    round case 1
               channel 0 of ports 0 and 3 while the tags wrap under short
               packets on the other channels.
-truncation    On every port at once. Five rounds fill the pool with forwarded   R10, No-buffer
+truncation    On every port at once. Rounds fill the pool with forwarded        R10, No-buffer
               packets under a stalled drain, leaving 1 to 4 pages free, and     drop, Quota
               then send a packet that needs more. Its forward or drop verdict   drop
-              comes in the cycle of its first segment, four cycles before the
-              segment that would overflow, in the same cycle or after it. The
-              last round fills all 128 pages, so the next start is a quota
-              drop. Six more rounds send packets of 9,217 to 9,417 bytes,
-              forwarded early, dropped early or forwarded after the
-              truncation, behind short dropped packets that hold log
-              entries, with the drain stopped for their last pages and more
-              starts around the truncation.
+              comes in the cycle of its first segment, one to four cycles
+              before the segment that would overflow, in the same cycle or
+              after it. Packets that send a segment every two or three cycles
+              get the verdict between the segment that fills the last page
+              and the one that overflows. Five rounds run every variant
+              twice, and a sixth forwards every port's packet one cycle
+              before the overflow with 2 to 4 pages free. A verdict that
+              misses its planned cycle fails the run. The last round fills
+              all 128 pages, so the next start is a quota drop. Six more
+              rounds send packets of 9,217 to 9,417 bytes, forwarded early,
+              dropped early or forwarded after the truncation, behind short
+              dropped packets that hold log entries, with the drain stopped
+              for their last pages and more starts before the truncation and
+              while the abort beat waits.
 random        Random lengths of 1 to 2,000 bytes on every port, a quarter       all rules above
               dropped, drain backpressure, random verdict timing and stray
               verdicts.
 ============= ================================================================ ==================
 
 R13 and R14 concern the clock tree and cell counts and are not covered by
-simulation.
+simulation. The directed tests of the Murphi models are listed with the runs
+that cover them in the protocol models document (Directed tests).
 
 Figures
 -------
@@ -223,6 +246,8 @@ Line                                                                            
 ``T <cycle> DESC <port> <tag> <length> <channel> <payload, 8 hex>``                              descriptor
 ``T <cycle> RESET <value>``                                                                     ``rst_n`` sampled low (1) or high
                                                                                                 (0) for the first time
+``T <cycle> TESTMODE <value>``                                                                  ``scan_mode`` sampled high (1) or
+                                                                                                low (0) after a change
 ``T <cycle> COUNTERS <port> <verdict drops> <quota drops> <no-buffer drops> <stray>``           counters read at the end of a run
 =============================================================================================== ==================================
 
@@ -241,10 +266,6 @@ outcome that it allows.
 - In test mode the synchronizers are bypassed, so the bench does not hold
   ``segN_ready`` low in the first two cycles after ``rst_n`` rises and places
   no verdict in the first cycle after the rise.
-- A packet truncated at a page boundary may or may not send its last full
-  page before the abort beat, because the specification does not say whether
-  that page closed. Pages before it must be sent, and a partial page never
-  is.
 - ``CREDITS`` is read only when every credit has returned, since during
   traffic it may give the live count.
 - An APB access in the first ``pclk`` cycle after ``rst_n`` rises may end
@@ -257,17 +278,6 @@ outcome that it allows.
 - A start while the port holds all 128 pages is a quota drop, because a quota
   above 128 acts as 128.
 - The drain data are compared over all 32 bytes, as written.
-
-Known faults
-------------
-
-A forward verdict accepted one to three cycles before the segment that
-truncates its packet is lost: the design sends neither the closed pages nor
-the abort beat, and the run stops with the beats owed. A drop verdict in the
-same place is counted in ``NOBUF_DROPS`` as well. Both break the rules of the
-No-buffer drop paragraph of the interface specification. The truncation run
-leaves these cycles out, and ``+close_verdicts`` adds them back, so that
-``+test=truncation +close_verdicts`` fails until the design is mended.
 
 Running
 -------

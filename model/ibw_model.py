@@ -6,10 +6,6 @@ SLOT_BYTES = 32
 SLOTS = 4
 PAGE_BYTES = SLOT_BYTES * SLOTS
 MAX_PACKET_BYTES = 9216
-
-# the verdict reaches the log two cycles later than a last segment, so
-# packets that become ready at most two cycles apart can swap
-ORDER_WINDOW = 2
 TAG_MODULO = 256
 
 # a verdict this many cycles after rst_n rises is still discarded
@@ -80,7 +76,6 @@ class Port:
         self.packets = []
         self.verdict_drops = 0
         self.stray = 0
-        self.last_ready = -1
 
     def awaiting(self, tag):
         return [packet for packet in self.packets if packet.tag == tag and not packet.verdict]
@@ -269,10 +264,6 @@ class Block:
         if payload != packet.payload:
             self.error(cycle, "descriptor of %s has payload %08x, expected %08x" % (packet.name(), payload,
                                                                                  packet.payload))
-        port = self.ports[port_index]
-        if packet.ready_cycle < port.last_ready - ORDER_WINDOW:
-            self.error(cycle, "descriptor of %s sent after one that became ready later" % packet.name())
-        port.last_ready = max(port.last_ready, packet.ready_cycle)
         packet.desc_cycle = cycle
 
     # end of trace

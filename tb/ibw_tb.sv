@@ -307,6 +307,7 @@ module ibw_tb;
   int qm_due [$];
   int qm_last_due = 0;
   bit qm_hold = 1'b0;
+  int qm_release = 0;
   int qm_delay_low = 3;
   int qm_delay_high = 8;
 
@@ -412,6 +413,7 @@ module ibw_tb;
     qm_due.delete();
     qm_last_due = 0;
     qm_hold = 1'b0;
+    qm_release = 0;
     source_hold_until = edge_number + 1 + RESET_ENTRY_CYCLES;
   endfunction
 
@@ -634,7 +636,6 @@ module ibw_tb;
     int found;
     int id;
     int ready_edge;
-    int other_ready;
     int latency;
     port = desc_data[63:61];
     tag = desc_data[60:53];
@@ -673,19 +674,6 @@ module ibw_tb;
       fail($sformatf("descriptor of %s in the cycle of its last segment or verdict", store.text(id)));
     end
 
-    // a packet ready well before this one must already have gone
-    for (int position = 0; position < describing[port].size(); position++) begin
-      int other;
-      other = describing[port][position];
-      if (other != id && store.end_cycle[other] >= 0 && store.verdict_cycle[other] >= 0) begin
-        other_ready = store.end_cycle[other] > store.verdict_cycle[other] ? store.end_cycle[other] :
-                      store.verdict_cycle[other];
-        if (other_ready + 12 < ready_edge) begin
-          fail($sformatf("descriptor of %s overtook %s of the same port", store.text(id),
-                         store.text(other)));
-        end
-      end
-    end
     if (store.measure[id]) begin
       latency_count++;
       if (latency > latency_max) latency_max = latency;
@@ -1008,9 +996,11 @@ module ibw_tb;
       verdict_valid <= 1'b0;
       verdict_data <= {store.random_word(), store.random_word()};
     end
-    if (!qm_hold && qm_due.size() > 0 && qm_due[0] <= edge_number + 1) begin
+    // a test that withholds credits can still release them one at a time
+    if ((!qm_hold || qm_release > 0) && qm_due.size() > 0 && qm_due[0] <= edge_number + 1) begin
       desc_credit <= 1'b1;
       void'(qm_due.pop_front());
+      if (qm_hold) qm_release--;
     end else begin
       desc_credit <= 1'b0;
     end
@@ -1719,6 +1709,7 @@ module ibw_tb;
     int id;
     int first;
     int second;
+    int low_before;
     watchdog_cycles = 20000;
     start_run();
     lengths = '{128, 96, 200, 200, 200, 32};
@@ -1767,16 +1758,42 @@ module ibw_tb;
       wait_cycles(40);
     end
     wait_idle(2000, "coinciding commits");
+
+    // one-segment packets every cycle on two channels, each forwarded three
+    // cycles after it ended, so that verdicts come every cycle, on every port
+    // in turn
+    for (int port = 0; port < PORTS; port++) begin
+      low_before = ready_low_cycles[port];
+      line_bytes[port] = 0.0;
+      max_active[port] = 2;
+      for (int count = 0; count < 48; count++) begin
+        id = add_packet(port, count % 2, store.random_range(1, 32), 1'b0);
+        store.delay[id] = 3;
+      end
+      wait_idle(2000, "one-segment packets");
+      $display("port %0d input waited %0d cycles under one-segment packets with a verdict every cycle", port,
+               ready_low_cycles[port] - low_before);
+      line_bytes[port] = gbps_to_bytes(201.0);
+      max_active[port] = 1;
+    end
     $display("same-cycle cases: %0d met their planned cycle, %0d missed it", aligned_total, misaligned_total);
+    if (misaligned_total > 0) fail("a same-cycle verdict missed its planned cycle");
     finish_run(3000);
   endtask
 
   // the log fills while credits are withheld
   task automatic test_log_full();
     int id;
-    int low_before;
+    int port;
+    int dropped;
+    int release_edge;
+    int start;
+    int starts;
+    int low_run;
+    int low_before [PORTS];
+    int long_id [2 * CONTEXTS];
     bit filled;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 40000;
     start_run();
 
     // single-page packets on every port with the queue manager silent for
@@ -1803,7 +1820,7 @@ module ibw_tb;
     wait_idle(4000, "credits returned");
 
     // one long packet among the other channels' short ones, log full
-    low_before = ready_low_cycles[0];
+    low_before[0] = ready_low_cycles[0];
     filled = 1'b0;
     qm_hold = 1'b1;
     id = add_packet(0, 0, 1518, 1'b0);
@@ -1814,13 +1831,118 @@ module ibw_tb;
     feed_next_channel[0] = 1;
     repeat (800) begin
       @(negedge clk);
-      if (ready_low_cycles[0] > low_before && store.end_cycle[id] < 0) filled = 1'b1;
+      if (ready_low_cycles[0] > low_before[0] && store.end_cycle[id] < 0) filled = 1'b1;
     end
     qm_hold = 1'b0;
     if (!filled) fail("the log never filled while the long packet was open");
     wait_cycles(200);
     stop_feeds();
     wait_idle(4000, "the interleave");
+    for (int port = 0; port < PORTS; port++) begin
+      feed_channel_low[port] = 0;
+      line_bytes[port] = 0.0;
+      max_active[port] = 1;
+      random_pick[port] = 1'b0;
+    end
+
+    // starts in consecutive cycles while the last entries free, on every port
+    // in turn. Credits are withheld until the log is full with one-segment
+    // packets offered, then return one at a time, so that each frees one
+    // entry. Verdicts come 4 to 40 cycles after each end.
+    for (int port = 0; port < PORTS; port++) begin
+      qm_hold = 1'b1;
+      for (int count = 0; count < 110; count++) begin
+        id = add_packet(port, count % CONTEXTS, store.random_range(1, 32), 1'b0);
+        store.delay[id] = store.random_range(4, 40);
+      end
+      low_run = 0;
+      start = cycle;
+      while ((low_run < 60 || slots_pending > 0) && cycle - start < 2000) begin
+        @(negedge clk);
+        if (offer_pending[port] && seg_ready[port] !== 1'b1) low_run++;
+        else low_run = 0;
+      end
+      if (low_run < 60) fail($sformatf("the log of port %0d never filled while credits were withheld", port));
+      starts = start_count[port];
+      for (int credit = 0; credit < 6; credit++) begin
+        qm_release = 1;
+        wait_cycles(40);
+      end
+      $display("port %0d took %0d starts as six credits returned to a full log", port, start_count[port] - starts);
+      if (start_count[port] == starts) fail($sformatf("port %0d took no start after six credits", port));
+      qm_hold = 1'b0;
+      qm_release = 0;
+      wait_idle(4000, "credits returned one at a time");
+    end
+
+    // a drop verdict waits behind the drop walk of a 9,216-byte packet while
+    // one-segment packets whose verdicts come late fill the log, so that a
+    // waiting start takes a freed entry. Two ports at a time.
+    for (int pair = 0; pair < PORTS / 2; pair++) begin
+      for (int side = 0; side < 2; side++) begin
+        port = pair + side * PORTS / 2;
+        low_before[port] = ready_low_cycles[port];
+        release_edge = cycle + 4 + 8 * side;
+        dropped = add_timed_packet(port, 1, 512, 1'b1, release_edge);
+        place_packet_verdict(dropped, release_edge + 16 + MAX_PACKET_BYTES / 32 + 2);
+        id = add_timed_packet(port, 0, MAX_PACKET_BYTES, 1'b1, release_edge + 16);
+        place_packet_verdict(id, release_edge + 16 + MAX_PACKET_BYTES / 32 + 1);
+        for (int count = 0; count < 72; count++) begin
+          id = add_packet(port, 2 + count % (CONTEXTS - 2), store.random_range(1, 32), 1'b0);
+          store.release_edge[id] = release_edge + 16 + MAX_PACKET_BYTES / 32;
+          store.unpaced[id] = 1'b1;
+          store.delay[id] = 290;
+        end
+      end
+      wait_idle(4000, "a drop walk behind a long walk");
+      for (int side = 0; side < 2; side++) begin
+        port = pair + side * PORTS / 2;
+        if (ready_low_cycles[port] == low_before[port]) begin
+          fail($sformatf("the log of port %0d never filled behind the drop walk", port));
+        end
+      end
+    end
+
+    // every channel holds an open forwarded packet while the log fills with
+    // ended packets that await their verdicts. Two ports at a time.
+    for (int pair = 0; pair < PORTS / 2; pair++) begin
+      for (int side = 0; side < 2; side++) begin
+        port = pair + side * PORTS / 2;
+        low_before[port] = ready_low_cycles[port];
+        max_active[port] = CONTEXTS;
+        random_pick[port] = 1'b1;
+        release_edge = cycle + 4 + 8 * side;
+        for (int count = 0; count < 60; count++) begin
+          id = add_packet(port, count % CONTEXTS, store.random_range(1, 32), 1'b0);
+          store.release_edge[id] = release_edge;
+          store.unpaced[id] = 1'b1;
+          store.delay[id] = 300;
+        end
+        for (int channel = 0; channel < CONTEXTS; channel++) begin
+          long_id[channel + side * CONTEXTS] = add_packet(port, channel, 1518, 1'b0);
+          store.release_edge[long_id[channel + side * CONTEXTS]] = release_edge + 60;
+          store.unpaced[long_id[channel + side * CONTEXTS]] = 1'b1;
+          store.delay[long_id[channel + side * CONTEXTS]] = 5;
+        end
+      end
+      filled = 1'b0;
+      while (!traffic_idle() && cycle < watchdog_cycles) begin
+        @(negedge clk);
+        for (int index = 0; index < 2 * CONTEXTS; index++) begin
+          id = long_id[index];
+          if (store.start_cycle[id] >= 0 && store.end_cycle[id] < 0 && offer_pending[store.port[id]] &&
+              offer_id[store.port[id]] == id && seg_ready[store.port[id]] !== 1'b1) filled = 1'b1;
+        end
+      end
+      if (!filled) fail($sformatf("no open packet of ports %0d and %0d waited for a log entry", pair,
+                                  pair + PORTS / 2));
+      wait_idle(4000, "open packets in a full log");
+      for (int side = 0; side < 2; side++) begin
+        port = pair + side * PORTS / 2;
+        max_active[port] = 1;
+        random_pick[port] = 1'b0;
+      end
+    end
     finish_run(3000);
   endtask
 
@@ -1828,6 +1950,7 @@ module ibw_tb;
   task automatic test_drain_stall();
     int id;
     int release_edge;
+    int missed_before;
     watchdog_cycles = 20000;
     start_run();
 
@@ -1912,6 +2035,28 @@ module ibw_tb;
     store.delay[id] = 1;
     wait_idle(6000, "verdicts for open packets");
     write_expect(port_register(ADDR_QUOTA, 0), QUOTA_DEFAULT, 1'b0, "QUOTA 0");
+    max_active[0] = 1;
+    random_pick[0] = 1'b0;
+    drain_mode[0] = DRAIN_READY;
+    line_bytes[0] = gbps_to_bytes(201.0);
+
+    // on every port, a forward verdict for a packet of three pages after the
+    // first segment of its last page, while the walker frees a dropped
+    // 9,216-byte packet, and the packet ends before its own walk can start
+    missed_before = misaligned_total;
+    for (int port = 0; port < PORTS; port++) begin
+      release_edge = cycle + 4 + 4 * port;
+      id = add_timed_packet(port, 0, MAX_PACKET_BYTES, 1'b1, release_edge);
+      place_packet_verdict(id, release_edge + store.segments[id] + 1);
+      release_edge = release_edge + store.segments[id] + 2;
+      id = add_timed_packet(port, 1, 10 * 32, 1'b0, release_edge);
+      store.interval[id] = 2;
+      store.align_segment[id] = 8;
+      store.align_offset[id] = 1;
+      place_packet_verdict(id, release_edge + 8 * 2 + 1);
+    end
+    wait_idle(3000, "forward verdicts behind a drop walk");
+    if (misaligned_total > missed_before) fail("a verdict behind the drop walk missed its planned cycle");
     finish_run(3000);
   endtask
 
@@ -1919,6 +2064,7 @@ module ibw_tb;
   task automatic test_long_packet();
     int id;
     int release_edge;
+    int missed_before;
     watchdog_cycles = 20000;
     start_run();
 
@@ -1988,6 +2134,31 @@ module ibw_tb;
     drain_mode[3] = DRAIN_READY;
     wait_idle(3000, "the full port");
     write_expect(port_register(ADDR_QUOTA, 3), QUOTA_DEFAULT, 1'b0, "QUOTA 3");
+
+    // on every port, a packet of channel 2 is forwarded on its first page
+    // while a 9,472-byte packet of channel 0 discards its segments after the
+    // truncation. Both send a segment every other cycle, interleaved.
+    missed_before = misaligned_total;
+    for (int port = 0; port < PORTS; port++) begin
+      max_active[port] = 2;
+      release_edge = cycle + 4 + 4 * port;
+      id = add_timed_packet(port, 0, MAX_PACKET_BYTES + 256, 1'b0, release_edge);
+      store.interval[id] = 2;
+      store.fate[id] = FATE_NOBUF;
+      store.truncate[id] = MAX_PACKET_BYTES / 32;
+      place_packet_verdict(id, release_edge + 6);
+      release_edge = release_edge + 2 * store.truncate[id] + 3;
+      id = add_timed_packet(port, 2, 96, 1'b0, release_edge);
+      store.interval[id] = 2;
+      store.align_segment[id] = 0;
+      store.align_offset[id] = 1;
+      place_packet_verdict(id, release_edge + 1);
+    end
+    wait_idle(3000, "forward verdicts beside a truncated packet");
+    if (misaligned_total > missed_before) fail("a verdict beside a truncated packet missed its planned cycle");
+    for (int port = 0; port < PORTS; port++) begin
+      max_active[port] = 1;
+    end
     finish_run(3000);
   endtask
 
@@ -2035,19 +2206,23 @@ module ibw_tb;
   task automatic test_truncation();
     int id;
     int base;
+    int release_edge;
     int free_count;
     int variant;
+    int timing;
+    int interval;
     int truncate_at;
-    int verdict_at;
+    int truncate_edge;
+    int verdict_edge;
     int remaining;
     int pages;
-    int offsets [8];
-    bit close_verdicts;
+    int missed_before;
     int long_id [PORTS];
     int stall_at [PORTS];
     int release_at [PORTS];
+    bit late_starts [PORTS];
     bit waiting;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     start_run();
     for (int port = 0; port < PORTS; port++) begin
       write_expect(port_register(ADDR_QUOTA, port), 255, 1'b0, "QUOTA");
@@ -2056,19 +2231,20 @@ module ibw_tb;
       random_pick[port] = 1'b1;
     end
 
-    // verdicts one to three cycles before the truncating segment are left
-    // out unless asked for, because the design is known to fail them
-    close_verdicts = $test$plusargs("close_verdicts");
-
     // pools filled by forwarded packets under a stalled drain, leaving one to
-    // four pages free, then a packet that needs more, with its verdict from
-    // its first segment to after its truncation. The last round fills the
-    // pool, so the next start is a quota drop.
-    offsets = '{-16, -4, 0, 3, -16, -4, 0, 5};
-    for (int round = 0; round < 5; round++) begin
+    // four pages free, then a packet that needs more. Its forward or drop
+    // verdict comes with its first segment, one to four cycles before the
+    // segment that overflows, with that segment or after it. Packets that
+    // send a segment every two or three cycles get the verdict between the
+    // segment that fills the last page and the one that overflows. Five
+    // rounds take every variant twice. In the sixth every port is forwarded
+    // one cycle before the overflow with at least two pages free, and the
+    // last round fills the pool, so the next start is a quota drop.
+    missed_before = misaligned_total;
+    for (int round = 0; round < 7; round++) begin
       for (int port = 0; port < PORTS; port++) begin
         drain_mode[port] = DRAIN_STALL;
-        free_count = round == 4 ? 0 : 1 + (round + port) % 4;
+        free_count = round == 6 ? 0 : (round == 5 ? 2 + port % 3 : 1 + (round + port) % 4);
         remaining = PAGES - free_count;
         while (remaining > 0) begin
           pages = store.random_range(1, 4);
@@ -2083,26 +2259,46 @@ module ibw_tb;
       while (slots_pending > 0) @(negedge clk);
       base = cycle + 6;
       for (int port = 0; port < PORTS; port++) begin
-        free_count = round == 4 ? 0 : 1 + (round + port) % 4;
-        variant = (round + 3 * port) % 8;
+        free_count = round == 6 ? 0 : (round == 5 ? 2 + port % 3 : 1 + (round + port) % 4);
+        variant = round == 5 ? (port % 3 == 0 ? 4 : (port % 3 == 1 ? 7 : 9)) : (round * PORTS + port) % 20;
+        timing = variant % 10;
+        interval = timing < 7 ? 1 : (timing == 7 ? 2 : 3);
         truncate_at = 4 * free_count;
-        id = add_timed_packet(port, 0, (truncate_at + 3) * 32 + port, variant >= 4, base + 16 * port);
+        release_edge = base + 48 * port;
+        id = add_timed_packet(port, 0, (truncate_at + 3) * 32 + port, variant >= 10, release_edge);
+        store.interval[id] = interval;
+        truncate_edge = release_edge + truncate_at * interval;
+        case (timing)
+          0: verdict_edge = release_edge;
+          1: verdict_edge = truncate_edge - 4;
+          2: verdict_edge = truncate_edge - 3;
+          3: verdict_edge = truncate_edge - 2;
+          4: verdict_edge = truncate_edge - 1;
+          5: verdict_edge = truncate_edge;
+          6: verdict_edge = truncate_edge + (variant >= 10 ? 5 : 3);
+          7: verdict_edge = truncate_edge - 1;
+          8: verdict_edge = truncate_edge - 2;
+          default: verdict_edge = truncate_edge - 1;
+        endcase
+        if (verdict_edge < release_edge) verdict_edge = release_edge;
         if (free_count == 0) begin
           store.fate[id] = FATE_QUOTA;
         end else begin
           store.fate[id] = FATE_NOBUF;
           store.truncate[id] = truncate_at;
+          store.align_segment[id] = truncate_at;
+          store.align_offset[id] = verdict_edge - truncate_edge;
         end
-        verdict_at = truncate_at + offsets[variant];
-        if (close_verdicts && offsets[variant] == -4) verdict_at = truncate_at - 1 - (round + port) % 3;
-        if (verdict_at < 0) verdict_at = 0;
-        place_packet_verdict(id, base + 16 * port + verdict_at);
+        place_packet_verdict(id, verdict_edge);
       end
-      wait_cycles(400);
+      wait_cycles(48 * PORTS + 80);
       for (int port = 0; port < PORTS; port++) begin
         drain_mode[port] = DRAIN_READY;
       end
       wait_idle(3000, "a full pool");
+    end
+    if (misaligned_total > missed_before) begin
+      fail($sformatf("%0d truncation verdicts missed their planned cycle", misaligned_total - missed_before));
     end
 
     // packets just over 9,216 bytes behind dropped short packets that hold
@@ -2126,6 +2322,7 @@ module ibw_tb;
         store.delay[id] = 2;
         long_id[port] = id;
         stall_at[port] = 232 + 4 * ((port + 3 * round) % 7);
+        late_starts[port] = 1'b0;
         release_at[port] = -1;
       end
       do begin
@@ -2139,6 +2336,14 @@ module ibw_tb;
               drain_mode[port] = DRAIN_STALL;
               for (int count = 0; count < 3 + (round + port) % 4; count++) begin
                 void'(add_packet(port, 1 + count, store.random_range(1, 64), 1'b1));
+              end
+            end
+
+            // three more starts while the abort waits for the stalled drain
+            if (store.truncate_cycle[id] >= 0 && !late_starts[port]) begin
+              late_starts[port] = 1'b1;
+              for (int count = 0; count < 3; count++) begin
+                void'(add_packet(port, 4 + count, store.random_range(1, 64), 1'b1));
               end
             end
             if (store.accepted[id] == store.segments[id]) release_at[port] = cycle + 40;
