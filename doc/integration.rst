@@ -40,6 +40,13 @@ keep one descriptor a cycle flowing. With the tile's two output and input
 registers and the wire across the die, 16 credits cover a round trip of up
 to 16 cycles.
 
+Descriptor order
+----------------
+
+Descriptors of one port can leave in any order, including two packets of
+one channel. The queue manager must restore any order it needs from the
+port, tag and channel that each descriptor carries.
+
 Pages at the buffer transfer engine
 -----------------------------------
 
