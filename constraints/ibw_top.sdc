@@ -44,11 +44,22 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4500 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
-# scan chains, west edge
-set_input_delay {*}$core_outside -max 200 [get_ports scan_in]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
-set_output_delay {*}$core_outside -max 200 [get_ports scan_out]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
+# scan chains, west edge; the last chain holds the apb slave's flops and
+# shifts on pclk, so its ends are timed against pclk
+set core_chain_inputs {}
+set core_chain_outputs {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_chain_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_chain_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_outside -max 200 $core_chain_inputs
+set_input_delay {*}$core_outside -min 0 $core_chain_inputs
+set_output_delay {*}$core_outside -max 200 $core_chain_outputs
+set_output_delay {*}$core_outside -min 0 $core_chain_outputs
+set_input_delay {*}$apb_outside -max 200 [get_ports {scan_in[35]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$apb_outside -max 200 [get_ports {scan_out[35]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[35]}]
 
 # test controls, left free here so that layout repairs the shift paths too
 set test_inputs [get_ports {scan_en scan_mode}]

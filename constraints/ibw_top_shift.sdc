@@ -24,12 +24,23 @@ set_load 4 [all_outputs]
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
-# scan chains and test controls, west edge
-set test_inputs [get_ports {scan_in scan_en scan_mode rst_n}]
+# scan chains and test controls, west edge; the last chain holds the apb
+# slave's flops and shifts on pclk
+set core_chain_inputs {}
+set core_chain_outputs {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_chain_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_chain_outputs [get_ports "scan_out\[$chain\]"]
+}
+set test_inputs [concat $core_chain_inputs [get_ports {scan_en scan_mode rst_n}]]
 set_input_delay {*}$core_outside -max 4000 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
-set_output_delay {*}$core_outside -max 4000 [get_ports scan_out]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
+set_output_delay {*}$core_outside -max 4000 $core_chain_outputs
+set_output_delay {*}$core_outside -min 0 $core_chain_outputs
+set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[35]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[35]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[35]}]
 set_input_delay {*}$apb_outside -max 4000 [get_ports presetn]
 set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
 
