@@ -65,41 +65,54 @@ this buffer drives. The two spine taps therefore match the partition taps
 in wire and in stages, and differ only in the load of the last buffer (one
 buffer input against two partition clock pins and 36 um of stub).
 
-The figures below are the latest rising arrivals with the 5% late derate,
-on estimated wires of the placed top, with the partition views written from
-the routed partition. They are estimates.
+The figures below are the latest rising arrivals with the 5% late derate, on
+the routed top with its extracted parasitics. The routed nets are within
+1 um of the planned wire lengths.
 
 ======================================= ========== ========== ========== ==========
 Stage                                   Wire (um)  SS (ps)    FF (ps)    SS arrival
 ======================================= ========== ========== ========== ==========
-input driver and wire to the first row  152.5      111.6      57.2       111.6
-``htree_trunk_0`` and trunk wire        158.0      63.4       46.5       175.0
-``htree_trunk_1`` and trunk wire        160.2      59.0       46.4       234.0
-``htree_centre`` and half branch        161.1      71.1       53.7       305.1
-``htree_half_*`` and column branch      80.6       46.1       30.8       351.2
-``htree_column_*`` and stub             18.1       27.1       17.5       378.3
+input driver and wire to the first row  152.5      63.8       32.7       63.8
+``htree_trunk_0`` and trunk wire        158.0      47.3       33.7       111.1
+``htree_trunk_1`` and trunk wire        160.2      46.3       36.2       157.4
+``htree_centre`` and half branch        161.1      56.7       42.2       214.1
+``htree_half_*`` and column branch      80.6       39.5       26.1       253.6
+``htree_column_*`` and stub             18.1       24.1       15.3       277.7
 ======================================= ========== ========== ========== ==========
+
+The placement's estimate of the same path was 378 ps at SS, of which 112 ps
+fell on the first wire. The routed wires are about 100 ps faster.
+
+The tree's nets lie on M6 and M7 but for the via stacks at the buffer pins.
+The picture shows the routed clock nets on those layers, with the clock
+input rising from the southwest corner on M7 and the trunk and branches
+along the spine strip on M6 (``make picture-clock-ibw_top``).
+
+.. image:: images/ibw_top_clock.png
+   :width: 640
 
 Tap matching
 ------------
 
 ``flow/scripts/htree_taps.tcl`` reports the ten tap arrivals, one session
 a corner with that corner's libraries and partition view, and fails when
-they spread by more than 15 ps. ``make htree-taps-ibw_top`` runs it at SS
-and FF on the database after the clock tree, and
-``make htree-taps-ibw_top-bad`` shrinks ``htree_column_3`` to a
-``BUFx2_ASAP7_75t_R`` in a copy and passes only if the report refuses it
-(it read a spread of 53.6 ps at SS).
+they spread by more than 15 ps. ``make htree-taps-routed-ibw_top`` runs it
+at SS and FF on the routed top with its extracted parasitics, and
+``make htree-taps-ibw_top`` on the database after the clock tree with
+estimated wires. ``make htree-taps-ibw_top-bad`` shrinks ``htree_column_3``
+to a ``BUFx2_ASAP7_75t_R`` in a copy and passes only if the report refuses it
+(it read a spread of 54.0 ps at SS).
 
 ============== ============== ============== ============
 Corner         Earliest (ps)  Latest (ps)    Spread (ps)
 ============== ============== ============== ============
-SS             373.4          380.8          7.4
-FF             249.8          254.8          5.1
+SS             275.3          280.9          5.7
+FF             185.5          189.8          4.3
 ============== ============== ============== ============
 
-The spine taps come first at both corners, by 4 ps at SS, because their
-buffer drives the lighter load.
+The spine taps and the outer columns come first, and the inner columns
+(``u_port1``, ``u_port2``, ``u_port5`` and ``u_port6``) last, at both
+corners.
 
 Spine trees
 -----------
@@ -111,39 +124,42 @@ take the whole clock and buffer the H-tree again.
 A spine tree alone reaches its registers about 170 ps after its tap, while a
 routed partition's tree takes 262 to 318 ps at SS. Each spine tap therefore
 drives a chain of four ``BUFx4_ASAP7_75t_R`` ahead of the tool's tree
-(``HTREE_SPINE_DELAY_STAGES``), which adds 138 ps at SS and 72 ps at FF, so
-that the spine's registers and the partitions' registers are clocked
+(``HTREE_SPINE_DELAY_STAGES``), which adds about 138 ps at SS and 72 ps at
+FF, so that the spine's registers and the partitions' registers are clocked
 together. The chain follows the partitions at both corners because both are
 made of the same kind of cells.
 
-============================== ================== ==================
-Registers                      SS (ps)            FF (ps)
-============================== ================== ==================
-partition, tap plus own tree   640 to 698         390 to 426
-spine, tap, chain and tree     678 to 689         413 to 425
-============================== ================== ==================
+Insertion delay and skew
+------------------------
 
-The skew across both levels is then about 60 ps at SS and 36 ps at FF,
-inside the limit of 100 ps. The partition figures are its tap arrivals plus
-the range of its own routed tree (262.5 to 317.5 ps at SS, 139.1 to
-170.7 ps at FF).
+``flow/scripts/top_clock_latency.tcl`` times both levels flat: the top's
+routed netlist and parasitics, and the partition's routed netlist with its
+parasitics read under each copy. It takes the clock arrival at every flop,
+midway between the early and late derates, and fails when the latest passes
+595 ps or the spread passes 100 ps at either corner. Memories are not flops
+and are left out. ``make clock-latency-ibw_top`` runs it at SS and FF.
 
-Insertion delay
----------------
+============== ============== ============== ============== ============
+Corner         Flops          Earliest (ps)  Latest (ps)    Skew (ps)
+============== ============== ============== ============== ============
+SS             43,617         494.2          559.0          64.8
+FF             43,617         306.3          337.4          31.0
+============== ============== ============== ============== ============
 
-The limit of 595 ps to any register is missed by about 100 ps at SS. The
-H-tree takes 378 ps to its taps. Of these, 112 ps are the boundary driver
-pulling 150 um of wire from the corner pin to the first row of the strip,
-since no row lies nearer the corner, and 266 ps are the five stages, 27 to
-71 ps each at SS. With larger, RVT or LVT buffers the taps came
-later (527 ps with ``BUFx12f_ASAP7_75t_R``, 430 ps with the LVT cell), and
-doubling the wires' width gained 7 ps. A partition tree of 318 ps then puts
-the latest register at 698 ps.
+=================== ================== ==================
+Registers           SS (ps)            FF (ps)
+=================== ================== ==================
+partitions          511.5 to 559.0     309.9 to 337.4
+spine               494.2 to 539.9     306.3 to 334.7
+=================== ================== ==================
 
-To meet 595 ps, the partition's tree must stay under about 217 ps at SS, for
-example with SLVT clock buffers. A buffer at the clock pin would save about
-75 ps more, but it needs a row with its own rails and tap in the
-southwest margin, which the floorplan does not have.
+The means of the spine and of the partitions lie within 7 ps of each other
+at SS (519.8 against 523.4 to 526.9 ps) and 4 ps at FF. With the late derate
+alone the latest flop reads 596.8 ps at SS.
+
+``make clock-latency-ibw_top-bad`` shrinks ``htree_column_3`` in a copy of
+the routed top and passes only if the check refuses it for skew (it read
+118.4 ps of skew and 612.6 ps of insertion delay at SS).
 
 Make targets
 ------------
@@ -152,22 +168,19 @@ Make targets
 Target                            Does
 ================================= ===============================================
 ``place-ibw_top``                 places the tree's buffers with the placement
-``cts-ibw_top``                   the spine's trees and the APB clock's tree
-``htree-taps-ibw_top``            the tap report at SS and FF
+``cts-ibw_top``                   the spine's trees and the APB clock's tree,
+                                  then repair with the tree in place
+``htree-taps-ibw_top``            the tap report at SS and FF after the tree
+``htree-taps-routed-ibw_top``     the tap report at SS and FF on the routed top
 ``htree-taps-ibw_top-bad``        the report refusing a shrunk column buffer
+``clock-latency-ibw_top``         insertion delay and skew to every flop of
+                                  both levels
+``clock-latency-ibw_top-bad``     the check refusing a shrunk column buffer
+``picture-clock-ibw_top``         the picture of the routed clock
 ================================= ===============================================
-
-The figures above come from a run with the views of the routed partition:
-``make cts-ibw_top htree-taps-ibw_top TOP_WORK=build/ibw_top/flow_tree
-IBW_PORT_VIEWS=build/ibw_top/abstract_routed``, after ``make abstract-ibw_top``
-with ``TOP_ABSTRACT=build/ibw_top/abstract_routed``, ``TOP_PORT_ODB`` set to
-the partition's ``6_final.odb`` and ``TOP_PORT_SPEF`` to its ``6_final.spef``.
-The placed partition's abstract has no tree, so its clock pin loads the
-column buffers with 2.5 pF and its taps mean nothing.
 
 Not yet run
 -----------
 
-Timing repair after the tree, routing of the tree, and flat timing across
-both levels with extracted parasitics have not been run, so every figure
-here rests on estimated wires.
+The shift mode's clocks have not been reported, and timing of the data paths
+across both levels is not yet a check of the project.

@@ -53,7 +53,7 @@ mirrored copy keeps its rails in step.
 Item               Partition                Top
 ================== ======================== =====================
 die (um)           150.768 x 122.580        645.408 x 293.220
-core (um)          148.608 x 120.420        633.408 x 281.220
+core (um)          148.608 x 120.420        634.176 x 281.340
 utilization        53.8% at the netlist     ratio 2.201
 ================== ======================== =====================
 
@@ -270,6 +270,255 @@ Target                          Does
 
 Each stage starts again only when its own inputs, scripts or settings have
 changed. The flow runs on 8 threads (``FLOW_THREADS``).
+
+Top level
+---------
+
+``ibw_top`` is 645.408 x 293.220 um (ratio 2.201). The eight partitions
+stand in two rows of four, and the spine's cells fill the strip between the
+rows. South-row partition N serves port N, west to east, with its port edge
+on the south die edge. The north row holds ports 4 to 7 in the same columns,
+mirrored about the x axis (MX), so that its port edge faces the north die
+edge and its spine edge faces the strip.
+
+.. image:: images/ibw_top_placed.png
+   :width: 640
+
+Partition grid
+~~~~~~~~~~~~~~
+
+The outline above assumes channels of 10 um and margins of 6 um. The
+partitions are then set on the grid of their own die (0.432 um in x,
+0.54 um in y), so that each copy lands on the top's placement sites, rows
+and M5 tracks. ``flow/floorplan.py`` chooses the channel as the whole number
+of 0.432 um steps nearest to 10 um that leaves equal margins on both sides,
+and the margins in y as the whole rows nearest to 6 um. The strip takes the
+rest of the height. All of it is written to ``flow/ibw_top/floorplan.mk``,
+which ``make settings-ibw_top`` regenerates from the partition settings.
+
+==================================== ==================
+Item                                 Size (um)
+==================================== ==================
+channel between partitions in a row  10.368
+margin, west and east                5.616
+margin, south and north              5.940
+spine strip                          36.180
+core (the strip's rows only)         634.176 x 281.340
+==================================== ==================
+
+``flow/scripts/top_macro_place.tcl`` finds the partitions as the block
+instances ``u_port0`` to ``u_port7`` and computes each origin from the
+partition origin, the partition width and the channel, with the port number
+giving the column (N mod 4) and the row. A partition view whose size differs
+from the settings stops the floorplan.
+
+Rows are kept only in the strip. The row halo beside a partition is 6 um in
+x, more than half a channel and more than a margin, so no row is left in a
+channel, and 2 um in y, which leaves 118 rows of 32.2 um in the strip.
+
+Pins
+~~~~
+
+``flow/scripts/top_pins.tcl`` places every pin by port name.
+
+========================================= ======== ========================================
+Ports                                     Edge     Place
+========================================= ======== ========================================
+``segN_*``, ``drainN_*``, N = 0 to 3      south    at the x of the partition pin that the
+                                                   port's net reaches, on M5
+``segN_*``, ``drainN_*``, N = 4 to 7      north    as for the south row
+``verdict_*``, ``desc_*``                 east     centred on the strip, 0.192 um apart, M4
+``apb_*``, ``pclk``, ``presetn``,         west     centred on the strip, 0.192 um apart, M4
+``rst_n``, ``scan_*``
+``clk``                                   south    in the west margin, at the southwest
+                                                   corner, on M7
+========================================= ======== ========================================
+
+Each segment and drain wire therefore drops 5.94 um straight down on M5 onto
+its partition pin. With the core on the partitions no row lies in the
+margin, so the port buffers that placement puts in are taken out after
+global placement and the nets are held as plain wires, since a buffer would
+sit in the strip and turn a 6 um wire into one of about 250 um. The
+partition's own port registers drive and receive them. Sign-off asks for a
+buffer at every port, and the top cannot pad these inputs for hold, so a
+core 1.08 um inside the die is proposed, which puts 10 rows into each of the
+south and north margins. ``flow/scripts/top_global_place.tcl`` then keeps
+each port's buffer in the margin rows at its pin.
+
+Power grid
+~~~~~~~~~~
+
+``flow/scripts/top_pdn.tcl`` builds the top's grid and joins the partitions
+to it.
+
+============== =====================================================
+Layer          Shapes
+============== =====================================================
+M1, M2         rails along the strip's rows, 0.018 um
+M5             strap pairs in the strip, 0.12 um wide, every 5.4 um
+M6             strap pairs across the die, 0.288 um wide, every 5.4 um
+M7             strap pairs across the die, 0.544 um wide, every
+               10.8 um; these are the top's supply pins
+M5 to M6       every partition's M5 straps, joined to each M6 strap
+               that crosses them
+============== =====================================================
+
+The vias between M6 and M7 use a cut pitch of 0.078 um, since the default
+array sets cuts closer than the via spacing rule allows.
+
+Placement
+~~~~~~~~~
+
+The top takes the routed partition's own views and layout: its LEF, a
+Liberty view for each corner, its GDS, and for the flat clock check its
+netlist and parasitics (``IBW_PORT_VIEWS``, ``IBW_PORT_GDS``,
+``IBW_PORT_NETLIST``, ``IBW_PORT_SPEF``). ``make abstract-ibw_top`` writes
+an abstract of the placed partition into ``build/ibw_top/abstract``, each
+view in a session of its own from the partition's constraints without the
+boundary driving cell, and ``IBW_PORT_VIEWS=build/ibw_top/abstract`` starts
+the top from it before the partition is routed.
+
+The partition's views time ``scan_mode`` and ``scan_en`` through its reset
+bypass. In the flow's constraints these two are timed against the core
+clock only to get a buffer tree, and both are constant in every mode that is
+signed off, so ``flow/scripts/top_test_controls.tcl`` leaves their paths
+untimed from the placement repair on. Timed, they would ask the top's 600 um
+wires for a figure that is no budget.
+
+The spine's flops are swapped for scan flops after the floorplan and
+stitched into chains 32 to 35 after global placement, by the partition's
+scripts. The H-tree's buffers are placed at the same point (see the clocking
+chapter). The flow repairs setup once on the placement, before
+legalization, with ideal clocks.
+
+The figures are from ``make report-ibw_top`` with ideal clocks, estimated
+wires and the routed partition's views, and so are estimates.
+
+============================== ==================
+Figure                         Placed
+============================== ==================
+setup WNS at SS                +14.0 ps
+setup TNS at SS                0 ps
+setup WNS at FF                +198.1 ps
+cells                          22,913
+cell area                      3,184.3 um2
+utilization of the strip       about 16%
+utilization, partitions        84.7%
+included
+global route usage             5.0%
+global route overflow          0 tracks
+scan chains 32 to 35           1,400, 1,400, 1,401 and 62 flops
+============================== ==================
+
+The worst paths at SS run inside the spine, through the increments of the
+32-bit drop and stray verdict counters (``u_spine.u_counters``) and from
+the queues' read pointers to the merged descriptor register
+(``u_spine.u_merge.desc_data``).
+
+The first placement kept the port buffers on the segment and drain nets,
+and timed ``scan_mode`` and ``rst_n`` through the partition's reset bypass.
+Each row below adds one change to the row above it. These placements took
+the placed partition's abstract.
+
+============================================ =============== ================
+Placement                                    Setup WNS (ps)  Overflow (tracks)
+============================================ =============== ================
+port buffers kept, shift-mode views          -503.4          0
+setup repair, nets over 100 um on M6 and M7  -235.9          167
+functional views, one buffer taken off       -26.6           624
+each segment and drain net
+every buffer taken off those nets, no nets   +25.9           0
+moved to M6 and M7
+scan enable leaves held against repair       +23.3           0
+H-tree in SLVT, spine delay chains           +25.9           0
+============================================ =============== ================
+
+Moving the long nets to M6 and M7 overflowed M7 and was dropped once the
+segment and drain nets were plain wires. Without the setup repair the last
+placement reads -162.1 ps.
+
+Routing
+~~~~~~~
+
+After the spine's trees are built (see the clocking chapter),
+``flow/scripts/top_cts_post.tcl`` reads the constraints again with the tree
+in place, so that the port delays count from the spine's mean clock arrival,
+and repairs setup and hold with 10 ps of margin. The flow then routes
+globally on M2 to M7, repairs again on the global routes, routes in detail,
+places fill cells and extracts. Hold buffers land in the spine strip, the
+only place with rows. The H-tree's nets are held to M6 and M7. The flow's GDS
+step merges the partition's own GDS under the eight copies by KLayout, and
+``flow/scripts/top_final_report.tcl`` writes the figures below at both
+corners from the extracted parasitics. They were taken with the last scan
+chain's ends timed against pclk, the change to the top's constraints that
+the run record of the routed top proposes.
+
+============================== ==================
+Figure                         Routed
+============================== ==================
+setup WNS at SS                +30.2 ps
+setup TNS at SS                0 ps
+hold WNS at SS                 +15.6 ps
+hold WNS at FF                 -5.1 ps
+global route usage             5.0%
+global route overflow          0 tracks
+router violations              0
+cells                          24,037
+cell area                      3,397.2 um2
+hold cells                     199, 0.40% of the cell area
+============================== ==================
+
+The hold misses at FF are segment inputs, which are plain wires into the
+partitions with no row on their way. With the proposed core and a buffer at
+each port, hold closes at both corners (+4.6 ps at FF) and setup keeps
++30.1 ps at SS.
+
+Top-level checks
+~~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py --level top`` reads the placed top and fails on
+any of these:
+
+- die differs from the generated settings, or the outline ratio is more
+  than 0.05 from 2.2
+- a partition is missing, off the 0.432 x 0.54 um grid, not R0 in the south
+  row and MX in the north row, out of port order, or not one margin from its
+  die edge
+- a channel is over 12 um, a column is not aligned, or the strip differs
+  from the settings
+- a cell lies outside the strip or within 2 um of a partition
+- a segment or drain pin is off its edge, not on M5, or not over the pin of
+  its own partition; a verdict or descriptor pin is off the east edge beside
+  the strip; another pin is off the west edge beside the strip; ``clk`` is
+  outside the southwest corner
+- ``MAX_ROUTING_LAYER`` is not M7, a supply wire lies above M7, or the
+  partition view uses a layer above M5
+- a spine flop is plain, on no chain or on two, or the chains 32 to 35 do
+  not run from their ``scan_in`` to their ``scan_out``
+
+``make check-floorplan-ibw_top-bad`` turns ``u_port5`` to R0 in a copy of
+the DEF and passes only if the check refuses it.
+
+====================================== =============================================
+Target                                 Does
+====================================== =============================================
+``settings-ibw_top``                   writes the top settings from the partition's
+                                       settings
+``abstract-ibw_top``                   the partition's LEF and Liberty views
+``floorplan-ibw_top``                  floorplan, scan swap, partitions, pins, grid
+``place-ibw_top``                      global placement, stitching, H-tree buffers,
+                                       repair, detailed placement
+``cts-ibw_top``                        the spine's trees, then repair with the tree
+``grt-ibw_top``                        global route and repair on its wires
+``route-ibw_top``                      detailed route and fill cells
+``final-ibw_top``                      extraction, the final DEF, netlist and
+                                       figures
+``gds-ibw_top``                        the merged GDS
+``report-ibw_top``                     figures, DEF and netlist of the placed top
+``picture-ibw_top``                    the picture above
+``check-floorplan-ibw_top``            the top-level check
+``early-ibw_top``                      the early sign-off run on the placed top
+====================================== =============================================
 
 Not yet run
 -----------

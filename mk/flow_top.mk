@@ -17,7 +17,14 @@ IBW_TOP_LAYOUT_NETLIST ?= build/ibw_top/layout/ibw_top.v
 TOP_ABSTRACT ?= build/ibw_top/abstract
 TOP_PORT_ODB ?= $(abspath build/ibw_port/flow/results/asap7/ibw_port/base/3_place.odb)
 TOP_PORT_SPEF ?=
-IBW_PORT_VIEWS ?= $(TOP_ABSTRACT)
+
+# the routed partition's own views and layout; IBW_PORT_VIEWS=$(TOP_ABSTRACT)
+# starts the top from the abstract before the partition is routed
+IBW_PORT_VIEWS ?= build/ibw_port/views
+IBW_PORT_GDS ?= build/ibw_port/flow/results/asap7/ibw_port/base/6_final.gds
+IBW_PORT_NETLIST ?= build/ibw_port/flow/results/asap7/ibw_port/base/6_final.v
+IBW_PORT_SPEF ?= build/ibw_port/flow/results/asap7/ibw_port/base/6_final.spef
+TOP_CONSTRAINTS ?= constraints/ibw_top.sdc
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/ibw_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/ibw_top/base
@@ -46,8 +53,26 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(TOP_DONT_USE)' \
   ASAP7_USE_VT='$(TOP_VT)'
 
+# from the clock tree on the delay cells (HB*) are free for hold repair
+TOP_BACKEND_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+
+TOP_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/ibw_top/config.mk) \
+  FLOORPLAN_SETTINGS=$(abspath $(TOP_FLOORPLAN)) \
+  IBW_PORT_VIEWS=$(abspath $(IBW_PORT_VIEWS)) \
+  IBW_PORT_GDS=$(abspath $(IBW_PORT_GDS)) \
+  TOP_CONSTRAINTS=$(abspath $(TOP_CONSTRAINTS)) \
+  WORK_HOME=$(abspath $(TOP_WORK)) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(TOP_BACKEND_DONT_USE)' \
+  ASAP7_USE_VT='$(TOP_VT)'
+
 .PHONY: settings-ibw_top abstract-ibw_top import-ibw_top floorplan-ibw_top place-ibw_top cts-ibw_top report-ibw_top \
-  picture-ibw_top check-floorplan-ibw_top check-floorplan-ibw_top-bad early-ibw_top htree-taps-ibw_top htree-taps-ibw_top-bad
+  grt-ibw_top route-ibw_top final-ibw_top gds-ibw_top \
+  picture-ibw_top check-floorplan-ibw_top check-floorplan-ibw_top-bad early-ibw_top htree-taps-ibw_top htree-taps-ibw_top-bad \
+  htree-taps-routed-ibw_top clock-latency-ibw_top clock-latency-ibw_top-bad picture-clock-ibw_top
 
 # top outline and partition grid from the partition's die; the settings are committed
 settings-ibw_top: flow/ibw_port/floorplan.mk
@@ -104,13 +129,13 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SCRIPTS)/t
   $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/htree.tcl
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SCRIPTS)/top_resize.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SCRIPTS)/top_resize.tcl $(TOP_SCRIPTS)/top_test_controls.tcl
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # figures, the DEF and the netlist of the placed top
-$(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb $(TOP_SCRIPTS)/report_place.tcl
+$(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb $(TOP_SCRIPTS)/report_place.tcl $(TOP_SCRIPTS)/top_report_place.tcl
 	mkdir -p $(dir $(IBW_TOP_LAYOUT_NETLIST))
-	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/report_place.tcl) RUN_LOG_NAME_STEM=3_report \
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_report_place.tcl) RUN_LOG_NAME_STEM=3_report \
 	  LAYOUT_NETLIST=$(abspath $(IBW_TOP_LAYOUT_NETLIST))
 	awk '/^Total /{print "route_usage_pct", $$4 + 0; print "route_overflow", $$NF}' \
 	  $(TOP_LOGS)/3_report.log >> $(TOP_REPORTS)/3_place_summary.txt
@@ -122,14 +147,38 @@ $(TOP_IMAGE): $(TOP_RESULTS)/3_place.def $(TOP_SCRIPTS)/picture.tcl
 	  openroad -no_init -no_splash -exit $(TOP_SCRIPTS)/picture.tcl
 	convert $(TOP_REPORTS)/3_place.png -resize 960x -colors 16 -strip $@
 
-# the spine's trees under the H-tree's taps
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
-	$(TOP_FLOW) do-4_1_cts do-4_cts
+# the spine's trees under the H-tree's taps, then repair with the tree in place
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_SCRIPTS)/top_cts_post.tcl $(TOP_SCRIPTS)/top_test_controls.tcl \
+  $(TOP_CONSTRAINTS)
+	$(TOP_BACKEND) do-4_1_cts do-4_cts
+
+# routing; each stage starts from the database of the one before
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_BACKEND) do-5_1_grt
+	grep -h "^Total" $(TOP_LOGS)/5_1_grt.log | tail -1
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(TOP_SCRIPTS)/top_final_report.tcl
+	$(TOP_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	awk '/^Total/{overflow = $$NF} END {print "route_overflow", overflow}' $(TOP_LOGS)/5_1_grt.log \
+	  >> $(TOP_REPORTS)/6_final_summary.txt
+	echo "router_violations $$(grep -c '^violation type' $(TOP_REPORTS)/5_route_drc.rpt)" >> $(TOP_REPORTS)/6_final_summary.txt
+	cat $(TOP_REPORTS)/6_final_summary.txt
+
+# the partitions' layout merged in by the flow's GDS step
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(IBW_PORT_GDS)
+	$(TOP_BACKEND) do-gds
 
 import-ibw_top: $(TOP_RESULTS)/1_synth.odb
 floorplan-ibw_top: $(TOP_RESULTS)/2_floorplan.odb
 place-ibw_top: $(TOP_RESULTS)/3_place.odb
 cts-ibw_top: $(TOP_RESULTS)/4_cts.odb
+grt-ibw_top: $(TOP_RESULTS)/5_1_grt.odb
+route-ibw_top: $(TOP_RESULTS)/5_route.odb
+final-ibw_top: $(TOP_RESULTS)/6_final.def
+gds-ibw_top: $(TOP_RESULTS)/6_final.gds
 report-ibw_top: $(TOP_RESULTS)/3_place.def
 	cat $(TOP_REPORTS)/3_place_summary.txt
 picture-ibw_top: $(TOP_IMAGE)
@@ -175,3 +224,61 @@ htree-taps-ibw_top-bad: $(TOP_RESULTS)/4_cts.odb
 	  TAPS_REPORT=$(abspath $(TOP_REPORTS)/htree_taps_fault.txt) TAPS_LIBS="$(call top_corner_libs,slow)" \
 	  $(PNR_EXE) -no_init -exit $(TOP_SCRIPTS)/htree_taps.tcl > $(TOP_LOGS)/htree_taps_fault.log 2>&1
 	grep FLW-0973 $(TOP_LOGS)/htree_taps_fault.log
+
+# tap arrivals on the routed top, with its extracted parasitics
+$(TOP_REPORTS)/htree_taps_routed_%.txt: $(TOP_RESULTS)/6_final.def $(TOP_SCRIPTS)/htree_taps.tcl
+	$(TAPS_RUN) TAPS_CORNER=$* TAPS_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) TAPS_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
+	  TAPS_REPORT=$(abspath $@) TAPS_LIBS="$(call top_corner_libs,$*)" \
+	  $(PNR_EXE) -no_init -exit $(TOP_SCRIPTS)/htree_taps.tcl > $(TOP_LOGS)/htree_taps_routed_$*.log 2>&1 || \
+	  { tail -3 $(TOP_LOGS)/htree_taps_routed_$*.log; exit 1; }
+
+htree-taps-routed-ibw_top: $(TOP_REPORTS)/htree_taps_routed_slow.txt $(TOP_REPORTS)/htree_taps_routed_fast.txt
+	cat $^
+
+# insertion delay and skew to every flop of both levels, flat, with each
+# level's extracted parasitics; both corners run before the verdict
+LATENCY_INSERTION_LIMIT = 595
+LATENCY_SKEW_LIMIT = 100
+top_latency_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(firstword $(sort $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(call top_corner_code,$(1))_nldm_2*.lib*))))) \
+  $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(ASAP7)/lib/NLDM/$(macro).lib)
+LATENCY_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+LATENCY_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+LATENCY_RUN = LATENCY_INSERTION_LIMIT=$(LATENCY_INSERTION_LIMIT) LATENCY_SKEW_LIMIT=$(LATENCY_SKEW_LIMIT) \
+  LATENCY_MACROS="fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64" \
+  LATENCY_SDC=constraints/ibw_top_func.sdc LATENCY_PORT_NETLIST=$(IBW_PORT_NETLIST) LATENCY_PORT_SPEF=$(IBW_PORT_SPEF)
+
+# $(1) corner, $(2) top netlist, $(3) report stem
+define clock_latency_run
+	$(LATENCY_RUN) LATENCY_CORNER=$(1) LATENCY_LIBS="$(call top_latency_libs,$(1))" LATENCY_TOP_NETLIST=$(2) \
+	  LATENCY_TOP_SPEF=$(LATENCY_TOP_SPEF) LATENCY_REPORT=$(TOP_REPORTS)/$(3)_$(1).txt \
+	  $(PNR_EXE) -no_init -exit $(TOP_SCRIPTS)/top_clock_latency.tcl > $(TOP_LOGS)/$(3)_$(1).log 2>&1
+endef
+
+clock-latency-ibw_top: $(TOP_RESULTS)/6_final.def $(IBW_PORT_NETLIST) $(IBW_PORT_SPEF) $(TOP_SCRIPTS)/top_clock_latency.tcl
+	status=0; \
+	$(call clock_latency_run,slow,$(LATENCY_TOP_NETLIST),clock_latency) || status=1; \
+	$(call clock_latency_run,fast,$(LATENCY_TOP_NETLIST),clock_latency) || status=1; \
+	cat $(TOP_REPORTS)/clock_latency_slow.txt $(TOP_REPORTS)/clock_latency_fast.txt; \
+	grep -h "FLW-098" $(TOP_LOGS)/clock_latency_slow.log $(TOP_LOGS)/clock_latency_fast.log; \
+	exit $$status
+
+# the check must refuse the routed top with one column buffer shrunk, for skew
+clock-latency-ibw_top-bad: $(TOP_RESULTS)/6_final.def $(IBW_PORT_NETLIST) $(IBW_PORT_SPEF) $(TOP_SCRIPTS)/top_clock_latency.tcl
+	FAULT_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) FAULT_OUT=$(abspath $(TOP_RESULTS)/6_final_fault.odb) \
+	  FAULT_NETLIST=$(abspath $(TOP_RESULTS)/6_final_fault.v) \
+	  $(PNR_EXE) -no_init -exit $(TOP_SCRIPTS)/htree_fault.tcl > $(TOP_LOGS)/clock_latency_fault.log 2>&1
+	! $(call clock_latency_run,slow,$(TOP_RESULTS)/6_final_fault.v,clock_latency_fault)
+	grep FLW-0982 $(TOP_LOGS)/clock_latency_fault_slow.log
+
+# the routed clock on M6 and M7
+TOP_CLOCK_IMAGE ?= doc/images/ibw_top_clock.png
+
+$(TOP_CLOCK_IMAGE): $(TOP_RESULTS)/6_final.def $(TOP_SCRIPTS)/top_picture_clock.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(abspath $<) \
+	  IMAGE_FILE=$(abspath $(TOP_REPORTS)/6_clock.png) IMAGE_WIDTH=1920 \
+	  openroad -no_init -no_splash -exit $(TOP_SCRIPTS)/top_picture_clock.tcl
+	convert $(TOP_REPORTS)/6_clock.png -resize 960x -colors 16 -strip $@
+
+picture-clock-ibw_top: $(TOP_CLOCK_IMAGE)

@@ -9,7 +9,7 @@ export PLATFORM = asap7
 export ASAP7_USE_VT ?= RVT
 export CORNER = WC
 export CORNERS = slow fast
-IBW_PORT_VIEWS ?= $(FLOW_SETTINGS)/../build/ibw_top/abstract
+IBW_PORT_VIEWS ?= $(FLOW_SETTINGS)/../build/ibw_port/views
 export ADDITIONAL_LEFS = $(IBW_PORT_VIEWS)/ibw_port.lef
 export ADDITIONAL_LIBS = $(IBW_PORT_VIEWS)/ibw_port_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(IBW_PORT_VIEWS)/ibw_port_slow.lib
@@ -56,9 +56,22 @@ export CTS_ARGS = -clk_nets {spine_clock_west spine_clock_east pclk}
 # port budgets follow the built tree, so repair waits until the constraints
 # are read again with the tree in place
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SETTINGS)/scripts/top_cts_post.tcl
+export TOP_CONSTRAINTS ?= $(abspath $(FLOW_SETTINGS)/../constraints/ibw_top.sdc)
+
+# repair margins in ps
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
 
 # routing, M7 and below
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+
+# finishing; the partition's own GDS is merged in, and the register files
+# inside it have no layout
+export POST_FINAL_REPORT_TCL = $(FLOW_SETTINGS)/scripts/top_final_report.tcl
+IBW_PORT_GDS ?= $(FLOW_SETTINGS)/../build/ibw_port/flow/results/asap7/ibw_port/base/6_final.gds
+export ADDITIONAL_GDS = $(IBW_PORT_GDS)
+export GDS_ALLOW_EMPTY = fake.*

@@ -116,7 +116,8 @@ proc tree_buffer {name x y {master ""}} {
 }
 
 proc drive {driver name loads} {
-  # a new net from the driver's output to the given input pins
+  # a new net from the driver's output to the given input pins; a net that
+  # took its driver's own name would clash with it in a written netlist
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
   [$driver findITerm Y] connect $net
@@ -145,7 +146,7 @@ foreach side {0 1} name {west east} {
   foreach column [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
     set x [lindex $column_x $column]
     set buffer [tree_buffer htree_column_$column $x $centre_line]
-    lappend tree_nets [drive $buffer htree_column_$column [lmap pin [dict get $columns $x] {lindex $pin 1}]]
+    lappend tree_nets [drive $buffer htree_column_${column}_out [lmap pin [dict get $columns $x] {lindex $pin 1}]]
     lappend loads [$buffer findITerm A]
   }
 
@@ -158,7 +159,7 @@ foreach side {0 1} name {west east} {
   # the spine's tree starts behind a chain of delay buffers at the tap, which
   # brings its latency up to that of the partitions' own trees
   set driver $spine_buffer
-  set net_name htree_spine_$name
+  set net_name htree_spine_${name}_out
   for {set stage 0} {$stage < $::env(HTREE_SPINE_DELAY_STAGES)} {incr stage} {
     set delay [tree_buffer spine_delay_${name}_$stage $inner_x [expr {$spine_line - ($stage + 1) * 0.27}] $delay_master]
     set net [drive $driver $net_name [list [$delay findITerm A]]]
@@ -166,19 +167,16 @@ foreach side {0 1} name {west east} {
       lappend tree_nets $net
     }
     set driver $delay
-    set net_name spine_delay_${name}_$stage
+    set net_name spine_delay_${name}_${stage}_out
   }
-  set net [drive $driver spine_clock_$name [lindex $spine_sinks $side]]
-  if {$driver eq $spine_buffer} {
-    lappend tree_nets $net
-  }
+  drive $driver spine_clock_$name [lindex $spine_sinks $side]
 
   set half [tree_buffer htree_half_$name [lindex $half_x $side] $centre_line]
-  lappend tree_nets [drive $half htree_half_$name $loads]
+  lappend tree_nets [drive $half htree_half_${name}_out $loads]
   lappend halves [$half findITerm A]
 }
 set centre_buffer [tree_buffer htree_centre $centre_x $centre_line]
-lappend tree_nets [drive $centre_buffer htree_centre $halves]
+lappend tree_nets [drive $centre_buffer htree_centre_out $halves]
 
 # trunk from the first row west of the centre line to the centre, in equal
 # segments no longer than the set length
@@ -190,7 +188,7 @@ set load [$centre_buffer findITerm A]
 for {set index [expr {$segments - 1}]} {$index >= 0} {incr index -1} {
   set x [expr {$start_x + $index * ($centre_x - $start_x) / $segments}]
   set buffer [tree_buffer htree_trunk_$index $x $trunk_line]
-  lappend tree_nets [drive $buffer htree_trunk_$index [list $load]]
+  lappend tree_nets [drive $buffer htree_trunk_${index}_out [list $load]]
   set load [$buffer findITerm A]
 }
 $load disconnect
