@@ -6,12 +6,16 @@ include $(sort $(wildcard mk/*.mk))
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_JOBS ?=
+SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 .PHONY: help ci ci-function ci-layout ci-equivalence ci-early ci-checks lock
 
 help:
 	@echo "make ci          the checks that run at every landing"
 	@echo "make bench       every testbench run on the RTL"
+	@echo "make signoff     every level to GDS, sign-off and the own checks (use -k)"
+	@echo "make handoff     the hand-off views in build/handoff"
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make checks      scan shift, four-state after reset and cell mix checks"
 	@echo "make place-ibw_port, place-ibw_top   layout through placement"
@@ -23,15 +27,60 @@ lock:
 	$(SIGNOFF) lock
 
 ci-function:
-	$(SIGNOFF) run signoff/ibw_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function
-	$(SIGNOFF) run signoff/ibw_port.toml --only lock,design --out $(SIGNOFF_OUT)/ci_port_function
+	$(SIGNOFF_RUN) signoff/ibw_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function
+	$(SIGNOFF_RUN) signoff/ibw_port.toml --only lock,design --out $(SIGNOFF_OUT)/ci_port_function
 
-ci-layout: place-ibw_port check-place-ibw_port check-floorplan-ibw_port check-floorplan-ibw_port-bad
+ci-layout: place-ibw_port check-place-ibw_port check-place-ibw_port-bad check-floorplan-ibw_port check-floorplan-ibw_port-bad
 
 ci-equivalence: eqcheck-ibw_port-layout
 
 ci-early: $(PORT_RESULTS)/3_place.def $(IBW_TOP_SYNTH)/ibw_top.v
-	$(SIGNOFF) run signoff/ibw_port.toml --early $(PORT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ci_port_early
-	$(SIGNOFF) run signoff/ibw_top.toml --early $(IBW_TOP_SYNTH)/ibw_top.v --out $(SIGNOFF_OUT)/ci_top_early
+	$(SIGNOFF_RUN) signoff/ibw_port.toml --early $(PORT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ci_port_early
+	$(SIGNOFF_RUN) signoff/ibw_top.toml --early $(IBW_TOP_SYNTH)/ibw_top.v --out $(SIGNOFF_OUT)/ci_top_early
 
 ci-checks: model-test model-bench checks checks-bad
+
+# every level from a clean checkout to GDS, then sign-off and the project's
+# own checks on the signed-off layouts; run with -k to see every miss
+SIGNOFF_THREADS ?= 4
+PORT_SIGNOFF_OUT = $(SIGNOFF_OUT)/ibw_port
+TOP_SIGNOFF_OUT = $(SIGNOFF_OUT)/ibw_top
+
+.PHONY: signoff signoff-ibw_port signoff-ibw_top signoff-checks handoff
+
+signoff: signoff-ibw_port signoff-ibw_top signoff-checks
+
+signoff-ibw_port: gds-ibw_port views-ibw_port
+	$(SIGNOFF) run signoff/ibw_port.toml -j $(SIGNOFF_THREADS) --out $(PORT_SIGNOFF_OUT)
+
+signoff-ibw_top: signoff-ibw_port gds-ibw_top
+	$(SIGNOFF) run signoff/ibw_top.toml -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT)
+
+signoff-checks: signoff-ibw_top
+	$(MAKE) checks checks-bad check-cell-mix-ibw_top CHECK_PORT_NETLIST=$(PORT_SIGNOFF_OUT)/layout/final.v \
+	  CHECK_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v
+	$(MAKE) check-scan-ibw_top check-scan-ibw_top-bad CHECK_PORT_NETLIST=$(PORT_SIGNOFF_OUT)/layout/final.v \
+	  CHECK_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v
+	$(MAKE) flat-timing flat-timing-bad clock-latency clock-latency-bad \
+	  FLAT_TOP_SIGNOFF=$(TOP_SIGNOFF_OUT) FLAT_PORT_SIGNOFF=$(PORT_SIGNOFF_OUT)
+	$(MAKE) htree-taps-routed-ibw_top check-floorplan-ibw_port check-floorplan-ibw_top model-bench
+
+# views for chip integration
+HANDOFF ?= build/handoff
+TOP_RESULTS_DIR = build/ibw_top/flow/results/asap7/ibw_top/base
+PORT_RESULTS_DIR = build/ibw_port/flow/results/asap7/ibw_port/base
+
+handoff: gds-ibw_top views-ibw_port views-ibw_top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(TOP_RESULTS_DIR)/6_final.gds $(HANDOFF)/gds/ibw_top.gds
+	cp $(PORT_RESULTS_DIR)/6_final.gds $(HANDOFF)/gds/ibw_port.gds
+	cp build/ibw_port/views/ibw_port.lef build/ibw_top/views/ibw_top.lef $(HANDOFF)/lef/
+	cp build/ibw_port/views/ibw_port_*.lib build/ibw_top/views/ibw_top_*.lib $(HANDOFF)/lib/
+	cp $(TOP_RESULTS_DIR)/6_final.v $(HANDOFF)/netlist/ibw_top.v
+	cp $(PORT_RESULTS_DIR)/6_final.v $(HANDOFF)/netlist/ibw_port.v
+	cp $(TOP_RESULTS_DIR)/6_final.spef $(HANDOFF)/spef/ibw_top.spef
+	cp $(PORT_RESULTS_DIR)/6_final.spef $(HANDOFF)/spef/ibw_port.spef
+	cp constraints/ibw_top_func.sdc constraints/ibw_top_shift.sdc constraints/ibw_port_func.sdc \
+	  constraints/ibw_port_shift.sdc constraints/ibw_port.sdc constraints/ibw_top.sdc $(HANDOFF)/sdc/
+	ls -R $(HANDOFF)
