@@ -12,34 +12,44 @@ Clock tree
 ----------
 
 The tree is built from the ``clk`` pin in the middle of the spine edge to
-the 4,927 scan flops. Its cells are ``BUFx4``, ``BUFx8`` and ``BUFx12`` of
-the RVT flavour. It is routed on M4 and M5, and its wires are estimated with
-the resistance and capacitance of M5 in place of the platform's figure for
-clock wires.
+the 4,952 scan flops. Its cells are ``BUFx12f`` and ``BUFx16f`` of the SLVT
+flavour, which cost about 25 to 30 ps a level at SS against 45 ps for an RVT
+``BUFx12``. The tree builder puts its root buffer at the pin and runs one
+trunk to the centre of the partition, and sets the depth itself. It is
+routed on M4 and M5, and its wires are estimated with the resistance and
+capacitance of M5 in place of the platform's figure for clock wires.
+
+SLVT is loaded from the import on for the tree alone. Every other SLVT cell
+is barred in every stage, and before the tree the two buffers are barred
+too, so no repair swaps logic to SLVT. The floorplan's timing repair sets no
+list of barred cells of its own, so ``port_floorplan_pre.tcl`` sets it. The
+tree's 133 cells are 0.5% of the partition's cells.
 
 The ten memories are taken off ``clk`` before the tree is built. With them
 among the sinks, a trial tree was about 20 ps slower to every register.
-Once the register tree stands, each memory gets a ``BUFx12`` just outside
-its halo, beside its clock pin, fed from the net that feeds the nearest leaf
-buffer. No register lies over a macro, so a memory's pin can be 59 um from
-the nearest leaf, and the memories are clocked up to 44 ps after the
-registers' mean arrival at SS. Feeding them nearer the root clocked them
-with the registers, but the long wires slowed the branches that they hung
-on by about 20 ps, and the port registers must stay near the mean arrival.
+Once the register tree stands, each memory gets an SLVT ``BUFx16f`` just
+outside its halo, beside its clock pin, fed from the net that feeds the
+nearest leaf buffer. No register lies over a macro, so a memory's pin can be
+50 um from the nearest leaf, and the memories are clocked up to 20 ps after
+the registers' mean arrival at SS. Feeding them nearer the root clocked
+them with the registers, but the long wires slowed the branches that they
+hung on by about 20 ps, and the port registers must stay near the mean
+arrival.
 
-==================================== ============== ==============
-Figure, after routing                SS             FF
-==================================== ============== ==============
-tree depth                           6 levels       6 levels
-clock buffers                        198 and 10     198 and 10
-register clock arrival               263 to 318 ps  140 to 171 ps
-mean register clock arrival          275 ps         148 ps
-memory clock arrival                 286 to 318 ps  154 to 171 ps
-==================================== ============== ==============
+==================================== ================== ==================
+Figure, after routing                SS                 FF
+==================================== ================== ==================
+tree depth                           5 levels           5 levels
+clock buffers                        123 and 10         123 and 10
+register clock arrival               146.6 to 165.7 ps  94.6 to 115.4 ps
+mean register clock arrival          152.1 ps           99.7 ps
+memory clock arrival                 160.7 to 172.1 ps  104.4 to 118.9 ps
+==================================== ================== ==================
 
 Arrivals are the mean of early and late arrival with the 5% derates, as the
-port budgets count them. The top's budget leaves about 350 ps for the
-partition's own tree.
+port budgets count them. With the top's tree at about 378 ps to the clock
+pin at SS, the latest register comes about 50 ps inside the specification's
+insertion delay.
 
 Timing repair
 -------------
@@ -81,19 +91,17 @@ Signals route on M2 to M5 and clocks on M4 and M5. The platform keeps a
 quarter of the tracks of every layer back from global routing for the
 detailed route. With that reserve a few edges in the middle column, below
 the lower macro row, came out one track over, so the partition keeps a
-tenth back. Global routing then has no overflow, and the detailed route
-closes everywhere but at the four places below. The kit has no antenna
-rules, so antenna repair finds nothing. Filler cells close the rows after
-routing. There is no metal fill.
+tenth back. Global routing then leaves at most one edge one track over,
+which the detailed route clears. The kit has no antenna rules, so antenna
+repair finds nothing. Filler cells close the rows after routing. They
+include the SLVT fillers, because the filler placer needs a filler of each
+flavour that it finds in a row. There is no metal fill.
 
-The detailed route leaves four spacing violations on M4, one at each page
-macro of the upper row. The lowest pin of a page macro (``rd_out[0]``) lies
-0.048 um above its bottom edge, and the macro below it abuts, so the wire
-into that pin lies 0.048 um from the lower macro's obstruction, which counts
-as wide metal and needs 0.072 um. A gap of four M4 tracks (0.192 um) between
-the two macro rows removes all four, which a trial of the whole flow with
-that gap confirmed. The gap belongs to the macro placement and is not yet
-made.
+The two rows of page macros stand four M4 tracks (0.192 um) apart. The
+lowest pin of a page macro (``rd_out[0]``) lies 0.048 um above its bottom
+edge, so with abutting rows the wire into that pin came 0.048 um from the
+lower macro's obstruction, which counts as wide metal and needs 0.072 um.
+With the gap the detailed route closes with no violation.
 
 Results
 -------
@@ -107,19 +115,19 @@ are estimates.
 ============================== ==================
 Figure                         Routed
 ============================== ==================
-setup WNS, SS                  +64.3 ps
+setup WNS, SS                  +55.9 ps
 hold WNS, FF                   +8.5 ps
-hold WNS, SS                   +31.9 ps
-register clock skew            43 ps
-port register skew             31 ps
-clock slew at the registers    27 ps
+hold WNS, SS                   +34.0 ps
+register clock skew            21 ps
+port register skew             13 ps
+clock slew at the registers    29 ps
 static drop                    0.26%
-global route overflow          0 tracks
-detailed route violations      4 (macro abutment)
-placed cells                   26,629
-cell area                      3,805 um2
-hold cells                     1,436 (90 um2, 2.4%)
-utilization, macros included   56.0%
+global route overflow          1 track
+detailed route violations      0
+placed cells                   26,258
+cell area                      3,787 um2
+hold cells                     1,053 (65 um2, 1.7%)
+utilization, macros included   55.9%
 ============================== ==================
 
 Views
@@ -162,6 +170,6 @@ Target             Does
 
 Each target starts again from the first stage whose inputs or hooks have
 changed. A change to ``flow/ibw_port/config.mk`` restarts the flow from the
-floorplan. The stages from the tree on run on 4 threads
-(``BACKEND_THREADS``), and take about a minute from the tree to the views.
-The whole flow from the netlist takes under two minutes.
+import, which reads the libraries. The stages from the tree on run on 4
+threads (``BACKEND_THREADS``), and take about a minute from the tree to the
+views. The whole flow from the netlist takes under two minutes.

@@ -21,11 +21,12 @@ MACRO_VIEWS = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 LAYOUT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(wildcard $(ASAP7)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(foreach macro,$(MACRO_VIEWS),$(ASAP7)/lef/$(macro).lef)
 
-# the platform's list is replaced on the command line, so DFFHQx4 is barred too
-LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# the platform's list is replaced on the command line, so DFFHQx4 is barred too.
+# SLVT is loaded for the clock tree alone and barred until the tree is built
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
-# threshold flavours that the netlist uses, RVT first
-PORT_VT = $(strip RVT $(if $(shell grep -ls '_ASAP7_75t_L\b' $(PORT_NETLIST)),LVT) $(if $(shell grep -ls '_ASAP7_75t_SL\b' $(PORT_NETLIST)),SLVT))
+# threshold flavours that the netlist uses, RVT first, and SLVT for the clock tree
+PORT_VT = $(strip RVT $(if $(shell grep -ls '_ASAP7_75t_L\b' $(PORT_NETLIST)),LVT) SLVT)
 
 PORT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/ibw_port/config.mk) \
@@ -51,13 +52,14 @@ settings-ibw_port: $(PORT_NETLIST)
 	  --port-out $(PORT_FLOORPLAN) --top-out flow/ibw_top/floorplan.mk
 
 # each stage starts again when its inputs, scripts or settings change
-$(PORT_RESULTS)/1_synth.odb: $(PORT_NETLIST) $(PORT_SDC) | flow-router
+$(PORT_RESULTS)/1_synth.odb: $(PORT_NETLIST) $(PORT_SDC) $(PORT_SETTINGS) | flow-router
 	mkdir -p $(PORT_RESULTS)
 	cp $(PORT_NETLIST) $(PORT_RESULTS)/1_2_yosys.v
 	cp $(PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc
 	$(PORT_FLOW) do-1_synth
 
-$(PORT_RESULTS)/2_1_floorplan.odb: $(PORT_RESULTS)/1_synth.odb $(PORT_SETTINGS) $(PORT_SCRIPTS)/scan_swap.tcl
+$(PORT_RESULTS)/2_1_floorplan.odb: $(PORT_RESULTS)/1_synth.odb $(PORT_SETTINGS) $(PORT_SCRIPTS)/port_floorplan_pre.tcl \
+  $(PORT_SCRIPTS)/scan_swap.tcl
 	$(PORT_FLOW) do-2_1_floorplan
 
 $(PORT_RESULTS)/2_3_floorplan_tapcell.odb: $(PORT_RESULTS)/2_1_floorplan.odb $(PORT_SCRIPTS)/macro_place.tcl $(PORT_SCRIPTS)/pins.tcl
@@ -110,7 +112,12 @@ check-floorplan-ibw_port-bad: $(PORT_RESULTS)/3_place.def
 # from the clock tree on the delay cells (HB*) are free for hold repair; the
 # platform's list bars them with every other cell of the xp drives
 BACKEND_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* \
-  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* $(SLVT_BARRED)
+
+# of the SLVT cells only the clock tree's buffers stay free, so that repairs
+# never spend the SLVT share
+CLOCK_TREE_CELLS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+SLVT_BARRED = $(filter-out $(CLOCK_TREE_CELLS),$(shell awk '$$1 == "MACRO" {print $$2}' $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef))
 
 BACKEND_THREADS ?= 4
 

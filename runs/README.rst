@@ -20,7 +20,13 @@ ibw_port, rst_n hold, 10%     GDS and views    +44.1      0        +10.4      0 
 ibw_port, second sign-off     sign-off         +64.3      0        +8.5       0          4     3,805.1     ``port_signoff.rst``
 ibw_port, third sign-off      sign-off, OPEN   +64.3      0        +8.5       0          4     3,805.1     ``port_signoff.rst``
 ibw_port, macro rows apart    detailed route   +34.6      0        +10.0      0          0     --          ``port_route.rst``
+ibw_port, clock cell tries    clock tree       see record 0        see record --         --    --          ``port_clock_latency.rst``
+ibw_port, SLVT clock tree     GDS and views    +44.2      0        +9.2       1          0     3,782.3     ``port_clock_latency.rst``
+ibw_port, fourth sign-off     sign-off, FAIL   +55.9      0        +8.5       1          0     3,787       ``port_signoff.rst``
+ibw_port, fifth sign-off      sign-off, PASS   +55.9      0        +8.5       1          0     3,787       ``port_signoff.rst``
 ============================= ================ ========== ======== ========== ========== ===== =========== =========================
 
-The last row is a trial of a floorplan change on the same netlist. Its
-slacks are from the clock tree stage, before routing.
+The row of the macro rows apart is a trial of a floorplan change on the
+same netlist, and its slacks are from the clock tree stage, before routing.
+The fourth sign-off failed only on a test that failed on the RTL as well,
+and the fifth, on the same layout, passed.

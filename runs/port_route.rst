@@ -61,5 +61,6 @@ floorplan check             passes       passes
 =========================== ============ ============
 
 The change is one line of the macro placement, which places the lower row
-by the page height plus the gap. It is not made yet, so the routing check
-fails on these four markers.
+by the page height plus the gap. The next full run, with the SLVT clock tree
+on new RTL, routed with no violation, and sign-off's routing check passed
+(see the sign-off record).

@@ -1,7 +1,7 @@
 First whole sign-off runs of the partition
 ==========================================
 
-The routed partition was signed off three times with
+The routed partition was signed off five times with
 ``signoff run signoff/ibw_port.toml`` (the second and third on 4 cores, the
 second with ``--record``). The first run failed on two layout faults, which
 the flow now mends. The second left four failures that lie outside the back
@@ -120,6 +120,74 @@ figures equal the second run's, and its record check passes against
    SIGNOFF OPEN ibw_port (not signed off): 24 passed; open: design,
      structure, crossings, routing; not applicable: frozen, antenna, rebuilt,
      levels, goals, faults
+
+Fourth run
+----------
+
+The fourth run took 26 minutes on 4 cores, with ``--record``, on a layout
+rebuilt from new RTL with the SLVT clock tree (see the clock latency record)
+and the page macro rows four M4 tracks apart. Every check of the layout
+passed, the routing check included, whose four M4 spacing markers are gone.
+The mean clock arrival fell from 274 to 152 ps at SS.
+
+::
+
+   PASS  clocks       10 of 10 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  bench        14 of 15 items passed
+         fail run/test=log_full: BENCH FAIL, after: ERROR cycle 9377: descriptor
+           of packet 2313 (port 4 channel 2 tag 17 length 29) overtook packet
+           2366 (port 4 channel 7 tag 70 length 29) of the same port
+   ERROR coverage     1 of 2 items passed
+   FAIL  gatesim      22 of 24 items passed
+         fail synth/test=log_full, final/test=log_full: fails from seed1,
+           seed2, seed3, ones: BENCH FAIL, after: ERROR cycle 9377: ...
+   SIGNOFF FAIL ibw_port (not signed off): 24 passed; failed: bench,
+     coverage, gatesim
+
+The one failing test failed alike on the RTL and on both netlists, so its
+cause lay in the RTL or the testbench, both of which were being changed at
+the time, and not in the layout. A run of bench, coverage and gatesim alone
+with these items in the pending list found that nothing failed under them
+any more, so the rows were dropped again. The design check now passes,
+because the reference model now exists.
+
+Fifth run
+---------
+
+The fifth run took 26 minutes on 4 cores, with ``--record``, on the same
+layout as the fourth (the flow was run again after a comment change in its
+settings, and the DEF came out the same but for its header) and the current
+testbench. Every check passed, and nothing stands in the pending list for
+the partition.
+
+::
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   figures: ... setup_slack_ns=0.055862 hold_slack_ns=0.008454 power_mw=69.269
+   SIGNOFF PASS ibw_port: 27 passed; not applicable: frozen, antenna, rebuilt,
+     levels, goals, faults, record
+
+Its figures equal the fourth run's in the table above.
+
+============================== ============== ==============
+Figure                         Third run      Fourth run
+============================== ============== ==============
+setup WNS, SS, functional      +64.3 ps       +55.9 ps
+hold WNS, FF                   +8.5 ps        +8.5 ps
+hold WNS, SS                   +31.9 ps       +34.0 ps
+register clock skew            43 ps          21 ps
+port register skew             31 ps          13 ps
+clock slew                     27 ps          29 ps
+mean clock arrival, SS         274 ps         152 ps
+mean clock arrival, FF         148 ps         100 ps
+router violations              4              0
+static drop                    0.26%          0.26%
+power (estimate)               69.2 mW        69.3 mW
+cell area                      3,805 um2      3,787 um2
+============================== ============== ==============
 
 Not checked: hold inside the partition under flat timing of the top, which
 the hold margin of 10 ps is kept for, and the memories' paths beyond their

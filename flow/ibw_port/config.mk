@@ -18,6 +18,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # floorplan
 FLOORPLAN_SETTINGS ?= $(FLOW_SETTINGS)/ibw_port/floorplan.mk
 include $(FLOORPLAN_SETTINGS)
+export PRE_FLOORPLAN_TCL = $(FLOW_SETTINGS)/scripts/port_floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)/scripts/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS)/scripts/pins.tcl
@@ -44,8 +45,9 @@ export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# clock tree
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# clock tree of SLVT buffers, to keep the insertion delay inside the top's
+# budget. the make include bars every other SLVT cell
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_SETTINGS)/scripts/port_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SETTINGS)/scripts/port_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

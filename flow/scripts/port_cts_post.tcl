@@ -24,13 +24,13 @@ foreach inst [$block getInsts] {
 # each memory gets a buffer of its own beside its clock pin, fed from the
 # net that feeds the nearest leaf buffer. a feed nearer the root would clock
 # it with the registers, but the long wires slow the branches that they hang
-# on, so the memories are left up to about 45 ps late at SS and hold repair
+# on, so the memories are left up to about 30 ps late at SS and hold repair
 # pads their inputs
 set memories {}
 foreach iterm $::port_macro_clock_pins {
   dict lappend memories [[$iterm getInst] getName] $iterm
 }
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set count 0
 dict for {name pins} $memories {
   lassign [centre [[lindex $pins 0] getBBox]] x y
