@@ -2,7 +2,10 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
-include $(sort $(wildcard mk/*.mk))
+# the layout fragments first, since others name their targets
+LAYOUT_FRAGMENTS := mk/flow.mk mk/flow_top.mk
+include $(LAYOUT_FRAGMENTS)
+include $(filter-out $(LAYOUT_FRAGMENTS),$(sort $(wildcard mk/*.mk)))
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
@@ -27,7 +30,7 @@ lock:
 	$(SIGNOFF) lock
 
 ci-function:
-	$(SIGNOFF_RUN) signoff/ibw_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function
+	$(SIGNOFF_RUN) signoff/ibw_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
 	$(SIGNOFF_RUN) signoff/ibw_port.toml --only lock,design --out $(SIGNOFF_OUT)/ci_port_function
 
 ci-layout: place-ibw_port check-place-ibw_port check-place-ibw_port-bad check-floorplan-ibw_port check-floorplan-ibw_port-bad
