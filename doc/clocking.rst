@@ -65,23 +65,23 @@ this buffer drives. The two spine taps therefore match the partition taps
 in wire and in stages, and differ only in the load of the last buffer (one
 buffer input against two partition clock pins and 36 um of stub).
 
-The figures below are the latest rising arrivals with the 5% late derate, on
-the routed top with its extracted parasitics. The routed nets are within
-1 um of the planned wire lengths.
+The figures below are the latest rising arrivals with the 5% late derate at
+the output of each buffer on the way to ``u_port2``, on the routed top with
+its extracted parasitics.
 
-======================================= ========== ========== ========== ==========
-Stage                                   Wire (um)  SS (ps)    FF (ps)    SS arrival
-======================================= ========== ========== ========== ==========
-input driver and wire to the first row  152.5      63.8       32.7       63.8
-``htree_trunk_0`` and trunk wire        158.0      47.3       33.7       111.1
-``htree_trunk_1`` and trunk wire        160.2      46.3       36.2       157.4
-``htree_centre`` and half branch        161.1      56.7       42.2       214.1
-``htree_half_*`` and column branch      80.6       39.5       26.1       253.6
-``htree_column_*`` and stub             18.1       24.1       15.3       277.7
-======================================= ========== ========== ========== ==========
+=================================== ============== ==============
+Point                               SS (ps)        FF (ps)
+=================================== ============== ==============
+``clk`` pin, after its driver       54.3           17.9
+``htree_trunk_0``                   104.3          53.4
+``htree_trunk_1``                   146.6          85.9
+``htree_centre``                    198.8          124.2
+``htree_half_east``                 255.5          166.7
+``u_port2`` clock pin               292.6          195.1
+=================================== ============== ==============
 
 The placement's estimate of the same path was 378 ps at SS, of which 112 ps
-fell on the first wire. The routed wires are about 100 ps faster.
+fell on the first wire. The routed wires are about 90 ps faster.
 
 The tree's nets lie on M6 and M7 but for the via stacks at the buffer pins.
 The picture shows the routed clock nets on those layers, with the clock
@@ -101,18 +101,17 @@ at SS and FF on the routed top with its extracted parasitics, and
 ``make htree-taps-ibw_top`` on the database after the clock tree with
 estimated wires. ``make htree-taps-ibw_top-bad`` shrinks ``htree_column_3``
 to a ``BUFx2_ASAP7_75t_R`` in a copy and passes only if the report refuses it
-(it read a spread of 54.0 ps at SS).
+(it read a spread of 56.1 ps at SS).
 
 ============== ============== ============== ============
 Corner         Earliest (ps)  Latest (ps)    Spread (ps)
 ============== ============== ============== ============
-SS             275.3          280.9          5.7
-FF             185.5          189.8          4.3
+SS             282.6          292.6          10.0
+FF             187.7          195.1          7.4
 ============== ============== ============== ============
 
-The spine taps and the outer columns come first, and the inner columns
-(``u_port1``, ``u_port2``, ``u_port5`` and ``u_port6``) last, at both
-corners.
+At both corners the west spine tap comes first and the column of
+``u_port2`` and ``u_port6`` last.
 
 Spine trees
 -----------
@@ -121,45 +120,77 @@ The router's tree builder builds only the nets behind the spine taps and
 the APB clock (``clock_tree_synthesis -clk_nets``). Given no list, it would
 take the whole clock and buffer the H-tree again.
 
-A spine tree alone reaches its registers about 170 ps after its tap, while a
-routed partition's tree takes 262 to 318 ps at SS. Each spine tap therefore
-drives a chain of four ``BUFx4_ASAP7_75t_R`` ahead of the tool's tree
-(``HTREE_SPINE_DELAY_STAGES``), which adds about 138 ps at SS and 72 ps at
-FF, so that the spine's registers and the partitions' registers are clocked
-together. The chain follows the partitions at both corners because both are
-made of the same kind of cells.
+Each spine tap drives a chain of ``BUFx4_ASAP7_75t_R`` ahead of the tool's
+tree (``HTREE_SPINE_DELAY_STAGES``), so that the spine's registers are
+clocked together with the partitions' registers. The chain's length follows
+from three figures:
+
+- the partition's own tree, from its clock pin to its registers, has a mean
+  of 152.1 ps at SS and 99.7 ps at FF in the partition's routed run
+- the tool's tree under a spine tap reaches the spine's registers with a
+  mean of 118.9 ps at SS and 71.5 ps at FF after the chain's last buffer
+- one stage of the chain costs 36.9 ps at SS and 19.3 ps at FF
+
+The last two are taken on the routed top, midway between the early and late
+derates. Without a chain the spine's registers would be clocked early by
+the difference of the first two, 33.2 ps at SS and 28.2 ps at FF, which is
+0.90 and 1.46 stages, so one stage is used. Timed flat, the partition's
+tree takes 140.5 ps at SS and 94.5 ps at FF under the top's H-tree, which
+gives 0.59 and 1.19 stages and the same choice. With one stage the spine's
+mean comes 8 to 15 ps after the partitions' means at SS and 2 to 9 ps
+before them at FF (see below). A trial on an earlier layout with the same
+partition views shows how the stage count moves the port-edge inputs:
+
+======================== ============== ============== ==============
+Delay stages per spine   Setup WNS      Hold WNS       Hold cells
+tap                      at SS (ps)     at FF (ps)
+======================== ============== ============== ==============
+4                        -99.0
+2                        -8.9           +11.4          1,710
+1                        +19.6          +1.0           424
+======================== ============== ============== ==============
+
+The three figures scale differently from FF to SS (the partition's tree is
+SLVT, the tool's tree LVT and the chain RVT), so the stage count differs
+between the corners, and one stage leaves the spine a few picoseconds late
+at SS and early at FF.
 
 Insertion delay and skew
 ------------------------
 
-``flow/scripts/top_clock_latency.tcl`` times both levels flat: the top's
-routed netlist and parasitics, and the partition's routed netlist with its
-parasitics read under each copy. It takes the clock arrival at every flop,
-midway between the early and late derates, and fails when the latest passes
-595 ps or the spread passes 100 ps at either corner. Memories are not flops
-and are left out. ``make clock-latency-ibw_top`` runs it at SS and FF.
+``make clock-latency`` times both levels flat with ``scripts/flat_timing.tcl``
+(see the checks document, Flat timing): the top's routed netlist and
+parasitics, and the partition's routed netlist with its parasitics read
+under each copy. It takes the clock arrival at every flop, midway between
+the early and late derates, and fails when the latest passes 595 ps or the
+spread passes 100 ps at either corner. Memories are not flops and are left
+out. It reads the flows' final netlists and parasitics unless it is pointed
+at a sign-off run.
 
 ============== ============== ============== ============== ============
 Corner         Flops          Earliest (ps)  Latest (ps)    Skew (ps)
 ============== ============== ============== ============== ============
-SS             43,617         494.2          559.0          64.8
-FF             43,617         306.3          337.4          31.0
+SS             43,817         402.9          429.4          26.5
+FF             43,817         265.1          293.7          28.6
 ============== ============== ============== ============== ============
 
 =================== ================== ==================
 Registers           SS (ps)            FF (ps)
 =================== ================== ==================
-partitions          511.5 to 559.0     309.9 to 337.4
-spine               494.2 to 539.9     306.3 to 334.7
+partitions          402.9 to 429.4     266.2 to 293.7
+spine               416.3 to 427.3     265.1 to 273.9
 =================== ================== ==================
 
-The means of the spine and of the partitions lie within 7 ps of each other
-at SS (519.8 against 523.4 to 526.9 ps) and 4 ps at FF. With the late derate
-alone the latest flop reads 596.8 ps at SS.
+The spine's mean is 423.7 ps at SS against 408.4 to 415.8 ps for the
+partitions, and 269.1 ps at FF against 271.3 to 278.1 ps. With the late
+derate alone the latest flop reads 459.4 ps at SS.
 
-``make clock-latency-ibw_top-bad`` shrinks ``htree_column_3`` in a copy of
-the routed top and passes only if the check refuses it for skew (it read
-118.4 ps of skew and 612.6 ps of insertion delay at SS).
+``make clock-latency-bad`` puts a weaker cell in place of ``htree_column_3``
+in a copy of the routed top's netlist and passes only if the check refuses
+it for skew. With the faster partition tree a ``BUFx2_ASAP7_75t_R`` there no
+longer does: it read 72.0 ps of skew, within the limit, and the target
+failed. A ``HB4xp67_ASAP7_75t_R`` read 195.1 ps of skew and 597.9 ps of
+insertion delay at SS and was refused.
 
 Make targets
 ------------
@@ -173,14 +204,14 @@ Target                            Does
 ``htree-taps-ibw_top``            the tap report at SS and FF after the tree
 ``htree-taps-routed-ibw_top``     the tap report at SS and FF on the routed top
 ``htree-taps-ibw_top-bad``        the report refusing a shrunk column buffer
-``clock-latency-ibw_top``         insertion delay and skew to every flop of
+``clock-latency``                 insertion delay and skew to every flop of
                                   both levels
-``clock-latency-ibw_top-bad``     the check refusing a shrunk column buffer
+``clock-latency-bad``             the check refusing a shrunk column buffer
 ``picture-clock-ibw_top``         the picture of the routed clock
 ================================= ===============================================
 
 Not yet run
 -----------
 
-The shift mode's clocks have not been reported, and timing of the data paths
-across both levels is not yet a check of the project.
+The shift mode's clocks have not been reported. ``make clock-latency-bad``
+still plants the ``BUFx2_ASAP7_75t_R``, which the check passes.

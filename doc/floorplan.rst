@@ -293,8 +293,11 @@ partitions are then set on the grid of their own die (0.432 um in x,
 and M5 tracks. ``flow/floorplan.py`` chooses the channel as the whole number
 of 0.432 um steps nearest to 10 um that leaves equal margins on both sides,
 and the margins in y as the whole rows nearest to 6 um. The strip takes the
-rest of the height. All of it is written to ``flow/ibw_top/floorplan.mk``,
-which ``make settings-ibw_top`` regenerates from the partition settings.
+rest of the height. The core stands 4 rows (1.08 um) inside the die on every
+side (``TOP_CORE_ROWS``), which is also a whole number of sites, so that the
+margins below and above the partitions hold rows. All of it is written to
+``flow/ibw_top/floorplan.mk``, which ``make settings-ibw_top`` regenerates
+from the partition settings.
 
 ==================================== ==================
 Item                                 Size (um)
@@ -303,7 +306,7 @@ channel between partitions in a row  10.368
 margin, west and east                5.616
 margin, south and north              5.940
 spine strip                          36.180
-core (the strip's rows only)         634.176 x 281.340
+core, 1.08 um inside the die         643.248 x 291.060
 ==================================== ==================
 
 ``flow/scripts/top_macro_place.tcl`` finds the partitions as the block
@@ -312,9 +315,11 @@ partition origin, the partition width and the channel, with the port number
 giving the column (N mod 4) and the row. A partition view whose size differs
 from the settings stops the floorplan.
 
-Rows are kept only in the strip. The row halo beside a partition is 6 um in
-x, more than half a channel and more than a margin, so no row is left in a
-channel, and 2 um in y, which leaves 118 rows of 32.2 um in the strip.
+The row halo beside a partition is 6 um in x, more than half a channel and
+more than the 4.536 um between the core's side and the outer partitions, so
+no row is left in a channel or beside a row of partitions. In y it is 2 um,
+which leaves 118 rows in the strip and 10 rows in each of the south and north
+margins, below and above the partitions.
 
 Pins
 ~~~~
@@ -335,15 +340,9 @@ Ports                                     Edge     Place
 ========================================= ======== ========================================
 
 Each segment and drain wire therefore drops 5.94 um straight down on M5 onto
-its partition pin. With the core on the partitions no row lies in the
-margin, so the port buffers that placement puts in are taken out after
-global placement and the nets are held as plain wires, since a buffer would
-sit in the strip and turn a 6 um wire into one of about 250 um. The
-partition's own port registers drive and receive them. Sign-off asks for a
-buffer at every port, and the top cannot pad these inputs for hold, so a
-core 1.08 um inside the die is proposed, which puts 10 rows into each of the
-south and north margins. ``flow/scripts/top_global_place.tcl`` then keeps
-each port's buffer in the margin rows at its pin.
+its partition pin. Placement puts a buffer on every port, and the buffers of
+the segment and drain ports stand in the margin rows right at their pins,
+together with the hold cells that repair adds to the segment inputs.
 
 Power grid
 ~~~~~~~~~~
@@ -397,23 +396,24 @@ wires and the routed partition's views, and so are estimates.
 ============================== ==================
 Figure                         Placed
 ============================== ==================
-setup WNS at SS                +14.0 ps
-setup TNS at SS                0 ps
-setup WNS at FF                +198.1 ps
-cells                          22,913
-cell area                      3,184.3 um2
-utilization of the strip       about 16%
-utilization, partitions        84.7%
+setup WNS at SS                -55.6 ps
+setup TNS at SS                -479.1 ps
+setup WNS at FF                +140.4 ps
+hold WNS at FF                 +19.6 ps
+cells                          27,556
+cell area                      3,495.3 um2
+utilization, partitions        80.8%
 included
 global route usage             5.0%
 global route overflow          0 tracks
 scan chains 32 to 35           1,400, 1,400, 1,401 and 62 flops
 ============================== ==================
 
-The worst paths at SS run inside the spine, through the increments of the
-32-bit drop and stray verdict counters (``u_spine.u_counters``) and from
-the queues' read pointers to the merged descriptor register
-(``u_spine.u_merge.desc_data``).
+With ideal clocks the worst ends at SS are the partitions' ``rst_n`` pins
+under their 889 ps bound and the scan inputs of ``u_port7``. The partition's
+views count its own clock tree into their setup times, and the top's clock
+arrives at 0 ps while it is ideal, so these ends are short by about the
+tree's delay until it is built. All of them meet on the routed top.
 
 The first placement kept the port buffers on the segment and drain nets,
 and timed ``scan_mode`` and ``rst_n`` through the partition's reset bypass.
@@ -431,11 +431,14 @@ every buffer taken off those nets, no nets   +25.9           0
 moved to M6 and M7
 scan enable leaves held against repair       +23.3           0
 H-tree in SLVT, spine delay chains           +25.9           0
+core 1.08 um inside the die, port buffers    -55.6           0
+in the margin rows, routed partition views
 ============================================ =============== ================
 
 Moving the long nets to M6 and M7 overflowed M7 and was dropped once the
-segment and drain nets were plain wires. Without the setup repair the last
-placement reads -162.1 ps.
+segment and drain nets were plain wires. Plain wires in turn left 4,440
+ports without a buffer and the segment inputs without room for hold cells,
+which the margin rows give back.
 
 Routing
 ~~~~~~~
@@ -445,33 +448,48 @@ After the spine's trees are built (see the clocking chapter),
 in place, so that the port delays count from the spine's mean clock arrival,
 and repairs setup and hold with 10 ps of margin. The flow then routes
 globally on M2 to M7, repairs again on the global routes, routes in detail,
-places fill cells and extracts. Hold buffers land in the spine strip, the
-only place with rows. The H-tree's nets are held to M6 and M7. The flow's GDS
+places fill cells and extracts. Hold buffers land in the spine strip and,
+for the segment inputs, in the margin rows. The H-tree's nets are held to M6
+and M7. The flow's GDS
 step merges the partition's own GDS under the eight copies by KLayout, and
 ``flow/scripts/top_final_report.tcl`` writes the figures below at both
-corners from the extracted parasitics. They were taken with the last scan
-chain's ends timed against pclk, the change to the top's constraints that
-the run record of the routed top proposes.
+corners from the extracted parasitics.
+
+The router's estimate of the spine's trees is about 15 ps slower at FF than
+extraction (for example 80 against 62 ps from the delay buffer to a leaf of
+the east tree). The ``drain_ready`` inputs, whose budget counts from the
+spine's mean arrival, therefore look met for hold and short of setup on the
+global routes, and repair never pads them, while extraction finds them
+up to 7.1 ps short of hold at FF with 40 ps or more of setup at SS.
+``flow/scripts/top_grt_post.tcl`` adds one ``BUFx2_ASAP7_75t_R``
+(``DRAIN_READY_DELAY_CELL``) before each partition's ``drain_ready`` pin
+after that repair, which costs about 28 ps at SS and gives about 13 ps at
+FF. ``u_port0`` and ``u_port4`` have the earliest clock pins (284.9 ps at SS
+against up to 292.6 ps), so their inputs have the least setup, and they take
+the LVT ``BUFx2_ASAP7_75t_L`` (``DRAIN_READY_EARLY_PORTS``), which costs
+21.5 ps at SS and gives 10.7 ps at FF. A delay cell ``HB1xp67_ASAP7_75t_R``
+(39 ps at SS) left setup 4.5 ps short, and the RVT buffer on all eight
+inputs left sign-off's setup 0.8 ps short on ``drain0_ready`` and
+``drain4_ready``.
 
 ============================== ==================
 Figure                         Routed
 ============================== ==================
-setup WNS at SS                +30.2 ps
+setup WNS at SS                +15.0 ps
 setup TNS at SS                0 ps
-hold WNS at SS                 +15.6 ps
-hold WNS at FF                 -5.1 ps
-global route usage             5.0%
+hold WNS at SS                 +30.5 ps
+hold WNS at FF                 +4.6 ps
+global route usage             5.1%
 global route overflow          0 tracks
 router violations              0
-cells                          24,037
-cell area                      3,397.2 um2
-hold cells                     199, 0.40% of the cell area
+cells                          29,660
+cell area                      3,736.7 um2
+hold cells                     1,182, 1.88% of the cell area
 ============================== ==================
 
-The hold misses at FF are segment inputs, which are plain wires into the
-partitions with no row on their way. With the proposed core and a buffer at
-each port, hold closes at both corners (+4.6 ps at FF) and setup keeps
-+30.1 ps at SS.
+The worst setup ends are the ``drain_ready`` inputs of ``u_port5`` and
+``u_port1`` behind their buffers, and the worst hold ends those of
+``u_port2`` and ``u_port6``.
 
 Top-level checks
 ~~~~~~~~~~~~~~~~
@@ -486,9 +504,15 @@ any of these:
   die edge
 - a channel is over 12 um, a column is not aligned, or the strip differs
   from the settings
-- a cell lies outside the strip or within 2 um of a partition
+- the core is not the same whole number of rows inside the die on every
+  side and short of the partitions, or a margin has no row
+- a cell lies outside the strip and the margin rows or within 2 um of a
+  partition
+- a cell in a margin row is neither a tap or fill cell nor a buffer or
+  delay cell on the way from a segment or drain port of that side to its
+  partition pin
 - a segment or drain pin is off its edge, not on M5, or not over the pin of
-  its own partition; a verdict or descriptor pin is off the east edge beside
+  its own partition that it reaches through its buffers; a verdict or descriptor pin is off the east edge beside
   the strip; another pin is off the west edge beside the strip; ``clk`` is
   outside the southwest corner
 - ``MAX_ROUTING_LAYER`` is not M7, a supply wire lies above M7, or the
@@ -496,8 +520,9 @@ any of these:
 - a spine flop is plain, on no chain or on two, or the chains 32 to 35 do
   not run from their ``scan_in`` to their ``scan_out``
 
-``make check-floorplan-ibw_top-bad`` turns ``u_port5`` to R0 in a copy of
-the DEF and passes only if the check refuses it.
+``make check-floorplan-ibw_top-bad`` turns ``u_port5`` to R0 in one copy of
+the DEF and moves a spine flop into the south margin in another, and passes
+only if the check refuses each for its own reason.
 
 ====================================== =============================================
 Target                                 Does
@@ -518,11 +543,12 @@ Target                                 Does
 ``picture-ibw_top``                    the picture above
 ``check-floorplan-ibw_top``            the top-level check
 ``early-ibw_top``                      the early sign-off run on the placed top
+``views-ibw_top``                      the top's LEF and a Liberty view for each
+                                       corner, in ``build/ibw_top/views``
 ====================================== =============================================
 
 Not yet run
 -----------
 
-Clock tree synthesis, routing and the top level's placement are not covered
-here. Timing after placement uses ideal clocks, and the macros' timing and
+Timing after placement uses ideal clocks, and the macros' timing and
 power rest on typical-only views.

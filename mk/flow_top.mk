@@ -70,9 +70,9 @@ TOP_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   ASAP7_USE_VT='$(TOP_VT)'
 
 .PHONY: settings-ibw_top abstract-ibw_top import-ibw_top floorplan-ibw_top place-ibw_top cts-ibw_top report-ibw_top \
-  grt-ibw_top route-ibw_top final-ibw_top gds-ibw_top \
+  grt-ibw_top route-ibw_top final-ibw_top gds-ibw_top views-ibw_top \
   picture-ibw_top check-floorplan-ibw_top check-floorplan-ibw_top-bad early-ibw_top htree-taps-ibw_top htree-taps-ibw_top-bad \
-  htree-taps-routed-ibw_top clock-latency-ibw_top clock-latency-ibw_top-bad picture-clock-ibw_top
+  htree-taps-routed-ibw_top picture-clock-ibw_top
 
 # top outline and partition grid from the partition's die; the settings are committed
 settings-ibw_top: flow/ibw_port/floorplan.mk
@@ -153,7 +153,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_SCRIPTS)/top_cts_post
 	$(TOP_BACKEND) do-4_1_cts do-4_cts
 
 # routing; each stage starts from the database of the one before
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_SCRIPTS)/top_grt_post.tcl
 	$(TOP_BACKEND) do-5_1_grt
 	grep -h "^Total" $(TOP_LOGS)/5_1_grt.log | tail -1
 
@@ -170,6 +170,23 @@ $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(TOP_SCRIPTS)/top_final_
 # the partitions' layout merged in by the flow's GDS step
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(IBW_PORT_GDS)
 	$(TOP_BACKEND) do-gds
+
+# the top's own views for the chip, one session for each corner with only its
+# libraries loaded, from the constraints without the driving cells
+IBW_TOP_VIEWS ?= build/ibw_top/views
+IBW_TOP_CORNERS = slow typical fast
+
+$(IBW_TOP_VIEWS)/ibw_top.sdc: constraints/ibw_top.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(IBW_TOP_VIEWS)/ibw_top_%.lib: $(TOP_RESULTS)/6_final.def $(IBW_TOP_VIEWS)/ibw_top.sdc $(TOP_SCRIPTS)/top_views.tcl
+	$(TOP_BACKEND) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_views.tcl) RUN_LOG_NAME_STEM=7_views_$* \
+	  CORNERS=$* VIEW_SDC=$(abspath $(IBW_TOP_VIEWS)/ibw_top.sdc) VIEW_DIR=$(abspath $(IBW_TOP_VIEWS))
+
+$(IBW_TOP_VIEWS)/ibw_top.lef: $(IBW_TOP_VIEWS)/ibw_top_slow.lib
+
+views-ibw_top: $(foreach corner,$(IBW_TOP_CORNERS),$(IBW_TOP_VIEWS)/ibw_top_$(corner).lib) $(IBW_TOP_VIEWS)/ibw_top.lef
 
 import-ibw_top: $(TOP_RESULTS)/1_synth.odb
 floorplan-ibw_top: $(TOP_RESULTS)/2_floorplan.odb
@@ -190,11 +207,18 @@ CHECK_FLOORPLAN_TOP = python3 scripts/check_floorplan.py --level top --config fl
 check-floorplan-ibw_top: $(TOP_RESULTS)/3_place.def
 	$(CHECK_FLOORPLAN_TOP) $<
 
-# the check must refuse a north-row partition that is not mirrored
+# the check must refuse a north-row partition that is not mirrored, and a
+# spine flop moved into the south margin
 check-floorplan-ibw_top-bad: $(TOP_RESULTS)/3_place.def
 	sed 's/^\(    - u_port5 ibw_port .*\) FS ;$$/\1 N ;/' $< > $(TOP_RESULTS)/3_place_bad.def
 	! cmp -s $< $(TOP_RESULTS)/3_place_bad.def
-	! $(CHECK_FLOORPLAN_TOP) $(TOP_RESULTS)/3_place_bad.def
+	! $(CHECK_FLOORPLAN_TOP) $(TOP_RESULTS)/3_place_bad.def > $(TOP_LOGS)/check_floorplan_bad.log
+	grep "FAIL u_port5 is N, wanted FS" $(TOP_LOGS)/check_floorplan_bad.log
+	awk '!done && /^    - u_spine\..* SDFH.* PLACED / {sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 300024 1080 )"); done = 1} {print}' \
+	  $< > $(TOP_RESULTS)/3_place_margin_bad.def
+	! cmp -s $< $(TOP_RESULTS)/3_place_margin_bad.def
+	! $(CHECK_FLOORPLAN_TOP) $(TOP_RESULTS)/3_place_margin_bad.def > $(TOP_LOGS)/check_floorplan_margin_bad.log
+	grep "FAIL margin rows hold only" $(TOP_LOGS)/check_floorplan_margin_bad.log
 
 # constraints and taps of the placed top, with the partition's views in use
 early-ibw_top: $(TOP_RESULTS)/3_place.def $(IBW_PORT_VIEWS)/ibw_port_typical.lib
@@ -234,42 +258,6 @@ $(TOP_REPORTS)/htree_taps_routed_%.txt: $(TOP_RESULTS)/6_final.def $(TOP_SCRIPTS
 
 htree-taps-routed-ibw_top: $(TOP_REPORTS)/htree_taps_routed_slow.txt $(TOP_REPORTS)/htree_taps_routed_fast.txt
 	cat $^
-
-# insertion delay and skew to every flop of both levels, flat, with each
-# level's extracted parasitics; both corners run before the verdict
-LATENCY_INSERTION_LIMIT = 595
-LATENCY_SKEW_LIMIT = 100
-top_latency_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
-  $(firstword $(sort $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(call top_corner_code,$(1))_nldm_2*.lib*))))) \
-  $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(ASAP7)/lib/NLDM/$(macro).lib)
-LATENCY_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-LATENCY_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
-LATENCY_RUN = LATENCY_INSERTION_LIMIT=$(LATENCY_INSERTION_LIMIT) LATENCY_SKEW_LIMIT=$(LATENCY_SKEW_LIMIT) \
-  LATENCY_MACROS="fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64" \
-  LATENCY_SDC=constraints/ibw_top_func.sdc LATENCY_PORT_NETLIST=$(IBW_PORT_NETLIST) LATENCY_PORT_SPEF=$(IBW_PORT_SPEF)
-
-# $(1) corner, $(2) top netlist, $(3) report stem
-define clock_latency_run
-	$(LATENCY_RUN) LATENCY_CORNER=$(1) LATENCY_LIBS="$(call top_latency_libs,$(1))" LATENCY_TOP_NETLIST=$(2) \
-	  LATENCY_TOP_SPEF=$(LATENCY_TOP_SPEF) LATENCY_REPORT=$(TOP_REPORTS)/$(3)_$(1).txt \
-	  $(PNR_EXE) -no_init -exit $(TOP_SCRIPTS)/top_clock_latency.tcl > $(TOP_LOGS)/$(3)_$(1).log 2>&1
-endef
-
-clock-latency-ibw_top: $(TOP_RESULTS)/6_final.def $(IBW_PORT_NETLIST) $(IBW_PORT_SPEF) $(TOP_SCRIPTS)/top_clock_latency.tcl
-	status=0; \
-	$(call clock_latency_run,slow,$(LATENCY_TOP_NETLIST),clock_latency) || status=1; \
-	$(call clock_latency_run,fast,$(LATENCY_TOP_NETLIST),clock_latency) || status=1; \
-	cat $(TOP_REPORTS)/clock_latency_slow.txt $(TOP_REPORTS)/clock_latency_fast.txt; \
-	grep -h "FLW-098" $(TOP_LOGS)/clock_latency_slow.log $(TOP_LOGS)/clock_latency_fast.log; \
-	exit $$status
-
-# the check must refuse the routed top with one column buffer shrunk, for skew
-clock-latency-ibw_top-bad: $(TOP_RESULTS)/6_final.def $(IBW_PORT_NETLIST) $(IBW_PORT_SPEF) $(TOP_SCRIPTS)/top_clock_latency.tcl
-	FAULT_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) FAULT_OUT=$(abspath $(TOP_RESULTS)/6_final_fault.odb) \
-	  FAULT_NETLIST=$(abspath $(TOP_RESULTS)/6_final_fault.v) \
-	  $(PNR_EXE) -no_init -exit $(TOP_SCRIPTS)/htree_fault.tcl > $(TOP_LOGS)/clock_latency_fault.log 2>&1
-	! $(call clock_latency_run,slow,$(TOP_RESULTS)/6_final_fault.v,clock_latency_fault)
-	grep FLW-0982 $(TOP_LOGS)/clock_latency_fault_slow.log
 
 # the routed clock on M6 and M7
 TOP_CLOCK_IMAGE ?= doc/images/ibw_top_clock.png

@@ -29,6 +29,9 @@ GRID_X = 0.432
 GRID_Y = 0.54
 PARTITION_PIN_LAYER = "M5"
 SIDE_PIN_LAYER = "M4"
+ROW_HEIGHT = 0.27
+MARGIN_FILL = ("TAPCELL", "FILLER", "DECAP")
+PORT_PATH_CELLS = ("BUF", "HB")
 
 
 class CheckError(Exception):
@@ -141,6 +144,8 @@ def read_def(path):
         name = unescape(entry.split()[1])
         nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
     design["nets"] = nets
+
+    design["rows"] = [int(y) / scale for y in re.findall(r"^ROW\s+\S+\s+\S+\s+-?\d+\s+(-?\d+)\s", text, re.M)]
 
     special_layers = set()
     for entry in section(text, "SPECIALNETS"):
@@ -424,6 +429,50 @@ class TopChecker(Checker):
         self.expect(abs(ratio - OUTLINE_RATIO) <= OUTLINE_TOLERANCE,
                     f"outline {width:.3f} x {height:.3f} um, ratio {ratio:.3f} within {OUTLINE_TOLERANCE} of {OUTLINE_RATIO}")
 
+        # core a whole number of rows inside the die on every side, short of
+        # the partitions, with rows in the south and north margins
+        core = self.number("CORE_AREA")
+        insets = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+        rows = insets[0] / ROW_HEIGHT
+        origin_y = self.number("PARTITION_ORIGIN")[1]
+        self.expect(max(insets) - min(insets) < 0.001 and rows > 0.5 and abs(rows - round(rows)) < 1e-3 and insets[0] < origin_y,
+                    f"core {[round(inset, 3) for inset in insets]} um inside the die, whole rows of {ROW_HEIGHT} short of the partitions")
+        south = sum(1 for y in self.design["rows"] if y + ROW_HEIGHT <= die[1] + origin_y + 0.001)
+        north = sum(1 for y in self.design["rows"] if y >= die[3] - origin_y - 0.001)
+        self.expect(south > 0 and north > 0, f"rows in the south ({south}) and north ({north}) margins")
+
+    def port_path(self, net):
+        # the buffers and delay cells between a port and its partition pin,
+        # and the partition pins reached through them
+        cells = set()
+        targets = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, terminal in self.design["nets"].get(current, []):
+                if re.match(r"^u_port\d+$", inst):
+                    targets.append((inst, terminal))
+                if inst == "PIN" or not self.design["components"].get(inst, {}).get("master", "").startswith(PORT_PATH_CELLS):
+                    continue
+                cells.add(inst)
+                for other in ("A", "Y"):
+                    if other != terminal and (inst, other) in self.net_of():
+                        pending.append(self.net_of()[(inst, other)])
+        return cells, targets
+
+    def port_path_cells(self):
+        found = {}
+        for name, pin in self.design["pins"].items():
+            port = re.match(r"^(?:seg|drain)(\d+)_", name)
+            if port and pin["net"] is not None:
+                side = "north" if int(port.group(1)) >= PARTITIONS // 2 else "south"
+                found.update((inst, side) for inst in self.port_path(pin["net"])[0])
+        return found
+
     def partitions(self):
         found = {}
         for name, component in self.design["components"].items():
@@ -467,26 +516,37 @@ class TopChecker(Checker):
             self.expect(abs(boxes[south][3] - strip[0]) < 0.001 and abs(boxes[north][1] - strip[1]) < 0.001,
                         f"spine strip {strip[0]} to {strip[1]} um between ports {south} and {north}")
 
-        # spine cells in the strip, clear of the partitions
+        # spine cells in the strip, clear of the partitions; the margin rows
+        # hold only the port buffers, their hold cells, taps and fill
         halo = self.number("MACRO_ROWS_HALO_Y")[0]
+        south_edge = die[1] + origin_y - halo
+        north_edge = die[3] - origin_y + halo
+        port_cells = self.port_path_cells()
         outside = []
+        stray = []
+        margin_cells = 0
         for name, component in self.design["components"].items():
             if self.masters[component["master"]]["class"] != "CORE":
                 continue
             x0, y0, x1, y1 = self.box(name)
-            if y0 < strip[0] + halo - 0.001 or y1 > strip[1] - halo + 0.001:
+            if y0 >= strip[0] + halo - 0.001 and y1 <= strip[1] - halo + 0.001:
+                continue
+            side = "south" if y1 <= south_edge + 0.001 else "north" if y0 >= north_edge - 0.001 else None
+            if side is None:
                 outside.append(name)
-        self.expect(not outside, f"every cell in the spine strip, {halo} um clear of the partitions ({len(outside)} out, first {outside[:3]})")
+            elif component["master"].startswith(MARGIN_FILL) or port_cells.get(name) == side:
+                margin_cells += 1
+            else:
+                stray.append(name)
+        self.expect(not outside, f"every cell in the spine strip or a margin, {halo} um clear of the partitions "
+                                 f"({len(outside)} out, first {outside[:3]})")
+        self.expect(not stray, f"margin rows hold only port buffers, hold cells, taps and fill ({margin_cells} there, "
+                               f"{len(stray)} others, first {stray[:3]})")
 
     def check_pins(self):
         die = self.design["die"]
         strip = self.number("SPINE_STRIP")
         origin_x, origin_y = self.number("PARTITION_ORIGIN")
-        owner = {}
-        for net, connections in self.design["nets"].items():
-            for inst, pin in connections:
-                if inst != "PIN" and re.match(r"^u_port\d+$", inst):
-                    owner.setdefault(net, (inst, pin))
         wrong = []
         counts = {"partition": 0, "east": 0, "west": 0}
         for name, pin in self.design["pins"].items():
@@ -505,7 +565,8 @@ class TopChecker(Checker):
                 if abs(pin["y"] - edge_y) > 1.0 or pin["layer"] != PARTITION_PIN_LAYER:
                     wrong.append(f"{name} off its edge or not on {PARTITION_PIN_LAYER}")
                     continue
-                target = owner.get(pin["net"])
+                targets = self.port_path(pin["net"])[1] if pin["net"] else []
+                target = targets[0] if len(targets) == 1 else None
                 if target is None or target[0] != f"u_port{number}":
                     wrong.append(f"{name} does not reach u_port{number}")
                     continue

@@ -14,6 +14,7 @@ export ADDITIONAL_LEFS = $(IBW_PORT_VIEWS)/ibw_port.lef
 export ADDITIONAL_LIBS = $(IBW_PORT_VIEWS)/ibw_port_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(IBW_PORT_VIEWS)/ibw_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(IBW_PORT_VIEWS)/ibw_port_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(IBW_PORT_VIEWS)/ibw_port_typical.lib
 
 # floorplan
 FLOORPLAN_SETTINGS ?= $(FLOW_SETTINGS)/ibw_top/floorplan.mk
@@ -22,8 +23,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)/scripts/top_macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS)/scripts/top_pins.tcl
 
-# rows only in the spine strip: the row halo beside a partition is wider than
-# half a channel and than a margin, so no row is left between partitions
+# rows in the spine strip and in the south and north margins, where the port
+# buffers stand at their pins; the row halo beside a partition is wider than
+# half a channel, so no row is left between partitions
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 2
@@ -47,7 +49,7 @@ export HTREE_BUFFER = BUFx12f_ASAP7_75t_SL
 export HTREE_TRUNK_SEGMENT = 160
 export HTREE_LINE_OFFSET = 2.16
 export HTREE_DELAY_BUFFER = BUFx4_ASAP7_75t_R
-export HTREE_SPINE_DELAY_STAGES = 4
+export HTREE_SPINE_DELAY_STAGES = 1
 
 # the tool builds only the spine's trees under the two taps and the apb
 # clock's tree; given no list, it would buffer the H-tree again
@@ -62,6 +64,13 @@ export TOP_CONSTRAINTS ?= $(abspath $(FLOW_SETTINGS)/../constraints/ibw_top.sdc)
 # repair margins in ps
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+
+# a buffer on each drain_ready input after the repair on global routes;
+# u_port0 and u_port4 have the earliest clock pins and take the faster one
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/scripts/top_grt_post.tcl
+export DRAIN_READY_DELAY_CELL = BUFx2_ASAP7_75t_R
+export DRAIN_READY_EARLY_CELL = BUFx2_ASAP7_75t_L
+export DRAIN_READY_EARLY_PORTS = 0 4
 
 # routing, M7 and below
 export MIN_ROUTING_LAYER = M2

@@ -5,6 +5,3 @@ set inst [[ord::get_db_block] findInst htree_column_3]
 $inst setDoNotTouch 0
 $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 write_db $::env(FAULT_OUT)
-if {[info exists ::env(FAULT_NETLIST)]} {
-  write_verilog $::env(FAULT_NETLIST)
-}

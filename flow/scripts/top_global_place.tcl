@@ -1,51 +1,6 @@
 set scripts [file dirname [info script]]
 set block [ord::get_db_block]
 
-# segment and drain ports drop straight onto partition pins 6 um away. Where
-# rows lie in the margin between the die edge and the partitions, each port
-# keeps its buffer there, right at its pin. Without such rows a buffer would
-# sit in the spine strip, so the buffers are taken out and the nets held as
-# plain wires.
-set partition_bottom inf
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set partition_bottom [expr {min($partition_bottom, [[$inst getBBox] yMin])}]
-  }
-}
-set margin_rows 0
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] <= $partition_bottom} {
-    incr margin_rows
-  }
-}
-
-set removed 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$margin_rows > 0 || ![regexp {^(seg|drain)\d+_} [$bterm getName]] || $net eq "NULL"} {
-    continue
-  }
-  while {[llength [$net getITerms]] == 1} {
-    set port_iterm [lindex [$net getITerms] 0]
-    set buffer [$port_iterm getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
-      break
-    }
-    set far_net [[$buffer findITerm [expr {[$port_iterm isInputSignal] ? "Y" : "A"}]] getNet]
-    foreach iterm [$far_net getITerms] {
-      if {[$iterm getInst] ne $buffer} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $far_net
-    incr removed
-  }
-  $net setDoNotTouch 1
-}
-utl::info FLW 955 "$margin_rows rows in the south margin, $removed buffers taken off the partition port nets"
-
 # the spine's chains are scan_in and scan_out 32 to 35 at the top, and the
 # stitch script numbers its chains from 0, so those ports trade names with
 # the first ones while it runs
