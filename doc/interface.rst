@@ -315,7 +315,7 @@ Address                 Name    Access  Reset     Meaning
 0x200 + 4R              REASON_DROPS RO 0         drop verdicts with reason R
 ======================= ======= ======= ========= ===================================
 
-Unused bits read as zero. The counters are 32 bits wide and wrap. A drop
+Unused bits read as zero, and writes to them have no effect. The counters are 32 bits wide and wrap. A drop
 verdict counts in ``VERDICT_DROPS`` and ``REASON_DROPS`` when it arrives,
 whether it matches a packet or not. A write to ``CREDITS`` sets the count,
 and is meant for start-up, before descriptors flow.

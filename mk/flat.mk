@@ -119,7 +119,7 @@ flat-timing-bad: $(FLAT_MEMORY_SDC) scripts/flat_timing.tcl scripts/spef_coverag
 # the column buffer that clocks u_port3 and u_port7 shrunk in a copy of the top
 clock-latency-bad: $(FLAT_MEMORY_SDC) scripts/flat_timing.tcl scripts/spef_coverage.py | flow-router
 	mkdir -p $(FLAT_BAD)
-	sed 's/^\( *\)BUFx12f_ASAP7_75t_SL htree_column_3 /\1BUFx2_ASAP7_75t_R htree_column_3 /' \
+	sed 's/^\( *\)BUFx12f_ASAP7_75t_SL htree_column_3 /\1HB4xp67_ASAP7_75t_R htree_column_3 /' \
 	  $(FLAT_TOP_NETLIST) > $(FLAT_BAD)/ibw_top_slow_column.v
 	! cmp -s $(FLAT_TOP_NETLIST) $(FLAT_BAD)/ibw_top_slow_column.v
 	! $(call flat_run,func,slow,latency,bad/slow_column,FLAT_TOP_NETLIST=$(FLAT_BAD)/ibw_top_slow_column.v)

@@ -44,11 +44,20 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan, the rtl ties scan_out low"
 
 # resets, each taken through its own two-flop synchronizer
+# each partition is a hardened block with its own reset synchronizer,
+# judged by the partition's own sign-off
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_port*"]
+modes = ["func"]
+reason = "core reset pin into each partition's rst_n pin, which feeds only the partition's own two-flop reset synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin, synchronized in the spine and in every partition"
+reason = "core reset pin, synchronized in the spine"
 
 [[crossing]]
 scheme = "reset"
@@ -56,11 +65,14 @@ from = ["presetn"]
 modes = ["func"]
 reason = "apb reset pin, synchronized to pclk in the spine"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, and the tester drives both resets in step with the shift clocks"
+# only 8 bits of each writable register exist
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]",
+         "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]",
+         "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]",
+         "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "the writable registers QUOTA and CREDITS hold bits 7:0, and the interface specification ignores the upper bits of a write"
 
 # apb handshake between pclk and clk
 [[crossing]]
