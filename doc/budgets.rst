@@ -19,16 +19,16 @@ Top-level budgets
 
 These are the requirements' figures and stand in the locked limits.
 
-=================================== ========== ========== ===============
+=================================== ========== =========== ===============
 Ports                               Input (ps) Output (ps) Clock
-=================================== ========== ========== ===============
+=================================== ========== =========== ===============
 ``segN_*``, ``drainN_*``            355        400         ``clk``
 ``verdict_*``                       490        --          ``clk``
 ``desc_*``                          490        445         ``clk``
 ``apb_*``                           4500       4500        ``pclk``
 ``scan_in``, ``scan_out`` (shift)   4000       4000        both at 10 ns
 ``scan_in``, ``scan_out`` (func)    200        200         ``clk``
-=================================== ========== ========== ===============
+=================================== ========== =========== ===============
 
 The scan pins carry no data in functional mode. Their functional budget is
 not a requirement and only keeps the chain ends timed. ``rst_n`` and
@@ -112,16 +112,16 @@ Partition budgets
 The partition's sign-off configuration carries these figures, and its
 constraints give exactly these delays.
 
-=========================================== ========== ========== ========
+=========================================== ========== =========== ========
 Ports                                       Input (ps) Output (ps) Mode
-=========================================== ========== ========== ========
+=========================================== ========== =========== ========
 ``seg_*``, ``drain_*``                      390        435         both
 ``verdict_*``, ``desc_credit``, ``quota``   550        --          both
 ``desc_valid``, ``desc_data``, ``drop_*``,  --         550         both
 ``pages``
 ``scan_in``, ``scan_out``                   550        550         func
 ``scan_in``, ``scan_out``, ``rst_n``        4500       4500        shift
-=========================================== ========== ========== ========
+=========================================== ========== =========== ========
 
 In functional mode ``rst_n`` is bounded by a maximum delay of 889 ps to the
 partition's reset synchronizer. The top bounds its own part to the partition

@@ -249,7 +249,7 @@ Case             Planted fault                                Refusal
 ``unclocked``    one spine flop with its clock pin tied low   a register without a clock
 ``short_period`` the core clock 200 ps shorter in a copy of   spine to partition setup at -60.2 ps
                  the constraints
-``slow_column``  ``htree_column_3`` replaced by              insertion delay 597.9 ps and skew
+``slow_column``  ``htree_column_3`` replaced by a             insertion delay 597.9 ps and skew
                  ``HB4xp67_ASAP7_75t_R`` in a copy of the     195.1 ps
                  top netlist
 ================ ============================================ =======================================

@@ -300,24 +300,24 @@ waits (``apb_ready`` low) while it crosses to the core clock. It ends with
 ``apb_slverr`` high and no effect when the address is not listed, when a
 read-only register is written, or when the core is in reset.
 
-======================= ======= ======= ========= ===================================
-Address                 Name    Access  Reset     Meaning
-======================= ======= ======= ========= ===================================
-0x000 + 4N              QUOTA   RW      96        port N's page quota, bits 7:0. A
-                                                  value above 128 acts as 128
-0x020                   CREDITS RW      16        descriptor credits held toward
-                                                  the queue manager, bits 7:0
-0x040 + 4N              PAGES   RO      0         pages held by port N, bits 7:0
-0x100 + 16N             VERDICT_DROPS RO 0        drop verdicts for port N
-0x104 + 16N             QUOTA_DROPS   RO 0        quota drops of port N
-0x108 + 16N             NOBUF_DROPS   RO 0        no-buffer drops of port N
-0x10C + 16N             STRAY   RO      0         stray verdicts for port N
-0x200 + 4R              REASON_DROPS RO 0         drop verdicts with reason R
-======================= ======= ======= ========= ===================================
+============ ============== ======= ====== ===================================
+Address      Name           Access  Reset  Meaning
+============ ============== ======= ====== ===================================
+0x000 + 4N   QUOTA          RW      96     port N's page quota, bits 7:0. A
+                                           value above 128 acts as 128
+0x020        CREDITS        RW      16     descriptor credits held toward
+                                           the queue manager, bits 7:0
+0x040 + 4N   PAGES          RO      0      pages held by port N, bits 7:0
+0x100 + 16N  VERDICT_DROPS  RO      0      drop verdicts for port N
+0x104 + 16N  QUOTA_DROPS    RO      0      quota drops of port N
+0x108 + 16N  NOBUF_DROPS    RO      0      no-buffer drops of port N
+0x10C + 16N  STRAY          RO      0      stray verdicts for port N
+0x200 + 4R   REASON_DROPS   RO      0      drop verdicts with reason R
+============ ============== ======= ====== ===================================
 
-Unused bits read as zero, and writes to them have no effect. The counters are 32 bits wide and wrap. A drop
-verdict counts in ``VERDICT_DROPS`` and ``REASON_DROPS`` when it arrives,
-whether it matches a packet or not. A write to ``CREDITS`` sets the count,
+Unused bits read as zero, and writes to them have no effect. The counters
+are 32 bits wide and wrap. A drop verdict counts in ``VERDICT_DROPS`` and
+``REASON_DROPS`` when it arrives, whether it matches a packet or not. A write to ``CREDITS`` sets the count,
 and is meant for start-up, before descriptors flow.
 
 Credits

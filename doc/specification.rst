@@ -40,14 +40,15 @@ Memories
 
 Each partition holds ten macros, 80 in the design.
 
-====================== ====================== ======== ==================== ====================
-Use                    Macro                  Count    Read port            Write port
-====================== ====================== ======== ==================== ====================
-page store             ``fakeram_256x64``     8        one access a cycle per macro, writer first
-shadow pointer chain   ``fakeregfile_128x64`` 1        walker, then drain   writer
-pending-commit log     ``fakeregfile_64x64``  1        descriptor sender,   end write, verdict
-                                                       walk start           payload
-====================== ====================== ======== ==================== ====================
+====================== ====================== ====== ============================== ====================
+Use                    Macro                  Count  Read port                      Write port
+====================== ====================== ====== ============================== ====================
+page store             ``fakeram_256x64``     8      one access a cycle per macro,
+                                                     writer first
+shadow pointer chain   ``fakeregfile_128x64`` 1      walker, then drain             writer
+pending-commit log     ``fakeregfile_64x64``  1      descriptor sender,             end write, verdict
+                                                     walk start                     payload
+====================== ====================== ====== ============================== ====================
 
 The page store has two banks of four macros. A bank holds 64 pages of four
 256-bit slots, and each macro holds one 64-bit slice of every slot. Page

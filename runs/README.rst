@@ -24,9 +24,20 @@ ibw_port, clock cell tries    clock tree       see record 0        see record --
 ibw_port, SLVT clock tree     GDS and views    +44.2      0        +9.2       1          0     3,782.3     ``port_clock_latency.rst``
 ibw_port, fourth sign-off     sign-off, FAIL   +55.9      0        +8.5       1          0     3,787       ``port_signoff.rst``
 ibw_port, fifth sign-off      sign-off, PASS   +55.9      0        +8.5       1          0     3,787       ``port_signoff.rst``
+ibw_top, placed               placement        +25.9      0        --         0          --    3,169       ``floorplan.rst`` (top)
+ibw_top, first route          GDS              +30.2      0        -5.1       0          0     3,397.2     ``top_route.rst``
+ibw_top, first timing run     sign-off, timing -3,943     --       -7.7       0          0     3,397.2     ``top_route.rst``
+ibw_top, port buffer trial    GDS              +30.1      0        +4.6       0          0     3,784.5     ``top_port_buffers.rst``
+ibw_top, drain_ready tries    GDS              see record 0        see record 0          0     --          ``top_margin_rows.rst``
+ibw_top, margin rows, 1 stage GDS and views    +12.3      0        +4.6       0          0     3,736.7     ``top_margin_rows.rst``
+ibw_top, first sign-off       sign-off, FAIL   -0.8       -1.4     +3.1       0          0     3,736.7     ``top_signoff.rst``
+ibw_top, LVT buffers on 0, 4  GDS and views    +15.0      0        +4.6       0          0     3,736.7     ``top_margin_rows.rst``
 ============================= ================ ========== ======== ========== ========== ===== =========== =========================
 
 The row of the macro rows apart is a trial of a floorplan change on the
 same netlist, and its slacks are from the clock tree stage, before routing.
 The fourth sign-off failed only on a test that failed on the RTL as well,
-and the fifth, on the same layout, passed.
+and the fifth, on the same layout, passed. The first timing run of the top
+timed the last scan chain against the wrong clock in shift mode, which the
+constraints now correct. Top slacks are at SS for setup and FF for hold,
+from the flow's extraction unless the stage is a sign-off run.
