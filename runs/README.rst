@@ -32,6 +32,7 @@ ibw_top, drain_ready tries    GDS              see record 0        see record 0 
 ibw_top, margin rows, 1 stage GDS and views    +12.3      0        +4.6       0          0     3,736.7     ``top_margin_rows.rst``
 ibw_top, first sign-off       sign-off, FAIL   -0.8       -1.4     +3.1       0          0     3,736.7     ``top_signoff.rst``
 ibw_top, LVT buffers on 0, 4  GDS and views    +15.0      0        +4.6       0          0     3,736.7     ``top_margin_rows.rst``
+ibw_top, final sign-off       sign-off, PASS   +3.3       0        +3.1       0          0     3,736.7     ``top_signoff.rst``
 ============================= ================ ========== ======== ========== ========== ===== =========== =========================
 
 The row of the macro rows apart is a trial of a floorplan change on the

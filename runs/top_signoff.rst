@@ -89,3 +89,38 @@ The layout with the LVT buffers differs from the one above only in the two
 ended when this record was written. The DRC deck ran on 390 of the die's
 1,950 windows, and 188,675 markers in 12 rules that stock blocks break too
 were not judged.
+
+Final run
+---------
+
+With the unread write bits and the partitions' reset pins listed in the
+top's configuration, and with the LVT buffers before ``drain0_ready`` and
+``drain4_ready``, ``signoff run signoff/ibw_top.toml -j 8 --record`` on
+commit 0fb95ca took 42 minutes, 42 of them shared with the DRC deck, and
+passed:
+
+::
+
+   PASS  slack        36 of 36 items passed, 106 s
+   PASS  crossings    9 of 9 items passed, 118 s
+   PASS  structure    7 of 7 items passed, 37 s
+   PASS  drc          3 of 3 items passed, 2538 s
+           note: the deck ran on 390 of the die's 1950 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... power_mw=565.68 period_ns=0.889 setup_slack_ns=0.003317
+   SIGNOFF PASS ibw_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================== ============== ==============
+Figure                         First run      Final run
+============================== ============== ==============
+setup WNS, func SS             -0.8 ps        +3.3 ps
+hold WNS, func FF              +3.1 ps        +3.1 ps
+setup WNS, shift SS            --             +135.0 ps
+register clock skew            --             11.9 ps
+static drop                    1.49%          1.49%
+checks failed                  4              0
+============================== ============== ==============
+
+The DRC deck judged a sample of 390 windows of the die, and the markers of
+the rules that stock blocks also break were not judged.
+
