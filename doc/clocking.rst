@@ -213,5 +213,4 @@ Target                            Does
 Not yet run
 -----------
 
-The shift mode's clocks have not been reported. ``make clock-latency-bad``
-still plants the ``BUFx2_ASAP7_75t_R``, which the check passes.
+The shift mode's clocks have not been reported by the latency check.

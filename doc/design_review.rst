@@ -48,9 +48,9 @@ R11   Holding forwarded pages to the packet's  high     Cut-through: a forward v
       interleave
 R12   The workload offered more packets than   medium   The workload offers 201 Gb/s line rate     workload figure ``port_gbps``
       the verdict stream can answer                     per port, and a local drop fails it
-R13   The spine taps arrived about 30 ps       medium   Each spine tap hangs off a branch matched  tap arrival report at SS and
-      before the partition taps                         in wire length and buffer stages to a      FF, not yet run
-                                                        partition branch
+R13   The spine taps arrived about 30 ps       medium   Each spine tap hangs off a branch matched  tap arrival report
+      before the partition taps                         in wire length and buffer stages to a      ``make htree-taps-routed-ibw_top``
+                                                        partition branch                           (10.0 ps at SS, 7.4 ps at FF)
 R14   The locked cell counts are twice the     medium   No change: the locked count is a ceiling.  first synthesis (25,150 cells
       estimates                                         ``CONTEXTS`` was set from the count        at 16 contexts, 23,153 at 8)
 ===== ======================================== ======== ========================================== ==============================

@@ -96,7 +96,7 @@ Final run
 With the unread write bits and the partitions' reset pins listed in the
 top's configuration, and with the LVT buffers before ``drain0_ready`` and
 ``drain4_ready``, ``signoff run signoff/ibw_top.toml -j 8 --record`` on
-commit 0fb95ca took 42 minutes, 42 of them shared with the DRC deck, and
+commit 0fb95ca took 42 minutes, most of them in the DRC deck, and
 passed:
 
 ::
