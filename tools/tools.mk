@@ -28,7 +28,7 @@ EQCHECK_DIR ?= build/eq
 # eqcheck refuses paths through links, so it runs under the real build folder
 EQCHECK_REAL = $(realpath $(dir $(EQCHECK_DIR)))/$(notdir $(EQCHECK_DIR))
 
-.PHONY: synth-ibw_port synth-ibw_top eqcheck-ibw_port eqcheck-ibw_port-layout
+.PHONY: synth-ibw_port synth-ibw_top equivalence-ibw_port equivalence-ibw_port-layout
 
 # synthesis of the partition
 synth-ibw_port: $(IBW_PORT_SYNTH)/ibw_port.v
@@ -75,7 +75,7 @@ define eqcheck_job
 	cut -f1 -d' ' $(1)/in/findings.txt | sort | uniq -c
 endef
 
-eqcheck-ibw_port: $(IBW_PORT_SYNTH)/ibw_port.v
+equivalence-ibw_port: $(IBW_PORT_SYNTH)/ibw_port.v
 	$(call eqcheck_job,$(EQCHECK_REAL)/ibw_port,tools/eqcheck_synth.yaml,)
 	cp $(IBW_PORT_SYNTH)/ibw_port.v $(EQCHECK_REAL)/ibw_port/in/net.v
 	cd $(EQCHECK_REAL)/ibw_port && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
@@ -87,7 +87,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
 
-eqcheck-ibw_port-layout: $(IBW_PORT_SYNTH)/ibw_port.v $(IBW_PORT_PLACED_DEF)
+equivalence-ibw_port-layout: $(IBW_PORT_SYNTH)/ibw_port.v $(IBW_PORT_PLACED_DEF)
 	$(call eqcheck_job,$(EQCHECK_REAL)/ibw_port_layout,tools/eqcheck_layout.yaml,scan_out)
 	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(IBW_PORT_PLACED_DEF) NETLIST_FILE=$(EQCHECK_REAL)/ibw_port_layout/placed.v \
 	  $(LAYPNR) -no_init -exit tools/def_netlist.tcl > $(EQCHECK_REAL)/ibw_port_layout/netlist.log 2>&1
