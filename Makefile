@@ -35,7 +35,7 @@ ci-function:
 
 ci-layout: place-ibw_port check-place-ibw_port check-place-ibw_port-bad check-floorplan-ibw_port check-floorplan-ibw_port-bad
 
-ci-equivalence: eqcheck-ibw_port-layout
+ci-equivalence: equivalence-ibw_port-layout
 
 ci-early: $(PORT_RESULTS)/3_place.def $(IBW_TOP_SYNTH)/ibw_top.v
 	$(SIGNOFF_RUN) signoff/ibw_port.toml --early $(PORT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ci_port_early

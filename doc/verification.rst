@@ -283,5 +283,5 @@ Running
 -------
 
 ``make bench`` builds the bench in Verilator and runs every run from the
-project root, printing each run's time. ``make bench-poppy`` runs the same
+project root, printing each run's time. ``make bench-four-state`` runs the same
 runs in the four-state simulator. Logs are kept under ``build/bench``.

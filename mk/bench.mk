@@ -15,7 +15,7 @@ BENCH_RUNS ?= workload core_reset apb_reset registers same_cycle log_full drain_
 
 BENCH_BINARY := $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-four-state
 
 bench-build: $(BENCH_BINARY)
 
@@ -49,7 +49,7 @@ $(BENCH_BUILD)/four_state/bench.f: $(BENCH_FILES) designs/ibw_top.json mk/bench.
 	mkdir -p $(@D)
 	printf "%s\n" $(BENCH_FILES) > $@
 
-bench-poppy: $(BENCH_BUILD)/four_state/bench.f
+bench-four-state: $(BENCH_BUILD)/four_state/bench.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  case $$run in random_*) args="+test=random +seed=$${run#random_}";; *) args="+test=$$run";; esac; \

@@ -92,7 +92,7 @@ clean checkout into `build/`.
 | Command | Result |
 | --- | --- |
 | `make ci` | the test command that continuous integration runs (`.ci/run`): the bench, mutants, the partition through placement with its checks, equivalence, early sign-off of both levels, the reference model and the project's own checks |
-| `make bench`, `make bench-poppy` | every testbench run in each simulator |
+| `make bench`, `make bench-four-state` | every testbench run in each simulator |
 | `make gds-ibw_port views-ibw_port` | the partition to GDS, LEF and Liberty |
 | `make gds-ibw_top` | the top level to the merged GDS |
 | `make signoff` | every level rebuilt to GDS, sign-off of both levels and the project's own checks |
