@@ -21,6 +21,11 @@ restart from the same state:
 - The buffer transfer engine drops pages that were in transfer. Beats that
   were offered but not taken before the reset are not offered again.
 
+``rst_n`` must be held low for at least four ``clk`` cycles with ``clk``
+running. A shorter pulse can reach some of the nine reset synchronizers and
+miss others, so that one partition restarts its tags while the others do
+not.
+
 A core reset of the tile alone, without its neighbours, is not supported. The
 tags would fall out of step with the packet processor, and the queue manager
 would be credited twice for slots that are still full.

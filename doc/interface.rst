@@ -29,7 +29,10 @@ presetn  --         APB reset, active low
 Every input and output is sampled or driven on the rising edge of its
 clock. ``rst_n`` and ``presetn`` may be asserted and released at any time.
 Each is synchronized inside the design, so the logic leaves reset a few
-cycles after the pin rises.
+cycles after the pin rises. ``rst_n`` must stay low for at least four
+``clk`` cycles, and ``presetn`` for at least four ``pclk`` cycles, with the
+clock running, so that the synchronizers of every partition and of the
+spine see the same reset.
 
 Top-level ports
 ---------------

@@ -111,10 +111,21 @@ only the APB slave and is asynchronous to ``clk``. In shift mode both run at
 No scan flip-flop of the kit has an asynchronous reset, so every flip-flop
 takes a synchronous reset from a reset synchronizer (``ibw_reset_sync``):
 one in each partition and one in the spine for ``rst_n``, and one in the
-spine for ``presetn``. Every clock gate (``ibw_clock_gate``, an
-``ICGx1_ASAP7_75t_R``) is enabled while its domain's reset is asserted, so
-reset reaches flip-flops behind closed gates. ``scan_mode`` bypasses the
-synchronizers and holds the gates open. Register accesses cross from
+spine for ``presetn``. ``scan_mode`` bypasses the synchronizers.
+
+Every bank of about eight or more flip-flops that load together under one
+enable is clocked through its own clock gate (``ibw_clock_gate``, an
+``ICGx1_ASAP7_75t_R``). The gate's enable is the bank's load condition or
+the domain's synchronized reset, so reset reaches flip-flops behind closed
+gates. ``scan_mode`` holds every gate open through its test enable, in
+shift and in capture. A bank therefore keeps its load condition in its own
+logic as well, so that it holds its value in capture cycles as in
+functional operation. Registers that load in every cycle need no gate, and
+smaller banks have only the enable multiplexer. The gates and the banks behind them are listed in the unit
+chapters (Partition, Clock gating, and Spine, Clock gating), with the
+reason for every larger bank that stays ungated. A gate whose enable follows
+a port input in the same cycle is listed there too, since the gate's setup
+and its earlier clock shorten that input's path. Register accesses cross from
 ``pclk`` to ``clk`` by a four-phase request and acknowledge handshake with
 two-flop synchronizers (``ibw_sync``), so every register lives in the core
 domain.
