@@ -31,8 +31,8 @@ APB slave           ``ibw_spine_apb``        pclk    APB side of the crossing
 ``presetn`` reaches the APB slave through another. Every flip-flop has a
 synchronous reset or none. The only synchronizers are ``ibw_sync`` instances,
 three in all: the request into ``clk``, and the acknowledge and the core's
-reset state into ``pclk``. The spine instantiates no clock gate. Its scan
-outputs are tied low in the RTL because the chains are stitched after
+reset state into ``pclk``. The clock gates are listed under Clock gating. The
+scan outputs are tied low in the RTL because the chains are stitched after
 synthesis, chains 32 to 34 on ``clk`` and chain 35 on ``pclk``.
 
 Every signal that faces a partition leaves from a flip-flop or enters one:
@@ -189,6 +189,79 @@ without a multi-operand adder and without losing an event. The partition
 pulses ``part_drop_quota``, ``part_drop_nobuf`` and ``part_drop_stray`` are
 registered on entry and counted one cycle later. The counters wrap and are
 cleared by the core reset.
+
+Clock gating
+------------
+
+Every bank of eight or more flip-flops that loads under one condition is
+clocked through its own ``ibw_clock_gate``. The gate's enable is the bank's
+load condition or the reset of its domain (``rst_n`` after ``u_core_reset``
+for ``clk``, ``presetn`` after ``u_apb_reset`` for ``pclk``), so a synchronous
+reset reaches flip-flops behind a closed gate. ``scan_mode`` drives the
+gates' test enable and holds every gate open in shift and capture. A gate
+named ``u_gate_X`` drives the clock ``clk_X``.
+
+The load condition also stays in each register's own logic. With
+``scan_mode`` high and ``scan_en`` low the design must still work as in
+functional operation, and the open gates then clock every bank in every
+cycle. The gates therefore save clock and register power but do not remove
+the enable multiplexers.
+
+=================================== ========== ================================== ===== ===== =================================
+Instance                            Unit       Bank                               Gates Flops Enable, besides the reset
+=================================== ========== ================================== ===== ===== =================================
+``g_port[N].u_gate_verdict``        verdict    ``part_verdict_tag``,              8     41    ``arrive[N]``
+                                    fan-out    ``part_verdict_drop`` and
+                                               ``part_verdict_payload`` of port N
+``g_entry[E].u_gate_entry``         descriptor ``entry[E]`` of each port queue    32    61    queue not full and
+                                    queues                                                    ``write_pointer`` at entry E
+``u_gate_descriptor``               merge      ``desc_data``                      1     64    ``send``
+``u_gate_credits``                  merge      ``credits``                        1     8     ``credits_write``, or ``send``
+                                                                                              differs from ``credit_return``
+``g_port[N].u_gate_verdict_drops``  counters   ``verdict_drops[N]``               8     32    ``arrive[N]`` and ``arrive_drop``
+``g_port[N].u_gate_quota_drops``    counters   ``quota_drops[N]``                 8     32    ``quota_event[N]``
+``g_port[N].u_gate_nobuf_drops``    counters   ``nobuf_drops[N]``                 8     32    ``nobuf_event[N]``
+``g_port[N].u_gate_stray_count``    counters   ``stray_count[N]``                 8     32    ``stray_event[N]``
+``g_reason[R].u_gate_reason_drops`` counters   ``reason_drops[R]``                16    32    a verdict with ``arrive_drop``
+                                                                                              and ``arrive_reason`` equal to R
+``u_gate_response``                 register   ``response_error``,                1     33    ``serve``
+                                    block      ``response_data``
+``g_port[N].u_gate_quota``          register   ``part_quota[N]``                  8     8     a served ``QUOTA`` write to
+                                    block                                                     port N
+``u_gate_hold``                     APB slave  ``hold_addr``, ``hold_write``,     1     21    ``start``
+                                               ``hold_wdata``
+``u_gate_apb_response``             APB slave  ``apb_rdata``, ``apb_ready``,      1     34    an error response, ``finish``,
+                                               ``apb_slverr``                                 or ``apb_ready`` with
+                                                                                              ``apb_enable`` or without
+                                                                                              ``apb_sel``
+=================================== ========== ================================== ===== ===== =================================
+
+The flip-flop count is for one gate. The last two gates are on ``pclk`` and all
+others on ``clk``.
+
+======== ===== ================= ============== =====
+Domain   Gates Gated flip-flops  All flip-flops Share
+======== ===== ================= ============== =====
+``clk``  99    3,985             4,201          95%
+``pclk`` 2     55                62             89%
+======== ===== ================= ============== =====
+
+These banks of eight or more flip-flops are not gated:
+
+- ``arrive``, ``part_verdict_valid``, ``quota_event``, ``nobuf_event``,
+  ``stray_event`` (8 each) and ``pages`` (64) load in every cycle.
+- The east input register's fields (``arrive_tag``, ``arrive_drop``,
+  ``arrive_reason`` and ``arrive_payload``, 45 flip-flops) load in every
+  cycle. A gate on ``verdict_valid`` would add the gate's setup to an input
+  that arrives 490 ps into the cycle.
+
+No ``clk`` gate has an enable that depends on a port input in the same
+cycle. ``verdict_valid`` and ``desc_credit`` are registered at the east edge
+first (``arrive``, ``credit_return``), the partition drop pulses are
+registered on entry, and the queue entries' enables do not use
+``part_desc_valid``. On ``pclk`` the enable of ``u_gate_hold`` depends on
+``apb_sel``, and the enable of ``u_gate_apb_response`` on ``apb_sel`` and
+``apb_enable``.
 
 Size
 ----

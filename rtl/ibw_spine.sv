@@ -95,6 +95,7 @@ module ibw_spine
   ibw_spine_verdict u_verdict (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_mode            (scan_mode),
     .verdict_valid        (verdict_valid),
     .verdict_data         (verdict_data),
     .arrive               (arrive),
@@ -109,14 +110,15 @@ module ibw_spine
   // descriptor queues, one per port
   for (genvar port = 0; port < PORTS; port++) begin : g_queue
     ibw_spine_queue u_queue (
-      .clk      (clk),
-      .rst_n    (core_rst_n),
-      .in_valid (part_desc_valid[port]),
-      .in_data  (part_desc_data[port]),
-      .credit   (part_desc_credit[port]),
-      .nonempty (queue_nonempty[port]),
-      .head     (queue_head[port]),
-      .pop      (queue_pop[port])
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .scan_mode (scan_mode),
+      .in_valid  (part_desc_valid[port]),
+      .in_data   (part_desc_data[port]),
+      .credit    (part_desc_credit[port]),
+      .nonempty  (queue_nonempty[port]),
+      .head      (queue_head[port]),
+      .pop       (queue_pop[port])
     );
   end
 
@@ -124,6 +126,7 @@ module ibw_spine
   ibw_spine_merge u_merge (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_mode     (scan_mode),
     .nonempty      (queue_nonempty),
     .head          (queue_head),
     .pop           (queue_pop),
@@ -139,6 +142,7 @@ module ibw_spine
   ibw_spine_counters u_counters (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_mode       (scan_mode),
     .arrive          (arrive),
     .arrive_drop     (arrive_drop),
     .arrive_reason   (arrive_reason),
@@ -156,6 +160,7 @@ module ibw_spine
   ibw_spine_apb u_apb (
     .pclk           (pclk),
     .rst_n          (apb_rst_n),
+    .scan_mode      (scan_mode),
     .apb_addr       (apb_addr),
     .apb_sel        (apb_sel),
     .apb_enable     (apb_enable),
@@ -178,6 +183,7 @@ module ibw_spine
   ibw_spine_regs u_regs (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_mode      (scan_mode),
     .request        (request),
     .hold_addr      (hold_addr),
     .hold_write     (hold_write),

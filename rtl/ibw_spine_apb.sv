@@ -3,6 +3,7 @@ module ibw_spine_apb
 (
   input  logic                     pclk,
   input  logic                     rst_n,
+  input  logic                     scan_mode,
 
   // apb
   input  logic [APB_ADDR_BITS-1:0] apb_addr,
@@ -33,6 +34,10 @@ module ibw_spine_apb
   logic idle;
   logic start;
   logic finish;
+  logic refuse;
+  logic clear;
+  logic clk_hold;
+  logic clk_apb_response;
 
   ibw_sync u_acknowledge_sync (
     .clk (pclk),
@@ -51,6 +56,8 @@ module ibw_spine_apb
   assign idle = !request && !apb_ready;
   assign start = idle && apb_sel && core_ready_synced && !acknowledge_synced;
   assign finish = request && acknowledge_synced;
+  assign refuse = idle && apb_sel && !core_ready_synced;
+  assign clear = apb_ready && (apb_enable || !apb_sel);
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -64,7 +71,14 @@ module ibw_spine_apb
 
   // held stable for the whole handshake and never reset, so an apb reset cannot
   // change them under a core that is still finishing an access
-  always_ff @(posedge pclk) begin
+  ibw_clock_gate u_gate_hold (
+    .clk         (pclk),
+    .enable      (start | !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_hold)
+  );
+
+  always_ff @(posedge clk_hold) begin
     if (start) begin
       hold_addr <= apb_addr;
       hold_write <= apb_write;
@@ -73,12 +87,19 @@ module ibw_spine_apb
   end
 
   // response, given in the access phase
-  always_ff @(posedge pclk) begin
+  ibw_clock_gate u_gate_apb_response (
+    .clk         (pclk),
+    .enable      (refuse | finish | clear | !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_apb_response)
+  );
+
+  always_ff @(posedge clk_apb_response) begin
     if (!rst_n) begin
       apb_ready <= 1'b0;
       apb_slverr <= 1'b0;
       apb_rdata <= '0;
-    end else if (idle && apb_sel && !core_ready_synced) begin
+    end else if (refuse) begin
       apb_ready <= 1'b1;
       apb_slverr <= 1'b1;
       apb_rdata <= '0;
@@ -86,7 +107,7 @@ module ibw_spine_apb
       apb_ready <= 1'b1;
       apb_slverr <= response_error;
       apb_rdata <= response_data;
-    end else if (apb_ready && (apb_enable || !apb_sel)) begin
+    end else if (clear) begin
       apb_ready <= 1'b0;
       apb_slverr <= 1'b0;
     end

@@ -3,6 +3,7 @@ module ibw_spine_counters
 (
   input  logic                                         clk,
   input  logic                                         rst_n,
+  input  logic                                         scan_mode,
 
   // verdict arrivals
   input  logic [PORTS-1:0]                             arrive,
@@ -42,54 +43,111 @@ module ibw_spine_counters
   end
 
   // each counter sees at most one event a cycle
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < PORTS; port++) begin
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    logic                     verdict_drop;
+    logic                     clk_verdict_drops;
+    logic                     clk_quota_drops;
+    logic                     clk_nobuf_drops;
+    logic                     clk_stray_count;
+    logic [APB_DATA_BITS-1:0] verdict_drop_count;
+    logic [APB_DATA_BITS-1:0] quota_drop_count;
+    logic [APB_DATA_BITS-1:0] nobuf_drop_count;
+    logic [APB_DATA_BITS-1:0] stray_verdict_count;
+
+    assign verdict_drop = arrive[port] && arrive_drop;
+
+    ibw_clock_gate u_gate_verdict_drops (
+      .clk         (clk),
+      .enable      (verdict_drop | !rst_n),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_verdict_drops)
+    );
+
+    always_ff @(posedge clk_verdict_drops) begin
       if (!rst_n) begin
-        verdict_drops[port] <= '0;
-      end else if (arrive[port] && arrive_drop) begin
-        verdict_drops[port] <= verdict_drops[port] + 1'b1;
+        verdict_drop_count <= '0;
+      end else if (verdict_drop) begin
+        verdict_drop_count <= verdict_drop_count + 1'b1;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < PORTS; port++) begin
+    assign verdict_drops[port] = verdict_drop_count;
+
+    ibw_clock_gate u_gate_quota_drops (
+      .clk         (clk),
+      .enable      (quota_event[port] | !rst_n),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_quota_drops)
+    );
+
+    always_ff @(posedge clk_quota_drops) begin
       if (!rst_n) begin
-        quota_drops[port] <= '0;
+        quota_drop_count <= '0;
       end else if (quota_event[port]) begin
-        quota_drops[port] <= quota_drops[port] + 1'b1;
+        quota_drop_count <= quota_drop_count + 1'b1;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < PORTS; port++) begin
+    assign quota_drops[port] = quota_drop_count;
+
+    ibw_clock_gate u_gate_nobuf_drops (
+      .clk         (clk),
+      .enable      (nobuf_event[port] | !rst_n),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_nobuf_drops)
+    );
+
+    always_ff @(posedge clk_nobuf_drops) begin
       if (!rst_n) begin
-        nobuf_drops[port] <= '0;
+        nobuf_drop_count <= '0;
       end else if (nobuf_event[port]) begin
-        nobuf_drops[port] <= nobuf_drops[port] + 1'b1;
+        nobuf_drop_count <= nobuf_drop_count + 1'b1;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < PORTS; port++) begin
+    assign nobuf_drops[port] = nobuf_drop_count;
+
+    ibw_clock_gate u_gate_stray_count (
+      .clk         (clk),
+      .enable      (stray_event[port] | !rst_n),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_stray_count)
+    );
+
+    always_ff @(posedge clk_stray_count) begin
       if (!rst_n) begin
-        stray_count[port] <= '0;
+        stray_verdict_count <= '0;
       end else if (stray_event[port]) begin
-        stray_count[port] <= stray_count[port] + 1'b1;
+        stray_verdict_count <= stray_verdict_count + 1'b1;
       end
     end
+
+    assign stray_count[port] = stray_verdict_count;
   end
 
-  always_ff @(posedge clk) begin
-    for (int reason = 0; reason < REASONS; reason++) begin
+  for (genvar reason = 0; reason < REASONS; reason++) begin : g_reason
+    logic                     reason_drop;
+    logic                     clk_reason_drops;
+    logic [APB_DATA_BITS-1:0] reason_drop_count;
+
+    assign reason_drop = (|arrive) && arrive_drop && arrive_reason == REASON_BITS'(reason);
+
+    ibw_clock_gate u_gate_reason_drops (
+      .clk         (clk),
+      .enable      (reason_drop | !rst_n),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_reason_drops)
+    );
+
+    always_ff @(posedge clk_reason_drops) begin
       if (!rst_n) begin
-        reason_drops[reason] <= '0;
-      end else if ((|arrive) && arrive_drop && arrive_reason == REASON_BITS'(reason)) begin
-        reason_drops[reason] <= reason_drops[reason] + 1'b1;
+        reason_drop_count <= '0;
+      end else if (reason_drop) begin
+        reason_drop_count <= reason_drop_count + 1'b1;
       end
     end
+
+    assign reason_drops[reason] = reason_drop_count;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module ibw_spine_merge
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_mode,
 
   // port queues
   input  logic [PORTS-1:0]                     nonempty,
@@ -31,6 +32,9 @@ module ibw_spine_merge
   logic [PORTS-1:0]          grant;
   logic [PORT_BITS-1:0]      grant_port;
   logic [PORT_DESC_BITS-1:0] grant_data;
+  logic                      clk_descriptor;
+  logic                      credits_change;
+  logic                      clk_credits;
 
   // credit return, registered at the east edge
   always_ff @(posedge clk) begin
@@ -84,14 +88,30 @@ module ibw_spine_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  ibw_clock_gate u_gate_descriptor (
+    .clk         (clk),
+    .enable      (send | !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_descriptor)
+  );
+
+  always_ff @(posedge clk_descriptor) begin
     if (send) begin
       desc_data <= {grant_port, grant_data};
     end
   end
 
   // credits toward the queue manager
-  always_ff @(posedge clk) begin
+  assign credits_change = credits_write | (send ^ credit_return);
+
+  ibw_clock_gate u_gate_credits (
+    .clk         (clk),
+    .enable      (credits_change | !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_credits)
+  );
+
+  always_ff @(posedge clk_credits) begin
     if (!rst_n) begin
       credits <= CREDIT_BITS'(CREDIT_DEFAULT);
     end else if (credits_write) begin

@@ -3,6 +3,7 @@ module ibw_spine_queue
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_mode,
 
   // partition side
   input  logic                      in_valid,
@@ -30,12 +31,27 @@ module ibw_spine_queue
   // the free entry at the write pointer loads the bus in every cycle, so that its
   // enable does not wait for the far partition's valid bit. a full queue loads
   // nothing, and the partition's credits keep descriptors from arriving then.
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < SPINE_QUEUE_DEPTH; index++) begin
-      if (!full && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(index)) begin
-        entry[index] <= in_data;
+  for (genvar index = 0; index < SPINE_QUEUE_DEPTH; index++) begin : g_entry
+    logic                      load;
+    logic                      clk_entry;
+    logic [PORT_DESC_BITS-1:0] descriptor;
+
+    assign load = !full && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(index);
+
+    ibw_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (load | !rst_n),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      if (load) begin
+        descriptor <= in_data;
       end
     end
+
+    assign entry[index] = descriptor;
   end
 
   always_ff @(posedge clk) begin

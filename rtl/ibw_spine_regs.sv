@@ -3,6 +3,7 @@ module ibw_spine_regs
 (
   input  logic                                         clk,
   input  logic                                         rst_n,
+  input  logic                                         scan_mode,
 
   // crossing from the apb clock
   input  logic                                         request,
@@ -60,6 +61,8 @@ module ibw_spine_regs
   logic                             listed;
   logic                             refused;
   logic [APB_DATA_BITS-1:0]         read_data;
+  logic                             clk_response;
+  logic                             quota_write;
 
   ibw_sync u_request_sync (
     .clk (clk),
@@ -121,7 +124,14 @@ module ibw_spine_regs
   end
 
   // response, held until the request falls
-  always_ff @(posedge clk) begin
+  ibw_clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (serve | !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_response)
+  );
+
+  always_ff @(posedge clk_response) begin
     if (serve) begin
       response_error <= refused;
       response_data <= (refused || hold_write) ? '0 : read_data;
@@ -129,14 +139,31 @@ module ibw_spine_regs
   end
 
   // writes
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < PORTS; port++) begin
+  assign quota_write = serve && hold_write && !refused && quota_hit;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    logic                  load;
+    logic                  clk_quota;
+    logic [QUOTA_BITS-1:0] quota;
+
+    assign load = quota_write && word_port == PORT_BITS'(port);
+
+    ibw_clock_gate u_gate_quota (
+      .clk         (clk),
+      .enable      (load | !rst_n),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_quota)
+    );
+
+    always_ff @(posedge clk_quota) begin
       if (!rst_n) begin
-        part_quota[port] <= QUOTA_BITS'(QUOTA_DEFAULT);
-      end else if (serve && hold_write && !refused && quota_hit && word_port == PORT_BITS'(port)) begin
-        part_quota[port] <= hold_wdata;
+        quota <= QUOTA_BITS'(QUOTA_DEFAULT);
+      end else if (load) begin
+        quota <= hold_wdata;
       end
     end
+
+    assign part_quota[port] = quota;
   end
 
   assign credits_write = serve && hold_write && !refused && credits_hit;

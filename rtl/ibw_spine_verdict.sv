@@ -3,6 +3,7 @@ module ibw_spine_verdict
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_mode,
 
   // packet processor
   input  logic                               verdict_valid,
@@ -56,14 +57,32 @@ module ibw_spine_verdict
   end
 
   // fields change only for the port's own verdicts, to keep the long buses quiet
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < PORTS; port++) begin
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    logic                    clk_verdict;
+    logic [TAG_BITS-1:0]     tag;
+    logic                    drop;
+    logic [PAYLOAD_BITS-1:0] payload;
+
+    ibw_clock_gate u_gate_verdict (
+      .clk         (clk),
+      .enable      (arrive[port] | !rst_n),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_verdict)
+    );
+
+    // the load condition stays behind the gate because scan_mode opens every
+    // gate, and test mode with scan_en low must still work as in functional mode
+    always_ff @(posedge clk_verdict) begin
       if (arrive[port]) begin
-        part_verdict_tag[port] <= arrive_tag;
-        part_verdict_drop[port] <= arrive_drop;
-        part_verdict_payload[port] <= arrive_payload;
+        tag <= arrive_tag;
+        drop <= arrive_drop;
+        payload <= arrive_payload;
       end
     end
+
+    assign part_verdict_tag[port] = tag;
+    assign part_verdict_drop[port] = drop;
+    assign part_verdict_payload[port] = payload;
   end
 
 endmodule
