@@ -5,8 +5,8 @@ The partition, ``ibw_port`` (instances ``u_port0`` to ``u_port7``), writes
 one port's segments into pages, holds each packet until its verdict, sends
 forwarded pages to the buffer transfer engine and commits descriptors to the
 spine. Every flip-flop takes a synchronous reset from one ``ibw_reset_sync``.
-The partition instantiates no clock gate. ``scan_out`` is tied low in the RTL
-because the four chains are stitched after synthesis.
+The clock gates are listed under Clock gating. ``scan_out`` is tied low in
+the RTL because the four chains are stitched after synthesis.
 
 Units
 -----
@@ -217,3 +217,116 @@ Entry release and queued walk                   Release needs the walk-done flag
 Forward verdict while the walker is busy        The walk's last page is stored in the log at
                                                 the verdict.
 =============================================== ==============================================
+
+Clock gating
+------------
+
+Every bank of eight or more flip-flops that loads under one condition is
+clocked through its own ``ibw_clock_gate``. The gate's enable is the bank's
+load condition or the partition's synchronized reset (``reset_n`` low), so
+a synchronous reset reaches flip-flops behind a closed gate. ``scan_mode``
+drives the test enable and holds every gate open in shift and in capture. A
+gate named ``u_gate_X`` drives the clock ``clk_X``.
+
+With ``scan_mode`` high and ``scan_en`` low the partition must still work as
+in functional operation, and every bank is then clocked in every cycle. A
+bank that holds its value under a load condition therefore keeps that
+condition in its own logic, and the gate saves clock and register power but
+removes no enable multiplexer. Five banks are read only while a valid flag
+beside them is set (the segment, page write, chain write, verdict and
+matched verdict registers), so their logic loads in every cycle and their
+gates open only when a valid value arrives.
+
+Instances are named inside their unit. Counts are for ``CONTEXTS`` of 8. N
+is the index of the generate block, a channel, log entry, queue place or
+open page.
+
+================================================== ====== ========================================= ===== ===========================================
+Instance                                           Unit   Bank                                      Flops Enable, besides the reset
+================================================== ====== ========================================= ===== ===========================================
+``u_gate_segment``                                 writer ``in_start``, ``in_end``, ``in_channel``, 266   ``seg_valid && seg_ready``
+                                                          ``in_bytes``, ``in_data``
+``u_gate_tag_counter``                             writer ``tag_counter``                           8     a start (``in_valid && in_start``)
+``g_context[N].u_gate_context_start``              writer entry, tag and head page of context N     21    a start on channel N
+``g_context[N].u_gate_context_page``               writer current page, previous page and page      21    a start on channel N, or a page of
+                                                          index of context N                              channel N filled with a next page taken
+``u_gate_page_write``                              writer ``write_page``, ``write_slot``,           265   a slot written in the next cycle
+                                                          ``write_data``
+``u_gate_chain_write``                             writer ``chain_page`` to ``chain_channel``       40    a page closed (``close_end || close_full``)
+``u_gate_free_pages``                              pool   ``free_pages``                            128   an allocation or either free
+``u_gate_verdict``                                 commit ``port_verdict_tag``,                     41    ``verdict_valid``
+                                                          ``port_verdict_drop``,
+                                                          ``port_verdict_payload``
+``u_gate_matched``                                 commit ``matched_entry``, ``matched_channel``,   42    ``port_verdict_valid``
+                                                          ``matched_drop``, ``matched_payload``
+``g_entry[N].u_gate_entry_tag``                    commit tag and channel of entry N                11    a start on entry N
+``g_entry[N].u_gate_entry_state``                  commit the ten flags of entry N                  10    any event that can change entry N
+``u_gate_abort``                                   commit ``abort_tag``, ``abort_channel``          11    an abort picked (``!abort_valid &&
+                                                                                                          abort_found``)
+``u_event_queue.g_places.g_entry[N].u_gate_entry`` commit event queue place N                       36    a push into place N
+``u_walk_queue.g_shared.u_gate_storage``           commit walk queue, 64 places of 6 bits           384   a push
+``u_send_queue.g_shared.u_gate_storage``           commit send queue, 64 places of 6 bits           384   a push
+``u_gate_queued``                                  drain  ``queued``                                128   a fill or either handoff
+``g_open[N].u_gate_open_page``                     drain  last beat, last bytes, tag, index and     26    chain data loaded into open page N
+                                                          channel of open page N
+``u_gate_abort``                                   drain  ``pending_tag``, ``pending_channel``      11    ``abort_accept``
+``u_gate_abort_snapshot``                          drain  ``abort_snapshot``                        128   ``abort_accept`` or a fill
+``u_gate_output``                                  drain  ``out_valid``, ``out_beat``               292   a beat in the output register, the read
+                                                                                                          register or the skid buffer
+``g_skid[N].u_gate_skid``                          drain  skid buffer place N                       291   a beat in the read register or the skid
+                                                                                                          buffer
+================================================== ====== ========================================= ===== ===========================================
+
+Flops are counted for each gate, without bit 5 of ``in_bytes``, which
+nothing reads and synthesis removes. The flags of a log entry change on many
+events, and some of them are known late in the cycle, so the enable of
+``u_gate_entry_state`` is wider than the flags' own conditions and is
+decoded from registers alone. It is high for a start on the entry, a
+verdict tag that matches it, a matched verdict for it, a truncation of it
+and its release. It is also high while the entry heads the event queue or
+the send queue, while its walk is fetched or in progress, and while it can
+be aborted and no abort is requested.
+
+The walk and send queues have one gate each, because a place holds only six
+flip-flops. A push opens the gate, and each place keeps its own load
+condition.
+
+============ ===== ================ ============== =====
+``CONTEXTS`` Gates Gated flip-flops All flip-flops Share
+============ ===== ================ ============== =====
+8            166   4,586            4,952          93%
+16           182   4,996            5,411          92%
+============ ===== ================ ============== =====
+
+The flip-flop counts are those of synthesis, and the gates are 8 or 16 for
+each context bank, 64 for each entry bank, 4 for the event queue and 2 each
+for the open pages and the skid buffer.
+
+These banks of eight or more flip-flops are not gated:
+
+- ``quota_limit`` (8) loads ``quota`` in every cycle.
+- ``pages`` (8) drives the ``pages`` port straight from its flip-flops, and
+  a gate's delay would come out of that output's budget.
+- ``desc_data`` (61) loads in every cycle, because a gate would hold its
+  value while ``desc_valid`` is low and change what the pins show.
+- ``pipe_info`` (35) loads in every cycle, because the output register
+  takes it even with no valid beat and shows it at the pins.
+
+The context slots and modes and the walker's last page are not banks in
+this sense. Each context's slot and mode load under that context's own
+conditions and hold two bits each, and the walker's last page holds seven.
+
+The enables of two gates follow a port input in the same cycle:
+
+================================= ================= =========================================
+Gate                              Input             Logic after the input
+================================= ================= =========================================
+``u_writer.u_gate_segment``       ``seg_valid``     AND with ``seg_ready``, OR with the
+                                                    reset
+``u_commit.u_gate_verdict``       ``verdict_valid`` OR with the reset
+================================= ================= =========================================
+
+``drain_ready`` reaches no gate. It enters only the load conditions of the
+output register and the skid buffer, whose gates open while any of the
+three places holds a beat, so the output register keeps its last beat
+while the drain is idle.

@@ -4,6 +4,7 @@ module ibw_port_commit
   input  logic                         clk,
   input  logic                         reset_n,
   input  logic                         pin_reset_n,
+  input  logic                         scan_mode,
 
   // verdict port
   input  logic                         verdict_valid,
@@ -114,16 +115,33 @@ module ibw_port_commit
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       port_verdict_valid <= 1'b0;
-      port_verdict_tag <= '0;
-      port_verdict_drop <= 1'b0;
-      port_verdict_payload <= '0;
       credit_return <= 1'b0;
     end else begin
       port_verdict_valid <= verdict_valid;
+      credit_return <= desc_credit;
+    end
+  end
+
+  // the verdict fields are read only with port_verdict_valid, so they load
+  // in every cycle that the gate passes
+  logic clk_verdict;
+
+  ibw_clock_gate u_gate_verdict (
+    .clk         (clk),
+    .enable      (verdict_valid | !reset_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_verdict)
+  );
+
+  always_ff @(posedge clk_verdict) begin
+    if (!reset_n) begin
+      port_verdict_tag <= '0;
+      port_verdict_drop <= 1'b0;
+      port_verdict_payload <= '0;
+    end else begin
       port_verdict_tag <= verdict_tag;
       port_verdict_drop <= verdict_drop;
       port_verdict_payload <= verdict_payload;
-      credit_return <= desc_credit;
     end
   end
 
@@ -187,18 +205,34 @@ module ibw_port_commit
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       matched_valid <= 1'b0;
+      drop_stray <= 1'b0;
+    end else begin
+      matched_valid <= match_hit;
+      drop_stray <= port_verdict_valid && !match_hit;
+    end
+  end
+
+  // read only with matched_valid, which needs a verdict in the port register
+  logic clk_matched;
+
+  ibw_clock_gate u_gate_matched (
+    .clk         (clk),
+    .enable      (port_verdict_valid | !reset_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_matched)
+  );
+
+  always_ff @(posedge clk_matched) begin
+    if (!reset_n) begin
       matched_entry <= '0;
       matched_channel <= '0;
       matched_drop <= 1'b0;
       matched_payload <= '0;
-      drop_stray <= 1'b0;
     end else begin
-      matched_valid <= match_hit;
       matched_entry <= match_entry;
       matched_channel <= match_channel;
       matched_drop <= port_verdict_drop;
       matched_payload <= port_verdict_payload;
-      drop_stray <= port_verdict_valid && !match_hit;
     end
   end
 
@@ -266,6 +300,7 @@ module ibw_port_commit
     .clk       (clk),
     .reset_n   (reset_n),
     .pin_reset_n (pin_reset_n),
+    .scan_mode   (scan_mode),
     .push      (event_valid),
     .push_data ({event_kind, event_entry, event_head, event_last, event_length}),
     .pop       (event_pop),
@@ -354,6 +389,7 @@ module ibw_port_commit
     .clk       (clk),
     .reset_n   (reset_n),
     .pin_reset_n (pin_reset_n),
+    .scan_mode   (scan_mode),
     .push      (walk_push),
     .push_data (log_waddr),
     .pop       (walk_pop),
@@ -369,6 +405,7 @@ module ibw_port_commit
     .clk       (clk),
     .reset_n   (reset_n),
     .pin_reset_n (pin_reset_n),
+    .scan_mode   (scan_mode),
     .push      (send_push),
     .push_data (log_waddr),
     .pop       (send_pop),
@@ -487,29 +524,20 @@ module ibw_port_commit
 
   assign accept_segments = entries_free >= (ENTRY_BITS+1)'(START_MARGIN) && event_count <= 1;
 
-  // entry state update
+  // abort picked
+  logic abort_request;
+
+  assign abort_request = !abort_valid && abort_found;
+
+  // entry count, release and abort
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      entry_busy <= '0;
-      entry_waiting <= '0;
-      entry_quota <= '0;
-      entry_verdict <= '0;
-      entry_forward <= '0;
-      entry_ended <= '0;
-      entry_walked <= '0;
-      entry_sent <= '0;
-      entry_no_buffer <= '0;
-      entry_aborted <= '0;
-      entry_tag <= '0;
-      entry_channel <= '0;
       held_entry_found <= 1'b0;
       held_entry <= '0;
       entries_free <= (ENTRY_BITS+1)'(LOG_ENTRIES);
       release_valid <= 1'b0;
       release_entry <= '0;
       abort_valid <= 1'b0;
-      abort_tag <= '0;
-      abort_channel <= '0;
       drop_nobuf <= 1'b0;
     end else begin
       if (start_valid || !held_entry_found) begin
@@ -518,67 +546,193 @@ module ibw_port_commit
       end
       entries_free <= entries_free - (ENTRY_BITS+1)'(start_valid) + (ENTRY_BITS+1)'(release_valid);
 
-      if (port_verdict_valid) begin
-        entry_waiting <= entry_waiting & ~tag_match;
-      end
-
-      if (start_valid) begin
-        entry_busy[held_entry] <= 1'b1;
-        entry_waiting[held_entry] <= !(port_verdict_valid && start_match);
-        entry_tag[held_entry] <= start_tag;
-        entry_channel[held_entry] <= start_channel;
-        entry_quota[held_entry] <= start_quota;
-        entry_verdict[held_entry] <= 1'b0;
-        entry_forward[held_entry] <= 1'b0;
-        entry_ended[held_entry] <= 1'b0;
-        entry_walked[held_entry] <= start_no_page;
-        entry_sent[held_entry] <= 1'b0;
-        entry_no_buffer[held_entry] <= start_no_page;
-        entry_aborted[held_entry] <= 1'b0;
-      end
-
-      if (matched_valid) begin
-        entry_verdict[matched_entry] <= 1'b1;
-        entry_forward[matched_entry] <= verdict_forward;
-        if (open_packet && verdict_forward && lookup_first_page && !lookup_overflow) begin
-          entry_walked[matched_entry] <= 1'b1;
-        end
-      end else if (event_open) begin
-        entry_ended[queued_entry] <= 1'b1;
-      end
-
-      if (truncate_valid) begin
-        entry_no_buffer[truncate_entry] <= 1'b1;
-      end
-
       // a packet dropped by its verdict before the truncation is not counted,
       // and start drops take the same delay so that two counts never meet
       drop_nobuf <= start_no_page_delay[2]
                  || (truncate_count && !(entry_verdict[truncate_count_entry] && !entry_forward[truncate_count_entry]));
 
-      if (walk_done) begin
-        entry_walked[walk_done_entry] <= 1'b1;
-      end
-
-      if (send_pop) begin
-        entry_sent[send_head] <= 1'b1;
-      end
-
       release_valid <= release_found;
       release_entry <= release_pick;
-      if (release_valid) begin
-        entry_busy[release_entry] <= 1'b0;
-      end
 
       if (abort_valid && abort_accept) begin
         abort_valid <= 1'b0;
-      end else if (!abort_valid && abort_found) begin
+      end else if (abort_request) begin
         abort_valid <= 1'b1;
-        abort_tag <= entry_tag[abort_pick];
-        abort_channel <= entry_channel[abort_pick];
-        entry_aborted[abort_pick] <= 1'b1;
       end
     end
+  end
+
+  logic clk_abort;
+
+  ibw_clock_gate u_gate_abort (
+    .clk         (clk),
+    .enable      (abort_request | !reset_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_abort)
+  );
+
+  always_ff @(posedge clk_abort) begin
+    if (!reset_n) begin
+      abort_tag <= '0;
+      abort_channel <= '0;
+    end else if (abort_request) begin
+      abort_tag <= entry_tag[abort_pick];
+      abort_channel <= entry_channel[abort_pick];
+    end
+  end
+
+  // entry state, two gates per entry
+  logic walk_skip;
+
+  assign walk_skip = open_packet && verdict_forward && lookup_first_page && !lookup_overflow;
+
+  for (genvar entry = 0; entry < LOG_ENTRIES; entry++) begin : g_entry
+    logic                    start_here;
+    logic                    match_here;
+    logic                    verdict_here;
+    logic                    event_here;
+    logic                    truncate_here;
+    logic                    walk_here;
+    logic                    send_here;
+    logic                    release_here;
+    logic                    abort_here;
+    logic                    state_gate;
+    logic                    clk_entry_tag;
+    logic                    clk_entry_state;
+    logic [TAG_BITS-1:0]     tag;
+    logic [CHANNEL_BITS-1:0] channel;
+    logic                    busy;
+    logic                    waiting;
+    logic                    quota;
+    logic                    verdict;
+    logic                    forward;
+    logic                    ended;
+    logic                    walked;
+    logic                    sent;
+    logic                    no_buffer;
+    logic                    aborted;
+
+    assign start_here = start_valid && held_entry == ENTRY_BITS'(entry);
+    assign match_here = port_verdict_valid && tag_match[entry];
+    assign verdict_here = matched_valid && matched_entry == ENTRY_BITS'(entry);
+    assign event_here = event_pop && queued_entry == ENTRY_BITS'(entry);
+    assign truncate_here = truncate_valid && truncate_entry == ENTRY_BITS'(entry);
+    assign walk_here = walk_done && walk_done_entry == ENTRY_BITS'(entry);
+    assign send_here = send_pop && send_head == ENTRY_BITS'(entry);
+    assign release_here = release_valid && release_entry == ENTRY_BITS'(entry);
+    assign abort_here = abort_request && abort_pick == ENTRY_BITS'(entry);
+
+    // the gate opens on a wider condition taken from registers, because the
+    // event, walk, send and abort terms come too late for the gate's enable
+    assign state_gate = start_here || match_here || verdict_here
+                     || (event_ready && queued_entry == ENTRY_BITS'(entry))
+                     || truncate_here
+                     || ((fetch_valid || walker_busy) && walk_done_entry == ENTRY_BITS'(entry))
+                     || (send_ready && send_head == ENTRY_BITS'(entry))
+                     || release_here
+                     || (!abort_valid && abortable[entry]);
+
+    ibw_clock_gate u_gate_entry_tag (
+      .clk         (clk),
+      .enable      (start_here | !reset_n),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_entry_tag)
+    );
+
+    always_ff @(posedge clk_entry_tag) begin
+      if (!reset_n) begin
+        tag <= '0;
+        channel <= '0;
+      end else if (start_here) begin
+        tag <= start_tag;
+        channel <= start_channel;
+      end
+    end
+
+    ibw_clock_gate u_gate_entry_state (
+      .clk         (clk),
+      .enable      (state_gate | !reset_n),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_entry_state)
+    );
+
+    // later assignments take priority, in the order of the entry's events
+    always_ff @(posedge clk_entry_state) begin
+      if (!reset_n) begin
+        busy <= 1'b0;
+        waiting <= 1'b0;
+        quota <= 1'b0;
+        verdict <= 1'b0;
+        forward <= 1'b0;
+        ended <= 1'b0;
+        walked <= 1'b0;
+        sent <= 1'b0;
+        no_buffer <= 1'b0;
+        aborted <= 1'b0;
+      end else begin
+        if (match_here) begin
+          waiting <= 1'b0;
+        end
+
+        if (start_here) begin
+          busy <= 1'b1;
+          waiting <= !(port_verdict_valid && start_match);
+          quota <= start_quota;
+          verdict <= 1'b0;
+          forward <= 1'b0;
+          ended <= 1'b0;
+          walked <= start_no_page;
+          sent <= 1'b0;
+          no_buffer <= start_no_page;
+          aborted <= 1'b0;
+        end
+
+        if (verdict_here) begin
+          verdict <= 1'b1;
+          forward <= verdict_forward;
+          if (walk_skip) begin
+            walked <= 1'b1;
+          end
+        end
+
+        if (event_here) begin
+          ended <= 1'b1;
+        end
+
+        if (truncate_here) begin
+          no_buffer <= 1'b1;
+        end
+
+        if (walk_here) begin
+          walked <= 1'b1;
+        end
+
+        if (send_here) begin
+          sent <= 1'b1;
+        end
+
+        if (release_here) begin
+          busy <= 1'b0;
+        end
+
+        if (abort_here) begin
+          aborted <= 1'b1;
+        end
+      end
+    end
+
+    assign entry_tag[entry] = tag;
+    assign entry_channel[entry] = channel;
+    assign entry_busy[entry] = busy;
+    assign entry_waiting[entry] = waiting;
+    assign entry_quota[entry] = quota;
+    assign entry_verdict[entry] = verdict;
+    assign entry_forward[entry] = forward;
+    assign entry_ended[entry] = ended;
+    assign entry_walked[entry] = walked;
+    assign entry_sent[entry] = sent;
+    assign entry_no_buffer[entry] = no_buffer;
+    assign entry_aborted[entry] = aborted;
   end
 
   // the reset pin holds the checks off until the synchronized reset is known

@@ -4,6 +4,7 @@ module ibw_port_drain
   input  logic                         clk,
   input  logic                         reset_n,
   input  logic                         pin_reset_n,
+  input  logic                         scan_mode,
 
   // pages ready to send
   input  logic                         writer_handoff_valid,
@@ -204,27 +205,17 @@ module ibw_port_drain
   // slots
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      queued <= '0;
       held_found <= '0;
       held_index <= '0;
       slot_state <= '0;
       slot_page <= '0;
       slot_beat <= '0;
-      slot_last_beat <= '0;
-      slot_last_bytes <= '0;
-      slot_tag <= '0;
-      slot_index <= '0;
-      slot_channel <= '0;
       slot_before_abort <= '0;
       load_valid <= 1'b0;
       load_slot <= 1'b0;
       turn <= 1'b0;
       abort_pending <= 1'b0;
-      pending_tag <= '0;
-      pending_channel <= '0;
-      abort_snapshot <= '0;
     end else begin
-      queued <= queued_next;
       held_found <= next_found;
       held_index <= next_index;
 
@@ -232,11 +223,6 @@ module ibw_port_drain
       load_slot <= fill_slot;
       if (load_valid) begin
         slot_state[load_slot] <= SLOT_ACTIVE;
-        slot_last_beat[load_slot] <= chain_bytes[6:5];
-        slot_last_bytes[load_slot] <= BYTE_BITS'(chain_bytes[4:0]) + 1'b1;
-        slot_tag[load_slot] <= chain_tag;
-        slot_index[load_slot] <= chain_index;
-        slot_channel[load_slot] <= chain_channel;
       end
 
       if (issue) begin
@@ -258,19 +244,114 @@ module ibw_port_drain
       // every page queued before the abort is sent ahead of it
       if (abort_accept) begin
         abort_pending <= 1'b1;
-        pending_tag <= abort_tag;
-        pending_channel <= abort_channel;
-        abort_snapshot <= queued & ~fill_mask;
         for (int open = 0; open < OPEN_PAGES; open++) begin
           slot_before_abort[open] <= (slot_state[open] != SLOT_EMPTY && !(issue && issue_slot == 1'(open) && issue_last))
                                   || (fill && fill_slot == 1'(open));
         end
-      end else begin
-        abort_snapshot <= abort_snapshot & ~fill_mask;
-        if (issue_abort) begin
-          abort_pending <= 1'b0;
-        end
+      end else if (issue_abort) begin
+        abort_pending <= 1'b0;
       end
+    end
+  end
+
+  // chain data of each open page
+  for (genvar open = 0; open < OPEN_PAGES; open++) begin : g_open
+    logic                       load_here;
+    logic                       clk_open_page;
+    logic [SLOT_BITS-1:0]       last_beat;
+    logic [BYTE_BITS-1:0]       last_bytes;
+    logic [TAG_BITS-1:0]        tag;
+    logic [PAGE_INDEX_BITS-1:0] index;
+    logic [CHANNEL_BITS-1:0]    channel;
+
+    assign load_here = load_valid && load_slot == 1'(open);
+
+    ibw_clock_gate u_gate_open_page (
+      .clk         (clk),
+      .enable      (load_here | !reset_n),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_open_page)
+    );
+
+    always_ff @(posedge clk_open_page) begin
+      if (!reset_n) begin
+        last_beat <= '0;
+        last_bytes <= '0;
+        tag <= '0;
+        index <= '0;
+        channel <= '0;
+      end else if (load_here) begin
+        last_beat <= chain_bytes[6:5];
+        last_bytes <= BYTE_BITS'(chain_bytes[4:0]) + 1'b1;
+        tag <= chain_tag;
+        index <= chain_index;
+        channel <= chain_channel;
+      end
+    end
+
+    assign slot_last_beat[open] = last_beat;
+    assign slot_last_bytes[open] = last_bytes;
+    assign slot_tag[open] = tag;
+    assign slot_index[open] = index;
+    assign slot_channel[open] = channel;
+  end
+
+  // queued pages
+  logic queue_change;
+  logic clk_queued;
+
+  assign queue_change = fill || writer_handoff_valid || walker_handoff_valid;
+
+  ibw_clock_gate u_gate_queued (
+    .clk         (clk),
+    .enable      (queue_change | !reset_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_queued)
+  );
+
+  always_ff @(posedge clk_queued) begin
+    if (!reset_n) begin
+      queued <= '0;
+    end else begin
+      queued <= queued_next;
+    end
+  end
+
+  // abort request and the pages queued ahead of it
+  logic clk_abort;
+  logic clk_abort_snapshot;
+
+  ibw_clock_gate u_gate_abort (
+    .clk         (clk),
+    .enable      (abort_accept | !reset_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_abort)
+  );
+
+  always_ff @(posedge clk_abort) begin
+    if (!reset_n) begin
+      pending_tag <= '0;
+      pending_channel <= '0;
+    end else if (abort_accept) begin
+      pending_tag <= abort_tag;
+      pending_channel <= abort_channel;
+    end
+  end
+
+  ibw_clock_gate u_gate_abort_snapshot (
+    .clk         (clk),
+    .enable      ((abort_accept || fill) | !reset_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_abort_snapshot)
+  );
+
+  always_ff @(posedge clk_abort_snapshot) begin
+    if (!reset_n) begin
+      abort_snapshot <= '0;
+    end else if (abort_accept) begin
+      abort_snapshot <= queued & ~fill_mask;
+    end else begin
+      abort_snapshot <= abort_snapshot & ~fill_mask;
     end
   end
 
@@ -305,37 +386,102 @@ module ibw_port_drain
   assign arriving = {pipe_abort ? DATA_BITS'(0) : read_data[pipe_bank], pipe_info};
 
   // output register and skid buffer, advanced by the ready input of this cycle
-  logic taken;
-  logic out_free;
+  logic                                 taken;
+  logic                                 out_free;
+  logic [1:0][SKID_DEPTH-1:0]           skid_write_by_ready;
+  logic [1:0][SKID_DEPTH-1:0]           skid_load_by_ready;
+  logic [SKID_DEPTH-1:0]                skid_load;
+  logic [SKID_DEPTH-1:0][BEAT_BITS-1:0] skid_next;
+  logic                                 clk_output;
 
   assign taken = out_valid && drain_ready;
   assign out_free = !out_valid || taken;
 
-  always_ff @(posedge clk) begin
+  // a free output register takes the oldest beat from the skid buffer, and
+  // the arriving beat goes to the first empty place. the conditions are
+  // formed for both values of drain_ready, so that the input reaches the
+  // skid places through one multiplexer.
+  always_comb begin
+    for (int ready = 0; ready < 2; ready++) begin
+      logic free;
+      logic shift;
+
+      free = !out_valid || ready != 0;
+      shift = free && skid_count != '0;
+      for (int place = 0; place < SKID_DEPTH; place++) begin
+        if (shift) begin
+          skid_write_by_ready[ready][place] = pipe_valid && skid_count - 1'b1 == 2'(place);
+        end else begin
+          skid_write_by_ready[ready][place] = !free && pipe_valid && skid_count[0] == 1'(place);
+        end
+      end
+      skid_load_by_ready[ready][0] = shift || skid_write_by_ready[ready][0];
+      skid_load_by_ready[ready][1] = skid_write_by_ready[ready][1];
+    end
+    skid_load = skid_load_by_ready[drain_ready];
+    skid_next[0] = skid_write_by_ready[drain_ready][0] ? arriving : skid[1];
+    skid_next[1] = arriving;
+  end
+
+  // the gates open on registered state alone, so drain_ready reaches only
+  // the load conditions
+  logic output_busy;
+
+  assign output_busy = out_valid || pipe_valid || skid_count != '0;
+
+  ibw_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (output_busy | !reset_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_output)
+  );
+
+  always_ff @(posedge clk_output) begin
     if (!reset_n) begin
       out_valid <= 1'b0;
       out_beat <= '0;
-      skid <= '0;
-      skid_count <= '0;
-    end else begin
-      if (out_free) begin
-        if (skid_count != '0) begin
-          out_valid <= 1'b1;
-          out_beat <= skid[0];
-          skid[0] <= skid[1];
-          if (pipe_valid) begin
-            skid[skid_count - 1'b1] <= arriving;
-          end else begin
-            skid_count <= skid_count - 1'b1;
-          end
-        end else begin
-          out_valid <= pipe_valid;
-          out_beat <= arriving;
-        end
-      end else if (pipe_valid) begin
-        skid[skid_count[0]] <= arriving;
-        skid_count <= skid_count + 1'b1;
+    end else if (out_free) begin
+      if (skid_count != '0) begin
+        out_valid <= 1'b1;
+        out_beat <= skid[0];
+      end else begin
+        out_valid <= pipe_valid;
+        out_beat <= arriving;
       end
+    end
+  end
+
+  for (genvar place = 0; place < SKID_DEPTH; place++) begin : g_skid
+    logic                 clk_skid;
+    logic [BEAT_BITS-1:0] beat;
+
+    ibw_clock_gate u_gate_skid (
+      .clk         (clk),
+      .enable      ((pipe_valid || skid_count != '0) | !reset_n),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_skid)
+    );
+
+    always_ff @(posedge clk_skid) begin
+      if (!reset_n) begin
+        beat <= '0;
+      end else if (skid_load[place]) begin
+        beat <= skid_next[place];
+      end
+    end
+
+    assign skid[place] = beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      skid_count <= '0;
+    end else if (out_free) begin
+      if (skid_count != '0 && !pipe_valid) begin
+        skid_count <= skid_count - 1'b1;
+      end
+    end else if (pipe_valid) begin
+      skid_count <= skid_count + 1'b1;
     end
   end
 

@@ -6,6 +6,7 @@ module ibw_port_fifo #(
   input  logic                  clk,
   input  logic                  reset_n,
   input  logic                  pin_reset_n,
+  input  logic                  scan_mode,
   input  logic                  push,
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
@@ -20,19 +21,62 @@ module ibw_port_fifo #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      storage <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
     end else begin
       if (push) begin
-        storage[write_pointer] <= push_data;
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
       count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+    end
+  end
+
+  // a place of fewer than eight bits shares one gate with the others
+  if (WIDTH >= 8) begin : g_places
+    for (genvar place = 0; place < DEPTH; place++) begin : g_entry
+      logic             load;
+      logic             clk_entry;
+      logic [WIDTH-1:0] data;
+
+      assign load = push && write_pointer == POINTER_BITS'(place);
+
+      ibw_clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (load | !reset_n),
+        .test_enable (scan_mode),
+        .gated_clk   (clk_entry)
+      );
+
+      always_ff @(posedge clk_entry) begin
+        if (!reset_n) begin
+          data <= '0;
+        end else if (load) begin
+          data <= push_data;
+        end
+      end
+
+      assign storage[place] = data;
+    end
+  end else begin : g_shared
+    logic clk_storage;
+
+    ibw_clock_gate u_gate_storage (
+      .clk         (clk),
+      .enable      (push | !reset_n),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_storage)
+    );
+
+    always_ff @(posedge clk_storage) begin
+      if (!reset_n) begin
+        storage <= '0;
+      end else if (push) begin
+        storage[write_pointer] <= push_data;
+      end
     end
   end
 

@@ -4,6 +4,7 @@ module ibw_port_pool
   input  logic                  clk,
   input  logic                  reset_n,
   input  logic                  pin_reset_n,
+  input  logic                  scan_mode,
 
   // allocation by the writer
   input  logic                  alloc_valid,
@@ -88,14 +89,35 @@ module ibw_port_pool
     assign candidate_page[bank] = {held_index[bank], 1'(bank)};
   end
 
-  always_ff @(posedge clk) begin
+  // free bitmap
+  logic pool_change;
+  logic clk_free_pages;
+
+  assign pool_change = alloc_valid || walk_free_valid || drain_free_valid;
+
+  ibw_clock_gate u_gate_free_pages (
+    .clk         (clk),
+    .enable      (pool_change | !reset_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_free_pages)
+  );
+
+  always_ff @(posedge clk_free_pages) begin
     if (!reset_n) begin
       free_pages <= '1;
+    end else begin
+      free_pages <= free_next;
+    end
+  end
+
+  // held candidates and the held-page count, which drives the pages port
+  // straight from the flip-flops and so stays on the ungated clock
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       held_found <= '0;
       held_index <= '0;
       pages <= '0;
     end else begin
-      free_pages <= free_next;
       held_found <= next_found;
       held_index <= next_index;
       pages <= pages + QUOTA_BITS'(alloc_valid) - QUOTA_BITS'(walk_free_valid) - QUOTA_BITS'(drain_free_valid);

@@ -4,6 +4,7 @@ module ibw_port_writer
   input  logic                         clk,
   input  logic                         reset_n,
   input  logic                         pin_reset_n,
+  input  logic                         scan_mode,
 
   // segment port
   input  logic                         seg_valid,
@@ -110,14 +111,31 @@ module ibw_port_writer
     if (!reset_n) begin
       seg_ready <= 1'b0;
       in_valid <= 1'b0;
+    end else begin
+      seg_ready <= accept_segments;
+      in_valid <= seg_valid && seg_ready;
+    end
+  end
+
+  // the fields are read only with in_valid, so they load in every cycle
+  // that the gate passes
+  logic clk_segment;
+
+  ibw_clock_gate u_gate_segment (
+    .clk         (clk),
+    .enable      ((seg_valid && seg_ready) | !reset_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_segment)
+  );
+
+  always_ff @(posedge clk_segment) begin
+    if (!reset_n) begin
       in_start <= 1'b0;
       in_end <= 1'b0;
       in_channel <= '0;
       in_bytes <= '0;
       in_data <= '0;
     end else begin
-      seg_ready <= accept_segments;
-      in_valid <= seg_valid && seg_ready;
       in_start <= seg_start;
       in_end <= seg_end;
       in_channel <= seg_channel;
@@ -192,6 +210,9 @@ module ibw_port_writer
   logic                  start_written;
   logic                  close_end;
   logic                  close_full;
+  logic                  page_advance;
+  logic                  page_close;
+  logic                  slot_write;
   logic                  truncate;
   logic                  overflow_next;
   logic [PAGE_BITS-1:0]  written_page;
@@ -225,6 +246,9 @@ module ibw_port_writer
     close_end = (start_written || extend_now) && in_end;
     close_full = extend_now && page_full && !in_end;
     overflow_next = close_full && !(need_page && page_available);
+    page_advance = close_full && !overflow_next;
+    page_close = close_end || close_full;
+    slot_write = start_written || extend_now;
 
     written_page = in_start ? new_page : current_now;
     written_slot = in_start ? '0 : slot_now;
@@ -262,18 +286,29 @@ module ibw_port_writer
   assign event_last = written_page;
   assign event_length = {written_index, written_slot, in_bytes[4:0] - 5'd1};
 
-  // context update
-  always_ff @(posedge clk) begin
+  // tag counter
+  logic clk_tag_counter;
+
+  ibw_clock_gate u_gate_tag_counter (
+    .clk         (clk),
+    .enable      (start_now | !reset_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_tag_counter)
+  );
+
+  always_ff @(posedge clk_tag_counter) begin
     if (!reset_n) begin
       tag_counter <= '0;
+    end else if (start_now) begin
+      tag_counter <= tag_counter + 1'b1;
+    end
+  end
+
+  // context state
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       context_active <= '0;
       context_mode <= '0;
-      context_entry <= '0;
-      context_tag <= '0;
-      context_head <= '0;
-      context_current <= '0;
-      context_previous <= '0;
-      context_index <= '0;
       context_slot <= '0;
       context_overflow <= '0;
     end else begin
@@ -282,14 +317,8 @@ module ibw_port_writer
       end
 
       if (start_now) begin
-        tag_counter <= tag_counter + 1'b1;
         context_active[in_channel] <= !in_end;
         context_mode[in_channel] <= start_written ? MODE_NORMAL : MODE_DISCARD;
-        context_entry[in_channel] <= entry_candidate;
-        context_tag[in_channel] <= tag_counter;
-        context_head[in_channel] <= new_page;
-        context_current[in_channel] <= new_page;
-        context_index[in_channel] <= '0;
         context_slot[in_channel] <= SLOT_BITS'(1);
         context_overflow[in_channel] <= 1'b0;
       end else if (in_valid && active_now) begin
@@ -300,24 +329,134 @@ module ibw_port_writer
           context_slot[in_channel] <= slot_now + 1'b1;
           if (overflow_next) begin
             context_overflow[in_channel] <= 1'b1;
-          end else if (close_full) begin
-            context_previous[in_channel] <= current_now;
-            context_current[in_channel] <= new_page;
-            context_index[in_channel] <= index_now + 1'b1;
           end
         end
       end
     end
   end
 
+  // context pages and start fields, one pair of gates per channel
+  for (genvar channel = 0; channel < CONTEXTS; channel++) begin : g_context
+    logic                       start_here;
+    logic                       page_here;
+    logic                       clk_context_start;
+    logic                       clk_context_page;
+    logic [ENTRY_BITS-1:0]      entry;
+    logic [TAG_BITS-1:0]        tag;
+    logic [PAGE_BITS-1:0]       head;
+    logic [PAGE_BITS-1:0]       current;
+    logic [PAGE_BITS-1:0]       previous;
+    logic [PAGE_INDEX_BITS-1:0] index;
+
+    assign start_here = start_now && in_channel == CHANNEL_BITS'(channel);
+    assign page_here = (start_now || page_advance) && in_channel == CHANNEL_BITS'(channel);
+
+    ibw_clock_gate u_gate_context_start (
+      .clk         (clk),
+      .enable      (start_here | !reset_n),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_context_start)
+    );
+
+    always_ff @(posedge clk_context_start) begin
+      if (!reset_n) begin
+        entry <= '0;
+        tag <= '0;
+        head <= '0;
+      end else if (start_here) begin
+        entry <= entry_candidate;
+        tag <= tag_counter;
+        head <= new_page;
+      end
+    end
+
+    ibw_clock_gate u_gate_context_page (
+      .clk         (clk),
+      .enable      (page_here | !reset_n),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_context_page)
+    );
+
+    always_ff @(posedge clk_context_page) begin
+      if (!reset_n) begin
+        current <= '0;
+        previous <= '0;
+        index <= '0;
+      end else if (start_here) begin
+        current <= new_page;
+        index <= '0;
+      end else if (page_here) begin
+        previous <= current_now;
+        current <= new_page;
+        index <= index_now + 1'b1;
+      end
+    end
+
+    assign context_entry[channel] = entry;
+    assign context_tag[channel] = tag;
+    assign context_head[channel] = head;
+    assign context_current[channel] = current;
+    assign context_previous[channel] = previous;
+    assign context_index[channel] = index;
+  end
+
   // write stage registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_valid <= 1'b0;
+      chain_write <= 1'b0;
+      handoff_valid <= 1'b0;
+      handoff_page <= '0;
+      no_buffer_valid <= 1'b0;
+      no_buffer_entry <= '0;
+      drop_quota <= 1'b0;
+    end else begin
+      write_valid <= slot_write;
+      chain_write <= page_close;
+
+      handoff_valid <= page_close && !in_start && mode_now == MODE_FORWARD;
+      handoff_page <= written_page;
+
+      no_buffer_valid <= truncate;
+      no_buffer_entry <= written_entry;
+
+      drop_quota <= start_now && quota_limit_hit;
+    end
+  end
+
+  // the page and chain writes are read only with their valid bits, so they
+  // load in every cycle that their gates pass
+  logic clk_page_write;
+  logic clk_chain_write;
+
+  ibw_clock_gate u_gate_page_write (
+    .clk         (clk),
+    .enable      (slot_write | !reset_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_page_write)
+  );
+
+  always_ff @(posedge clk_page_write) begin
+    if (!reset_n) begin
       write_page <= '0;
       write_slot <= '0;
       write_data <= '0;
-      chain_write <= 1'b0;
+    end else begin
+      write_page <= written_page;
+      write_slot <= written_slot;
+      write_data <= in_data;
+    end
+  end
+
+  ibw_clock_gate u_gate_chain_write (
+    .clk         (clk),
+    .enable      (page_close | !reset_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_chain_write)
+  );
+
+  always_ff @(posedge clk_chain_write) begin
+    if (!reset_n) begin
       chain_page <= '0;
       chain_next <= '0;
       chain_bytes <= '0;
@@ -325,18 +464,7 @@ module ibw_port_writer
       chain_tag <= '0;
       chain_index <= '0;
       chain_channel <= '0;
-      handoff_valid <= 1'b0;
-      handoff_page <= '0;
-      no_buffer_valid <= 1'b0;
-      no_buffer_entry <= '0;
-      drop_quota <= 1'b0;
     end else begin
-      write_valid <= start_written || extend_now;
-      write_page <= written_page;
-      write_slot <= written_slot;
-      write_data <= in_data;
-
-      chain_write <= close_end || close_full;
       chain_page <= written_page;
       chain_next <= new_page;
       chain_bytes <= close_end ? {written_slot, in_bytes[4:0] - 5'd1} : PAGE_BITS'(PAGE_BYTES - 1);
@@ -344,14 +472,6 @@ module ibw_port_writer
       chain_tag <= written_tag;
       chain_index <= written_index;
       chain_channel <= in_channel;
-
-      handoff_valid <= (close_end || close_full) && !in_start && mode_now == MODE_FORWARD;
-      handoff_page <= written_page;
-
-      no_buffer_valid <= truncate;
-      no_buffer_entry <= written_entry;
-
-      drop_quota <= start_now && quota_limit_hit;
     end
   end
 
