@@ -9,11 +9,13 @@ module ICGx1_ASAP7_75t_R (
 
   reg enable_latched;
 
+  /* verilator lint_off LATCH */
   always @(CLK or ENA or SE) begin
     if (!CLK) begin
       enable_latched = ENA | SE;
     end
   end
+  /* verilator lint_on LATCH */
 
   assign GCLK = CLK & enable_latched;
 
