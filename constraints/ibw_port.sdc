@@ -20,21 +20,26 @@ set_load 4 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
+# the top's registers can be clocked ahead of this partition's, so some -min
+# delays are negative and hold at those pins is repaired in the partition
+
 # segments and drain, port edge
-set port_inputs [get_ports {seg_valid seg_start seg_end seg_channel seg_bytes seg_data drain_ready}]
+set segment_inputs [get_ports {seg_valid seg_start seg_end seg_channel seg_bytes seg_data}]
 set port_outputs [get_ports {seg_ready drain_valid drain_data drain_tag drain_channel drain_page drain_beat drain_last drain_bytes drain_abort}]
-set_input_delay {*}$outside -max 390 $port_inputs
-set_input_delay {*}$outside -min 0 $port_inputs
-set_output_delay {*}$outside -max 435 $port_outputs
-set_output_delay {*}$outside -min 0 $port_outputs
+set_input_delay {*}$outside -max 525 $segment_inputs
+set_input_delay {*}$outside -min -40 $segment_inputs
+set_input_delay {*}$outside -max 490 [get_ports drain_ready]
+set_input_delay {*}$outside -min -30 [get_ports drain_ready]
+set_output_delay {*}$outside -max 525 $port_outputs
+set_output_delay {*}$outside -min -20 $port_outputs
 
 # verdicts, descriptors, quota and drop events, spine edge
 set spine_inputs [get_ports {verdict_valid verdict_tag verdict_drop verdict_payload desc_credit quota}]
 set spine_outputs [get_ports {desc_valid desc_data drop_quota drop_nobuf drop_stray pages}]
 set_input_delay {*}$outside -max 550 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
-set_output_delay {*}$outside -max 550 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+set_output_delay {*}$outside -max 570 $spine_outputs
+set_output_delay {*}$outside -min -50 $spine_outputs
 
 # scan chains
 set_input_delay {*}$outside -max 550 [get_ports scan_in]

@@ -464,13 +464,9 @@ up to 7.1 ps short of hold at FF with 40 ps or more of setup at SS.
 ``flow/scripts/top_grt_post.tcl`` adds one ``BUFx2_ASAP7_75t_R``
 (``DRAIN_READY_DELAY_CELL``) before each partition's ``drain_ready`` pin
 after that repair, which costs about 28 ps at SS and gives about 13 ps at
-FF. ``u_port0`` and ``u_port4`` have the earliest clock pins (284.9 ps at SS
-against up to 292.6 ps), so their inputs have the least setup, and they take
-the LVT ``BUFx2_ASAP7_75t_L`` (``DRAIN_READY_EARLY_PORTS``), which costs
-21.5 ps at SS and gives 10.7 ps at FF. A delay cell ``HB1xp67_ASAP7_75t_R``
-(39 ps at SS) left setup 4.5 ps short, and the RVT buffer on all eight
-inputs left sign-off's setup 0.8 ps short on ``drain0_ready`` and
-``drain4_ready``.
+FF. A delay cell ``HB1xp67_ASAP7_75t_R`` (39 ps at SS) left setup 4.5 ps
+short. The partition's budget for ``drain_ready`` is measured with this
+buffer in place (Timing budgets, Port edge).
 
 ============================== ==================
 Figure                         Routed

@@ -45,24 +45,25 @@ what = "unread_input"
 names = ["seg_bytes[5]"]
 reason = "a segment carries 1 to 32 bytes and the design keeps the count as bytes minus one in five bits, so bit 5, set only for 32, carries nothing more"
 
-# partition budgets, derived from the top's in the budget document
+# partition budgets, derived from the routed top in the budget document
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# segments and drain, under the top's pins at the die edge
+# segments and drain, under the top's pins at the die edge, measured on the
+# routed top
 [[timing.port]]
 name = "seg_*"
 modes = ["func"]
-input_ns = [0.0, 0.390]
-output_ns = [0.0, 0.435]
+input_ns = [-0.040, 0.525]
+output_ns = [-0.020, 0.525]
 
 [[timing.port]]
 name = "drain_*"
 modes = ["func"]
-input_ns = [0.0, 0.390]
-output_ns = [0.0, 0.435]
+input_ns = [-0.030, 0.490]
+output_ns = [-0.020, 0.525]
 
 # registers in the spine strip, up to 300 um away
 [[timing.port]]
@@ -74,7 +75,7 @@ input_ns = [0.0, 0.550]
 name = "desc_*"
 modes = ["func"]
 input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.550]
+output_ns = [-0.050, 0.570]
 
 [[timing.port]]
 name = "quota*"
@@ -84,12 +85,12 @@ input_ns = [0.0, 0.550]
 [[timing.port]]
 name = "drop_*"
 modes = ["func"]
-output_ns = [0.0, 0.550]
+output_ns = [-0.050, 0.570]
 
 [[timing.port]]
 name = "pages*"
 modes = ["func"]
-output_ns = [0.0, 0.550]
+output_ns = [-0.050, 0.570]
 
 # scan pins and rst_n of the top on the west edge, up to 640 um away
 [[timing.port]]

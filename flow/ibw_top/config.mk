@@ -54,6 +54,7 @@ export HTREE_SPINE_DELAY_STAGES = 1
 # the tool builds only the spine's trees under the two taps and the apb
 # clock's tree; given no list, it would buffer the H-tree again
 export CTS_ARGS = -clk_nets {spine_clock_west spine_clock_east pclk}
+export PRE_CTS_TCL = $(FLOW_SETTINGS)/scripts/top_cts_pre.tcl
 
 # port budgets follow the built tree, so repair waits until the constraints
 # are read again with the tree in place
@@ -65,12 +66,9 @@ export TOP_CONSTRAINTS ?= $(abspath $(FLOW_SETTINGS)/../constraints/ibw_top.sdc)
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
-# a buffer on each drain_ready input after the repair on global routes;
-# u_port0 and u_port4 have the earliest clock pins and take the faster one
+# a buffer on each drain_ready input after the repair on global routes
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/scripts/top_grt_post.tcl
 export DRAIN_READY_DELAY_CELL = BUFx2_ASAP7_75t_R
-export DRAIN_READY_EARLY_CELL = BUFx2_ASAP7_75t_L
-export DRAIN_READY_EARLY_PORTS = 0 4
 
 # routing, M7 and below
 export MIN_ROUTING_LAYER = M2

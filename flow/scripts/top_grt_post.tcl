@@ -2,8 +2,7 @@
 # 15 ps slower at FF than extraction does, so their hold looks met while
 # their setup looks short, and repair never pads them. Each gets one buffer
 # before its partition pin, after repair, where extraction shows room for it
-# at SS. The partitions whose clock pins come first have the least setup
-# there and take a faster buffer.
+# at SS.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -16,11 +15,7 @@ foreach bterm [$block getBTerms] {
   set box [[$block findITerm "u_port$port/drain_ready"] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {$port < 4 ? 2.0 : [[$block getDieArea] yMax] / double($dbu) - 2.0}]
-  set cell $::env(DRAIN_READY_DELAY_CELL)
-  if {$port in $::env(DRAIN_READY_EARLY_PORTS)} {
-    set cell $::env(DRAIN_READY_EARLY_CELL)
-  }
-  insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+  insert_buffer -buffer_cell $::env(DRAIN_READY_DELAY_CELL) -load_pins $pin -location [list $x $y] \
     -buffer_name drain_ready_delay_$port -net_name drain_ready_delay_$port
 }
 detailed_placement
