@@ -48,6 +48,11 @@ export IO_PLACER_V = M5
 # clock tree of SLVT buffers, to keep the insertion delay inside the top's
 # budget. the make include bars every other SLVT cell
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+
+# no skew on purpose, so that the flops of both levels stay within the skew
+# limit across the gated and free branches; these arguments replace the
+# flow's own
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 0
 export PRE_CTS_TCL = $(FLOW_SETTINGS)/scripts/port_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SETTINGS)/scripts/port_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -5,27 +5,27 @@ proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# leaf buffers of the register tree, by place, with the nets that feed them
-set leaves {}
+# the nets that clock the clock gates, by the gates' places. most flops sit
+# behind a gate, so the free tree's own leaves are few and far between
+set feeds {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential]} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && ![dict exists $leaves [$driver getName]]} {
-      dict set leaves [$driver getName] [list [[$driver findITerm A] getNet] {*}[centre [$driver getBBox]]]
-    }
+  if {$net ne "NULL"} {
+    dict set feeds [$inst getName] [list $net {*}[centre [$inst getBBox]]]
   }
+}
+if {![dict size $feeds]} {
+  utl::error FLW 935 "no clock gate to hang the memories on"
 }
 
 # each memory gets a buffer of its own beside its clock pin, fed from the
-# net that feeds the nearest leaf buffer. a feed nearer the root would clock
-# it with the registers, but the long wires slow the branches that they hang
-# on, so the memories are left up to about 30 ps late at SS and hold repair
-# pads their inputs
+# net that clocks the nearest clock gate. the gates are clocked about one
+# buffer and a gate's delay before their flops, which the memory's buffer
+# and wire take up, and a free leaf would carry the memory's long wire on
+# top of its own flops
 set memories {}
 foreach iterm $::port_macro_clock_pins {
   dict lappend memories [[$iterm getInst] getName] $iterm
@@ -36,7 +36,7 @@ dict for {name pins} $memories {
   lassign [centre [[lindex $pins 0] getBBox]] x y
   set best ""
   set best_distance inf
-  dict for {leaf place} $leaves {
+  dict for {gate place} $feeds {
     lassign $place feed leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
@@ -64,7 +64,7 @@ dict for {name pins} $memories {
   }
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 932 [format "%s clocked from %s, %.1f um from its leaf" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+  utl::info FLW 932 [format "%s clocked from %s, %.1f um from its gate" $name [$best getName] [expr {$best_distance / double($dbu)}]]
   incr count
 }
 

@@ -17,3 +17,5 @@ foreach iterm $::port_macro_clock_pins {
   $iterm disconnect
 }
 utl::info FLW 931 "[llength $::port_macro_clock_pins] memory clock pins taken off [$clock_net getName]"
+
+source [file join [file dirname [info script]] gate_place.tcl]
