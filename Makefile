@@ -54,10 +54,10 @@ TOP_SIGNOFF_OUT = $(SIGNOFF_OUT)/ibw_top
 signoff: signoff-ibw_port signoff-ibw_top signoff-checks
 
 signoff-ibw_port: gds-ibw_port views-ibw_port
-	$(SIGNOFF) run signoff/ibw_port.toml -j $(SIGNOFF_THREADS) --out $(PORT_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/ibw_port.toml -j $(SIGNOFF_THREADS) --record --out $(PORT_SIGNOFF_OUT)
 
 signoff-ibw_top: signoff-ibw_port gds-ibw_top
-	$(SIGNOFF) run signoff/ibw_top.toml -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/ibw_top.toml -j $(SIGNOFF_THREADS) --record --out $(TOP_SIGNOFF_OUT)
 
 signoff-checks: signoff-ibw_top
 	$(MAKE) checks checks-bad check-cell-mix-ibw_top CHECK_PORT_NETLIST=$(PORT_SIGNOFF_OUT)/layout/final.v \
@@ -66,7 +66,13 @@ signoff-checks: signoff-ibw_top
 	  CHECK_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v
 	$(MAKE) flat-timing flat-timing-bad clock-latency clock-latency-bad \
 	  FLAT_TOP_SIGNOFF=$(TOP_SIGNOFF_OUT) FLAT_PORT_SIGNOFF=$(PORT_SIGNOFF_OUT)
-	$(MAKE) htree-taps-routed-ibw_top check-floorplan-ibw_port check-floorplan-ibw_top model-bench
+	$(MAKE) htree-taps-routed-ibw_top check-floorplan-ibw_port check-floorplan-ibw_top model-bench tile-cells
+
+# the tile's cells as routed, eight partitions and the top
+.PHONY: tile-cells
+tile-cells:
+	set -o pipefail; python3 scripts/tile_cells.py --port $(PORT_RESULTS_DIR)/6_final.def --top $(TOP_RESULTS_DIR)/6_final.def \
+	  | tee $(SIGNOFF_OUT)/tile_cells.txt
 
 # views for chip integration
 HANDOFF ?= build/handoff
