@@ -6,6 +6,7 @@ module ibw_reset_sync (
 );
 
   logic synced;
+  logic bypass;
 
   ibw_sync u_sync (
     .clk (clk),
@@ -13,7 +14,15 @@ module ibw_reset_sync (
     .q   (synced)
   );
 
-  // test mode drives the flops' reset from the pin
-  assign rst_n_out = scan_mode ? rst_n_in : synced;
+  // test mode drives the flops' reset from the pin. the pin passes through a
+  // cell of its own, so that scan_mode held low cuts it off for timing and
+  // the crossing search however synthesis merges the logic behind it
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A (scan_mode),
+    .B (rst_n_in),
+    .Y (bypass)
+  );
+
+  assign rst_n_out = bypass | (!scan_mode & synced);
 
 endmodule
