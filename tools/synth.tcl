@@ -30,6 +30,12 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# the reset synchronizers' bypass cells stay, so that scan_mode cuts the pin off
+set bypasses [get_cells -hierarchical -quiet *u_bypass]
+if {[llength $bypasses]} {
+  set_dont_touch $bypasses
+}
+
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 synthesize -stages $out/stages
