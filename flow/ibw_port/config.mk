@@ -50,9 +50,12 @@ export IO_PLACER_V = M5
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
 # no skew on purpose, so that the flops of both levels stay within the skew
-# limit across the gated and free branches; these arguments replace the
-# flow's own
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 0
+# limit across the gated and free branches. the free flops are few and
+# scattered, and a leaf that spanned two groups 30 um apart gave 67 ps of
+# clock slew at TT, so clusters span 20 um at most. these arguments replace
+# the flow's own
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 0 \
+  -sink_clustering_max_diameter 20
 export PRE_CTS_TCL = $(FLOW_SETTINGS)/scripts/port_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SETTINGS)/scripts/port_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -21,11 +21,11 @@ if {![dict size $feeds]} {
   utl::error FLW 935 "no clock gate to hang the memories on"
 }
 
-# each memory gets a buffer of its own beside its clock pin, fed from the
-# net that clocks the nearest clock gate. the gates are clocked about one
-# buffer and a gate's delay before their flops, which the memory's buffer
-# and wire take up, and a free leaf would carry the memory's long wire on
-# top of its own flops
+# each memory gets a buffer of its own, fed from the net that clocks the
+# nearest clock gate and placed beside that gate. the gates are clocked
+# about one buffer and a gate's delay before their flops, which the memory's
+# buffer and wire take up. the long wire to the memory then hangs on the new
+# buffer and not on the gate's net, whose other loads keep their slew
 set memories {}
 foreach iterm $::port_macro_clock_pins {
   dict lappend memories [[$iterm getInst] getName] $iterm
@@ -42,6 +42,7 @@ dict for {name pins} $memories {
     if {$distance < $best_distance} {
       set best $feed
       set best_distance $distance
+      set best_place [list $leaf_x $leaf_y]
     }
   }
 
@@ -54,15 +55,8 @@ dict for {name pins} $memories {
     $iterm connect $net
   }
 
-  # just outside the halo on the pin edge; legalization finds the site
-  set macro [$block findInst $name]
-  set box [$macro getBBox]
-  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-    set buffer_x [expr {[$box xMin] - int(2.5 * $dbu) - [$buffer_master getWidth]}]
-  } else {
-    set buffer_x [expr {[$box xMax] + int(2.5 * $dbu)}]
-  }
-  $buffer setLocation $buffer_x $y
+  # beside the gate; legalization finds the site
+  $buffer setLocation [lindex $best_place 0] [lindex $best_place 1]
   $buffer setPlacementStatus PLACED
   utl::info FLW 932 [format "%s clocked from %s, %.1f um from its gate" $name [$best getName] [expr {$best_distance / double($dbu)}]]
   incr count
