@@ -81,3 +81,71 @@ S5    A delayed walk of an open packet handed  high     The walk of an open pack
 
 Each second-review case held for the plan as first written, and each fix is
 in the specification and the RTL.
+
+Clock gating review
+-------------------
+
+The clock gating plan (Specification, Clocks and resets, and the Clock
+gating sections of the Partition and Spine chapters) was reviewed by a
+reviewer who had no part in it and read only the requirements, the plan and
+those sections. Each case below was worked through cycle by cycle. Cases
+that held need no fix and are kept with the test that shows them.
+
+===== ======================================== ======== ========================================== ==============================
+Case  Case                                     Severity Result and fix                             Covered by
+===== ======================================== ======== ========================================== ==============================
+G1    Power-up with ``rst_n`` low: the         --       Holds. Every enable is the load condition  ``make check-xstate`` (no
+      synchronized reset is unknown for two             or the reset, so the gates pass the reset  control output unknown after
+      edges, then low                                   from the first known reset cycle           reset, four-state)
+G2    A core reset pulse shorter than one      medium   Breaks: some of the nine synchronizers     bench ``core_reset``; the
+      ``clk`` period reaches some                       miss it and their partition keeps its      minimum is stated in the
+      synchronizers and not others                      tags. ``rst_n`` must stay low for four     Interface specification,
+                                                        ``clk`` cycles with the clock running      Clocks, and the integration
+                                                                                                   notes
+G3    A segment, verdict and APB access in     --       Holds. ``segN_ready`` is low in that       bench ``core_reset``
+      the first cycle after the core reset              cycle, the verdict is discarded as
+      ends                                              specified, and the access is refused
+G4    An access in the first cycle after       --       Holds. The hold registers keep their load  bench ``apb_reset``
+      ``presetn`` rises                                 condition and the access is taken up in
+                                                        its access phase
+G5    ``seg_valid`` in the enable of the       low      Holds. The gate's enable pin is a timed    sign-off ``slack`` at SS in
+      segment register's gate                           endpoint of the segment inputs' budget     functional mode
+G6    ``drain_ready`` in the enables of the    medium   Fixed. The output register's and skid      sign-off ``slack``; bench
+      drain's output register and skid                  buffer's gates open while the read         ``drain_stall`` (ready held
+      buffer gates, and an output gate open             register, skid buffer or output register   low and released)
+      in every idle cycle                               holds a beat, and ``drain_ready`` enters
+                                                        only their load conditions
+G7    ``desc_credit`` in a gate enable         --       Holds. The credit is registered at the     bench ``registers``,
+                                                        east edge first                            ``log_full``
+G8    With ``scan_mode`` holding every gate    medium   Kept as planned: the gates follow          scan shift simulation through
+      open in capture, no scan pattern                  ``scan_mode``. Every bank keeps its load   every chain
+      observes a gate's enable                          condition in its own logic, so the         (``make check-scan-ibw_port
+                                                        condition is tested through the            check-scan-ibw_top``)
+                                                        multiplexer. The gate's enable pin and
+                                                        latch are not observed in capture, which
+                                                        is a known limit of the test coverage
+G9    Gated leaves clocked later than free     medium   Fixed in the layout. Each gate is placed   ``make clock-latency`` (skew
+      flops, which costs hold between them              among its flops, the partition's tree      to every flop of both levels)
+                                                        balances gated and free branches, and the  and sign-off ``slack`` at FF
+                                                        spine's gated trees are built before its
+                                                        tap trees, which then balance against
+                                                        them
+G10   A write and a read of one entry in the   --       Holds. A gated edge is the same edge as a  bench ``same_cycle``
+      same cycle                                        free one, and each load condition stays
+                                                        in the register's logic
+G11   An APB access served while the core      --       Holds. The response registers have no      bench ``registers``,
+      enters reset                                      reset value and keep their load            ``core_reset``
+                                                        condition, so the served response stands
+G12   The reset synchronizer's bypass in       --       Holds. The test enable already holds       scan shift simulation
+      ``scan_mode``                                     every gate open
+G13   A glitch on a gated clock                --       Holds. The gates are latch-based and       sign-off ``slack`` (gating
+                                                        every enable comes from the gate's own     checks)
+                                                        clock domain
+G14   The Specification said a gated bank      low      Fixed. The Specification now says every    review of the chapters
+      loads on every gated edge, while the              bank keeps its load condition. The
+      chapters keep the load condition, and             context slots and modes and the walker's
+      two small banks had no stated reason              last page are named as smaller than a bank
+G15   The share of gated flops says nothing    low      Kept as a count. The power saved is        sign-off ``power`` on the
+      about how often they are clocked                  measured instead                           workload, before and after
+                                                                                                   gating (power record)
+===== ======================================== ======== ========================================== ==============================
