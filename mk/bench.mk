@@ -5,7 +5,7 @@ BENCH_TOP := ibw_tb
 
 # the design's sources, then the memory and clock-gate models, then the bench
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ibw_top.json"))["files"]))')
-BENCH_MODELS := $(wildcard rtl/macros/*.v) tb/cells/ICGx1_ASAP7_75t_R.v
+BENCH_MODELS := $(wildcard rtl/macros/*.v) tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/AND2x2_ASAP7_75t_R.v
 BENCH_SOURCES := tb/ibw_tb_pkg.sv tb/ibw_tb.sv
 BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 

@@ -68,7 +68,7 @@ check-scan-ibw_top-bad:
 	grep "^FAIL chain .* never comes out" $(CHECKS_BUILD)/scan_ibw_top_bad.log
 
 # control outputs known after reset, in four states from an unknown start
-XSTATE_FILES = $(IBW_TOP_FILES) $(CHECK_MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.v tests/ibw_xcheck_tb.sv
+XSTATE_FILES = $(IBW_TOP_FILES) $(CHECK_MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/AND2x2_ASAP7_75t_R.v tests/ibw_xcheck_tb.sv
 
 # $(1) work folder, $(2) files
 define xstate_run
