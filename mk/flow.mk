@@ -142,7 +142,7 @@ $(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb $(PORT_SCRIPTS)/port_cts_
 $(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_cts.odb $(PORT_SCRIPTS)/port_route.tcl
 	$(PORT_BACKEND) do-5_1_grt
 
-$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb
+$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb $(PORT_SCRIPTS)/route_post.tcl
 	$(PORT_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(PORT_RESULTS)/6_final.def: $(PORT_RESULTS)/5_route.odb $(PORT_SCRIPTS)/port_final_report.tcl

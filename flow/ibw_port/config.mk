@@ -61,13 +61,16 @@ export POST_CTS_TCL = $(FLOW_SETTINGS)/scripts/port_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PORT_CONSTRAINTS = $(abspath $(FLOW_SETTINGS)/../constraints/ibw_port.sdc)
 
-# repair margins in ps; the hold margin covers the difference between the
-# partition timed alone and timed flat in the top
+# repair margins in ps. the hold margin covers the difference between the
+# partition timed alone and timed flat in the top, and the routed wires of
+# the segment inputs, whose hold fell about 10 ps from global to detailed
+# routing against their negative -min budgets
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/scripts/port_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SETTINGS)/scripts/route_post.tcl
 
 # finishing and views
 export POST_FINAL_REPORT_TCL = $(FLOW_SETTINGS)/scripts/port_final_report.tcl
