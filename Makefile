@@ -41,7 +41,7 @@ ci-early: $(PORT_RESULTS)/3_place.def $(IBW_TOP_SYNTH)/ibw_top.v
 	$(SIGNOFF_RUN) signoff/ibw_port.toml --early $(PORT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ci_port_early
 	$(SIGNOFF_RUN) signoff/ibw_top.toml --early $(IBW_TOP_SYNTH)/ibw_top.v --out $(SIGNOFF_OUT)/ci_top_early
 
-ci-checks: model-test model-bench checks checks-bad
+ci-checks: model-test model-bench checks checks-bad bench-checks-bad
 
 # every level from a clean checkout to GDS, then sign-off and the project's
 # own checks on the signed-off layouts; run with -k to see every miss

@@ -66,6 +66,8 @@ Drain                   A beat is held unchanged until it is taken.
 Verdicts                No beat or descriptor of a dropped packet, and no
                         beat before the forward verdict or before its
                         segment was accepted.
+Drop verdicts           In the workload and random runs every port drops
+                        both open and ended packets by verdict.
 Quota drop              A quota-dropped packet sends nothing, and its verdict
                         is consumed and not stray.
 No-buffer drop          A truncated packet sends no descriptor. If it was
@@ -83,7 +85,8 @@ Descriptors             One descriptor per forwarded packet, with port, tag,
                         and its last segment. Their order is free, as the
                         specification states, so it is not checked.
 Credits                 No descriptor arrives while every queue manager slot
-                        is in use.
+                        is in use, and ``CREDITS`` reads the number of slots
+                        at the end of every run.
 Registers               Drops per port and per reason, quota drops,
                         no-buffer drops and stray verdicts, read over APB at
                         the end of every run, equal the scoreboard's counts.
@@ -98,6 +101,22 @@ Core reset              ``segN_ready``, ``drainN_valid`` and ``desc_valid``
                         with PSLVERR.
 Input acceptance        Every packet drains out before the run ends.
 ======================= ===================================================
+
+Partition checks
+----------------
+
+``make bench`` and ``make bench-four-state`` also compile
+``tb/ibw_port_checks.sv``, which is bound into every ``ibw_port`` and reads
+signals inside it. It stops the run when a page-store macro writes a word of
+a page that is free in the pool's bitmap, queued for the drain or open in
+the drain, because only an open page is ever written (Protocol models, Page
+states). A write enable that is stuck high rewrites the word that the drain
+has just read, which no pin shows, so only this check finds it. The sign-off
+bench works through the pins alone and leaves the file out.
+
+``make bench-checks-bad``, which CI runs, builds the bench with the
+page-store write enable of ``rtl/ibw_port.sv`` held high in a copy under
+``build/`` and requires the workload run to stop with this check's message.
 
 Runs
 ----
@@ -115,16 +134,24 @@ workload      All eight ports receive 160- and 161-byte packets at 201 Gb/s     
               phase then sends isolated packets of 32 to 9,216 bytes with
               verdicts before and after their ends to measure the commit
               latency.
-core_reset    Traffic on every port with credits in flight, then ``rst_n``      R7, R8, R9,
-              low for 160 cycles at a nonzero tag, falling while a read of      Resets, Test
-              ``QUOTA`` waits for the core. A verdict during reset and one in   mode
-              the first cycle after it are discarded and not counted. An APB
-              access during reset ends with PSLVERR, and the access in the
-              first ``pclk`` cycle after the rise either fails with no effect
-              or is served. Registers read their reset values and traffic
-              restarts with tags from 0. The run then sets ``scan_mode``
-              with ``scan_en`` low and goes through a second core reset in
-              mid-traffic in test mode.
+core_reset    Traffic on every port and a core reset in mid-traffic with        R7, R8, R9,
+              ``scan_mode`` high and ``scan_en`` low, after which the run       Resets, Test
+              returns to functional mode. The even ports then hold seven        mode
+              forwarded packets and a 9,217-byte packet forwarded before its
+              truncation behind a stalled drain, so that its abort beat
+              waits, and drop a start at the quota. The odd ports carry
+              traffic. Every port has drop verdicts and a stray verdict, and
+              every drop reason is counted. ``rst_n`` then falls for 160
+              cycles at a nonzero tag with credits in flight, while a read
+              of ``QUOTA`` waits for the core. A verdict during reset and one
+              in the first cycle after it are discarded and not counted. An
+              APB access during reset ends with PSLVERR, and the access in
+              the first ``pclk`` cycle after the rise either fails with no
+              effect or is served. Registers read their reset values, traffic
+              restarts with tags from 0, and the even ports fill their quota
+              of 96 pages again before a start is dropped, which a page left
+              held by the reset would prevent. The counters read at the end
+              count only what followed the reset.
 apb_reset     Traffic on every port while ``presetn`` falls in the wait states  Resets
               of a write and later of a read. The access in the first ``pclk``
               cycle after each rise is served. The abandoned write lands or
@@ -204,6 +231,20 @@ R13 and R14 concern the clock tree and cell counts and are not covered by
 simulation. The directed tests of the Murphi models are listed with the runs
 that cover them in the protocol models document (Directed tests).
 
+Resets behind clock gates
+-------------------------
+
+Every clock gate is enabled while its domain's reset is asserted. When the
+functional-mode reset of ``core_reset`` comes, the gated banks hold state
+from the traffic before it, so a gate whose enable lacks the reset term
+fails the run if it clocks the log entries' state flags, the drain's page
+queue, the free-page bitmap, the tag counter, a drop counter, the credit
+count or a ``QUOTA`` register. The other gated banks have no reset value, or
+hold fields that are loaded before they are read or read only with a valid
+bit kept on ungated flip-flops, so their reset term changes no pin in two or
+four states. The test-mode reset comes first in the run because
+``scan_mode`` holds every gate open and would hide a missing term.
+
 Figures
 -------
 
@@ -277,6 +318,8 @@ outcome that it allows.
   the truncation.
 - A start while the port holds all 128 pages is a quota drop, because a quota
   above 128 acts as 128.
+- Leaving test mode in mid-traffic with ``scan_en`` low changes nothing at
+  the pins, because the synchronized resets are high in both modes.
 - The drain data are compared over all 32 bytes, as written.
 
 Running

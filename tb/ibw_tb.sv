@@ -334,6 +334,8 @@ module ibw_tb;
   int abort_total = 0;
   int ready_low_cycles [PORTS];
   int drain_wait_cycles [PORTS];
+  int open_drops [PORTS];
+  int ended_drops [PORTS];
   int aligned_total = 0;
   int misaligned_total = 0;
   bit unknown_reported = 1'b0;
@@ -507,6 +509,10 @@ module ibw_tb;
     store.verdict_drop[id] = drop;
     store.verdict_payload[id] = verdict_data[31:0];
     check_alignment(id);
+    if (drop && store.fate[id] == FATE_NORMAL) begin
+      if (store.end_cycle[id] < 0) open_drops[port]++;
+      else ended_drops[port]++;
+    end
     if (drop || store.fate[id] == FATE_QUOTA) begin
       return;
     end
@@ -1257,6 +1263,17 @@ module ibw_tb;
     return base + 12'(4 * port);
   endfunction
 
+  // drop verdicts must reach open and ended packets of every port
+  function automatic void check_drops_on_every_port();
+    for (int port = 0; port < PORTS; port++) begin
+      $display("port %0d dropped %0d open and %0d ended packets by verdict", port, open_drops[port],
+               ended_drops[port]);
+      if (open_drops[port] == 0 || ended_drops[port] == 0) begin
+        fail($sformatf("port %0d was not given drop verdicts for both open and ended packets", port));
+      end
+    end
+  endfunction
+
   // power-on reset and defaults
   task automatic start_run();
     store.random_state = mix32(seed ^ 32'h5a17c3e1) | 32'h1;
@@ -1286,6 +1303,8 @@ module ibw_tb;
       window_bytes[port] = 0;
       ready_low_cycles[port] = 0;
       drain_wait_cycles[port] = 0;
+      open_drops[port] = 0;
+      ended_drops[port] = 0;
       exp_verdict_drops[port] = 0;
       exp_quota_drops[port] = 0;
       exp_nobuf_drops[port] = 0;
@@ -1310,6 +1329,8 @@ module ibw_tb;
     stop_feeds();
     wait_idle(limit, "the end of traffic");
     wait_cycles(40);
+    while (qm_due.size() > 0 && !qm_hold) @(negedge clk);
+    read_expect(ADDR_CREDITS, qm_slots, "CREDITS at the end");
     for (int port = 0; port < PORTS; port++) begin
       read_expect(port_register(ADDR_PAGES, port), 0, $sformatf("PAGES %0d at the end", port));
       apb_read(port_register(ADDR_VERDICT_DROPS, port), value[0], slverr);
@@ -1402,6 +1423,7 @@ module ibw_tb;
       latency_packet(port, 1518, 1'b0);
       latency_packet(port, 32, 1'b0);
     end
+    check_drops_on_every_port();
     $display("FIGURE port_gbps %0.2f", lowest);
     if (latency_count > 0) begin
       $display("FIGURE commit_latency_cycles %0d", latency_max);
@@ -1411,25 +1433,119 @@ module ibw_tb;
     finish_run(3000);
   endtask
 
-  // core reset in mid-traffic
+  // wait until the even ports have sent and drained every packet
+  task automatic wait_even_ports(int limit, string where);
+    int start;
+    bit busy;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      busy = 1'b0;
+      for (int port = 0; port < PORTS; port += 2) begin
+        if (source_queue[port].size() > 0 || source_active[port].size() > 0 || offer_pending[port] ||
+            awaiting[port].size() > 0 || draining[port].size() > 0) busy = 1'b1;
+      end
+      if (busy && cycle - start > limit) begin
+        fail($sformatf("even ports still busy %0d cycles after %0s", limit, where));
+        report_request = 1'b1;
+        return;
+      end
+    end while (busy);
+  endtask
+
+  // core resets in mid-traffic, first in test mode and then in functional
+  // mode with state in every kind of gated bank
   task automatic test_core_reset();
     bit slverr;
     logic [31:0] data;
     int fall_edge;
+    int id;
+    int long_id [PORTS];
     watchdog_cycles = 20000;
     start_run();
-    write_expect(port_register(ADDR_QUOTA, 0), 100, 1'b0, "QUOTA 0");
-    write_expect(port_register(ADDR_QUOTA, 3), 120, 1'b0, "QUOTA 3");
     qm_delay_low = 20;
     qm_delay_high = 60;
     for (int port = 0; port < PORTS; port++) begin
       set_feed(port, 100, 700, 150.0, 3);
     end
-    wait_cycles(1500);
-    $display("core reset with port 0 at tag %0d, %0d credits in flight, %0d packets open",
-             start_count[0] % 256, qm_due.size(), awaiting[0].size() + draining[0].size());
+    wait_cycles(300);
+
+    // test mode with scan_en low, where the reset synchronizers are bypassed
+    // and every clock gate is held open
+    scan_mode = 1'b1;
+    write_expect(port_register(ADDR_QUOTA, 6), 90, 1'b0, "QUOTA 6 in test mode");
+    wait_cycles(400);
+    request_rst_n = 1'b0;
+    wait_cycles(40);
+    request_rst_n = 1'b1;
+    repeat (6) @(posedge pclk);
+    read_expect(port_register(ADDR_QUOTA, 6), QUOTA_DEFAULT, "QUOTA 6 after a core reset in test mode");
+    wait_cycles(300);
+    scan_mode = 1'b0;
+
+    // functional mode. Gates close from here on, so the next reset reaches
+    // the gated banks only through the reset term of their enables.
+    write_expect(port_register(ADDR_QUOTA, 5), 100, 1'b0, "QUOTA 5");
+    write_expect(port_register(ADDR_QUOTA, 3), 120, 1'b0, "QUOTA 3");
+    for (int port = 0; port < PORTS; port += 2) begin
+      feed_enable[port] = 1'b0;
+    end
+    wait_even_ports(2000, "the feeds of the even ports");
+
+    // every port drops two packets, with every reason once over the ports,
+    // and gets a stray verdict. The even ports then hold seven forwarded
+    // packets and a 9,217-byte packet forwarded before its truncation under a
+    // stalled drain, so that its abort beat waits, and drop a start at the
+    // quota.
+    for (int port = 0; port < PORTS; port++) begin
+      for (int count = 0; count < 2; count++) begin
+        id = add_packet(port, 6 + count, store.random_range(1, 96), 1'b1);
+        store.reason[id] = 2 * port + count;
+        store.delay[id] = store.random_range(2, 40);
+      end
+      data = 32'h0bad_0100 + port;
+      if (reserve_verdict(cycle + 2 + port, cycle + 2, cycle + 100,
+                          make_verdict(port, (start_count[port] + 100) % 256, 1'b0, 0, data)) < 0) begin
+        fail("bench slot");
+      end
+      if (port % 2 == 1) continue;
+      drain_mode[port] = DRAIN_STALL;
+      max_active[port] = 1;
+      for (int count = 0; count < 7; count++) begin
+        id = add_packet(port, 1 + count % 5, 512, 1'b0);
+        store.unpaced[id] = 1'b1;
+        store.delay[id] = store.random_range(8, 40);
+      end
+      id = add_packet(port, 0, MAX_PACKET_BYTES + 1, 1'b0);
+      store.unpaced[id] = 1'b1;
+      store.fate[id] = FATE_NOBUF;
+      store.truncate[id] = MAX_PACKET_BYTES / 32;
+      store.verdict_mode[id] = VERDICT_AFTER;
+      store.verdict_segment[id] = 2;
+      store.delay[id] = 2;
+      long_id[port] = id;
+      id = add_packet(port, 1, 64, 1'b0);
+      store.fate[id] = FATE_QUOTA;
+      store.delay[id] = 8;
+    end
+    for (int port = 0; port < PORTS; port += 2) begin
+      wait_settled(port, 2000, "the held pages");
+    end
+    wait_cycles(20);
+    $display("core reset with port 0 at tag %0d, %0d credits in flight, %0d packets of port 1 open",
+             start_count[0] % 256, qm_due.size(), awaiting[1].size() + draining[1].size());
     if (start_count[0] % 256 == 0 || qm_due.size() == 0) begin
       fail("core reset case did not reach a nonzero tag with credits in flight");
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (exp_verdict_drops[port] == 0 || exp_stray[port] == 0 ||
+          (port % 2 == 0 && (exp_quota_drops[port] == 0 || exp_nobuf_drops[port] == 0 ||
+                             !store.abort_expected[long_id[port]] || store.abort_seen[long_id[port]]))) begin
+        fail($sformatf("core reset case did not reach its counts and waiting abort on port %0d", port));
+      end
+    end
+    for (int reason = 0; reason < REASONS; reason++) begin
+      if (exp_reason[reason] == 0) fail($sformatf("core reset case did not count reason %0d", reason));
     end
 
     // rst_n falls while a read is in flight, after the core has taken it
@@ -1444,6 +1560,9 @@ module ibw_tb;
     join
     if (!slverr && data !== 120) begin
       fail($sformatf("read of QUOTA 3 across the core reset returned %0d without PSLVERR, expected 120", data));
+    end
+    for (int port = 0; port < PORTS; port += 2) begin
+      drain_mode[port] = DRAIN_READY;
     end
     wait_until_cycle(fall_edge + 60);
 
@@ -1460,22 +1579,35 @@ module ibw_tb;
     // effect or is served, since the slave may still see the core in reset
     apb_access(1'b1, port_register(ADDR_QUOTA, 1), 77, data, slverr);
     repeat (6) @(posedge pclk);
-    read_expect(port_register(ADDR_QUOTA, 0), QUOTA_DEFAULT, "QUOTA 0 after core reset");
+    read_expect(port_register(ADDR_QUOTA, 5), QUOTA_DEFAULT, "QUOTA 5 after core reset");
     read_expect(port_register(ADDR_QUOTA, 3), QUOTA_DEFAULT, "QUOTA 3 after core reset");
     read_expect(port_register(ADDR_QUOTA, 1), slverr ? QUOTA_DEFAULT : 77, "QUOTA 1 written at the rise");
-    wait_cycles(1500);
 
-    // test mode with scan_en low, where the reset synchronizers are bypassed,
-    // through another core reset in mid-traffic
-    scan_mode = 1'b1;
-    write_expect(port_register(ADDR_QUOTA, 6), 90, 1'b0, "QUOTA 6 in test mode");
-    wait_cycles(800);
-    request_rst_n = 1'b0;
-    wait_cycles(40);
-    request_rst_n = 1'b1;
-    repeat (6) @(posedge pclk);
-    read_expect(port_register(ADDR_QUOTA, 6), QUOTA_DEFAULT, "QUOTA 6 after a core reset in test mode");
-    wait_cycles(1200);
+    // the even ports fill their quota again under a stalled drain, which a
+    // page still held from before the reset would cut short
+    for (int port = 0; port < PORTS; port += 2) begin
+      drain_mode[port] = DRAIN_STALL;
+      for (int count = 0; count < QUOTA_DEFAULT / SLOTS; count++) begin
+        id = add_packet(port, count % CONTEXTS, 512, 1'b0);
+        store.unpaced[id] = 1'b1;
+        store.delay[id] = store.random_range(8, 40);
+      end
+      id = add_packet(port, 1, 64, 1'b0);
+      store.fate[id] = FATE_QUOTA;
+      store.delay[id] = 8;
+    end
+    for (int port = 0; port < PORTS; port += 2) begin
+      wait_settled(port, 2000, "the quota filled after the reset");
+    end
+    for (int port = 0; port < PORTS; port += 2) begin
+      drain_mode[port] = DRAIN_READY;
+    end
+    wait_even_ports(2000, "the quota filled after the reset");
+    for (int port = 0; port < PORTS; port += 2) begin
+      max_active[port] = 3;
+      feed_enable[port] = 1'b1;
+    end
+    wait_cycles(300);
     finish_run(4000);
   endtask
 
@@ -2383,6 +2515,7 @@ module ibw_tb;
       void'(place_verdict(cycle + 2, make_verdict(port, (start_count[port] + 128) % 256, store.random_word() & 1,
                                                   store.random_range(0, 15), store.random_word())));
     end
+    check_drops_on_every_port();
     finish_run(5000);
   endtask
 
