@@ -192,6 +192,37 @@ longer does: it read 72.0 ps of skew, within the limit, and the target
 failed. A ``HB4xp67_ASAP7_75t_R`` read 195.1 ps of skew and 597.9 ps of
 insertion delay at SS and was refused.
 
+Clock gates
+-----------
+
+Each partition has 166 clock gates and the spine 101 (Partition and Spine,
+Clock gating). Before the tree is built, ``flow/scripts/gate_place.tcl``
+moves every gate to the median place of the flops it clocks, and
+legalization finds the nearest free site, so that each gated tree starts
+among its flops.
+
+In the partition the tree builder takes the whole clock and balances the
+gated branches against the free ones. ``CTS_ARGS`` adds ``-max_skew 0``,
+so that neither the builder nor the timing repair after it delays a branch
+on purpose, and bounds each leaf's cluster to 20 um, because the free flops
+are few and scattered. The memories' clock buffers are fed from the nets
+that clock the gates and stand beside those gates.
+
+In the top the builder only builds nets that it is given, and a net behind
+a gate gets a tree only if it is listed. ``flow/scripts/top_cts_pre.tcl``
+therefore builds the trees behind the spine's gates first, in a call of
+their own. The flow's call for the spine taps and ``pclk`` then sees each
+gate's delay and tree as the gate's insertion delay, and balances the free
+flops against them.
+
+In the routed layout of the gated design, the partition's flops are
+clocked 203 to 237 ps after its clock pin at SS with late derates, and the
+spine's core flops 500 to 524 ps after the clock port, where the
+partitions' clock pins come at 300 to 304 ps. The sections above describe
+the ungated layout of commit b230101 and keep its figures. The sign-off
+record gives the figures of the signed-off layout. The runs that set the
+gated trees are recorded in the clock gating run record.
+
 Make targets
 ------------
 
