@@ -127,6 +127,26 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# an input that reaches the logic through one buffer or inverter keeps it.
+# The timing repair would otherwise move loads onto the port's own net to
+# win time (drain_ready lost its buffer so), so those nets are kept as they
+# are and only their cell may be sized. Inputs that drive a flop directly,
+# such as the scan inputs, stay open to hold repair
+set count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+  if {[$master getType] ne "CORE" || ![regexp {^(BUF|INV)} [$master getName]]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr count
+}
+utl::info FLW 935 "$count input nets kept with their one buffer"
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
