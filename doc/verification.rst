@@ -100,6 +100,11 @@ Core reset              ``segN_ready``, ``drainN_valid`` and ``desc_valid``
                         falls returns the value from before the reset or ends
                         with PSLVERR.
 Input acceptance        Every packet drains out before the run ends.
+Log depth               In ``log_full``, a port that is offered a start in
+                        every cycle and given no verdict takes exactly 64
+                        starts before ``segN_ready`` stays low, because the
+                        margin of three free entries covers the starts on
+                        the pins and in the port register.
 ======================= ===================================================
 
 Partition checks
@@ -117,6 +122,46 @@ bench works through the pins alone and leaves the file out.
 ``make bench-checks-bad``, which CI runs, builds the bench with the
 page-store write enable of ``rtl/ibw_port.sv`` held high in a copy under
 ``build/`` and requires the workload run to stop with this check's message.
+
+Mutants
+-------
+
+The sign-off mutation check left the mutants below alive against the
+previous bench. The numbers are those of its ``mutants.csv``. Each change,
+except that of 7, was made for the one instance and entry named in a copy of
+the one RTL file outside the repository, and the bench was built against the
+copy as ``bench-checks-bad`` builds it, but without
+``tb/ibw_port_checks.sv`` and with assertions off, because the sign-off
+bench has neither. The previous bench passed all twelve runs with each
+change. With the present bench, only the run named below fails, with the
+first error given.
+
+====== ============================= =========================================== =========== ===================================
+Number Place                         Change                                      Run         First error
+====== ============================= =========================================== =========== ===================================
+0      ``ibw_port_commit.sv:615``,   ``start_valid`` stuck at 1 in               registers   a descriptor of port 0 with the
+       ``u_port0``, entry 25         ``start_here``                                          wrong length and payload, after a
+                                                                                             stray verdict for the next tag
+3      ``ibw_spine_counters.sv:117`` bit 3 of port 3's stray count stuck at 0    registers   ``STRAY`` 3 reads 0 for 64
+7      ``ibw_sram_page.sv:10``,      page-store write enable stuck at 1          none        caught only by the bound check,
+       ``u_port3``, bank 1                                                                   see Partition checks
+29     ``ibw_port_commit.sv:677``,   ``start_here`` stuck at 1 in the logic of   log_full    port 6 takes 63 starts with no
+       ``u_port6``, entry 54         ``sent``                                                verdict
+90     ``ibw_port_commit.sv:646``,   ``start_here`` stuck at 1 in the logic of   log_full    packets of port 0 never commit
+       ``u_port0``, entry 38         ``tag``, seen only while the gate is open               after the fill in test mode
+94     ``ibw_port_commit.sv:679``,   ``port_verdict_valid`` stuck at 1 in the    registers   a packet of port 3 never commits
+       ``u_port3``, entry 49         logic of ``waiting``                                    after a stray verdict for its tag
+96     ``ibw_port_commit.sv:633``,   abort term of the entry's state gate stuck  truncation  a second abort beat on port 3
+       ``u_port3``, entry 28         at 0
+103    ``ibw_spine_counters.sv:87``, bit 14 of the hold input of port 0's quota  log_full    ``QUOTA_DROPS`` 0 reads 16,384
+       port 0                        drop counter stuck at 1                                 for 0
+109    ``ibw_port_commit.sv:617``,   ``matched_valid`` stuck at 1 in             log_full    a second descriptor for one packet
+       ``u_port3``, entry 41         ``verdict_here``                                        of port 3
+====== ============================= =========================================== =========== ===================================
+
+Mutant 7 holds one page-store macro's write enable high. ``make
+bench-checks-bad`` holds every bank's write enable high instead, and its
+workload run stops with the bound check's message.
 
 Runs
 ----
@@ -165,6 +210,11 @@ registers     Reset values of every register, PSLVERR for unmapped and          
               for an unused tag on every port, a decided packet, an open
               decided packet and the wrong port, and drop verdicts of every
               reason.
+              Last, on every port and at every depth of the log from 0 to 55
+              entries, a stray verdict names the tag of the next start three
+              cycles before that start. Credits are withheld, so that each
+              forwarded packet stays in the log, and ``STRAY`` counts 62 of
+              these on every port.
 same_cycle    On every port, forward and drop verdicts from three cycles        R3, R4, Rules
               before to three after a packet's ending segment, page-closing     where requests
               segment and first segment of a new page, and in the cycle of a    meet
@@ -174,8 +224,8 @@ same_cycle    On every port, forward and drop verdicts from three cycles        
               cycle on two channels with a forward verdict every cycle. A
               verdict that misses its planned cycle fails the run.
 log_full      Credits withheld for 400 cycles while single-page packets are     R1, R4, second
-              forwarded on every port until each log fills. Then a 1,518-byte   round case 3
-              packet on port 0 is kept open among short packets on the other
+              forwarded on every port until each log fills. Then a 1,518-byte   round case 3,
+              packet on port 0 is kept open among short packets on the other    Test mode
               channels while the log fills. Every start gets its verdict and
               everything drains when credits return. On every port in turn,
               the log fills with one-segment packets under withheld credits
@@ -186,6 +236,17 @@ log_full      Credits withheld for 400 cycles while single-page packets are     
               forwarded 1,518-byte packet while the log is full of ended
               packets awaiting verdicts. Each of these cases fails the run if
               the port never waited for an entry.
+              Then, with credits withheld, packets start in pairs on every
+              port. The later of each pair is forwarded and stays in the log,
+              and the earlier is dropped by the port's last verdict before the
+              next pair starts, so that a start follows the release of an
+              entry with no verdict between at every depth from 0 to 53
+              entries. Last, every port in turn is offered one-segment packets
+              every cycle with no verdict and must take exactly 64 starts
+              before it waits. This runs first in test mode with ``scan_en``
+              low and verdicts in start order, and then in functional mode
+              with the newest packet forwarded first, so the counters read at
+              the end have seen a stretch of test mode.
 drain_stall   A hundred forwarded single-page packets are held by a stalled     R2, second
               drain on every port, so that log entries are reused (``PAGES``    round cases 2
               reads 100). Short packets commit while the walker hands over a    and 5
@@ -218,10 +279,11 @@ truncation    On every port at once. Rounds fill the pool with forwarded        
               misses its planned cycle fails the run. The last round fills
               all 128 pages, so the next start is a quota drop. Six more
               rounds send packets of 9,217 to 9,417 bytes, forwarded early,
-              dropped early or forwarded after the truncation, behind short
-              dropped packets that hold log entries, with the drain stopped
-              for their last pages and more starts before the truncation and
-              while the abort beat waits.
+              dropped early or forwarded after the truncation, behind 5 to 37
+              short dropped packets that hold log entries, so that each port's
+              long packet starts at six depths of the log, with the drain
+              stopped for their last pages and more starts before the
+              truncation and while the abort beat waits.
 random        Random lengths of 1 to 2,000 bytes on every port, a quarter       all rules above
               dropped, drain backpressure, random verdict timing and stray
               verdicts.

@@ -1830,7 +1830,32 @@ module ibw_tb;
     if (!place_verdict(cycle + 2, make_verdict(7, tag, 1'b0, 0, 32'h8))) fail("bench slot");
     place_packet_verdict(id, cycle + 20);
     wait_idle(2000, "the stray cases");
+    stray_at_every_depth();
     finish_run(3000);
+  endtask
+
+  // stray verdicts for the next tag at every depth, on every port. Each
+  // stray comes three cycles before the start that takes its tag, and the
+  // forwarded packets stay in the log while credits are withheld.
+  task automatic stray_at_every_depth();
+    int base;
+    int id;
+    int tag;
+    qm_hold = 1'b1;
+    base = cycle + 8;
+    for (int step = 0; step < 62; step++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        tag = next_tag(port);
+        if (!place_verdict(base + 2 * port, make_verdict(port, tag, step % 2 == 1, step % REASONS,
+                                                         32'h5700_0000 + step))) fail("bench slot");
+        id = add_timed_packet(port, step % CONTEXTS, store.random_range(1, 32), 1'b0, base + 2 * port + 3);
+        place_packet_verdict(id, base + 2 * port + 5);
+      end
+      base += 16;
+    end
+    wait_until_cycle(base + 40);
+    qm_hold = 1'b0;
+    wait_idle(3000, "stray verdicts at every depth");
   endtask
 
   // verdicts that meet the segment ending or extending their packet
@@ -2075,7 +2100,69 @@ module ibw_tb;
         random_pick[port] = 1'b0;
       end
     end
+    reuse_freed_entries();
+
+    // the first fill in test mode with scan_en low, where every gate is open
+    scan_mode = 1'b1;
+    fill_every_log(1'b0);
+    scan_mode = 1'b0;
+    fill_every_log(1'b1);
     finish_run(3000);
+  endtask
+
+  // starts right after a released entry, at every depth, on every port.
+  // Packets start in pairs with credits withheld. The later of a pair is
+  // forwarded and stays in the log, and the earlier is dropped by the port's
+  // last verdict before the next pair, so the log grows by one a round.
+  task automatic reuse_freed_entries();
+    int base;
+    int first;
+    int second;
+    qm_hold = 1'b1;
+    base = cycle + 8;
+    for (int round = 0; round < 60; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        first = add_timed_packet(port, 2 * (round % 4), store.random_range(1, 32), 1'b1, base + 2 * port);
+        second = add_timed_packet(port, 2 * (round % 4) + 1, store.random_range(1, 32), 1'b0,
+                                  base + 2 * port + 1);
+        place_packet_verdict(second, base + 2 * port + 3);
+        place_packet_verdict(first, base + 2 * port + 4);
+      end
+      base += 16;
+    end
+    wait_until_cycle(base + 40);
+    qm_hold = 1'b0;
+    wait_idle(3000, "entries reused at every depth");
+  endtask
+
+  // every log filled to exactly its 64 entries, one port after another.
+  // One-segment packets are offered every cycle and forwarded 90 cycles
+  // after their starts, or newest first.
+  task automatic fill_every_log(bit newest_first);
+    int id;
+    int starts;
+    int low_run;
+    int start;
+    for (int port = 0; port < PORTS; port++) begin
+      starts = start_count[port];
+      for (int count = 0; count <= LOG_ENTRIES; count++) begin
+        id = add_packet(port, count % CONTEXTS, store.random_range(1, 32), 1'b0);
+        store.unpaced[id] = 1'b1;
+        store.delay[id] = newest_first ? 90 + 2 * (LOG_ENTRIES - count) : 90;
+      end
+      low_run = 0;
+      start = cycle;
+      while (low_run < 16 && cycle - start < 400) begin
+        @(negedge clk);
+        if (offer_pending[port] && seg_ready[port] !== 1'b1) low_run++;
+        else low_run = 0;
+      end
+      if (start_count[port] - starts != LOG_ENTRIES) begin
+        fail($sformatf("port %0d took %0d starts with no verdict before it waited, expected %0d", port,
+                       start_count[port] - starts, LOG_ENTRIES));
+      end
+    end
+    wait_idle(3000, "the filled logs");
   endtask
 
   // the drain held off while entries are reused, and walks that wait
@@ -2433,16 +2520,19 @@ module ibw_tb;
       fail($sformatf("%0d truncation verdicts missed their planned cycle", misaligned_total - missed_before));
     end
 
-    // packets just over 9,216 bytes behind dropped short packets that hold
-    // log entries, forwarded early, dropped early or forwarded after the
-    // truncation. The drain stops for the last pages, so that they wait in its
-    // queue when the abort comes, and more short packets start around the
-    // truncation.
+    // packets just over 9,216 bytes behind 5 to 37 dropped short packets that
+    // hold log entries, forwarded early, dropped early or forwarded after the
+    // truncation. The short packets' count moves each port's long packet
+    // through six depths of the log over the rounds. The drain stops for the
+    // last pages, so that they wait in its queue when the abort comes, and
+    // more short packets start around the truncation. The short packets'
+    // verdicts come within 250 cycles, so that slots stay free for the
+    // verdict after the truncation.
     for (int round = 0; round < 6; round++) begin
       for (int port = 0; port < PORTS; port++) begin
-        for (int count = 0; count < 7 + (round + port) % 5; count++) begin
+        for (int count = 0; count < 5 + port + 5 * ((round + 2 * port) % 6); count++) begin
           id = add_packet(port, 1 + count % (CONTEXTS - 1), store.random_range(1, 64), 1'b1);
-          store.delay[id] = store.random_range(150, 300);
+          store.delay[id] = store.random_range(100, 250);
         end
         variant = (round + port) % 6;
         id = add_packet(port, 0, MAX_PACKET_BYTES + 1 + store.random_range(0, 200), variant == 4);
