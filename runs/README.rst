@@ -33,6 +33,13 @@ ibw_top, margin rows, 1 stage GDS and views    +12.3      0        +4.6       0 
 ibw_top, first sign-off       sign-off, FAIL   -0.8       -1.4     +3.1       0          0     3,736.7     ``top_signoff.rst``
 ibw_top, LVT buffers on 0, 4  GDS and views    +15.0      0        +4.6       0          0     3,736.7     ``top_margin_rows.rst``
 ibw_top, final sign-off       sign-off, PASS   +3.3       0        +3.1       0          0     3,736.7     ``top_signoff.rst``
+ibw_port, gated tree tries    GDS and views    see record 0        see record --         --    --          ``clock_gating.rst``
+ibw_top, gated tree tries     GDS and views    see record 0        see record --         --    --          ``clock_gating.rst``
+ibw_port, gated trial         sign-off, FAIL   +35.9      0        +3.0       0          0     4,124.9     ``closure.rst``
+ibw_top, gated trial          sign-off, FAIL   +17.7      0        +10.3      0          0     3,881.9     ``closure.rst``
+ibw_port, inputs kept         GDS and views    +20.6      0        +11.1      0          0     4,118.7     ``closure.rst``
+ibw_port, timing trial        sign-off, timing +40.5      0        +6.1       --         --    --          ``closure.rst``
+ibw_top, timing trial         sign-off, timing +34.6      0        +9.2       --         --    --          ``closure.rst``
 ============================= ================ ========== ======== ========== ========== ===== =========== =========================
 
 The row of the macro rows apart is a trial of a floorplan change on the
