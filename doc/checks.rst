@@ -123,6 +123,18 @@ with 30.00% of cells. In ``cell_mix_hold.v`` two hold buffers beside two
 flops and a buffer give 15.09% of cell area, and the check fails on that
 limit.
 
+Tile cells
+~~~~~~~~~~
+
+``make tile-cells`` counts the components of the routed partition and top
+DEFs with ``scripts/tile_cells.py`` and adds eight partitions to the top. It
+reports logic cells, tap cells, fill and decap cells and memories apart, so
+that the tile's size can be set against the plan's estimate with or without
+the cells that only fill rows. It is a count, not a check, and fails only
+when a DEF has no component section or the top holds other than eight
+partitions. ``make signoff`` writes its table to
+``build/signoff/tile_cells.txt``.
+
 Flat timing
 -----------
 
