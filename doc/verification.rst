@@ -63,6 +63,9 @@ Drain                   Every forwarded page is sent exactly once. Each beat
                         index, tag and channel, beats of a page leave in
                         order, and the last flag marks the page's last beat.
 Drain                   A beat is held unchanged until it is taken.
+Drain                   In functional mode the other drain outputs keep
+                        their values while ``drainN_valid`` stays low, see
+                        Readings of the specification.
 Verdicts                No beat or descriptor of a dropped packet, and no
                         beat before the forward verdict or before its
                         segment was accepted.
@@ -95,7 +98,9 @@ Held pages              ``PAGES`` reads 0 for every port at the end of every
 Core reset              ``segN_ready``, ``drainN_valid`` and ``desc_valid``
                         are low from the fifth cycle after ``rst_n`` falls
                         until it rises, and ``segN_ready`` stays low in the
-                        first two cycles after the rise. None of them is
+                        first two cycles after the rise. In test mode they
+                        are low from the cycle after the first edge that
+                        samples ``rst_n`` low. None of them is
                         unknown after reset. A read in flight when ``rst_n``
                         falls returns the value from before the reset or ends
                         with PSLVERR.
@@ -126,15 +131,22 @@ page-store write enable of ``rtl/ibw_port.sv`` held high in a copy under
 Mutants
 -------
 
-The sign-off mutation check left the mutants below alive against the
-previous bench. The numbers are those of its ``mutants.csv``. Each change,
-except that of 7, was made for the one instance and entry named in a copy of
-the one RTL file outside the repository, and the bench was built against the
-copy as ``bench-checks-bad`` builds it, but without
-``tb/ibw_port_checks.sv`` and with assertions off, because the sign-off
-bench has neither. The previous bench passed all twelve runs with each
-change. With the present bench, only the run named below fails, with the
-first error given.
+The sign-off mutation check runs for the top level (``signoff/ibw_top.toml``)
+and for the partition (``signoff/ibw_port.toml``). Each draw below left the
+mutants listed alive against an earlier bench, and the numbers are those of
+its ``mutants.csv``. Each change was made in a copy of the one RTL file
+outside the repository, and the bench was built against the copy as
+``bench-checks-bad`` builds it, but without ``tb/ibw_port_checks.sv`` and
+with assertions off, because the sign-off bench has neither. With the
+present bench the runs named fail and the others pass, and the first error
+is given.
+
+Top-level draw
+~~~~~~~~~~~~~~
+
+Each change, except that of 7, was made for the one instance and entry
+named, and the bench before the top-level checks passed all twelve runs with
+each.
 
 ====== ============================= =========================================== =========== ===================================
 Number Place                         Change                                      Run         First error
@@ -142,7 +154,8 @@ Number Place                         Change                                     
 0      ``ibw_port_commit.sv:615``,   ``start_valid`` stuck at 1 in               registers   a descriptor of port 0 with the
        ``u_port0``, entry 25         ``start_here``                                          wrong length and payload, after a
                                                                                              stray verdict for the next tag
-3      ``ibw_spine_counters.sv:117`` bit 3 of port 3's stray count stuck at 0    registers   ``STRAY`` 3 reads 0 for 64
+3      ``ibw_spine_counters.sv:117`` bit 3 of port 3's stray count stuck at 0    registers,  ``STRAY`` 3 reads 0 for 64
+                                                                                 log_full
 7      ``ibw_sram_page.sv:10``,      page-store write enable stuck at 1          none        caught only by the bound check,
        ``u_port3``, bank 1                                                                   see Partition checks
 29     ``ibw_port_commit.sv:677``,   ``start_here`` stuck at 1 in the logic of   log_full    port 6 takes 63 starts with no
@@ -153,15 +166,87 @@ Number Place                         Change                                     
        ``u_port3``, entry 49         logic of ``waiting``                                    after a stray verdict for its tag
 96     ``ibw_port_commit.sv:633``,   abort term of the entry's state gate stuck  truncation  a second abort beat on port 3
        ``u_port3``, entry 28         at 0
-103    ``ibw_spine_counters.sv:87``, bit 14 of the hold input of port 0's quota  log_full    ``QUOTA_DROPS`` 0 reads 16,384
-       port 0                        drop counter stuck at 1                                 for 0
+103    ``ibw_spine_counters.sv:87``, bit 14 of the hold input of port 0's quota  log_full,   ``QUOTA_DROPS`` 0 reads 16,384
+       port 0                        drop counter stuck at 1                     long_packet for 0
 109    ``ibw_port_commit.sv:617``,   ``matched_valid`` stuck at 1 in             log_full    a second descriptor for one packet
        ``u_port3``, entry 41         ``verdict_here``                                        of port 3
 ====== ============================= =========================================== =========== ===================================
 
 Mutant 7 holds one page-store macro's write enable high. ``make
 bench-checks-bad`` holds every bank's write enable high instead, and its
-workload run stops with the bound check's message.
+workload run stops with the bound check's message. Built the same way but
+without the bound check, that change still passes all twelve runs of the
+present bench.
+
+Partition draw
+~~~~~~~~~~~~~~
+
+The partition's check mutates a module of the partition, so that every
+instance carries the change. ``ibw_reset_sync`` also serves the spine, so
+mutant 10 was made in a copy of ``ibw_port.sv`` that gives the partition its
+own changed synchronizer. The bench with the top-level checks already failed
+mutant 101 in ``log_full`` and passed all twelve runs with each of the
+others.
+
+====== ============================= =========================================== =========== ===================================
+Number Place                         Change                                      Run         First error
+====== ============================= =========================================== =========== ===================================
+10     ``ibw_reset_sync.sv:26``      ``scan_mode`` stuck at 0 in ``!scan_mode``  core_reset  ``segN_ready`` and ``drainN_valid``
+                                     in the logic of ``rst_n_out``                           still high just after ``rst_n``
+                                                                                             falls in test mode
+12     ``ibw_sram_chain.sv:13``      ``clk`` inverted at ``wclk`` of the chain   none        see below
+                                     register file
+15     ``ibw_port_drain.sv:434``     ``reset_n`` inverted in the enable of       every run   the drain outputs of port 0 change
+                                     ``u_gate_output``                                       while ``drain0_valid`` is low, just
+                                                                                             after the power-on reset
+18     ``ibw_port_drain.sv:335``     ``abort_accept`` stuck at 1 as the load     long_packet an abort beat on port 0 with the
+                                     condition of ``pending_channel``                        tag of one truncated packet and the
+                                                                                             channel of the other
+27     ``ibw_port_commit.sv:489``    ``entry_quota`` term of ``releasable``      registers   every port stops taking starts
+                                     stuck at 0                                              during the quota drops
+96     ``ibw_port_commit.sv:616``    ``match_here`` of entry 60 stuck at 0       log_full    a second descriptor for a packet
+                                                                                             of the fill, after the repeated
+                                                                                             verdicts
+97     ``ibw_port_drain.sv:229``     ``issue_slot`` stuck at 1 in                none        see below
+                                     ``!issue_slot``, in the logic of ``turn``
+101    ``ibw_port_commit.sv:631``    ``send_ready`` stuck at 0 in the send term  log_full    port 0 takes 63 starts with no
+                                     of entry 30's state gate                                verdict
+====== ============================= =========================================== =========== ===================================
+
+Mutant 10 keeps the partition out of reset for two more cycles after
+``rst_n`` falls in test mode, where the synchronizers must pass it straight
+through. Mutant 15 opens the output register's gate whenever the partition
+is out of reset, so the idle drain outputs follow the read pipeline. Mutant
+18 reloads the waiting abort's channel in every cycle while ``scan_mode``
+holds its gate open, so the waiting abort beat takes the channel of the next
+abort that the commit unit requests. Mutant 27 never releases a
+quota-dropped entry. Mutant 96 leaves entry 60 awaiting a verdict after its
+verdict, so a repeated verdict for its packet acts on the entry again
+instead of counting as stray.
+
+Mutant 12 writes the chain at the falling edge in the middle of the write
+cycle instead of at the rising edge that ends it. The writer's chain
+registers change only at rising edges, so the address and data are the
+same, and only a read of the same entry sampled at the end of that cycle
+could see the difference. No such read is issued. A walk reads only the
+entries of pages before its last page, which were written in or before the
+cycle of its log write, and its first read comes two cycles later. The
+drain reads the entry of a page only once the page is queued and held as a
+candidate, which is at least two cycles after the writer's handoff in the
+cycle of the chain write, and long after a walk's handoff. A page that a
+walk frees in the cycle of its read is allocated again, and its entry
+written, three cycles later at the earliest. The wrapper's assertion that a
+read and a write never meet on one entry holds in every run.
+
+Mutant 97 holds ``turn`` at 0, so the open page in slot 0 goes first
+whenever both open pages can issue. ``turn`` only chooses between two pages
+that can both issue, and a beat issues in every cycle in which either can,
+so the change moves beats of two pages past each other and, through that,
+moves the cycles in which each slot is refilled. The interface
+specification leaves the order of beats of different pages free (Drain) and
+bounds no drain latency. Slot 1 still issues whenever slot 0 cannot, which
+includes the two cycles in which slot 0 empties and loads its next page. No
+check at the pins tells the two designs apart, so none was forced.
 
 Runs
 ----
@@ -201,15 +286,18 @@ apb_reset     Traffic on every port while ``presetn`` falls in the wait states  
               of a write and later of a read. The access in the first ``pclk``
               cycle after each rise is served. The abandoned write lands or
               not, and no other register changes.
-registers     Reset values of every register, PSLVERR for unmapped and          Registers,
-              misaligned addresses and for writes to read-only registers,       Credits,
-              bits 7:0 of ``QUOTA`` and ``CREDITS``. Three credits allow        Quota drop,
-              exactly three descriptors. Quota 0 drops every start on every     Verdicts
-              port, with forward and drop verdicts, a start is dropped exactly
-              at the quota, and a quota of 255 acts as 128. Stray verdicts
-              for an unused tag on every port, a decided packet, an open
-              decided packet and the wrong port, and drop verdicts of every
-              reason.
+registers     Reset values of ``QUOTA``, ``PAGES`` and ``CREDITS``. The        Registers,
+              counters count from zero, so the reads at the end of the run     Credits,
+              check their reset values. PSLVERR for unmapped and misaligned    Quota drop,
+              addresses and for writes to read-only registers, bits 7:0 of     Verdicts
+              ``QUOTA`` and ``CREDITS``. Three credits allow exactly three
+              descriptors. Quota 0 drops 68 starts on every port, more than
+              the log has entries, with forward and drop verdicts, so that a
+              port takes them all only if each verdict releases its entry. A
+              start is dropped exactly at the quota, and a quota of 255 acts
+              as 128. Stray verdicts for an unused tag on every port, a
+              decided packet, an open decided packet and the wrong port, and
+              drop verdicts of every reason.
               Last, on every port and at every depth of the log from 0 to 55
               entries, a stray verdict names the tag of the next start three
               cycles before that start. Credits are withheld, so that each
@@ -247,6 +335,9 @@ log_full      Credits withheld for 400 cycles while single-page packets are     
               low and verdicts in start order, and then in functional mode
               with the newest packet forwarded first, so the counters read at
               the end have seen a stretch of test mode.
+              After the functional fill, a second verdict for each of its
+              packets, which held every entry of their port's log, is counted
+              as stray.
 drain_stall   A hundred forwarded single-page packets are held by a stalled     R2, second
               drain on every port, so that log entries are reused (``PAGES``    round cases 2
               reads 100). Short packets commit while the walker hands over a    and 5
@@ -255,13 +346,18 @@ drain_stall   A hundred forwarded single-page packets are held by a stalled     
               segments sent every other cycle is forwarded after its ninth
               segment while the walker frees a dropped 9,216-byte packet, and
               ends before its own walk can start.
-long_packet   9,216-byte packets with early and late verdicts, and 9,217-byte   R5, R10, second
-              packets forwarded before and after the truncation. Port 3 runs    round case 4
-              out of pages after the cut-through of a forwarded packet began,
+long_packet   9,216-byte packets with early and late verdicts, and a           R5, R10, second
+              9,217-byte packet forwarded after the truncation. Port 3 runs    round case 4,
+              out of pages after the cut-through of a forwarded packet began,  Test mode
               with 124 pages held by the stalled drain. On every port, a
               packet of channel 2 is forwarded on its first page while a
               9,472-byte packet of channel 0 discards its segments after the
-              truncation.
+              truncation. Last, in test mode with ``scan_en`` low, every port
+              carries two 9,217-byte packets on channels 0 and 4, forwarded on
+              their first pages and sent a segment every other cycle,
+              interleaved. The drain stops before they overflow and restarts
+              40 cycles after, so that the second packet's abort is requested
+              while the first abort beat still waits.
 interleave    Every channel of ports 0 and 4 carries 1,518-byte packets at      R11, second
               201 Gb/s with no local drop. A 9,216-byte packet stays open on    round case 1
               channel 0 of ports 0 and 3 while the tags wrap under short
@@ -369,6 +465,15 @@ outcome that it allows.
 - In test mode the synchronizers are bypassed, so the bench does not hold
   ``segN_ready`` low in the first two cycles after ``rst_n`` rises and places
   no verdict in the first cycle after the rise.
+- In test mode the synchronizers pass ``rst_n`` straight through, so the
+  logic enters reset at the first edge that samples it low, and the outputs
+  are judged from the next cycle.
+- The interface specification leaves the drain outputs open while
+  ``drainN_valid`` is low. The bench holds the design to the partition's
+  Clock gating section, where the output register's gate is closed while the
+  drain is idle, so those outputs must not change from one idle cycle to the
+  next. Test mode holds the gate open, so this is judged in functional mode
+  only.
 - ``CREDITS`` is read only when every credit has returned, since during
   traffic it may give the live count.
 - An APB access in the first ``pclk`` cycle after ``rst_n`` rises may end

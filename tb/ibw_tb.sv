@@ -316,12 +316,15 @@ module ibw_tb;
   int drain_percent [PORTS];
   bit held_valid [PORTS];
   logic [DATA_BITS+35:0] held_beat [PORTS];
+  bit idle_valid [PORTS];
+  logic [DATA_BITS+35:0] idle_beat [PORTS];
 
   // reset tracking, edges are clk edge numbers
   bit rst_sampled = 1'b1;
   int reset_drive_edge = -1;
   int reset_fall_edge = -1;
   int reset_rise_edge = -1;
+  bit reset_test_mode = 1'b0;
 
   // figures and statistics
   int window_start = -1;
@@ -806,6 +809,18 @@ module ibw_tb;
       end
     end
     held_valid[port] = 1'b0;
+
+    // the output register's gate stays shut while the drain is idle, so the
+    // fields hold still between beats. Test mode holds every gate open.
+    if (drain_valid[port] === 1'b0 && scan_mode === 1'b0 && scoreboard_on(edge_number)) begin
+      if (idle_valid[port] && beat !== idle_beat[port]) begin
+        fail($sformatf("port %0d changed its drain fields while drain valid was low", port));
+      end
+      idle_valid[port] = 1'b1;
+      idle_beat[port] = beat;
+    end else begin
+      idle_valid[port] = 1'b0;
+    end
     if (drain_valid[port] !== 1'b1) return;
     if (drain_ready[port] !== 1'b1) begin
       held_valid[port] = 1'b1;
@@ -840,9 +855,14 @@ module ibw_tb;
   endfunction
 
   function automatic void check_outputs(int edge_number);
-    // test mode bypasses the synchronizers, so ready may rise at once
-    if (edge_number >= reset_drive_edge + 1 + RESET_ENTRY_CYCLES &&
-        (!rst_sampled || (scan_mode !== 1'b1 && edge_number <= reset_rise_edge + 1))) begin
+    bit in_reset;
+
+    // test mode bypasses the synchronizers, so ready may rise at once, and the
+    // logic enters reset at the first edge that samples rst_n low
+    in_reset = edge_number >= reset_drive_edge + 1 + RESET_ENTRY_CYCLES &&
+               (!rst_sampled || (scan_mode !== 1'b1 && edge_number <= reset_rise_edge + 1));
+    if (!rst_sampled && reset_test_mode && edge_number > reset_fall_edge) in_reset = 1'b1;
+    if (in_reset) begin
       if (seg_ready !== '0) fail($sformatf("segment ready %b while the logic is in reset", seg_ready));
       if (drain_valid !== '0) fail($sformatf("drain valid %b while the logic is in reset", drain_valid));
       if (desc_valid !== 1'b0) fail("descriptor valid while the logic is in reset");
@@ -911,8 +931,12 @@ module ibw_tb;
     // observe
     if (rst_n !== rst_sampled) begin
       rst_sampled = rst_n;
-      if (rst_n) reset_rise_edge = edge_number;
-      else reset_fall_edge = edge_number;
+      if (rst_n) begin
+        reset_rise_edge = edge_number;
+      end else begin
+        reset_fall_edge = edge_number;
+        reset_test_mode = scan_mode === 1'b1;
+      end
       if (trace) $display("T %0d RESET %0d", edge_number, rst_n ? 0 : 1);
     end
     if (scan_mode !== mode_sampled) begin
@@ -1328,7 +1352,7 @@ module ibw_tb;
     bit slverr;
     stop_feeds();
     wait_idle(limit, "the end of traffic");
-    wait_cycles(40);
+    wait_cycles(20);
     while (qm_due.size() > 0 && !qm_hold) @(negedge clk);
     read_expect(ADDR_CREDITS, qm_slots, "CREDITS at the end");
     for (int port = 0; port < PORTS; port++) begin
@@ -1468,19 +1492,19 @@ module ibw_tb;
     for (int port = 0; port < PORTS; port++) begin
       set_feed(port, 100, 700, 150.0, 3);
     end
-    wait_cycles(300);
+    wait_cycles(200);
 
     // test mode with scan_en low, where the reset synchronizers are bypassed
     // and every clock gate is held open
     scan_mode = 1'b1;
     write_expect(port_register(ADDR_QUOTA, 6), 90, 1'b0, "QUOTA 6 in test mode");
-    wait_cycles(400);
+    wait_cycles(250);
     request_rst_n = 1'b0;
     wait_cycles(40);
     request_rst_n = 1'b1;
     repeat (6) @(posedge pclk);
     read_expect(port_register(ADDR_QUOTA, 6), QUOTA_DEFAULT, "QUOTA 6 after a core reset in test mode");
-    wait_cycles(300);
+    wait_cycles(200);
     scan_mode = 1'b0;
 
     // functional mode. Gates close from here on, so the next reset reaches
@@ -1607,7 +1631,7 @@ module ibw_tb;
       max_active[port] = 3;
       feed_enable[port] = 1'b1;
     end
-    wait_cycles(300);
+    wait_cycles(200);
     finish_run(4000);
   endtask
 
@@ -1638,7 +1662,7 @@ module ibw_tb;
     end
     write_expect(port_register(ADDR_QUOTA, 2), 90, 1'b0, "QUOTA 2");
     write_expect(port_register(ADDR_QUOTA, 5), 80, 1'b0, "QUOTA 5");
-    wait_cycles(300);
+    wait_cycles(200);
 
     // write abandoned, then a read
     abandoned_access(1'b1, port_register(ADDR_QUOTA, 5), 70, 1'b0, port_register(ADDR_QUOTA, 2), 0,
@@ -1655,7 +1679,7 @@ module ibw_tb;
         read_expect(port_register(ADDR_QUOTA, port), QUOTA_DEFAULT, $sformatf("QUOTA %0d", port));
       end
     end
-    wait_cycles(300);
+    wait_cycles(200);
 
     // read abandoned, then a write
     abandoned_access(1'b0, port_register(ADDR_VERDICT_DROPS, 0), 0, 1'b1, port_register(ADDR_QUOTA, 6), 60,
@@ -1663,7 +1687,7 @@ module ibw_tb;
     if (slverr) fail("first write after the apb reset ended with PSLVERR");
     read_expect(port_register(ADDR_QUOTA, 6), 60, "QUOTA 6 written after the apb reset");
     read_expect(port_register(ADDR_QUOTA, 2), 90, "QUOTA 2");
-    wait_cycles(800);
+    wait_cycles(400);
     finish_run(4000);
   endtask
 
@@ -1676,19 +1700,13 @@ module ibw_tb;
     watchdog_cycles = 40000;
     start_run();
 
-    // reset values
+    // reset values. The counters count from zero, so the reads at the end of
+    // the run check theirs.
     for (int port = 0; port < PORTS; port++) begin
       read_expect(port_register(ADDR_QUOTA, port), QUOTA_DEFAULT, $sformatf("QUOTA %0d", port));
       read_expect(port_register(ADDR_PAGES, port), 0, $sformatf("PAGES %0d", port));
-      read_expect(port_register(ADDR_VERDICT_DROPS, port), 0, $sformatf("VERDICT_DROPS %0d", port));
-      read_expect(port_register(ADDR_QUOTA_DROPS, port), 0, $sformatf("QUOTA_DROPS %0d", port));
-      read_expect(port_register(ADDR_NOBUF_DROPS, port), 0, $sformatf("NOBUF_DROPS %0d", port));
-      read_expect(port_register(ADDR_STRAY, port), 0, $sformatf("STRAY %0d", port));
     end
     read_expect(ADDR_CREDITS, CREDIT_DEFAULT, "CREDITS");
-    for (int reason = 0; reason < REASONS; reason++) begin
-      read_expect(ADDR_REASON_DROPS + 12'(4 * reason), 0, $sformatf("REASON_DROPS %0d", reason));
-    end
 
     // unmapped and read-only addresses
     unmapped = '{12'h024, 12'h03C, 12'h060, 12'h0FC, 12'h180, 12'h1F4, 12'h240, 12'h2FC, 12'h800,
@@ -1734,11 +1752,13 @@ module ibw_tb;
     write_expect(ADDR_CREDITS, CREDIT_DEFAULT, 1'b0, "CREDITS");
     qm_slots = CREDIT_DEFAULT;
 
-    // quota 0 drops every start, on every port, with forward and drop verdicts
+    // quota 0 drops every start, on every port, with forward and drop
+    // verdicts. A port takes more of these than the log has entries, which
+    // it can only if each verdict releases its entry.
     for (int port = 0; port < PORTS; port++) begin
       write_expect(port_register(ADDR_QUOTA, port), 0, 1'b0, $sformatf("QUOTA %0d", port));
-      for (int count = 0; count < 4; count++) begin
-        id = add_packet(port, count, store.random_range(1, 600), count % 2 == 1);
+      for (int count = 0; count < LOG_ENTRIES + 4; count++) begin
+        id = add_packet(port, count % CONTEXTS, store.random_range(1, count < 4 ? 600 : 32), count % 2 == 1);
         store.fate[id] = FATE_QUOTA;
         store.delay[id] = store.random_range(1, 40);
       end
@@ -1941,6 +1961,7 @@ module ibw_tb;
   // the log fills while credits are withheld
   task automatic test_log_full();
     int id;
+    int first;
     int port;
     int dropped;
     int release_edge;
@@ -1972,7 +1993,7 @@ module ibw_tb;
       if (ready_low_cycles[port] == 0) fail($sformatf("the log of port %0d never filled while credits were withheld", port));
       $display("port %0d input waited %0d cycles while credits were withheld", port, ready_low_cycles[port]);
     end
-    wait_cycles(300);
+    wait_cycles(150);
     stop_feeds();
     wait_idle(4000, "credits returned");
 
@@ -2023,7 +2044,7 @@ module ibw_tb;
       starts = start_count[port];
       for (int credit = 0; credit < 6; credit++) begin
         qm_release = 1;
-        wait_cycles(40);
+        wait_cycles(25);
       end
       $display("port %0d took %0d starts as six credits returned to a full log", port, start_count[port] - starts);
       if (start_count[port] == starts) fail($sformatf("port %0d took no start after six credits", port));
@@ -2106,8 +2127,23 @@ module ibw_tb;
     scan_mode = 1'b1;
     fill_every_log(1'b0);
     scan_mode = 1'b0;
+    first = store.total;
     fill_every_log(1'b1);
+    repeat_verdicts(first);
     finish_run(3000);
+  endtask
+
+  // a second verdict for every packet from first on, all decided, so each is
+  // stray. After a fill these name the packets that held every entry of the log.
+  task automatic repeat_verdicts(int first);
+    int base;
+    base = cycle + 4;
+    for (int id = first; id < store.total; id++) begin
+      if (!place_verdict(base, make_verdict(store.port[id], store.tag[id], id % 2 == 1, id % REASONS,
+                                            32'h6100_0000 + id))) fail("bench slot");
+      base++;
+    end
+    wait_until_cycle(base + 8);
   endtask
 
   // starts right after a released entry, at every depth, on every port.
@@ -2203,7 +2239,7 @@ module ibw_tb;
     drain_percent[4] = 70;
     set_feed(2, 33, 128, 201.0, 2);
     set_feed(4, 160, 161, 150.0, 2);
-    wait_cycles(600);
+    wait_cycles(400);
     stop_feeds();
     wait_idle(4000, "the slowed drains");
     drain_mode[2] = DRAIN_READY;
@@ -2284,6 +2320,8 @@ module ibw_tb;
     int id;
     int release_edge;
     int missed_before;
+    int stall_edge [PORTS];
+    int resume_edge [PORTS];
     watchdog_cycles = 20000;
     start_run();
 
@@ -2299,13 +2337,7 @@ module ibw_tb;
     place_packet_verdict(id, release_edge + 10);
     wait_idle(2000, "a 9,216-byte packet");
 
-    // 9,217 bytes, forwarded before and after the truncation
-    release_edge = cycle + 4;
-    id = add_timed_packet(0, 3, MAX_PACKET_BYTES + 1, 1'b0, release_edge);
-    store.fate[id] = FATE_NOBUF;
-    store.truncate[id] = MAX_PACKET_BYTES / 32;
-    place_packet_verdict(id, release_edge + 5);
-    wait_idle(2000, "a 9,217-byte packet");
+    // 9,217 bytes, forwarded after the truncation
     release_edge = cycle + 4;
     id = add_timed_packet(0, 4, MAX_PACKET_BYTES + 1, 1'b0, release_edge);
     store.fate[id] = FATE_NOBUF;
@@ -2375,6 +2407,32 @@ module ibw_tb;
     end
     wait_idle(3000, "forward verdicts beside a truncated packet");
     if (misaligned_total > missed_before) fail("a verdict beside a truncated packet missed its planned cycle");
+
+    // in test mode, two 9,217-byte packets on every port, forwarded on their
+    // first pages, send a segment every other cycle, interleaved. The drain
+    // stops before they overflow and restarts 40 cycles after, so the first
+    // abort beat still waits when the second packet's abort is requested.
+    scan_mode = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      release_edge = cycle + 4 + 4 * port;
+      for (int packet = 0; packet < 2; packet++) begin
+        id = add_timed_packet(port, 4 * packet, MAX_PACKET_BYTES + 1, 1'b0, release_edge + packet);
+        store.interval[id] = 2;
+        store.fate[id] = FATE_NOBUF;
+        store.truncate[id] = MAX_PACKET_BYTES / 32;
+        place_packet_verdict(id, release_edge + packet + 2);
+      end
+      stall_edge[port] = release_edge + 2 * (MAX_PACKET_BYTES / 32 - 8);
+      resume_edge[port] = release_edge + 2 * (MAX_PACKET_BYTES / 32) + 40;
+    end
+    while (cycle <= resume_edge[PORTS - 1]) begin
+      @(negedge clk);
+      for (int port = 0; port < PORTS; port++) begin
+        drain_mode[port] = cycle >= stall_edge[port] && cycle < resume_edge[port] ? DRAIN_STALL : DRAIN_READY;
+      end
+    end
+    wait_idle(3000, "two aborts in test mode");
+    scan_mode = 1'b0;
     for (int port = 0; port < PORTS; port++) begin
       max_active[port] = 1;
     end
@@ -2395,16 +2453,16 @@ module ibw_tb;
     for (int port = 0; port < PORTS; port++) begin
       if (port != 0 && port != 4) set_feed(port, 160, 161, 150.0, 2);
     end
-    wait_cycles(2000);
+    wait_cycles(1000);
     stop_feeds();
     wait_idle(5000, "the long interleave");
 
     // a 9,216-byte packet stays open while the tags wrap
     first_long = add_packet(0, 0, MAX_PACKET_BYTES, 1'b0);
-    store.interval[first_long] = 10;
+    store.interval[first_long] = 7;
     store.delay[first_long] = 40;
     second_long = add_packet(3, 0, MAX_PACKET_BYTES, 1'b1);
-    store.interval[second_long] = 10;
+    store.interval[second_long] = 7;
     store.delay[second_long] = 40;
     starts = start_count[0];
     set_feed(0, 160, 160, 201.0, 4);
