@@ -25,18 +25,23 @@ SCAN_OPTIONS = --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-s
   --x-initial unique --x-assign unique --top-module ibw_scan_tb \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
+# the netlists are copied under their position, since sign-off names every
+# level's netlist final.v
+scan_copies = $(foreach index,$(shell seq $(words $(2))),$(1)/netlist$(index).v)
+
 # $(1) work folder, $(2) netlists, $(3) simulator defines
 define scan_shift
 	@for file in $(2); do test -f $$file || { echo "missing netlist $$file"; exit 1; }; done
 	mkdir -p $(1)
-	for file in $(2); do python3 scripts/rename_clashing_nets.py $$file $(1)/$$(basename $$file) || exit 1; done
-	python3 scripts/cell_models.py --liberty $(CHECK_LIBERTY) --netlist $(addprefix $(1)/,$(notdir $(2))) \
+	index=0; for file in $(2); do index=$$((index + 1)); \
+	  python3 scripts/rename_clashing_nets.py $$file $(1)/netlist$$index.v || exit 1; done
+	python3 scripts/cell_models.py --liberty $(CHECK_LIBERTY) --netlist $(call scan_copies,$(1),$(2)) \
 	  --models $(CHECK_MACRO_MODELS) --output $(1)/cells.v
-	verilator $(SCAN_OPTIONS) $(3) -Mdir $(1)/obj tests/ibw_scan_tb.sv $(addprefix $(1)/,$(notdir $(2))) \
+	verilator $(SCAN_OPTIONS) $(3) -Mdir $(1)/obj tests/ibw_scan_tb.sv $(call scan_copies,$(1),$(2)) \
 	  $(1)/cells.v $(CHECK_MACRO_MODELS) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 	timeout 300 $(1)/obj/Vibw_scan_tb +cycles=$(SCAN_CYCLES) +dump=$(1)/shift.txt +verilator+rand+reset+2 \
 	  > $(1)/simulation.log 2>&1 || { tail -20 $(1)/simulation.log; exit 1; }
-	python3 scripts/scan_chains.py --liberty $(CHECK_LIBERTY) --netlist $(addprefix $(1)/,$(notdir $(2))) \
+	python3 scripts/scan_chains.py --liberty $(CHECK_LIBERTY) --netlist $(call scan_copies,$(1),$(2)) \
 	  --dump $(1)/shift.txt --report $(1)/chains.txt
 endef
 
