@@ -57,17 +57,17 @@ so those nets are renamed in a copy of the netlist first. The partition
 check takes about a minute and the top check under six, most of it in
 compiling the model.
 
-======== ======================= ================ ========================
-Chains   Placed netlist          Flops            Inverted
-======== ======================= ================ ========================
-0 to 3   ``ibw_port``            1,231, 1,232,    chain 0
-                                 1,232 and 1,232
-0 to 31  ``ibw_top``, partitions as above         every fourth, from 0
-32 to 35 ``ibw_top``, spine      1,400, 1,400,    chain 34
-                                 1,401 and 62
-======== ======================= ================ ========================
+======== ========================= ================ ========================
+Chains   Signed-off netlist        Flops            Inverted
+======== ========================= ================ ========================
+0 to 3   ``ibw_port``              1,238 each       none
+0 to 31  ``ibw_top``, partitions   as above         none
+32 to 35 ``ibw_top``, spine        1,400, 1,400,    chain 34
+                                   1,401 and 62
+======== ========================= ================ ========================
 
-Every chain shifted its pattern out at the traced length and polarity.
+Every chain shifted its pattern out at the traced length and polarity in
+the clean sign-off run at commit db8d336 (Sign-off record).
 
 ``make check-scan-ibw_port-bad`` ties ``SE`` of the 2,500th flop in a copy
 of the partition netlist low. The trace still passes, since it does not read
@@ -109,13 +109,12 @@ out. A cell is SLVT when its master ends in ``_SL``, and a hold buffer when
 the timing repair named its instance ``hold`` followed by a number. Areas
 are the LEF sizes.
 
-==================================== ========= ============ ==============
-Netlist                              Cells     SLVT         Hold buffers
-==================================== ========= ============ ==============
-``ibw_port`` placed                  25,144    0            0
-``ibw_port`` routed (DEF)            26,629    0            2.36% of area
-``ibw_top`` placed, with partitions  222,329   11 (0.00%)   0
-==================================== ========= ============ ==============
+==================================== ========= ============= ==============
+Netlist, clean sign-off run          Cells     SLVT          Hold buffers
+==================================== ========= ============= ==============
+``ibw_port``                         29,492    589 (2.00%)   4.43% of area
+``ibw_top`` with eight partitions    265,616   4,886 (1.84%) 4.05% of area
+==================================== ========= ============= ==============
 
 ``make check-cell-mix-bad`` runs two crafted netlists in ``tests/cases``.
 In ``cell_mix_slvt.v`` three of ten inverters are SLVT, and the check fails

@@ -50,10 +50,14 @@ R12   The workload offered more packets than   medium   The workload offers 201 
       the verdict stream can answer                     per port, and a local drop fails it
 R13   The spine taps arrived about 30 ps       medium   Each spine tap hangs off a branch matched  tap arrival report
       before the partition taps                         in wire length and buffer stages to a      ``make htree-taps-routed-ibw_top``
-                                                        partition branch                           (10.0 ps at SS, 7.4 ps at FF)
+                                                        partition branch                           (7.0 ps at SS, 4.9 ps at FF)
 R14   The locked cell counts are twice the     medium   No change: the locked count is a ceiling.  first synthesis (25,150 cells
       estimates                                         ``CONTEXTS`` was set from the count        at 16 contexts, 23,153 at 8)
 ===== ======================================== ======== ========================================== ==============================
+
+The tap spread of R13 is that of the clean sign-off run at commit db8d336
+(Sign-off record), and R14's recount with clock gates is in the synthesis
+record.
 
 Second review
 -------------

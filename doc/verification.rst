@@ -248,6 +248,15 @@ bounds no drain latency. Slot 1 still issues whenever slot 0 cannot, which
 includes the two cycles in which slot 0 empties and loads its next page. No
 check at the pins tells the two designs apart, so none was forced.
 
+In the sign-off runs of ``make signoff`` at commit db8d336, the top's draw
+caught 29 of 30 mutants over all modules and 20 of 20 in control logic,
+with mutant 7 alive. The partition's draw caught 29 of 30 and 18 of 20.
+Mutants 12 and 97 survive for the reasons above. Sign-off set mutant 8 aside
+by its rule for memory pins and drew another, and that draw brought control
+mutant 94 (``ibw_port_first_set.sv:20``, the tree node of log entries 36
+and 37 stuck at 0 in the commit unit's spare-entry search). It survives as
+well, and no test or reason for it has been worked out yet.
+
 Runs
 ----
 

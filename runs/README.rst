@@ -40,6 +40,9 @@ ibw_top, gated trial          sign-off, FAIL   +17.7      0        +10.3      0 
 ibw_port, inputs kept         GDS and views    +20.6      0        +11.1      0          0     4,118.7     ``closure.rst``
 ibw_port, timing trial        sign-off, timing +40.5      0        +6.1       --         --    --          ``closure.rst``
 ibw_top, timing trial         sign-off, timing +34.6      0        +9.2       --         --    --          ``closure.rst``
+ibw_port, clean sign-off      sign-off, PASS   +40.5      0        +6.1       0          0     4,123.4     ``signoff_clean.rst``
+ibw_top, clean sign-off       sign-off, PASS   +34.6      0        +9.2       0          0     3,794.6     ``signoff_clean.rst``
+both, power before gating     sign-off, power  --         --       --         --         --    --          ``power.rst``
 ============================= ================ ========== ======== ========== ========== ===== =========== =========================
 
 The row of the macro rows apart is a trial of a floorplan change on the

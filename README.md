@@ -8,60 +8,71 @@ pages go to the buffer transfer engine and a descriptor goes to the queue
 manager, while dropped pages return to the free pool. The design is built in
 ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V, 100 C). Eight hardened `ibw_port`
 partitions, each with ten SRAM macros, stand in two rows around the `ibw_spine`
-logic of the top level `ibw_top`.
+logic of the top level `ibw_top`. Clock gates stand in front of 92.6% of each
+partition's flops and 94.8% of the spine's.
 
 ![Placed top level](doc/images/ibw_top_placed.png)
 
-**Status: signed off at both levels.** The last whole sign-off runs gave
-SIGNOFF PASS for `ibw_port` (commit c54ac9c) and for `ibw_top` (commit
-0fb95ca), and `signoff/pending` is empty. `make signoff` has not yet been
-run end to end from a clean checkout (see Open items).
+**Status: signed off at both levels.** One run of `make -k signoff` from a
+clean clone of commit db8d336, with an empty build folder, rebuilt both
+levels to GDS, ran `signoff run --record` on both and then the project's
+checks. It gave SIGNOFF PASS for `ibw_port` and SIGNOFF PASS for `ibw_top`.
+The top's scan check then stopped on a fault of the check itself (both
+levels' netlists are named `final.v`), which commit 7343939 fixed. The rest
+of the checks ran in the same build after that fix, and every project check
+passed. `signoff/pending` is empty. The run is recorded in
+`runs/signoff_clean.rst`.
 
 ## Targets and results
 
-Figures name the commit of the layout or RTL they were measured on and the
-run that gave them. Sign-off runs write to `build/signoff/NAME/` and their
-main figures are kept in `runs/signoff.csv`. The records in `runs/` give the
-reports behind each figure.
+Every figure below comes from that run at commit db8d336, unless its row names
+another run. The checks from the top's scan check on (scan, flat timing,
+clock latency, taps, floorplan, tile cells) ran in the same build with the
+check fix of commit 7343939. Sign-off's main figures are kept in `runs/signoff.csv`, which
+the run wrote.
 
-| Target | Limit | Measured | Commit, run | State |
+| Target | Limit | Measured | Run at db8d336 | State |
 | --- | --- | --- | --- | --- |
-| Partition sign-off (`ibw_port`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | c54ac9c, whole run with `--record` (`runs/port_signoff.rst`) | closed |
-| Top sign-off (`ibw_top`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC on 390 of 1,950 windows) | 0fb95ca, whole run with `--record` (`runs/top_signoff.rst`) | closed |
-| Core clock, partition | 889 ps at SS, setup and hold met | setup +55.9 ps (SS), hold +8.5 ps (FF) | c54ac9c, partition sign-off | closed |
-| Core clock, top (partition views) | as above | setup +3.3 ps (SS), hold +3.1 ps (FF), shift setup +135 ps | 0fb95ca, top sign-off | closed |
-| Flat timing, both levels | no negative slack, both modes, SS and FF | func setup +17.5 ps (SS), hold +10.5 ps (FF); shift setup +127.2 ps (SS) | b230101, `make flat-timing` on the flows' extraction | closed for the flows' parasitics |
-| Tap arrivals | within 15 ps at SS and FF | 10.0 ps (SS), 7.4 ps (FF) | b230101, `make htree-taps-routed-ibw_top` | closed |
-| Insertion delay, any flop of both levels | at most 595 ps | 429.4 ps (SS), 293.7 ps (FF) | b230101, `make clock-latency` | closed |
-| Skew, flops of both levels | at most 100 ps | 26.5 ps (SS), 28.6 ps (FF) | b230101, `make clock-latency` | closed |
-| Line rate per port | at least 200 Gb/s | 200.96 Gb/s | d7ae22e, bench `+test=workload` in CI | closed |
-| Commit latency | at most 12 cycles | 9 cycles | d7ae22e, bench `+test=workload` in CI | closed |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | d7ae22e, CI (`signoff --only mutants`) | closed |
-| Coverage | 90% of lines and branches | 100% and 100% | d7ae22e, CI (`signoff --only coverage`) | closed |
-| SLVT cells | at most 28% | 0.51% (partition, its clock tree only) | c54ac9c, `scripts/cell_mix.py` on the routed partition | closed |
-| Hold buffers | under 10% of cell area | 1.7% (partition), 1.88% (top) | c54ac9c and b230101, flow reports | closed |
-| Static drop | 1% partition, 2% top | 0.26% (partition), 1.49% (top) | c54ac9c and 0fb95ca, sign-off `ir` | closed |
-| Partition utilization | 54% at the start | 53.8% of the netlist, 55.9% routed | a1bdfb6 floorplan, c54ac9c sign-off | closed |
-| Outline | about 2.2:1, two rows of four | 645.408 x 293.220 um, 2.201:1 | b230101, `check-floorplan-ibw_top` | closed |
-| Channels between partitions | at most 12 um | 10.368 um | b230101, `check-floorplan-ibw_top` | closed |
-| Cells, partition | 44,000 planned, at most 1.5 times | 23,320 after synthesis | c54ac9c, partition sign-off `size` | closed |
-| Cells, spine | 30,000 planned, at most 1.5 times | 18,391 after synthesis | 19b2a58, synthesis of the top | closed |
-| Scan | four chains per partition and four in the spine, each in one clock domain | 36 chains shift their patterns at both levels | 4f82bf0, `make check-scan-ibw_port check-scan-ibw_top` on the placed netlists | closed for the placed netlists |
-| Four-state outputs after reset | no control output unknown | none unknown for 500 cycles | d7ae22e, `make check-xstate` in CI | closed |
+| Partition sign-off (`ibw_port`) | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | `signoff run signoff/ibw_port.toml --record` | closed |
+| Top sign-off (`ibw_top`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/ibw_top.toml --record` | closed |
+| Locked limits | project copies equal the lock | equal, at both levels | `signoff run --only lock` in the working checkout at 7283b49, since the clean clone had no lock beside it (N/A there) | closed |
+| Core clock, partition | 889 ps at SS, setup and hold met | setup +40.5 ps (SS), hold +6.1 ps (FF) | partition sign-off `slack` | closed |
+| Core clock, top (partition views) | as above | setup +34.6 ps (SS), hold +9.2 ps (FF) | top sign-off `slack` | closed |
+| Flat timing, both levels | no negative slack, both modes, SS and FF | func setup +34.57 ps (SS), hold +9.25 ps (FF); shift setup +100.11 ps (SS) | `make flat-timing` on sign-off's netlists and parasitics | closed |
+| Tap arrivals | within 15 ps at SS and FF | 7.0 ps (SS), 4.9 ps (FF) | `make htree-taps-routed-ibw_top` | closed |
+| Insertion delay, any flop of both levels | at most 595 ps | 523.1 ps (SS), 356.1 ps (FF) | `make clock-latency` on sign-off's parasitics | closed |
+| Skew, flops of both levels | at most 100 ps | 53.4 ps (SS), 48.8 ps (FF) | `make clock-latency` | closed |
+| Clock gating | every bank of about 8 flops that load together | 166 gates, 4,586 of 4,952 flops (92.6%) per partition; 101 gates, 4,040 of 4,263 flops (94.8%) in the spine | `scripts/gate_share.py` on the run's synthesized netlists | closed |
+| Line rate per port | at least 200 Gb/s | 200.96 Gb/s | bench `workload`, top sign-off | closed |
+| Commit latency | at most 12 cycles | 9 cycles | bench `workload`, top sign-off | closed |
+| Mutants | 85% of 30, 70% of 20 | partition 29 of 30, 18 of 20; top 29 of 30, 20 of 20 | sign-off `mutants` at both levels | closed |
+| Coverage | 90% of lines and branches | partition 99.8% and 99.6%; top 100% and 100% | sign-off `coverage` | closed |
+| SLVT cells | at most 28% | 2.00% (partition), 1.84% (tile) | `make check-cell-mix-ibw_port check-cell-mix-ibw_top` | closed |
+| Hold buffers | under 10% of cell area | 4.43% (partition), 4.05% (tile) | as above | closed |
+| Static drop | 1% partition, 2% top | 0.32% (partition), 1.28% (top) | sign-off `ir` | closed |
+| Power on the workload | reported | 62.3 mW a partition (69.3 mW before gating), 504.0 mW the tile with its eight partitions (565.7 mW before gating) | sign-off `power`; before gating in `runs/power.rst` | closed |
+| Partition utilization | 54% at the start | 54% of the netlist sets the outline, 57.3% as routed | `make settings-ibw_port` (810fb6d), partition sign-off | closed |
+| Outline | about 2.2:1, two rows of four | 647.136 x 294.300 um, 2.199:1 | `make check-floorplan-ibw_top` | closed |
+| Channels between partitions | at most 12 um | 10.368 um | `make check-floorplan-ibw_top` | closed |
+| Cells, partition | estimate 22,000 (locked ceiling 44,000 planned) | 23,974 after synthesis, 29,492 as routed | partition sign-off `size`; `scripts/cell_mix.py` | closed; planned size corrected to 24,000 |
+| Cells, spine | estimate 15,000 (locked ceiling 30,000 planned) | 18,560 after synthesis | top sign-off `size` | closed; planned size corrected to 18,600 |
+| Cells, whole tile as placed | estimate 191,000 | 265,616 logic cells without fill and taps; 288,548 with the 22,932 tap cells; 428,991 fill and decap cells not counted | `make tile-cells` on the routed DEFs | open against the estimate; planned size corrected to 210,600 after synthesis |
+| Macros | 80 | 80 (ten in each partition) | `make tile-cells` | closed |
+| Scan | four chains per partition and four in the spine, each in one clock domain | 36 chains shift their patterns on the signed-off netlists | `make check-scan-ibw_port check-scan-ibw_top` | closed |
+| Four-state outputs after reset | no control output unknown | none unknown for 500 cycles | `make check-xstate` | closed |
+
+The estimates of 22,000 cells a partition and 15,000 in the spine were made
+before the RTL. The gated RTL at `CONTEXTS` = 8 synthesizes to about 24,000
+and 18,600 cells (`runs/synthesis_contexts.rst`), which are the corrected
+planned sizes, and the tile to about 210,600 after synthesis. Placement adds
+the clock trees, hold buffers and port buffers, about 5,500 cells a
+partition, so the tile as placed holds 265,616 logic cells against the
+estimate of 191,000.
 
 ## Open items
 
-- `make signoff` has not yet been run end to end from a clean checkout. Each
-  stage was run on its own in the working build, and the H-tree was rebuilt
-  by its script from the top's synthesized netlist. `make handoff` ran in
-  the working build and wrote every view.
-- The scan shift simulation and the cell-mix checks have been run on the
-  placed netlists and the routed partition. `make signoff` runs them on the
-  signed-off netlists of both levels.
-- Flat timing and the clock latency check read the flows' own extraction.
-  `make signoff` points them at the sign-off runs' parasitics.
 - The memories have typical-only Liberty with a 10% derate, so every timing
-  figure through them is an estimate.
+  and power figure through them is an estimate.
 - Descriptor order is free, also within one channel, because ends and
   verdicts share the log's one write port (Interface specification, Packet
   flow). The integration notes ask the queue manager to restore any order
@@ -69,18 +80,23 @@ reports behind each figure.
 - The drain can leave a closed page waiting for tens of cycles while a walk
   holds the chain's read port. The line rate is met, and a third open page
   in the drain would remove the wait.
-- Two mutants survive that no test at the pins can reach: a page-store
-  write enable stuck high, which only rewrites a word in the cycle of its
-  last read, and the spine's held drop bit of port 7, which the partition
-  reads only with a verdict.
+- One mutant of each draw survives that no test at the pins can reach: a
+  page-store write enable stuck high, which only rewrites the word that the
+  drain has just read. A check bound inside each partition finds it in
+  `make bench` and `make bench-checks-bad`. The partition's draw also keeps
+  the chain's write on the falling clock edge and a node of the spare-entry
+  search, and the Verification plan (Mutants) gives the reasons.
+- With the clock gates held open by `scan_mode` in capture, no scan pattern
+  observes a gate's enable (Design review, G8).
 
 ## RTL freeze
 
-
-The RTL is frozen at commit 5944523. Later RTL changes need a reason from a
+The RTL is frozen again at commit db8d336, the commit of the clean sign-off run.
+It last changed at commit dd150a1. Later RTL changes need a reason from a
 report, a review or a failing test. The outline that the layout gives at the
-partitions' 54% utilization is 645.408 um wide and 293.220 um high, 189,246.5
-um2, with partitions of 150.768 x 122.580 um.
+partitions' 54% utilization is 647.136 um wide and 294.300 um high
+(190,452.1 um2) for the top, with partitions of 151.200 x 123.120 um
+(18,615.7 um2).
 
 ## Building
 
@@ -92,10 +108,10 @@ clean checkout into `build/`.
 | Command | Result |
 | --- | --- |
 | `make ci` | the test command that continuous integration runs (`.ci/run`): the bench, mutants, the partition through placement with its checks, equivalence, early sign-off of both levels, the reference model and the project's own checks |
-| `make bench`, `make bench-four-state` | every testbench run in each simulator |
+| `make bench`, `make bench-four-state` | every testbench run in each simulator, with the checks bound inside the partitions |
 | `make gds-ibw_port views-ibw_port` | the partition to GDS, LEF and Liberty |
 | `make gds-ibw_top` | the top level to the merged GDS |
-| `make signoff` | every level rebuilt to GDS, sign-off of both levels and the project's own checks |
+| `make -k signoff` | every level rebuilt to GDS, sign-off of both levels with `--record` and the project's own checks |
 | `make handoff` | the hand-off views in `build/handoff/` |
 | `make model` | the Murphi models of the page protocol (outside CI) |
 
