@@ -25,11 +25,11 @@ passed. `signoff/pending` is empty. The run is recorded in
 
 ## Targets and results
 
-Every figure below comes from that run at commit db8d336, unless its row names
-another run. The checks from the top's scan check on (scan, flat timing,
-clock latency, taps, floorplan, tile cells) ran in the same build with the
-check fix of commit 7343939. Sign-off's main figures are kept in `runs/signoff.csv`, which
-the run wrote.
+Every figure below comes from that run at commit db8d336, unless its row
+names another run. The checks from the top's scan check on (scan, flat
+timing, clock latency, taps, floorplan, tile cells) ran in the same build
+with the check fix of commit 7343939. Sign-off's main figures are kept in
+`runs/signoff.csv`, which the run wrote.
 
 | Target | Limit | Measured | Run at db8d336 | State |
 | --- | --- | --- | --- | --- |
@@ -56,7 +56,7 @@ the run wrote.
 | Channels between partitions | at most 12 um | 10.368 um | `make check-floorplan-ibw_top` | closed |
 | Cells, partition | estimate 22,000 (locked ceiling 44,000 planned) | 23,974 after synthesis, 29,492 as routed | partition sign-off `size`; `scripts/cell_mix.py` | closed; planned size corrected to 24,000 |
 | Cells, spine | estimate 15,000 (locked ceiling 30,000 planned) | 18,560 after synthesis | top sign-off `size` | closed; planned size corrected to 18,600 |
-| Cells, whole tile as placed | estimate 191,000 | 265,616 logic cells without fill and taps; 288,548 with the 22,932 tap cells; 428,991 fill and decap cells not counted | `make tile-cells` on the routed DEFs | open against the estimate; planned size corrected to 210,600 after synthesis |
+| Cells, whole tile as placed | estimate 191,000 | 265,616 logic cells without fill and taps; 288,548 with the 22,932 tap cells; 428,991 fill and decap cells not counted | `make tile-cells` on the routed DEFs | open against the estimate; planned size corrected to 210,400 after synthesis (210,352 over all levels in the top's sign-off `size`) |
 | Macros | 80 | 80 (ten in each partition) | `make tile-cells` | closed |
 | Scan | four chains per partition and four in the spine, each in one clock domain | 36 chains shift their patterns on the signed-off netlists | `make check-scan-ibw_port check-scan-ibw_top` | closed |
 | Four-state outputs after reset | no control output unknown | none unknown for 500 cycles | `make check-xstate` | closed |
@@ -64,7 +64,8 @@ the run wrote.
 The estimates of 22,000 cells a partition and 15,000 in the spine were made
 before the RTL. The gated RTL at `CONTEXTS` = 8 synthesizes to about 24,000
 and 18,600 cells (`runs/synthesis_contexts.rst`), which are the corrected
-planned sizes, and the tile to about 210,600 after synthesis. Placement adds
+planned sizes, and the tile to 210,352 after synthesis (sign-off's count over
+all levels), so about 210,400. Placement adds
 the clock trees, hold buffers and port buffers, about 5,500 cells a
 partition, so the tile as placed holds 265,616 logic cells against the
 estimate of 191,000.
@@ -83,9 +84,11 @@ estimate of 191,000.
 - One mutant of each draw survives that no test at the pins can reach: a
   page-store write enable stuck high, which only rewrites the word that the
   drain has just read. A check bound inside each partition finds it in
-  `make bench` and `make bench-checks-bad`. The partition's draw also keeps
-  the chain's write on the falling clock edge and a node of the spare-entry
-  search, and the Verification plan (Mutants) gives the reasons.
+  `make bench` and `make bench-checks-bad`. The partition's draw also leaves
+  mutants 12 (the chain written on the falling edge) and 97 (the drain's
+  slot turn), which no pin can show for the reasons given in the
+  Verification plan (Mutants), and control mutant 94 (a node of the
+  commit unit's spare-entry search), which has not been analysed yet.
 - With the clock gates held open by `scan_mode` in capture, no scan pattern
   observes a gate's enable (Design review, G8).
 
