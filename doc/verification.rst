@@ -257,6 +257,13 @@ mutant 94 (``ibw_port_first_set.sv:20``, the tree node of log entries 36
 and 37 stuck at 0 in the commit unit's spare-entry search). It survives as
 well, and no test or reason for it has been worked out yet.
 
+An earlier draw left the spine's drop bit of port 7 alive, held between
+verdicts. The gated spine loads that bit only on its port's verdicts, and
+neither draw above contains it. With ``part_verdict_drop`` of port 7 held at
+0 or at 1 in a copy of ``ibw_spine_verdict.sv``, built as above, the
+``workload`` and ``random`` runs both fail (an unexpected descriptor or
+drain beat of port 7 at 0, traffic still outstanding at 1).
+
 Runs
 ----
 
