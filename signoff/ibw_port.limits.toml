@@ -30,3 +30,9 @@ uncertainty_ns = [0.008, 0.025]
 fakeram_256x64 = 2.0
 fakeregfile_128x64 = 1.5
 fakeregfile_64x64 = 1.0
+
+# partition outline at 54% utilization, frozen with the RTL
+# (151.200 x 123.120 um)
+[[goal]]
+figure = "die_area_um2"
+max = 18616

@@ -87,3 +87,9 @@ min = 200.0
 [[goal]]
 figure = "bench_commit_latency_cycles"
 max = 12
+
+# outline at the partitions' 54% utilization, frozen with the RTL
+# (647.136 x 294.300 um)
+[[goal]]
+figure = "die_area_um2"
+max = 190453
