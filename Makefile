@@ -46,6 +46,7 @@ ci-checks: model-test model-bench checks checks-bad bench-checks-bad
 # every level from a clean checkout to GDS, then sign-off and the project's
 # own checks on the signed-off layouts; run with -k to see every miss
 SIGNOFF_THREADS ?= 4
+SIGNOFF_BARS ?= --release
 PORT_SIGNOFF_OUT = $(SIGNOFF_OUT)/ibw_port
 TOP_SIGNOFF_OUT = $(SIGNOFF_OUT)/ibw_top
 
@@ -54,10 +55,10 @@ TOP_SIGNOFF_OUT = $(SIGNOFF_OUT)/ibw_top
 signoff: signoff-ibw_port signoff-ibw_top signoff-checks
 
 signoff-ibw_port: gds-ibw_port views-ibw_port
-	$(SIGNOFF) run signoff/ibw_port.toml -j $(SIGNOFF_THREADS) --record --out $(PORT_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/ibw_port.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS) --record --out $(PORT_SIGNOFF_OUT)
 
 signoff-ibw_top: signoff-ibw_port gds-ibw_top
-	$(SIGNOFF) run signoff/ibw_top.toml -j $(SIGNOFF_THREADS) --record --out $(TOP_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/ibw_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS) --record --out $(TOP_SIGNOFF_OUT)
 
 signoff-checks: signoff-ibw_top
 	$(MAKE) checks checks-bad check-cell-mix-ibw_top CHECK_PORT_NETLIST=$(PORT_SIGNOFF_OUT)/layout/final.v \
@@ -66,30 +67,10 @@ signoff-checks: signoff-ibw_top
 	  CHECK_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v
 	$(MAKE) flat-timing flat-timing-bad clock-latency clock-latency-bad \
 	  FLAT_TOP_SIGNOFF=$(TOP_SIGNOFF_OUT) FLAT_PORT_SIGNOFF=$(PORT_SIGNOFF_OUT)
-	$(MAKE) htree-taps-routed-ibw_top check-floorplan-ibw_port check-floorplan-ibw_top model-bench tile-cells
+	$(MAKE) htree-taps-routed-ibw_top check-floorplan-ibw_port check-floorplan-ibw_top model-bench tile-cells tile-cells-bad
 
 # the tile's cells as routed, eight partitions and the top
 .PHONY: tile-cells
 tile-cells:
-	set -o pipefail; python3 scripts/tile_cells.py --port $(PORT_RESULTS_DIR)/6_final.def --top $(TOP_RESULTS_DIR)/6_final.def \
-	  | tee $(SIGNOFF_OUT)/tile_cells.txt
+	set -o pipefail; $(TILE_CELLS) | tee $(SIGNOFF_OUT)/tile_cells.txt
 
-# views for chip integration
-HANDOFF ?= build/handoff
-TOP_RESULTS_DIR = build/ibw_top/flow/results/asap7/ibw_top/base
-PORT_RESULTS_DIR = build/ibw_port/flow/results/asap7/ibw_port/base
-
-handoff: gds-ibw_top views-ibw_port views-ibw_top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(TOP_RESULTS_DIR)/6_final.gds $(HANDOFF)/gds/ibw_top.gds
-	cp $(PORT_RESULTS_DIR)/6_final.gds $(HANDOFF)/gds/ibw_port.gds
-	cp build/ibw_port/views/ibw_port.lef build/ibw_top/views/ibw_top.lef $(HANDOFF)/lef/
-	cp build/ibw_port/views/ibw_port_*.lib build/ibw_top/views/ibw_top_*.lib $(HANDOFF)/lib/
-	cp $(TOP_RESULTS_DIR)/6_final.v $(HANDOFF)/netlist/ibw_top.v
-	cp $(PORT_RESULTS_DIR)/6_final.v $(HANDOFF)/netlist/ibw_port.v
-	cp $(TOP_RESULTS_DIR)/6_final.spef $(HANDOFF)/spef/ibw_top.spef
-	cp $(PORT_RESULTS_DIR)/6_final.spef $(HANDOFF)/spef/ibw_port.spef
-	cp constraints/ibw_top_func.sdc constraints/ibw_top_shift.sdc constraints/ibw_port_func.sdc \
-	  constraints/ibw_port_shift.sdc constraints/ibw_port.sdc constraints/ibw_top.sdc $(HANDOFF)/sdc/
-	ls -R $(HANDOFF)
