@@ -62,19 +62,18 @@ Segments and drain beats enter and leave on the partition's port edge, and
 each partition pin lies right under its top pin. The first budgets of 390 ps
 for the inputs and 435 ps for the outputs allowed 20 ps for the top's port
 buffer and wire and 15 ps for the tap spread. The routed top of commit
-0fb95ca needed more. Its sign-off found setup 0.8 ps short from
-``drain0_ready`` and ``drain4_ready`` to their partition pins, and passed
-only after those two inputs took an LVT buffer.
+0fb95ca, before clock gating, needed more. Its sign-off found setup 0.8 ps
+short from ``drain0_ready`` and ``drain4_ready`` to their partition pins,
+and passed only after those two inputs took an LVT buffer.
 
 Measurement
 ~~~~~~~~~~~
 
-The routed top of commit 0fb95ca was timed at SS and FF from the sign-off
-run's layout and extracted parasitics, with the partition's routed views,
-as sign-off times it. The partition's routed layout was timed alone with the
-constraints that its views were written from. For every partition pin the
-external delay that the partition really sees is the budget that gives both
-levels the same slack:
+The sign-off runs time the routed top at SS and FF with its extracted
+parasitics and the partition's routed views, and the partition's routed
+layout alone with the constraints that its views were written from. For
+every partition pin the external delay that the partition really sees is
+the budget that gives both levels the same slack:
 
 - setup: the partition's ``-max`` delay, plus the partition's slack, minus
   the top's slack at that pin
@@ -85,38 +84,46 @@ Like the constraints, it counts from the partition's reference register.
 It includes the top's input delay (355 ps) or output delay (400 ps), the
 top's port buffer and wire, and the clock paths on both sides.
 
-The worst pin of each group decides, and the full 15 ps of the tap spread is
-added, because a rebuilt top may move any tap within that bound (the
-measured spread was 10.0 ps at SS and 7.4 ps at FF). A margin of 5 ps is
-added, and each result is rounded away from zero to 5 ps.
+The worst pin of each group decides. Its budget adds the full 15 ps of the
+tap spread, because a rebuilt top may move any tap within that bound, and a
+margin of 5 ps, and is rounded away from zero to 5 ps. The budgets were
+derived this way on the routed top of commit 0fb95ca and are kept. The
+signed-off layout of commit db8d336, whose taps spread by 7.0 ps at SS and
+4.9 ps at FF, measures as follows, and the last column is what each budget
+leaves for the spread and the margin:
 
-===================================== ====== ============= =========== =========== ===========
-Ports                                 Check  Measured (ps) Spread (ps) Margin (ps) Budget (ps)
-===================================== ====== ============= =========== =========== ===========
-``seg_*`` inputs                      SS max 504.5         15          5           525
-``seg_*`` inputs                      FF min -19.1         15          5           -40
-``drain_ready``                       SS max 468.4         15          5           490
-``drain_ready``                       FF min -9.7          15          5           -30
-``seg_ready`` and ``drain_*`` outputs SS max 502.0         15          5           525
-``seg_ready`` and ``drain_*`` outputs SS min 0.9           15          5           -20
-===================================== ====== ============= =========== =========== ===========
+===================================== ====== ============= =========== ===========
+Ports                                 Check  Measured (ps) Budget (ps) Left (ps)
+===================================== ====== ============= =========== ===========
+``seg_*`` inputs                      SS max 454.7         525         70.3
+``seg_*`` inputs                      FF min -19.0         -40         21.0
+``drain_ready``                       SS max 470.2         490         19.8
+``drain_ready``                       FF min -5.0          -30         25.0
+``seg_ready`` and ``drain_*`` outputs SS max 493.7         525         31.3
+``seg_ready`` and ``drain_*`` outputs SS min -3.0          -20         17.0
+===================================== ====== ============= =========== ===========
 
-The inputs are worst in ``u_port0`` and ``u_port4``, whose clock pins come
-first, and the outputs in ``u_port2`` and ``u_port6``, whose clock pins come
-last. The worst ``seg_*`` input is ``seg_data[44]`` of ``u_port4``, and the
-worst output ``drain_data[228]`` of ``u_port6``. For the outputs the hold
-check is worst at SS (8.8 ps at FF). The other checks are far from these
-figures: the inputs need at most 423.4 ps at FF and at least 1.5 ps at SS.
+The segment inputs are worst for setup in ``u_port0`` and ``u_port4``, whose
+clock pins come first, and for hold in ``u_port2`` and ``u_port6``, whose
+clock pins come last. The outputs are worst for setup in ``u_port2`` and for
+hold in ``u_port0``, and ``drain_ready`` for setup in ``u_port3`` and
+``u_port7``. The worst ``seg_*`` input is ``seg_data[214]`` of ``u_port4``,
+and the worst output ``drain_data[164]`` of ``u_port2``. For the outputs the
+hold check is worst at SS (11.7 ps at FF). The other checks are far from
+these figures: the inputs need at most 400.3 ps at FF and at least 3.7 ps at
+SS.
 
-``drain_ready`` was measured with an RVT ``BUFx2_ASAP7_75t_R`` before every
-partition pin, as the top now builds it. On the routed top the two LVT
-buffers were swapped back in the timing session, which left setup 1.1 ps
-short at ``u_port4/drain_ready`` and gives the 468.4 ps above. With the LVT
-buffers the figure was 463.9 ps at ``u_port5``.
+``drain_ready`` and the outputs' hold leave 19.8 and 17.0 ps, a little less
+than the 20 ps of spread and margin. A rebuilt top that moved a tap by the
+full 15 ps would leave them 4.8 and 2.0 ps of margin. ``drain_ready`` is
+measured with the RVT ``BUFx2_ASAP7_75t_R`` that the top builds before every
+partition pin (Floorplan and power plan, Routing).
 
 Clock and data terms
 ~~~~~~~~~~~~~~~~~~~~
 
+The sign-off runs do not break a path into these terms, so this section
+keeps the figures of the routed top of commit 0fb95ca, before clock gating.
 At ``u_port0/drain_ready`` at SS the top's data path takes 50.7 ps from the
 top pin to the partition pin: the port buffer, the delay buffer and the
 wire. The clock paths take another 59.6 ps, because the input delay starts
@@ -143,11 +150,11 @@ partition's view reads the pin 2.9 ps worse than its layout, which makes
 at ``u_port2/drain_ready``, against which the top's data path gives back
 22.9 ps.
 
-The ``seg_*`` inputs see more than ``drain_ready`` because the top routed
-them with slack to spare, up to 85.4 ps from the top pin to the partition
-pin. Where the partition keeps ample slack, a larger budget costs it
-nothing, so their budget follows what the top used rather than the least it
-could take.
+On that top the ``seg_*`` inputs saw more than ``drain_ready``, because the
+top routed them with slack to spare, up to 85.4 ps from the top pin to the
+partition pin. Where the partition keeps ample slack, a larger budget costs
+it nothing, so their budget follows what the top used rather than the least
+it could take. The signed-off top leaves them 70.3 ps.
 
 Spine edge
 ----------
@@ -163,15 +170,22 @@ have a budget of 550 ps, so the spine gets 550 ps from its register to the
 partition pin, which is about 2.4 times its estimate, and the partition
 keeps 314 ps from its pin to its first register.
 
-The routed top of commit 0fb95ca was measured at the spine edge in the same
-way as at the port edge. The inputs saw at most 496.3 ps at SS
-(``quota[6]`` of ``u_port3``) and at least 32.0 ps at FF (``desc_credit``
-of ``u_port2``), which the budgets of 550 and 0 ps cover with the spread
-and the margin. The outputs saw up to 546.0 ps at SS (``desc_data[34]`` of
-``u_port0``) and down to -29.8 ps in the hold check at SS (``desc_data[40]``
-of ``u_port6``), so their budgets are 570 and -50 ps. The partition keeps
-294 ps from its last register to its pin. The spine's paths had more than
-120 ps of setup slack on that top, so these figures are what the spine used,
+The spine edge was measured on the routed top of commit 0fb95ca in the same
+way as at the port edge, and the outputs' budgets of 570 and -50 ps were set
+from it. On the signed-off layout of commit db8d336 the inputs see at most
+507.9 ps at SS (``quota[5]`` of ``u_port7``) and at least 32.9 ps at FF
+(``verdict_payload[3]`` of ``u_port2``), which the budgets of 550 and 0 ps
+cover with the spread and the margin. The sign-off runs keep only the worst
+path into each register, and at many spine registers that path starts
+inside the spine, so the outputs can be read only in part. Where the path
+from the partition pin is reported, the outputs see up to 505.2 ps at SS
+(``desc_data[56]`` of ``u_port0``). In the hold check at SS the page counts
+and drop pulses see down to -36.0 ps (``pages[2]`` of ``u_port1``), which is
+14.0 ps inside the budget and 6.0 ps short of the spread and the margin. No
+hold figure of ``desc_data`` is reported, because the worst hold path into
+each queue entry starts at the entry itself. The partition keeps 294 ps from
+its last register to its pin. The spine's paths have more than 110 ps of
+setup slack on the signed-off top, so these figures are what the spine used,
 not the least it could take.
 
 ``quota`` changes only on an APB write, but it is timed as a normal spine
@@ -220,20 +234,10 @@ cycle and is allowed by the Interface specification, Resets.
 The present layout against these budgets
 ----------------------------------------
 
-The partition was closed against the first budgets. Timed alone with the
-new functional constraints and the sign-off run's parasitics, its routed
-layout meets every group but three:
-
-================= ======= ============== ====================================
-Ports             Check   Slack (ps)     Worst end
-================= ======= ============== ====================================
-``drain_ready``   SS max  -32.2          ``u_drain.skid[394]$_DFFE_PP_/D``
-``seg_*`` inputs  FF min  -31.3          ``u_writer.in_data[44]$_DFF_P_/D``
-``drain_ready``   FF min  -15.6          ``u_drain.free_valid$_SDFF_PP0_/D``
-================= ======= ============== ====================================
-
-The next partition run must repair these. ``drain_ready`` reaches the load
-enables of the skid buffer about 330 ps behind the pin at SS, and its hold
-end is ``free_valid``, so the setup and the hold repair act on different
-branches of that input. Every other group keeps at least 47.8 ps of setup
-at SS and 12.2 ps of hold at FF.
+The partition's sign-off run of commit db8d336 meets every budget, with
+setup +40.5 ps at SS and hold +6.1 ps at FF. Its worst setup end is a scan
+input in functional mode (``scan_in[0]`` into
+``u_writer.write_data[185]$_DFF_P_/SI``), and its worst hold end a segment
+input (``seg_data[16]`` into ``u_writer.in_data[16]$_DFF_P_/D``). The top,
+timed with the partition's views, signs off with +34.6 and +9.2 ps, and both
+levels timed flat give +34.57 and +9.25 ps (Checks, Flat timing).

@@ -67,12 +67,12 @@ Chains   Signed-off netlist        Flops            Inverted
 ======== ========================= ================ ========================
 
 Every chain shifted its pattern out at the traced length and polarity in
-the clean sign-off run at commit db8d336 (Sign-off record).
+the sign-off run of commit db8d336 (Sign-off record).
 
 ``make check-scan-ibw_port-bad`` ties ``SE`` of the 2,500th flop in a copy
 of the partition netlist low. The trace still passes, since it does not read
-``SE``, and the simulation fails with ``chain 2: the shifted pattern never
-comes out of scan_out[2]``. ``make check-scan-ibw_top-bad`` does the same to
+``SE``, and the simulation fails with ``chain 3: the shifted pattern never
+comes out of scan_out[3]``. ``make check-scan-ibw_top-bad`` does the same to
 the 2,000th flop of the top netlist, a spine flop, and fails on chain 34
 in the same way.
 
@@ -129,9 +129,13 @@ Tile cells
 DEFs with ``scripts/tile_cells.py`` and adds eight partitions to the top. It
 reports logic cells, tap cells, fill and decap cells and memories apart, so
 that the tile's size can be set against the plan's estimate with or without
-the cells that only fill rows. It is a count, not a check, and fails only
-when a DEF has no component section or the top holds other than eight
-partitions. ``make signoff`` writes its table to
+the cells that only fill rows. With the netlists that the layouts imported,
+it also sorts every logic cell into one kind (Cells as placed). It stops on
+a cell that no rule or two rules name, a missing file, a component section
+that does not read or whose count differs from the declared one, and a top
+that holds other than eight partitions. ``make tile-cells-bad`` plants a
+buffer of an unknown name in a copy of the routed top and passes only when
+the script stops on it. ``make signoff`` runs both and writes the tables to
 ``build/signoff/tile_cells.txt``.
 
 Flat timing
@@ -258,9 +262,9 @@ Case             Planted fault                                Refusal
 ``unlinked``     one partition buffer given a master of no    eight instances not linked, one a copy
                  library
 ``unclocked``    one spine flop with its clock pin tied low   a register without a clock
-``short_period`` the core clock 200 ps shorter in a copy of   spine to partition setup at -60.2 ps
+``short_period`` the core clock 200 ps shorter in a copy of   spine to partition setup at -63.4 ps
                  the constraints
-``slow_column``  ``htree_column_3`` replaced by a             insertion delay 597.9 ps and skew
-                 ``HB4xp67_ASAP7_75t_R`` in a copy of the     195.1 ps
+``slow_column``  ``htree_column_3`` replaced by a             insertion delay 690.0 ps and skew
+                 ``HB4xp67_ASAP7_75t_R`` in a copy of the     220.2 ps
                  top netlist
 ================ ============================================ =======================================

@@ -1,7 +1,7 @@
 Floorplan and power plan
 ========================
 
-The ``ibw_port`` partition is a rectangle of 150.768 x 122.580 um with its
+The ``ibw_port`` partition is a rectangle of 151.200 x 123.120 um with its
 port edge (segments and drain) to the south and its spine edge (verdicts,
 descriptors, quota, drop events, reset, scan and ``clk``) to the north. The
 eight page store macros stand in two rows of two facing pairs in the upper
@@ -30,13 +30,13 @@ core must hold that area at 54% utilization.
 ====================================== ==============
 Item                                   Area (um2)
 ====================================== ==============
-cells of the netlist (23,153)          3,129.7
-scan swap of 4,927 flops               359.2
+cells of the netlist (23,980)          3,242.3
+scan swap of 4,952 flops               361.0
 page store, 8 x 16.72 x 42.0           5,617.9
 shadow pointer chain, 8.36 x 33.6      280.9
 pending-commit log, 8.36 x 28.0        234.1
-total                                  9,621.8
-core at 54%                            17,818
+total                                  9,736.2
+core at 54%                            18,030
 ====================================== ==============
 
 The aspect ratio comes from the top outline. With partitions of width W and
@@ -52,14 +52,17 @@ mirrored copy keeps its rails in step.
 ================== ======================== =====================
 Item               Partition                Top
 ================== ======================== =====================
-die (um)           150.768 x 122.580        645.408 x 293.220
-core (um)          148.608 x 120.420        634.176 x 281.340
-utilization        53.8% at the netlist     ratio 2.201
+die (um)           151.200 x 123.120        647.136 x 294.300
+core (um)          149.040 x 120.960        644.976 x 292.140
+utilization        54.0% at the netlist     ratio 2.199
 ================== ======================== =====================
 
 ``make settings-ibw_port`` rewrites both settings files from the current
 netlist. The outline is fixed by committing them, so a later netlist does
-not move the layout unless the settings are regenerated.
+not move the layout unless the settings are regenerated. The committed
+settings come from the gated netlist of commit 810fb6d. The netlist that
+was signed off, in the table above, needs 2 um2 more core than the die
+gives at 54%, so it fills the core to 54.0%.
 
 Macro placement
 ---------------
@@ -94,9 +97,9 @@ of the pair above it, about 556 in all. With 2 um halos the channel keeps
 16 um of rows, above the 14 um below which rows get no taps, and its 20 um
 hold about 970 vertical tracks on M3 and M5.
 
-The remaining core is the datapath band of 36.4 um along the port edge and
-the middle column between the pairs, 41.7 um wide below the register files
-and 25.0 um beside them. Macros are flush with the core edges or at least
+The remaining core is the datapath band of 36.7 um along the port edge and
+the middle column between the pairs, 42.2 um wide below the register files
+and 25.4 um beside them. Macros are flush with the core edges or at least
 14 um from them, so that no row beside a macro is left without taps.
 
 Pins
@@ -147,7 +150,8 @@ first via. The clusters of large buffers that drive the page macros'
 address pins sit at such row ends in the middle column. With the macros at
 their Liberty power (38 mW in all) and an input activity of 0.2, the grid
 analysis at the slow corner gave the figures below, the first three on one
-placement with the grid rebuilt, the last after the whole flow at 1.8 um.
+placement with the grid rebuilt, the last after the whole flow at 1.8 um,
+all on the netlist before clock gating.
 
 ==================== ============= =============
 Strap pitch          VDD drop      VSS drop
@@ -163,7 +167,8 @@ trial route carried without overflow.
 
 These are estimates. The sign-off analysis uses the workload's activity and
 the assumed macro power of 2.0, 1.5 and 1.0 mW (18.5 mW for the partition),
-about half of the Liberty figure.
+about half of the Liberty figure. On the signed-off layout it finds 0.31% on
+VDD and 0.32% on VSS, both at the pending-commit log.
 
 Scan
 ----
@@ -207,20 +212,24 @@ a trial global route of the placed cells, clock included.
 ============================== ==================
 Figure                         Placed
 ============================== ==================
-setup WNS at SS                +82.7 ps
-setup TNS at SS                0 ps
-cells                          27,760
-cell area                      3,737.1 um2
-utilization, macros included   55.2%
-global route usage             24.4%
-global route overflow          0 tracks
-scan chains                    1,231 to 1,232 flops
+setup WNS at SS                -5.6 ps
+setup TNS at SS                -102.5 ps
+cells                          28,669
+cell area                      3,847.9 um2
+utilization, macros included   55.4%
+global route usage             25.8%
+global route overflow          18 tracks
+scan chains                    1,238 flops each
 scan enable tree               20 branches
 ============================== ==================
 
-The worst path at SS runs from ``u_commit.u_walk_queue.read_pointer`` to
-``u_commit.fetch_forward`` through 22 cells. The placed netlist, with its
-scan chains, is proved equal to the RTL with ``scan_en`` held low.
+The worst path at SS runs from ``drain_ready`` on its 490 ps budget to the
+skid buffer (``u_drain.g_skid[0].beat[168]``) through 9 cells, and the
+repair after the clock tree closes it (Partition clock tree, routing and
+views, Timing repair). The trial route's overflow lies in the datapath band
+below the east edge of the west pair, and the global route after the tree
+ends without overflow. The placed netlist, with its scan chains, is proved
+equal to the RTL with ``scan_en`` held low.
 
 A partial placement blockage of 40% over the pin channels was tried on an
 earlier netlist and made things worse (WNS from +46.4 to -215.6 ps,
@@ -274,7 +283,7 @@ changed. The flow runs on 8 threads (``FLOW_THREADS``).
 Top level
 ---------
 
-``ibw_top`` is 645.408 x 293.220 um (ratio 2.201). The eight partitions
+``ibw_top`` is 647.136 x 294.300 um (ratio 2.199). The eight partitions
 stand in two rows of four, and the spine's cells fill the strip between the
 rows. South-row partition N serves port N, west to east, with its port edge
 on the south die edge. The north row holds ports 4 to 7 in the same columns,
@@ -306,7 +315,7 @@ channel between partitions in a row  10.368
 margin, west and east                5.616
 margin, south and north              5.940
 spine strip                          36.180
-core, 1.08 um inside the die         643.248 x 291.060
+core, 1.08 um inside the die         644.976 x 292.140
 ==================================== ==================
 
 ``flow/scripts/top_macro_place.tcl`` finds the partitions as the block
@@ -341,8 +350,7 @@ Ports                                     Edge     Place
 
 Each segment and drain wire therefore drops 5.94 um straight down on M5 onto
 its partition pin. Placement puts a buffer on every port, and the buffers of
-the segment and drain ports stand in the margin rows right at their pins,
-together with the hold cells that repair adds to the segment inputs.
+the segment and drain ports stand in the margin rows right at their pins.
 
 Power grid
 ~~~~~~~~~~
@@ -396,29 +404,31 @@ wires and the routed partition's views, and so are estimates.
 ============================== ==================
 Figure                         Placed
 ============================== ==================
-setup WNS at SS                -55.6 ps
-setup TNS at SS                -479.1 ps
-setup WNS at FF                +140.4 ps
-hold WNS at FF                 +19.6 ps
-cells                          27,556
-cell area                      3,495.3 um2
-utilization, partitions        80.8%
+setup WNS at SS                -49.7 ps
+setup TNS at SS                -1,171.9 ps
+setup WNS at FF                +181.1 ps
+hold WNS at FF                 +20.9 ps
+cells                          27,651
+cell area                      3,526.5 um2
+utilization, partitions        80.9%
 included
 global route usage             5.0%
 global route overflow          0 tracks
 scan chains 32 to 35           1,400, 1,400, 1,401 and 62 flops
 ============================== ==================
 
-With ideal clocks the worst ends at SS are the partitions' ``rst_n`` pins
-under their 889 ps bound and the scan inputs of ``u_port7``. The partition's
-views count its own clock tree into their setup times, and the top's clock
-arrives at 0 ps while it is ideal, so these ends are short by about the
-tree's delay until it is built. All of them meet on the routed top.
+With ideal clocks the worst ends at SS are the spine's descriptor output
+register (``desc_data`` of the merge, from the queues' read pointers), the
+``rst_n`` pins of ``u_port3`` and ``u_port7`` under their 889 ps bound and
+scan inputs of ``u_port3`` and ``u_port6``. The partition's views count its
+own clock tree into their setup times, and the top's clock arrives at 0 ps
+while it is ideal, so the partition pins are short by about the tree's delay
+until it is built. All of them meet on the routed top.
 
 The first placement kept the port buffers on the segment and drain nets,
 and timed ``scan_mode`` and ``rst_n`` through the partition's reset bypass.
 Each row below adds one change to the row above it. These placements took
-the placed partition's abstract.
+the placed partition's abstract, on the netlists before clock gating.
 
 ============================================ =============== ================
 Placement                                    Setup WNS (ps)  Overflow (tracks)
@@ -448,44 +458,48 @@ After the spine's trees are built (see the clocking chapter),
 in place, so that the port delays count from the spine's mean clock arrival,
 and repairs setup and hold with 10 ps of margin. The flow then routes
 globally on M2 to M7, repairs again on the global routes, routes in detail,
-places fill cells and extracts. Hold buffers land in the spine strip and,
-for the segment inputs, in the margin rows. The H-tree's nets are held to M6
-and M7. The flow's GDS
-step merges the partition's own GDS under the eight copies by KLayout, and
+places fill cells and extracts. Hold buffers land in the spine strip. The
+segment inputs take none at the top, since the partition repairs hold at
+its own pins against their negative ``-min`` budgets (Timing budgets). The
+H-tree's nets are held to M6 and M7. The flow's GDS step merges the
+partition's own GDS under the eight copies by KLayout, and
 ``flow/scripts/top_final_report.tcl`` writes the figures below at both
 corners from the extracted parasitics.
 
-The router's estimate of the spine's trees is about 15 ps slower at FF than
-extraction (for example 80 against 62 ps from the delay buffer to a leaf of
-the east tree). The ``drain_ready`` inputs, whose budget counts from the
-spine's mean arrival, therefore look met for hold and short of setup on the
-global routes, and repair never pads them, while extraction finds them
-up to 7.1 ps short of hold at FF with 40 ps or more of setup at SS.
+On the layout before clock gating, the router's estimate of the spine's
+trees was about 15 ps slower at FF than extraction (for example 80 against
+62 ps from the delay buffer to a leaf of the east tree). The ``drain_ready``
+inputs, whose budget counts from the spine's mean arrival, therefore looked
+met for hold and short of setup on the global routes, and repair never
+padded them, while extraction found them up to 7.1 ps short of hold at FF
+with 40 ps or more of setup at SS.
 ``flow/scripts/top_grt_post.tcl`` adds one ``BUFx2_ASAP7_75t_R``
 (``DRAIN_READY_DELAY_CELL``) before each partition's ``drain_ready`` pin
-after that repair, which costs about 28 ps at SS and gives about 13 ps at
-FF. A delay cell ``HB1xp67_ASAP7_75t_R`` (39 ps at SS) left setup 4.5 ps
-short. The partition's budget for ``drain_ready`` is measured with this
+after that repair, which cost about 28 ps at SS and gave about 13 ps at FF
+on that layout. A delay cell ``HB1xp67_ASAP7_75t_R`` (39 ps at SS) left
+setup 4.5 ps short. The partition's budget for ``drain_ready`` is measured with this
 buffer in place (Timing budgets, Port edge).
 
 ============================== ==================
 Figure                         Routed
 ============================== ==================
-setup WNS at SS                +15.0 ps
+setup WNS at SS                +26.5 ps
 setup TNS at SS                0 ps
-hold WNS at SS                 +30.5 ps
-hold WNS at FF                 +4.6 ps
+hold WNS at SS                 +36.8 ps
+hold WNS at FF                 +9.2 ps
 global route usage             5.1%
 global route overflow          0 tracks
 router violations              0
-cells                          29,660
-cell area                      3,736.7 um2
-hold cells                     1,182, 1.88% of the cell area
+cells                          29,680
+cell area                      3,794.6 um2
+hold cells                     462, 0.74% of the cell area
 ============================== ==================
 
-The worst setup ends are the ``drain_ready`` inputs of ``u_port5`` and
-``u_port1`` behind their buffers, and the worst hold ends those of
-``u_port2`` and ``u_port6``.
+The worst setup ends are the upper bits of the spine's drop counters
+(``quota_drop_count[31]`` of port 4) and the merge's ``desc_data`` register
+behind the read pointer of queue 6. The worst hold ends are scan inputs of
+the reason drop counters, which follow the verdict registers of port 5 on
+their chain.
 
 Top-level checks
 ~~~~~~~~~~~~~~~~

@@ -221,6 +221,17 @@ Drain
    writer uses the page's bank or a walk holds the chain's read port, so the
    first beat of a page can leave some tens of cycles after the page closed.
 
+   In functional operation (``scan_mode`` low), from the cycle after
+   ``rst_n`` rises until it falls again, ``drainN_data``, ``drainN_tag``,
+   ``drainN_channel``, ``drainN_page``, ``drainN_beat``, ``drainN_last``,
+   ``drainN_bytes`` and ``drainN_abort`` do not change between two
+   consecutive cycles in which ``drainN_valid`` is low. Between beats they
+   therefore keep the values that they show in the first cycle with
+   ``drainN_valid`` low. In test mode every clock gate is open, so with
+   ``scan_en`` low these outputs can change while ``drainN_valid`` is low,
+   and the only rule left is that an offered beat is held until it is
+   taken. In shift they follow the scan chains.
+
 Quota drop
    A start segment accepted while the port holds at least its quota of
    pages (register ``QUOTA``) is dropped with its whole packet. The packet
@@ -361,7 +372,8 @@ With ``scan_mode`` high the reset synchronizers pass ``rst_n`` and
 ``presetn`` straight through and every clock gate is open. With ``scan_en``
 low the design then works as in functional operation, except that the logic
 leaves reset in the cycle after ``rst_n`` rises, so ``segN_ready`` can rise
-one cycle after it. With ``scan_en``
+one cycle after it, and that the drain outputs need not hold while
+``drainN_valid`` is low (Packet flow, Drain). With ``scan_en``
 also high, each chain shifts one bit per clock from ``scan_in`` to
 ``scan_out``. Shift runs at 100 MHz on both clocks. The page store, chain
 and log memories are not on the chains.

@@ -328,5 +328,6 @@ Gate                              Input             Logic after the input
 
 ``drain_ready`` reaches no gate. It enters only the load conditions of the
 output register and the skid buffer, whose gates open while any of the
-three places holds a beat, so the output register keeps its last beat
-while the drain is idle.
+three places holds a beat. The output register therefore loads once more
+as its last beat is taken and then holds, so the drain's outputs stay still
+while the drain is idle (Interface specification, Packet flow, Drain).

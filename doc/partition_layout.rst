@@ -22,34 +22,36 @@ capacitance of M5 in place of the platform's figure for clock wires.
 SLVT is loaded from the import on for the tree alone. Every other SLVT cell
 is barred in every stage, and before the tree the two buffers are barred
 too, so no repair swaps logic to SLVT. The floorplan's timing repair sets no
-list of barred cells of its own, so ``port_floorplan_pre.tcl`` sets it. The
-tree's 133 cells are 0.5% of the partition's cells.
+list of barred cells of its own, so ``port_floorplan_pre.tcl`` sets it. From
+the tree on the timing repair may still insert the two buffers, and did so
+77 times in the signed-off layout. The tree's 512 buffers are 1.7% of the
+partition's cells, and with those 77 the partition holds 589 SLVT cells,
+2.0% of its cells.
 
 The ten memories are taken off ``clk`` before the tree is built. With them
 among the sinks, a trial tree was about 20 ps slower to every register.
-Once the register tree stands, each memory gets an SLVT ``BUFx16f`` just
-outside its halo, beside its clock pin, fed from the net that feeds the
-nearest leaf buffer. No register lies over a macro, so a memory's pin can be
-50 um from the nearest leaf, and the memories are clocked up to 20 ps after
-the registers' mean arrival at SS. Feeding them nearer the root clocked
-them with the registers, but the long wires slowed the branches that they
-hung on by about 20 ps, and the port registers must stay near the mean
-arrival.
+Once the register tree stands, each memory gets an SLVT ``BUFx16f`` of its
+own, fed from the net that clocks the nearest clock gate and placed beside
+that gate. The gates are clocked about one buffer and a gate's delay ahead
+of their flops, which the memory's buffer and wire take up, and the long
+wire to the memory hangs on the new buffer and not on the gate's net. The
+memories' clock pins lie 20 to 78 um from the gates that they are fed
+beside.
 
 ==================================== ================== ==================
 Figure, after routing                SS                 FF
 ==================================== ================== ==================
-tree depth                           5 levels           5 levels
-clock buffers                        123 and 10         123 and 10
-register clock arrival               146.6 to 165.7 ps  94.6 to 115.4 ps
-mean register clock arrival          152.1 ps           99.7 ps
-memory clock arrival                 160.7 to 172.1 ps  104.4 to 118.9 ps
+tree depth                           7 levels           7 levels
+clock buffers                        502 and 10         502 and 10
+register clock arrival               185.8 to 233.6 ps  116.0 to 159.2 ps
+mean register clock arrival          199.1 ps           126.7 ps
 ==================================== ================== ==================
 
-Arrivals are the mean of early and late arrival with the 5% derates, as the
-port budgets count them. With the top's tree at about 378 ps to the clock
-pin at SS, the latest register comes about 50 ps inside the specification's
-insertion delay.
+Arrivals are from the partition's sign-off run of commit db8d336, the
+mean of early and late arrival with the 5% derates, as the port budgets
+count them. Timed flat under the top's H-tree, the latest register of any
+copy comes at 523.1 ps at SS, 71.9 ps inside the specification's insertion
+delay of 595 ps (Clocking, Insertion delay and skew).
 
 Timing repair
 -------------
@@ -68,10 +70,12 @@ against it. The post-tree hook therefore gives ``rst_n`` the shift mode's
 minimum input delay and takes back the hold exception, and the later stages
 read the constraints as that hook writes them.
 
-Both repairs aim at 10 ps of slack beyond the check. The hold margin is
-kept for the difference between the partition timed alone and timed flat
-in the top, which the top's flat timing measures, and for the shift from
-global-route parasitics to extraction. From the tree on, the delay cells
+The setup repair aims at 10 ps of slack beyond the check and the hold
+repair at 20 ps. The hold margin is kept for the difference between the
+partition timed alone and timed flat in the top, which the top's flat
+timing measures, and for the shift from global-route parasitics to
+extraction, where the segment inputs lost about 10 ps of hold between
+global and detailed routing. From the tree on, the delay cells
 ``HB1xp67`` to ``HB4xp67`` are allowed for hold repair. The platform's list
 of barred cells keeps every cell of the ``xp`` drives out, so the back-end
 stages take a list that bars the others by name.
@@ -91,8 +95,8 @@ Signals route on M2 to M5 and clocks on M4 and M5. The platform keeps a
 quarter of the tracks of every layer back from global routing for the
 detailed route. With that reserve a few edges in the middle column, below
 the lower macro row, came out one track over, so the partition keeps a
-tenth back. Global routing then leaves at most one edge one track over,
-which the detailed route clears. The kit has no antenna rules, so antenna
+tenth back. Global routing then ends without overflow, and the detailed
+route closes with no violation. The kit has no antenna rules, so antenna
 repair finds nothing. Filler cells close the rows after routing. They
 include the SLVT fillers, because the filler placer needs a filler of each
 flavour that it finds in a row. There is no metal fill.
@@ -106,28 +110,28 @@ With the gap the detailed route closes with no violation.
 Results
 -------
 
-The figures are from the whole sign-off run on the routed layout, in both
-modes, with extracted parasitics, except the route figures and the hold
-cells, which are from the flow. Paths through the memories rest on their
-typical-only views, and the memories' power on the assumed figures, so those
-are estimates.
+The figures are from the whole sign-off run of commit db8d336 on the
+routed layout, in both modes, with extracted parasitics, except the route
+figures and the hold cells, which are from the flow. Paths through the
+memories rest on their typical-only views, and the memories' power on the
+assumed figures, so those are estimates.
 
 ============================== ==================
 Figure                         Routed
 ============================== ==================
-setup WNS, SS                  +55.9 ps
-hold WNS, FF                   +8.5 ps
-hold WNS, SS                   +34.0 ps
-register clock skew            21 ps
-port register skew             13 ps
-clock slew at the registers    29 ps
-static drop                    0.26%
-global route overflow          1 track
+setup WNS, SS                  +40.5 ps
+hold WNS, FF                   +6.1 ps
+hold WNS, SS                   +41.7 ps
+register clock skew            48 ps
+port register skew             34 ps
+clock slew at the registers    28 ps
+static drop                    0.32%
+global route overflow          0 tracks
 detailed route violations      0
-placed cells                   26,258
-cell area                      3,787 um2
-hold cells                     1,053 (65 um2, 1.7%)
-utilization, macros included   55.9%
+placed cells                   29,492
+cell area                      4,123 um2
+hold cells                     2,777 (183 um2, 4.4%)
+utilization, macros included   57.3%
 ============================== ==================
 
 Views
