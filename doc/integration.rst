@@ -78,3 +78,144 @@ given in the Interface specification. Segment and drain pins of ports 0 to 3
 lie on the south edge and those of ports 4 to 7 on the north edge, each
 within its partition's span. Verdict and descriptor pins lie on the east
 edge and APB, resets and scan on the west edge.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views below into ``build/handoff`` from the
+build that sign-off passed, and runs no layout step. The figures of this
+section come from ``make handoff`` on the build of the clean sign-off run of
+commit db8d336. The folder's
+``manifest.tsv`` lists each file with its kind, level, mode, corner and
+SHA-256, and its header names the commit and both sign-off verdicts. The
+GDS, the partition's LEF and the partition's Liberty are checked against the
+files that sign-off read, by their hashes in its report, and both routed
+DEFs likewise, so a view cannot come from a layout that was run again.
+
+=============================== ====================================================== =====================
+File                            Content                                                Corner, mode
+=============================== ====================================================== =====================
+``gds/ibw_top.gds``             top with the eight partitions merged                   any
+``gds/ibw_port.gds``            partition                                              any
+``lef/ibw_top.lef``             abstract of the routed top                             any
+``lef/ibw_port.lef``            abstract of the routed partition                       any
+``lib/ibw_top_C.lib``           top timing model                                       SS, TT, FF
+``lib/ibw_port_C.lib``          partition timing model                                 SS, TT, FF
+``netlist/L.v``                 routed netlist that sign-off timed and compared in LVS any
+``netlist/L.pg.v``              the same with supply connections                       any
+``spef/L_C.spef``               sign-off's extraction                                  SS, TT, FF
+``sdc/L_M_C.sdc``               stand-alone constraints                                every mode and corner
+``budgets/L_ports.tsv``         port delays of both modes                              any
+``budgets/budgets.rst``         the Timing budgets chapter                             any
+``reports/htree_taps_C.txt``    clock arrival at the H-tree's taps                     SS, FF
+``reports/clock_latency_C.txt`` clock arrival at every flop of the tile                SS, FF
+``readback.txt``                the read-back described below                          every mode and corner
+=============================== ====================================================== =====================
+
+L is ``ibw_top`` or ``ibw_port``, M is ``func`` or ``shift`` and C is the
+corner. The standard cell and memory Liberty of the kit are listed in the
+manifest by path, not copied. The memories have a typical view only, which
+serves every corner with the derate that the constraints set on them.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints measure every port budget from the clock arrival
+at one register of the level, the register nearest the mean arrival of its
+clock, and they source a helper of the sign-off tool to find it. The
+hand-off SDC needs neither. ``scripts/handoff_sdc.py`` inlines the sourced
+files with their comments, so the written reason of every exception stays,
+takes the register that the signed-off session chose at the corner from
+that session's own SDC, and moves each port delay by that register's clock
+arrival on the hand-off netlist and parasitics: the late arrival for a
+``-max`` delay and the early arrival for a ``-min`` delay, as the sign-off
+timer applies a reference pin. The delays are then plain delays against the
+clock at its port, valid at their corner only, and the register's name and
+arrivals stand in a comment. Times are in ps and loads in fF. Timers differ
+in how they read a reference pin. The router's timer takes the early arrival
+for an output's setup check, which read 20 ps less setup slack at the
+partition's outputs than sign-off, so the resolved form is the one handed
+over.
+
+Read-back
+~~~~~~~~~
+
+``make handoff-readback`` reads the folder alone in a fresh session of the
+sign-off timer for each level, mode and corner: the kit's Liberty named in
+the manifest, the partition's model at the top, the netlist, SPEF and SDC.
+It fails on a file that is missing, a cell that does not link, a loaded net
+without parasitics, a warning while the SDC is read, a register without a
+clock, a combinational loop and an unconstrained endpoint that neither holds
+a constant nor is bounded by a max delay alone. It then compares the slack
+of every endpoint with sign-off's and fails where the sets of endpoints
+differ or a slack is more than 2 ps apart. ``make handoff-readback-bad``
+shows that it fails on the partition's functional SDC at SS without the setup
+uncertainty line (25 ps of setup slack) and without the ``-max`` output
+delay of the spine edge (73 setup endpoints lost, which the timer does not
+report as unconstrained).
+
+Read back from the hand-off folder of commit db8d336, in ps:
+
+======== ===== ====== ============== ============== ============== ============== =========
+Level    Mode  Corner Setup sign-off Setup read     Hold sign-off  Hold read      Apart
+======== ===== ====== ============== ============== ============== ============== =========
+ibw_port func  SS     11205.00       0.02           11203.00       0.02           0.02
+ibw_port func  TT     11205.00       0.02           11203.00       0.03           0.03
+ibw_port func  FF     11205.00       0.05           11203.00       0.07           0.07
+ibw_port shift SS     11204.00       0.02           11204.00       0.02           0.02
+ibw_port shift TT     11204.00       0.02           11204.00       0.03           0.03
+ibw_port shift FF     11204.00       0.05           11204.00       0.07           0.07
+ibw_top  func  SS     13644.00       0.15           13629.00       0.10           0.15
+ibw_top  func  TT     13644.00       0.05           13629.00       0.06           0.06
+ibw_top  func  FF     13644.00       0.05           13629.00       0.05           0.05
+ibw_top  shift SS     13642.00       0.15           13631.00       0.10           0.15
+ibw_top  shift TT     13642.00       0.05           13631.00       0.06           0.06
+ibw_top  shift FF     13642.00       0.05           13631.00       0.05           0.05
+======== ===== ====== ============== ============== ============== ============== =========
+
+Apart is the largest difference at any one endpoint of the mode and
+corner, for setup and hold.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The chip's clock spine must balance the tile's ``clk`` pin against the
+insertion delay from that pin to the flops. Flat timing of the signed-off
+build, midway between the early and late derates, gives:
+
+======== ========= ========= ========= ===============
+Corner   Min (ps)  Mean (ps) Max (ps)  Latest, derated
+======== ========= ========= ========= ===============
+SS       469.8     488.0     523.1     560.4
+FF       307.3     320.6     356.1     380.3
+======== ========= ========= ========= ===============
+
+The figures cover all 43,817 flops of the tile (``make clock-latency`` in
+the clean sign-off run of commit db8d336). ``reports/clock_latency_C.txt`` in
+the hand-off folder holds them by partition and spine.
+
+The timing models start their clock at the ``clk`` pin with no source
+latency, and carry the tile's own tree. ``pclk`` has its own short tree and
+needs no balance with ``clk``.
+
+Boundary conditions
+~~~~~~~~~~~~~~~~~~~
+
+The views assume what sign-off assumed:
+
+- Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives
+  4 fF. The Liberty models are written without the driving cell, so the
+  chip's own drivers count once.
+- The port budgets are those of the Timing budgets chapter, measured from
+  the clock arrival at the reference register (``budgets/L_ports.tsv`` holds
+  them per port and mode). A chip that gives a port less time than its
+  budget must time it flat.
+- ``rst_n`` and ``presetn`` are asynchronous outside test mode, bounded to
+  one core period on their way to the reset synchronizers, with no hold
+  check. The APB crossings between ``pclk`` and ``clk`` are bounded the same
+  way.
+- The router's model writer leaves path exceptions with ``-to`` or
+  ``-through`` out of the top's timing model, so the model is tighter than
+  the layout on those paths (the crossings between ``pclk`` and ``clk``).
+- In shift mode both clocks run at 100 MHz with ``scan_mode`` and
+  ``scan_en`` high. In functional mode both are held low.
