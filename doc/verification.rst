@@ -110,6 +110,11 @@ Log depth               In ``log_full``, a port that is offered a start in
                         starts before ``segN_ready`` stays low, because the
                         margin of three free entries covers the starts on
                         the pins and in the port register.
+Log refill              In ``log_full``, while credits return one a cycle
+                        to full logs, each port takes one start for every
+                        entry that its descriptors free, to within the two
+                        entries that the margin can leave free at either
+                        end.
 ======================= ===================================================
 
 Partition checks
@@ -254,8 +259,23 @@ with mutant 7 alive. The partition's draw caught 29 of 30 and 18 of 20.
 Mutants 12 and 97 survive for the reasons above. Sign-off set mutant 8 aside
 by its rule for memory pins and drew another, and that draw brought control
 mutant 94 (``ibw_port_first_set.sv:20``, the tree node of log entries 36
-and 37 stuck at 0 in the commit unit's spare-entry search). It survives as
-well, and no test or reason for it has been worked out yet.
+and 37 stuck at 0 in the commit unit's spare-entry search). Built as above,
+with the change made in ``u_commit.u_spare_entry`` alone, it passed
+``log_full`` of the earlier bench. With the present bench it fails
+``log_full``, first with a second descriptor for a packet of port 2 while
+credits return to the full logs, and passes the other eleven runs.
+
+Mutant 94 does not make the log smaller. The free entries are counted apart
+from the search, so ``segN_ready`` still lets 64 starts into an empty log.
+The stuck value reaches only the found flag of the node above, which still
+prefers 36 and 37 to 38 and 39, so entries 36 and 37 are found while entry
+38 or 39 is free. They are missed only while entries 32 to 35, 38 and 39 are
+all busy. Once every other free entry has been taken, a start that the margin
+still lets in finds no held entry and is written into a busy one, and with
+assertions on the writer's ``entry_for_start`` fails. A fill of an empty log
+never reaches that state, because the search takes the lowest free entry and
+so takes 36 and 37 while 38 and 39 are still free. It needs a full log whose
+entries free in a mixed order, which the returning credits give.
 
 An earlier draw left the spine's drop bit of port 7 alive, held between
 verdicts. The gated spine loads that bit only on its port's verdicts, and
@@ -331,12 +351,15 @@ log_full      Credits withheld for 400 cycles while single-page packets are     
               forwarded on every port until each log fills. Then a 1,518-byte   round case 3,
               packet on port 0 is kept open among short packets on the other    Test mode
               channels while the log fills. Every start gets its verdict and
-              everything drains when credits return. On every port in turn,
-              the log fills with one-segment packets under withheld credits
-              and credits then return one at a time while starts are offered
-              every cycle. Two ports at a time, a drop verdict waits behind
-              the drop walk of a 9,216-byte packet while packets with late
-              verdicts fill the log, and every channel holds an open
+              everything drains when credits return. On every port at once,
+              the log fills with one-segment packets under withheld credits,
+              and credits then return one a cycle, with starts offered every
+              cycle, until every entry has been freed and refilled twice. The
+              merge serves the ports in turn, so each credit frees one entry
+              of one port, and verdicts 4 to 40 cycles after each end mix the
+              order in which entries free. Two ports at a time, a drop verdict
+              waits behind the drop walk of a 9,216-byte packet while packets
+              with late verdicts fill the log, and every channel holds an open
               forwarded 1,518-byte packet while the log is full of ended
               packets awaiting verdicts. Each of these cases fails the run if
               the port never waited for an entry.

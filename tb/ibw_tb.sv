@@ -333,6 +333,7 @@ module ibw_tb;
   int latency_max = -1;
   int latency_count = 0;
   int desc_total = 0;
+  int port_descriptors [PORTS];
   int beat_total = 0;
   int abort_total = 0;
   int ready_low_cycles [PORTS];
@@ -651,6 +652,7 @@ module ibw_tb;
     length = desc_data[52:39];
     channel = desc_data[38:32];
     desc_total++;
+    port_descriptors[port]++;
     found = -1;
     for (int position = 0; position < describing[port].size(); position++) begin
       id = describing[port][position];
@@ -1967,8 +1969,11 @@ module ibw_tb;
     int release_edge;
     int start;
     int starts;
-    int low_run;
+    int sent;
+    int low_run [PORTS];
     int low_before [PORTS];
+    int starts_before [PORTS];
+    int sent_before [PORTS];
     int long_id [2 * CONTEXTS];
     bit filled;
     watchdog_cycles = 40000;
@@ -2024,34 +2029,58 @@ module ibw_tb;
     end
 
     // starts in consecutive cycles while the last entries free, on every port
-    // in turn. Credits are withheld until the log is full with one-segment
-    // packets offered, then return one at a time, so that each frees one
-    // entry. Verdicts come 4 to 40 cycles after each end.
+    // at once. Credits are withheld until every log is full of one-segment
+    // packets whose verdicts have landed, and then return one a cycle until
+    // every entry has been freed and refilled twice. The merge serves the
+    // ports in turn, so each credit frees one entry of one port while that
+    // port is offered a start in every cycle. Verdicts come 4 to 40 cycles
+    // after each end, which mixes the order in which entries free.
+    qm_hold = 1'b1;
     for (int port = 0; port < PORTS; port++) begin
-      qm_hold = 1'b1;
-      for (int count = 0; count < 110; count++) begin
+      for (int count = 0; count < 3 * LOG_ENTRIES + 32; count++) begin
         id = add_packet(port, count % CONTEXTS, store.random_range(1, 32), 1'b0);
         store.delay[id] = store.random_range(4, 40);
+
+        // ports start 64 cycles apart to spread their verdicts
+        store.release_edge[id] = cycle + LOG_ENTRIES * port;
       end
-      low_run = 0;
-      start = cycle;
-      while ((low_run < 60 || slots_pending > 0) && cycle - start < 2000) begin
-        @(negedge clk);
-        if (offer_pending[port] && seg_ready[port] !== 1'b1) low_run++;
-        else low_run = 0;
-      end
-      if (low_run < 60) fail($sformatf("the log of port %0d never filled while credits were withheld", port));
-      starts = start_count[port];
-      for (int credit = 0; credit < 6; credit++) begin
-        qm_release = 1;
-        wait_cycles(25);
-      end
-      $display("port %0d took %0d starts as six credits returned to a full log", port, start_count[port] - starts);
-      if (start_count[port] == starts) fail($sformatf("port %0d took no start after six credits", port));
-      qm_hold = 1'b0;
-      qm_release = 0;
-      wait_idle(4000, "credits returned one at a time");
+      low_run[port] = 0;
     end
+    start = cycle;
+    do begin
+      @(negedge clk);
+      filled = 1'b1;
+      for (int port = 0; port < PORTS; port++) begin
+        if (offer_pending[port] && seg_ready[port] !== 1'b1) low_run[port]++;
+        else low_run[port] = 0;
+        if (low_run[port] < 60) filled = 1'b0;
+      end
+    end while ((!filled || slots_pending > 0) && cycle - start < 3000);
+    for (int port = 0; port < PORTS; port++) begin
+      if (low_run[port] < 60) fail($sformatf("the log of port %0d never filled while credits were withheld", port));
+      starts_before[port] = start_count[port];
+      sent_before[port] = port_descriptors[port];
+    end
+
+    // the spine's queues are full before and after, so the descriptors of a
+    // port count the entries that it freed. The margin of three can leave up
+    // to two entries free at either end.
+    qm_release = 2 * LOG_ENTRIES * PORTS;
+    while (qm_release > 0 && cycle - start < 6000) @(negedge clk);
+    if (qm_release > 0) fail($sformatf("%0d credits found no descriptor of the full logs", qm_release));
+    wait_cycles(40);
+    for (int port = 0; port < PORTS; port++) begin
+      starts = start_count[port] - starts_before[port];
+      sent = port_descriptors[port] - sent_before[port];
+      $display("port %0d took %0d starts as %0d entries of its full log were freed", port, starts, sent);
+      if (starts < sent - 2 || starts > sent + 2) begin
+        fail($sformatf("port %0d took %0d starts while %0d entries of its full log were freed", port, starts,
+                       sent));
+      end
+    end
+    qm_hold = 1'b0;
+    qm_release = 0;
+    wait_idle(4000, "credits returned one a cycle");
 
     // a drop verdict waits behind the drop walk of a 9,216-byte packet while
     // one-segment packets whose verdicts come late fill the log, so that a
