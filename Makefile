@@ -46,7 +46,10 @@ ci-checks: model-test model-bench checks checks-bad bench-checks-bad
 # every level from a clean checkout to GDS, then sign-off and the project's
 # own checks on the signed-off layouts; run with -k to see every miss
 SIGNOFF_THREADS ?= 4
+# a release compares the main figures with runs/signoff.csv and may not
+# write it: renew the record with SIGNOFF_BARS= SIGNOFF_RECORD=--record
 SIGNOFF_BARS ?= --release
+SIGNOFF_RECORD ?=
 PORT_SIGNOFF_OUT = $(SIGNOFF_OUT)/ibw_port
 TOP_SIGNOFF_OUT = $(SIGNOFF_OUT)/ibw_top
 
@@ -55,10 +58,10 @@ TOP_SIGNOFF_OUT = $(SIGNOFF_OUT)/ibw_top
 signoff: signoff-ibw_port signoff-ibw_top signoff-checks
 
 signoff-ibw_port: gds-ibw_port views-ibw_port
-	$(SIGNOFF) run signoff/ibw_port.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS) --record --out $(PORT_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/ibw_port.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS) $(SIGNOFF_RECORD) --out $(PORT_SIGNOFF_OUT)
 
 signoff-ibw_top: signoff-ibw_port gds-ibw_top
-	$(SIGNOFF) run signoff/ibw_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS) --record --out $(TOP_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/ibw_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS) $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF_OUT)
 
 signoff-checks: signoff-ibw_top
 	$(MAKE) checks checks-bad check-cell-mix-ibw_top CHECK_PORT_NETLIST=$(PORT_SIGNOFF_OUT)/layout/final.v \
