@@ -88,7 +88,7 @@ The worst pin of each group decides. Its budget adds the full 15 ps of the
 tap spread, because a rebuilt top may move any tap within that bound, and a
 margin of 5 ps, and is rounded away from zero to 5 ps. The budgets were
 derived this way on the routed top of commit 0fb95ca and are kept. The
-signed-off layout of commit db8d336, whose taps spread by 7.0 ps at SS and
+signed-off layout of commit daeedca, whose taps spread by 7.0 ps at SS and
 4.9 ps at FF, measures as follows, and the last column is what each budget
 leaves for the spread and the margin:
 
@@ -172,7 +172,7 @@ keeps 314 ps from its pin to its first register.
 
 The spine edge was measured on the routed top of commit 0fb95ca in the same
 way as at the port edge, and the outputs' budgets of 570 and -50 ps were set
-from it. On the signed-off layout of commit db8d336 the inputs see at most
+from it. On the signed-off layout of commit daeedca the inputs see at most
 507.9 ps at SS (``quota[5]`` of ``u_port7``) and at least 32.9 ps at FF
 (``verdict_payload[3]`` of ``u_port2``), which the budgets of 550 and 0 ps
 cover with the spread and the margin. The sign-off runs keep only the worst
@@ -234,7 +234,7 @@ cycle and is allowed by the Interface specification, Resets.
 The present layout against these budgets
 ----------------------------------------
 
-The partition's sign-off run of commit db8d336 meets every budget, with
+The partition's sign-off run of commit daeedca meets every budget, with
 setup +40.5 ps at SS and hold +6.1 ps at FF. Its worst setup end is a scan
 input in functional mode (``scan_in[0]`` into
 ``u_writer.write_data[185]$_DFF_P_/SI``), and its worst hold end a segment

@@ -7,7 +7,7 @@ the spine's logic and the cells that the layout adds around the partitions.
 The synthesized netlists of the nine parts hold 210,405 standard cells. Tap,
 fill and decap cells, the memories and the partitions themselves are not
 logic cells and are counted apart. The figures in this chapter are from the
-layout built at commit db8d336.
+layout built at commit daeedca.
 
 Counting
 --------

@@ -67,7 +67,7 @@ Chains   Signed-off netlist        Flops            Inverted
 ======== ========================= ================ ========================
 
 Every chain shifted its pattern out at the traced length and polarity in
-the sign-off run of commit db8d336 (Sign-off record).
+the release run of commit daeedca (Release 1.0).
 
 ``make check-scan-ibw_port-bad`` ties ``SE`` of the 2,500th flop in a copy
 of the partition netlist low. The trace still passes, since it does not read

@@ -70,7 +70,7 @@ buffer input against two partition clock pins and 36 um of stub).
 
 The figures below are the latest rising arrivals with the 5% late derate at
 the output of each buffer on the way to the west spine tap, the earliest of
-the ten, on the routed top of commit db8d336 with the flow's extracted
+the ten, on the routed top of commit daeedca with the flow's extracted
 parasitics. The latest tap, the clock pin of ``u_port2``, comes 7.0 ps later
 at SS and 4.9 ps later at FF (see Tap matching).
 
@@ -109,7 +109,7 @@ at SS and FF on the routed top with its extracted parasitics, and
 estimated wires. ``make htree-taps-ibw_top-bad`` shrinks ``htree_column_3``
 to a ``BUFx2_ASAP7_75t_R`` in a copy and passes only if the report refuses it
 (it read a spread of 56.1 ps at SS on the layout before clock gating). The
-routed top of commit db8d336 gives:
+routed top of commit daeedca gives:
 
 ============== ============== ============== ============
 Corner         Earliest (ps)  Latest (ps)    Spread (ps)
@@ -175,7 +175,7 @@ under each copy. It takes the clock arrival at every flop, midway between
 the early and late derates, and fails when the latest passes 595 ps or the
 spread passes 100 ps at either corner. Memories are not flops and are left
 out. It reads the flows' final netlists and parasitics unless it is pointed
-at a sign-off run. On the sign-off run of commit db8d336 it gives:
+at a sign-off run. On the sign-off run of commit daeedca it gives:
 
 ============== ============== ============== ============== ============
 Corner         Flops          Earliest (ps)  Latest (ps)    Skew (ps)

@@ -55,8 +55,8 @@ R14   The locked cell counts are twice the     medium   No change: the locked co
       estimates                                         ``CONTEXTS`` was set from the count        at 16 contexts, 23,153 at 8)
 ===== ======================================== ======== ========================================== ==============================
 
-The tap spread of R13 is that of the sign-off run of commit db8d336
-(Sign-off record), and R14's recount with clock gates is in the synthesis
+The tap spread of R13 is that of the release run of commit daeedca
+(Release 1.0), and R14's recount with clock gates is in the synthesis
 record.
 
 Second review

@@ -84,8 +84,8 @@ Hand-off views
 
 ``make handoff`` collects the views below into ``build/handoff`` from the
 build that sign-off passed, and runs no layout step. The figures of this
-section come from ``make handoff`` on the build of the clean sign-off run of
-commit db8d336. The folder's
+section come from ``make handoff`` in the build of the release run of
+commit daeedca (Release 1.0). The folder's
 ``manifest.tsv`` lists each file with its kind, level, mode, corner and
 SHA-256, and its header names the commit and both sign-off verdicts. The
 GDS, the partition's LEF and the partition's Liberty are checked against the
@@ -154,7 +154,7 @@ uncertainty line (25 ps of setup slack) and without the ``-max`` output
 delay of the spine edge (73 setup endpoints lost, which the timer does not
 report as unconstrained).
 
-Read back from the hand-off folder of commit db8d336, in ps:
+Read back from the hand-off folder of commit daeedca, in ps:
 
 ======== ===== ====== ============== ============== ============== ============== =========
 Level    Mode  Corner Setup sign-off Setup read     Hold sign-off  Hold read      Apart
@@ -191,7 +191,7 @@ FF       307.3     320.6     356.1     380.3
 ======== ========= ========= ========= ===============
 
 The figures cover all 43,817 flops of the tile (``make clock-latency`` in
-the clean sign-off run of commit db8d336). ``reports/clock_latency_C.txt`` in
+the release run of commit daeedca). ``reports/clock_latency_C.txt`` in
 the hand-off folder holds them by partition and spine.
 
 The timing models start their clock at the ``clk`` pin with no source

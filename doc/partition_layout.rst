@@ -47,7 +47,7 @@ register clock arrival               185.8 to 233.6 ps  116.0 to 159.2 ps
 mean register clock arrival          199.1 ps           126.7 ps
 ==================================== ================== ==================
 
-Arrivals are from the partition's sign-off run of commit db8d336, the
+Arrivals are from the partition's sign-off run of commit daeedca, the
 mean of early and late arrival with the 5% derates, as the port budgets
 count them. Timed flat under the top's H-tree, the latest register of any
 copy comes at 523.1 ps at SS, 71.9 ps inside the specification's insertion
@@ -110,7 +110,7 @@ With the gap the detailed route closes with no violation.
 Results
 -------
 
-The figures are from the whole sign-off run of commit db8d336 on the
+The figures are from the whole sign-off run of commit daeedca on the
 routed layout, in both modes, with extracted parasitics, except the route
 figures and the hold cells, which are from the flow. Paths through the
 memories rest on their typical-only views, and the memories' power on the

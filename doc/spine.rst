@@ -266,6 +266,6 @@ registered on entry, and the queue entries' enables do not use
 Size
 ----
 
-Synthesis for the sign-off run of commit db8d336 maps the spine to 18,560
+Synthesis for the sign-off run of commit daeedca maps the spine to 18,560
 cells, buffers and ties aside, with 4,263 flip-flops and 101 clock gates.
 The descriptor queues hold 1,952 of the flip-flops and the counters 1,536.

@@ -263,7 +263,10 @@ and 37 stuck at 0 in the commit unit's spare-entry search). Built as above,
 with the change made in ``u_commit.u_spare_entry`` alone, it passed
 ``log_full`` of the earlier bench. With the present bench it fails
 ``log_full``, first with a second descriptor for a packet of port 2 while
-credits return to the full logs, and passes the other eleven runs.
+credits return to the full logs, and passes the other eleven runs. In the
+release run at commit daeedca (Release 1.0), the same draws caught 29 of 30
+and 20 of 20 at the top, with mutant 7 alive, and 29 of 30 and 19 of 20 in
+the partition, with mutants 12 and 97 alive and mutant 94 caught.
 
 Mutant 94 does not make the log smaller. The free entries are counted apart
 from the search, so ``segN_ready`` still lets 64 starts into an empty log.
