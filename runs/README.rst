@@ -43,6 +43,8 @@ ibw_top, timing trial         sign-off, timing +34.6      0        +9.2       --
 ibw_port, clean sign-off      sign-off, PASS   +40.5      0        +6.1       0          0     4,123.4     ``signoff_clean.rst``
 ibw_top, clean sign-off       sign-off, PASS   +34.6      0        +9.2       0          0     3,794.6     ``signoff_clean.rst``
 both, power before gating     sign-off, power  --         --       --         --         --    --          ``power.rst``
+ibw_port, release 1.0         release, PASS    +40.5      0        +6.1       0          0     4,123.4     ``release.rst``
+ibw_top, release 1.0          release, PASS    +34.6      0        +9.2       0          0     3,794.6     ``release.rst``
 ============================= ================ ========== ======== ========== ========== ===== =========== =========================
 
 The row of the macro rows apart is a trial of a floorplan change on the
@@ -51,4 +53,6 @@ The fourth sign-off failed only on a test that failed on the RTL as well,
 and the fifth, on the same layout, passed. The first timing run of the top
 timed the last scan chain against the wrong clock in shift mode, which the
 constraints now correct. Top slacks are at SS for setup and FF for hold,
-from the flow's extraction unless the stage is a sign-off run.
+from the flow's extraction unless the stage is a sign-off run. The release
+rows are the sign-off runs of ``make signoff`` at commit daeedca with the
+release bars.
