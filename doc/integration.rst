@@ -145,8 +145,9 @@ sign-off timer for each level, mode and corner: the kit's Liberty named in
 the manifest, the partition's model at the top, the netlist, SPEF and SDC.
 It fails on a file that is missing, a cell that does not link, a loaded net
 without parasitics, a warning while the SDC is read, a register without a
-clock, a combinational loop and an unconstrained endpoint that neither holds
-a constant nor is bounded by a max delay alone. It then compares the slack
+clock, a combinational loop and an unconstrained endpoint other than one that
+holds a constant, an input that drives nothing or one bounded by a max delay
+alone. It then compares the slack
 of every endpoint with sign-off's and fails where the sets of endpoints
 differ or a slack is more than 2 ps apart. ``make handoff-readback-bad``
 shows that it fails on the partition's functional SDC at SS without the setup
@@ -154,27 +155,28 @@ uncertainty line (25 ps of setup slack) and without the ``-max`` output
 delay of the spine edge (73 setup endpoints lost, which the timer does not
 report as unconstrained).
 
-Read back from the hand-off folder of commit daeedca, in ps:
+Read back from the hand-off folder of commit daeedca, slacks in ps:
 
-======== ===== ====== ============== ============== ============== ============== =========
-Level    Mode  Corner Setup sign-off Setup read     Hold sign-off  Hold read      Apart
-======== ===== ====== ============== ============== ============== ============== =========
-ibw_port func  SS     11205.00       0.02           11203.00       0.02           0.02
-ibw_port func  TT     11205.00       0.02           11203.00       0.03           0.03
-ibw_port func  FF     11205.00       0.05           11203.00       0.07           0.07
-ibw_port shift SS     11204.00       0.02           11204.00       0.02           0.02
-ibw_port shift TT     11204.00       0.02           11204.00       0.03           0.03
-ibw_port shift FF     11204.00       0.05           11204.00       0.07           0.07
-ibw_top  func  SS     13644.00       0.15           13629.00       0.10           0.15
-ibw_top  func  TT     13644.00       0.05           13629.00       0.06           0.06
-ibw_top  func  FF     13644.00       0.05           13629.00       0.05           0.05
-ibw_top  shift SS     13642.00       0.15           13631.00       0.10           0.15
-ibw_top  shift TT     13642.00       0.05           13631.00       0.06           0.06
-ibw_top  shift FF     13642.00       0.05           13631.00       0.05           0.05
-======== ===== ====== ============== ============== ============== ============== =========
+======== ===== ====== =============== =========== ============== ========== ============ =====
+Level    Mode  Corner Setup, sign-off Setup, read Hold, sign-off Hold, read Endpoints    Apart
+======== ===== ====== =============== =========== ============== ========== ============ =====
+ibw_port func  SS     40.49           40.51       41.70          41.68      11205, 11203 0.02
+ibw_port func  TT     123.04          123.02      24.71          24.68      11205, 11203 0.03
+ibw_port func  FF     167.54          167.49      6.07           6.00       11205, 11203 0.07
+ibw_port shift SS     4782.70         4782.72     41.70          41.68      11204, 11204 0.02
+ibw_port shift TT     4981.24         4981.25     24.71          24.68      11204, 11204 0.03
+ibw_port shift FF     5093.35         5093.41     6.07           6.00       11204, 11204 0.07
+ibw_top  func  SS     34.60           34.60       36.01          36.01      13644, 13629 0.15
+ibw_top  func  TT     150.67          150.62      19.69          19.69      13644, 13629 0.06
+ibw_top  func  FF     198.92          198.87      9.24           9.24       13644, 13629 0.05
+ibw_top  shift SS     114.67          114.67      36.01          36.01      13642, 13631 0.15
+ibw_top  shift TT     353.40          353.40      19.69          19.69      13642, 13631 0.06
+ibw_top  shift FF     481.08          481.08      9.24           9.24       13642, 13631 0.05
+======== ===== ====== =============== =========== ============== ========== ============ =====
 
-Apart is the largest difference at any one endpoint of the mode and
-corner, for setup and hold.
+Endpoints counts the setup and the hold endpoints, the same as sign-off's.
+Apart is the largest difference in ps at any one endpoint of the mode and
+corner, setup or hold.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
