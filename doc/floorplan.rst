@@ -57,12 +57,17 @@ core (um)          149.040 x 120.960        644.976 x 292.140
 utilization        54.0% at the netlist     ratio 2.199
 ================== ======================== =====================
 
-``make settings-ibw_port`` rewrites both settings files from the current
-netlist. The outline is fixed by committing them, so a later netlist does
-not move the layout unless the settings are regenerated. The committed
-settings come from the gated netlist of commit 810fb6d. The netlist that
-was signed off, in the table above, needs 2 um2 more core than the die
-gives at 54%, so it fills the core to 54.0%.
+The outline was sized at commit 810fb6d from the gated netlist of that
+time, whose cells took 3,231.0 um2, and was locked with the RTL. The RTL
+changed once more after that (the reset bypass of commit dd150a1), and the
+frozen netlist has 3,242.3 um2 of cells. At 54% that asks for a die 0.08 um
+wider than 151.200 um, so sizing it afresh would round the width up by one
+step to 151.632 um. ``make settings-ibw_port`` therefore passes the locked
+outline to the generator (``PORT_OUTLINE`` in the make include), and the
+netlist gives only the area and utilization comments of the settings. The
+frozen netlist, in the table above, needs 2 um2 more core than the die
+gives at 54%, so it fills the core to 54.0%. An empty ``PORT_OUTLINE``
+sizes the die from the netlist again.
 
 Macro placement
 ---------------
@@ -267,7 +272,8 @@ Make targets
 =============================== =============================================
 Target                          Does
 =============================== =============================================
-``settings-ibw_port``           writes both floorplan settings from the netlist
+``settings-ibw_port``           writes both floorplan settings from the locked
+                                outline and the netlist
 ``import-ibw_port``             reads the netlist and SDC into the flow
 ``floorplan-ibw_port``          floorplan, scan swap, macros, pins, taps, grid
 ``place-ibw_port``              global placement, stitching, repair,

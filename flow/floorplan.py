@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sizes the ibw_port die from its netlist, and the ibw_top outline and partition grid from that die."""
+"""Sizes the ibw_port die from its netlist or takes its locked outline, and derives the ibw_top outline and partition grid from that die."""
 
 import argparse
 import gzip
@@ -179,6 +179,8 @@ def main():
     parser.add_argument("--port-out", help="partition settings to write")
     parser.add_argument("--top-out", help="top outline settings to write")
     parser.add_argument("--partition", help="partition settings to take the die from, in place of a netlist")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="locked partition die in um, in place of the size from the netlist")
     args = parser.parse_args()
 
     if args.partition:
@@ -225,9 +227,18 @@ def main():
             sys.exit(f"floorplan: {macros.get(master, 0)} instances of {master}, expected {expected}")
 
     needed = (cell_area + scan_area + macro_area) / UTILIZATION
-    die_width, die_height = partition_size(needed)
-    die_width = snap(die_width, GRID_X)
-    die_height = snap(die_height, GRID_Y)
+    width, height = partition_size(needed)
+    sized = (snap(width, GRID_X), snap(height, GRID_Y))
+    die_width, die_height = sized
+
+    # a locked outline keeps the die when the netlist moves, and the netlist
+    # still gives the areas and the utilization
+    if args.outline:
+        die_width, die_height = args.outline
+        if (snap(die_width, GRID_X), snap(die_height, GRID_Y)) != (round(die_width, 4), round(die_height, 4)):
+            sys.exit(f"floorplan: outline {die_width:.3f} x {die_height:.3f} um is off the {GRID_X} x {GRID_Y} um grid")
+        if (die_width, die_height) != sized:
+            print(f"floorplan: the netlist alone gives {sized[0]:.3f} x {sized[1]:.3f} um")
     core = (CORE_MARGIN_X, CORE_MARGIN_Y, round(die_width - CORE_MARGIN_X, 4), round(die_height - CORE_MARGIN_Y, 4))
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]

@@ -43,13 +43,18 @@ PORT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow-router:
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set"; exit 1; }
 
-# die size from the netlist; the settings are committed
+# both settings files are committed. the outline is locked with the RTL, so
+# the netlist gives only the area and utilization comments, and an empty
+# PORT_OUTLINE sizes the die from the netlist again
+PORT_OUTLINE ?= 151.200 123.120
+
 settings-ibw_port: $(PORT_NETLIST)
 	python3 flow/floorplan.py --netlist $(PORT_NETLIST) \
 	  --liberty $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*) \
 	    $(foreach macro,$(MACRO_VIEWS),$(ASAP7)/lib/NLDM/$(macro).lib) \
 	  --lef $(foreach macro,$(MACRO_VIEWS),$(ASAP7)/lef/$(macro).lef) \
-	  --port-out $(PORT_FLOORPLAN) --top-out flow/ibw_top/floorplan.mk
+	  $(if $(strip $(PORT_OUTLINE)),--outline $(PORT_OUTLINE)) \
+	  --port-out $(PORT_FLOORPLAN) --top-out $(TOP_FLOORPLAN)
 
 # each stage starts again when its inputs, scripts or settings change
 $(PORT_RESULTS)/1_synth.odb: $(PORT_NETLIST) $(PORT_SDC) $(PORT_SETTINGS) | flow-router
@@ -114,8 +119,8 @@ check-floorplan-ibw_port-bad: $(PORT_RESULTS)/3_place.def
 BACKEND_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* \
   O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* $(SLVT_BARRED)
 
-# of the SLVT cells only the clock tree's buffers stay free, so that repairs
-# never spend the SLVT share
+# of the SLVT cells only the clock tree's buffers stay free. the list cannot
+# hold them to the clock nets, so the repairs from the tree on insert them too
 CLOCK_TREE_CELLS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 SLVT_BARRED = $(filter-out $(CLOCK_TREE_CELLS),$(shell awk '$$1 == "MACRO" {print $$2}' $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef))
 
