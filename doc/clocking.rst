@@ -48,10 +48,36 @@ The trunk is cut into equal segments of at most 160 um
 three trunk buffers. Every buffer of the tree is a
 ``BUFx12f_ASAP7_75t_SL``, placed on a free site at its computed place and
 fixed. Buffers and nets are held against later steps, and the nets are
-routed on M6 and M7. The flow's repairs may use no SLVT cell, but the tree
-builder took SLVT buffers for the trees behind the spine's clock gates,
-most of them at the leaves. The top holds 174 SLVT cells, these twelve and
-162 in the gated trees.
+routed on M6 and M7.
+
+The top's repairs may use no SLVT cell, but the H-tree's buffers are not
+the only SLVT buffers of the top. ``flow/scripts/top_cts_pre.tcl`` builds
+the trees behind the spine's clock gates at the start of the clock tree
+stage, before the stage bars SLVT, and gives the tree builder no buffer
+list. The builder then chooses among all loaded buffers, and it took SLVT
+for 162 of the 269 buffers of the gated trees, most of them at the leaves,
+and LVT for the others. The trees under the spine taps and the ``pclk`` tree
+are built later in the stage and hold no SLVT. In the partition the tree's
+two SLVT buffers stay free from the tree on, and a list of barred cells
+cannot hold them to the clock nets, so the timing repair inserted them on
+data nets as well (74 after the clock tree stage, 77 after global routing).
+The SLVT buffers of the release 1.0 run are:
+
+============ ========================================= ======= ======= ======= =====
+Level        Origin                                    BUFx6f  BUFx12f BUFx16f Total
+============ ========================================= ======= ======= ======= =====
+``ibw_top``  H-tree                                    0       12      0       12
+``ibw_top``  gated trees, built before SLVT is barred  38      115     9       162
+``ibw_port`` clock tree behind the gates               0       422     8       430
+``ibw_port`` clock tree on ``clk``                     0       53      19      72
+``ibw_port`` memory clock buffers                      0       0       10      10
+``ibw_port`` timing repair                             0       71      6       77
+============ ========================================= ======= ======= ======= =====
+
+The top thus holds 174 SLVT buffers and each partition 589. The filler
+step adds SLVT fillers and decaps too (412 in the top and 544 in a
+partition), because the platform's fill list holds every loaded flavour.
+The cell mix check leaves them out.
 
 Wire and stages
 ---------------

@@ -37,7 +37,8 @@ TOP_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(wildcard $(ASAP7)/lef/asap7sc
   $(IBW_PORT_VIEWS)/ibw_port.lef
 
 # the platform's list is replaced on the command line, so DFFHQx4 is barred
-# too; SLVT is loaded for the H-tree's buffers alone
+# too. SLVT is loaded for the clock trees, the H-tree's buffers and those of
+# the gated trees, which are built before the clock tree stage bars it
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
 # threshold flavours that the netlist uses, RVT first

@@ -43,8 +43,9 @@ export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 32
 
 # clock tree, an H-tree on M6 and M7 with the tool's trees under the spine
-# taps; the tree's own buffers are the only SLVT cells, which the flow's
-# repairs may not use
+# taps. the repairs may not use SLVT, but the H-tree's buffers are SLVT, and
+# so are most buffers of the gated trees, which top_cts_pre.tcl builds with
+# no buffer list before the stage bars SLVT
 export HTREE_BUFFER = BUFx12f_ASAP7_75t_SL
 export HTREE_TRUNK_SEGMENT = 160
 export HTREE_LINE_OFFSET = 2.16
