@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Commit daeedca was cloned into ``/work/release``, beside the working
-checkout, so that the folder of locked limits lay beside the clone, and
+Commit daeedca was cloned into a folder beside the working checkout, so
+that the folder of locked limits lay beside the clone, and
 ``make -k signoff SIGNOFF_THREADS=8 FLOW_THREADS=8`` was run there once with
 no ``build/`` folder. It synthesized both levels, built the partition to GDS,
 LEF and Liberty (each view in a session of its own), built the top with its
