@@ -7,8 +7,14 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_LEVELS = ibw_port ibw_top
 HANDOFF_JOBS ?= 4
+# release 1.1: the ECO'd layouts and their sign-off
+HANDOFF_SIGNOFF ?= $(ECO_SIGNOFF_OUT)
+HANDOFF_VARIANT ?= $(ECO_VARIANT)
+HANDOFF_PORT_VIEWS ?= $(ECO_PORT_VIEWS)
+HANDOFF_TOP_VIEWS ?= $(ECO_TOP_VIEWS)
+HANDOFF_VIEW_TARGETS ?= views-eco-ibw_port views-eco-ibw_top htree-taps-routed-eco-ibw_top
 HANDOFF_KEEP_LAYOUT = $(foreach file,6_final.def 6_final.odb 6_final.gds 6_final.spef,\
-  -o $(PORT_RESULTS)/$(file) -o $(TOP_RESULTS)/$(file))
+  -o $(PORT_RESULTS)/$(file) -o $(TOP_RESULTS)/$(file) -o $(ECO_PORT_RESULTS)/$(file) -o $(ECO_TOP_RESULTS)/$(file))
 
 handoff_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(firstword $(sort $(wildcard $(FLAT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))))
@@ -16,10 +22,11 @@ handoff_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE
 .PHONY: handoff handoff-views handoff-readback handoff-readback-bad
 
 handoff-views: | flow-router
-	$(MAKE) $(HANDOFF_KEEP_LAYOUT) views-ibw_port views-ibw_top htree-taps-routed-ibw_top
+	$(MAKE) $(HANDOFF_KEEP_LAYOUT) $(HANDOFF_VIEW_TARGETS)
 
 handoff: handoff-views | flow-router
-	python3 scripts/handoff.py --build build --signoff $(SIGNOFF_OUT) --flat $(FLAT_WORK) --out $(HANDOFF) \
+	python3 scripts/handoff.py --build build --signoff $(HANDOFF_SIGNOFF) --variant $(HANDOFF_VARIANT) \
+	  --port-views $(HANDOFF_PORT_VIEWS) --top-views $(HANDOFF_TOP_VIEWS) --flat $(FLAT_WORK) --out $(HANDOFF) \
 	  --commit $(HANDOFF_COMMIT) \
 	  --timer $(PNR_EXE) --jobs $(HANDOFF_JOBS) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--kit-libs $(corner) "$(strip $(call handoff_libs,$(corner)))") \
@@ -54,7 +61,7 @@ $(READBACK)/%.tsv:
 handoff-readback: scripts/handoff_readback.tcl scripts/handoff_compare.py
 	rm -rf $(READBACK) && mkdir -p $(READBACK)
 	$(MAKE) -j $(HANDOFF_JOBS) -k $(addprefix $(READBACK)/,$(addsuffix .tsv,$(READBACK_STEMS)))
-	set -o pipefail; python3 scripts/handoff_compare.py --signoff $(SIGNOFF_OUT) --readback $(READBACK) \
+	set -o pipefail; python3 scripts/handoff_compare.py --signoff $(HANDOFF_SIGNOFF) --readback $(READBACK) \
 	  --tolerance $(READBACK_TOLERANCE_PS) | tee $(HANDOFF)/readback.txt
 
 # copies of the folder with one line taken out of an SDC must fail: the
@@ -78,7 +85,7 @@ endef
 define readback_bad
 	$(call readback_bad_copy,$(1),$(2))
 	$(call readback_run,$(READBACK_BAD)/$(1)_handoff,ibw_port,func,SS,bad/$(1)/ibw_port_func_SS)
-	! python3 scripts/handoff_compare.py --signoff $(SIGNOFF_OUT) --readback $(READBACK_BAD)/$(1) \
+	! python3 scripts/handoff_compare.py --signoff $(HANDOFF_SIGNOFF) --readback $(READBACK_BAD)/$(1) \
 	  --tolerance $(READBACK_TOLERANCE_PS) --only ibw_port_func_SS > $(READBACK_BAD)/$(1)/compare.txt
 	grep "$(3)" $(READBACK_BAD)/$(1)/compare.txt
 endef

@@ -113,6 +113,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--variant", default="base", help="the flow variant whose layouts were signed off")
+    parser.add_argument("--port-views", default="build/ibw_port/views")
+    parser.add_argument("--top-views", default="build/ibw_top/views")
     parser.add_argument("--flat", default="build/flat", help="the flat timing check's reports")
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--commit", required=True)
@@ -141,11 +144,11 @@ def main():
     os.makedirs(args.out)
     handoff = Handoff(args.out, args.commit, run)
 
-    port_results = os.path.join(args.build, "ibw_port/flow/results/asap7/ibw_port/base")
-    top_results = os.path.join(args.build, "ibw_top/flow/results/asap7/ibw_top/base")
-    top_reports = os.path.join(args.build, "ibw_top/flow/reports/asap7/ibw_top/base")
-    port_views = os.path.join(args.build, "ibw_port/views")
-    top_views = os.path.join(args.build, "ibw_top/views")
+    port_results = os.path.join(args.build, "ibw_port/flow/results/asap7/ibw_port", args.variant)
+    top_results = os.path.join(args.build, "ibw_top/flow/results/asap7/ibw_top", args.variant)
+    top_reports = os.path.join(args.build, "ibw_top/flow/reports/asap7/ibw_top", args.variant)
+    port_views = args.port_views
+    top_views = args.top_views
 
     def signed(level, path):
         inputs = reports[level].get("inputs", {})
