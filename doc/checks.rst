@@ -46,7 +46,11 @@ start from random values and every chain gets its own random bit stream for
 3,000 cycles. For each chain the script finds the delay and polarity at
 which ``scan_out`` repeats ``scan_in`` over at least the last 64 cycles. The
 check fails when no delay fits, when more than one fits, or when the
-measured delay or polarity differs from the trace.
+measured delay or polarity differs from the trace. With both controls high
+every clock gate is open, through ``scan_en`` in release 1.1 as through
+``scan_mode`` in release 1.0, so this simulation does not tell the two
+connections apart. The scan capture test shows the change (Verification,
+Scan capture).
 
 The cells are simulated from models written by ``scripts/cell_models.py``
 out of the kit's Liberty functions, because the kit's Verilog models hold

@@ -237,6 +237,20 @@ moves every gate to the median place of the flops it clocks, and
 legalization finds the nearest free site, so that each gated tree starts
 among its flops.
 
+Each gate's ``GCLK`` follows ``CLK`` while the latched ``ENA`` or ``SE`` is
+high. ``ENA`` is the bank's load condition or reset, and the test enable
+``SE`` is ``scan_en``. Every gate is therefore open in shift, where each
+chain must shift whatever the functional enables, and follows its enable in
+capture, where a scan pattern can observe that enable. Release 1.0 took
+``SE`` from ``scan_mode``, which also held the gates open in capture
+(Design review, G8). Release 1.1 changed the routed layouts in metal only.
+Each gate's ``SE`` pin was moved from the ``scan_mode`` buffer tree to the
+``scan_en`` leaf net that serves most of the gate's own flops. No cell was
+added, moved or removed, and the ``scan_mode`` buffers left without a load
+stay in place. Both controls are held constant by case analysis in the
+signed-off modes (low in functional mode, high in shift), and the
+constraints changed only in their comments.
+
 In the partition the tree builder takes the whole clock and balances the
 gated branches against the free ones. ``CTS_ARGS`` adds ``-max_skew 0``,
 so that neither the builder nor the timing repair after it delays a branch

@@ -115,9 +115,9 @@ Test:
 ============== ===== ====== ============================================
 Port           Dir   Bits   Meaning
 ============== ===== ====== ============================================
-scan_en        in    1      shift enable
-scan_mode      in    1      test mode: bypasses reset synchronizers and
-                            holds clock gates open
+scan_en        in    1      shift enable: selects the chains at every
+                            flip-flop and holds every clock gate open
+scan_mode      in    1      test mode: bypasses the reset synchronizers
 scan_in        in    36     chain inputs, 4 per partition (chains 4N to
                             4N+3 in ``u_portN``), chains 32 to 35 in the spine
 scan_out       out   36     chain outputs, numbered as ``scan_in``
@@ -221,16 +221,15 @@ Drain
    writer uses the page's bank or a walk holds the chain's read port, so the
    first beat of a page can leave some tens of cycles after the page closed.
 
-   In functional operation (``scan_mode`` low), from the cycle after
-   ``rst_n`` rises until it falls again, ``drainN_data``, ``drainN_tag``,
-   ``drainN_channel``, ``drainN_page``, ``drainN_beat``, ``drainN_last``,
-   ``drainN_bytes`` and ``drainN_abort`` do not change between two
-   consecutive cycles in which ``drainN_valid`` is low. Between beats they
-   therefore keep the values that they show in the first cycle with
-   ``drainN_valid`` low. In test mode every clock gate is open, so with
-   ``scan_en`` low these outputs can change while ``drainN_valid`` is low,
-   and the only rule left is that an offered beat is held until it is
-   taken. In shift they follow the scan chains.
+   With ``scan_en`` low, in functional operation and in test mode alike,
+   from the cycle after ``rst_n`` rises until it falls again,
+   ``drainN_data``, ``drainN_tag``, ``drainN_channel``, ``drainN_page``,
+   ``drainN_beat``, ``drainN_last``, ``drainN_bytes`` and ``drainN_abort``
+   do not change between two consecutive cycles in which ``drainN_valid``
+   is low. Between beats they therefore keep the values that they show in
+   the first cycle with ``drainN_valid`` low. In shift they follow the scan
+   chains. Release 1.0 gave this rule in functional operation only, because
+   its clock gates were open throughout test mode.
 
 Quota drop
    A start segment accepted while the port holds at least its quota of
@@ -369,11 +368,27 @@ Test mode
 ---------
 
 With ``scan_mode`` high the reset synchronizers pass ``rst_n`` and
-``presetn`` straight through and every clock gate is open. With ``scan_en``
-low the design then works as in functional operation, except that the logic
-leaves reset in the cycle after ``rst_n`` rises, so ``segN_ready`` can rise
-one cycle after it, and that the drain outputs need not hold while
-``drainN_valid`` is low (Packet flow, Drain). With ``scan_en``
-also high, each chain shifts one bit per clock from ``scan_in`` to
-``scan_out``. Shift runs at 100 MHz on both clocks. The page store, chain
-and log memories are not on the chains.
+``presetn`` straight through. With ``scan_en`` low the design then works as
+in functional operation, clock gates included, except that the logic leaves
+reset in the cycle after ``rst_n`` rises, so ``segN_ready`` can rise one
+cycle after it. A scan pattern's capture cycle runs in this state. A
+flip-flop behind a clock gate whose enable is low keeps its value, so a
+pattern can observe the gate's enable. With ``scan_en`` also high, every
+scan flip-flop takes its scan input and every clock gate is open, and each
+chain shifts one bit per clock from ``scan_in`` to ``scan_out`` whatever
+the functional enables. Shift runs at 100 MHz on both clocks. The page
+store, chain and log memories are not on the chains.
+
+============ ============= =========== ==================== ==================== ===============
+Mode         ``scan_mode`` ``scan_en`` Reset synchronizers  Clock gates          Flip-flops take
+============ ============= =========== ==================== ==================== ===============
+Functional   0             0           in use               follow their enables functional data
+Capture      1             0           bypassed             follow their enables functional data
+Shift        1             1           bypassed             open                 scan input
+============ ============= =========== ==================== ==================== ===============
+
+``scan_en`` is raised only with ``scan_mode`` high. In release 1.0 the clock
+gates took their test enable from ``scan_mode``, so they were open in
+capture as well and no pattern could observe their enables. The scan
+capture test of both levels' routed netlists is described in Verification,
+Scan capture.

@@ -224,18 +224,21 @@ Clock gating
 Every bank of eight or more flip-flops that loads under one condition is
 clocked through its own ``ibw_clock_gate``. The gate's enable is the bank's
 load condition or the partition's synchronized reset (``reset_n`` low), so
-a synchronous reset reaches flip-flops behind a closed gate. ``scan_mode``
-drives the test enable and holds every gate open in shift and in capture. A
-gate named ``u_gate_X`` drives the clock ``clk_X``.
+a synchronous reset reaches flip-flops behind a closed gate. ``scan_en``
+drives the test enable, so every gate is open in shift and follows its
+enable in capture. A gate named ``u_gate_X`` drives the clock ``clk_X``.
 
-With ``scan_mode`` high and ``scan_en`` low the partition must still work as
-in functional operation, and every bank is then clocked in every cycle. A
-bank that holds its value under a load condition therefore keeps that
-condition in its own logic, and the gate saves clock and register power but
-removes no enable multiplexer. Five banks are read only while a valid flag
-beside them is set (the segment, page write, chain write, verdict and
-matched verdict registers), so their logic loads in every cycle and their
-gates open only when a valid value arrives.
+With ``scan_mode`` high and ``scan_en`` low the partition works as in
+functional operation, and each gate follows its enable. A bank that holds
+its value under a load condition also keeps that condition in its own
+logic. Release 1.0 needed this because its gates took their test enable
+from ``scan_mode`` and clocked every bank in every cycle of test mode.
+Release 1.1 moved the test enable in metal only and kept the logic, so the
+gate saves clock and register power but removes no enable multiplexer.
+Five banks are read only while a valid flag beside them is set (the
+segment, page write, chain write, verdict and matched verdict registers),
+so their logic loads in every cycle and their gates open only when a valid
+value arrives.
 
 Instances are named inside their unit. Counts are for ``CONTEXTS`` of 8. N
 is the index of the generate block, a channel, log entry, queue place or

@@ -117,11 +117,13 @@ Every bank of about eight or more flip-flops that load together under one
 enable is clocked through its own clock gate (``ibw_clock_gate``, an
 ``ICGx1_ASAP7_75t_R``). The gate's enable is the bank's load condition or
 the domain's synchronized reset, so reset reaches flip-flops behind closed
-gates. ``scan_mode`` holds every gate open through its test enable, in
-shift and in capture. A bank therefore keeps its load condition in its own
-logic as well, so that it holds its value in capture cycles as in
-functional operation. Registers that load in every cycle need no gate, and
-smaller banks have only the enable multiplexer. The gates and the banks behind them are listed in the unit
+gates. The gate's test enable is ``scan_en``, so every gate is open in
+shift and follows its enable in capture, where a scan pattern can observe
+the enable through the bank. A bank keeps its load condition in its own
+logic as well. Release 1.0 needed that logic to hold a bank's value in
+capture, where its gates took their test enable from ``scan_mode`` and
+stayed open. Release 1.1 moved the test enable in metal only and keeps the
+logic. Registers that load in every cycle need no gate, and smaller banks have only the enable multiplexer. The gates and the banks behind them are listed in the unit
 chapters (Partition, Clock gating, and Spine, Clock gating), with the
 reason for every larger bank that stays ungated. A gate whose enable follows
 a port input in the same cycle is listed there too, since the gate's setup

@@ -197,15 +197,16 @@ Every bank of eight or more flip-flops that loads under one condition is
 clocked through its own ``ibw_clock_gate``. The gate's enable is the bank's
 load condition or the reset of its domain (``rst_n`` after ``u_core_reset``
 for ``clk``, ``presetn`` after ``u_apb_reset`` for ``pclk``), so a synchronous
-reset reaches flip-flops behind a closed gate. ``scan_mode`` drives the
-gates' test enable and holds every gate open in shift and capture. A gate
-named ``u_gate_X`` drives the clock ``clk_X``.
+reset reaches flip-flops behind a closed gate. ``scan_en`` drives the
+gates' test enable, so every gate is open in shift and follows its enable
+in capture. A gate named ``u_gate_X`` drives the clock ``clk_X``.
 
-The load condition also stays in each register's own logic. With
-``scan_mode`` high and ``scan_en`` low the design must still work as in
-functional operation, and the open gates then clock every bank in every
-cycle. The gates therefore save clock and register power but do not remove
-the enable multiplexers.
+The load condition also stays in each register's own logic. Release 1.0
+needed it because ``scan_mode`` then drove the test enable, and with
+``scan_mode`` high and ``scan_en`` low the open gates clocked every bank in
+every cycle. Release 1.1 moved the test enable to ``scan_en`` in metal only
+and kept the logic, so the gates save clock and register power but do not
+remove the enable multiplexers.
 
 =================================== ========== ================================== ===== ===== =================================
 Instance                            Unit       Bank                               Gates Flops Enable, besides the reset

@@ -10,7 +10,10 @@ engines that take drain beats, and an APB master. A scoreboard built from the
 interface specification predicts every beat, descriptor and register value
 and compares them with what the pins show. Every partition is tested where it
 stands, and the directed cases run on every port, either on all eight at once
-or in turn.
+or in turn. Sign-off of release 1.1 runs the bench on a copy of the sources
+patched by ``eco/gate_test_enable.patch``, which moves the clock gates' test
+enable to ``scan_en`` and applies the drain rule below in test mode too.
+This chapter describes the patched bench.
 
 Each run is chosen by ``+test=NAME`` and seeded by ``+seed=N`` (default 1).
 The clock period is taken from ``+period_ns`` (default 0.889), and ``pclk``
@@ -63,9 +66,10 @@ Drain                   Every forwarded page is sent exactly once. Each beat
                         index, tag and channel, beats of a page leave in
                         order, and the last flag marks the page's last beat.
 Drain                   A beat is held unchanged until it is taken.
-Drain                   In functional mode the other drain outputs keep
-                        their values while ``drainN_valid`` stays low, see
-                        Readings of the specification.
+Drain                   With ``scan_en`` low, in functional and in test
+                        mode, the other drain outputs keep their values
+                        while ``drainN_valid`` stays low, see Readings of
+                        the specification.
 Verdicts                No beat or descriptor of a dropped packet, and no
                         beat before the forward verdict or before its
                         segment was accepted.
@@ -143,8 +147,9 @@ its ``mutants.csv``. Each change was made in a copy of the one RTL file
 outside the repository, and the bench was built against the copy as
 ``bench-checks-bad`` builds it, but without ``tb/ibw_port_checks.sv`` and
 with assertions off, because the sign-off bench has neither. With the
-present bench the runs named fail and the others pass, and the first error
-is given.
+bench of release 1.0 the runs named fail and the others pass, and the first
+error is given. The changes were made in the RTL of release 1.0, and release
+1.1 runs mutation on the patched RTL.
 
 Top-level draw
 ~~~~~~~~~~~~~~
@@ -181,7 +186,7 @@ Mutant 7 holds one page-store macro's write enable high. ``make
 bench-checks-bad`` holds every bank's write enable high instead, and its
 workload run stops with the bound check's message. Built the same way but
 without the bound check, that change still passes all twelve runs of the
-present bench.
+release 1.0 bench.
 
 Partition draw
 ~~~~~~~~~~~~~~
@@ -222,9 +227,10 @@ Mutant 10 keeps the partition out of reset for two more cycles after
 ``rst_n`` falls in test mode, where the synchronizers must pass it straight
 through. Mutant 15 opens the output register's gate whenever the partition
 is out of reset, so the idle drain outputs follow the read pipeline. Mutant
-18 reloads the waiting abort's channel in every cycle while ``scan_mode``
-holds its gate open, so the waiting abort beat takes the channel of the next
-abort that the commit unit requests. Mutant 27 never releases a
+18 reloads the waiting abort's channel in every cycle in which its gate is
+open. In release 1.0 ``scan_mode`` held that gate open throughout test
+mode, so the waiting abort beat took the channel of the next abort that the
+commit unit requested. Mutant 27 never releases a
 quota-dropped entry. Mutant 96 leaves entry 60 awaiting a verdict after its
 verdict, so a repeated verdict for its packet acts on the entry again
 instead of counting as stray.
@@ -261,7 +267,7 @@ by its rule for memory pins and drew another, and that draw brought control
 mutant 94 (``ibw_port_first_set.sv:20``, the tree node of log entries 36
 and 37 stuck at 0 in the commit unit's spare-entry search). Built as above,
 with the change made in ``u_commit.u_spare_entry`` alone, it passed
-``log_full`` of the earlier bench. With the present bench it fails
+``log_full`` of the earlier bench. With the release 1.0 bench it fails
 ``log_full``, first with a second descriptor for a packet of port 2 while
 credits return to the full logs, and passes the other eleven runs. In the
 release run at commit daeedca (Release 1.0), the same draws caught 29 of 30
@@ -442,8 +448,10 @@ queue, the free-page bitmap, the tag counter, a drop counter, the credit
 count or a ``QUOTA`` register. The other gated banks have no reset value, or
 hold fields that are loaded before they are read or read only with a valid
 bit kept on ungated flip-flops, so their reset term changes no pin in two or
-four states. The test-mode reset comes first in the run because
-``scan_mode`` holds every gate open and would hide a missing term.
+four states. The test-mode reset comes first in the run. In test mode with
+``scan_en`` low the gates follow their enables, so that reset also reaches
+the gated banks only through the reset term. In release 1.0 ``scan_mode``
+held every gate open there, which would have hidden a missing term.
 
 Figures
 -------
@@ -510,12 +518,13 @@ outcome that it allows.
 - In test mode the synchronizers pass ``rst_n`` straight through, so the
   logic enters reset at the first edge that samples it low, and the outputs
   are judged from the next cycle.
-- The interface specification leaves the drain outputs open while
-  ``drainN_valid`` is low. The bench holds the design to the partition's
-  Clock gating section, where the output register's gate is closed while the
-  drain is idle, so those outputs must not change from one idle cycle to the
-  next. Test mode holds the gate open, so this is judged in functional mode
-  only.
+- The drain outputs must not change from one idle cycle to the next while
+  ``scan_en`` is low (Interface specification, Packet flow, Drain), because
+  the output register's gate is closed while the drain is idle (Partition,
+  Clock gating). The gate follows its enable in test mode too, so the bench
+  judges this in test mode as in functional mode. The release 1.0 bench
+  judged it in functional mode only, because ``scan_mode`` held the gate
+  open.
 - ``CREDITS`` is read only when every credit has returned, since during
   traffic it may give the live count.
 - An APB access in the first ``pclk`` cycle after ``rst_n`` rises may end
@@ -528,7 +537,8 @@ outcome that it allows.
 - A start while the port holds all 128 pages is a quota drop, because a quota
   above 128 acts as 128.
 - Leaving test mode in mid-traffic with ``scan_en`` low changes nothing at
-  the pins, because the synchronized resets are high in both modes.
+  the pins, because the synchronized resets are high and the clock gates
+  follow their enables in both modes.
 - The drain data are compared over all 32 bytes, as written.
 
 Running
