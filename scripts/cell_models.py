@@ -42,7 +42,19 @@ def clock_gate_model(cell):
     ]
 
 
-def cell_model(cell):
+# scan flops and clock gates print their pins at the strobe, for the capture test
+def probe_model(cell, strobe):
+    clocks = {"CLK", "GCLK"} if cell.clock_gate else {cell.storage["clocked_on"].lstrip("!").strip()}
+    pins = [pin for pin in cell.outputs() + cell.inputs() if pin not in clocks]
+    text = " ".join(f"{pin}=%b" for pin in pins)
+    return [
+        "`ifdef CAPTURE_PROBE",
+        f"  always @(posedge {strobe}) $display(\"probe %m {text}\", {', '.join(pins)});",
+        "`endif",
+    ]
+
+
+def cell_model(cell, strobe=None):
     if cell.has_bus:
         raise liberty.LibertyError(f"{cell.name}: bus pins are not modelled")
     inputs = cell.inputs()
@@ -64,6 +76,8 @@ def cell_model(cell):
         if pin not in cell.functions:
             raise liberty.LibertyError(f"{cell.name}: output {pin} has no function")
         lines.append(f"  assign {pin} = {liberty.verilog_expression(cell.functions[pin])};")
+    if strobe and (cell.clock_gate or (cell.storage and cell.storage["kind"] == "ff")):
+        lines.extend(probe_model(cell, strobe))
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -74,6 +88,7 @@ def main():
     parser.add_argument("--netlist", nargs="+", required=True)
     parser.add_argument("--models", nargs="*", default=[], help="files whose modules need no model")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--probe", help="strobe for the pin probes of flops and clock gates")
     arguments = parser.parse_args()
 
     try:
@@ -97,7 +112,7 @@ def main():
     for master in sorted(used):
         if master in cells:
             try:
-                text.append(cell_model(cells[master]))
+                text.append(cell_model(cells[master], arguments.probe))
             except liberty.LibertyError as error:
                 sys.exit(f"error: {error}")
         elif not used[master]:

@@ -81,8 +81,10 @@ class Design:
             return inputs[0], 1
         return None
 
-    # walk back from an output port bit of the top to the input port bit it comes from
-    def trace(self, top, port):
+    # walk back from an output port bit of the top to the input port bit it comes from.
+    # visit is called at each flop, nearest the port first, with the output pin
+    # on the chain and the inversions between that pin and the port
+    def trace(self, top, port, visit=None):
         module = top
         stack = []
         net = port
@@ -112,6 +114,8 @@ class Design:
                 where = "/".join(entry[1].name for entry in stack) or top
                 inversion = self.stage(cell, pin)
                 if inversion is not None:
+                    if visit:
+                        visit(list(stack), instance, pin, inversions % 2)
                     flops[where] = flops.get(where, 0) + 1
                     inversions += inversion
                     net = instance.pins["SI"][0]
