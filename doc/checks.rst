@@ -49,8 +49,7 @@ check fails when no delay fits, when more than one fits, or when the
 measured delay or polarity differs from the trace. With both controls high
 every clock gate is open, through ``scan_en`` in release 1.1 as through
 ``scan_mode`` in release 1.0, so this simulation does not tell the two
-connections apart. The scan capture test shows the change (Verification,
-Scan capture).
+connections apart. The scan capture test below shows the change.
 
 The cells are simulated from models written by ``scripts/cell_models.py``
 out of the kit's Liberty functions, because the kit's Verilog models hold
@@ -79,6 +78,65 @@ of the partition netlist low. The trace still passes, since it does not read
 comes out of scan_out[3]``. ``make check-scan-ibw_top-bad`` does the same to
 the 2,000th flop of the top netlist, a spine flop, and fails on chain 34
 in the same way.
+
+Scan capture
+~~~~~~~~~~~~
+
+The capture test (``tests/ibw_capture_tb.sv``, ``scripts/scan_capture.py``)
+loads every chain with random bits, gives one capture edge with
+``scan_mode`` high and ``scan_en`` low, and unloads the chains while it
+loads the next pattern. Ten patterns of 1,500 shift cycles are run with a
+fixed seed, which fills the longest chain of 1,401 flops. The cell models
+are those of the shift check, with a probe under ``CAPTURE_PROBE``: 1 ns
+before each capture edge every scan flop prints its ``D``, ``SE``, ``SI``
+and ``QN`` and every clock gate its ``ENA`` and ``SE``, with the instance
+path. The script traces each flop's ``CLK`` back through the clock buffers
+to its gate, or to a clock port for an ungated flop, and each flop's place
+in its chain with the chain's inversions. The value unloaded from each flop
+must then be its next state from the printed pins, or its loaded value if
+the latched enable of its gate was low. The test fails on any other value,
+on a loaded value that differs from what was shifted in, on a gate whose
+test enable is high at the capture edge, on a flop or gate that printed
+nothing, on an unknown cell in the log and when no gate is observed.
+
+A gate is observed when its enable was low while one of its flops would
+have taken a different value, which is what a gate held open in capture
+hides. The test also counts the gates that opened for a flop that changed,
+which a gate stuck shut would miss. On the netlists of the release 1.1
+build (``make signoff-checks-eco`` in the build of the record run, see
+Release 1.1):
+
+========================= ======= ================================== ==================================
+Gates                     Total   Observed with the enable low       Seen to open for a changing flop
+========================= ======= ================================== ==================================
+partition (``ibw_port``)  166     5                                  56
+spine, in ``ibw_top``     101     0                                  81
+partitions in ``ibw_top`` 1,328   43 (5 or 6 each)                   357
+========================= ======= ================================== ==================================
+
+The unobserved gates are listed with their reason in ``capture.txt`` of the
+check's folder. Almost every one has its enable low only while none of its
+flops would change, because every bank keeps its load condition in its own
+logic (Specification, Clocks and resets). For such a bank a gate left open
+in capture changes no captured value, so no pattern can observe that fault,
+which only costs power. The observed gates are those of the segment
+register, the page and chain write data and the verdict match, whose flops
+load on every gated edge. The drain's output and skid gates have their
+enable high in every pattern, because the functional inputs are left
+unconnected. The test reads the printed pins, so it checks the gating and
+the capture, not the logic in front of ``D``. It runs without delays, with
+``scan_en`` falling half a cycle before the capture edge, and the path from
+``scan_en`` to the gates' test enables is not timed by sign-off in either
+mode.
+
+``make check-capture-ibw_port-bad`` and ``make check-capture-ibw_top-bad``
+run the test on the netlists of release 1.0, whose gates take
+``scan_mode``, and require it to fail with ``FAIL pattern ... held by ...
+with its enable low``. On the partition 2,329 captured values differ and
+166 gates have their test enable high in capture, and on the top 20,915 and
+1,429. A partition copy with one gate's test enable tied high failed only
+on that gate's flops. The partition test takes about a minute and the top
+test about five, most of it in compiling the model.
 
 Four-state check after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -121,13 +121,15 @@ G6    ``drain_ready`` in the enables of the    medium   Fixed. The output regist
                                                         only their load conditions
 G7    ``desc_credit`` in a gate enable         --       Holds. The credit is registered at the     bench ``registers``,
                                                         east edge first                            ``log_full``
-G8    With ``scan_mode`` holding every gate    medium   Kept as planned: the gates follow          scan shift simulation through
-      open in capture, no scan pattern                  ``scan_mode``. Every bank keeps its load   every chain
-      observes a gate's enable                          condition in its own logic, so the         (``make check-scan-ibw_port
-                                                        condition is tested through the            check-scan-ibw_top``)
-                                                        multiplexer. The gate's enable pin and
-                                                        latch are not observed in capture, which
-                                                        is a known limit of the test coverage
+G8    With ``scan_mode`` holding every gate    medium   Fixed in release 1.1 by an ECO: every      scan capture test on the routed
+      open in capture, no scan pattern                  gate's test enable is ``scan_en``, so the  netlists of both levels (``make
+      observes a gate's enable                          gates follow their enables in capture.     check-capture-ibw_port
+                                                        Banks keep their load condition in their   check-capture-ibw_top``), which
+                                                        own logic, so most gates left open change  fails on the netlists of release
+                                                        no captured value: the patterns observe 5  1.0 (Checks, Scan capture)
+                                                        of 166 gates in a partition and none of
+                                                        the spine's 101, and see 56 and 81 open
+                                                        for a flop that changes
 G9    Gated leaves clocked later than free     medium   Fixed in the layout. Each gate is placed   ``make clock-latency`` (skew
       flops, which costs hold between them              among its flops, the partition's tree      to every flop of both levels)
                                                         balances gated and free branches, and the  and sign-off ``slack`` at FF
@@ -140,8 +142,10 @@ G10   A write and a read of one entry in the   --       Holds. A gated edge is t
 G11   An APB access served while the core      --       Holds. The response registers have no      bench ``registers``,
       enters reset                                      reset value and keep their load            ``core_reset``
                                                         condition, so the served response stands
-G12   The reset synchronizer's bypass in       --       Holds. The test enable already holds       scan shift simulation
-      ``scan_mode``                                     every gate open
+G12   The reset synchronizer's bypass in       --       Holds. In shift ``scan_en`` holds every    scan shift simulation; bench
+      ``scan_mode``                                     gate open, and in capture and test mode    ``core_reset`` in test mode
+                                                        the reset reaches every gated bank
+                                                        through the reset term of its enable
 G13   A glitch on a gated clock                --       Holds. The gates are latch-based and       sign-off ``slack`` (gating
                                                         every enable comes from the gate's own     checks)
                                                         clock domain

@@ -390,5 +390,5 @@ Shift        1             1           bypassed             open                
 ``scan_en`` is raised only with ``scan_mode`` high. In release 1.0 the clock
 gates took their test enable from ``scan_mode``, so they were open in
 capture as well and no pattern could observe their enables. The scan
-capture test of both levels' routed netlists is described in Verification,
-Scan capture.
+capture test of both levels' routed netlists is described in Checks, Scan
+capture.
