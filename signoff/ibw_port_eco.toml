@@ -38,9 +38,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# the edit unwires 106 nets at each level, and the router may move the wires
+# of some neighbours to make way
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 200
 
 [[goal]]
 figure = "setup_slack_ns"
