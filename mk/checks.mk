@@ -89,15 +89,18 @@ check-xstate check-xstate-bad: SIM_THREADS = $(CHECK_THREADS)
 check-xstate:
 	$(call xstate_run,$(CHECKS_BUILD)/xstate,$(XSTATE_FILES))
 
-# a copy of the APB slave whose ready flop is never reset
+# a copy of the APB slave whose ready flop is never reset, taken from the
+# files under check, which an ECO gives from its patched copy
 XSTATE_BAD = $(CHECKS_BUILD)/xstate_bad
+XSTATE_APB = $(filter %ibw_spine_apb.sv,$(XSTATE_FILES))
 
 check-xstate-bad:
 	mkdir -p $(XSTATE_BAD)
-	sed '0,/^ *apb_ready <= 1'"'"'b0;/{/^ *apb_ready <= 1'"'"'b0;/d}' rtl/ibw_spine_apb.sv > $(XSTATE_BAD)/ibw_spine_apb.sv
-	! cmp -s rtl/ibw_spine_apb.sv $(XSTATE_BAD)/ibw_spine_apb.sv
+	test -f "$(XSTATE_APB)"
+	sed '0,/^ *apb_ready <= 1'"'"'b0;/{/^ *apb_ready <= 1'"'"'b0;/d}' $(XSTATE_APB) > $(XSTATE_BAD)/ibw_spine_apb.sv
+	! cmp -s $(XSTATE_APB) $(XSTATE_BAD)/ibw_spine_apb.sv
 	! $(MAKE) --no-print-directory check-xstate CHECKS_BUILD=$(XSTATE_BAD) \
-	  XSTATE_FILES="$(patsubst rtl/ibw_spine_apb.sv,$(XSTATE_BAD)/ibw_spine_apb.sv,$(XSTATE_FILES))" \
+	  XSTATE_FILES="$(patsubst $(XSTATE_APB),$(XSTATE_BAD)/ibw_spine_apb.sv,$(XSTATE_FILES))" \
 	  > $(XSTATE_BAD)/make.log 2>&1
 	grep "apb_ready is x" $(XSTATE_BAD)/xstate/simulation.log | head -1
 	grep "^XCHECK FAIL\|XCHECK FAIL" $(XSTATE_BAD)/xstate/simulation.log

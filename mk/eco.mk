@@ -163,9 +163,11 @@ tile-cells-eco:
 	set -o pipefail; $(call tile_cells,$(ECO_PORT_RESULTS)/6_final.def,$(ECO_TOP_RESULTS)/6_final.def) \
 	  | tee $(ECO_SIGNOFF_OUT)/tile_cells.txt
 
-# the project's own checks on the ECO'd netlists and layouts. The capture
-# test must fail on the netlists of release 1.0, which the start runs wrote
-ECO_CHECK_NETLISTS = CHECK_PORT_NETLIST=$(ECO_PORT_SIGNOFF_OUT)/layout/final.v \
+# the project's own checks on the ECO'd netlists and layouts, and the
+# four-state check on the patched RTL. The capture test must fail on the
+# netlists of release 1.0, which the start runs wrote
+ECO_CHECK_NETLISTS = IBW_TOP_FILES="$(addprefix $(ECO_SOURCE)/,$(IBW_TOP_FILES))" \
+  CHECK_PORT_NETLIST=$(ECO_PORT_SIGNOFF_OUT)/layout/final.v \
   CHECK_TOP_NETLIST=$(ECO_TOP_SIGNOFF_OUT)/layout/final.v \
   CAPTURE_BASE_PORT_NETLIST=$(ECO_START_SIGNOFF)/ibw_port/layout/final.v \
   CAPTURE_BASE_TOP_NETLIST=$(ECO_START_SIGNOFF)/ibw_top/layout/final.v
