@@ -57,7 +57,9 @@ eco-synth: $(ECO_PORT_SYNTH)/ibw_port.v $(ECO_TOP_SYNTH)/ibw_top.v
 $(ECO_START_SIGNOFF)/ibw_port/parasitics/SS.spef: $(PORT_RESULTS)/6_final.def
 	$(SIGNOFF) run signoff/ibw_port.toml --only parasitics -j $(SIGNOFF_THREADS) --out $(ECO_START_SIGNOFF)/ibw_port
 
-$(ECO_START_SIGNOFF)/ibw_top/parasitics/SS.spef: $(TOP_RESULTS)/6_final.def
+# the top's run reads the partition's views of every corner
+$(ECO_START_SIGNOFF)/ibw_top/parasitics/SS.spef: $(TOP_RESULTS)/6_final.def \
+  $(foreach corner,$(PORT_CORNERS),$(PORT_VIEWS)/ibw_port_$(corner).lib)
 	$(SIGNOFF) run signoff/ibw_top.toml --only parasitics -j $(SIGNOFF_THREADS) --out $(ECO_START_SIGNOFF)/ibw_top
 
 # $(1) level's released results, $(2) start parasitics, $(3) clock gates
