@@ -74,13 +74,24 @@ Clock, scan and pins
 spine arrives. The tile's clock tree is built from that pin. ``pclk`` enters
 on the west edge. Scan shift runs at 100 MHz on both clocks, with
 ``scan_mode`` and ``scan_en`` high, through 36 chains whose numbering is
-given in the Interface specification. Segment and drain pins of ports 0 to 3
+given in the Interface specification. A pattern's capture cycle runs with
+``scan_mode`` high and ``scan_en`` low. From release 1.1 every clock gate
+takes its test enable from ``scan_en``, so the gates are open while the
+chains shift and follow their functional enables in capture, where release
+1.0 held them open through ``scan_mode``. A test program written for 1.0
+must model the gates again, because flops behind a gate whose enable is low
+keep their value in capture. Segment and drain pins of ports 0 to 3
 lie on the south edge and those of ports 4 to 7 on the north edge, each
 within its partition's span. Verdict and descriptor pins lie on the east
 edge and APB, resets and scan on the west edge.
 
 Hand-off views
 --------------
+
+Release 1.1 changes metal only (Engineering changes). Against release 1.0
+the GDS, netlists and SPEF of both levels and the partition's timing models
+are new, the pins, outline and placement are the same, and the partition's
+LEF is the same file. The constraints differ in comments only.
 
 ``make handoff`` collects the views below into ``build/handoff`` from the
 build that sign-off passed, and runs no layout step. The figures of this
@@ -220,4 +231,7 @@ The views assume what sign-off assumed:
   ``-through`` out of the top's timing model, so the model is tighter than
   the layout on those paths (the crossings between ``pclk`` and ``clk``).
 - In shift mode both clocks run at 100 MHz with ``scan_mode`` and
-  ``scan_en`` high. In functional mode both are held low.
+  ``scan_en`` high. In functional mode both are held low. Sign-off holds
+  both constant in each mode, so the path from ``scan_en`` to the flops'
+  scan enables and the gates' test enables is not timed: ``scan_en`` must
+  settle within the half shift cycle before the capture edge.

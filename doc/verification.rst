@@ -293,6 +293,36 @@ neither draw above contains it. With ``part_verdict_drop`` of port 7 held at
 ``workload`` and ``random`` runs both fail (an unexpected descriptor or
 drain beat of port 7 at 0, traffic still outstanding at 1).
 
+Release 1.1 draws
+~~~~~~~~~~~~~~~~~
+
+Sign-off of release 1.1 mutates the patched RTL, so it draws other mutants
+than the runs above. In the record runs of ``signoff/ibw_port_eco.toml``
+and ``signoff/ibw_top_eco.toml`` (Release 1.1) the draws were these.
+
+========= ============ ============ ======================= =====================
+Level     All          Control      Survivors               Set aside by rule
+========= ============ ============ ======================= =====================
+partition 28 of 30     19 of 20     12, 31, 97 (control)    8, 18
+top       28 of 30     20 of 20     7, 19                   90, 103 (control)
+========= ============ ============ ======================= =====================
+
+Mutants 12, 97 and 7 survive for the reasons above. Mutant 31
+(``ibw_port_writer.sv:381``) inverts bit 5 of the reset value of context
+4's current page. A context's current page is read for a segment or a
+verdict only after the context's start segment has loaded it, so no pin
+shows the reset value. Mutant 19 (``ibw_sram_chain.sv:13``) holds the
+chain register file's write enable high in ``u_port4``. The chain write
+registers sit behind their own gate and hold the word of the last page
+close, so the register file rewrites that word with the value that it
+already holds, and after a reset it rewrites the entry of page 0, which is
+written again when page 0 closes. The wrapper's assertion that a read and a
+write never meet on one entry would fire, but the sign-off bench runs
+without assertions. There is no formal proof for either. Control mutant 90
+of the earlier top-level draw, which the bench caught only while
+``scan_mode`` held the gates open, was set aside by sign-off's rule for
+scan mode.
+
 Runs
 ----
 
