@@ -311,14 +311,18 @@ Mutants 12, 97 and 7 survive for the reasons above. Mutant 31
 (``ibw_port_writer.sv:381``) inverts bit 5 of the reset value of context
 4's current page. A context's current page is read for a segment or a
 verdict only after the context's start segment has loaded it, so no pin
-shows the reset value. Mutant 19 (``ibw_sram_chain.sv:13``) holds the
+shows the reset value. Built from the patched sources with that reset value
+in every partition and with assertions on, the bench passed all twelve
+runs. Mutant 19 (``ibw_sram_chain.sv:13``) holds the
 chain register file's write enable high in ``u_port4``. The chain write
 registers sit behind their own gate and hold the word of the last page
 close, so the register file rewrites that word with the value that it
 already holds, and after a reset it rewrites the entry of page 0, which is
-written again when page 0 closes. The wrapper's assertion that a read and a
-write never meet on one entry would fire, but the sign-off bench runs
-without assertions. There is no formal proof for either. Control mutant 90
+written again when page 0 closes. Built from the patched sources with the
+write enable held high in every partition's chain register file, and with
+assertions on, the bench passed all twelve runs, and the wrapper's
+assertion that a read and a write never meet on one entry did not fire.
+There is no formal proof for either mutant. Control mutant 90
 of the earlier top-level draw, which the bench caught only while
 ``scan_mode`` held the gates open, was set aside by sign-off's rule for
 scan mode.
