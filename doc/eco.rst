@@ -63,9 +63,11 @@ gated tree's buffers, and moves the gate's ``SE`` pin from the
 ``scan_mode`` tree to the ``scan_en`` leaf net that serves most of those
 flip-flops, the nearest one on a tie. It first checks that every scan
 flip-flop's enable net is driven from the ``scan_en`` port through buffers
-alone, that the gate count is the expected one (166 in the partition, 101
+and inverters alone, that the gate count is the expected one (166 in the partition, 101
 in the top), and that no gate is on the ``scan_en`` tree already. A leaf
-takes at most 32 loads (``ECO_LEAF_LOADS_MAX``); none came near it. The top
+takes at most 32 loads (``ECO_LEAF_LOADS_MAX``), and a fuller leaf is passed
+over for the next one. In release 1.1 the fullest leaf took 28 loads, so no
+buffer was needed. The top
 holds its enable leaves ``dont_touch`` against repair, which is lifted for
 the connection alone.
 
