@@ -91,5 +91,5 @@ define readback_bad
 endef
 
 handoff-readback-bad: scripts/handoff_readback.tcl scripts/handoff_compare.py
-	$(call readback_bad,uncertainty,^set_clock_uncertainty -setup,FAIL ibw_port func SS setup: 65)
+	$(call readback_bad,uncertainty,^set_clock_uncertainty -setup,FAIL ibw_port func SS setup: [0-9.]* ps read back)
 	$(call readback_bad,output_delay,^set_output_delay .* -max .*spine_outputs,FAIL ibw_port func SS setup endpoints: 73 of sign-off's missing)
