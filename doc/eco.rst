@@ -57,19 +57,18 @@ since the top's database holds the released abstract.
 The clock gates' test enable
 ----------------------------
 
-``flow/scripts/eco_gate_test_enable.tcl`` changes only metal. For each
-clock gate it collects the scan flip-flops behind the gate, through the
-gated tree's buffers, and moves the gate's ``SE`` pin from the
-``scan_mode`` tree to the ``scan_en`` leaf net that serves most of those
-flip-flops, the nearest one on a tie. It first checks that every scan
-flip-flop's enable net is driven from the ``scan_en`` port through buffers
-and inverters alone, that the gate count is the expected one (166 in the partition, 101
-in the top), and that no gate is on the ``scan_en`` tree already. A leaf
-takes at most 32 loads (``ECO_LEAF_LOADS_MAX``), and a fuller leaf is passed
-over for the next one. In release 1.1 the fullest leaf took 28 loads, so no
-buffer was needed. The top
-holds its enable leaves ``dont_touch`` against repair, which is lifted for
-the connection alone.
+``flow/scripts/eco_gate_test_enable.tcl`` changes only metal. For each clock
+gate it collects the scan flip-flops behind the gate, through the gated
+tree's buffers, and moves the gate's ``SE`` pin from the ``scan_mode`` tree
+to the ``scan_en`` leaf net that serves most of those flip-flops, the
+nearest one on a tie. It first checks that every scan flip-flop's enable net
+is driven from the ``scan_en`` port through buffers and inverters alone,
+that the gate count is the expected one (166 in the partition, 101 in the
+top), and that no gate is on the ``scan_en`` tree already. A leaf takes at
+most 32 loads (``ECO_LEAF_LOADS_MAX``), and a fuller leaf is passed over for
+the next one. In release 1.1 the fullest leaf took 28 loads, so no buffer
+was needed. The top holds its enable leaves ``dont_touch`` against repair,
+which is lifted for the connection alone.
 
 Buffers of the ``scan_mode`` tree that drive nothing after the move stay in
 place, so that no cell of the released layout moves or goes. Their inputs
