@@ -391,8 +391,9 @@ view in a session of its own from the partition's constraints without the
 boundary driving cell, and ``IBW_PORT_VIEWS=build/ibw_top/abstract`` starts
 the top from it before the partition is routed.
 
-The partition's views time ``scan_mode`` and ``scan_en`` through its reset
-bypass. In the flow's constraints these two are timed against the core
+The partition's views time ``scan_mode`` through its reset bypass, and
+``scan_en`` into the scan flip-flops and, from release 1.1, the clock gates'
+test enables. In the flow's constraints these two are timed against the core
 clock only to get a buffer tree, and both are constant in every mode that is
 signed off, so ``flow/scripts/top_test_controls.tcl`` leaves their paths
 untimed from the placement repair on. Timed, they would ask the top's 600 um
