@@ -102,9 +102,8 @@ nothing, on an unknown cell in the log and when no gate is observed.
 A gate is observed when its enable was low while one of its flops would
 have taken a different value, which is what a gate held open in capture
 hides. The test also counts the gates that opened for a flop that changed,
-which a gate stuck shut would miss. On the netlists of the release 1.1
-build (``make signoff-checks-eco`` in the build of the record run, see
-Release 1.1):
+which a gate stuck shut would miss. On the netlists of release 1.1
+(``make signoff-checks-eco`` in the release run of commit 88876c5):
 
 ========================= ======= ================================== ==================================
 Gates                     Total   Observed with the enable low       Seen to open for a changing flop
@@ -132,10 +131,10 @@ mode.
 ``make check-capture-ibw_port-bad`` and ``make check-capture-ibw_top-bad``
 run the test on the netlists of release 1.0, whose gates take
 ``scan_mode``, and require it to fail with ``FAIL pattern ... held by ...
-with its enable low``. On the partition 2,329 captured values differ and
-166 gates have their test enable high in capture, and on the top 20,915 and
-1,429. A partition copy with one gate's test enable tied high failed only
-on that gate's flops. The partition test takes about a minute and the top
+with its enable low``. In the same run 1,960 captured values differed on
+the partition and 166 gates had their test enable high in capture, and on
+the top 20,915 and 1,429. A partition copy with one gate's test enable tied
+high failed only on that gate's flops. The partition test takes about a minute and the top
 test about five, most of it in compiling the model.
 
 Four-state check after reset

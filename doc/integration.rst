@@ -91,12 +91,13 @@ Hand-off views
 Release 1.1 changes metal only (Engineering changes). Against release 1.0
 the GDS, netlists and SPEF of both levels and the partition's timing models
 are new, the pins, outline and placement are the same, and the partition's
-LEF is the same file. The constraints differ in comments only.
+and top's LEF are the same files. The constraints differ in comments only.
 
 ``make handoff`` collects the views below into ``build/handoff`` from the
 build that sign-off passed, and runs no layout step. The figures of this
 section come from ``make handoff`` in the build of the release run of
-commit daeedca (Release 1.0). The folder's
+commit 88876c5 (Release 1.1), which took the views from the ECO'd layouts
+and their sign-off. The folder's
 ``manifest.tsv`` lists each file with its kind, level, mode, corner and
 SHA-256, and its header names the commit and both sign-off verdicts. The
 GDS, the partition's LEF and the partition's Liberty are checked against the
@@ -166,23 +167,23 @@ uncertainty line (25 ps of setup slack) and without the ``-max`` output
 delay of the spine edge (73 setup endpoints lost, which the timer does not
 report as unconstrained).
 
-Read back from the hand-off folder of commit daeedca, slacks in ps:
+Read back from the hand-off folder of commit 88876c5, slacks in ps:
 
 ======== ===== ====== =============== =========== ============== ========== ============ =====
 Level    Mode  Corner Setup, sign-off Setup, read Hold, sign-off Hold, read Endpoints    Apart
 ======== ===== ====== =============== =========== ============== ========== ============ =====
-ibw_port func  SS     40.49           40.51       41.70          41.68      11205, 11203 0.02
-ibw_port func  TT     123.04          123.02      24.71          24.68      11205, 11203 0.03
-ibw_port func  FF     167.54          167.49      6.07           6.00       11205, 11203 0.07
-ibw_port shift SS     4782.70         4782.72     41.70          41.68      11204, 11204 0.02
-ibw_port shift TT     4981.24         4981.25     24.71          24.68      11204, 11204 0.03
-ibw_port shift FF     5093.35         5093.41     6.07           6.00       11204, 11204 0.07
-ibw_top  func  SS     34.60           34.60       36.01          36.01      13644, 13629 0.15
-ibw_top  func  TT     150.67          150.62      19.69          19.69      13644, 13629 0.06
-ibw_top  func  FF     198.92          198.87      9.24           9.24       13644, 13629 0.05
-ibw_top  shift SS     114.67          114.67      36.01          36.01      13642, 13631 0.15
-ibw_top  shift TT     353.40          353.40      19.69          19.69      13642, 13631 0.06
-ibw_top  shift FF     481.08          481.08      9.24           9.24       13642, 13631 0.05
+ibw_port func  SS     41.06           41.10       40.83          40.79      11205, 11203 0.04
+ibw_port func  TT     124.21          124.30      24.50          24.46      11205, 11203 0.11
+ibw_port func  FF     167.66          167.61      6.12           6.05       11205, 11203 0.07
+ibw_port shift SS     4781.02         4781.06     40.83          40.79      11204, 11204 0.04
+ibw_port shift TT     4979.36         4979.47     24.50          24.46      11204, 11204 0.11
+ibw_port shift FF     5092.87         5092.92     6.12           6.05       11204, 11204 0.07
+ibw_top  func  SS     34.61           34.61       35.58          35.58      13644, 13629 0.22
+ibw_top  func  TT     150.96          150.83      19.44          19.44      13644, 13629 0.12
+ibw_top  func  FF     198.36          198.32      9.10           9.10       13644, 13629 0.05
+ibw_top  shift SS     114.64          114.64      35.58          35.58      13642, 13631 0.22
+ibw_top  shift TT     353.34          353.33      19.44          19.44      13642, 13631 0.13
+ibw_top  shift FF     481.01          481.01      9.10           9.10       13642, 13631 0.05
 ======== ===== ====== =============== =========== ============== ========== ============ =====
 
 Endpoints counts the setup and the hold endpoints, the same as sign-off's.
@@ -199,12 +200,12 @@ build, midway between the early and late derates, gives:
 ======== ========= ========= ========= ===============
 Corner   Min (ps)  Mean (ps) Max (ps)  Latest, derated
 ======== ========= ========= ========= ===============
-SS       469.8     488.0     523.1     560.4
-FF       307.3     320.6     356.1     380.3
+SS       469.7     488.0     524.5     561.9
+FF       307.3     320.6     357.2     381.4
 ======== ========= ========= ========= ===============
 
 The figures cover all 43,817 flops of the tile (``make clock-latency`` in
-the release run of commit daeedca). ``reports/clock_latency_C.txt`` in
+the release run of commit 88876c5, Release 1.1). ``reports/clock_latency_C.txt`` in
 the hand-off folder holds them by partition and spine.
 
 The timing models start their clock at the ``clk`` pin with no source

@@ -45,6 +45,13 @@ ibw_top, clean sign-off       sign-off, PASS   +34.6      0        +9.2       0 
 both, power before gating     sign-off, power  --         --       --         --         --    --          ``power.rst``
 ibw_port, release 1.0         release, PASS    +40.5      0        +6.1       0          0     4,123.4     ``release.rst``
 ibw_top, release 1.0          release, PASS    +34.6      0        +9.2       0          0     3,794.6     ``release.rst``
+ibw_port, ECO test enable     ECO, GDS, views  +20.7      0        +11.1      --         0     4,123.4     ``eco_gate_test_enable.rst``
+ibw_top, ECO test enable      ECO, GDS, views  +27.0      0        +8.9       --         0     3,794.6     ``eco_gate_test_enable.rst``
+ibw_port, ECO record run      sign-off, PASS   +41.1      0        +6.1       0          0     4,123.4     ``eco_gate_test_enable.rst``
+ibw_top, ECO record run       sign-off, PASS   +34.6      0        +9.1       0          0     3,794.6     ``eco_gate_test_enable.rst``
+both, release 1.1, 2 starts   stopped          --         --       --         --         --    --          ``release_1_1.rst``
+ibw_port, release 1.1         release, PASS    +41.1      0        +6.1       0          0     4,123.4     ``release_1_1.rst``
+ibw_top, release 1.1          release, PASS    +34.6      0        +9.1       0          0     3,794.6     ``release_1_1.rst``
 ============================= ================ ========== ======== ========== ========== ===== =========== =========================
 
 The row of the macro rows apart is a trial of a floorplan change on the
@@ -54,5 +61,9 @@ and the fifth, on the same layout, passed. The first timing run of the top
 timed the last scan chain against the wrong clock in shift mode, which the
 constraints now correct. Top slacks are at SS for setup and FF for hold,
 from the flow's extraction unless the stage is a sign-off run. The release
-rows are the sign-off runs of ``make signoff`` at commit daeedca with the
-release bars.
+1.0 rows are the sign-off runs of ``make signoff`` at commit daeedca with the
+release bars. The ECO rows are the flow's final report on the edited
+databases, against the flow's own constraints, and the record runs of the
+ECO configurations that wrote ``runs/signoff.csv``. The release 1.1 rows are
+the sign-off runs of ``make signoff`` at commit 88876c5 with the release
+bars, on the ECO'd layouts.
