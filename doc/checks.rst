@@ -4,9 +4,10 @@ Checks
 Own checks
 ----------
 
-The sign-off command does not shift the scan chains, start the design from
-an unknown state or count cells by threshold and purpose, so the project
-covers these with three short checks of its own. Each works in
+The sign-off command does not shift the scan chains, capture through the
+clock gates, start the design from an unknown state or count cells by
+threshold and purpose, so the project covers these with short checks of its
+own. Each works in
 ``build/checks`` on at most two threads. Each fails when a netlist, library
 or log is missing or cannot be read, or when its simulator stops early or
 runs out of time.
@@ -18,6 +19,9 @@ Target                       Measures                                   Limit
                                                                         exactly its traced length
 ``check-scan-ibw_top``       shift through chains 0 to 35, the          as above
                              partitions included
+``check-capture-ibw_port``   one capture edge after each of ten scan    every flop unloads its next state, or its
+``check-capture-ibw_top``    loads, through the clock gates             loaded value behind a gate whose enable
+                                                                        was low; no test enable high in capture
 ``check-xstate``             control outputs of ``ibw_top`` (RTL)       none unknown in 500 core cycles
                              after reset
 ``check-cell-mix-ibw_port``  SLVT cells and hold buffer area            SLVT at most 28% of cells, hold buffers
