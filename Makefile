@@ -17,8 +17,7 @@ SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 help:
 	@echo "make ci          the checks that run at every landing"
 	@echo "make bench       every testbench run on the RTL"
-	@echo "make signoff     release 1.0 to GDS, its ECO, sign-off and the own checks (use -k)"
-	@echo "make signoff-1.0 release 1.0 to GDS, sign-off and the own checks (use -k)"
+	@echo "make signoff     both levels to GDS, sign-off and the own checks (use -k)"
 	@echo "make handoff     the hand-off views in build/handoff"
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make checks      scan shift, four-state after reset and cell mix checks"
@@ -44,9 +43,8 @@ ci-early: $(PORT_RESULTS)/3_place.def $(IBW_TOP_SYNTH)/ibw_top.v
 
 ci-checks: model-test model-bench checks checks-bad bench-checks-bad
 
-# every level of release 1.0 from a clean checkout to GDS, the ECO of release
-# 1.1 on both, then sign-off of the ECO'd levels and the project's own checks
-# on them; run with -k to see every miss
+# every level from a clean checkout to GDS, then sign-off of both levels and
+# the project's own checks on them; run with -k to see every miss
 SIGNOFF_THREADS ?= 4
 # a release compares the main figures with runs/signoff.csv and may not
 # write it: renew the record with SIGNOFF_BARS= SIGNOFF_RECORD=--record
@@ -55,12 +53,9 @@ SIGNOFF_RECORD ?=
 PORT_SIGNOFF_OUT = $(SIGNOFF_OUT)/ibw_port
 TOP_SIGNOFF_OUT = $(SIGNOFF_OUT)/ibw_top
 
-.PHONY: signoff signoff-1.0 signoff-ibw_port signoff-ibw_top signoff-checks handoff
+.PHONY: signoff signoff-ibw_port signoff-ibw_top signoff-checks handoff
 
-signoff: signoff-eco-ibw_port signoff-eco-ibw_top signoff-checks-eco
-
-# release 1.0's own sign-off, on its layouts before the ECO
-signoff-1.0: signoff-ibw_port signoff-ibw_top signoff-checks
+signoff: signoff-ibw_port signoff-ibw_top signoff-checks
 
 signoff-ibw_port: gds-ibw_port views-ibw_port
 	$(SIGNOFF) run signoff/ibw_port.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS) $(SIGNOFF_RECORD) --out $(PORT_SIGNOFF_OUT)

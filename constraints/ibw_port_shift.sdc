@@ -5,8 +5,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# shift mode: scan_mode high bypasses the reset synchronizer and opens the
-# clock gates, scan_en high selects the chains at every flop
+# shift mode: scan_mode high bypasses the reset synchronizer,
+# scan_en high opens the clock gates and selects the chains at every flop
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 

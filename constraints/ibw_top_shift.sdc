@@ -8,8 +8,8 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 25 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
-# shift mode: scan_mode high bypasses the reset synchronizers and opens the
-# clock gates, scan_en high selects the chains at every flop
+# shift mode: scan_mode high bypasses the reset synchronizers,
+# scan_en high opens the clock gates and selects the chains at every flop
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 

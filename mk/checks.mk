@@ -90,7 +90,7 @@ check-xstate:
 	$(call xstate_run,$(CHECKS_BUILD)/xstate,$(XSTATE_FILES))
 
 # a copy of the APB slave whose ready flop is never reset, taken from the
-# files under check, which an ECO gives from its patched copy
+# files under check
 XSTATE_BAD = $(CHECKS_BUILD)/xstate_bad
 XSTATE_APB = $(filter %ibw_spine_apb.sv,$(XSTATE_FILES))
 

@@ -60,13 +60,12 @@ module ibw_port
     .rst_n_out (reset_n)
   );
 
-  // chains are stitched after synthesis, so scan_en and scan_in have no
-  // load in the RTL
+  // chains are stitched after synthesis, so scan_in has no load in the RTL
   assign scan_out = '0;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic scan_unused;
-  assign scan_unused = scan_en ^ (^scan_in);
+  assign scan_unused = ^scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // quota register
@@ -131,7 +130,7 @@ module ibw_port
     .clk               (clk),
     .reset_n           (reset_n),
     .pin_reset_n       (rst_n),
-    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .seg_valid         (seg_valid),
     .seg_ready         (seg_ready),
     .seg_start         (seg_start),
@@ -199,7 +198,7 @@ module ibw_port
     .clk              (clk),
     .reset_n          (reset_n),
     .pin_reset_n      (rst_n),
-    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
     .alloc_valid      (alloc_valid),
     .alloc_bank       (alloc_bank),
     .candidate_found  (page_found),
@@ -229,7 +228,7 @@ module ibw_port
     .clk               (clk),
     .reset_n           (reset_n),
     .pin_reset_n       (rst_n),
-    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .verdict_valid     (verdict_valid),
     .verdict_tag       (verdict_tag),
     .verdict_drop      (verdict_drop),
@@ -357,7 +356,7 @@ module ibw_port
     .clk                  (clk),
     .reset_n              (reset_n),
     .pin_reset_n          (rst_n),
-    .scan_mode            (scan_mode),
+    .scan_en              (scan_en),
     .writer_handoff_valid (writer_handoff_valid),
     .writer_handoff_page  (writer_handoff_page),
     .walker_handoff_valid (walker_handoff_valid),

@@ -4,7 +4,7 @@ module ibw_port_commit
   input  logic                         clk,
   input  logic                         reset_n,
   input  logic                         pin_reset_n,
-  input  logic                         scan_mode,
+  input  logic                         scan_en,
 
   // verdict port
   input  logic                         verdict_valid,
@@ -129,7 +129,7 @@ module ibw_port_commit
   ibw_clock_gate u_gate_verdict (
     .clk         (clk),
     .enable      (verdict_valid | !reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_verdict)
   );
 
@@ -218,7 +218,7 @@ module ibw_port_commit
   ibw_clock_gate u_gate_matched (
     .clk         (clk),
     .enable      (port_verdict_valid | !reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_matched)
   );
 
@@ -300,7 +300,7 @@ module ibw_port_commit
     .clk       (clk),
     .reset_n   (reset_n),
     .pin_reset_n (pin_reset_n),
-    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .push      (event_valid),
     .push_data ({event_kind, event_entry, event_head, event_last, event_length}),
     .pop       (event_pop),
@@ -389,7 +389,7 @@ module ibw_port_commit
     .clk       (clk),
     .reset_n   (reset_n),
     .pin_reset_n (pin_reset_n),
-    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .push      (walk_push),
     .push_data (log_waddr),
     .pop       (walk_pop),
@@ -405,7 +405,7 @@ module ibw_port_commit
     .clk       (clk),
     .reset_n   (reset_n),
     .pin_reset_n (pin_reset_n),
-    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .push      (send_push),
     .push_data (log_waddr),
     .pop       (send_pop),
@@ -567,7 +567,7 @@ module ibw_port_commit
   ibw_clock_gate u_gate_abort (
     .clk         (clk),
     .enable      (abort_request | !reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_abort)
   );
 
@@ -635,7 +635,7 @@ module ibw_port_commit
     ibw_clock_gate u_gate_entry_tag (
       .clk         (clk),
       .enable      (start_here | !reset_n),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_entry_tag)
     );
 
@@ -652,7 +652,7 @@ module ibw_port_commit
     ibw_clock_gate u_gate_entry_state (
       .clk         (clk),
       .enable      (state_gate | !reset_n),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_entry_state)
     );
 

@@ -4,7 +4,7 @@ module ibw_port_drain
   input  logic                         clk,
   input  logic                         reset_n,
   input  logic                         pin_reset_n,
-  input  logic                         scan_mode,
+  input  logic                         scan_en,
 
   // pages ready to send
   input  logic                         writer_handoff_valid,
@@ -269,7 +269,7 @@ module ibw_port_drain
     ibw_clock_gate u_gate_open_page (
       .clk         (clk),
       .enable      (load_here | !reset_n),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_open_page)
     );
 
@@ -305,7 +305,7 @@ module ibw_port_drain
   ibw_clock_gate u_gate_queued (
     .clk         (clk),
     .enable      (queue_change | !reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_queued)
   );
 
@@ -324,7 +324,7 @@ module ibw_port_drain
   ibw_clock_gate u_gate_abort (
     .clk         (clk),
     .enable      (abort_accept | !reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_abort)
   );
 
@@ -341,7 +341,7 @@ module ibw_port_drain
   ibw_clock_gate u_gate_abort_snapshot (
     .clk         (clk),
     .enable      ((abort_accept || fill) | !reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_abort_snapshot)
   );
 
@@ -432,7 +432,7 @@ module ibw_port_drain
   ibw_clock_gate u_gate_output (
     .clk         (clk),
     .enable      (output_busy | !reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_output)
   );
 
@@ -458,7 +458,7 @@ module ibw_port_drain
     ibw_clock_gate u_gate_skid (
       .clk         (clk),
       .enable      ((pipe_valid || skid_count != '0) | !reset_n),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_skid)
     );
 

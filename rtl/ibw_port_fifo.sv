@@ -6,7 +6,7 @@ module ibw_port_fifo #(
   input  logic                  clk,
   input  logic                  reset_n,
   input  logic                  pin_reset_n,
-  input  logic                  scan_mode,
+  input  logic                  scan_en,
   input  logic                  push,
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
@@ -47,7 +47,7 @@ module ibw_port_fifo #(
       ibw_clock_gate u_gate_entry (
         .clk         (clk),
         .enable      (load | !reset_n),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (clk_entry)
       );
 
@@ -67,7 +67,7 @@ module ibw_port_fifo #(
     ibw_clock_gate u_gate_storage (
       .clk         (clk),
       .enable      (push | !reset_n),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_storage)
     );
 

@@ -4,7 +4,7 @@ module ibw_port_pool
   input  logic                  clk,
   input  logic                  reset_n,
   input  logic                  pin_reset_n,
-  input  logic                  scan_mode,
+  input  logic                  scan_en,
 
   // allocation by the writer
   input  logic                  alloc_valid,
@@ -98,7 +98,7 @@ module ibw_port_pool
   ibw_clock_gate u_gate_free_pages (
     .clk         (clk),
     .enable      (pool_change | !reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_free_pages)
   );
 

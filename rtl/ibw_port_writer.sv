@@ -4,7 +4,7 @@ module ibw_port_writer
   input  logic                         clk,
   input  logic                         reset_n,
   input  logic                         pin_reset_n,
-  input  logic                         scan_mode,
+  input  logic                         scan_en,
 
   // segment port
   input  logic                         seg_valid,
@@ -124,7 +124,7 @@ module ibw_port_writer
   ibw_clock_gate u_gate_segment (
     .clk         (clk),
     .enable      ((seg_valid && seg_ready) | !reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_segment)
   );
 
@@ -292,7 +292,7 @@ module ibw_port_writer
   ibw_clock_gate u_gate_tag_counter (
     .clk         (clk),
     .enable      (start_now | !reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_tag_counter)
   );
 
@@ -354,7 +354,7 @@ module ibw_port_writer
     ibw_clock_gate u_gate_context_start (
       .clk         (clk),
       .enable      (start_here | !reset_n),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_context_start)
     );
 
@@ -373,7 +373,7 @@ module ibw_port_writer
     ibw_clock_gate u_gate_context_page (
       .clk         (clk),
       .enable      (page_here | !reset_n),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_context_page)
     );
 
@@ -432,7 +432,7 @@ module ibw_port_writer
   ibw_clock_gate u_gate_page_write (
     .clk         (clk),
     .enable      (slot_write | !reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_page_write)
   );
 
@@ -451,7 +451,7 @@ module ibw_port_writer
   ibw_clock_gate u_gate_chain_write (
     .clk         (clk),
     .enable      (page_close | !reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_chain_write)
   );
 

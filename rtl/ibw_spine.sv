@@ -89,13 +89,13 @@ module ibw_spine
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;
-  assign unused_scan = scan_en | (|scan_in);
+  assign unused_scan = |scan_in;
 
   // verdict fan-out
   ibw_spine_verdict u_verdict (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .scan_mode            (scan_mode),
+    .scan_en              (scan_en),
     .verdict_valid        (verdict_valid),
     .verdict_data         (verdict_data),
     .arrive               (arrive),
@@ -112,7 +112,7 @@ module ibw_spine
     ibw_spine_queue u_queue (
       .clk       (clk),
       .rst_n     (core_rst_n),
-      .scan_mode (scan_mode),
+      .scan_en   (scan_en),
       .in_valid  (part_desc_valid[port]),
       .in_data   (part_desc_data[port]),
       .credit    (part_desc_credit[port]),
@@ -126,7 +126,7 @@ module ibw_spine
   ibw_spine_merge u_merge (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .nonempty      (queue_nonempty),
     .head          (queue_head),
     .pop           (queue_pop),
@@ -142,7 +142,7 @@ module ibw_spine
   ibw_spine_counters u_counters (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .arrive          (arrive),
     .arrive_drop     (arrive_drop),
     .arrive_reason   (arrive_reason),
@@ -160,7 +160,7 @@ module ibw_spine
   ibw_spine_apb u_apb (
     .pclk           (pclk),
     .rst_n          (apb_rst_n),
-    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .apb_addr       (apb_addr),
     .apb_sel        (apb_sel),
     .apb_enable     (apb_enable),
@@ -183,7 +183,7 @@ module ibw_spine
   ibw_spine_regs u_regs (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .request        (request),
     .hold_addr      (hold_addr),
     .hold_write     (hold_write),

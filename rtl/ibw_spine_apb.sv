@@ -3,7 +3,7 @@ module ibw_spine_apb
 (
   input  logic                     pclk,
   input  logic                     rst_n,
-  input  logic                     scan_mode,
+  input  logic                     scan_en,
 
   // apb
   input  logic [APB_ADDR_BITS-1:0] apb_addr,
@@ -74,7 +74,7 @@ module ibw_spine_apb
   ibw_clock_gate u_gate_hold (
     .clk         (pclk),
     .enable      (start | !rst_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_hold)
   );
 
@@ -90,7 +90,7 @@ module ibw_spine_apb
   ibw_clock_gate u_gate_apb_response (
     .clk         (pclk),
     .enable      (refuse | finish | clear | !rst_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_apb_response)
   );
 

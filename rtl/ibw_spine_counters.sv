@@ -3,7 +3,7 @@ module ibw_spine_counters
 (
   input  logic                                         clk,
   input  logic                                         rst_n,
-  input  logic                                         scan_mode,
+  input  logic                                         scan_en,
 
   // verdict arrivals
   input  logic [PORTS-1:0]                             arrive,
@@ -59,7 +59,7 @@ module ibw_spine_counters
     ibw_clock_gate u_gate_verdict_drops (
       .clk         (clk),
       .enable      (verdict_drop | !rst_n),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_verdict_drops)
     );
 
@@ -76,7 +76,7 @@ module ibw_spine_counters
     ibw_clock_gate u_gate_quota_drops (
       .clk         (clk),
       .enable      (quota_event[port] | !rst_n),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_quota_drops)
     );
 
@@ -93,7 +93,7 @@ module ibw_spine_counters
     ibw_clock_gate u_gate_nobuf_drops (
       .clk         (clk),
       .enable      (nobuf_event[port] | !rst_n),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_nobuf_drops)
     );
 
@@ -110,7 +110,7 @@ module ibw_spine_counters
     ibw_clock_gate u_gate_stray_count (
       .clk         (clk),
       .enable      (stray_event[port] | !rst_n),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_stray_count)
     );
 
@@ -135,7 +135,7 @@ module ibw_spine_counters
     ibw_clock_gate u_gate_reason_drops (
       .clk         (clk),
       .enable      (reason_drop | !rst_n),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_reason_drops)
     );
 

@@ -3,7 +3,7 @@ module ibw_spine_merge
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
-  input  logic                                 scan_mode,
+  input  logic                                 scan_en,
 
   // port queues
   input  logic [PORTS-1:0]                     nonempty,
@@ -91,7 +91,7 @@ module ibw_spine_merge
   ibw_clock_gate u_gate_descriptor (
     .clk         (clk),
     .enable      (send | !rst_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_descriptor)
   );
 
@@ -107,7 +107,7 @@ module ibw_spine_merge
   ibw_clock_gate u_gate_credits (
     .clk         (clk),
     .enable      (credits_change | !rst_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_credits)
   );
 

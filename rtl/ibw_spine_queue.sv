@@ -3,7 +3,7 @@ module ibw_spine_queue
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      scan_mode,
+  input  logic                      scan_en,
 
   // partition side
   input  logic                      in_valid,
@@ -41,7 +41,7 @@ module ibw_spine_queue
     ibw_clock_gate u_gate_entry (
       .clk         (clk),
       .enable      (load | !rst_n),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_entry)
     );
 

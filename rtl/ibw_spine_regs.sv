@@ -3,7 +3,7 @@ module ibw_spine_regs
 (
   input  logic                                         clk,
   input  logic                                         rst_n,
-  input  logic                                         scan_mode,
+  input  logic                                         scan_en,
 
   // crossing from the apb clock
   input  logic                                         request,
@@ -127,7 +127,7 @@ module ibw_spine_regs
   ibw_clock_gate u_gate_response (
     .clk         (clk),
     .enable      (serve | !rst_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_response)
   );
 
@@ -151,7 +151,7 @@ module ibw_spine_regs
     ibw_clock_gate u_gate_quota (
       .clk         (clk),
       .enable      (load | !rst_n),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_quota)
     );
 

@@ -3,7 +3,7 @@ module ibw_spine_verdict
 (
   input  logic                               clk,
   input  logic                               rst_n,
-  input  logic                               scan_mode,
+  input  logic                               scan_en,
 
   // packet processor
   input  logic                               verdict_valid,
@@ -66,12 +66,12 @@ module ibw_spine_verdict
     ibw_clock_gate u_gate_verdict (
       .clk         (clk),
       .enable      (arrive[port] | !rst_n),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_verdict)
     );
 
-    // the load condition stays behind the gate because scan_mode opens every
-    // gate, and test mode with scan_en low must still work as in functional mode
+    // the load condition stays behind the gate, so the registers hold
+    // whenever the gate is open for test
     always_ff @(posedge clk_verdict) begin
       if (arrive[port]) begin
         tag <= arrive_tag;

@@ -813,8 +813,9 @@ module ibw_tb;
     held_valid[port] = 1'b0;
 
     // the output register's gate stays shut while the drain is idle, so the
-    // fields hold still between beats. Test mode holds every gate open.
-    if (drain_valid[port] === 1'b0 && scan_mode === 1'b0 && scoreboard_on(edge_number)) begin
+    // fields hold still between beats, in test mode too. Only scan_en opens
+    // every gate.
+    if (drain_valid[port] === 1'b0 && scan_en === 1'b0 && scoreboard_on(edge_number)) begin
       if (idle_valid[port] && beat !== idle_beat[port]) begin
         fail($sformatf("port %0d changed its drain fields while drain valid was low", port));
       end
@@ -1497,7 +1498,7 @@ module ibw_tb;
     wait_cycles(200);
 
     // test mode with scan_en low, where the reset synchronizers are bypassed
-    // and every clock gate is held open
+    // and the clock gates follow their enables
     scan_mode = 1'b1;
     write_expect(port_register(ADDR_QUOTA, 6), 90, 1'b0, "QUOTA 6 in test mode");
     wait_cycles(250);
@@ -1509,8 +1510,8 @@ module ibw_tb;
     wait_cycles(200);
     scan_mode = 1'b0;
 
-    // functional mode. Gates close from here on, so the next reset reaches
-    // the gated banks only through the reset term of their enables.
+    // functional mode. The next reset reaches the gated banks through the
+    // reset term of their enables, as it did in test mode.
     write_expect(port_register(ADDR_QUOTA, 5), 100, 1'b0, "QUOTA 5");
     write_expect(port_register(ADDR_QUOTA, 3), 120, 1'b0, "QUOTA 3");
     for (int port = 0; port < PORTS; port += 2) begin
@@ -2152,7 +2153,8 @@ module ibw_tb;
     end
     reuse_freed_entries();
 
-    // the first fill in test mode with scan_en low, where every gate is open
+    // the first fill in test mode with scan_en low, where the gates follow
+    // their enables
     scan_mode = 1'b1;
     fill_every_log(1'b0);
     scan_mode = 1'b0;
