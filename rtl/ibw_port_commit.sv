@@ -575,7 +575,7 @@ module ibw_port_commit
     if (!reset_n) begin
       abort_tag <= '0;
       abort_channel <= '0;
-    end else if (abort_request) begin
+    end else begin
       abort_tag <= entry_tag[abort_pick];
       abort_channel <= entry_channel[abort_pick];
     end
@@ -643,7 +643,7 @@ module ibw_port_commit
       if (!reset_n) begin
         tag <= '0;
         channel <= '0;
-      end else if (start_here) begin
+      end else begin
         tag <= start_tag;
         channel <= start_channel;
       end

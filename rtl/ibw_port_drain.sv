@@ -280,7 +280,7 @@ module ibw_port_drain
         tag <= '0;
         index <= '0;
         channel <= '0;
-      end else if (load_here) begin
+      end else begin
         last_beat <= chain_bytes[6:5];
         last_bytes <= BYTE_BITS'(chain_bytes[4:0]) + 1'b1;
         tag <= chain_tag;
@@ -332,7 +332,7 @@ module ibw_port_drain
     if (!reset_n) begin
       pending_tag <= '0;
       pending_channel <= '0;
-    end else if (abort_accept) begin
+    end else begin
       pending_tag <= abort_tag;
       pending_channel <= abort_channel;
     end

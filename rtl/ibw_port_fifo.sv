@@ -54,7 +54,7 @@ module ibw_port_fifo #(
       always_ff @(posedge clk_entry) begin
         if (!reset_n) begin
           data <= '0;
-        end else if (load) begin
+        end else begin
           data <= push_data;
         end
       end
@@ -74,7 +74,7 @@ module ibw_port_fifo #(
     always_ff @(posedge clk_storage) begin
       if (!reset_n) begin
         storage <= '0;
-      end else if (push) begin
+      end else begin
         storage[write_pointer] <= push_data;
       end
     end

@@ -299,7 +299,7 @@ module ibw_port_writer
   always_ff @(posedge clk_tag_counter) begin
     if (!reset_n) begin
       tag_counter <= '0;
-    end else if (start_now) begin
+    end else begin
       tag_counter <= tag_counter + 1'b1;
     end
   end
@@ -363,7 +363,7 @@ module ibw_port_writer
         entry <= '0;
         tag <= '0;
         head <= '0;
-      end else if (start_here) begin
+      end else begin
         entry <= entry_candidate;
         tag <= tag_counter;
         head <= new_page;
@@ -385,7 +385,7 @@ module ibw_port_writer
       end else if (start_here) begin
         current <= new_page;
         index <= '0;
-      end else if (page_here) begin
+      end else begin
         previous <= current_now;
         current <= new_page;
         index <= index_now + 1'b1;

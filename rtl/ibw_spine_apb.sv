@@ -70,20 +70,19 @@ module ibw_spine_apb
   end
 
   // held stable for the whole handshake and never reset, so an apb reset cannot
-  // change them under a core that is still finishing an access
+  // change them under a core that is still finishing an access. Their gate
+  // takes no reset term either, or they would load in every cycle of a reset
   ibw_clock_gate u_gate_hold (
     .clk         (pclk),
-    .enable      (start | !rst_n),
+    .enable      (start),
     .test_enable (scan_en),
     .gated_clk   (clk_hold)
   );
 
   always_ff @(posedge clk_hold) begin
-    if (start) begin
-      hold_addr <= apb_addr;
-      hold_write <= apb_write;
-      hold_wdata <= apb_wdata[QUOTA_BITS-1:0];
-    end
+    hold_addr <= apb_addr;
+    hold_write <= apb_write;
+    hold_wdata <= apb_wdata[QUOTA_BITS-1:0];
   end
 
   // response, given in the access phase
@@ -107,7 +106,7 @@ module ibw_spine_apb
       apb_ready <= 1'b1;
       apb_slverr <= response_error;
       apb_rdata <= response_data;
-    end else if (clear) begin
+    end else begin
       apb_ready <= 1'b0;
       apb_slverr <= 1'b0;
     end

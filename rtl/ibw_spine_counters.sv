@@ -66,7 +66,7 @@ module ibw_spine_counters
     always_ff @(posedge clk_verdict_drops) begin
       if (!rst_n) begin
         verdict_drop_count <= '0;
-      end else if (verdict_drop) begin
+      end else begin
         verdict_drop_count <= verdict_drop_count + 1'b1;
       end
     end
@@ -83,7 +83,7 @@ module ibw_spine_counters
     always_ff @(posedge clk_quota_drops) begin
       if (!rst_n) begin
         quota_drop_count <= '0;
-      end else if (quota_event[port]) begin
+      end else begin
         quota_drop_count <= quota_drop_count + 1'b1;
       end
     end
@@ -100,7 +100,7 @@ module ibw_spine_counters
     always_ff @(posedge clk_nobuf_drops) begin
       if (!rst_n) begin
         nobuf_drop_count <= '0;
-      end else if (nobuf_event[port]) begin
+      end else begin
         nobuf_drop_count <= nobuf_drop_count + 1'b1;
       end
     end
@@ -117,7 +117,7 @@ module ibw_spine_counters
     always_ff @(posedge clk_stray_count) begin
       if (!rst_n) begin
         stray_verdict_count <= '0;
-      end else if (stray_event[port]) begin
+      end else begin
         stray_verdict_count <= stray_verdict_count + 1'b1;
       end
     end
@@ -142,7 +142,7 @@ module ibw_spine_counters
     always_ff @(posedge clk_reason_drops) begin
       if (!rst_n) begin
         reason_drop_count <= '0;
-      end else if (reason_drop) begin
+      end else begin
         reason_drop_count <= reason_drop_count + 1'b1;
       end
     end

@@ -88,17 +88,17 @@ module ibw_spine_merge
     end
   end
 
+  // no reset branch, so the gate stays shut through a reset to keep
+  // these fields from loading in every cycle of it
   ibw_clock_gate u_gate_descriptor (
     .clk         (clk),
-    .enable      (send | !rst_n),
+    .enable      (send),
     .test_enable (scan_en),
     .gated_clk   (clk_descriptor)
   );
 
   always_ff @(posedge clk_descriptor) begin
-    if (send) begin
-      desc_data <= {grant_port, grant_data};
-    end
+    desc_data <= {grant_port, grant_data};
   end
 
   // credits toward the queue manager
@@ -118,7 +118,7 @@ module ibw_spine_merge
       credits <= credits_wdata;
     end else if (send && !credit_return) begin
       credits <= credits - 1'b1;
-    end else if (!send && credit_return) begin
+    end else begin
       credits <= credits + 1'b1;
     end
   end

@@ -38,17 +38,17 @@ module ibw_spine_queue
 
     assign load = !full && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(index);
 
+    // no reset branch, so the gate stays shut through a reset to keep
+    // these fields from loading in every cycle of it
     ibw_clock_gate u_gate_entry (
       .clk         (clk),
-      .enable      (load | !rst_n),
+      .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (clk_entry)
     );
 
     always_ff @(posedge clk_entry) begin
-      if (load) begin
-        descriptor <= in_data;
-      end
+      descriptor <= in_data;
     end
 
     assign entry[index] = descriptor;

@@ -124,18 +124,18 @@ module ibw_spine_regs
   end
 
   // response, held until the request falls
+  // no reset branch, so the gate stays shut through a reset to keep
+  // these fields from loading in every cycle of it
   ibw_clock_gate u_gate_response (
     .clk         (clk),
-    .enable      (serve | !rst_n),
+    .enable      (serve),
     .test_enable (scan_en),
     .gated_clk   (clk_response)
   );
 
   always_ff @(posedge clk_response) begin
-    if (serve) begin
-      response_error <= refused;
-      response_data <= (refused || hold_write) ? '0 : read_data;
-    end
+    response_error <= refused;
+    response_data <= (refused || hold_write) ? '0 : read_data;
   end
 
   // writes
@@ -158,7 +158,7 @@ module ibw_spine_regs
     always_ff @(posedge clk_quota) begin
       if (!rst_n) begin
         quota <= QUOTA_BITS'(QUOTA_DEFAULT);
-      end else if (load) begin
+      end else begin
         quota <= hold_wdata;
       end
     end

@@ -63,21 +63,19 @@ module ibw_spine_verdict
     logic                    drop;
     logic [PAYLOAD_BITS-1:0] payload;
 
+    // no reset branch, so the gate stays shut through a reset to keep
+    // these fields from loading in every cycle of it
     ibw_clock_gate u_gate_verdict (
       .clk         (clk),
-      .enable      (arrive[port] | !rst_n),
+      .enable      (arrive[port]),
       .test_enable (scan_en),
       .gated_clk   (clk_verdict)
     );
 
-    // the load condition stays behind the gate, so the registers hold
-    // whenever the gate is open for test
     always_ff @(posedge clk_verdict) begin
-      if (arrive[port]) begin
-        tag <= arrive_tag;
-        drop <= arrive_drop;
-        payload <= arrive_payload;
-      end
+      tag <= arrive_tag;
+      drop <= arrive_drop;
+      payload <= arrive_payload;
     end
 
     assign part_verdict_tag[port] = tag;
