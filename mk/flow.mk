@@ -46,7 +46,7 @@ flow-router:
 # both settings files are committed. the outline is locked with the RTL, so
 # the netlist gives only the area and utilization comments, and an empty
 # PORT_OUTLINE sizes the die from the netlist again
-PORT_OUTLINE ?= 151.200 123.120
+PORT_OUTLINE ?= 150.336 122.580
 
 settings-ibw_port: $(PORT_NETLIST)
 	python3 flow/floorplan.py --netlist $(PORT_NETLIST) \
