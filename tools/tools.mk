@@ -6,6 +6,9 @@ POPPY ?= poppy
 # the router runs the flow's stages in place of openroad
 PNR_EXE ?= $(shell command -v $(LAYPNR))
 
+# netlist of a DEF, given LEF_FILES, DEF_FILE and NETLIST_FILE
+DEF_NETLIST = $(LAYPNR) -no_init -exit $(abspath tools/def_netlist.tcl)
+
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
