@@ -68,6 +68,8 @@ signoff-checks: signoff-ibw_top
 	  CHECK_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v
 	$(MAKE) check-scan-ibw_top check-scan-ibw_top-bad CHECK_PORT_NETLIST=$(PORT_SIGNOFF_OUT)/layout/final.v \
 	  CHECK_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v
+	$(MAKE) check-capture-ibw_port check-capture-ibw_top check-capture-ibw_port-bad check-capture-ibw_top-bad \
+	  CHECK_PORT_NETLIST=$(PORT_SIGNOFF_OUT)/layout/final.v CHECK_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v
 	$(MAKE) flat-timing flat-timing-bad clock-latency clock-latency-bad \
 	  FLAT_TOP_SIGNOFF=$(TOP_SIGNOFF_OUT) FLAT_PORT_SIGNOFF=$(PORT_SIGNOFF_OUT)
 	$(MAKE) htree-taps-routed-ibw_top check-floorplan-ibw_port check-floorplan-ibw_top model-bench tile-cells tile-cells-bad

@@ -7,9 +7,10 @@ CAPTURE_SHIFT ?= 1500
 CAPTURE_SEED ?= 1
 CAPTURE_OPTIONS = $(patsubst ibw_scan_tb,ibw_capture_tb,$(SCAN_OPTIONS)) -DCAPTURE_PROBE
 
-# release 1.0 netlists, whose gates take scan_mode as test enable
-CAPTURE_BASE_PORT_NETLIST ?= build/signoff/ibw_port/layout/final.v
-CAPTURE_BASE_TOP_NETLIST ?= build/signoff/ibw_top/layout/final.v
+# release 1.0 netlists, whose gates take scan_mode as test enable, rebuilt
+# from its commit by release-1.0-netlists
+CAPTURE_BASE_PORT_NETLIST ?= build/release_1_0/ibw_port.v
+CAPTURE_BASE_TOP_NETLIST ?= build/release_1_0/ibw_top.v
 
 # $(1) work folder, $(2) netlists, $(3) simulator defines, $(4) clock ports
 define scan_capture
@@ -36,13 +37,13 @@ check-capture-ibw_top:
 	$(call scan_capture,$(CHECKS_BUILD)/capture_ibw_top,$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST),-DSCAN_TOP,clk pclk)
 
 # the 1.0 gates stay open in capture, so flops behind a low enable change
-check-capture-ibw_port-bad:
+check-capture-ibw_port-bad: $(CAPTURE_BASE_PORT_NETLIST)
 	mkdir -p $(CHECKS_BUILD)
 	! $(MAKE) --no-print-directory check-capture-ibw_port CHECKS_BUILD=$(CHECKS_BUILD)/capture_ibw_port_bad \
 	  CHECK_PORT_NETLIST=$(CAPTURE_BASE_PORT_NETLIST) > $(CHECKS_BUILD)/capture_ibw_port_bad.log 2>&1
 	grep -m 5 "^FAIL pattern .* held by .* with its enable low" $(CHECKS_BUILD)/capture_ibw_port_bad.log
 
-check-capture-ibw_top-bad:
+check-capture-ibw_top-bad: $(CAPTURE_BASE_TOP_NETLIST) $(CAPTURE_BASE_PORT_NETLIST)
 	mkdir -p $(CHECKS_BUILD)
 	! $(MAKE) --no-print-directory check-capture-ibw_top CHECKS_BUILD=$(CHECKS_BUILD)/capture_ibw_top_bad \
 	  CHECK_TOP_NETLIST=$(CAPTURE_BASE_TOP_NETLIST) CHECK_PORT_NETLIST=$(CAPTURE_BASE_PORT_NETLIST) \
