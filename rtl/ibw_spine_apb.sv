@@ -70,7 +70,7 @@ module ibw_spine_apb
   end
 
   // held stable for the whole handshake and never reset, so an apb reset cannot
-  // change them under a core that is still finishing an access. Their gate
+  // change them under a core that is still finishing an access. their gate
   // takes no reset term either, or they would load in every cycle of a reset
   ibw_clock_gate u_gate_hold (
     .clk         (pclk),

@@ -38,8 +38,8 @@ module ibw_spine_queue
 
     assign load = !full && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(index);
 
-    // no reset branch, so the gate stays shut through a reset to keep
-    // these fields from loading in every cycle of it
+    // no reset branch, so the gate takes no reset term. the entry at the
+    // reset write pointer still loads through a reset, as it did before
     ibw_clock_gate u_gate_entry (
       .clk         (clk),
       .enable      (load),
