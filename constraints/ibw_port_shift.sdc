@@ -5,10 +5,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# shift mode: scan_mode high bypasses the reset synchronizer,
-# scan_en high opens the clock gates and selects the chains at every flop
+# shift mode: scan_mode high bypasses the reset synchronizer. scan_en is
+# left free, so that its tree to every scan flop and clock gate is timed for
+# the step between shift and capture
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation
 set_timing_derate -early 0.95

@@ -8,10 +8,10 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 25 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
-# shift mode: scan_mode high bypasses the reset synchronizers,
-# scan_en high opens the clock gates and selects the chains at every flop
+# shift mode: scan_mode high bypasses the reset synchronizers. scan_en is
+# left free, so that its tree to every scan flop and clock gate is timed for
+# the step between shift and capture
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -44,6 +44,10 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[35]}]
 set_input_delay {*}$apb_outside -max 4000 [get_ports presetn]
 set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
 
+# scan_en also enables the apb slave's chain and its two clock gates on pclk
+set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+
 # functional ports keep their functional budgets
 set port_inputs [get_ports {seg*_valid seg*_start seg*_end seg*_channel seg*_bytes seg*_data drain*_ready}]
 set port_outputs [get_ports {seg*_ready drain*_valid drain*_data drain*_tag drain*_channel drain*_page drain*_beat drain*_last drain*_bytes drain*_abort}]
@@ -71,3 +75,15 @@ set_max_delay -ignore_clock_latency 889 -from [get_clocks pclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# scan_en is no crossing. each of its endpoints is timed, setup and hold,
+# against the clock that it shifts on, so the same wires seen from the other
+# clock take a bound of one shift period in place of the core period above,
+# and keep no hold check
+set apb_enables [get_pins {u_spine.u_apb.*/SE u_spine.u_apb_reset.*/SE}]
+set core_enables [get_pins u_port*/scan_en]
+foreach pin [get_pins */SE] {
+  if {$pin ni $apb_enables} { lappend core_enables $pin }
+}
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to $apb_enables
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -to $core_enables

@@ -202,11 +202,30 @@ the same wire on the 200 ps top budget gives 535 ps, which is rounded up to
 the spine edge's 550 ps. ``rst_n`` in shift mode is driven by the tester like
 the scan inputs, with the same budgets.
 
-``scan_en`` and ``scan_mode`` are constant in functional and in shift mode
-and are held by case analysis in both. Only the flow's constraint files time
-them against the core clock, at 0 ps at the top pin and 100 ps at the
-partition pin, so that layout builds a buffer tree for them. These two
-figures are not budgets.
+``scan_mode`` is constant in both modes and is held by case analysis.
+``scan_en`` is held low in functional mode only. In shift mode the tester
+drives it like the scan inputs, with the same budgets (4000 ps at the top
+pin, 4500 ps at the partition pin, 0 ps minimum), so that its tree to the
+``SE`` pin of every scan flip-flop and clock gate is timed for setup and
+hold on the step between shift and capture.
+
+In the top ``scan_en`` also reaches the APB slave's chain and its two clock
+gates, which shift on ``pclk``. It therefore has an input delay on both
+clocks, and each endpoint is timed against the clock that it shifts on. The
+same wires seen from the other clock are a crossing to the timer, with the
+889 ps bound and no hold check of the ``clk`` and ``pclk`` handshake. They
+take a bound of one shift period (10 ns) in its place, because the endpoint
+is already timed against its own clock. With an input delay on ``clk``
+alone the APB chain's enables would be timed only as a crossing, and would
+fail its bound by about 4.3 ns and have no hold check.
+
+The flow's constraint files time both controls against the 889 ps core
+clock, at 0 ps at the top pin and 100 ps at the partition pin, so that
+layout builds a buffer tree for them. These two maximum figures are not
+budgets. The minimum of 0 ps is the shift mode's, so the partition's hold
+repair sees the same ``scan_en`` paths as its sign-off. The top's flow
+leaves both controls untimed from the placement repair on (Floorplan and
+power plan, Placement).
 
 Partition budgets
 -----------------
@@ -223,7 +242,7 @@ Ports                                                Input min, max (ps) Output 
 ``verdict_*``, ``desc_credit``, ``quota``            0, 550              --                   both
 ``desc_valid``, ``desc_data``, ``drop_*``, ``pages`` --                  -50, 570             both
 ``scan_in``, ``scan_out``                            0, 550              0, 550               func
-``scan_in``, ``scan_out``, ``rst_n``                 0, 4500             0, 4500              shift
+``scan_in``, ``scan_en``, ``scan_out``, ``rst_n``    0, 4500             0, 4500              shift
 ==================================================== =================== ==================== =====
 
 In functional mode ``rst_n`` is bounded by a maximum delay of 889 ps to the

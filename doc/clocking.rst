@@ -247,9 +247,11 @@ capture, where a scan pattern can observe that enable. Release 1.0 took
 Each gate's ``SE`` pin was moved from the ``scan_mode`` buffer tree to the
 ``scan_en`` leaf net that serves most of the gate's own flops. No cell was
 added, moved or removed, and the ``scan_mode`` buffers left without a load
-stay in place. Both controls are held constant by case analysis in the
-signed-off modes (low in functional mode, high in shift), and the
-constraints changed only in their comments.
+stay in place. Release 1.1 held both controls constant by case analysis in
+the signed-off modes (low in functional mode, high in shift). The shift
+mode now leaves ``scan_en`` free, with the scan inputs' budget, so that its
+tree to the ``SE`` pin of every gate and scan flip-flop is timed for setup
+and hold (Timing budgets, Test pins).
 
 In the partition the tree builder takes the whole clock and balances the
 gated branches against the free ones. ``CTS_ARGS`` adds ``-max_skew 0``,

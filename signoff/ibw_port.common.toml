@@ -92,6 +92,11 @@ name = "rst_n"
 modes = ["shift"]
 input_ns = [0.0, 4.5]
 
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
 # scan pins in functional mode, as the spine edge
 [[timing.port]]
 name = "scan_in*"

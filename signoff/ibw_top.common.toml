@@ -116,6 +116,11 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
 name = "presetn"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
