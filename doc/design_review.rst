@@ -157,3 +157,55 @@ G15   The share of gated flops says nothing    low      Kept as a count. The pow
       about how often they are clocked                  measured instead                           workload, before and after
                                                                                                    gating (power record)
 ===== ======================================== ======== ========================================== ==============================
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 (Design review of the plan, Release 2.0 plan: area
+and power recovery) was read against the requirements and the project as
+released in 1.1, for faults in ordinary operation, in mode changes and
+against the budgets. Each case below held for the plan as first written,
+and release 2.0 carries its fix. Every case stays open until the release
+run of 2.0 has covered it.
+
+===== ======================================== ======== ========================================== ==============================
+Case  Failing case                             Severity Fix                                        Covered by
+===== ======================================== ======== ========================================== ==============================
+A1    The top's port buffers on the segment    high     The buffers stay, sized for the hold they  top sign-off ``electrical``
+      and drain nets cannot be removed. With            carry, and are not an area lever           and hold at FF on the segment
+      plain wires from die pin to partition                                                        inputs, not yet run
+      pin, sign-off's electrical check fails
+      at 4,440 ports and the segment inputs
+      miss hold at FF by 5.1 ps (Port buffers
+      in the top's margins)
+A2    Spine banks with no reset branch load    high     The reset term is taken out of those       equivalence of 2.0 to 1.1 by
+      through reset once their hold goes.               gates' enables before their hold is        ``make equivalence-release``,
+      ``response_*``, ``desc_data``,                    dropped. R7 stays for every bank that      proved register by register
+      ``hold_*`` and the queue and verdict              resets (Spine, Clock gating)               with each clock gate taken as
+      entries have gates enabled by the reset                                                      its bank's load enable, with
+      (R7) and no reset branch. Without the                                                        its result from the release
+      hold a core reset during an APB read                                                         run, not yet run
+      rewrites ``response_*`` while ``pclk``
+      samples them, and ``desc_data`` moves
+      during every reset
+A3    The partition's 20 ps hold margin is not medium   Both changes are measured for each path    partition sign-off hold and
+      a timer gap. It covers the partition              group, and the margin is lowered only      flat hold at FF on the segment
+      timed alone against timed flat, and               where the measurements allow. The segment  inputs, not yet run
+      about 10 ps that the segment inputs lose          inputs keep theirs
+      from global to detailed routing. Cut to
+      one measured timer gap, the segment
+      inputs go negative
+A4    ``scan_en`` timed on ``clk`` alone would medium   ``scan_en`` has an input delay on each     top shift-mode setup and hold
+      make false crossings in the top. It               shift clock that it reaches and is taken   on the SE and TE pins of both
+      reaches the APB slave's chain and its             out of the crossing bounds with a reason.  clocks, not yet run
+      two ``pclk`` gates, so with an input              Its hold checks stay
+      delay on ``clk`` only those endpoints
+      fall under the ``clk`` to ``pclk``
+      bounds. Shift setup fails by about
+      3.5 ns and their hold check is lost
+A5    A missed reduction goal would block the  medium   A goal missed after three well-founded     the release run's ``goals``
+      release. Goals left pending fail the              attempts stays pending, and 2.0 is not     and ``lock``, not yet run
+      release bars, and a stronger bench                released until it is met or the bench is
+      beside the locked one does not count at           replaced. Release 1.1 stays the project's
+      a release                                         release meanwhile
+===== ======================================== ======== ========================================== ==============================

@@ -224,61 +224,71 @@ Clock gating
 Every bank of eight or more flip-flops that loads under one condition is
 clocked through its own ``ibw_clock_gate``. The gate's enable is the bank's
 load condition or the partition's synchronized reset (``reset_n`` low), so
-a synchronous reset reaches flip-flops behind a closed gate. ``scan_en``
-drives the test enable, so every gate is open in shift and follows its
-enable in capture. A gate named ``u_gate_X`` drives the clock ``clk_X``.
+a synchronous reset reaches flip-flops behind a closed gate. Every gated
+bank of the partition has a reset value, so every gate takes the reset.
+``scan_en`` drives the test enable, so every gate is open in shift and
+follows its enable in capture. A gate named ``u_gate_X`` drives the clock
+``clk_X``.
 
-With ``scan_mode`` high and ``scan_en`` low the partition works as in
-functional operation, and each gate follows its enable. A bank that holds
-its value under a load condition also keeps that condition in its own
-logic. Release 1.0 needed this because its gates took their test enable
-from ``scan_mode`` and clocked every bank in every cycle of test mode.
-Release 1.1 moved the test enable in metal only and kept the logic, so the
-gate saves clock and register power but removes no enable multiplexer.
-Five banks are read only while a valid flag beside them is set (the
-segment, page write, chain write, verdict and matched verdict registers),
-so their logic loads in every cycle and their gates open only when a valid
-value arrives.
+The gate is the bank's only hold. Behind an open gate the flip-flops load
+their next value, and where one enable covers several load sources (a
+context's start and page advance, or an abort and a fill for the abort
+snapshot) the logic selects among them with no hold leg. A gate left open in
+capture therefore changes the captured value of most banks, and a scan
+pattern can observe its enable. Three banks keep a hold behind the gate,
+because their gates open on a wider condition taken from registers: the
+state flags of each log entry, the drain's output register and its skid
+buffer places. Their registers load only under their own conditions, and
+the table shows what each bank does behind an open gate.
+
+In release 1.1 every bank also held under its load condition in its own
+logic, so the scan capture test observed only 5 of the 166 gates with the
+enable low, and the bench reached 96.0% of the branches. Without those hold
+multiplexers the flow's synthesis summary counts 22,302 cells in the
+partition, against 23,990 for release 1.1.
 
 Instances are named inside their unit. Counts are for ``CONTEXTS`` of 8. N
 is the index of the generate block, a channel, log entry, queue place or
 open page.
 
-================================================== ====== ========================================= ===== ===========================================
-Instance                                           Unit   Bank                                      Flops Enable, besides the reset
-================================================== ====== ========================================= ===== ===========================================
-``u_gate_segment``                                 writer ``in_start``, ``in_end``, ``in_channel``, 266   ``seg_valid && seg_ready``
+================================================== ====== ========================================= ===== =========================================== =============================
+Instance                                           Unit   Bank                                      Flops Enable, besides the reset                   Behind an open gate
+================================================== ====== ========================================= ===== =========================================== =============================
+``u_gate_segment``                                 writer ``in_start``, ``in_end``, ``in_channel``, 266   ``seg_valid && seg_ready``                  loads
                                                           ``in_bytes``, ``in_data``
-``u_gate_tag_counter``                             writer ``tag_counter``                           8     a start (``in_valid && in_start``)
-``g_context[N].u_gate_context_start``              writer entry, tag and head page of context N     21    a start on channel N
-``g_context[N].u_gate_context_page``               writer current page, previous page and page      21    a start on channel N, or a page of
+``u_gate_tag_counter``                             writer ``tag_counter``                           8     a start (``in_valid && in_start``)          loads
+``g_context[N].u_gate_context_start``              writer entry, tag and head page of context N     21    a start on channel N                        loads
+``g_context[N].u_gate_context_page``               writer current page, previous page and page      21    a start on channel N, or a page of          loads
                                                           index of context N                              channel N filled with a next page taken
-``u_gate_page_write``                              writer ``write_page``, ``write_slot``,           265   a slot written in the next cycle
+``u_gate_page_write``                              writer ``write_page``, ``write_slot``,           265   a slot written in the next cycle            loads
                                                           ``write_data``
-``u_gate_chain_write``                             writer ``chain_page`` to ``chain_channel``       40    a page closed (``close_end || close_full``)
-``u_gate_free_pages``                              pool   ``free_pages``                            128   an allocation or either free
-``u_gate_verdict``                                 commit ``port_verdict_tag``,                     41    ``verdict_valid``
+``u_gate_chain_write``                             writer ``chain_page`` to ``chain_channel``       40    a page closed (``close_end || close_full``) loads
+``u_gate_free_pages``                              pool   ``free_pages``                            128   an allocation or either free                loads
+``u_gate_verdict``                                 commit ``port_verdict_tag``,                     41    ``verdict_valid``                           loads
                                                           ``port_verdict_drop``,
                                                           ``port_verdict_payload``
-``u_gate_matched``                                 commit ``matched_entry``, ``matched_channel``,   42    ``port_verdict_valid``
+``u_gate_matched``                                 commit ``matched_entry``, ``matched_channel``,   42    ``port_verdict_valid``                      loads
                                                           ``matched_drop``, ``matched_payload``
-``g_entry[N].u_gate_entry_tag``                    commit tag and channel of entry N                11    a start on entry N
-``g_entry[N].u_gate_entry_state``                  commit the ten flags of entry N                  10    any event that can change entry N
-``u_gate_abort``                                   commit ``abort_tag``, ``abort_channel``          11    an abort picked (``!abort_valid &&
+``g_entry[N].u_gate_entry_tag``                    commit tag and channel of entry N                11    a start on entry N                          loads
+``g_entry[N].u_gate_entry_state``                  commit the ten flags of entry N                  10    any event that can change entry N           each flag holds unless its
+                                                                                                                                                      own event comes
+``u_gate_abort``                                   commit ``abort_tag``, ``abort_channel``          11    an abort picked (``!abort_valid &&          loads
                                                                                                           abort_found``)
-``u_event_queue.g_places.g_entry[N].u_gate_entry`` commit event queue place N                       36    a push into place N
-``u_walk_queue.g_shared.u_gate_storage``           commit walk queue, 64 places of 6 bits           384   a push
-``u_send_queue.g_shared.u_gate_storage``           commit send queue, 64 places of 6 bits           384   a push
-``u_gate_queued``                                  drain  ``queued``                                128   a fill or either handoff
-``g_open[N].u_gate_open_page``                     drain  last beat, last bytes, tag, index and     26    chain data loaded into open page N
+``u_event_queue.g_places.g_entry[N].u_gate_entry`` commit event queue place N                       36    a push into place N                         loads
+``u_walk_queue.g_shared.u_gate_storage``           commit walk queue, 64 places of 6 bits           384   a push                                      only the place at
+                                                                                                                                                      ``write_pointer`` loads
+``u_send_queue.g_shared.u_gate_storage``           commit send queue, 64 places of 6 bits           384   a push                                      only the place at
+                                                                                                                                                      ``write_pointer`` loads
+``u_gate_queued``                                  drain  ``queued``                                128   a fill or either handoff                    loads
+``g_open[N].u_gate_open_page``                     drain  last beat, last bytes, tag, index and     26    chain data loaded into open page N          loads
                                                           channel of open page N
-``u_gate_abort``                                   drain  ``pending_tag``, ``pending_channel``      11    ``abort_accept``
-``u_gate_abort_snapshot``                          drain  ``abort_snapshot``                        128   ``abort_accept`` or a fill
-``u_gate_output``                                  drain  ``out_valid``, ``out_beat``               292   a beat in the output register, the read
-                                                                                                          register or the skid buffer
-``g_skid[N].u_gate_skid``                          drain  skid buffer place N                       291   a beat in the read register or the skid
-                                                                                                          buffer
-================================================== ====== ========================================= ===== ===========================================
+``u_gate_abort``                                   drain  ``pending_tag``, ``pending_channel``      11    ``abort_accept``                            loads
+``u_gate_abort_snapshot``                          drain  ``abort_snapshot``                        128   ``abort_accept`` or a fill                  loads
+``u_gate_output``                                  drain  ``out_valid``, ``out_beat``               292   a beat in the output register, the read     holds while ``out_valid`` is
+                                                                                                          register or the skid buffer                 set and ``drain_ready`` low
+``g_skid[N].u_gate_skid``                          drain  skid buffer place N                       291   a beat in the read register or the skid     holds unless a beat moves
+                                                                                                          buffer                                      into place N
+================================================== ====== ========================================= ===== =========================================== =============================
 
 Flops are counted for each gate, without bit 5 of ``in_bytes``, which
 nothing reads and synthesis removes. The flags of a log entry change on many
@@ -288,11 +298,12 @@ decoded from registers alone. It is high for a start on the entry, a
 verdict tag that matches it, a matched verdict for it, a truncation of it
 and its release. It is also high while the entry heads the event queue or
 the send queue, while its walk is fetched or in progress, and while it can
-be aborted and no abort is requested.
+be aborted and no abort is requested. Each flag keeps its own condition
+behind the gate and holds while the gate is open for another event.
 
 The walk and send queues have one gate each, because a place holds only six
-flip-flops. A push opens the gate, and each place keeps its own load
-condition.
+flip-flops. A push opens the gate, and only the place at the write pointer
+loads, so the other places hold behind the open gate.
 
 ============ ===== ================ ============== =====
 ``CONTEXTS`` Gates Gated flip-flops All flip-flops Share
@@ -331,6 +342,8 @@ Gate                              Input             Logic after the input
 
 ``drain_ready`` reaches no gate. It enters only the load conditions of the
 output register and the skid buffer, whose gates open while any of the
-three places holds a beat. The output register therefore loads once more
-as its last beat is taken and then holds, so the drain's outputs stay still
-while the drain is idle (Interface specification, Packet flow, Drain).
+three places holds a beat. Both banks must hold while ``out_valid`` is set
+and ``drain_ready`` is low, so they keep that hold behind their open gates.
+The output register loads once more as its last beat is taken, and its gate
+then closes, so the drain's outputs stay still while the drain is idle
+(Interface specification, Packet flow, Drain).

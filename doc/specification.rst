@@ -115,22 +115,39 @@ spine for ``presetn``. ``scan_mode`` bypasses the synchronizers.
 
 Every bank of about eight or more flip-flops that load together under one
 enable is clocked through its own clock gate (``ibw_clock_gate``, an
-``ICGx1_ASAP7_75t_R``). The gate's enable is the bank's load condition or
-the domain's synchronized reset, so reset reaches flip-flops behind closed
-gates. The gate's test enable is ``scan_en``, so every gate is open in
-shift and follows its enable in capture, where a scan pattern can observe
-the enable through the bank. A bank keeps its load condition in its own
-logic as well. Release 1.0 needed that logic to hold a bank's value in
-capture, where its gates took their test enable from ``scan_mode`` and
-stayed open. Release 1.1 moved the test enable in metal only and keeps the
-logic. Registers that load in every cycle need no gate, and smaller banks have only the enable multiplexer. The gates and the banks behind them are listed in the unit
-chapters (Partition, Clock gating, and Spine, Clock gating), with the
-reason for every larger bank that stays ungated. A gate whose enable follows
-a port input in the same cycle is listed there too, since the gate's setup
-and its earlier clock shorten that input's path. Register accesses cross from
-``pclk`` to ``clk`` by a four-phase request and acknowledge handshake with
-two-flop synchronizers (``ibw_sync``), so every register lives in the core
-domain.
+``ICGx1_ASAP7_75t_R``). The gate's enable is the bank's load condition, and
+the gate is the bank's only hold. The flip-flops behind it load their next
+value on every edge that it passes, and where one enable covers several load
+sources the bank's logic only selects among them. Three banks keep a hold
+behind the gate because their gates open on a wider condition taken from
+registers. They are the state flags of a log entry, whose event, walk, send
+and abort terms come too late for the enable, and the drain's output
+register and skid buffer, whose enables leave out ``drain_ready`` and which
+must hold while ``out_valid`` is set and ``drain_ready`` is low. A gate
+that serves several registers smaller than a bank, as in the walk and send
+queues, opens for any of them, and each register keeps its own load
+condition.
+
+A bank that resets also has its domain's synchronized reset in the gate's
+enable, so that reset reaches flip-flops behind a closed gate (Design
+review, R7). The spine's banks with no reset value take no reset term,
+because without a hold they would load in every cycle of a reset. The
+gate's test enable is ``scan_en``, so every gate is open in shift and
+follows its enable in capture, where a scan pattern can observe the enable
+through the bank. Releases 1.0 and 1.1 repeated each load condition as a
+hold in the bank's own logic. That hold kept most gates from being observed
+in capture and its branches from being reached by the bench, and its
+multiplexers cost area and power, so release 2.0 removed it.
+
+Registers that load in every cycle need no gate, and banks smaller than
+about eight flip-flops keep an enable multiplexer instead. The gates and the
+banks behind them are listed in the unit chapters (Partition, Clock gating,
+and Spine, Clock gating), with the reason for every larger bank that stays
+ungated. A gate whose enable follows a port input in the same cycle is
+listed there too, since the gate's setup and its earlier clock shorten that
+input's path. Register accesses cross from ``pclk`` to ``clk`` by a
+four-phase request and acknowledge handshake with two-flop synchronizers
+(``ibw_sync``), so every register lives in the core domain.
 
 Scan is full, with every chain in one clock domain. Each partition has four
 chains and the spine four, three on ``clk`` and one on ``pclk``.

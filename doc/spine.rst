@@ -194,48 +194,68 @@ Clock gating
 ------------
 
 Every bank of eight or more flip-flops that loads under one condition is
-clocked through its own ``ibw_clock_gate``. The gate's enable is the bank's
-load condition or the reset of its domain (``rst_n`` after ``u_core_reset``
-for ``clk``, ``presetn`` after ``u_apb_reset`` for ``pclk``), so a synchronous
-reset reaches flip-flops behind a closed gate. ``scan_en`` drives the
-gates' test enable, so every gate is open in shift and follows its enable
-in capture. A gate named ``u_gate_X`` drives the clock ``clk_X``.
+clocked through its own ``ibw_clock_gate``, and the gate is the bank's only
+hold. The gate's enable is the bank's load condition, and the flip-flops
+behind it load their next value on every edge that it passes. The APB
+response and the credit count have several load sources under one enable,
+and their logic selects among the sources with no hold leg. No bank of the
+spine holds behind an open gate. ``scan_en`` drives the gates' test enable,
+so every gate is open in shift and follows its enable in capture. A gate
+named ``u_gate_X`` drives the clock ``clk_X``.
 
-The load condition also stays in each register's own logic. Release 1.0
-needed it because ``scan_mode`` then drove the test enable, and with
-``scan_mode`` high and ``scan_en`` low the open gates clocked every bank in
-every cycle. Release 1.1 moved the test enable to ``scan_en`` in metal only
-and kept the logic, so the gates save clock and register power but do not
-remove the enable multiplexers.
+A bank with a reset value also has the reset of its domain in its gate's
+enable (``rst_n`` after ``u_core_reset`` for ``clk``, ``presetn`` after
+``u_apb_reset`` for ``pclk``), so a synchronous reset reaches flip-flops
+behind a closed gate. Five kinds of bank have no reset value: the APB
+slave's ``hold_*``, the register block's ``response_*``, the merge's
+``desc_data``, the descriptor queue entries and the verdict fan-out's port
+registers. Their gates take no reset term, because with the term and
+without a hold they would load in every cycle of a reset. A core reset
+during an APB read would then rewrite ``response_*`` while ``pclk`` samples
+them, and ``desc_data`` would change throughout every reset. Without the
+term these banks load during a reset only under their own conditions, as
+they did behind their hold in release 1.1. Note that the free entry at a
+queue's write pointer loads in every cycle, reset included, because its
+enable does not wait for the partition's valid bit.
 
-=================================== ========== ================================== ===== ===== =================================
-Instance                            Unit       Bank                               Gates Flops Enable, besides the reset
-=================================== ========== ================================== ===== ===== =================================
-``g_port[N].u_gate_verdict``        verdict    ``part_verdict_tag``,              8     41    ``arrive[N]``
+In release 1.1 every bank also held under its load condition in its own
+logic, so the scan capture test observed none of the spine's 101 gates with
+the enable low, and the bench reached 94.9% of the top's branches. Without
+those hold multiplexers the flow's synthesis summary counts 12,409 cells in
+the top level, against 18,573 for release 1.1.
+
+=================================== ========== ================================== ===== ===== ==================================
+Instance                            Unit       Bank                               Gates Flops Enable
+=================================== ========== ================================== ===== ===== ==================================
+``g_port[N].u_gate_verdict``        verdict    ``part_verdict_tag``,              8     41    ``arrive[N]``, no reset term
                                     fan-out    ``part_verdict_drop`` and
                                                ``part_verdict_payload`` of port N
 ``g_entry[E].u_gate_entry``         descriptor ``entry[E]`` of each port queue    32    61    queue not full and
-                                    queues                                                    ``write_pointer`` at entry E
-``u_gate_descriptor``               merge      ``desc_data``                      1     64    ``send``
-``u_gate_credits``                  merge      ``credits``                        1     8     ``credits_write``, or ``send``
-                                                                                              differs from ``credit_return``
-``g_port[N].u_gate_verdict_drops``  counters   ``verdict_drops[N]``               8     32    ``arrive[N]`` and ``arrive_drop``
-``g_port[N].u_gate_quota_drops``    counters   ``quota_drops[N]``                 8     32    ``quota_event[N]``
-``g_port[N].u_gate_nobuf_drops``    counters   ``nobuf_drops[N]``                 8     32    ``nobuf_event[N]``
-``g_port[N].u_gate_stray_count``    counters   ``stray_count[N]``                 8     32    ``stray_event[N]``
+                                    queues                                                    ``write_pointer`` at entry E, no
+                                                                                              reset term
+``u_gate_descriptor``               merge      ``desc_data``                      1     64    ``send``, no reset term
+``u_gate_credits``                  merge      ``credits``                        1     8     ``credits_write``, ``send``
+                                                                                              differing from ``credit_return``,
+                                                                                              or the reset
+``g_port[N].u_gate_verdict_drops``  counters   ``verdict_drops[N]``               8     32    ``arrive[N]`` and ``arrive_drop``,
+                                                                                              or the reset
+``g_port[N].u_gate_quota_drops``    counters   ``quota_drops[N]``                 8     32    ``quota_event[N]`` or the reset
+``g_port[N].u_gate_nobuf_drops``    counters   ``nobuf_drops[N]``                 8     32    ``nobuf_event[N]`` or the reset
+``g_port[N].u_gate_stray_count``    counters   ``stray_count[N]``                 8     32    ``stray_event[N]`` or the reset
 ``g_reason[R].u_gate_reason_drops`` counters   ``reason_drops[R]``                16    32    a verdict with ``arrive_drop``
-                                                                                              and ``arrive_reason`` equal to R
-``u_gate_response``                 register   ``response_error``,                1     33    ``serve``
+                                                                                              and ``arrive_reason`` equal to R,
+                                                                                              or the reset
+``u_gate_response``                 register   ``response_error``,                1     33    ``serve``, no reset term
                                     block      ``response_data``
 ``g_port[N].u_gate_quota``          register   ``part_quota[N]``                  8     8     a served ``QUOTA`` write to
-                                    block                                                     port N
-``u_gate_hold``                     APB slave  ``hold_addr``, ``hold_write``,     1     21    ``start``
+                                    block                                                     port N, or the reset
+``u_gate_hold``                     APB slave  ``hold_addr``, ``hold_write``,     1     21    ``start``, no reset term
                                                ``hold_wdata``
 ``u_gate_apb_response``             APB slave  ``apb_rdata``, ``apb_ready``,      1     34    an error response, ``finish``,
-                                               ``apb_slverr``                                 or ``apb_ready`` with
-                                                                                              ``apb_enable`` or without
-                                                                                              ``apb_sel``
-=================================== ========== ================================== ===== ===== =================================
+                                               ``apb_slverr``                                 ``apb_ready`` with ``apb_enable``
+                                                                                              or without ``apb_sel``, or the
+                                                                                              reset
+=================================== ========== ================================== ===== ===== ==================================
 
 The flip-flop count is for one gate. The last two gates are on ``pclk`` and all
 others on ``clk``.
