@@ -101,3 +101,5 @@ equivalence-ibw_port-layout: $(IBW_PORT_SYNTH)/ibw_port.v $(IBW_PORT_PLACED_DEF)
 # four-state simulation: $(1) file list, $(2) top, $(3) work folder
 SIM_THREADS ?= 3
 SIM_FOUR_STATE = $(POPPY) sim --threads $(SIM_THREADS) --cache $(3)/cache -f $(1) --top $(2)
+
+include tools/equivalence_release.mk
