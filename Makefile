@@ -73,6 +73,7 @@ signoff-checks: signoff-ibw_top
 	$(MAKE) flat-timing flat-timing-bad clock-latency clock-latency-bad \
 	  FLAT_TOP_SIGNOFF=$(TOP_SIGNOFF_OUT) FLAT_PORT_SIGNOFF=$(PORT_SIGNOFF_OUT)
 	$(MAKE) htree-taps-routed-ibw_top check-floorplan-ibw_port check-floorplan-ibw_top model-bench tile-cells tile-cells-bad
+	$(MAKE) equivalence-release equivalence-release-bad
 
 # the tile's cells as routed, eight partitions and the top
 .PHONY: tile-cells

@@ -333,3 +333,131 @@ Case             Planted fault                                Refusal
                  ``HB4xp67_ASAP7_75t_R`` in a copy of the     220.2 ps
                  top netlist
 ================ ============================================ =======================================
+
+Equivalence to release 1.1
+--------------------------
+
+Release 2.0 takes the hold term out of the banks behind the clock gates.
+In release 1.1 such a bank repeated its gate's load condition in its own
+logic, and in 2.0 it loads its next value whenever the gate passes a clock.
+Spine banks without a reset branch also lose the reset term of their gate's
+enable (Design review, Release 2.0 review, A2). ``make equivalence-release``
+shows that the RTL in ``rtl/`` behaves as the RTL of release 1.1 at every
+output.
+
+The RTL of release 1.1 is that of commit ad9d0db. The check reads it from
+git at every run (``EQUIV_RELEASE_BASE``) and stops with ``commit ... cannot
+be read, so the RTL of release 1.1 is missing`` when the commit is not in the
+clone. The equivalence checker takes RTL only as the golden design, so the
+new RTL is first synthesized with the project's settings, which keep every
+register under its RTL name. Two proofs are then made for each unit, and
+together they give the claim:
+
+- the RTL of release 1.1 equals the netlist of the new RTL, with each
+  library clock gate taken as the load enable of the flops that it clocks,
+  so that a bank is compared by the value it holds after each edge
+- that netlist equals the new RTL, in the same way as the project's own
+  equivalence step and sign-off's comparison with the RTL
+
+The partition ``ibw_port`` is one unit. The other is ``ibw_top`` with the
+eight partitions as black boxes, which holds the spine and the top's own
+wiring, so ``ibw_top.sv`` is proved rather than compared as a file. The
+memories of both units are compared at their pins. The first proof holds
+``scan_en`` at 0, which is the functional mode, and runs once with
+``scan_mode`` at 0 and once at 1. In test mode the reset synchronizers pass
+``rst_n`` and ``presetn`` straight through, and the gates follow their
+enables as in functional mode, because their test enable is ``scan_en``.
+
+====================== ============= ===================================================
+Unit                   ``scan_mode`` Claim of the first proof
+====================== ============= ===================================================
+``ibw_port``           0 and 1       after ``rst_n`` is held low for four ``clk``
+                                     cycles from any power-up state, every output is
+                                     equal in every cycle, for any inputs, later core
+                                     resets included
+``ibw_top``, spine     0             register by register: every register of the spine
+and wiring                           holds the same value as its 1.1 partner after
+                                     every edge of ``clk`` and ``pclk`` from any common
+                                     state, so every output is equal in every cycle,
+                                     with any resets on either clock, a core reset
+                                     during an APB read included
+``ibw_top``, spine     1             after both resets are held low for three rounds of
+and wiring                           both clocks and one ``clk`` cycle, every output is
+                                     equal in every cycle, as for the partition
+====================== ============= ===================================================
+
+The register-by-register proof is the stronger one, and it is used where the
+checker can pair the registers. For the partition, and for the top with
+``scan_mode`` at 1, the checker found no pairing and gave no answer, although
+the partition of release 1.1 pairs with its own netlist. These proofs
+therefore start from a reset instead. The cycles of that first reset are not
+compared, and at the top with ``scan_mode`` at 1 either design may start
+after it in any state, so a fault that needs a longer first reset could pass
+there. The netlist proofs hold no input constant. Only a proof that ends
+equal passes. A proof without an answer, one that runs out of its 20 minutes
+(``EQUIV_RELEASE_WALL``) and a refused input fail the check, as a difference
+does.
+
+The check does not cover shift mode (``scan_en`` high), because the RTL has
+no scan chains, nor pulses on clocks and resets or the crossings between
+``clk`` and ``pclk``, which the top's proofs leave to timing. The clock gate
+is taken as an enable, so its latch and the timing of its enable are not
+compared. Timing and the layout are outside it.
+
+Results
+~~~~~~~
+
+Each run works in ``build/equivalence_release`` (``EQUIV_RELEASE_BUILD``)
+on four threads, and the RTL under check can be moved with
+``EQUIV_RELEASE_RTL``. The whole check takes about three minutes.
+
+The release 2.0 RTL, as it stands in ``rtl/`` at commit 3333f8c, passed in
+180 seconds. The RTL of release 1.1 against itself (``EQUIV_RELEASE_RTL``
+set to a copy of commit ad9d0db) passed every proof in 119 seconds.
+
+============ ============================ ============= =========== ===========
+Unit         Netlist compared with        ``scan_mode`` 2.0         1.1 itself
+============ ============================ ============= =========== ===========
+``ibw_port`` 1.1 RTL, from reset          0             equal, 37 s equal, 4 s
+``ibw_port`` 1.1 RTL, from reset          1             equal, 21 s equal, 4 s
+``ibw_port`` its own RTL                  any           equal, 3 s  equal, 4 s
+``ibw_top``  1.1 RTL, register by         0             equal, 88 s equal, 90 s
+             register
+``ibw_top``  1.1 RTL, from reset          1             equal, 18 s equal, 3 s
+``ibw_top``  its own RTL                  any           equal, 3 s  equal, 4 s
+============ ============================ ============= =========== ===========
+
+Each job writes ``result`` and ``summary.txt`` in its folder, such as
+``ibw_port/base_scan_mode_0``, and the check ends with
+``equivalence-release: PASS`` or ``FAIL`` after the failing jobs.
+
+Bad input
+~~~~~~~~~
+
+``make equivalence-release-bad`` plants one fault in a copy of each unit's
+RTL under the build folder and runs the check on each copy.
+
+=============== ============================================ ========================================
+Unit            Planted fault                                Result
+=============== ============================================ ========================================
+``ibw_port``    ``waiting`` of every log entry is cleared    different in both modes, 18 and 20 s
+                whenever the entry's state gate opens, not
+                only on a match, although that gate opens
+                for every event of the entry
+``ibw_top``     the gates of the per-port verdict drop       no answer with ``scan_mode`` at 0 (147 s),
+                counters lose the reset term, although the   with the planted gates named as suspects,
+                counters reset                               and different at 1 (21 s)
+=============== ============================================ ========================================
+
+Both netlist proofs stay equal, because each netlist is synthesized from the
+planted copy. The run ends with::
+
+    ibw_port base_scan_mode_0: different (exit 1) in 18 s
+    ibw_port base_scan_mode_1: different (exit 1) in 20 s
+    ibw_top base_scan_mode_0: undecided (exit 2) in 147 s
+    ibw_top base_scan_mode_1: different (exit 1) in 21 s
+    equivalence-release-bad: PASS
+
+The bad target passes only when no proof against the planted RTL ends equal,
+the partition's proof with ``scan_mode`` at 0 and the top's at 1 find a
+difference, and both netlist proofs pass. The run takes about four minutes.
