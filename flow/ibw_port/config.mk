@@ -50,26 +50,27 @@ export IO_PLACER_V = M5
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
 # no skew on purpose, so that the flops of both levels stay within the skew
-# limit across the gated and free branches. the free flops are few and
-# scattered, and a leaf that spanned two groups 30 um apart gave 67 ps of
-# clock slew at TT, so clusters span 20 um at most. these arguments replace
-# the flow's own
+# limit across the gated and free branches. the leaf buffers took two thirds
+# of the tree's power, and clusters of up to 30 um in place of 20 cut the
+# tree from 542 to 398 buffers and its power by 0.28 mW, while the tree
+# builder's own slew aim kept the clock slew at 27 ps at TT. these arguments
+# replace the flow's own
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 0 \
-  -sink_clustering_max_diameter 20
+  -sink_clustering_max_diameter 30
 export PRE_CTS_TCL = $(FLOW_SETTINGS)/scripts/port_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SETTINGS)/scripts/port_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PORT_CONSTRAINTS = $(abspath $(FLOW_SETTINGS)/../constraints/ibw_port.sdc)
 
-# repair margins in ps. the hold margin covers the difference between the
-# partition timed alone and timed flat in the top, and the routed wires of
-# the segment inputs, whose hold fell about 10 ps from global to detailed
-# routing against their negative -min budgets
+# repair margins in ps. the hold margin is what shift and register paths
+# lost from global to detailed routing; the ports and memories get larger
+# targets from port_hold_margins.tcl
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 8
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/scripts/port_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/scripts/port_grt_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SETTINGS)/scripts/route_post.tcl
 
 # finishing and views

@@ -111,16 +111,10 @@ if {$count > 0} {
   set_dont_touch [get_cells port_buffer_*]
 }
 
-# port budgets follow the built tree, so the constraints are read again
-set ::clock_tree_built 1
-source $::env(PORT_CONSTRAINTS)
-set_propagated_clock [all_clocks]
-
-# shift mode times rst_n like a scan input and checks hold from it into the
-# reset synchronizer, which the flow's constraints leave untimed; the later
-# stages read the constraints as written here
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
-unset_path_exceptions -hold -from [get_ports rst_n]
+# port budgets follow the built tree, so the constraints are read again;
+# the later stages read them as written here
+source [file join [file dirname [info script]] port_hold_margins.tcl]
+read_port_constraints
 
 estimate_parasitics -placement
 report_clock_skew
@@ -147,7 +141,9 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 935 "$count input nets kept with their one buffer"
 
+tighten_hold_targets
 repair_timing_helper
+read_port_constraints
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

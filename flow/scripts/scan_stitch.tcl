@@ -98,6 +98,40 @@ dict for {domain flops} $domains {
 set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing [dict map {domain flops} $domains {llength $flops}]] 0]
 dict incr shares $largest [expr {$chain_count - $given}]
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc gated {inst} {
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}
+}
+
+proc by_clock_branch {order} {
+  # the flops of one clock gate follow one another, at the place of the
+  # first, so that few shift paths cross between gated branches, whose
+  # skew took most of the hold buffers. the last flop is an ungated one,
+  # so that scan_out leaves from the root's latency
+  set groups [dict create]
+  foreach inst $order {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set result [concat {*}[dict values $groups]]
+  for {set position [expr {[llength $result] - 1}]} {$position >= 0} {incr position -1} {
+    set inst [lindex $result $position]
+    if {![gated $inst]} {
+      set result [concat [lreplace $result $position $position] [list $inst]]
+      break
+    }
+  }
+  return $result
+}
+
 # each chain runs down the west half of its strip and back up the east half,
 # so that both ends lie near the spine edge
 set dbu [$block getDbUnitsPerMicron]
@@ -107,7 +141,7 @@ dict for {domain flops} $domains {
   foreach strip [split_even [lsort -integer -index 0 $flops] [dict get $shares $domain]] {
     lassign [split_even $strip 2] west east
     set order [concat [serpentine $west $band 1] [serpentine $east $band 0]]
-    lappend chains [lmap item $order {lindex $item 2}]
+    lappend chains [by_clock_branch [lmap item $order {lindex $item 2}]]
   }
 }
 
@@ -137,15 +171,6 @@ proc output_net {inst pin name} {
     $iterm connect $net
   }
   return $net
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 proc port_input_net {port} {
