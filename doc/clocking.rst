@@ -256,9 +256,20 @@ and hold (Timing budgets, Test pins).
 In the partition the tree builder takes the whole clock and balances the
 gated branches against the free ones. ``CTS_ARGS`` adds ``-max_skew 0``,
 so that neither the builder nor the timing repair after it delays a branch
-on purpose, and bounds each leaf's cluster to 20 um, because the free flops
-are few and scattered. The memories' clock buffers are fed from the nets
-that clock the gates and stand beside those gates.
+on purpose, and bounds each leaf's cluster to 30 um. The free flops are
+few and scattered, and larger clusters need fewer leaf buffers, which took
+most of the tree's power (Partition clock tree, routing and views, Clock
+tree). The memories' clock buffers are fed from the nets that clock the
+gates and stand beside those gates.
+
+The gated branches also set the hold of the shift paths. A chain hop
+between flops of two different gates sees the skew between their branches,
+which the hold repair makes up with delay cells, while a hop inside one
+leaf needs almost none. The stitch of both levels therefore keeps the flops
+of each gate together on their chain and ends every chain on an ungated
+flop (Partition clock tree, routing and views, Scan chain order). In a
+trial layout of the 2.0 top this order took the hold buffers from 1,101
+to 389, against 462 in release 1.1.
 
 In the top the builder only builds nets that it is given, and a net behind
 a gate gets a tree only if it is listed. ``flow/scripts/top_cts_pre.tcl``

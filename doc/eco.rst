@@ -1,112 +1,107 @@
 Engineering changes
 ===================
 
-Once a release is signed off, its RTL, constraints and layout scripts are
-frozen, so that ``make`` still rebuilds its routed databases exactly. A later
-change is made as an engineering change order (ECO) on those databases. The
-RTL, constraint and testbench change is a patch in ``eco/``, which ``make``
-applies to a copy of the sources in ``build/eco/source``. The layout change
-is a script that edits a copy of each level's routed database. Each ECO'd
-level has a sign-off configuration of its own, with the same locked limits,
-a ``[frozen]`` table against the released database and goals of its own.
+An engineering change order (ECO) edits a level's routed database in place
+of running the layout again, so that every cell and wire that the change
+does not touch stays as it was signed off. The edit itself is a Tcl script
+written for the change. ``flow/scripts/eco_route.tcl`` is the stage that
+runs it: it loads the routed layout, sources the edit, routes the nets that
+the edit names again and writes a database from which the flow's own final
+steps run unchanged. The stage serves any change and holds nothing of a
+particular one.
 
-Release 1.1 is the first ECO. It moves the test enable of every clock gate
-from ``scan_mode`` to ``scan_en`` (Clocking, Clock gates), and is built on
-the layouts of release 1.0.
+The ECO stage
+-------------
 
-Stages
-------
+``make eco-ibw_port ECO_EDIT=script.tcl`` runs the stage on the routed
+partition. It stops at once if ``ECO_EDIT`` names no file. The steps are:
 
-================================ =============================================
-Stage                            Does
-================================ =============================================
-patched sources                  copies ``rtl/``, ``constraints/`` and ``tb/``
-                                 to ``build/eco/source``, applies the patch
-                                 and writes design files that name the copy
-synthesis                        synthesizes the patched RTL of both levels
-                                 into ``build/eco/ibw_*/synth``; sign-off's
-                                 equivalence check compares the ECO'd
-                                 netlists with it
-start parasitics                 sign-off's extraction of each released
-                                 layout (``signoff run --only parasitics``
-                                 into ``build/signoff/start``)
-edit and route                   ``flow/scripts/eco_route.tcl`` in the flow's
-                                 environment under the flow variant ``eco``
-final report, GDS                the flow's own final report and GDS steps
-                                 on the edited database
-views                            the partition's LEF and Liberty, one session
-                                 a corner, which the top's ECO reads
-================================ =============================================
+===================== ========================================================
+Step                  Does
+===================== ========================================================
+start parasitics      sign-off's extraction of the routed layout at SS and FF
+                      (``signoff run --only parasitics`` into
+                      ``build/signoff/start``)
+edit and route        ``eco_route.tcl`` in the flow's environment under the
+                      flow variant ``eco``
+final steps           the flow's constraints, final report and GDS steps on
+                      the edited database
+===================== ========================================================
 
-``eco_route.tcl`` is the stage that every ECO reuses. It reads the released
-``6_final.odb`` with its constraints and the start parasitics of each
-corner, records the start slack, and opens an incremental global route. It
-then sources the edit script named by ``ECO_EDIT``, which lists every net
-whose pins it changed in ``eco_nets`` and every cell that it added in
-``eco_added``. Those nets lose their wires and are routed again by the
-incremental global route and the detailed router, which keeps every other
-wire that is sound. The stage writes ``6_1_fill.odb`` of the ``eco``
-variant, so that the flow's final report, GDS and view steps run on it
-unchanged, and a summary of cells added, moved, resized and removed, nets
-edited and router violations. It stops if a net is left unrouted.
+``eco_route.tcl`` reads ``6_final.odb`` of the base variant with its
+constraints (``6_final.sdc``) and the start parasitics of each corner, and
+records the worst setup and hold slack of each corner as the start. It
+notes every cell with its place, master and orientation, opens an
+incremental global route and sources the edit script. The nets that the
+edit names lose their wires, the incremental global route is closed, and
+the detailed router routes the database again on the flow's signal layers.
+It keeps every wire that is sound and routes only what is missing or in
+violation. The stage then runs the antenna check, stops if any net is left
+unrouted, and writes ``6_1_fill.odb`` of the ``eco`` variant, so that the
+flow's later steps take it as their input.
 
-The top's ECO reads the ECO'd partition's views and merges its GDS. It
-first requires the ECO'd partition abstract to equal the released one,
-since the top's database holds the released abstract.
+The results are in ``results/asap7/ibw_port/eco`` and the reports in
+``reports/asap7/ibw_port/eco`` under the partition's flow folder. The
+stage writes its summary to ``eco_summary.txt``, which the rule prints
+together with the flow's final summary:
 
-The clock gates' test enable
-----------------------------
+============================== ================================================
+Line                           Value
+============================== ================================================
+``start_setup_C_ps``           worst setup slack of corner C before the edit
+``start_hold_C_ps``            worst hold slack of corner C before the edit
+``cells_added``                cells whose name the start did not hold
+``cells_moved``                cells with another place or orientation
+``cells_resized``              cells with another master
+``cells_removed``              cells of the start that are gone
+``nets_edited``                nets named by the edit
+``nets_unwired``               of those, nets that had wires to remove
+``router_violations``          violations left by the detailed router
+============================== ================================================
 
-``flow/scripts/eco_gate_test_enable.tcl`` changes only metal. For each clock
-gate it collects the scan flip-flops behind the gate, through the gated
-tree's buffers, and moves the gate's ``SE`` pin from the ``scan_mode`` tree
-to the ``scan_en`` leaf net that serves most of those flip-flops, the
-nearest one on a tie. It first checks that every scan flip-flop's enable net
-is driven from the ``scan_en`` port through buffers and inverters alone,
-that the gate count is the expected one (166 in the partition, 101 in the
-top), and that no gate is on the ``scan_en`` tree already. A leaf takes at
-most 32 loads (``ECO_LEAF_LOADS_MAX``), and a fuller leaf is passed over for
-the next one. In release 1.1 the fullest leaf took 28 loads, so no buffer
-was needed. The top holds its enable leaves ``dont_touch`` against repair,
-which is lifted for the connection alone.
+The cell counts come from comparing the database with the start by cell
+name, not from the edit's own lists.
 
-Buffers of the ``scan_mode`` tree that drive nothing after the move stay in
-place, so that no cell of the released layout moves or goes. Their inputs
-stay on the ``scan_mode`` tree, which is constant in every mode. The
-script lists them with every gate's old and new net in ``eco_gates.tsv``
-beside the summary in the level's ``eco`` reports folder.
+Edit scripts
+------------
 
-Sign-off of an ECO
-------------------
+The edit is sourced inside the stage's session, with the routed database,
+the constraints and the start parasitics loaded and the incremental global
+route open. It changes the database through the flow's commands and the
+database's own calls, and must set two lists:
 
-``signoff/ibw_port_eco.toml`` and ``signoff/ibw_top_eco.toml`` include the
-locked limits and the settings shared with release 1.0
-(``signoff/ibw_*.common.toml``), and name the patched design, the ECO'd
-layout and the synthesis of the patched RTL. Their ``[frozen]`` table
-starts from the released DEF and keeps ports, pins, pin order, outline,
-placement, base layers and clock tree, with no exception. Their goals hold
-the change to metal (no cell added, removed, moved or resized), bound the
-nets that the router may touch, and keep setup and hold slack within 5 ps
-of the release's. The top's configuration reads the ECO'd partition's
-views, GDS and sign-off report.
+============== ==============================================================
+Variable       Holds
+============== ==============================================================
+``eco_nets``   every net whose pins the edit changed, as database net
+               objects; a net may appear more than once
+``eco_added``  every cell that the edit added
+============== ==============================================================
 
-=============================== ==============================================
-Target                          Does
-=============================== ==============================================
-``eco-source``                  the patched copy of the sources
-``eco-synth``                   synthesis of the patched RTL, both levels
-``eco-ibw_port``                the partition's ECO to GDS
-``views-eco-ibw_port``          its LEF and Liberty
-``eco-ibw_top``                 the top's ECO to the merged GDS
-``views-eco-ibw_top``           its LEF and Liberty
-``signoff-eco-ibw_port``        sign-off of the ECO'd partition
-``signoff-eco-ibw_top``         sign-off of the ECO'd top
-``signoff-checks-eco``          the project's checks on the ECO'd netlists,
-                                the scan capture test among them
-``signoff``                     all of the above from a clean checkout,
-                                release 1.0's layouts first
-``signoff-1.0``                 release 1.0's own sign-off and checks
-=============================== ==============================================
+The stage removes the wires of the nets in ``eco_nets`` only. A net whose
+pins changed but which is left out of the list keeps its old wires, which
+no longer match its pins. The stage neither
+places nor legalizes cells, so an edit that adds a cell must give it a
+legal place of its own. ``ECO_EDIT_REPORT`` names a file in the reports
+folder (``eco_edit.tsv``) for the edit's own record of what it changed.
 
-A later ECO adds its patch to ``eco/``, an edit script for ``ECO_EDIT`` and
-its goals, and starts from the databases of the release before it.
+An edit is written for one layout, so it should check the cells that it
+expects to touch before it changes anything and stop with an error when
+they differ.
+
+The make rule covers the partition only. A change to the top, or one that
+goes to sign-off, adds its own rules for the top's start parasitics, the
+views and a sign-off configuration that checks the ECO'd layout against
+the released one.
+
+Release 1.1
+-----------
+
+Release 1.1 used the stage for its one change: every clock gate took its
+test enable from ``scan_en`` in place of ``scan_mode``. The edit moved each
+gate's ``SE`` pin to a ``scan_en`` leaf net on the routed layouts of
+release 1.0, in metal only, at both levels. Release 2.0 carries the same
+change in its RTL and lays it out from the start, so the patch, the edit
+script and the ECO sign-off configurations of 1.1 are no longer part of the
+project. Release 1.1 rebuilds from commit 88876c5, whose Engineering
+changes chapter describes the change.

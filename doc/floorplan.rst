@@ -1,7 +1,7 @@
 Floorplan and power plan
 ========================
 
-The ``ibw_port`` partition is a rectangle of 151.200 x 123.120 um with its
+The ``ibw_port`` partition is a rectangle of 150.336 x 122.580 um with its
 port edge (segments and drain) to the south and its spine edge (verdicts,
 descriptors, quota, drop events, reset, scan and ``clk``) to the north. The
 eight page store macros stand in two rows of two facing pairs in the upper
@@ -30,13 +30,13 @@ core must hold that area at 54% utilization.
 ====================================== ==============
 Item                                   Area (um2)
 ====================================== ==============
-cells of the netlist (23,980)          3,242.3
+cells of the 2.0 netlist               3,087.9
 scan swap of 4,952 flops               361.0
 page store, 8 x 16.72 x 42.0           5,617.9
 shadow pointer chain, 8.36 x 33.6      280.9
 pending-commit log, 8.36 x 28.0        234.1
-total                                  9,736.2
-core at 54%                            18,030
+total                                  9,581.8
+core at 54%                            17,744
 ====================================== ==============
 
 The aspect ratio comes from the top outline. With partitions of width W and
@@ -52,22 +52,21 @@ mirrored copy keeps its rails in step.
 ================== ======================== =====================
 Item               Partition                Top
 ================== ======================== =====================
-die (um)           151.200 x 123.120        647.136 x 294.300
-core (um)          149.040 x 120.960        644.976 x 292.140
-utilization        54.0% at the netlist     ratio 2.199
+die (um)           150.336 x 122.580        643.680 x 293.220
+die area (um2)     18,428                   188,740
+core (um)          148.176 x 120.420        641.520 x 291.060
+utilization        53.7% at the netlist     ratio 2.195
 ================== ======================== =====================
 
-The outline was sized at commit 810fb6d from the gated netlist of that
-time, whose cells took 3,231.0 um2, and was locked with the RTL. The RTL
-changed once more after that (the reset bypass of commit dd150a1), and the
-frozen netlist has 3,242.3 um2 of cells. At 54% that asks for a die 0.08 um
-wider than 151.200 um, so sizing it afresh would round the width up by one
-step to 151.632 um. ``make settings-ibw_port`` therefore passes the locked
-outline to the generator (``PORT_OUTLINE`` in the make include), and the
-netlist gives only the area and utilization comments of the settings. The
-frozen netlist, in the table above, needs 2 um2 more core than the die
-gives at 54%, so it fills the core to 54.0%. An empty ``PORT_OUTLINE``
-sizes the die from the netlist again.
+Both sides are rounded up to their grid, so the 2.0 netlist fills the core
+to 53.7%. Releases 1.0 and 1.1 had a die of 151.200 x 123.120 um
+(18,615.7 um2) in a top of 647.136 x 294.300 um (190,452 um2), sized from
+the netlist before release 2.0 took the hold logic out from behind the
+clock gates. The outline is locked with the RTL. ``make settings-ibw_port``
+passes the locked outline to the generator (``PORT_OUTLINE`` in the make
+include), and the netlist gives only the area and utilization comments of
+the settings. An empty ``PORT_OUTLINE`` sizes the die from the netlist
+again, which gives the same die for the 2.0 netlist.
 
 Macro placement
 ---------------
@@ -196,6 +195,10 @@ by location:
 - Each chain takes a vertical strip of equal flop count. It runs south
   through the west half of its strip and back north through the east half,
   in rows of 2.16 um, so both ends lie near the spine edge.
+- Inside each chain the flops that share a clock net, which are the flops
+  behind one clock gate, follow one another at the place of the group's
+  first flop, and the chain ends on an ungated flop. The reason is in
+  Partition clock tree, routing and views, Scan chain order.
 - The second stage of each synchronizer follows its first stage, so that
   the first stage drives nothing else and no chain ends on it.
 - Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The tie cell that
@@ -289,7 +292,7 @@ changed. The flow runs on 8 threads (``FLOW_THREADS``).
 Top level
 ---------
 
-``ibw_top`` is 647.136 x 294.300 um (ratio 2.199). The eight partitions
+``ibw_top`` is 643.680 x 293.220 um (ratio 2.195). The eight partitions
 stand in two rows of four, and the spine's cells fill the strip between the
 rows. South-row partition N serves port N, west to east, with its port edge
 on the south die edge. The north row holds ports 4 to 7 in the same columns,
@@ -321,7 +324,7 @@ channel between partitions in a row  10.368
 margin, west and east                5.616
 margin, south and north              5.940
 spine strip                          36.180
-core, 1.08 um inside the die         644.976 x 292.140
+core, 1.08 um inside the die         641.520 x 291.060
 ==================================== ==================
 
 ``flow/scripts/top_macro_place.tcl`` finds the partitions as the block
@@ -392,12 +395,17 @@ boundary driving cell, and ``IBW_PORT_VIEWS=build/ibw_top/abstract`` starts
 the top from it before the partition is routed.
 
 The partition's views time ``scan_mode`` through its reset bypass, and
-``scan_en`` into the scan flip-flops and, from release 1.1, the clock gates'
-test enables. In the flow's constraints these two are timed against the core
-clock only to get a buffer tree, and both are constant in every mode that is
-signed off, so ``flow/scripts/top_test_controls.tcl`` leaves their paths
-untimed from the placement repair on. Timed, they would ask the top's 600 um
-wires for a figure that is no budget.
+``scan_en`` into the scan flip-flops and the clock gates' test enables. In
+the flow's constraints these two are timed against the 889 ps core clock
+only to get a buffer tree. Sign-off holds ``scan_mode`` constant in both
+modes and ``scan_en`` low in functional mode, and times ``scan_en`` in
+shift mode against its own budget at the 10 ns shift period (Timing
+budgets, Test pins). Timed on the core clock, both would ask the top's
+600 um wires for a figure that is no budget, so
+``flow/scripts/top_test_controls.tcl`` leaves their paths untimed from the
+placement repair on. The shift mode's ``scan_en`` paths of the top are
+therefore checked by sign-off alone, and the layout does not repair
+them.
 
 The spine's flops are swapped for scan flops after the floorplan and
 stitched into chains 32 to 35 after global placement, by the partition's

@@ -85,19 +85,76 @@ lie on the south edge and those of ports 4 to 7 on the north edge, each
 within its partition's span. Verdict and descriptor pins lie on the east
 edge and APB, resets and scan on the west edge.
 
+Changes from release 1.1
+------------------------
+
+Release 2.0 recovers area and power. The function is the same: the
+equivalence check proves the RTL of 2.0 equal to that of release 1.1 at
+every output of the partition and of the top, in every cycle from reset,
+with ``scan_en`` low. The layout was run again from the new netlists, so
+every view is new and none can be mixed with those of 1.1: the LEF, the
+Liberty model of each corner, the GDS, the netlists and the SPEF of both
+levels.
+
+The partition and the top are smaller. The channels between partitions
+(10.368 um), the margins and the spine strip keep their sizes.
+
+============== ================================ ================================
+Level          Release 1.1                      Release 2.0
+============== ================================ ================================
+``ibw_port``   151.200 x 123.120 um             150.336 x 122.580 um
+               (18,615.7 um2)                   (18,428 um2)
+``ibw_top``    647.136 x 294.300 um             643.680 x 293.220 um
+               (190,452 um2)                    (188,740 um2)
+============== ================================ ================================
+
+Pins are placed by rule from the die edges, the die centre and the
+partitions, with no typed coordinates, so most of them move with the
+outline. Their edges, layers and order are unchanged. The south die edge
+and the southwest corner stay in place.
+
+======================================== ===========================================
+Pins                                     Move from release 1.1
+======================================== ===========================================
+partition, data bits under the west      none (the west pair of page macros stands
+channel                                  at the west core edge)
+partition, data bits under the east      0.864 um west, with the east core edge
+channel
+partition, other ``seg_*`` and           0.432 um west, with the die centre
+``drain_*``
+partition, spine edge (``clk`` in its    0.432 um west, with the die centre, and
+middle, the others beside it)            0.54 um south, with the edge
+top, ``segN_*`` and ``drainN_*``         over the partition pin that they reach,
+                                         so by the partition pin's move plus
+                                         0.864 um west for each column east of
+                                         the first (N mod 4); ports 4 to 7 also
+                                         1.08 um south, with the north edge
+top, east edge (``verdict_*``,           3.456 um west, with the edge, and about
+``desc_*``)                              0.54 um south, centred on the strip
+top, west edge (APB, resets, scan)       about 0.54 um south, centred on the strip
+top, ``clk``                             none
+======================================== ===========================================
+
+The scan chains are stitched anew and ordered by clock gate (Partition
+clock tree, routing and views, Scan chain order), so the flops of every
+chain and their order differ from release 1.1, and scan patterns must be
+generated from the 2.0 netlists. The test controls work as in 1.1, but
+``scan_en`` is now timed in shift mode. Its input budget is 4.0 ns at the
+top's pin on ``clk`` and on ``pclk`` and 4.5 ns at the partition pin, with
+a minimum of 0 ns, and sign-off checks its paths to every clock gate's
+test enable and every scan flip-flop's ``SE`` for setup and hold on the
+step between shift and capture.
+
 Hand-off views
 --------------
 
-Release 1.1 changes metal only (Engineering changes). Against release 1.0
-the GDS, netlists and SPEF of both levels and the partition's timing models
-are new, the pins, outline and placement are the same, and the partition's
-and top's LEF are the same files. The constraints differ in comments only.
-
 ``make handoff`` collects the views below into ``build/handoff`` from the
-build that sign-off passed, and runs no layout step. The figures of this
+build that sign-off passed, and runs no layout step. Release 2.0 hands off
+the base layouts, with no ECO. The read-back and insertion figures of this
 section come from ``make handoff`` in the build of the release run of
 commit 88876c5 (Release 1.1), which took the views from the ECO'd layouts
-and their sign-off. The folder's
+and their sign-off. Release 2.0's figures are in its release run record.
+The folder's
 ``manifest.tsv`` lists each file with its kind, level, mode, corner and
 SHA-256, and its header names the commit and both sign-off verdicts. The
 GDS, the partition's LEF and the partition's Liberty are checked against the
@@ -231,8 +288,10 @@ The views assume what sign-off assumed:
 - The router's model writer leaves path exceptions with ``-to`` or
   ``-through`` out of the top's timing model, so the model is tighter than
   the layout on those paths (the crossings between ``pclk`` and ``clk``).
-- In shift mode both clocks run at 100 MHz with ``scan_mode`` and
-  ``scan_en`` high. In functional mode both are held low. Sign-off holds
-  both constant in each mode, so the path from ``scan_en`` to the flops'
-  scan enables and the gates' test enables is not timed: ``scan_en`` must
-  settle within the half shift cycle before the capture edge.
+- In shift mode both clocks run at 100 MHz with ``scan_mode`` high, and
+  ``scan_en`` is high while the chains shift and low in a pattern's capture
+  cycle. In functional mode both are held low. Sign-off holds
+  ``scan_mode`` constant in each mode and ``scan_en`` low in functional
+  mode, and times ``scan_en`` in shift mode on both clocks against the
+  budget given in Changes from release 1.1. A chip that drives it later
+  must time it flat.

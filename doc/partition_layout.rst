@@ -1,12 +1,21 @@
 Partition clock tree, routing and views
 =======================================
 
-The placed ``ibw_port`` partition (see the floorplan document) is taken
-through clock tree synthesis, global and detailed routing, filler insertion
-and the GDS merge, and its abstract and timing views are written for the
-top level. The flow runs the stock stages with the settings in
-``flow/ibw_port/config.mk`` and the hooks ``flow/scripts/port_*.tcl``.
-Every stage is timed at the slow and the fast corner together.
+The placed ``ibw_port`` partition is taken through clock tree synthesis,
+global and detailed routing, filler insertion and the GDS merge, and its
+abstract and timing views are written for the top level. Its die is
+150.336 x 122.580 um, sized from 54% of the release 2.0 netlist and locked
+in ``PORT_OUTLINE`` (Floorplan and power plan, Partition size). The flow
+runs the stock stages with the settings in ``flow/ibw_port/config.mk`` and
+the hooks ``flow/scripts/port_*.tcl``. Every stage is timed at the slow and
+the fast corner together.
+
+Release 2.0 changed three settings of the layout to recover hold buffers
+and clock power: the order of the scan chains, the hold repair targets and
+the size of the clock tree's leaf clusters. Each is described below with
+the measurements behind it. The figures of the tables marked as release 1.0
+come from that release's sign-off run. Release 1.1 changed only metal, so
+its cells and clock tree are the same.
 
 Clock tree
 ----------
@@ -19,13 +28,24 @@ trunk to the centre of the partition, and sets the depth itself. It is
 routed on M4 and M5, and its wires are estimated with the resistance and
 capacitance of M5 in place of the platform's figure for clock wires.
 
+The builder balances the gated branches against the free ones with no
+skew on purpose (``-max_skew 0`` in ``CTS_ARGS``), and clusters the sinks
+of each leaf buffer within 30 um (``-sink_clustering_max_diameter``). Most
+flops sit behind a clock gate, so the free flops are few and scattered,
+and with 20 um clusters the leaf buffers took two thirds of the tree's
+power. In a trial layout of the 2.0 partition the 30 um clusters built a
+tree of 398 buffers against 542 and cut the clock power from 2.45 to
+2.17 mW. The clock slew at the registers stayed at 26.9 ps, because the
+builder keeps its own slew aim, and the port register skew at 37.3 ps,
+inside the sign-off limit of 44.45 ps.
+
 SLVT is loaded from the import on for the tree alone. Every other SLVT cell
 is barred in every stage, and before the tree the two buffers are barred
 too, so no repair swaps logic to SLVT. The floorplan's timing repair sets no
 list of barred cells of its own, so ``port_floorplan_pre.tcl`` sets it. From
 the tree on the timing repair may still insert the two buffers, and did so
-77 times in the signed-off layout. The tree's 512 buffers are 1.7% of the
-partition's cells, and with those 77 the partition holds 589 SLVT cells,
+77 times in the layout of release 1.0. That tree's 512 buffers were 1.7% of
+the partition's cells, and with those 77 the partition held 589 SLVT cells,
 2.0% of its cells.
 
 The ten memories are taken off ``clk`` before the tree is built. With them
@@ -39,7 +59,7 @@ memories' clock pins lie 20 to 78 um from the gates that they are fed
 beside.
 
 ==================================== ================== ==================
-Figure, after routing                SS                 FF
+Figure, release 1.0, after routing   SS                 FF
 ==================================== ================== ==================
 tree depth                           7 levels           7 levels
 clock buffers                        502 and 10         502 and 10
@@ -52,6 +72,43 @@ mean of early and late arrival with the 5% derates, as the port budgets
 count them. Timed flat under the top's H-tree, the latest register of any
 copy comes at 523.1 ps at SS, 71.9 ps inside the specification's insertion
 delay of 595 ps (Clocking, Insertion delay and skew).
+
+Scan chain order
+----------------
+
+A shift path between two flops behind the same clock gate sees only the
+skew inside one leaf tree. A path from the flops of one gate to those of
+another sees the skew between two gated branches, which the hold repair
+must make up with delay cells. Release 1.1's chains followed location
+alone, and its layout put 0.65 hold buffers on each shift hop between
+gates against 0.02 on a hop inside one leaf. Sorted by the path that each
+buffer delays, its 2,777 hold buffers were:
+
+================================================== ============
+Paths                                              Hold buffers
+================================================== ============
+shift, between flops of different gates            953
+shift, gated flop to free flop                     129
+shift, same gate, other leaf                       49
+shift, same leaf                                   70
+shift, free flops on different leaves              7
+memory inputs                                      851
+``seg_*`` inputs                                   317
+other inputs                                       59
+register to register, between different gates      182
+register to register, gated flop to free flop      7
+outputs                                            153
+================================================== ============
+
+The stitch after global placement (Floorplan and power plan, Scan)
+therefore orders each chain by clock branch. It first lays out the chain's
+flops by location, then keeps the flops that share a clock net together,
+so that the flops of one gate follow one another at the place of the
+group's first flop. The last flop of every chain is an ungated one, so
+that ``scan_out`` leaves from a flop on the root's own latency. With chains
+in location order the last flop of chain 0 sat on a late gated branch, and
+the port register skew of a trial layout read 54.0 ps against the limit of
+44.45 ps.
 
 Timing repair
 -------------
@@ -70,15 +127,67 @@ against it. The post-tree hook therefore gives ``rst_n`` the shift mode's
 minimum input delay and takes back the hold exception, and the later stages
 read the constraints as that hook writes them.
 
-The setup repair aims at 10 ps of slack beyond the check and the hold
-repair at 20 ps. The hold margin is kept for the difference between the
-partition timed alone and timed flat in the top, which the top's flat
-timing measures, and for the shift from global-route parasitics to
-extraction, where the segment inputs lost about 10 ps of hold between
-global and detailed routing. From the tree on, the delay cells
-``HB1xp67`` to ``HB4xp67`` are allowed for hold repair. The platform's list
-of barred cells keeps every cell of the ``xp`` drives out, so the back-end
-stages take a list that bars the others by name.
+The setup repair aims at 10 ps of slack beyond the check
+(``SETUP_SLACK_MARGIN``). From the tree on, the delay cells ``HB1xp67`` to
+``HB4xp67`` are allowed for hold repair. The platform's list of barred
+cells keeps every cell of the ``xp`` drives out, so the back-end stages
+take a list that bars the others by name.
+
+Hold repair targets
+-------------------
+
+The hold repair aims at a target of its own for each group of paths. The
+target covers two changes that the repair cannot see: the hold slack that a
+path loses from the global-route parasitics to extraction, and the
+difference between the partition timed alone, as it is repaired and signed
+off, and timed flat in the top. Both were measured on release 1.1's layout
+for each group. Inside the partition the two timings read the same, since
+the common-path credit removes the top's H-tree from both sides of a
+check. At the ports the flat timing read 16 to 69 ps more hold slack,
+except ``drain_ready`` (0.1 ps more) and ``scan_in`` (4.6 ps more). The
+targets therefore follow the routing loss, with room for the port budgets
+that the top may use up:
+
+======================================= ================ ==============
+Paths                                   Routing loss     Target
+======================================= ================ ==============
+shift                                   7.4 ps           8 ps
+register to register                    3.7 ps           8 ps
+``seg_*`` inputs                        19.3 ps          20 ps
+``verdict_*``, ``drain_ready``, other   13.5 ps, 10.6 ps 15 ps
+inputs, ``scan_in``, ``rst_n``
+memory inputs                           11.9 ps          15 ps
+outputs, ``scan_out``                   up to 8.3 ps     10 ps
+======================================= ================ ==============
+
+The routing loss is the largest fall in the group's worst hold slack from
+global route to routed. Release 1.0 and 1.1 repaired every path to 20 ps.
+The segment inputs keep that figure, because their measured loss leaves no
+room below it (Design review of the plan, Release 2.0 plan: area and power
+recovery, A3). The memory inputs get 15 ps against their loss of 11.9 ps,
+because the memories have typical views only.
+
+``HOLD_SLACK_MARGIN`` is 8 ps and serves the shift and register paths.
+``flow/scripts/port_hold_margins.tcl`` raises the other groups to their
+targets for the repair alone. It lowers each port group's ``-min`` input
+or output delay by the difference between its target and 8 ps, and adds
+that difference to the hold uncertainty at the memories' clock pins. The
+post-tree hook applies the targets for its repair, and the global route's
+hooks apply them for the repair on the global routes. Each hook then reads
+the constraints again without them, so that the written constraints and
+the views keep the budgets of the Timing budgets chapter.
+
+The three changes were tried in turn on the 2.0 netlist, each trial a
+whole layout with the flow's own hold repair:
+
+=============================================== ============
+Layout                                          Hold buffers
+=============================================== ============
+RTL and outline of 2.0, settings of 1.1         2,868
+chains ordered by clock branch                  2,271
+chain order and hold targets                    2,010
+chain order, hold targets and 30 um clusters    2,023
+=============================================== ============
 
 Two scan chains end on a flop whose output also feeds functional logic, so
 their ``scan_out`` pins had no cell of their own at the port. The post-tree
@@ -110,9 +219,10 @@ With the gap the detailed route closes with no violation.
 Results
 -------
 
-The figures are from the whole sign-off run of commit daeedca on the
-routed layout, in both modes, with extracted parasitics, except the route
-figures and the hold cells, which are from the flow. Paths through the
+The figures are from the whole sign-off run of release 1.0 (commit
+daeedca) on the routed layout, in both modes, with extracted parasitics,
+except the route figures and the hold cells, which are from the flow.
+Release 2.0's figures are given in its release run record. Paths through the
 memories rest on their typical-only views, and the memories' power on the
 assumed figures, so those are estimates.
 
