@@ -10,10 +10,9 @@ engines that take drain beats, and an APB master. A scoreboard built from the
 interface specification predicts every beat, descriptor and register value
 and compares them with what the pins show. Every partition is tested where it
 stands, and the directed cases run on every port, either on all eight at once
-or in turn. Sign-off of release 1.1 runs the bench on a copy of the sources
-patched by ``eco/gate_test_enable.patch``, which moves the clock gates' test
-enable to ``scan_en`` and applies the drain rule below in test mode too.
-This chapter describes the patched bench.
+or in turn. The bench is the one locked for release 1.1 and 2.0, whose drain
+rule below holds in test mode too, since the clock gates take their test
+enable from ``scan_en``.
 
 Each run is chosen by ``+test=NAME`` and seeded by ``+seed=N`` (default 1).
 The clock period is taken from ``+period_ns`` (default 0.889), and ``pclk``
@@ -141,191 +140,131 @@ Mutants
 -------
 
 The sign-off mutation check runs for the top level (``signoff/ibw_top.toml``)
-and for the partition (``signoff/ibw_port.toml``). Each draw below left the
-mutants listed alive against an earlier bench, and the numbers are those of
-its ``mutants.csv``. Each change was made in a copy of the one RTL file
-outside the repository, and the bench was built against the copy as
-``bench-checks-bad`` builds it, but without ``tb/ibw_port_checks.sv`` and
-with assertions off, because the sign-off bench has neither. With the
-bench of release 1.0 the runs named fail and the others pass, and the first
-error is given. The changes were made in the RTL of release 1.0, and release
-1.1 runs mutation on the patched RTL.
+and for the partition (``signoff/ibw_port.toml``). It must catch 85% of the
+30 mutants drawn over all modules and 70% of the 20 drawn in control logic.
+A top-level mutant changes one instance. A partition mutant changes a module
+of the partition, so that all eight partitions of the bench carry it. The
+draws of earlier releases are in their run records.
 
-Top-level draw
-~~~~~~~~~~~~~~
+Release 2.0 draws
+~~~~~~~~~~~~~~~~~
 
-Each change, except that of 7, was made for the one instance and entry
-named, and the bench before the top-level checks passed all twelve runs with
-each.
+Sign-off's function checks of release 2.0 ran on the RTL of commit 78f3b42,
+which differs from the current RTL in comments only. The mutant numbers are
+those of each draw's ``mutants.csv``, and the line numbers are those of the
+current RTL.
 
-====== ============================= =========================================== =========== ===================================
-Number Place                         Change                                      Run         First error
-====== ============================= =========================================== =========== ===================================
-0      ``ibw_port_commit.sv:615``,   ``start_valid`` stuck at 1 in               registers   a descriptor of port 0 with the
-       ``u_port0``, entry 25         ``start_here``                                          wrong length and payload, after a
-                                                                                             stray verdict for the next tag
-3      ``ibw_spine_counters.sv:117`` bit 3 of port 3's stray count stuck at 0    registers,  ``STRAY`` 3 reads 0 for 64
-                                                                                 log_full
-7      ``ibw_sram_page.sv:10``,      page-store write enable stuck at 1          none        caught only by the bound check,
-       ``u_port3``, bank 1                                                                   see Partition checks
-29     ``ibw_port_commit.sv:677``,   ``start_here`` stuck at 1 in the logic of   log_full    port 6 takes 63 starts with no
-       ``u_port6``, entry 54         ``sent``                                                verdict
-90     ``ibw_port_commit.sv:646``,   ``start_here`` stuck at 1 in the logic of   log_full    packets of port 0 never commit
-       ``u_port0``, entry 38         ``tag``, seen only while the gate is open               after the fill in test mode
-94     ``ibw_port_commit.sv:679``,   ``port_verdict_valid`` stuck at 1 in the    registers   a packet of port 3 never commits
-       ``u_port3``, entry 49         logic of ``waiting``                                    after a stray verdict for its tag
-96     ``ibw_port_commit.sv:633``,   abort term of the entry's state gate stuck  truncation  a second abort beat on port 3
-       ``u_port3``, entry 28         at 0
-103    ``ibw_spine_counters.sv:87``, bit 14 of the hold input of port 0's quota  log_full,   ``QUOTA_DROPS`` 0 reads 16,384
-       port 0                        drop counter stuck at 1                     long_packet for 0
-109    ``ibw_port_commit.sv:617``,   ``matched_valid`` stuck at 1 in             log_full    a second descriptor for one packet
-       ``u_port3``, entry 41         ``verdict_here``                                        of port 3
-====== ============================= =========================================== =========== ===================================
+========= ================ ================ ======================== =================
+Level     All              Control          Survivors                Set aside by rule
+========= ================ ================ ======================== =================
+partition 27 of 30 (90.0%) 19 of 20 (95.0%) 12, 24, 27, 98 (control) 8
+top       28 of 30 (93.3%) 20 of 20 (100%)  7, 19                    12
+========= ================ ================ ======================== =================
 
-Mutant 7 holds one page-store macro's write enable high. ``make
-bench-checks-bad`` holds every bank's write enable high instead, and its
-workload run stops with the bound check's message. Built the same way but
-without the bound check, that change still passes all twelve runs of the
-release 1.0 bench.
+Sign-off set two mutants aside by its rules and drew others in their place.
+Partition mutant 8 holds ``read_valid`` high in the read select of page-store
+bank 1 (``ibw_port.sv:404``), which changes only reads that no output uses.
+Top-level mutant 12 holds the test enable of entry 59's tag gate in
+``u_port0``'s commit unit low, which shows only in scan mode.
 
-Partition draw
-~~~~~~~~~~~~~~
+====== ========= =========================== ====================================================
+Number Level     Place                       Change
+====== ========= =========================== ====================================================
+12     partition ``ibw_sram_chain.sv:13``    ``clk`` inverted at ``wclk`` of the chain register
+                                             file
+24     partition ``ibw_port_writer.sv:381``  bit 5 of the reset value of context 4's ``current``
+                                             inverted
+27     partition ``ibw_port_writer.sv:385``  bit 4 of context 4's ``previous`` inverted in the
+                                             start branch, where the register holds
+98     partition ``ibw_port_drain.sv:229``   ``issue_slot`` stuck at 1 in ``!issue_slot``, in the
+                                             logic of ``turn``
+7      top       ``ibw_sram_page.sv:10``     write enable stuck at 1 at ``we_in`` of the
+                                             page-store macro of ``u_port3``, bank 1, slice 2
+19     top       ``ibw_sram_chain.sv:13``    write enable stuck at 1 at ``wen_in`` of the chain
+                                             register file of ``u_port4``
+====== ========= =========================== ====================================================
 
-The partition's check mutates a module of the partition, so that every
-instance carries the change. ``ibw_reset_sync`` also serves the spine, so
-mutant 10 was made in a copy of ``ibw_port.sv`` that gives the partition its
-own changed synchronizer. The bench with the top-level checks already failed
-mutant 101 in ``log_full`` and passed all twelve runs with each of the
-others.
+Each survivor was made by hand in a copy of its RTL file outside the
+repository. A partition mutant was made in the module, and a top-level
+mutant only in the instance named, which the copy picks by its hierarchical
+name. The bench was built as ``make bench`` builds it, with the copy in place
+of the file, the partition checks bound and assertions on, and all twelve
+runs passed with every survivor but mutant 7, which is described below. The
+reasons follow.
 
-====== ============================= =========================================== =========== ===================================
-Number Place                         Change                                      Run         First error
-====== ============================= =========================================== =========== ===================================
-10     ``ibw_reset_sync.sv:26``      ``scan_mode`` stuck at 0 in ``!scan_mode``  core_reset  ``segN_ready`` and ``drainN_valid``
-                                     in the logic of ``rst_n_out``                           still high just after ``rst_n``
-                                                                                             falls in test mode
-12     ``ibw_sram_chain.sv:13``      ``clk`` inverted at ``wclk`` of the chain   none        see below
-                                     register file
-15     ``ibw_port_drain.sv:434``     ``reset_n`` inverted in the enable of       every run   the drain outputs of port 0 change
-                                     ``u_gate_output``                                       while ``drain0_valid`` is low, just
-                                                                                             after the power-on reset
-18     ``ibw_port_drain.sv:335``     ``abort_accept`` stuck at 1 as the load     long_packet an abort beat on port 0 with the
-                                     condition of ``pending_channel``                        tag of one truncated packet and the
-                                                                                             channel of the other
-27     ``ibw_port_commit.sv:489``    ``entry_quota`` term of ``releasable``      registers   every port stops taking starts
-                                     stuck at 0                                              during the quota drops
-96     ``ibw_port_commit.sv:616``    ``match_here`` of entry 60 stuck at 0       log_full    a second descriptor for a packet
-                                                                                             of the fill, after the repeated
-                                                                                             verdicts
-97     ``ibw_port_drain.sv:229``     ``issue_slot`` stuck at 1 in                none        see below
-                                     ``!issue_slot``, in the logic of ``turn``
-101    ``ibw_port_commit.sv:631``    ``send_ready`` stuck at 0 in the send term  log_full    port 0 takes 63 starts with no
-                                     of entry 30's state gate                                verdict
-====== ============================= =========================================== =========== ===================================
+Mutant 12 writes the chain register file at the falling edge in the middle
+of the write cycle instead of at the rising edge that ends it. The writer's
+chain registers change only at rising edges, so the address and data are
+the same at both edges and the word only lands half a cycle early. A read
+of the same entry sampled at the end of that cycle would see the difference,
+but the drain and the walker never read an entry in the cycle in which it is
+written. The chain wrapper's assertion that a read and a write never meet on
+one entry checks exactly that, and it held in every run with the change.
 
-Mutant 10 keeps the partition out of reset for two more cycles after
-``rst_n`` falls in test mode, where the synchronizers must pass it straight
-through. Mutant 15 opens the output register's gate whenever the partition
-is out of reset, so the idle drain outputs follow the read pipeline. Mutant
-18 reloads the waiting abort's channel in every cycle in which its gate is
-open. In release 1.0 ``scan_mode`` held that gate open throughout test
-mode, so the waiting abort beat took the channel of the next abort that the
-commit unit requested. Mutant 27 never releases a
-quota-dropped entry. Mutant 96 leaves entry 60 awaiting a verdict after its
-verdict, so a repeated verdict for its packet acts on the entry again
-instead of counting as stray.
+Mutant 24 resets context 4's current page to 32 instead of 0. The current
+page is read for a segment only while its context is active, and a context
+becomes active only through a start segment, whose edge also loads the
+current page. A verdict writes the current page into the log only for an
+open packet, which again needs an active context. The reset value therefore
+reaches no page-store address, chain word or log entry.
 
-Mutant 12 writes the chain at the falling edge in the middle of the write
-cycle instead of at the rising edge that ends it. The writer's chain
-registers change only at rising edges, so the address and data are the
-same, and only a read of the same entry sampled at the end of that cycle
-could see the difference. No such read is issued. A walk reads only the
-entries of pages before its last page, which were written in or before the
-cycle of its log write, and its first read comes two cycles later. The
-drain reads the entry of a page only once the page is queued and held as a
-candidate, which is at least two cycles after the writer's handoff in the
-cycle of the chain write, and long after a walk's handoff. A page that a
-walk frees in the cycle of its read is allocated again, and its entry
-written, three cycles later at the earliest. The wrapper's assertion that a
-read and a write never meet on one entry holds in every run.
+Mutant 27 inverts bit 4 of context 4's previous page at every start on
+channel 4. The context's page gate opens for a start and for a page
+advance, and in release 2.0 the start branch is the one leg of that bank in
+which ``previous`` still holds. The previous page means something only after
+the packet's first page advance, which loads it from the current page and
+so removes the inverted bit. Before that it is read in one place only. A
+forward verdict for an open packet still on its first page writes it into
+the log entry's last-page field. That verdict marks the entry as walked
+(``walk_skip``) and pushes no walk, the packet's forwarded end writes only
+the length, and the descriptor does not carry the field. An end or
+truncation event that pushes a walk writes the last-page field in the same
+log write. A probe bound into the commit unit of the mutated build counted
+152 such verdicts on channel 4 over the twelve runs and all eight
+partitions, and no walk that fetched an entry while its last-page field
+still held the stale value.
 
-Mutant 97 holds ``turn`` at 0, so the open page in slot 0 goes first
+Mutant 98 holds ``turn`` at 0, so the open page in slot 0 goes first
 whenever both open pages can issue. ``turn`` only chooses between two pages
 that can both issue, and a beat issues in every cycle in which either can,
 so the change moves beats of two pages past each other and, through that,
-moves the cycles in which each slot is refilled. The interface
-specification leaves the order of beats of different pages free (Drain) and
-bounds no drain latency. Slot 1 still issues whenever slot 0 cannot, which
-includes the two cycles in which slot 0 empties and loads its next page. No
-check at the pins tells the two designs apart, so none was forced.
+the cycles in which each slot is refilled. Slot 1 still issues whenever
+slot 0 cannot, which includes the cycles in which slot 0 empties and loads
+its next page, so no page waits for long. The interface specification
+leaves the order of beats of different pages free (Drain) and bounds no
+drain latency. With ``+trace`` the ``workload`` run prints the same 32,207
+drain beats with and without the change, 21,691 of them in another cycle or
+order, and ends after 13,356 cycles instead of 13,423 with the same line
+rate and commit latency.
 
-In the sign-off runs of ``make signoff`` at commit db8d336, the top's draw
-caught 29 of 30 mutants over all modules and 20 of 20 in control logic,
-with mutant 7 alive. The partition's draw caught 29 of 30 and 18 of 20.
-Mutants 12 and 97 survive for the reasons above. Sign-off set mutant 8 aside
-by its rule for memory pins and drew another, and that draw brought control
-mutant 94 (``ibw_port_first_set.sv:20``, the tree node of log entries 36
-and 37 stuck at 0 in the commit unit's spare-entry search). Built as above,
-with the change made in ``u_commit.u_spare_entry`` alone, it passed
-``log_full`` of the earlier bench. With the release 1.0 bench it fails
-``log_full``, first with a second descriptor for a packet of port 2 while
-credits return to the full logs, and passes the other eleven runs. In the
-release run at commit daeedca (Release 1.0), the same draws caught 29 of 30
-and 20 of 20 at the top, with mutant 7 alive, and 29 of 30 and 19 of 20 in
-the partition, with mutants 12 and 97 alive and mutant 94 caught.
+Mutant 7 holds the write enable of one page-store macro high. When the
+drain reads that bank, the macro writes the writer's last write data into
+the word that it has just read. The read returns the old word, and the
+drain reads every word of a page once, so the damage is overwritten when
+the page is allocated again and never reaches a pin. Only the bound
+partition check (Partition checks) finds it. Without that check, as the
+sign-off bench runs, all twelve runs passed with the change. With it, all
+twelve stopped at the first such write, with ``slice 2 written while it is
+open in the drain`` from ``u_port3``'s check.
 
-Mutant 94 does not make the log smaller. The free entries are counted apart
-from the search, so ``segN_ready`` still lets 64 starts into an empty log.
-The stuck value reaches only the found flag of the node above, which still
-prefers 36 and 37 to 38 and 39, so entries 36 and 37 are found while entry
-38 or 39 is free. They are missed only while entries 32 to 35, 38 and 39 are
-all busy. Once every other free entry has been taken, a start that the margin
-still lets in finds no held entry and is written into a busy one, and with
-assertions on the writer's ``entry_for_start`` fails. A fill of an empty log
-never reaches that state, because the search takes the lowest free entry and
-so takes 36 and 37 while 38 and 39 are still free. It needs a full log whose
-entries free in a mixed order, which the returning credits give.
+Mutant 19 holds the write enable of one chain register file high. The
+writer's chain registers sit behind their own gate and keep the word of the
+last page close, so the register file rewrites that entry with the value
+that it already holds. After a reset the registers hold zeros and rewrite
+the entry of page 0, which is written again when page 0 closes and is not
+read before. A probe in the mutated copy counted 129,315 extra writes over
+the twelve runs. Two of them changed the stored word, both of entry 0 while
+``rst_n`` was low in ``core_reset``, and 962 met a read of the same entry,
+which returns the word from before the write. The wrapper's assertion does
+not see this mutant, because it watches the wrapper's ``write`` and not the
+macro pin.
 
-An earlier draw left the spine's drop bit of port 7 alive, held between
-verdicts. The gated spine loads that bit only on its port's verdicts, and
-neither draw above contains it. With ``part_verdict_drop`` of port 7 held at
-0 or at 1 in a copy of ``ibw_spine_verdict.sv``, built as above, the
-``workload`` and ``random`` runs both fail (an unexpected descriptor or
-drain beat of port 7 at 0, traffic still outstanding at 1).
-
-Release 1.1 draws
-~~~~~~~~~~~~~~~~~
-
-Sign-off of release 1.1 mutates the patched RTL, so it draws other mutants
-than the runs above. In the record runs of ``signoff/ibw_port_eco.toml``
-and ``signoff/ibw_top_eco.toml`` (Release 1.1) the draws were these.
-
-========= ============ ============ ======================= =====================
-Level     All          Control      Survivors               Set aside by rule
-========= ============ ============ ======================= =====================
-partition 28 of 30     19 of 20     12, 31, 97 (control)    8, 18
-top       28 of 30     20 of 20     7, 19                   90, 103 (control)
-========= ============ ============ ======================= =====================
-
-Mutants 12, 97 and 7 survive for the reasons above. Mutant 31
-(``ibw_port_writer.sv:381``) inverts bit 5 of the reset value of context
-4's current page. A context's current page is read for a segment or a
-verdict only after the context's start segment has loaded it, so no pin
-shows the reset value. Built from the patched sources with that reset value
-in every partition and with assertions on, the bench passed all twelve
-runs. Mutant 19 (``ibw_sram_chain.sv:13``) holds the
-chain register file's write enable high in ``u_port4``. The chain write
-registers sit behind their own gate and hold the word of the last page
-close, so the register file rewrites that word with the value that it
-already holds, and after a reset it rewrites the entry of page 0, which is
-written again when page 0 closes. Built from the patched sources with the
-write enable held high in every partition's chain register file, and with
-assertions on, the bench passed all twelve runs, and the wrapper's
-assertion that a read and a write never meet on one entry did not fire.
-There is no formal proof for either mutant. Control mutant 90
-of the earlier top-level draw, which the bench caught only while
-``scan_mode`` held the gates open, was set aside by sign-off's rule for
-scan mode.
+Mutants 12, 24, 27 and 19 change no value that an output reads while the
+design's own rules hold, mutant 98 changes only what the specification
+leaves free, and mutant 7 is found only by a check that the sign-off bench
+leaves out. There is no formal proof for any of them. Because the testbench
+is locked for release 2.0, better tests wait for a later release, and the
+six survivors stay open.
 
 Runs
 ----
@@ -474,18 +413,30 @@ that cover them in the protocol models document (Directed tests).
 Resets behind clock gates
 -------------------------
 
-Every clock gate is enabled while its domain's reset is asserted. When the
-functional-mode reset of ``core_reset`` comes, the gated banks hold state
-from the traffic before it, so a gate whose enable lacks the reset term
-fails the run if it clocks the log entries' state flags, the drain's page
-queue, the free-page bitmap, the tag counter, a drop counter, the credit
-count or a ``QUOTA`` register. The other gated banks have no reset value, or
-hold fields that are loaded before they are read or read only with a valid
-bit kept on ungated flip-flops, so their reset term changes no pin in two or
-four states. The test-mode reset comes first in the run. In test mode with
-``scan_en`` low the gates follow their enables, so that reset also reaches
-the gated banks only through the reset term. In release 1.0 ``scan_mode``
-held every gate open there, which would have hidden a missing term.
+A gated bank with a reset value has its domain's reset in its gate's
+enable, so that its gate is open while the reset is asserted. The spine's
+banks with no reset branch take no reset term (Spine, Clock gating). They
+are the APB slave's ``hold_*``, the register block's ``response_*``, the
+merge's ``desc_data``, the descriptor queue entries and the verdict fan-out's
+port registers. Their gates stay shut through a reset unless their own load
+condition is true, so these banks keep their values from before it. The
+queue entry at the write pointer is the exception. Its load condition does
+not wait for the partition's valid bit, so it loads in every cycle of a
+reset, as it did in release 1.1.
+
+When the functional-mode reset of ``core_reset`` comes, the gated banks hold
+state from the traffic before it, so a gate whose enable lacks the reset
+term fails the run if it clocks the log entries' state flags, the drain's
+page queue, the free-page bitmap, the tag counter, a drop counter, the
+credit count or a ``QUOTA`` register. The other banks that reset hold
+fields that are loaded before they are read, or read only with a valid bit
+kept on ungated flip-flops, so their reset term changes no pin in two or
+four states. The banks without a reset term are read in the same way, after
+a load of their own. The test-mode reset comes first in the run. In test
+mode with ``scan_en`` low the gates follow their enables, so that reset
+also reaches the gated banks only through the reset term. In release 1.0
+``scan_mode`` held every gate open there, which would have hidden a missing
+term.
 
 Figures
 -------
