@@ -159,9 +159,14 @@ off), and at every falling edge of ``clk`` each of these must be 0 or 1:
 
 The check fails on any unknown sample, on a simulator error, and when the
 log lacks the bench's closing pass line. It passes on the RTL in about a
-second. ``make check-xstate-bad`` removes the reset of ``apb_ready`` from a
-copy of the APB slave, and the check fails with ``apb_ready`` unknown in all
-500 samples.
+second. ``make check-xstate-bad`` removes the reset of ``out_valid`` from a
+copy of the drain, and the check fails with ``drain0_valid`` to
+``drain7_valid`` unknown in all 500 samples (4,000 in all). Before release
+2.0 the bad copy was the APB slave without the reset of ``apb_ready``. That
+copy now passes, because the response bank's clear leg loads whenever its
+gate passes an edge, and the gate's enable follows the unknown ready, so the
+simulator clears it in the first cycle. The drain's output register keeps
+its hold, so nothing clears its unknown valid.
 
 Cell mix
 ~~~~~~~~

@@ -89,20 +89,24 @@ check-xstate check-xstate-bad: SIM_THREADS = $(CHECK_THREADS)
 check-xstate:
 	$(call xstate_run,$(CHECKS_BUILD)/xstate,$(XSTATE_FILES))
 
-# a copy of the APB slave whose ready flop is never reset, taken from the
-# files under check
+# a copy of the drain whose output valid flop is never reset, taken from
+# the files under check. Its gate and its load condition both follow the
+# unknown valid, so nothing clears it. The APB slave's ready without its
+# reset no longer serves: since the hold went, the response bank's clear leg
+# loads whenever the gate passes an edge, and the simulator clears the
+# unknown ready in the first cycle
 XSTATE_BAD = $(CHECKS_BUILD)/xstate_bad
-XSTATE_APB = $(filter %ibw_spine_apb.sv,$(XSTATE_FILES))
+XSTATE_DRAIN = $(filter %ibw_port_drain.sv,$(XSTATE_FILES))
 
 check-xstate-bad:
 	mkdir -p $(XSTATE_BAD)
-	test -f "$(XSTATE_APB)"
-	sed '0,/^ *apb_ready <= 1'"'"'b0;/{/^ *apb_ready <= 1'"'"'b0;/d}' $(XSTATE_APB) > $(XSTATE_BAD)/ibw_spine_apb.sv
-	! cmp -s $(XSTATE_APB) $(XSTATE_BAD)/ibw_spine_apb.sv
+	test -f "$(XSTATE_DRAIN)"
+	sed '0,/^ *out_valid <= 1'"'"'b0;/{/^ *out_valid <= 1'"'"'b0;/d}' $(XSTATE_DRAIN) > $(XSTATE_BAD)/ibw_port_drain.sv
+	! cmp -s $(XSTATE_DRAIN) $(XSTATE_BAD)/ibw_port_drain.sv
 	! $(MAKE) --no-print-directory check-xstate CHECKS_BUILD=$(XSTATE_BAD) \
-	  XSTATE_FILES="$(patsubst $(XSTATE_APB),$(XSTATE_BAD)/ibw_spine_apb.sv,$(XSTATE_FILES))" \
+	  XSTATE_FILES="$(patsubst $(XSTATE_DRAIN),$(XSTATE_BAD)/ibw_port_drain.sv,$(XSTATE_FILES))" \
 	  > $(XSTATE_BAD)/make.log 2>&1
-	grep "apb_ready is x" $(XSTATE_BAD)/xstate/simulation.log | head -1
+	grep "drain0_valid is x" $(XSTATE_BAD)/xstate/simulation.log | head -1
 	grep "^XCHECK FAIL\|XCHECK FAIL" $(XSTATE_BAD)/xstate/simulation.log
 
 # threshold and hold buffer mix
