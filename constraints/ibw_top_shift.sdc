@@ -82,7 +82,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # and keep no hold check
 set apb_enables [get_pins -quiet {u_spine.u_apb.*/SE u_spine.u_apb_reset.*/SE}]
 set core_enables [get_pins -quiet u_port*/scan_en]
-foreach pin [get_pins -quiet */SE] {
+foreach pin [get_pins -quiet -hierarchical */SE] {
   if {$pin ni $apb_enables} { lappend core_enables $pin }
 }
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to $apb_enables
