@@ -90,7 +90,8 @@ The capture test (``tests/ibw_capture_tb.sv``, ``scripts/scan_capture.py``)
 loads every chain with random bits, gives one capture edge with
 ``scan_mode`` high and ``scan_en`` low, and unloads the chains while it
 loads the next pattern. Ten patterns of 1,500 shift cycles are run with a
-fixed seed, which fills the longest chain of 1,401 flops. The cell models
+fixed seed, which fills the longest chain (1,401 flops in the top and
+1,238 in the partition of release 2.0). The cell models
 are those of the shift check, with a probe under ``CAPTURE_PROBE``: 1 ns
 before each capture edge every scan flop prints its ``D``, ``SE``, ``SI``
 and ``QN`` and every clock gate its ``ENA`` and ``SE``, with the instance
@@ -106,31 +107,47 @@ nothing, on an unknown cell in the log and when no gate is observed.
 A gate is observed when its enable was low while one of its flops would
 have taken a different value, which is what a gate held open in capture
 hides. The test also counts the gates that opened for a flop that changed,
-which a gate stuck shut would miss. On the netlists of release 1.1
-(``make signoff-checks-eco`` in the release run of commit 88876c5):
+which a gate stuck shut would miss. Since release 2.0 a gated bank loads its
+next value whenever its gate passes an edge (Specification, Clocks and
+resets), so a gate left open shows in the captured values of most banks. On
+the netlists of release 2.0 (the record run of commit 5d79f37, checks run
+at f32d515), against those of release 1.1 (the release run of commit
+88876c5):
 
-========================= ======= ================================== ==================================
-Gates                     Total   Observed with the enable low       Seen to open for a changing flop
-========================= ======= ================================== ==================================
-partition (``ibw_port``)  166     5                                  56
-spine, in ``ibw_top``     101     0                                  81
-partitions in ``ibw_top`` 1,328   43 (5 or 6 each)                   357
-========================= ======= ================================== ==================================
+========================= ===== ============== ============== ================ ================
+Gates                     Total Observed, 1.1  Observed, 2.0  Opened, 1.1      Opened, 2.0
+========================= ===== ============== ============== ================ ================
+partition (``ibw_port``)  166   5              96             56               41
+spine, in ``ibw_top``     101   0              100            81               75
+partitions in ``ibw_top`` 1,328 43             770            357              381
+========================= ===== ============== ============== ================ ================
 
-The unobserved gates are listed with their reason in ``capture.txt`` of the
-check's folder. Almost every one has its enable low only while none of its
-flops would change, because every bank keeps its load condition in its own
-logic (Specification, Clocks and resets). For such a bank a gate left open
-in capture changes no captured value, so no pattern can observe that fault,
-which only costs power. The observed gates are those of the segment
-register, the page and chain write data and the verdict match, whose flops
-load on every gated edge. The drain's output and skid gates have their
-enable high in every pattern, because the functional inputs are left
-unconnected. The test reads the printed pins, so it checks the gating and
-the capture, not the logic in front of ``D``. It runs without delays, with
-``scan_en`` falling half a cycle before the capture edge, and the path from
-``scan_en`` to the gates' test enables is not timed by sign-off in either
-mode.
+The unobserved gates are listed in ``capture.txt`` of the check's folder,
+each with the number of patterns in which its enable was low. In each
+partition they are the same 70, for these reasons:
+
+- The 64 entry-state gates of the commit unit (``g_entry[N].u_gate_entry_state``).
+  Their bank keeps its hold: the gate opens on a wider condition taken from
+  registers, and each flag loads only on its own event, so a gate left open
+  changes no flag.
+- The drain's output gate and its two skid gates. Their banks keep their
+  hold, because the gates open on registered state and the load conditions
+  follow ``drain_ready``. The output gate's enable was high in every
+  pattern, and the skid gates' low in at most two.
+- The pool's free-page bitmap (``u_gate_free_pages``), and the drain's
+  queued-page bitmap (``u_gate_queued``) and abort snapshot
+  (``u_gate_abort_snapshot``). These banks have no hold term, but their
+  next value is the old one with a set and a clear mask, and both masks are
+  empty whenever the enable is low, so a gate left open changes nothing.
+
+In the top one or two of the bitmap gates were observed in some partitions
+(96 or 97 each), and in the spine only the merge's descriptor gate
+(``u_gate_descriptor``, enable ``send``) is unobserved: its enable was high
+in all ten patterns, although its bank has no hold and a pattern with
+``send`` low would observe it. The test reads the printed pins, so it
+checks the gating and the capture, not the logic in front of ``D``. It runs
+without delays, with ``scan_en`` falling half a cycle before the capture
+edge; sign-off times that path in the shift mode since release 2.0.
 
 ``make check-capture-ibw_port-bad`` and ``make check-capture-ibw_top-bad``
 run the test on the netlists of release 1.0, whose gates take
