@@ -279,8 +279,9 @@ The views assume what sign-off assumed:
   chip's own drivers count once.
 - The port budgets are those of the Timing budgets chapter, measured from
   the clock arrival at the reference register (``budgets/L_ports.tsv`` holds
-  them per port and mode). A chip that gives a port less time than its
-  budget must time it flat.
+  them per port, mode and clock; in the top's shift mode ``scan_en`` has one
+  row against ``clk`` and one against ``pclk``). A chip that gives a port
+  less time than its budget must time it flat.
 - ``rst_n`` and ``presetn`` are asynchronous outside test mode, bounded to
   one core period on their way to the reset synchronizers, with no hold
   check. The APB crossings between ``pclk`` and ``clk`` are bounded the same

@@ -98,15 +98,17 @@ def port_budgets(effective, mode):
             if not found:
                 fail(f"{effective}: unparsed port delay: {line.strip()}")
             direction, value, clock, side, _, port = found.groups()
-            entry = budgets.setdefault(port, {"direction": direction, "clock": clock})
-            if entry["clock"] != clock:
-                fail(f"{effective}: {port} has delays against {entry['clock']} and {clock}")
+            # a port may be timed against several clocks (scan_en in the shift
+            # mode reaches registers on clk and pclk): one row for each clock
+            entry = budgets.setdefault((port, clock), {"direction": direction, "clock": clock})
+            if entry["direction"] != direction:
+                fail(f"{effective}: {port} has both input and output delays against {clock}")
             for each in ([side] if side else ["min", "max"]):
                 entry[each] = round(float(value) * 1000.0, 1)
-    for port, entry in budgets.items():
+    for (port, clock), entry in budgets.items():
         if "min" not in entry or "max" not in entry:
-            fail(f"{effective}: {port} lacks a min or max delay")
-    return [(port, mode, entry) for port, entry in sorted(budgets.items())]
+            fail(f"{effective}: {port} lacks a min or max delay against {clock}")
+    return [(port, mode, entry) for (port, _), entry in sorted(budgets.items())]
 
 
 def main():
