@@ -1,13 +1,14 @@
 Cells as placed
 ===============
 
-The routed tile holds 265,616 logic cells: 29,492 in each of the eight
-``ibw_port`` partitions and 29,680 in the top ``ibw_top``, whose own cells are
+The routed tile holds 240,426 logic cells: 27,181 in each of the eight
+``ibw_port`` partitions and 22,978 in the top ``ibw_top``, whose own cells are
 the spine's logic and the cells that the layout adds around the partitions.
-The synthesized netlists of the nine parts hold 210,405 standard cells. Tap,
+The synthesized netlists of the nine parts hold 190,737 standard cells. Tap,
 fill and decap cells, the memories and the partitions themselves are not
-logic cells and are counted apart. The figures in this chapter are from the
-layout built at commit daeedca.
+logic cells and are counted apart. The figures in this chapter are those of
+release 2.0, from the layout that the record run of commit 5d79f37 built.
+The release run rebuilds the same layout.
 
 Counting
 --------
@@ -73,135 +74,147 @@ Cells by kind
 ============================================ ========= ========= =========
 Logic cells as routed                        ibw_port  ibw_top   tile
 ============================================ ========= ========= =========
-synthesized logic kept as it was             13,756    12,609    122,657
-synthesized logic resized or swapped in VT   4,794     1,543     39,895
+synthesized logic kept as it was             12,919    6,939     110,291
+synthesized logic resized or swapped in VT   4,017     1,050     33,186
 flops swapped for scan flops                 4,952     4,263     43,879
 clock gates                                  166       101       1,429
 tie cells                                    107       0         856
-port buffers                                 682       4,549     10,005
-slew, load and wire repair buffers           22        3,701     3,877
-timing repair buffers and inverters          1,136     1,807     10,895
-logic rebuilt by timing repair               359       57        2,929
-hold buffers                                 2,777     462       22,678
-clock tree buffers and inverters             502       375       4,391
-H-tree and spine tap delay buffers           0         14        14
+port buffers                                 684       4,527     9,999
+slew, load and wire repair buffers           50        3,146     3,546
+timing repair buffers and inverters          1,344     1,774     12,526
+logic rebuilt by timing repair               281       82        2,330
+hold buffers                                 2,023     389       16,573
+clock tree buffers and inverters             398       495       3,679
+H-tree and spine tap delay buffers           0         13        13
 memory clock buffers                         10        0         80
-scan enable tree buffers                     229       191       2,023
+scan enable tree buffers                     230       191       2,031
 drain_ready delay buffers                    0         8         8
-total                                        29,492    29,680    265,616
+total                                        27,181    22,978    240,426
 ============================================ ========= ========= =========
 
 The tile column is eight times the partition plus the top. The partition's
-tie cells are the two of its netlist and 105 that the tie repair added. The
-top has none. Its netlist's one tie cell held the spine's four scan outputs
-low through four buffers until the chains were stitched, and the stitch
-removed it.
+tie cells are the two of its netlist and 105 that the tie repair added at
+constant pins. The top has none. Its netlist's one tie cell held the
+spine's four scan outputs low through four buffers until the chains were
+stitched, and the stitch removed it.
 
-The flow's own final summary of the partition gives 29,385 cells, because
+The flow's own final summary of the partition gives 27,074 cells, because
 it counts only cells of the plain core class and so leaves out the 107 tie
 cells. Sign-off and this count include them.
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changed only metal on the layout of release 1.0. The rows
+below compare the kinds that changed most with its release run.
+
+======================================= ============= ============= ======= =======
+Logic cells                             Partition 1.1 Partition 2.0 Top 1.1 Top 2.0
+======================================= ============= ============= ======= =======
+synthesized standard cells              23,980        22,292        18,565  12,401
+port buffers                            682           684           4,549   4,527
+slew, load and wire repair buffers      22            50            3,701   3,146
+hold buffers                            2,777         2,023         462     389
+clock tree buffers and inverters        502           398           375     495
+total                                   29,492        27,181        29,680  22,978
+======================================= ============= ============= ======= =======
+
+The tile fell from 265,616 logic cells to 240,426. Most of the fall comes
+from synthesis, because the 2.0 RTL drops the hold logic behind every clock
+gate whose enable is the bank's load condition. The layout of the partition
+changed in three ways (Partition clock tree, routing and views):
+
+- The scan stitch keeps the flops of each clock gate together on their
+  chain, so fewer shift paths run between two gated branches and need hold
+  buffers.
+- The hold repair aims at a target for each group of paths in place of
+  20 ps for all of them.
+- The clock tree's leaf clusters are up to 30 um wide, against 20 um.
+
+The top's stitch orders its chains by clock gate too, which took its hold
+buffers below release 1.1's. Its slew, load and wire repair buffers were
+analysed for release 2.0 but left as they were (Area and power recovery,
+Top repair buffers).
 
 Growth from synthesis
 ---------------------
 
-Sign-off counts 23,974 cells after synthesis in the partition and 18,560 in
-the spine. The netlists hold 23,980 and 18,565 standard cells, and the
-difference is exactly their buffers and tie cells (four buffers in each,
-two tie cells in the partition and one in the spine).
+Sign-off counts 22,286 cells after synthesis in the partition and 12,396 in
+the spine, and 190,684 over all levels of the tile. The netlists hold 22,292
+and 12,401 standard cells, and the difference is exactly their buffers and
+tie cells (four buffers in each, two tie cells in the partition and one in
+the spine).
 
 =================================== ========= ========= =========
 Figure                              ibw_port  ibw_top   tile
 =================================== ========= ========= =========
-after synthesis, sign-off's count   23,974    18,560    210,352
-synthesized standard cells          23,980    18,565    210,405
-not placed                          310       49        2,529
-placed under their synthesized name 23,670    18,516    207,876
-added by the layout                 5,822     11,164    57,740
-logic cells as routed               29,492    29,680    265,616
-growth over sign-off's count        23.0%     59.9%     26.3%
+after synthesis, sign-off's count   22,286    12,396    190,684
+synthesized standard cells          22,292    12,401    190,737
+not placed                          236       48        1,936
+placed under their synthesized name 22,056    12,353    188,801
+added by the layout                 5,125     10,625    51,625
+logic cells as routed               27,181    22,978    240,426
+growth over sign-off's count        22.0%     85.4%     26.1%
 =================================== ========= ========= =========
-
-The logic cells in the database of each stage show where the cells come
-in. They were counted in the results folders with the same rules. The
-floorplan stage ends after the scan swap, global placement after
-the scan stitch and the top's H-tree, and the clock tree and global route
-stages after the repairs that follow them. Detailed routing and filling add
-no logic cells.
-
-=================================== ========= =========
-Logic cells after the stage         ibw_port  ibw_top
-=================================== ========= =========
-import of the synthesized netlist   23,980    18,565
-floorplan                           24,005    18,565
-global placement                    25,949    25,542
-resizing after placement            26,062    25,575
-clock tree                          28,729    26,086
-global route                        29,492    29,680
-=================================== ========= =========
 
 Partition
 ~~~~~~~~~
 
-The partition grows by 5,822 added cells less 310 removed. Hold buffers are
-the largest part, 2,777 (48% of the added cells), of which 2,078 come with
-the repair after the clock tree and 699 with the repair after global
-routing, against the 20 ps hold margin. The timing repair buffers (1,136)
-are mostly those of the timing-driven global placement (837), with 292 from
-the repair after the clock tree and seven from the floorplan's. Port
-buffering at global placement inserts 322 input and 359 output buffers, and
-the scan stitch replaces the placement's buffering of ``scan_en`` with its
-own tree, of which 229 buffers stay. The resizing after placement adds the
-105 tie cells, 93 at constant pins of the chain's register file, eight at
-the log's and four at the data pins of ``desc_data`` flops that are held
-low. The clock tree stage adds the 502 tree buffers, the ten memory clock
-buffers and the buffers of ``scan_out[1]`` and ``scan_out[2]``, which
-shared their nets with inner loads.
+The partition grows by 5,125 added cells less 236 removed. Hold buffers are
+the largest part, 2,023 (39% of the added cells). The repairs after the
+clock tree and after global routing insert them, each against the hold
+target of the path's group. The targets run from 8 ps for the shift and
+register paths to 20 ps for the ``seg_*`` inputs (Partition clock tree,
+routing and views, Hold repair targets).
 
-Of the 310 synthesized cells that are gone, 87 were removed before the clock
-tree (13 inverters by the floorplan's timing repair, and the netlist's four
-buffers and 70 inverters during global placement). The other 223 were
-replaced when the timing repair rebuilt cones of logic, whose 359 cells
-stay.
+The timing repair buffers (1,344) come from the timing-driven global
+placement and the later timing repairs. Port buffering at global placement
+inserts the input and output buffers, and the post-tree hook adds a buffer
+at each ``scan_out`` pin whose net also feeds inner loads. The scan stitch
+replaces the placement's buffering of ``scan_en`` with its own tree, of
+which 230 buffers stay. The resizing after placement adds the 105 tie cells.
+The clock tree stage adds the 398 tree buffers and the ten memory clock
+buffers.
+
+Of the 236 synthesized cells that are gone, four are the netlist's buffers,
+which global placement removed. The others were removed or replaced by the
+timing repair, whose rebuilt logic (281 cells) stays.
 
 Spine
 ~~~~~
 
-The spine grows from 18,560 cells to 29,680, by 60%, while the partition
-grows by 23%. Its netlist holds 18,565 cells with the four buffers and the
-tie cell, of which 49 are not placed, and the layout adds 11,164. The
-spine's logic keeps 18,516 of its synthesized cells, and most of the added
+The spine grows from 12,396 cells to 22,978, by 85%, while the partition
+grows by 22%. Its netlist holds 12,401 cells with the four buffers and the
+tie cell, of which 48 are not placed, and the layout adds 10,625. The
+spine's logic keeps 12,353 of its synthesized cells, and most of the added
 cells serve the wires between the partitions, the spine and the die edge.
-Followed through the buffers of the routed DEF, 8,559 of them (the port
-buffers and most of the repair buffers) are on nets that reach a partition
-pin or a pin of the die.
+The port buffers and the slew, load and wire repair buffers alone are 7,673
+of them.
 
-- Port buffers, 4,549. Port buffering at global placement inserts 2,261
-  input and 2,419 output buffers. Of the 4,549 that stay, 4,471 are on the
-  segment and drain nets that only join a pin on the die edge to a
-  partition pin, which the partition buffers again inside. The repairs
-  after the clock tree sized 4,446 of them down to ``HB1xp67`` delay cells,
-  and they still count as port buffers.
-- Slew, load and wire repair buffers, 3,701. The electrical repair after
-  global routing inserted 4,044 buffers in 3,850 nets, to sharpen the edges
-  of nets that enter or cross the partitions and to break long wires, and
-  3,576 of them stay. The electrical repair after placement inserted 183,
-  of which 125 stay. 2,403 of the 3,701 are on nets that reach a partition
-  pin.
-- Timing repair buffers, 1,807, of which 1,668 were placed by the
-  timing-driven global placement. The repair after global routing removed
-  812 buffers while it fixed setup.
-- Hold buffers, 462, with 128 after the clock tree and 334 after global
-  routing, against the 10 ps hold margin.
-- Clock trees, 375 buffers in 104 trees. There is one tree behind each of
+- Port buffers, 4,527. Port buffering at global placement inserts them,
+  and most are on the segment and drain nets that only join a pin on the
+  die edge to a partition pin, which the partition buffers again inside.
+  2,178 of the input buffers stay ``BUFx2``. In release 1.1 the hold repair
+  had sized 2,156 of them down to ``HB1xp67`` delay cells.
+- Slew, load and wire repair buffers, 3,146. The electrical repairs after
+  placement and after global routing insert them, to sharpen the edges of
+  nets that enter or cross the partitions and to break long wires. Most are
+  on nets from the spine's logic to partition pins: the descriptor merge,
+  the drain outputs, the page counts and the quotas.
+- Timing repair buffers, 1,774, from the timing-driven global placement
+  and the later repairs.
+- Hold buffers, 389, after the clock tree and after global routing, against
+  the top's hold margin of 10 ps.
+- Clock trees, 495 buffers in 104 trees. There is one tree behind each of
   the 101 clock gates, one under each spine tap of the H-tree and one for
-  ``pclk``. The H-tree adds 12 buffers and the two delay buffers at the
+  ``pclk``. The H-tree adds 11 buffers and the two delay buffers at the
   spine taps.
-- The scan enable tree (191), the logic rebuilt by timing repair (57) and
+- The scan enable tree (191), the logic rebuilt by timing repair (82) and
   the eight ``drain_ready`` delay buffers.
 
-Of the 49 synthesized cells that are gone, the four buffers were removed
+Of the 48 synthesized cells that are gone, the four buffers were removed
 before port buffering and the tie cell went with the scan stitch. The
-other 44 were replaced by the rebuilt logic.
+other 43 were removed or replaced by the timing repair.
 
 Limits of the count
 -------------------
@@ -214,6 +227,5 @@ hold delay also sits in port buffers. The rules know the names that this
 flow writes today. A new name from another version of the router stops the
 script until a rule is written for it.
 
-``make tile-cells`` prints the two tables only. The figures by stage and
-those of the nets that buffers serve were counted once, from the stage
-databases and the routed top DEF of the same build.
+``make tile-cells`` prints the two tables only. The nets that the top's
+repair buffers serve are sorted by ``make buffer-classes``.

@@ -52,6 +52,15 @@ ibw_top, ECO record run       sign-off, PASS   +34.6      0        +9.1       0 
 both, release 1.1, 2 starts   stopped          --         --       --         --         --    --          ``release_1_1.rst``
 ibw_port, release 1.1         release, PASS    +41.1      0        +6.1       0          0     4,123.4     ``release_1_1.rst``
 ibw_top, release 1.1          release, PASS    +34.6      0        +9.1       0          0     3,794.6     ``release_1_1.rst``
+ibw_port, 2.0 lever trials    sign-off, timing see record 0        see record 0          0     see record  ``area_recovery.rst``
+ibw_top, 2.0 lever trials     sign-off, timing see record 0        see record 0          0     see record  ``area_recovery.rst``
+ibw_port, 2.0 record run      sign-off, PASS   +20.1      0        +11.6      0          0     3,901.9     ``area_recovery.rst``
+ibw_top, 2.0 record run       sign-off, PASS   +23.8      0        +13.8      0          0     3,295.3     ``area_recovery.rst``
+both, release 2.0, 1 start    stopped          --         --       --         --         --    --          ``release_2_0.rst``
+ibw_port, 2.0 run a733c35     release, PASS    +20.1      0        +11.6      0          0     3,901.9     ``release_2_0.rst``
+ibw_top, 2.0 run a733c35      release, PASS    +23.8      0        +13.8      0          0     3,295.3     ``release_2_0.rst``
+both, 2.0 run a733c35 handoff stopped          --         --       --         --         --    --          ``release_2_0.rst``
+both, 2.0 run 484d3b1         not finished     --         --       --         --         --    --          ``release_2_0.rst``
 ============================= ================ ========== ======== ========== ========== ===== =========== =========================
 
 The row of the macro rows apart is a trial of a floorplan change on the
@@ -66,4 +75,10 @@ release bars. The ECO rows are the flow's final report on the edited
 databases, against the flow's own constraints, and the record runs of the
 ECO configurations that wrote ``runs/signoff.csv``. The release 1.1 rows are
 the sign-off runs of ``make signoff`` at commit 88876c5 with the release
-bars, on the ECO'd layouts.
+bars, on the ECO'd layouts. The 2.0 lever trials are partitions and tops
+built from working copies with one lever more each, checked by sign-off's
+timing, clock, electrical and power checks. The 2.0 record rows are the
+whole sign-off runs of commit 5d79f37 without the release bars that wrote
+``runs/signoff.csv``, and the 2.0 run rows those of the release runs with the release bars: at
+a733c35 sign-off passed and the hand-off stopped, so the run is made again
+at 484d3b1.
