@@ -60,7 +60,7 @@ both, release 2.0, 1 start    stopped          --         --       --         --
 ibw_port, 2.0 run a733c35     release, PASS    +20.1      0        +11.6      0          0     3,901.9     ``release_2_0.rst``
 ibw_top, 2.0 run a733c35      release, PASS    +23.8      0        +13.8      0          0     3,295.3     ``release_2_0.rst``
 both, 2.0 run a733c35 handoff stopped          --         --       --         --         --    --          ``release_2_0.rst``
-both, 2.0 run 484d3b1         not finished     --         --       --         --         --    --          ``release_2_0.rst``
+both, 2.0 run 484d3b1         release, PASS    --         --       --         --         --    --          ``release_2_0.rst``
 ============================= ================ ========== ======== ========== ========== ===== =========== =========================
 
 The row of the macro rows apart is a trial of a floorplan change on the
@@ -80,5 +80,5 @@ built from working copies with one lever more each, checked by sign-off's
 timing, clock, electrical and power checks. The 2.0 record rows are the
 whole sign-off runs of commit 5d79f37 without the release bars that wrote
 ``runs/signoff.csv``, and the 2.0 run rows those of the release runs with the release bars: at
-a733c35 sign-off passed and the hand-off stopped, so the run is made again
-at 484d3b1.
+a733c35 sign-off passed and the hand-off stopped, so the run was made
+again at 484d3b1, whose sign-off, checks and hand-off passed (release 2.0).

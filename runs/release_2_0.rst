@@ -23,13 +23,20 @@ a733c35      sign-off and every     ``make handoff`` stopped: the shift mode tim
                                     clock. Fixed at 484d3b1 (one budget row for each
                                     clock); on the same build the hand-off and its
                                     read-back then passed
-484d3b1      started at 14:17 UTC,  the whole run again; its result is not in this
-             not finished when      record
-             this was written
+484d3b1      sign-off, every        released as 2.0: the whole run again, from 14:17
+             project check, the     to 15:49 UTC
+             hand-off and its
+             read-back passed
 ============ ====================== =====================================================
 
-Run at a733c35
---------------
+Runs at a733c35 and 484d3b1
+---------------------------
+
+Between the two commits only the hand-off script and the integration notes
+changed, and the run at 484d3b1 gave the same verdicts and figures as that
+at a733c35, line for line in what follows. The hand-off of 484d3b1 read back
+every level, mode and corner within 2 ps of sign-off, and both planted bad
+hand-offs failed.
 
 Sign-off at the release bars, with ``lock`` (the locked bench included),
 ``goals`` and ``record``:

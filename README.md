@@ -14,30 +14,26 @@ gate is its only hold.
 
 ![Placed top level](doc/images/ibw_top_placed.png)
 
-**Release 1.1 (commit 88876c5) is the release.** Release 2.0 recovers
-area and power from release 1.1 without changing the function, and is
-closed except for its release run. The gated banks lose the hold logic that
-repeated their gate's load condition, and the spine's banks without a reset
-lose the reset term of their gate's enable first (Design review, A2). A new
-layout of both levels follows: the partition is sized from 54% of the new
-netlist, the scan chains keep each clock gate's flops together, the hold
-repair aims at a target for each path group that its measured change
-allows, the partition's clock tree takes clusters of up to 30 um, and
-`scan_en` is timed in the shift mode. The 2.0 RTL is proved equal to
-release 1.1's at every output (`make equivalence-release`).
-
-One uninterrupted run of `make -k signoff` in a clean clone of commit
-a733c35 beside the locked limits, with an empty build folder, built both
-levels to GDS and gave SIGNOFF PASS at the release bars for `ibw_port` and
-`ibw_top`, with `lock` (the locked bench included), `goals` and `record`
-applied, and every project check passed in the same run. `make handoff` in
-the same build then stopped: the shift mode now times `scan_en` against
-`clk` and `pclk`, and the hand-off took a port to have one clock. Commit
-484d3b1 writes a budget row for each clock; on the same build the hand-off
-and its read-back then passed, but the rule for the release is one whole
-run, so the release run is being made again from a clean clone of 484d3b1
-and 2.0 is not released until it passes (`runs/release_2_0.rst`). 1.1 and
-2.0 stand side by side in `runs/area_recovery.rst`.
+**Release 2.0, built from commit 484d3b1.** Release 2.0 recovers area and
+power from release 1.1 (commit 88876c5) without changing the function. The
+gated banks lose the hold logic that repeated their gate's load condition,
+and the spine's banks without a reset lose the reset term of their gate's
+enable first (Design review, A2). A new layout of both levels follows: the
+partition is sized from 54% of the new netlist, the scan chains keep each
+clock gate's flops together, the hold repair aims at a target for each
+path group that its measured change allows, the partition's clock tree
+takes clusters of up to 30 um, and `scan_en` is timed in the shift mode.
+The 2.0 RTL is proved equal to release 1.1's at every output
+(`make equivalence-release`). One uninterrupted run of `make -k signoff` in
+a clean clone of commit 484d3b1 beside the locked limits, with an empty
+build folder, built both levels to GDS and gave SIGNOFF PASS at the release
+bars for `ibw_port` and `ibw_top`, with `lock` (the locked bench included),
+`goals` and `record` applied. Every project check passed in the same run,
+and `make handoff` with its read-back passed in the same build. An earlier
+release run at a733c35 passed sign-off and the checks but its hand-off
+stopped on `scan_en`'s two clocks, which 484d3b1 fixed; later commits change
+only documents. The runs are recorded in `runs/release_2_0.rst`, and 1.1
+and 2.0 stand side by side in `runs/area_recovery.rst`.
 
 Releases 1.0 and 1.1 rebuild from their commits: `git checkout daeedca`
 (1.0) or `git checkout 88876c5` (1.1), then `make -k signoff` in a clean
@@ -46,13 +42,13 @@ configurations, ECO patch and edit script live only at 88876c5.
 
 ## Targets and results
 
-Every figure below comes from the release run of commit a733c35 (sign-off
-and project checks) unless its row names another run. Sign-off compared its main figures with
+Every figure below comes from the release run of commit 484d3b1 unless its
+row names another run. Sign-off compared its main figures with
 `runs/signoff.csv`, written by the record run of commit 5d79f37 without the
 release bars, and found each within 2%. Release 1.1's figure follows in
 brackets where it changed.
 
-| Target | Limit | Measured | Run at a733c35 | State |
+| Target | Limit | Measured | Run at 484d3b1 | State |
 | --- | --- | --- | --- | --- |
 | Partition sign-off (`ibw_port`) | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 checks passed | `signoff run signoff/ibw_port.toml --release` | closed |
 | Top sign-off (`ibw_top`) | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed, `levels` included | `signoff run signoff/ibw_top.toml --release` | closed |
@@ -71,8 +67,8 @@ brackets where it changed.
 | Insertion delay, any flop of both levels | at most 595 ps | 516.9 ps (SS), 353.6 ps (FF) | `make clock-latency` | closed |
 | Skew, flops of both levels | at most 100 ps | 53.0 ps (SS), 57.1 ps (FF) | `make clock-latency` | closed |
 | Scan capture | every gate observed with its enable low, or listed; fails on release 1.0 | observed 96 of 166 (5) in the partition, 100 of 101 (0) in the spine, 770 of 1,328 partition gates in the top; the rest listed with reasons (Checks, Scan capture); both levels of 1.0 fail | `make check-capture-ibw_port check-capture-ibw_top` and their `-bad` twins | closed |
-| Hand-off views | every view from the signed-off build, read back alone | a733c35: stopped on `scan_en`'s two clocks; 484d3b1 on the same build: every mode and corner read back within 2 ps of sign-off, both bad cases fail | `make handoff` (it runs `handoff-readback` and `handoff-readback-bad`) | open until the release run passes |
-| Release run | one uninterrupted `make -k signoff` and `make handoff` in a clean clone | a733c35: sign-off and checks passed, hand-off stopped; 484d3b1: started, not finished when this was written | `runs/release_2_0.rst` | open |
+| Hand-off views | every view from the signed-off build, read back alone | every level, mode and corner read back within 2 ps of sign-off; both planted bad hand-offs fail | `make handoff` (it runs `handoff-readback` and `handoff-readback-bad`) | closed |
+| Release run | one uninterrupted `make -k signoff` and `make handoff` in a clean clone | 484d3b1: passed (a733c35: hand-off stopped, fixed) | `runs/release_2_0.rst` | closed |
 | Line rate per port | at least 200 Gb/s | 200.96 Gb/s | bench `workload`, top sign-off | closed |
 | Commit latency | at most 12 cycles | 9 cycles | bench `workload`, top sign-off | closed |
 | Mutants | 85% of 30, 70% of 20 | partition 27 of 30, 19 of 20; top 28 of 30, 20 of 20 | sign-off `mutants` | closed; survivors open (Verification plan, Mutants) |
@@ -96,10 +92,6 @@ buffers on the wires between the spine's logic and the partitions.
 
 ## Open items
 
-- Release 2.0 waits for its release run: the run at a733c35 signed off both
-  levels and passed every project check, but its hand-off stopped on the
-  shift mode's `scan_en` budget (fixed at 484d3b1), so the whole run is
-  made again (`runs/release_2_0.rst`). Until it passes, 1.1 is the release.
 - The top's slew, load and wire repair buffers (3,146) stay: they sit on
   the nets from the spine's logic to the partition pins (descriptor merge,
   drain outputs, counts and quotas), and capture registers or repeaters
