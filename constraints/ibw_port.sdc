@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -26,26 +26,26 @@ set outside [at_mean_arrival clk]
 # segments and drain, port edge
 set segment_inputs [get_ports {seg_valid seg_start seg_end seg_channel seg_bytes seg_data}]
 set port_outputs [get_ports {seg_ready drain_valid drain_data drain_tag drain_channel drain_page drain_beat drain_last drain_bytes drain_abort}]
-set_input_delay {*}$outside -max 525 $segment_inputs
-set_input_delay {*}$outside -min -40 $segment_inputs
-set_input_delay {*}$outside -max 490 [get_ports drain_ready]
-set_input_delay {*}$outside -min -30 [get_ports drain_ready]
-set_output_delay {*}$outside -max 525 $port_outputs
-set_output_delay {*}$outside -min -20 $port_outputs
+set_input_delay {*}$outside -max 445 $segment_inputs
+set_input_delay {*}$outside -min -35 $segment_inputs
+set_input_delay {*}$outside -max 470 [get_ports drain_ready]
+set_input_delay {*}$outside -min -20 [get_ports drain_ready]
+set_output_delay {*}$outside -max 530 $port_outputs
+set_output_delay {*}$outside -min -35 $port_outputs
 
 # verdicts, descriptors, quota and drop events, spine edge
 set spine_inputs [get_ports {verdict_valid verdict_tag verdict_drop verdict_payload desc_credit quota}]
 set spine_outputs [get_ports {desc_valid desc_data drop_quota drop_nobuf drop_stray pages}]
-set_input_delay {*}$outside -max 550 $spine_inputs
+set_input_delay {*}$outside -max 515 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
-set_output_delay {*}$outside -max 570 $spine_outputs
-set_output_delay {*}$outside -min -50 $spine_outputs
+set_output_delay {*}$outside -max 565 $spine_outputs
+set_output_delay {*}$outside -min -40 $spine_outputs
 
 # scan chains
-set_input_delay {*}$outside -max 550 [get_ports scan_in]
-set_input_delay {*}$outside -min 0 [get_ports scan_in]
-set_output_delay {*}$outside -max 550 [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+set_input_delay {*}$outside -max 540 [get_ports scan_in]
+set_input_delay {*}$outside -min -10 [get_ports scan_in]
+set_output_delay {*}$outside -max 595 [get_ports scan_out]
+set_output_delay {*}$outside -min 10 [get_ports scan_out]
 
 # test controls, left free here so that layout repairs the shift paths too
 set test_inputs [get_ports {scan_en scan_mode}]
@@ -54,5 +54,5 @@ set_input_delay {*}$outside -min 0 $test_inputs
 
 # rst_n is asynchronous to clk outside test mode. it is bounded to one core
 # period on its way to the reset synchronizer, and has no hold check
-set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 800 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -68,14 +68,14 @@ set_input_delay {*}$core_outside -min 0 $test_inputs
 
 # rst_n and presetn are asynchronous outside test mode. each is bounded to
 # one core period on its way to the reset synchronizers, and has no hold check
-set_max_delay -ignore_clock_latency 889 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency 800 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # apb requests cross to clk and acknowledges back through two-flop
 # synchronizers. the held address, data and status are sampled two core
 # cycles after their request, so one core period bounds every crossing path,
 # and the crossings have no hold check
-set_max_delay -ignore_clock_latency 889 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 800 -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 800 -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

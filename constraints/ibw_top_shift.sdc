@@ -71,9 +71,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # the apb handshake still crosses between the two clocks, which run from
 # separate pins, so its paths keep the functional bound and no hold check
-set_max_delay -ignore_clock_latency 889 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 800 -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 800 -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # scan_en is no crossing. each of its endpoints is timed, setup and hold,

@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.800,
+      "target_ns": 0.800
     }
   ],
   "reset": {
@@ -49,18 +49,18 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=registers",
-      "+test=same_cycle",
-      "+test=log_full",
-      "+test=drain_stall",
-      "+test=long_packet",
-      "+test=interleave",
-      "+test=truncation",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=workload +period_ns=0.800",
+      "+test=core_reset +period_ns=0.800",
+      "+test=apb_reset +period_ns=0.800",
+      "+test=registers +period_ns=0.800",
+      "+test=same_cycle +period_ns=0.800",
+      "+test=log_full +period_ns=0.800",
+      "+test=drain_stall +period_ns=0.800",
+      "+test=long_packet +period_ns=0.800",
+      "+test=interleave +period_ns=0.800",
+      "+test=truncation +period_ns=0.800",
+      "+test=random +seed=1 +period_ns=0.800",
+      "+test=random +seed=2 +period_ns=0.800"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,6 @@
 BENCH_BUILD ?= build/bench
 BENCH_THREADS ?= 3
-BENCH_PERIOD_NS ?= 0.889
+BENCH_PERIOD_NS ?= 0.800
 BENCH_TOP := ibw_tb
 
 # the design's sources, then the memory and clock-gate models, then the bench

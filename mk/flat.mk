@@ -109,9 +109,11 @@ flat-timing-bad: $(FLAT_MEMORY_SDC) scripts/flat_timing.tcl scripts/spef_coverag
 	! $(call flat_run,func,slow,timing,bad/unclocked,FLAT_TOP_NETLIST=$(FLAT_BAD)/ibw_top_unclocked.v)
 	grep "registers without a clock" $(FLAT_BAD)/unclocked.log
 	@echo "the core clock 200 ps shorter in a copy of the constraints"
-	sed 's/-period 889 /-period 689 /' constraints/ibw_top.sdc > $(FLAT_BAD)/ibw_top.sdc
+	awk '/^create_clock -name clk -period [0-9.]+ / {period = $$5; sub(/-period [0-9.]+/, "-period " period - 200); found = 1} \
+	  {print} END {exit !found}' constraints/ibw_top.sdc > $(FLAT_BAD)/ibw_top.sdc
 	sed 's|^source constraints/ibw_top.sdc$$|source $(FLAT_BAD)/ibw_top.sdc|' constraints/ibw_top_func.sdc > $(FLAT_BAD)/ibw_top_func.sdc
-	grep -q "period 689" $(FLAT_BAD)/ibw_top.sdc
+	test "$$(awk '/^create_clock -name clk / {print $$5 + 200}' $(FLAT_BAD)/ibw_top.sdc)" = \
+	  "$$(awk '/^create_clock -name clk / {print $$5}' constraints/ibw_top.sdc)"
 	grep -q "^source $(FLAT_BAD)/ibw_top.sdc" $(FLAT_BAD)/ibw_top_func.sdc
 	! $(call flat_run,func,slow,timing,bad/short_period,FLAT_SDC="$(FLAT_BAD)/ibw_top_func.sdc $(FLAT_MEMORY_SDC)")
 	awk '$$1 == "spine" && $$4 == "setup" && $$5 < 0 {print; found = 1} END {exit !found}' $(FLAT_BAD)/short_period.txt

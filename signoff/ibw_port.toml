@@ -14,20 +14,12 @@ sdc = ["constraints/ibw_port_func.sdc"]
 name = "shift"
 sdc = ["constraints/ibw_port_shift.sdc"]
 
-# release 2.0 against release 1.1: the outline from 54% of the 2.0
-# netlist (150.336 x 122.580 um), and fewer cells and less power
+# release 3.0, the 1.25 GHz grade: 800 ps at SS in the outline of
+# release 2.0 (150.336 x 122.580 um)
+[[goal]]
+figure = "period_ns"
+max = 0.800
+
 [[goal]]
 figure = "die_area_um2"
 max = 18429
-
-[[goal]]
-figure = "synth_cells"
-max = 23911
-
-[[goal]]
-figure = "placed_cells"
-max = 29491
-
-[[goal]]
-figure = "power_mw"
-max = 62.3

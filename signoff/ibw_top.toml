@@ -24,20 +24,12 @@ lef = "$port_views/ibw_port.lef"
 gds = "build/ibw_port/flow/results/asap7/ibw_port/base/6_final.gds"
 lib = { slow = "$port_views/ibw_port_slow.lib", typical = "$port_views/ibw_port_typical.lib", fast = "$port_views/ibw_port_fast.lib" }
 
-# release 2.0 against release 1.1: the outline from the 2.0 partition
-# (643.680 x 293.220 um), and fewer cells and less power
+# release 3.0, the 1.25 GHz grade: 800 ps at SS in the outline of
+# release 2.0 (643.680 x 293.220 um)
+[[goal]]
+figure = "period_ns"
+max = 0.800
+
 [[goal]]
 figure = "die_area_um2"
 max = 188741
-
-[[goal]]
-figure = "synth_cells"
-max = 18670
-
-[[goal]]
-figure = "placed_cells"
-max = 29679
-
-[[goal]]
-figure = "power_mw"
-max = 503.9
