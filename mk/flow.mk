@@ -140,7 +140,7 @@ PORT_CORNERS = slow typical fast
 
 .PHONY: cts-ibw_port grt-ibw_port route-ibw_port final-ibw_port gds-ibw_port views-ibw_port
 
-$(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb $(PORT_SCRIPTS)/port_cts_pre.tcl $(PORT_SCRIPTS)/gate_place.tcl $(PORT_SCRIPTS)/port_cts_post.tcl \
+$(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb $(PORT_SCRIPTS)/port_cts_pre.tcl $(PORT_SCRIPTS)/gate_place.tcl $(PORT_SCRIPTS)/port_cts_post.tcl $(PORT_SCRIPTS)/slvt_repair.tcl \
   $(PORT_SCRIPTS)/port_hold_margins.tcl constraints/ibw_port.sdc
 	$(PORT_BACKEND) do-4_1_cts do-4_cts
 

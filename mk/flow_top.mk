@@ -149,7 +149,7 @@ $(TOP_IMAGE): $(TOP_RESULTS)/3_place.def $(TOP_SCRIPTS)/picture.tcl
 	convert $(TOP_REPORTS)/3_place.png -resize 960x -colors 16 -strip $@
 
 # the spine's trees under the H-tree's taps, then repair with the tree in place
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_SCRIPTS)/top_cts_pre.tcl $(TOP_SCRIPTS)/gate_place.tcl $(TOP_SCRIPTS)/top_cts_post.tcl $(TOP_SCRIPTS)/top_test_controls.tcl \
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_SCRIPTS)/top_cts_pre.tcl $(TOP_SCRIPTS)/gate_place.tcl $(TOP_SCRIPTS)/top_cts_post.tcl $(TOP_SCRIPTS)/slvt_repair.tcl $(TOP_SCRIPTS)/top_test_controls.tcl \
   $(TOP_CONSTRAINTS)
 	$(TOP_BACKEND) do-4_1_cts do-4_cts
 

@@ -142,7 +142,8 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 935 "$count input nets kept with their one buffer"
 
 tighten_hold_targets
-repair_timing_helper
+source [file join [file dirname [info script]] slvt_repair.tcl]
+repair_timing_with_slvt
 read_port_constraints
 detailed_placement
 check_placement -verbose

@@ -11,7 +11,8 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+source [file join [file dirname [info script]] slvt_repair.tcl]
+repair_timing_with_slvt
 detailed_placement
 check_placement -verbose
 
