@@ -126,7 +126,7 @@ $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_RESULTS)/2_1_floorplan.odb $(TOP
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb $(TOP_SCRIPTS)/top_pdn.tcl
 	$(TOP_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SCRIPTS)/top_spine_regions.tcl $(TOP_SCRIPTS)/top_global_place.tcl \
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SCRIPTS)/top_global_place.tcl \
   $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/htree.tcl
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
