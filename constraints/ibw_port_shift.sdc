@@ -38,13 +38,13 @@ set port_outputs [get_ports {seg_ready drain_valid drain_data drain_tag drain_ch
 set_input_delay {*}$outside -max 445 $segment_inputs
 set_input_delay {*}$outside -min -35 $segment_inputs
 set_input_delay {*}$outside -max 470 [get_ports drain_ready]
-set_input_delay {*}$outside -min -20 [get_ports drain_ready]
-set_output_delay {*}$outside -max 530 $port_outputs
-set_output_delay {*}$outside -min -35 $port_outputs
+set_input_delay {*}$outside -min -25 [get_ports drain_ready]
+set_output_delay {*}$outside -max 545 $port_outputs
+set_output_delay {*}$outside -min -25 $port_outputs
 
 set spine_inputs [get_ports {verdict_valid verdict_tag verdict_drop verdict_payload desc_credit quota}]
 set spine_outputs [get_ports {desc_valid desc_data drop_quota drop_nobuf drop_stray pages}]
-set_input_delay {*}$outside -max 515 $spine_inputs
+set_input_delay {*}$outside -max 445 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
-set_output_delay {*}$outside -max 565 $spine_outputs
+set_output_delay {*}$outside -max 555 $spine_outputs
 set_output_delay {*}$outside -min -40 $spine_outputs

@@ -45,20 +45,22 @@ set_output_delay {*}$apb_outside -max 4500 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # scan chains, west edge; the last chain holds the apb slave's flops and
-# shifts on pclk, so its ends are timed against pclk
+# shifts on pclk, so its ends are timed against pclk. The chains carry no
+# data in functional mode, and 100 ps only keeps their ends timed; the
+# partitions' chain heads lie up to 640 um from these pins
 set core_chain_inputs {}
 set core_chain_outputs {}
 for {set chain 0} {$chain < 35} {incr chain} {
   lappend core_chain_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_chain_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_outside -max 200 $core_chain_inputs
+set_input_delay {*}$core_outside -max 100 $core_chain_inputs
 set_input_delay {*}$core_outside -min 0 $core_chain_inputs
-set_output_delay {*}$core_outside -max 200 $core_chain_outputs
+set_output_delay {*}$core_outside -max 100 $core_chain_outputs
 set_output_delay {*}$core_outside -min 0 $core_chain_outputs
-set_input_delay {*}$apb_outside -max 200 [get_ports {scan_in[35]}]
+set_input_delay {*}$apb_outside -max 100 [get_ports {scan_in[35]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[35]}]
-set_output_delay {*}$apb_outside -max 200 [get_ports {scan_out[35]}]
+set_output_delay {*}$apb_outside -max 100 [get_ports {scan_out[35]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[35]}]
 
 # test controls, left free here so that layout repairs the shift paths too

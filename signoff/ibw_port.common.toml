@@ -41,40 +41,40 @@ load_ff = 4.0
 name = "seg_*"
 modes = ["func"]
 input_ns = [-0.035, 0.445]
-output_ns = [-0.035, 0.530]
+output_ns = [-0.025, 0.545]
 
 [[timing.port]]
 name = "drain_*"
 modes = ["func"]
-input_ns = [-0.020, 0.470]
-output_ns = [-0.035, 0.530]
+input_ns = [-0.025, 0.470]
+output_ns = [-0.025, 0.545]
 
 # registers in the spine strip, up to 300 um away
 [[timing.port]]
 name = "verdict_*"
 modes = ["func"]
-input_ns = [0.0, 0.515]
+input_ns = [0.0, 0.445]
 
 [[timing.port]]
 name = "desc_*"
 modes = ["func"]
-input_ns = [0.0, 0.515]
-output_ns = [-0.040, 0.565]
+input_ns = [0.0, 0.445]
+output_ns = [-0.040, 0.555]
 
 [[timing.port]]
 name = "quota*"
 modes = ["func"]
-input_ns = [0.0, 0.515]
+input_ns = [0.0, 0.445]
 
 [[timing.port]]
 name = "drop_*"
 modes = ["func"]
-output_ns = [-0.040, 0.565]
+output_ns = [-0.040, 0.555]
 
 [[timing.port]]
 name = "pages*"
 modes = ["func"]
-output_ns = [-0.040, 0.565]
+output_ns = [-0.040, 0.555]
 
 # scan pins and rst_n of the top on the west edge, up to 640 um away
 [[timing.port]]
@@ -101,12 +101,12 @@ input_ns = [0.0, 4.5]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.010, 0.540]
+input_ns = [-0.010, 0.430]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.010, 0.595]
+output_ns = [0.0, 0.500]
 
 # functional ports keep their functional budgets in shift mode
 [[timing.port]]

@@ -74,12 +74,12 @@ reason = "read data and error are held from before the acknowledge until the nex
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.2]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.2]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "seg*"

@@ -65,7 +65,7 @@ export PORT_CONSTRAINTS = $(abspath $(FLOW_SETTINGS)/../constraints/ibw_port.sdc
 # repair margins in ps. the hold margin is what shift and register paths
 # lost from global to detailed routing; the ports and memories get larger
 # targets from port_hold_margins.tcl
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 8
 
 # routing

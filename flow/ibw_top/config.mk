@@ -49,7 +49,7 @@ export SCAN_FIRST_CHAIN = 32
 export HTREE_BUFFER = BUFx12f_ASAP7_75t_SL
 export HTREE_TRUNK_SEGMENT = 160
 export HTREE_LINE_OFFSET = 2.16
-export HTREE_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+export HTREE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export HTREE_SPINE_DELAY_STAGES = 1
 
 # the tool builds only the spine's trees under the two taps and the apb

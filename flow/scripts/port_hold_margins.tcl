@@ -29,7 +29,7 @@ proc tighten_hold_targets {} {
   # inputs: a smaller -min delay asks for more hold slack
   set segment_inputs [get_ports {seg_valid seg_start seg_end seg_channel seg_bytes seg_data}]
   set_input_delay {*}$outside -min [expr {-35 - (20 - $base)}] $segment_inputs
-  set_input_delay {*}$outside -min [expr {-20 - (15 - $base)}] [get_ports drain_ready]
+  set_input_delay {*}$outside -min [expr {-25 - (15 - $base)}] [get_ports drain_ready]
   set spine_inputs [get_ports {verdict_valid verdict_tag verdict_drop verdict_payload desc_credit quota rst_n}]
   set_input_delay {*}$outside -min [expr {0 - (15 - $base)}] $spine_inputs
   set_input_delay {*}$outside -min [expr {-10 - (15 - $base)}] [get_ports scan_in]
@@ -37,9 +37,9 @@ proc tighten_hold_targets {} {
   # outputs
   set port_outputs [get_ports {seg_ready drain_valid drain_data drain_tag drain_channel drain_page drain_beat drain_last drain_bytes drain_abort}]
   set spine_outputs [get_ports {desc_valid desc_data drop_quota drop_nobuf drop_stray pages}]
-  set_output_delay {*}$outside -min [expr {-35 - (10 - $base)}] $port_outputs
+  set_output_delay {*}$outside -min [expr {-25 - (10 - $base)}] $port_outputs
   set_output_delay {*}$outside -min [expr {-40 - (10 - $base)}] $spine_outputs
-  set_output_delay {*}$outside -min [expr {10 - (10 - $base)}] [get_ports scan_out]
+  set_output_delay {*}$outside -min [expr {0 - (10 - $base)}] [get_ports scan_out]
 
   # memories, by the hold uncertainty at their clock pins
   set memory_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name == clk"]

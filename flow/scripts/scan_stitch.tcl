@@ -115,8 +115,10 @@ proc gated {inst} {
 proc by_clock_branch {order} {
   # the flops of one clock gate follow one another, at the place of the
   # first, so that few shift paths cross between gated branches, whose
-  # skew took most of the hold buffers. the last flop is an ungated one,
-  # so that scan_out leaves from the root's latency
+  # skew took most of the hold buffers. the first and the last flop are
+  # ungated ones, so that scan_in and scan_out meet the root's latency; a
+  # gated first flop, clocked 44 ps after the reference at FF, left the
+  # functional scan_in no window between hold and setup at 800 ps
   set groups [dict create]
   foreach inst $order {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
@@ -126,6 +128,13 @@ proc by_clock_branch {order} {
     set inst [lindex $result $position]
     if {![gated $inst]} {
       set result [concat [lreplace $result $position $position] [list $inst]]
+      break
+    }
+  }
+  for {set position 0} {$position < [llength $result] - 1} {incr position} {
+    set inst [lindex $result $position]
+    if {![gated $inst]} {
+      set result [concat [list $inst] [lreplace $result $position $position]]
       break
     }
   }
