@@ -33,7 +33,8 @@ ci-function:
 	$(SIGNOFF_RUN) signoff/ibw_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
 	$(SIGNOFF_RUN) signoff/ibw_port.toml --only lock,design --out $(SIGNOFF_OUT)/ci_port_function
 
-ci-layout: place-ibw_port check-place-ibw_port check-place-ibw_port-bad check-floorplan-ibw_port check-floorplan-ibw_port-bad
+ci-layout: place-ibw_port check-place-ibw_port check-place-ibw_port-bad check-floorplan-ibw_port check-floorplan-ibw_port-bad \
+  check-spares-ibw_port-placed
 
 ci-equivalence: equivalence-ibw_port-layout
 
@@ -73,6 +74,7 @@ signoff-checks: signoff-ibw_top
 	$(MAKE) flat-timing flat-timing-bad clock-latency clock-latency-bad \
 	  FLAT_TOP_SIGNOFF=$(TOP_SIGNOFF_OUT) FLAT_PORT_SIGNOFF=$(PORT_SIGNOFF_OUT)
 	$(MAKE) htree-taps-routed-ibw_top check-floorplan-ibw_port check-floorplan-ibw_top model-bench tile-cells tile-cells-bad
+	$(MAKE) check-spares-ibw_port check-spares-ibw_top check-spares-ibw_port-bad check-spares-ibw_top-bad
 	$(MAKE) equivalence-release equivalence-release-bad
 
 # the tile's cells as routed, eight partitions and the top

@@ -62,11 +62,20 @@ scan enable tree buffers                     ``scan_en_buffer_``\ *level*\ ``_``
                                              the scan stitch
 drain_ready delay buffers                    ``drain_ready_delay_``\ *n* from the top's hook
                                              after global routing
+spare cells for metal-only changes           ``spare_g``\ *group*\ ``_``\ *cell*\ ``_``\ *n*
+                                             from the spare cell script, of any function;
+                                             their tie cells count here, not as tie cells
 ============================================ ==================================================
 
-Every added kind but the rebuilt logic and the tie cells must have a buffer
-master (``BUF`` or a ``HB`` delay cell). The timing repair and the clock
-tree may also use inverters.
+Every added kind but the rebuilt logic, the tie cells and the spare cells
+must have a buffer master (``BUF`` or a ``HB`` delay cell). The timing
+repair and the clock tree may also use inverters.
+
+From release 3.0 each level holds spare cells (Partition clock tree,
+routing and views, Spare cells), counted in a row of their own. In the
+trial layouts of the release 2.0 netlists with spares they were 476 cells
+of the partition and 323 of the top, 4,131 in the tile; the tables below
+are those of release 2.0, without spares.
 
 Cells by kind
 -------------

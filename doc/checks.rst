@@ -26,10 +26,16 @@ Target                       Measures                                   Limit
                              after reset
 ``check-cell-mix-ibw_port``  SLVT cells and hold buffer area            SLVT at most 28% of cells, hold buffers
 ``check-cell-mix-ibw_top``                                              under 10% of cell area
+``check-spares-ibw_port``    spare cells of the routed DEF: mix, area,  every group holds the mix, 1% to 2% of
+``check-spares-ibw_top``     spread, connections, placement             the cell area, every cell within 30 um,
+                                                                        tied, open, fixed, none in the margins
 ============================ ========================================== ==========================================
 
 ``make checks`` runs the partition's scan check, the four-state check and
-the partition's cell mix. ``make checks-bad`` runs the bad input of each,
+the partition's cell mix. The spare cell check and its ``-bad`` targets,
+described in the partition layout chapter (Spare cells), run in ``make
+signoff`` on the routed DEFs and in continuous integration on the placed
+partition. ``make checks-bad`` runs the bad input of each,
 and every ``-bad`` target passes only when its check fails for the planted
 fault. The placed netlists are read by default. ``CHECK_PORT_NETLIST`` and
 ``CHECK_TOP_NETLIST`` point the checks at the routed ones.

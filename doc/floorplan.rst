@@ -186,8 +186,11 @@ its connections and joins ``SE`` to ``scan_en``. It stops on any other
 sequential cell apart from the clock gates. ``SDFH`` has only an inverted
 output, so every chain inverts at each flop.
 
-After global placement, ``flow/scripts/scan_stitch.tcl`` builds the chains
-by location:
+After global placement, ``flow/scripts/spares.tcl`` places the spare cells
+(Partition clock tree, routing and views, Spare cells), whose flops are
+``SDFHx1`` scan flops on ``clk`` and the scan enable, and then
+``flow/scripts/scan_stitch.tcl`` builds the chains by location, the spare
+flops among the others:
 
 - Flops are grouped by the clock port that their clock pin traces back to,
   through clock gates and buffers, and the four chains are shared among the
@@ -260,14 +263,18 @@ the LEF files, and fails on any of these:
 - a signal pin is off its edge or not on M5, or ``clk`` is more than 1 um
   from the middle of the spine edge
 - ``MAX_ROUTING_LAYER`` is not M5, or a supply wire lies above M5
-- a plain flop is left, a flop is on no chain or on two, a chain does not
-  run from its ``scan_in`` to its ``scan_out``, mixes clock domains, or ends
-  on a synchronizer's first stage, or a ``scan_en`` net drives more than 32
+- a plain flop is left, a flop is on no chain or on two, whatever its name
+  (a spare flop has no exemption), a chain does not run from its
+  ``scan_in`` to its ``scan_out``, mixes clock domains, or ends on a
+  synchronizer's first stage, or a ``scan_en`` net drives more than 32
   flops
 
 It also fails when a file cannot be read or parsed.
 ``make check-floorplan-ibw_port-bad`` turns one bank 1 macro to MY in a
-copy of the DEF and passes only if the check refuses it.
+copy of the DEF, and adds a scan flop on no chain to two other copies, once
+named ``u_unchained_flop`` and once ``spare_g99_SDFHx1_0``. It passes only
+if the check refuses the first, and the others with ``every scan flop on
+exactly one chain`` and ``every spare flop on a chain``.
 
 Make targets
 ------------
@@ -409,7 +416,8 @@ them.
 
 The spine's flops are swapped for scan flops after the floorplan and
 stitched into chains 32 to 35 after global placement, by the partition's
-scripts. The H-tree's buffers are placed at the same point (see the clocking
+scripts, after the spare cells are placed in the strip (Partition clock
+tree, routing and views, Spare cells). The H-tree's buffers are placed at the same point (see the clocking
 chapter). The flow repairs setup once on the placement, before
 legalization, with ideal clocks.
 
@@ -535,19 +543,22 @@ any of these:
   partition
 - a cell in a margin row is neither a tap or fill cell nor a buffer or
   delay cell on the way from a segment or drain port of that side to its
-  partition pin
+  partition pin, and a spare cell stands in a margin row
 - a segment or drain pin is off its edge, not on M5, or not over the pin of
   its own partition that it reaches through its buffers; a verdict or descriptor pin is off the east edge beside
   the strip; another pin is off the west edge beside the strip; ``clk`` is
   outside the southwest corner
 - ``MAX_ROUTING_LAYER`` is not M7, a supply wire lies above M7, or the
   partition view uses a layer above M5
-- a spine flop is plain, on no chain or on two, or the chains 32 to 35 do
-  not run from their ``scan_in`` to their ``scan_out``
+- a spine flop, spare flops included, is plain, on no chain or on two, or
+  the chains 32 to 35 do not run from their ``scan_in`` to their
+  ``scan_out``
 
 ``make check-floorplan-ibw_top-bad`` turns ``u_port5`` to R0 in one copy of
-the DEF and moves a spine flop into the south margin in another, and passes
-only if the check refuses each for its own reason.
+the DEF, moves a spine flop into the south margin in another, adds a spine
+scan flop on no chain to a third and moves a spare cell into the south
+margin in a fourth, and passes only if the check refuses each for its own
+reason.
 
 ====================================== =============================================
 Target                                 Does

@@ -178,6 +178,8 @@ File                            Content                                         
 ``budgets/budgets.rst``         the Timing budgets chapter                             any
 ``reports/htree_taps_C.txt``    clock arrival at the H-tree's taps                     SS, FF
 ``reports/clock_latency_C.txt`` clock arrival at every flop of the tile                SS, FF
+``spares/L_spares.tsv``         spare cells for metal-only changes: instance, cell,    any
+                                lower left corner (um) as placed, orientation, group
 ``readback.txt``                the read-back described below                          every mode and corner
 =============================== ====================================================== =====================
 

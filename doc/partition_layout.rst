@@ -197,6 +197,91 @@ be touched by later repairs. The stitch also leaves the net that tied
 joined it to the port. The hook renames every net that bears the name of a
 port which it no longer reaches.
 
+Spare cells
+-----------
+
+Release 3.0 places spare cells in both levels, so that a later change can
+be made in metal alone. ``flow/scripts/spares.tcl`` inserts them after
+global placement and before the scan stitch (``port_global_place.tcl`` in
+the partition, ``top_global_place.tcl`` in the top), so they are placed and
+fixed before the clock tree and every timing repair.
+
+- Groups. The script covers the rows with groups: every fourth row is
+  sampled every 2 um, tiles whose corners lie within 24 um of their middle
+  (``SPARE_RADIUS``) take one group each at the sample nearest the middle
+  of their samples, a further group goes where a sample is left uncovered,
+  and groups that the others can spare are dropped. The rows are covered,
+  not the cells placed so far, because the repairs and the clock tree add
+  cells where none stood: the first trial covered only the placed cells and
+  left hold buffers at the memories' pins 39.2 um from a group. In the top
+  the rows and the cells are those of the spine strip (``SPARE_BAND``); the
+  margin rows, which hold the port buffers alone, take none.
+- Mix. Every group holds ``SPARE_BASE`` (``INVx2``, ``BUFx2``,
+  ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``SDFHx1`` and the ``TIELOx1``
+  that ties the group), then cells of ``SPARE_FILL`` in turn (``INVx4``,
+  ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``OAI22x1``, ``AOI21x1``,
+  ``OAI21x1``, ``INVx2``, ``BUFx2``, ``SDFHx1``) while all groups together
+  stay within ``SPARE_SHARE`` (1.6%) of the area of the cells placed in the
+  band. The kit has no multiplexer; an ``AOI22`` and an inverter make one.
+- Names and connections. Every cell is named ``spare_g``\ *group*\ ``_``\
+  *cell*\ ``_``\ *n*. Every input is tied low to the group's ``TIELOx1``
+  (net ``spare_g``\ *group*\ ``_tie_lo``) and every output is left open.
+  The cells are placed on free sites nearest their group's centre, FIRM,
+  which the DEF writes as ``FIXED``, and all but the flops are marked not
+  to be touched, as is the tie net.
+- Flops. The spare flops are ``SDFHx1``, the scan flop of the flow, with
+  ``D`` tied, the clock from the ``clk`` port's net and ``SE`` on the scan
+  enable. The stitch that follows takes them into the chains by location
+  like any other flop, so they shift and capture like the others and no
+  exemption from the chain rule is needed. The clock tree takes them as
+  sinks; in the top the H-tree hangs them on the spine tap of their half.
+  They are not marked not to be touched, because the stitch and the clock
+  tree rewire them, and the scan flops are barred from resizing anyway.
+
+The trial layouts of the release 2.0 netlists with these scripts gave:
+
+=========================================== ===================== =====================
+Figure                                      ``ibw_port``          ``ibw_top`` (strip)
+=========================================== ===================== =====================
+groups, cells in each                       14 of 34              19 of 17
+inverters, buffers                          84, 84                57, 57
+``NAND2``, ``NOR2``                         56, 56                38, 38
+``AOI22``, ``OAI22``, ``AOI21``, ``OAI21``  14, 42, 42, 42        19, 19, 19, 19
+flops, tie cells                            42, 14                38, 19
+spare area                                  57.15 um2             39.89 um2
+share at insertion                          1.58% of 3,611.7 um2  1.55% of 2,581.4 um2
+share as routed                             1.44% of 3,980.2 um2  1.36% of 2,935.6 um2
+farthest cell from a group's centre         22.8 um               23.7 um
+group outline                               up to 2.2 x 2.2 um    up to 1.6 x 1.6 um
+scan chains                                 1,248 and 1,249       1,413 (32 to 34), 62
+=========================================== ===================== =====================
+
+The share as routed counts every logic cell of the partition, and the
+logic cells of the strip in the top, spares included. The spine's own logic
+is 2,061.4 um2 as synthesized and 2,928.5 um2 in the strip of the same
+layout without spares. ``make tile-cells`` counts the spares as a kind of
+their own, and ``make handoff`` lists each level's spares with their cell,
+place and group in ``spares/L_spares.tsv``.
+
+``scripts/check_spares.py`` (``make check-spares-ibw_port``,
+``check-spares-ibw_top``) reads a routed DEF and fails unless spare cells
+are present, every one is named by its group and of a listed kind, every
+group holds an inverter, a buffer, a ``NAND``, a ``NOR``, an ``AOI``,
+``OAI`` or multiplexer, a flop and a tie cell, the spare area is 1% to 2%
+of the standard cell area (the strip's at the top), every logic cell (every
+strip cell at the top) lies within 30 um of a group's centre, every spare
+is ``FIXED``, every input is tied to a tie cell, every output is open, a
+spare flop's output reaches only ``SI`` pins and ``scan_out`` through
+buffers, its clock reaches the ``clk`` port through buffers and inverters
+alone and its ``SE`` the ``scan_en`` port, and, at the top, every spare
+lies in the strip. The ``-bad`` targets copy the DEF once without any spare
+cell and once with the output of the first spare ``NAND2`` joined to
+``rst_n``, and pass only when the check fails with ``spare cells present
+(0 found`` and ``every spare output open`` for them.
+``check-spares-ibw_port-placed``, in continuous integration, runs both on
+the placed partition. The floorplan check fails on a spare flop on no chain
+as on any other flop, and at the top on a spare in the margin rows.
+
 Routing
 -------
 
@@ -271,16 +356,22 @@ File under ``build/ibw_port``                    Contents
 Make targets
 ------------
 
-================== =================================================
-Target             Does
-================== =================================================
-``cts-ibw_port``   clock tree, memory clocks, output buffers, repair
-``grt-ibw_port``   global route with repair
-``route-ibw_port`` detailed route and filler cells
-``final-ibw_port`` final database, DEF, netlist, parasitics, report
-``gds-ibw_port``   GDS merge
-``views-ibw_port`` abstract and the three timing models
-================== =================================================
+================================= =================================================
+Target                            Does
+================================= =================================================
+``cts-ibw_port``                  clock tree, memory clocks, output buffers, repair
+``grt-ibw_port``                  global route with repair
+``route-ibw_port``                detailed route and filler cells
+``final-ibw_port``                final database, DEF, netlist, parasitics, report
+``gds-ibw_port``                  GDS merge
+``views-ibw_port``                abstract and the three timing models
+``check-spares-ibw_port``,        the spare cell check of the routed partition and
+``check-spares-ibw_top``          top (``SPARES_PORT_DEF``, ``SPARES_TOP_DEF``
+                                  name another DEF)
+``check-spares-ibw_port-bad``,    the check on the two planted copies of each
+``check-spares-ibw_top-bad``
+``check-spares-ibw_port-placed``  both on the placed partition
+================================= =================================================
 
 Each target starts again from the first stage whose inputs or hooks have
 changed. A change to ``flow/ibw_port/config.mk`` restarts the flow from the

@@ -73,7 +73,8 @@ $(PORT_RESULTS)/2_3_floorplan_tapcell.odb: $(PORT_RESULTS)/2_1_floorplan.odb $(P
 $(PORT_RESULTS)/2_floorplan.odb: $(PORT_RESULTS)/2_3_floorplan_tapcell.odb $(PORT_SCRIPTS)/pdn.tcl
 	$(PORT_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(PORT_RESULTS)/3_3_place_gp.odb: $(PORT_RESULTS)/2_floorplan.odb $(PORT_SCRIPTS)/scan_stitch.tcl
+$(PORT_RESULTS)/3_3_place_gp.odb: $(PORT_RESULTS)/2_floorplan.odb $(PORT_SCRIPTS)/port_global_place.tcl \
+  $(PORT_SCRIPTS)/spares.tcl $(PORT_SCRIPTS)/scan_stitch.tcl
 	$(PORT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/3_3_place_gp.odb
@@ -107,12 +108,28 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/ibw_port/conf
 check-floorplan-ibw_port: $(PORT_RESULTS)/3_place.def
 	$(CHECK_FLOORPLAN) $<
 
-# the check must refuse a bank 1 page macro turned to face away from its pair
+# a copy of a DEF with one scan flop more, on no chain: $(1) DEF, $(2) copy,
+# $(3) flop name, $(4) place in DEF units
+define plant_unchained_flop
+	awk '/^COMPONENTS [0-9]+ ;$$/ {print "COMPONENTS", $$2 + 1, ";"; \
+	  print "    - $(3) SDFHx1_ASAP7_75t_R + PLACED ( $(4) ) N ;"; next} {print}' $(1) > $(2)
+	! cmp -s $(1) $(2)
+endef
+
+# the check must refuse a bank 1 page macro turned to face away from its pair,
+# and a flop on no chain, whether its name has the spare prefix or not: the
+# spare flops are chained like the others and have no exemption
 check-floorplan-ibw_port-bad: $(PORT_RESULTS)/3_place.def
 	awk '!done && index($$0, "g_bank\\[1\\]") && / fakeram_256x64 .* N ;$$/ {sub(/ N ;$$/, " FN ;"); done = 1} {print}' \
 	  $< > $(PORT_RESULTS)/3_place_bad.def
 	! cmp -s $< $(PORT_RESULTS)/3_place_bad.def
 	! $(CHECK_FLOORPLAN) $(PORT_RESULTS)/3_place_bad.def
+	$(call plant_unchained_flop,$<,$(PORT_RESULTS)/3_place_unchained_bad.def,u_unchained_flop,75006 5130)
+	! $(CHECK_FLOORPLAN) $(PORT_RESULTS)/3_place_unchained_bad.def > $(PORT_LOGS)/check_floorplan_unchained_bad.log
+	grep "FAIL every scan flop on exactly one chain .*u_unchained_flop" $(PORT_LOGS)/check_floorplan_unchained_bad.log
+	$(call plant_unchained_flop,$<,$(PORT_RESULTS)/3_place_unchained_spare_bad.def,spare_g99_SDFHx1_0,75006 5130)
+	! $(CHECK_FLOORPLAN) $(PORT_RESULTS)/3_place_unchained_spare_bad.def > $(PORT_LOGS)/check_floorplan_unchained_spare_bad.log
+	grep "FAIL every spare flop on a chain" $(PORT_LOGS)/check_floorplan_unchained_spare_bad.log
 
 # from the clock tree on the delay cells (HB*) are free for hold repair; the
 # platform's list bars them with every other cell of the xp drives

@@ -127,7 +127,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb $(TOP_S
 	$(TOP_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SCRIPTS)/top_global_place.tcl \
-  $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/htree.tcl
+  $(TOP_SCRIPTS)/spares.tcl $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/htree.tcl
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SCRIPTS)/top_resize.tcl $(TOP_SCRIPTS)/top_test_controls.tcl
@@ -208,8 +208,9 @@ CHECK_FLOORPLAN_TOP = python3 scripts/check_floorplan.py --level top --config fl
 check-floorplan-ibw_top: $(TOP_RESULTS)/3_place.def
 	$(CHECK_FLOORPLAN_TOP) $<
 
-# the check must refuse a north-row partition that is not mirrored, and a
-# spine flop moved into the south margin
+# the check must refuse a north-row partition that is not mirrored, a spine
+# flop moved into the south margin, a spine flop on no chain and a spare cell
+# moved into the south margin
 check-floorplan-ibw_top-bad: $(TOP_RESULTS)/3_place.def
 	sed 's/^\(    - u_port5 ibw_port .*\) FS ;$$/\1 N ;/' $< > $(TOP_RESULTS)/3_place_bad.def
 	! cmp -s $< $(TOP_RESULTS)/3_place_bad.def
@@ -220,6 +221,14 @@ check-floorplan-ibw_top-bad: $(TOP_RESULTS)/3_place.def
 	! cmp -s $< $(TOP_RESULTS)/3_place_margin_bad.def
 	! $(CHECK_FLOORPLAN_TOP) $(TOP_RESULTS)/3_place_margin_bad.def > $(TOP_LOGS)/check_floorplan_margin_bad.log
 	grep "FAIL margin rows hold only" $(TOP_LOGS)/check_floorplan_margin_bad.log
+	$(call plant_unchained_flop,$<,$(TOP_RESULTS)/3_place_unchained_bad.def,u_spine.unchained_flop,321030 146340)
+	! $(CHECK_FLOORPLAN_TOP) $(TOP_RESULTS)/3_place_unchained_bad.def > $(TOP_LOGS)/check_floorplan_unchained_bad.log
+	grep "FAIL every scan flop on exactly one chain .*u_spine.unchained_flop" $(TOP_LOGS)/check_floorplan_unchained_bad.log
+	awk '!done && /^    - spare_g[0-9]+_[A-Za-z0-9]+_[0-9]+ .* FIXED / {sub(/FIXED \( [0-9]+ [0-9]+ \)/, "FIXED ( 300024 1080 )"); done = 1} {print}' \
+	  $< > $(TOP_RESULTS)/3_place_spare_margin_bad.def
+	! cmp -s $< $(TOP_RESULTS)/3_place_spare_margin_bad.def
+	! $(CHECK_FLOORPLAN_TOP) $(TOP_RESULTS)/3_place_spare_margin_bad.def > $(TOP_LOGS)/check_floorplan_spare_margin_bad.log
+	grep "FAIL no spare cell in the margin rows" $(TOP_LOGS)/check_floorplan_spare_margin_bad.log
 
 # constraints and taps of the placed top, with the partition's views in use
 early-ibw_top: $(TOP_RESULTS)/3_place.def $(IBW_PORT_VIEWS)/ibw_port_typical.lib

@@ -24,7 +24,10 @@ handoff_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE
 handoff-views: | flow-router
 	$(MAKE) $(HANDOFF_KEEP_LAYOUT) $(HANDOFF_VIEW_TARGETS)
 
+# the hand-off lists each level's spare cells from its routed DEF
+# (spares/L_spares.tsv), which must pass the spare cell check first
 handoff: handoff-views | flow-router
+	$(MAKE) check-spares-ibw_port check-spares-ibw_top
 	python3 scripts/handoff.py --build build --signoff $(HANDOFF_SIGNOFF) --variant $(HANDOFF_VARIANT) \
 	  --port-views $(HANDOFF_PORT_VIEWS) --top-views $(HANDOFF_TOP_VIEWS) --flat $(FLAT_WORK) --out $(HANDOFF) \
 	  --commit $(HANDOFF_COMMIT) \

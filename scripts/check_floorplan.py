@@ -17,6 +17,9 @@ UTILIZATION_GROWTH = 0.06
 TOP_LAYER = "M5"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SCAN_ENABLE_FANOUT = 32
+# spare cells for metal-only changes; their flops are scan flops on the
+# chains like any other, with no exemption by name
+SPARE_PREFIX = "spare_"
 
 # top level: two rows of four partitions around the spine strip, routed to M7
 PARTITIONS = 8
@@ -390,8 +393,12 @@ class Checker:
             self.expect(ended, f"chain {index} runs from scan_in[{index}] to scan_out[{index}] ({len(chain)} flops)")
             chains.append(chain)
             seen.update(chain)
+        unchained = sorted(flops - seen)
         self.expect(seen == flops and sum(len(chain) for chain in chains) == len(flops),
-                    f"every scan flop on exactly one chain ({len(seen)} of {len(flops)})")
+                    f"every scan flop on exactly one chain ({len(seen)} of {len(flops)}, off the chains "
+                    f"{unchained[:3]})")
+        spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
+        self.expect(spares <= seen, f"every spare flop on a chain, as any other flop ({len(spares & seen)} of {len(spares)})")
         for index, chain in enumerate(chains):
             if not chain:
                 continue
@@ -524,6 +531,7 @@ class TopChecker(Checker):
         port_cells = self.port_path_cells()
         outside = []
         stray = []
+        spares = []
         margin_cells = 0
         for name, component in self.design["components"].items():
             if self.masters[component["master"]]["class"] != "CORE":
@@ -538,10 +546,13 @@ class TopChecker(Checker):
                 margin_cells += 1
             else:
                 stray.append(name)
+                if name.startswith(SPARE_PREFIX):
+                    spares.append(name)
         self.expect(not outside, f"every cell in the spine strip or a margin, {halo} um clear of the partitions "
                                  f"({len(outside)} out, first {outside[:3]})")
         self.expect(not stray, f"margin rows hold only port buffers, hold cells, taps and fill ({margin_cells} there, "
                                f"{len(stray)} others, first {stray[:3]})")
+        self.expect(not spares, f"no spare cell in the margin rows ({len(spares)} there, first {spares[:3]})")
 
     def check_pins(self):
         die = self.design["die"]

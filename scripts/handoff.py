@@ -10,6 +10,8 @@ import shutil
 import subprocess
 import sys
 
+import check_spares
+
 LEVELS = ("ibw_port", "ibw_top")
 MODES = ("func", "shift")
 CORNERS = (("SS", "slow"), ("TT", "typical"), ("FF", "fast"))
@@ -69,6 +71,26 @@ class Handoff:
         lines += ["\t".join(row) for row in self.rows]
         with open(os.path.join(self.out, "manifest.tsv"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
+
+
+def write_spares(handoff, level, layout):
+    """Lists the spare cells of a routed layout for later metal-only changes."""
+    try:
+        rows = check_spares.spare_list(check_spares.read_def(layout))
+    except check_spares.CheckError as error:
+        fail(str(error))
+    if not rows:
+        fail(f"{layout}: no spare cells")
+    target = f"spares/{level}_spares.tsv"
+    os.makedirs(os.path.join(handoff.out, "spares"), exist_ok=True)
+    with open(os.path.join(handoff.out, target), "w") as handle:
+        handle.write(f"# spare cells of {level} from {os.path.basename(layout)}: instance, cell, lower left corner "
+                     "in um as placed, orientation, group\n")
+        handle.write("# name\tcell\tx_um\ty_um\torient\tgroup\n")
+        for name, master, x, y, orient, group in rows:
+            handle.write(f"{name}\t{master}\t{x:.3f}\t{y:.3f}\t{orient}\t{group}\n")
+    handoff.list(target, "spares", level, "-", "-",
+                 f"{len(rows)} spare cells for metal-only changes, placed and fixed, inputs tied low, outputs open")
 
 
 def reference_pins(effective):
@@ -166,6 +188,10 @@ def main():
 
     def rel(path):
         return os.path.relpath(path, os.path.dirname(args.build) or ".")
+
+    # the spare cells of each level, from the routed DEF that sign-off read
+    for level, results in (("ibw_port", port_results), ("ibw_top", top_results)):
+        write_spares(handoff, level, os.path.join(results, "6_final.def"))
 
     port_gds = os.path.join(port_results, "6_final.gds")
     top_gds = os.path.join(top_results, "6_final.gds")

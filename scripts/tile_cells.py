@@ -15,6 +15,10 @@ CLASSES = (
 
 GATES_AND_TIES = ("ICG", "TIEHI", "TIELO")
 
+# spare cells for metal-only changes, which the spare cell script names
+# spare_g<group>_<cell>_<n>, of any function
+SPARE = re.compile(r"spare_g\d+_\w+")
+
 # delay cells count as buffers and the clock inverters as inverters, so that
 # a swap between them is a resize
 FUNCTION_ALIASES = {"HB1": "BUF", "HB2": "BUF", "HB3": "BUF", "HB4": "BUF", "CKINVDC": "INV"}
@@ -49,7 +53,7 @@ RULES = (
     ("gate", lambda name, master, before: before is not None
      and function(before) == "ICG" and function(master) == "ICG"),
     ("tie", lambda name, master, before: before == master and function(master) in ("TIEHI", "TIELO")),
-    ("tie", added(r".+_\d+", "TIEHI", "TIELO")),
+    ("tie", added(r"(?!spare_).+_\d+", "TIEHI", "TIELO")),
     ("port", added(r"(input|output)\d+|port_buffer_\d+", "BUF")),
     ("electrical", added(r"(load_slew|wire|max_length)\d+", "BUF")),
     ("timing", added(r"rebuffer\d+", "BUF", "INV")),
@@ -61,6 +65,7 @@ RULES = (
     ("memory_clock", added(r"memory_clock_buffer_\d+", "BUF")),
     ("scan_enable", added(r"scan_en_buffer_\d+_\d+", "BUF")),
     ("drain_ready", added(r"drain_ready_delay_\d+", "BUF")),
+    ("spare", lambda name, master, before: before is None and SPARE.fullmatch(name) is not None),
 )
 
 KINDS = (
@@ -79,6 +84,7 @@ KINDS = (
     ("memory_clock", "memory clock buffers"),
     ("scan_enable", "scan enable tree buffers"),
     ("drain_ready", "drain_ready delay buffers"),
+    ("spare", "spare cells for metal-only changes"),
 )
 
 

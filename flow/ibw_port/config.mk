@@ -35,8 +35,18 @@ export STRAP_OFFSET = 0.9
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/scripts/port_global_place.tcl
 export SCAN_CHAINS = 4
+
+# spare cells for metal-only changes, placed and fixed after global
+# placement (flow/scripts/spares.tcl): groups within SPARE_RADIUS um of
+# every row, which leaves room under the 30 um that the check allows for
+# legalization and later repair cells, each with the base and as much of
+# the fill as keeps them at SPARE_SHARE of the cell area
+export SPARE_RADIUS = 24
+export SPARE_SHARE = 0.016
+export SPARE_BASE = INVx2 BUFx2 NAND2x1 NOR2x1 AOI22x1 SDFHx1 TIELOx1
+export SPARE_FILL = INVx4 BUFx4 NAND2x1 NOR2x1 OAI22x1 AOI21x1 OAI21x1 INVx2 BUFx2 SDFHx1
 
 # routing, M5 and below
 export MIN_ROUTING_LAYER = M2

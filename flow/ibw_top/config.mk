@@ -42,6 +42,14 @@ export POST_RESIZE_TCL = $(FLOW_SETTINGS)/scripts/top_resize.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 32
 
+# spare cells for metal-only changes, as in the partition, in the spine
+# strip alone: the margin rows hold the port buffers only
+export SPARE_BAND = $(SPINE_STRIP)
+export SPARE_RADIUS = 24
+export SPARE_SHARE = 0.016
+export SPARE_BASE = INVx2 BUFx2 NAND2x1 NOR2x1 AOI22x1 SDFHx1 TIELOx1
+export SPARE_FILL = INVx4 BUFx4 NAND2x1 NOR2x1 OAI22x1 AOI21x1 OAI21x1 INVx2 BUFx2 SDFHx1
+
 # clock tree, an H-tree on M6 and M7 with the tool's trees under the spine
 # taps. the repairs may not use SLVT, but the H-tree's buffers are SLVT, and
 # so are most buffers of the gated trees, which top_cts_pre.tcl builds with

@@ -17,6 +17,10 @@ proc swap_port_names {first count} {
   }
 }
 
+# the spare cells come first, so that the stitch takes their flops into the
+# spine's chains and the H-tree hangs them on a spine tap
+source $scripts/spares.tcl
+
 swap_port_names $::env(SCAN_FIRST_CHAIN) $::env(SCAN_CHAINS)
 source $scripts/scan_stitch.tcl
 swap_port_names $::env(SCAN_FIRST_CHAIN) $::env(SCAN_CHAINS)
