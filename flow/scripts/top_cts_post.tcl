@@ -11,8 +11,21 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# the east ports are timed from the spine's mean clock arrival, which comes
+# about 20 ps after the partitions' at SS. Timed flat, from the tile's mean,
+# the verdict inputs then lose that much hold and the descriptor outputs
+# that much setup, so the repair aims 20 ps past both
+set core_outside [at_mean_arrival clk]
+set_input_delay {*}$core_outside -min -20 [get_ports {verdict_valid verdict_data desc_credit}]
+set_output_delay {*}$core_outside -max 465 [get_ports {desc_valid desc_data}]
+
 source [file join [file dirname [info script]] slvt_repair.tcl]
 repair_timing_with_slvt
+
+set ::clock_tree_built 1
+source $::env(TOP_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] top_test_controls.tcl]
 detailed_placement
 check_placement -verbose
 
