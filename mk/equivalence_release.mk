@@ -1,17 +1,17 @@
 EQUIV_RELEASE_BUILD ?= build/equivalence_release
-EQUIV_RELEASE_BASE ?= ad9d0db
+EQUIV_RELEASE_BASE ?= 484d3b1
 EQUIV_RELEASE_RTL ?= rtl
 EQUIV_RELEASE_JOBS := ibw_port/base_scan_mode_0 ibw_port/base_scan_mode_1 ibw_port/netlist \
   ibw_top/base_scan_mode_0 ibw_top/base_scan_mode_1 ibw_top/netlist
 
 .PHONY: equivalence-release equivalence-release-bad
 
-# release 1.1 is read from git at every run
+# release 2.0 is read from git at every run
 define release_base
 	rm -rf $(1)
 	mkdir -p $(1)
 	@git cat-file -e "$(EQUIV_RELEASE_BASE)^{commit}" 2>/dev/null || { \
-	  echo "$@: FAIL, commit $(EQUIV_RELEASE_BASE) cannot be read, so the RTL of release 1.1 is missing"; exit 1; }
+	  echo "$@: FAIL, commit $(EQUIV_RELEASE_BASE) cannot be read, so the RTL of release 2.0 is missing"; exit 1; }
 	set -o pipefail; git archive $(EQUIV_RELEASE_BASE) rtl | tar -x -C $(1)
 	@echo "changed since $(EQUIV_RELEASE_BASE):"; diff -rq $(1)/rtl $(2) | sed 's/^/  /'; true
 endef
