@@ -124,18 +124,18 @@ output_ns = [0.0, 0.435]
 [[timing.port]]
 name = "verdict_*"
 modes = ["shift"]
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.445]
 
 [[timing.port]]
 name = "desc_*"
 modes = ["shift"]
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "quota*"
 modes = ["shift"]
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.445]
 
 [[timing.port]]
 name = "drop_*"

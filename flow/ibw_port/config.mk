@@ -63,10 +63,13 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 # limit across the gated and free branches. the leaf buffers took two thirds
 # of the tree's power, and clusters of up to 30 um in place of 20 cut the
 # tree from 542 to 398 buffers and its power by 0.28 mW, while the tree
-# builder's own slew aim kept the clock slew at 27 ps at TT. these arguments
-# replace the flow's own
+# builder's own slew aim kept the clock slew at 27 ps at TT. With the spare
+# flops the clusters of 30 um routed the spine edge's output registers
+# through a detour, 42.1 ps after the port registers' mean at FF against a
+# limit of 40 ps; clusters of 40 um left 12.4 ps. these arguments replace
+# the flow's own
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 0 \
-  -sink_clustering_max_diameter 30
+  -sink_clustering_max_diameter 40
 export PRE_CTS_TCL = $(FLOW_SETTINGS)/scripts/port_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SETTINGS)/scripts/port_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
