@@ -8,8 +8,9 @@ SDC, counted from the mean clock arrival at the registers of its own level
 (``at_mean_arrival`` in the constraints), so the two levels are joined at
 the partition pin and not at a clock pin.
 
-The core clock ``clk`` has a period of 889 ps with 25 ps of setup and 8 ps
-of hold uncertainty, which leaves 864 ps for a path between registers.
+The core clock ``clk`` has a period of 800 ps from release 3.0 (889 ps in
+release 2.0) with 25 ps of setup and 8 ps of hold uncertainty, which leaves
+775 ps for a path between registers.
 ``pclk`` has a period of 10 ns. The top's ``-min`` delays are 0 ps, because
 no hold window is given. The partition's ``-min`` delays are derived like
 its ``-max`` delays, and are negative where the top's registers can be
@@ -29,13 +30,13 @@ Ports                               Input (ps) Output (ps) Clock
 ``desc_*``                          490        445         ``clk``
 ``apb_*``                           4500       4500        ``pclk``
 ``scan_in``, ``scan_out`` (shift)   4000       4000        both at 10 ns
-``scan_in``, ``scan_out`` (func)    200        200         ``clk``
+``scan_in``, ``scan_out`` (func)    100        100         ``clk``
 =================================== ========== =========== ===============
 
 The scan pins carry no data in functional mode. Their functional budget is
 not a requirement and only keeps the chain ends timed. ``rst_n`` and
-``presetn`` are asynchronous and are bounded by a maximum delay of 889 ps to
-their synchronizers.
+``presetn`` are asynchronous and are bounded by a maximum delay of one core
+period (800 ps) to their synchronizers.
 
 Assumptions
 -----------
@@ -198,8 +199,10 @@ The scan pins of the top sit on the west edge, and a chain runs to the
 farthest partition across about 640 um of repeated wire (320 ps) and the
 15 ps tap spread. In shift mode the partition budget is therefore
 4000 + 335 ps, rounded up to 4500 ps, of a 10 ns period. In functional mode
-the same wire on the 200 ps top budget gives 535 ps, which is rounded up to
-the spine edge's 550 ps. ``rst_n`` in shift mode is driven by the tester like
+the same wire on the top budget gave 535 ps at 889 ps. At 800 ps that left
+the partition's chain heads no window between setup and hold, so release
+3.0 sets the top's functional scan budget to 100 ps. The chains carry no
+data in functional mode, and the figure only keeps their ends timed. ``rst_n`` in shift mode is driven by the tester like
 the scan inputs, with the same budgets.
 
 ``scan_mode`` is constant in both modes and is held by case analysis.
@@ -213,40 +216,84 @@ In the top ``scan_en`` also reaches the APB slave's chain and its two clock
 gates, which shift on ``pclk``. It therefore has an input delay on both
 clocks, and each endpoint is timed against the clock that it shifts on. The
 same wires seen from the other clock are a crossing to the timer, with the
-889 ps bound and no hold check of the ``clk`` and ``pclk`` handshake. They
+core period bound and no hold check of the ``clk`` and ``pclk`` handshake. They
 take a bound of one shift period (10 ns) in its place, because the endpoint
 is already timed against its own clock. With an input delay on ``clk``
 alone the APB chain's enables would be timed only as a crossing, and would
 fail its bound by about 4.3 ns and have no hold check.
 
-The flow's constraint files time both controls against the 889 ps core
-clock, at 0 ps at the top pin and 100 ps at the partition pin, so that
+The flow's constraint files time both controls against the core clock, at 0 ps at the top pin and 100 ps at the partition pin, so that
 layout builds a buffer tree for them. These two maximum figures are not
 budgets. The minimum of 0 ps is the shift mode's, so the partition's hold
 repair sees the same ``scan_en`` paths as its sign-off. The top's flow
 leaves both controls untimed from the placement repair on (Floorplan and
 power plan, Placement).
 
+Release 3.0 measurement
+-----------------------
+
+The budgets above were first derived for release 1.0 at 889 ps. For 800 ps
+every partition pin was measured again in the tile by
+``scripts/budget_measure.py``, from the pin slacks that ``make
+period-groups`` writes for the partition alone and for the flat tile. At a
+partition pin both time the same paths inside the partition, so the real
+delay outside is the budget plus the partition's slack minus the flat slack
+for setup, and the budget plus the flat slack minus the partition's slack
+for hold. The worst pin of each group decides, and its budget adds 20 ps
+for the tap spread and the margin, rounded away from zero to 5 ps.
+
+The 2.0 tile timed at 800 ps (Speed grade record) showed the 2.0 budgets
+15 to 80 ps more pessimistic than the tile at most groups, and the
+partition alone 72 ps short at the segment inputs that the tile met. The
+budgets were set from the 3.0 trial tile of commit 8152514, with the LVT
+spine delay stage (Clocking, Spine trees) and the top's functional scan
+budget of 100 ps. The scan rows were measured on the 200 ps scan budget
+and are given here less 100 ps.
+
+===================================== ====== ============= ============
+Ports                                 Check  Measured (ps) Budget (ps)
+===================================== ====== ============= ============
+``seg_*`` inputs                      SS max 421.8         445
+``seg_*`` inputs                      FF min -12.2         -35
+``drain_ready``                       SS max 444.1         470
+``drain_ready``                       FF min -0.2          -25
+``seg_ready`` and ``drain_*`` outputs SS max 523.6         545
+``seg_ready`` and ``drain_*`` outputs FF min -1.6          -25
+spine inputs                          SS max 422.3         445
+spine inputs                          FF min 29.9          0
+spine outputs                         SS max 533.3         555
+spine outputs                         FF min -19.7         -40
+``scan_in``                           SS max 406.3         430
+``scan_in``                           FF min 10.4          -10
+``scan_out``                          SS max 475.5         500
+``scan_out``                          FF min 23.9          0
+===================================== ====== ============= ============
+
+The spine inputs keep their hold budget of 0 ps, which leaves 29.9 ps
+against the measurement, 9.9 ps more than the spread and the margin. The
+measurement reads the flows' own parasitics, not sign-off's.
+
 Partition budgets
 -----------------
 
-The partition's constraints give exactly these delays. The functional ports
-have the same budgets in shift mode.
+The partition's constraints give exactly these delays, which release 3.0
+derived again for 800 ps (Release 3.0 measurement below). The functional
+ports have the same budgets in shift mode.
 
 ==================================================== =================== ==================== =====
 Ports                                                Input min, max (ps) Output min, max (ps) Mode
 ==================================================== =================== ==================== =====
-``seg_*`` but ``seg_ready``                          -40, 525            --                   both
-``drain_ready``                                      -30, 490            --                   both
-``seg_ready``, ``drain_*`` but ``drain_ready``       --                  -20, 525             both
-``verdict_*``, ``desc_credit``, ``quota``            0, 550              --                   both
-``desc_valid``, ``desc_data``, ``drop_*``, ``pages`` --                  -50, 570             both
-``scan_in``, ``scan_out``                            0, 550              0, 550               func
+``seg_*`` but ``seg_ready``                          -35, 445            --                   both
+``drain_ready``                                      -25, 470            --                   both
+``seg_ready``, ``drain_*`` but ``drain_ready``       --                  -25, 545             both
+``verdict_*``, ``desc_credit``, ``quota``            0, 445              --                   both
+``desc_valid``, ``desc_data``, ``drop_*``, ``pages`` --                  -40, 555             both
+``scan_in``, ``scan_out``                            -10, 430            0, 500               func
 ``scan_in``, ``scan_en``, ``scan_out``, ``rst_n``    0, 4500             0, 4500              shift
 ==================================================== =================== ==================== =====
 
-In functional mode ``rst_n`` is bounded by a maximum delay of 889 ps to the
-partition's reset synchronizer. The top bounds its own part to the partition
+In functional mode ``rst_n`` is bounded by a maximum delay of one core
+period (800 ps) to the partition's reset synchronizer. The top bounds its own part to the partition
 pin by the same figure, which can delay the release of reset by one more
 cycle and is allowed by the Interface specification, Resets.
 

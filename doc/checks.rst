@@ -355,33 +355,42 @@ Case             Planted fault                                Refusal
 ``unlinked``     one partition buffer given a master of no    eight instances not linked, one a copy
                  library
 ``unclocked``    one spine flop with its clock pin tied low   a register without a clock
-``short_period`` the core clock 200 ps shorter in a copy of   spine to partition setup at -63.4 ps
-                 the constraints
+``short_period`` the core clock 200 ps shorter than the       negative spine to partition setup
+                 period that the constraints set              slack (-63.4 ps at 689 ps, when the
+                                                              constraints set 889 ps)
 ``slow_column``  ``htree_column_3`` replaced by a             insertion delay 690.0 ps and skew
                  ``HB4xp67_ASAP7_75t_R`` in a copy of the     220.2 ps
                  top netlist
 ================ ============================================ =======================================
 
-Equivalence to release 1.1
+The ``short_period`` case copies ``constraints/ibw_top.sdc`` through awk,
+which takes 200 ps from whatever period of ``clk`` the constraints set. The
+case checks that the copy's period is 200 ps shorter than the original's
+before the session runs, so it follows the period of each release without
+an edit.
+
+Equivalence to release 2.0
 --------------------------
 
-Release 2.0 takes the hold term out of the banks behind the clock gates.
+Release 2.0 took the hold term out of the banks behind the clock gates.
 In release 1.1 such a bank repeated its gate's load condition in its own
 logic, and in 2.0 it loads its next value whenever the gate passes a clock.
-Spine banks without a reset branch also lose the reset term of their gate's
-enable (Design review, Release 2.0 review, A2). ``make equivalence-release``
-shows that the RTL in ``rtl/`` behaves as the RTL of release 1.1 at every
-output.
+Spine banks without a reset branch also lost the reset term of their gate's
+enable (Design review, Release 2.0 review, A2). In release 2.0 the check
+compared the RTL with that of release 1.1 (commit ad9d0db). The RTL of
+release 3.0 is unchanged from release 2.0, so ``make equivalence-release``
+now shows that the RTL in ``rtl/`` behaves as the RTL of release 2.0 at
+every output.
 
-The RTL of release 1.1 is that of commit ad9d0db. The check reads it from
+The RTL of release 2.0 is that of commit 484d3b1. The check reads it from
 git at every run (``EQUIV_RELEASE_BASE``) and stops with ``commit ... cannot
-be read, so the RTL of release 1.1 is missing`` when the commit is not in the
+be read, so the RTL of release 2.0 is missing`` when the commit is not in the
 clone. The equivalence checker takes RTL only as the golden design, so the
 new RTL is first synthesized with the project's settings, which keep every
 register under its RTL name. Two proofs are then made for each unit, and
 together they give the claim:
 
-- the RTL of release 1.1 equals the netlist of the new RTL, with each
+- the RTL of release 2.0 equals the netlist of the new RTL, with each
   library clock gate taken as the load enable of the flops that it clocks,
   so that a bank is compared by the value it holds after each edge
 - that netlist equals the new RTL, in the same way as the project's own
@@ -404,7 +413,7 @@ Unit                   ``scan_mode`` Claim of the first proof
                                      equal in every cycle, for any inputs, later core
                                      resets included
 ``ibw_top``, spine     0             register by register: every register of the spine
-and wiring                           holds the same value as its 1.1 partner after
+and wiring                           holds the same value as its 2.0 partner after
                                      every edge of ``clk`` and ``pclk`` from any common
                                      state, so every output is equal in every cycle,
                                      with any resets on either clock, a core reset
@@ -415,16 +424,16 @@ and wiring                           both clocks and one ``clk`` cycle, every ou
 ====================== ============= ===================================================
 
 The register-by-register proof is the stronger one, and it is used where the
-checker can pair the registers. For the partition, and for the top with
-``scan_mode`` at 1, the checker found no pairing and gave no answer, although
-the partition of release 1.1 pairs with its own netlist. These proofs
-therefore start from a reset instead. The cycles of that first reset are not
-compared, and at the top with ``scan_mode`` at 1 either design may start
-after it in any state, so a fault that needs a longer first reset could pass
-there. The netlist proofs hold no input constant. Only a proof that ends
-equal passes. A proof without an answer, one that runs out of its 20 minutes
-(``EQUIV_RELEASE_WALL``) and a refused input fail the check, as a difference
-does.
+checker can pair the registers. Against release 1.1 the checker found no
+pairing for the partition, or for the top with ``scan_mode`` at 1, and gave
+no answer, although the partition of release 1.1 pairs with its own netlist.
+These proofs therefore start from a reset instead. The cycles of that first
+reset are not compared, and at the top with ``scan_mode`` at 1 either design
+may start after it in any state, so a fault that needs a longer first reset
+could pass there. The netlist proofs hold no input constant. Only a proof
+that ends equal passes. A proof without an answer, one that runs out of its
+20 minutes (``EQUIV_RELEASE_WALL``) and a refused input fail the check, as a
+difference does.
 
 The check does not cover shift mode (``scan_en`` high), because the RTL has
 no scan chains, nor pulses on clocks and resets or the crossings between
@@ -439,6 +448,7 @@ Each run works in ``build/equivalence_release`` (``EQUIV_RELEASE_BUILD``)
 on four threads, and the RTL under check can be moved with
 ``EQUIV_RELEASE_RTL``. The whole check takes about three minutes.
 
+The figures below are those of the check as it compared with release 1.1.
 The release 2.0 RTL, as it stands in ``rtl/`` at commit 3333f8c, passed in
 180 seconds. The RTL of release 1.1 against itself (``EQUIV_RELEASE_RTL``
 set to a copy of commit ad9d0db) passed every proof in 119 seconds.
@@ -463,7 +473,10 @@ Bad input
 ~~~~~~~~~
 
 ``make equivalence-release-bad`` plants one fault in a copy of each unit's
-RTL under the build folder and runs the check on each copy.
+RTL under the build folder and runs the check on each copy. The planted
+faults are the same against release 2.0 as they were against release 1.1,
+and each must still be found. The results below are those of the comparison
+with release 1.1.
 
 =============== ============================================ ========================================
 Unit            Planted fault                                Result

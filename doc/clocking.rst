@@ -154,26 +154,58 @@ The router's tree builder builds only the nets behind the spine taps and
 the APB clock (``clock_tree_synthesis -clk_nets``). Given no list, it would
 take the whole clock and buffer the H-tree again.
 
-Each spine tap drives a chain of ``BUFx4_ASAP7_75t_R`` ahead of the tool's
-tree (``HTREE_SPINE_DELAY_STAGES``), so that the spine's registers are
-clocked together with the partitions' registers. The chain's length follows
-from three figures:
+Each spine tap drives a chain of delay buffers ahead of the tool's tree
+(``HTREE_SPINE_DELAY_STAGES`` stages of ``HTREE_DELAY_BUFFER``), so that the
+spine's registers are clocked together with the partitions' registers. The
+chain has one stage. From release 3.0 the stage is a
+``BUFx4_ASAP7_75t_L`` (LVT) in place of the ``BUFx4_ASAP7_75t_R`` (RVT) of
+the earlier releases.
 
-- the partition's own tree, from its clock pin to its registers, has a mean
+The balance matters because the top is timed twice, from two different
+clock means. The top alone is timed from the mean arrival of the
+spine's own registers, and the flat tile from the mean over the flops of
+both levels. An offset between the spine's mean and the partitions' means
+therefore moves the top's east ports, and the hold of its port inputs,
+between the two timings.
+
+The stage of release 3.0 was chosen on 3.0 trial layouts with the flat
+clock latency report (``make clock-latency`` on the flow's parasitics). The
+table gives the spine's mean arrival against the partitions'.
+
+======================== ===================== =====================
+Stage per spine tap      SS                    FF
+======================== ===================== =====================
+none                     34 ps before          34 ps before
+one RVT ``BUFx4``        35 ps after           7 ps after
+one LVT ``BUFx4``        19 ps after           1 ps before
+======================== ===================== =====================
+
+With the LVT stage the spine's mean is 474.3 ps against 455.3 ps for
+``u_port0`` at SS, and 300.2 ps against 301.5 ps at FF. It is the closest
+balance at both corners, and it is the stage used.
+
+Release 1.0 derived its single RVT stage from three figures of its sign-off
+run (commit daeedca, at 889 ps):
+
+- the partition's own tree, from its clock pin to its registers, had a mean
   of 199.1 ps at SS and 126.7 ps at FF in the partition's sign-off run
-- the tool's trees under a spine tap, the gated trees included, reach the
+- the tool's trees under a spine tap, the gated trees included, reached the
   spine's registers with a mean of 177.3 ps at SS and 99.6 ps at FF after
   the chain's last buffer
-- one stage of the chain costs 32.8 ps at SS and 17.7 ps at FF
+- one RVT stage of the chain cost 32.8 ps at SS and 17.7 ps at FF
 
 The last two are taken from the top's sign-off run, midway between the
 early and late derates and averaged over the two branches. Without a chain
-the spine's registers would be clocked early by the difference of the first
-two, 21.8 ps at SS and 27.1 ps at FF, which is 0.66 and 1.54 stages, so one
-stage is used. With one stage the spine's mean comes 16.5 to 22.1 ps after
-the partitions' means at SS and 3.3 to 8.8 ps before them at FF (see
-below). A trial on the layout before clock gating, with the partition views
-of that time, showed how the stage count moves the port-edge inputs:
+the spine's registers would have been clocked early by the difference of
+the first two, 21.8 ps at SS and 27.1 ps at FF, which is 0.66 and 1.54
+stages, so one stage was used. In that run the spine's mean came 16.5 to
+22.1 ps after the partitions' means at SS and 3.3 to 8.8 ps before them at
+FF (see below). The three figures scale differently from FF to SS (the
+partition's tree is SLVT, the tool's trees LVT with SLVT leaves behind the
+gates, and that chain RVT), so the stage count differs between the
+corners. An earlier trial at 889 ps, on the layout before clock gating and
+with the partition views of that time, showed how the stage count moves
+the port-edge inputs:
 
 ======================== ============== ============== ==============
 Delay stages per spine   Setup WNS      Hold WNS       Hold cells
@@ -185,11 +217,7 @@ tap                      at SS (ps)     at FF (ps)
 ======================== ============== ============== ==============
 
 The gated design's own trial of two stages is in the clock gating run
-record. The three figures scale differently from FF to SS (the partition's
-tree is SLVT, the tool's trees LVT with SLVT leaves behind the gates, and
-the chain RVT), so the stage count differs between the corners, and one
-stage leaves the spine about 20 ps late at SS and a few picoseconds early
-at FF.
+record.
 
 Insertion delay and skew
 ------------------------

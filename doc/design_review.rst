@@ -165,15 +165,14 @@ The plan of release 2.0 (Design review of the plan, Release 2.0 plan: area
 and power recovery) was read against the requirements and the project as
 released in 1.1, for faults in ordinary operation, in mode changes and
 against the budgets. Each case below held for the plan as first written,
-and release 2.0 carries its fix. Every case stays open until the release
-run of 2.0 has covered it.
+and release 2.0 carries its fix. The results follow the table.
 
 ===== ======================================== ======== ========================================== ==============================
 Case  Failing case                             Severity Fix                                        Covered by
 ===== ======================================== ======== ========================================== ==============================
 A1    The top's port buffers on the segment    high     The buffers stay, sized for the hold they  top sign-off ``electrical``
       and drain nets cannot be removed. With            carry, and are not an area lever           and hold at FF on the segment
-      plain wires from die pin to partition                                                        inputs, not yet run
+      plain wires from die pin to partition                                                        inputs
       pin, sign-off's electrical check fails
       at 4,440 ports and the segment inputs
       miss hold at FF by 5.1 ps (Port buffers
@@ -182,30 +181,87 @@ A2    Spine banks with no reset branch load    high     The reset term is taken 
       through reset once their hold goes.               gates' enables before their hold is        ``make equivalence-release``,
       ``response_*``, ``desc_data``,                    dropped. R7 stays for every bank that      proved register by register
       ``hold_*`` and the queue and verdict              resets (Spine, Clock gating)               with each clock gate taken as
-      entries have gates enabled by the reset                                                      its bank's load enable, with
-      (R7) and no reset branch. Without the                                                        its result from the release
-      hold a core reset during an APB read                                                         run, not yet run
+      entries have gates enabled by the reset                                                      its bank's load enable
+      (R7) and no reset branch. Without the
+      hold a core reset during an APB read
       rewrites ``response_*`` while ``pclk``
       samples them, and ``desc_data`` moves
       during every reset
 A3    The partition's 20 ps hold margin is not medium   Both changes are measured for each path    partition sign-off hold and
       a timer gap. It covers the partition              group, and the margin is lowered only      flat hold at FF on the segment
-      timed alone against timed flat, and               where the measurements allow. The segment  inputs, not yet run
+      timed alone against timed flat, and               where the measurements allow. The segment  inputs
       about 10 ps that the segment inputs lose          inputs keep theirs
       from global to detailed routing. Cut to
       one measured timer gap, the segment
       inputs go negative
 A4    ``scan_en`` timed on ``clk`` alone would medium   ``scan_en`` has an input delay on each     top shift-mode setup and hold
       make false crossings in the top. It               shift clock that it reaches and is taken   on the SE and TE pins of both
-      reaches the APB slave's chain and its             out of the crossing bounds with a reason.  clocks, not yet run
+      reaches the APB slave's chain and its             out of the crossing bounds with a reason.  clocks
       two ``pclk`` gates, so with an input              Its hold checks stay
       delay on ``clk`` only those endpoints
       fall under the ``clk`` to ``pclk``
       bounds. Shift setup fails by about
       3.5 ns and their hold check is lost
 A5    A missed reduction goal would block the  medium   A goal missed after three well-founded     the release run's ``goals``
-      release. Goals left pending fail the              attempts stays pending, and 2.0 is not     and ``lock``, not yet run
+      release. Goals left pending fail the              attempts stays pending, and 2.0 is not     and ``lock``
       release bars, and a stronger bench                released until it is met or the bench is
       beside the locked one does not count at           replaced. Release 1.1 stays the project's
       a release                                         release meanwhile
+===== ======================================== ======== ========================================== ==============================
+
+The release run of 2.0 at commit 484d3b1 (Release 2.0 runs) gave these
+results:
+
+===== ==========================================================================
+Case  Result of the release 2.0 run
+===== ==========================================================================
+A1    Top sign-off passed ``electrical`` and hold at every corner, +13.8 ps
+      at FF over all endpoints, the segment inputs among them. Flat hold of
+      the tile +11.87 ps at FF. The port buffers stayed.
+A2    ``make equivalence-release`` proved every job equal to release 1.1
+      (partition 31 s and 21 s at ``scan_mode`` 0 and 1, top 88 s and
+      15 s), the core reset jobs included, and found the planted difference.
+A3    Partition sign-off hold +11.6 ps at FF and flat hold +11.87 ps at FF.
+      The segment inputs kept their 20 ps repair target. The margins were not
+      measured again on the 2.0 layout.
+A4    Top sign-off passed the shift mode's setup and hold at every corner.
+      Flat shift setup +127.89 ps at SS and hold +11.87 ps at FF.
+A5    ``goals`` 7 of 7 and ``lock`` passed at the release bars, so no goal
+      was left pending and 2.0 was released.
+===== ==========================================================================
+
+Release 3.0 review
+------------------
+
+The plan of release 3.0 (Design review of the plan, Release 3.0 plan: 1.25
+GHz speed grade with spare cells) was read once against the requirements,
+the locked limits and the project as released in 2.0. Each case below held
+for the plan as first written, and release 3.0 carries its fix. Each case
+is closed only by the release run of 3.0.
+
+===== ======================================== ======== ========================================== ==============================
+Case  Failing case                             Severity Fix                                        Covered by
+===== ======================================== ======== ========================================== ==============================
+B1    Spare flops kept off the chains with a   high     The spare flops are clocked from ``clk``,  floorplan checks of both levels
+      tied clock fail the project's own                 carry the prefix ``spare_`` and join the   with an unchained flop with and
+      checks. The floorplan check fails on a            chains with their data input tied, with    without the prefix, flat
+      flop on no chain, and a flop with its             no exemption from the chain rule           timing, sign-off
+      clock tied low is the flat timing                                                            ``constrained``, ``equiv`` and
+      check's planted fault                                                                        ``rtl``
+B2    A 30 um spare spread over the whole top  high     At the top the spread rule covers the      the spare cell check and the
+      conflicts with the margin rows, which             spine's strip only, and the margin rows    top's floorplan check on the
+      hold port buffers alone                           take no spares                             routed top, each with its bad
+                                                                                                   case
+B3    The period is written in more places     medium   Every period-tied figure moved: the        ``make flat-timing-bad`` on the
+      than ``create_clock``: the flat timing            reset and APB bounds with their reasons,   3.0 constraints, sign-off
+      check's bad case, the reset and APB               a bad case that cuts 200 ps from any       ``exceptions``, the bench's
+      bounds, the design files' clocks and              period, the design files' clocks and       runs and power at 0.800 ns
+      the bench's period                                ``+period_ns=0.800`` in every bench run
+B4    Port-register skew has about 3 ps of     medium   Port skew is tracked on every trial and    sign-off ``clocks`` at SS, TT
+      room at 800 ps (limit 40 ps)                      the port registers get no useful skew      and FF on the trials and the
+                                                                                                   release run
+B5    A cycle-moving RTL change breaks the     medium   No RTL change was needed, and ``make       ``make equivalence-release``
+      drop-in and the locked bench's mutant             equivalence-release`` proves the RTL       against 2.0's RTL with its
+      bar                                               equal to release 2.0's (commit 484d3b1)    planted difference, sign-off
+                                                                                                   ``mutants`` and ``coverage``
 ===== ======================================== ======== ========================================== ==============================

@@ -403,9 +403,10 @@ the top from it before the partition is routed.
 
 The partition's views time ``scan_mode`` through its reset bypass, and
 ``scan_en`` into the scan flip-flops and the clock gates' test enables. In
-the flow's constraints these two are timed against the 889 ps core clock
-only to get a buffer tree. Sign-off holds ``scan_mode`` constant in both
-modes and ``scan_en`` low in functional mode, and times ``scan_en`` in
+the flow's constraints these two are timed against the core clock, whose
+period is 800 ps from release 3.0, only to get a buffer tree. Sign-off
+holds ``scan_mode`` constant in both modes and ``scan_en`` low in
+functional mode, and times ``scan_en`` in
 shift mode against its own budget at the 10 ns shift period (Timing
 budgets, Test pins). Timed on the core clock, both would ask the top's
 600 um wires for a figure that is no budget, so
@@ -421,8 +422,9 @@ tree, routing and views, Spare cells). The H-tree's buffers are placed at the sa
 chapter). The flow repairs setup once on the placement, before
 legalization, with ideal clocks.
 
-The figures are from ``make report-ibw_top`` with ideal clocks, estimated
-wires and the routed partition's views, and so are estimates.
+The figures are from ``make report-ibw_top`` on a run at 889 ps, with ideal
+clocks, estimated wires and the routed partition's views, and so are
+estimates.
 
 ============================== ==================
 Figure                         Placed
@@ -442,11 +444,12 @@ scan chains 32 to 35           1,400, 1,400, 1,401 and 62 flops
 
 With ideal clocks the worst ends at SS are the spine's descriptor output
 register (``desc_data`` of the merge, from the queues' read pointers), the
-``rst_n`` pins of ``u_port3`` and ``u_port7`` under their 889 ps bound and
-scan inputs of ``u_port3`` and ``u_port6``. The partition's views count its
-own clock tree into their setup times, and the top's clock arrives at 0 ps
-while it is ideal, so the partition pins are short by about the tree's delay
-until it is built. All of them meet on the routed top.
+``rst_n`` pins of ``u_port3`` and ``u_port7`` under their bound of one core
+period, 889 ps in that run, and scan inputs of ``u_port3`` and ``u_port6``.
+The partition's views count its own clock tree into their setup times, and
+the top's clock arrives at 0 ps while it is ideal, so the partition pins are
+short by about the tree's delay until it is built. All of them meet on the
+routed top.
 
 The first placement kept the port buffers on the segment and drain nets,
 and timed ``scan_mode`` and ``rst_n`` through the partition's reset bypass.

@@ -85,6 +85,34 @@ lie on the south edge and those of ports 4 to 7 on the north edge, each
 within its partition's span. Verdict and descriptor pins lie on the east
 edge and APB, resets and scan on the west edge.
 
+Changes from release 2.0
+------------------------
+
+Release 3.0 is the 1.25 GHz grade of the tile: ``clk`` has a period of
+800 ps at SS, against 889 ps in release 2.0, with the same uncertainties
+and the same external delays in picoseconds (Timing budgets, Top-level
+budgets). ``pclk`` and the shift mode keep 100 MHz. Release 2.0 stays the
+1.125 GHz grade and is rebuilt from commit 484d3b1.
+
+The RTL is that of release 2.0, and the equivalence check proves it equal
+at every output in every cycle from reset. The outline of both levels and
+the rules that place the pins are those of 2.0, so the tile is a drop-in
+for 2.0's. The layout was run again, so every view is new: the LEF, the
+Liberty model of each corner, the GDS, the netlists and the SPEF of both
+levels, and none can be mixed with those of 2.0.
+
+The top's functional budget of its scan pins is 100 ps in place of 200 ps.
+These pins carry no data in functional mode, and the figure only keeps the
+chain ends timed.
+
+Each level holds spare cells for metal-only changes (Partition clock tree,
+routing and views, Spare cells). The hand-off lists them with their places
+(``spares/L_spares.tsv``). A change that uses them must keep every other
+net as routed, and a spare flop that gets a function leaves its scan chain
+in place. The spare flops are on the scan chains, and every chain now
+starts and ends on an ungated flop, so scan patterns must be generated from
+the 3.0 netlists.
+
 Changes from release 1.1
 ------------------------
 
@@ -149,8 +177,8 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views below into ``build/handoff`` from the
-build that sign-off passed, and runs no layout step. Release 2.0 hands off
-the base layouts, with no ECO. The read-back and insertion figures of this
+build that sign-off passed, and runs no layout step. Releases 2.0 and 3.0
+hand off the base layouts, with no ECO. The read-back and insertion figures of this
 section come from ``make handoff`` in the build of the release run of
 commit 88876c5 (Release 1.1), which took the views from the ECO'd layouts
 and their sign-off. Release 2.0's figures are in its release run record.

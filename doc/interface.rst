@@ -20,7 +20,7 @@ Clocks and resets
 ======== ========== =================================================
 Signal   Frequency  Use
 ======== ========== =================================================
-clk      1.125 GHz  core clock of the partitions and the spine
+clk      1.25 GHz   core clock of the partitions and the spine
 pclk     100 MHz    APB slave only, asynchronous to ``clk``
 rst_n    --         core reset, active low
 presetn  --         APB reset, active low
@@ -191,12 +191,14 @@ Verdicts
    ends or extends its packet. It then acts on the packet as updated by
    every segment accepted in the same or an earlier cycle.
 
-   At line rate a port starts at most one packet every 3.8 cycles (64 bytes
-   plus 20 bytes of preamble and gap at 25 bytes a cycle), so 256 starts
-   take more than 960 cycles. A verdict comes within 320 cycles, so no two
-   packets awaiting a verdict share a tag. The channel together with the
-   tag tells apart packets whose lifetimes overlap otherwise, such as a long
-   packet and a later one that was given the same tag.
+   At line rate a port starts at most one packet every 3.36 ns (64 bytes plus
+   20 bytes of preamble and gap at 25 bytes a nanosecond), which is 4.2
+   cycles at 1.25 GHz and 3.8 cycles in the 1.125 GHz grade of release 2.0.
+   256 starts therefore take more than 960 cycles in either grade. A verdict
+   comes within 320 cycles, so no two packets awaiting a verdict share a
+   tag. The channel together with the tag tells apart packets whose
+   lifetimes overlap otherwise, such as a long packet and a later one that
+   was given the same tag.
 
 Descriptors
    A forwarded packet's descriptor is sent once both its verdict and its

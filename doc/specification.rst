@@ -5,8 +5,10 @@ Aegirine-IBW is the ingress page writer of one deep-buffer router tile. It
 serves eight 200G ports and writes each port's packets into 128-byte pages as
 they arrive, before the packet's length or drop verdict is known. Forwarded
 pages go to the buffer transfer engine and a descriptor goes to the queue
-manager. Dropped pages return to the free pool. The design is built in ASAP7
-and runs at 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C).
+manager. Dropped pages return to the free pool. The design is built in ASAP7,
+and in release 3.0 it runs at 1.25 GHz (800 ps) at the slow corner (SS,
+0.63 V, 100 C). Release 2.0 is the 1.125 GHz (889 ps) grade of the same
+design.
 
 The ports, formats, registers and ordering rules are given in the Interface
 specification. This document gives the structure, the rates and latency, the
@@ -68,15 +70,21 @@ Rates
 
 200 Gb/s is the Ethernet line rate, so each packet also costs 20 bytes of
 preamble and gap. At 160 bytes a port carries 200e9 / (180 x 8) = 138.9
-Mpps, and eight ports need 1.111 G verdicts and descriptors a second against
-1.125 G cycles. The verdict input and the descriptor merge therefore take one
-transfer every cycle with no bubble. A packet of 161 bytes takes six
-segments, so a partition writes 6 x 200e9 / (181 x 8) / 1.125e9 = 0.737
-segments a cycle, about 0.37 in each bank, and drains as many.
+Mpps, and eight ports need 1.111 G verdicts and descriptors a second. That
+is 0.889 a cycle against the 1.25 G cycles a second of release 3.0, and
+0.988 a cycle against the 1.125 G cycles of release 2.0. The verdict input
+and the descriptor merge therefore still take one transfer every cycle with
+no bubble. A packet of 161 bytes takes six segments, so a partition writes
+6 x 200e9 / (181 x 8) / 1.25e9 = 0.663 segments a cycle, about 0.33 in each
+bank, and drains as many. At 1.125 GHz the same load is 0.737 segments a
+cycle, about 0.37 in each bank. The line rate is fixed in time and the
+requirement must hold for both grades, so the 1.125 GHz grade, which has
+fewer cycles for each packet, is the tighter case.
 
 With verdicts within 320 cycles and cut-through, a port holds about 40 log
-entries and 72 to 80 pages under that load, inside the 64 entries and the
-default quota of 96 pages.
+entries and 72 to 80 pages under that load at 1.125 GHz, inside the 64
+entries and the default quota of 96 pages. At 1.25 GHz the 320 cycles are
+shorter in time, and a port holds fewer, about 36 entries.
 
 Latency
 -------
@@ -149,8 +157,19 @@ input's path. Register accesses cross from ``pclk`` to ``clk`` by a
 four-phase request and acknowledge handshake with two-flop synchronizers
 (``ibw_sync``), so every register lives in the core domain.
 
-Scan is full, with every chain in one clock domain. Each partition has four
-chains and the spine four, three on ``clk`` and one on ``pclk``.
+Scan is full and covers every functional flip-flop, with every chain in one
+clock domain. Each partition has four chains and the spine four, three on
+``clk`` and one on ``pclk``.
+
+Each level also holds spare cells for later metal-only changes. They stand
+in groups of inverters, buffers, NAND, NOR, AOI and OAI cells and scan
+flip-flops, each group with a tie cell, and take about 1.6% of the cell
+area. Their names start with ``spare_``, their inputs are tied low and their
+outputs are left open. They are placed and fixed before timing repair. The
+spare flip-flops are scan flip-flops clocked from ``clk`` with their data
+input tied, and they sit on the scan chains like every other flip-flop, so
+full scan covers them too. Partition clock tree, routing and views, Spare
+cells, gives the detail.
 
 Power
 -----

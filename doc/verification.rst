@@ -15,10 +15,13 @@ rule below holds in test mode too, since the clock gates take their test
 enable from ``scan_en``.
 
 Each run is chosen by ``+test=NAME`` and seeded by ``+seed=N`` (default 1).
-The clock period is taken from ``+period_ns`` (default 0.889), and ``pclk``
-runs at 10 ns. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and a
-non-zero exit after printing the first 40 errors. A watchdog ends a run that
-reaches its cycle limit.
+The clock period is taken from ``+period_ns`` (default 0.889, the locked
+bench's own), and ``pclk`` runs at 10 ns. From release 3.0 the design files
+(``designs/*.json``) and ``make bench`` give ``+period_ns=0.800`` to every
+run, so the workload, the line rate and the power activity run at 800 ps. A
+run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and a non-zero exit
+after printing the first 40 errors. A watchdog ends a run that reaches its
+cycle limit.
 
 Bench models
 ------------
