@@ -269,6 +269,196 @@ leaves out. There is no formal proof for any of them. Because the testbench
 is locked for release 2.0, better tests wait for a later release, and the
 six survivors stay open.
 
+Proposed bench
+~~~~~~~~~~~~~~
+
+The bench proposed for the next lock stands in ``tests/bench_proposed/``.
+It holds unchanged copies of ``ibw_tb.sv``, ``ibw_tb_pkg.sv`` and
+``ibw_port_checks.sv`` and one new file, ``ibw_memory_checks.sv``, whose
+checker is bound into both register-file wrappers (``ibw_sram_chain`` and
+``ibw_sram_log``) and reads the pins of the macro inside. The twelve runs
+keep their names and plusargs.
+
+============================ =========================================================
+Check                        Stops the run when
+============================ =========================================================
+Clock pins                   ``wclk`` or ``rclk`` of the macro rises while the
+                             wrapper's ``clk`` is low
+Reads and writes at the pins ``ren_in`` and ``wen_in`` are both high in one cycle
+                             with ``raddr_in`` equal to ``waddr_in``, while ``rst_n``
+                             is high
+============================ =========================================================
+
+The second check repeats the wrapper's own assertion (Specification,
+Memories) at the macro, where a write enable that differs from the
+wrapper's ``write`` can be seen. Each clock pin is compared with ``clk``,
+the net that drives it, and not with the other pin, so that a simulator
+that settles the two port connections in turn cannot fail a good design.
+
+``make bench-proposed`` builds the bench as ``make bench`` builds the locked
+one, with the same models and threads, and writes the logs to
+``build/bench_proposed/logs``. Every run passed on the current RTL at both
+clock periods.
+
+========== ========== ======== ===================== ============================
+Period     Runs       All runs Longest run           Workload figures
+========== ========== ======== ===================== ============================
+0.889 ns   12 passed  31.1 s   4.53 s (truncation)   200.96 Gb/s, 9 cycles
+0.800 ns   12 passed  31.6 s   4.41 s (log_full)     200.95 Gb/s, 9 cycles
+========== ========== ======== ===================== ============================
+
+Run back to back with the locked bench on the same machine, the proposed
+bench took 31.3 and 31.1 s under ``make`` against 30.0 and 31.0 s, and
+23.1 and 23.9 s in sign-off's own build against 22.8 and 24.5 s.
+
+Survivors against the proposed bench
+""""""""""""""""""""""""""""""""""""
+
+``scripts/bench_mutants.py`` remakes each survivor as a text edit of a
+copy of its file under ``build/bench_mutants``, as described above, and
+builds the bench around the copy. The table gives the first run and
+message with the proposed bench. Mutants 12, 7 and 19 fail all twelve runs
+with the same check (the page or word named changes with the run), and 24,
+27 and 98 pass all twelve.
+
+====== ========= ============================= ==================================================
+Mutant Level     Caught by                     Run and message
+====== ========= ============================= ==================================================
+12     partition clock pins                    ``workload`` at the first clock edge:
+                                               ``ERROR ibw_tb.dut.u_port0.u_chain.u_memory_checks:
+                                               write clock pin rose while clk was low``
+24     partition none                          no test can catch it, see below
+27     partition none                          no test can catch it, see below
+98     partition none                          no test can catch it, see below
+7      top       the locked partition check    ``workload``: ``ERROR ibw_tb.dut.u_port3.u_checks:
+                                               page 1 slot 0 slice 2 written while it is open in
+                                               the drain``
+19     top       reads and writes at the pins  ``workload``: ``ERROR
+                                               ibw_tb.dut.u_port4.u_chain.u_memory_checks: word 1
+                                               read and written in one cycle at the macro pins``
+====== ========= ============================= ==================================================
+
+With the locked bench, built as ``make bench`` builds it, all twelve runs
+passed with every survivor but 7, which the partition check stopped in all
+twelve. Built without ``tb/ibw_port_checks.sv``, as sign-off runs it, the
+locked bench passed all twelve runs with all six survivors.
+
+Mutants 7, 12 and 19 change nothing that a pin shows, for the reasons given
+above, so a bound check is the only test that finds them. Mutants 24, 27
+and 98 are not caught by any test, bound checks included.
+
+- Mutant 24 changes a reset value that no logic reads before a start loads
+  it. The equivalence checker, run as for the release proof from a reset
+  with the mutant's netlist against the RTL (``make equivalence-mutants``),
+  gave no answer in 1,091 s at ``scan_mode`` 0 and in 1,096 s at 1, so this
+  rests on the reading of the RTL above.
+- Mutant 27 changes a log field that nothing reads. The last-page field
+  that a forward verdict writes for an open packet on its first page is
+  already stale in the RTL, because ``previous`` then holds a page of an
+  earlier packet, and no walk fetches it. The equivalence checker found a
+  difference in 46 s at bit 25 of the log macro's write data, which is bit
+  4 of that field. A check could catch the mutant only by requiring one
+  particular stale value.
+- Mutant 98 moves beats of two open pages past each other. The order of
+  beats of different pages and the drain latency are free (Interface
+  specification, Drain), so a test that caught the mutant would also
+  reject a correct design.
+
+Sign-off figures
+""""""""""""""""
+
+Copies of ``designs/ibw_top.json`` and ``designs/ibw_port.json`` whose bench
+names the four proposed files (``designs/ibw_top_proposed.json``,
+``designs/ibw_port_proposed.json``), and of ``signoff/ibw_top.toml`` and
+``signoff/ibw_port.toml`` that name them (``signoff/*_proposed.toml``), were
+run with ``--only design,bench,coverage,mutants``. Sign-off does not accept
+the proposed bench. Its design check failed at both levels with::
+
+    fail bench/inside: 3 places where the bench reaches inside the design:
+    tests/bench_proposed/ibw_port_checks.sv:55 bind ibw_port,
+    tests/bench_proposed/ibw_memory_checks.sv:45 bind ibw_sram_chain,
+    tests/bench_proposed/ibw_memory_checks.sv:56 bind ibw_sram_log
+
+Its mutant check simulates a netlist flattened from the RTL, in which the
+bound modules do not exist. At the top the binds attached to nothing, so
+mutants 7 and 19 survived as they do with the locked bench. At the
+partition the bench did not build, and the check ended with::
+
+    ERROR mutants      0 of 1 items passed, 26 s
+            error run: the bench does not build: %Error:
+            tests/bench_proposed/ibw_port_checks.sv:59:17: Can't find
+            definition of scope/variable: 'u_pool'
+
+Sign-off can therefore credit none of the bound checks, and its figures for
+the proposed bench are those of the locked bench. The kills are shown by
+hand instead.
+
+========================== ============== ============== ============== ==============
+Figure                     Locked, 2.0    Locked, again  Proposed       Proposed, by
+                           release                                      hand
+========================== ============== ============== ============== ==============
+partition mutants, all     27 of 30       27 of 30       no figure      survivors 12
+                                                                        caught, 24,
+                                                                        27, 98 not
+partition mutants, control 19 of 20       19 of 20       no figure      98 not caught
+top mutants, all           28 of 30       28 of 30       28 of 30       survivors 7
+                                                                        and 19 caught
+top mutants, control       20 of 20       20 of 20       20 of 20       none survived
+partition lines, branches  99.8%, 99.6%   99.8%, 99.6%   99.8%, 99.6%
+top lines, branches        100%, 100%     100%, 100%     100%, 100%
+========================== ============== ============== ============== ==============
+
+The columns come from these runs.
+
+====================== ============================================================ ===========================
+Column                 Command                                                      Output
+====================== ============================================================ ===========================
+Locked, 2.0 release    ``signoff run signoff/ibw_port.toml --release`` and          ``runs/release_2_0.rst``
+                       ``signoff run signoff/ibw_top.toml --release`` at 484d3b1
+Locked, again          ``signoff run signoff/ibw_port.toml -j 3 --only              ``build/signoff/locked_port``,
+                       design,bench,coverage,mutants --out                          ``build/signoff/locked_top``
+                       build/signoff/locked_port``, and the same for ``ibw_top``
+Proposed               ``signoff run signoff/ibw_port_proposed.toml -j 3 --only     ``build/signoff/proposed_port``,
+                       design,bench,coverage,mutants --out                          ``build/signoff/proposed_top``
+                       build/signoff/proposed_port``, and the same for ``ibw_top``
+Proposed, by hand      ``make bench-proposed-mutants`` and                          ``build/bench_mutants``
+                       ``make bench-mutants-survey SURVEY_BENCH=proposed``
+====================== ============================================================ ===========================
+
+The second run of the locked bench drew the same mutants as the release run
+and left the same survivors. The partition's coverage misses only the
+fourth event code (``ibw_port_commit.sv:369``), which the top's
+configuration excludes and the partition's does not.
+
+Targets
+"""""""
+
+=================================== =====================================================
+Target                              Result
+=================================== =====================================================
+``bench-proposed``                  the twelve runs of the proposed bench on the RTL
+``bench-proposed-mutants``          each survivor in a copy under ``build/``: 12, 7 and
+                                    19 must fail ``workload`` with their check's
+                                    message, and 24, 27 and 98 must pass every run
+                                    (about 7 minutes)
+``bench-mutants-survey``            every run on each survivor, with the bench named by
+                                    ``SURVEY_BENCH``: ``proposed``, ``locked`` (as
+                                    ``make bench`` builds it) or ``pins`` (without the
+                                    bound check, as sign-off runs it)
+``bench-proposed-four-state``       the twelve runs in the four-state simulator
+``equivalence-mutants``             the proofs of mutants 24 and 27 against the RTL
+                                    (about 40 minutes, three threads)
+=================================== =====================================================
+
+``make bench-proposed-four-state`` fails the workload run on the current
+RTL, as ``make bench-four-state`` does with the locked bench. The locked
+partition check stops it at cycle 31 with ``page 0 slot 0 slice 0 written
+while it is free``, and without that check the scoreboard reports
+``segment ready, drain valid or descriptor valid unknown after reset`` at
+cycle 40. The new checks did not fire in that second run. The cause was
+not looked into, and the other eleven runs were not tried in that
+simulator.
+
 Runs
 ----
 

@@ -152,6 +152,7 @@ clean checkout into `build/`.
 | --- | --- |
 | `make ci` | the test command that continuous integration runs (`.ci/run`): the bench, mutants, the partition through placement with its checks, equivalence, early sign-off of both levels, the reference model and the project's own checks |
 | `make bench`, `make bench-four-state` | every testbench run in each simulator, with the checks bound inside the partitions |
+| `make bench-proposed`, `make bench-proposed-mutants` | the bench proposed for the next lock, and the six survivors of release 2.0 against it (Verification plan, Proposed bench) |
 | `make gds-ibw_port views-ibw_port` | the partition to GDS, LEF and Liberty |
 | `make gds-ibw_top` | the top level to the merged GDS |
 | `make -k signoff` | both levels to GDS, sign-off at the release bars against `runs/signoff.csv` (`SIGNOFF_BARS= SIGNOFF_RECORD=--record` renews the record) and the project's own checks on them, the capture test's bad case on release 1.0's netlists (rebuilt from daeedca) and the equivalence to release 1.1 among them |
