@@ -71,9 +71,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SETTINGS)/scripts/top_cts_post.tcl
 export TOP_CONSTRAINTS ?= $(abspath $(FLOW_SETTINGS)/../constraints/ibw_top.sdc)
 
-# repair margins in ps
+# repair margins in ps. The setup repair on global routes took the verdict
+# inputs' hold buffers out again (hold -1.3 ps at FF in sign-off), so no
+# repair removes buffers
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+export SKIP_BUFFER_REMOVAL = 1
 
 # a buffer on each drain_ready input after the repair on global routes
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/scripts/top_grt_post.tcl
