@@ -18,17 +18,6 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell $::env(DRAIN_READY_DELAY_CELL) -load_pins $pin -location [list $x $y] \
     -buffer_name drain_ready_delay_$port -net_name drain_ready_delay_$port
 }
-
-# the verdict inputs' hold again, aimed 20 ps past the budget as after the
-# tree, since the setup repair on global routes takes hold buffers out
-# where it needs the time. Sign-off read -1.3 ps at FF on verdict_data[0]
-# without this step
-set core_outside [at_mean_arrival clk]
-set_input_delay {*}$core_outside -min -20 [get_ports {verdict_valid verdict_data desc_credit}]
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set_input_delay {*}$core_outside -min 0 [get_ports {verdict_valid verdict_data desc_credit}]
-
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
