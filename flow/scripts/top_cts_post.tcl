@@ -14,9 +14,11 @@ report_worst_slack -min
 # the east ports are timed from the spine's mean clock arrival, which comes
 # about 20 ps after the partitions' at SS. Timed flat, from the tile's mean,
 # the verdict inputs then lose that much hold and the descriptor outputs
-# that much setup, so the repair aims 20 ps past both
+# that much setup, so the repair aims 20 ps past both. The verdict inputs
+# lost another 15 ps to routing and extraction, 2.7 ps short at FF in
+# sign-off with a 20 ps aim, so their hold aim is 35 ps
 set core_outside [at_mean_arrival clk]
-set_input_delay {*}$core_outside -min -20 [get_ports {verdict_valid verdict_data desc_credit}]
+set_input_delay {*}$core_outside -min -35 [get_ports {verdict_valid verdict_data desc_credit}]
 set_output_delay {*}$core_outside -max 465 [get_ports {desc_valid desc_data}]
 
 source [file join [file dirname [info script]] slvt_repair.tcl]
