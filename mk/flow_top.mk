@@ -54,9 +54,10 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(TOP_DONT_USE)' \
   ASAP7_USE_VT='$(TOP_VT)'
 
-# from the clock tree on the delay cells (HB*) are free for hold repair
-TOP_BACKEND_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* \
-  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+# the delay cells (HB*) stay barred in the top. Their delay at SS is two to
+# three times that at FF, and on the verdict inputs the hold they gave at FF
+# left setup at SS a window of a few picoseconds at 800 ps
+TOP_BACKEND_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
 TOP_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/ibw_top/config.mk) \

@@ -21,6 +21,22 @@ set core_outside [at_mean_arrival clk]
 set_input_delay {*}$core_outside -min -35 [get_ports {verdict_valid verdict_data desc_credit}]
 set_output_delay {*}$core_outside -max 465 [get_ports {desc_valid desc_data}]
 
+# the east inputs' port buffers are LVT. On those paths the clock tree's
+# derate takes about 50 ps of the window between setup at SS and hold at
+# FF, and an RVT BUFx4 took 46 ps of what was left at SS
+set count 0
+foreach port [get_ports {verdict_valid verdict_data* desc_credit}] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    set inst [get_cells -of_objects $pin]
+    set cell [get_property $inst ref_name]
+    if {[regexp {^(BUF\w+)_ASAP7_75t_R$} $cell -> base]} {
+      replace_cell $inst ${base}_ASAP7_75t_L
+      incr count
+    }
+  }
+}
+utl::info FLW 945 "$count east input buffers made LVT"
+
 source [file join [file dirname [info script]] slvt_repair.tcl]
 repair_timing_with_slvt
 
