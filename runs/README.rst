@@ -61,6 +61,9 @@ ibw_port, 2.0 run a733c35     release, PASS    +20.1      0        +11.6      0 
 ibw_top, 2.0 run a733c35      release, PASS    +23.8      0        +13.8      0          0     3,295.3     ``release_2_0.rst``
 both, 2.0 run a733c35 handoff stopped          --         --       --         --         --    --          ``release_2_0.rst``
 both, 2.0 run 484d3b1         release, PASS    --         --       --         --         --    --          ``release_2_0.rst``
+ibw_port, 2.0 at 800 ps       timing only      -74.8      -50,996  met        --         --    --          ``speed_grade.rst``
+ibw_port, 3.0 record 869caf7  sign-off, PASS   +20.5      0        +9.6       0          0     3,960.9     ``speed_grade.rst``
+ibw_top, 3.0 record 1c6e655   sign-off, PASS   +10.5      0        +5.8       0          0     3,368.9     ``speed_grade.rst``
 ============================= ================ ========== ======== ========== ========== ===== =========== =========================
 
 The row of the macro rows apart is a trial of a floorplan change on the
@@ -82,3 +85,6 @@ whole sign-off runs of commit 5d79f37 without the release bars that wrote
 ``runs/signoff.csv``, and the 2.0 run rows those of the release runs with the release bars: at
 a733c35 sign-off passed and the hand-off stopped, so the run was made
 again at 484d3b1, whose sign-off, checks and hand-off passed (release 2.0).
+The 3.0 rows are the routed 2.0 partition timed at 800 ps with 2.0's
+constraints (``make period-groups``) and the record run of 3.0 without the
+release bars, whose top was built again in the same build at 1c6e655.

@@ -6,7 +6,9 @@ every packet into 128-byte pages before its length or drop verdict is known,
 and holds the pages until the packet processor's verdict arrives. Forwarded
 pages go to the buffer transfer engine and a descriptor goes to the queue
 manager, while dropped pages return to the free pool. The design is built in
-ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V, 100 C). Eight hardened `ibw_port`
+ASAP7. Release 2.0 runs at 1.125 GHz (889 ps at SS, 0.63 V, 100 C), and
+release 3.0, in progress, is its 1.25 GHz grade (800 ps at SS) in the same
+outline. Eight hardened `ibw_port`
 partitions, each with ten SRAM macros, stand in two rows around the `ibw_spine`
 logic of the top level `ibw_top`. Clock gates stand in front of 92.6% of each
 partition's flops and 94.8% of the spine's, and since release 2.0 a bank's
@@ -34,6 +36,14 @@ release run at a733c35 passed sign-off and the checks but its hand-off
 stopped on `scan_en`'s two clocks, which 484d3b1 fixed; later commits change
 only documents. The runs are recorded in `runs/release_2_0.rst`, and 1.1
 and 2.0 stand side by side in `runs/area_recovery.rst`.
+
+**Release 3.0, in progress, is not released.** Release 2.0 stays the
+release and rebuilds from commit 484d3b1 (`git checkout 484d3b1`, then
+`make -k signoff` in a clean clone beside the locked limits). Release 3.0
+closes both levels at 800 ps with the RTL of 2.0, in 2.0's outline and pin
+positions, and adds spare cells for metal-only changes. Its state, the
+levers and the figures are in `runs/speed_grade.rst` and in the table
+Release 3.0 below. What remains before its release is in Open items.
 
 Releases 1.0 and 1.1 rebuild from their commits: `git checkout daeedca`
 (1.0) or `git checkout 88876c5` (1.1), then `make -k signoff` in a clean
@@ -90,18 +100,76 @@ all levels is 190,684), against 210,405 for 1.1, and the tile as placed holds
 its synthesized cells and the top's 85%, mostly port buffers and the repair
 buffers on the wires between the spine's logic and the partitions.
 
+## Release 3.0
+
+Release 3.0 is the 1.25 GHz grade: `clk` at 800 ps at SS in 2.0's outline
+and pin positions, with the RTL of 2.0 and spare cells in both levels. It
+is not released: its release run has not been made. The figures come
+from the record run without the release bars in a clean clone of commit
+869caf7 (partition, which later commits do not change) and, for the top,
+from the same build continued with the top's flow and sign-off of commit
+1c6e655, which wrote `runs/signoff.csv`. The levers, trials and figures
+are in `runs/speed_grade.rst`.
+
+| Target | Limit | Measured | Run | State |
+| --- | --- | --- | --- | --- |
+| Partition sign-off (`ibw_port`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (record run, no release bars) | `signoff run signoff/ibw_port.toml --record` at 869caf7 | closed for the record; release run open |
+| Top sign-off (`ibw_top`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `levels` included (no release bars) | `signoff run signoff/ibw_top.toml --record` at 1c6e655 | closed for the record; release run open |
+| Period | at most 0.800 ns at both levels | 0.800 ns; partition setup +20.5 ps at SS, hold +9.6 ps at FF; top setup +10.5 ps, hold +5.8 ps | sign-off `slack`, `goals` | met; goals 3 of 3 and 5 of 5 |
+| Die area | at most 2.0's, 18,429 and 188,741 um2 | 18,428.2 and 188,739.8 um2 (the 2.0 outline) | sign-off `goals` | closed |
+| Pin positions | those of 2.0 | every pin of both levels at 2.0's place and layer (PINS of the routed DEFs compared) | DEF comparison of the 2.0 and 3.0 builds | closed |
+| Port-register skew | 40 ps at SS, TT and FF | partition 12.3, 7.3 and 10.3 ps; top 18.0, 12.2 and 11.3 ps | sign-off `clocks` | closed |
+| SLVT cells | at most 28% | 9.75% (partition), 8.39% (top), 9.61% (tile) | `scripts/slvt_leakage.py` on the routed DEFs | closed |
+| Spare cells | 1% to 2% of cell area, every cell within about 30 um, in every partition and the strip | partition 490 cells in 14 groups, 1.46% of cell area, farthest cell 21.9 um; spine 323 in 19 groups, 1.32% of the strip, 23.7 um; both bad cases fail | `make check-spares-ibw_port check-spares-ibw_top` and their `-bad` twins | closed for the record |
+| Flat timing, both levels | no negative slack, both modes, SS and FF | func setup +16.12 ps (SS), hold +9.64 ps (FF), +5.02 ps at SS; shift setup +86.02 ps (SS), hold +9.64 ps (FF) | `make flat-timing` on sign-off's netlists and parasitics of the record build | closed for the record |
+| Equivalence to release 2.0 | every output in every cycle from reset | the RTL of 3.0 is the RTL of 2.0; the check runs in `make signoff`, its record-run result is in `runs/speed_grade.rst` | `make equivalence-release` against commit 484d3b1 | see record |
+| Power on the workload | not a goal | 66.68 mW a partition, 540.14 mW the tile at 800 ps (2.0: 62.18 and 503.48 mW at 889 ps); 53.3 and 432.1 pJ a cycle (55.3 and 447.6) | sign-off `power` | recorded |
+| Cells | not a goal | 22,248 and 12,281 after synthesis, 27,265 and 23,465 placed | sign-off `size` | recorded |
+| Mutants and coverage | 85% of 30, 70% of 20; 90% lines and branches | partition 27 of 30, 19 of 20; top 28 of 30, 19 of 20 (new survivor 95); coverage 99.8/99.6% and 100/100% | sign-off `mutants`, `coverage` | bars met; survivors open |
+| Proposed bench | tests for the six survivors | 12, 7 and 19 killed by bound checks; 24, 27 and 98 beyond any test (Verification plan, Proposed bench) | `make bench-proposed-mutants` | closed; sign-off refuses bound checks |
+| Release run | one uninterrupted `make -k signoff` and `make handoff` in a clean clone | not made | -- | open |
+
 ## Open items
 
+- Release 3.0 has no release run yet. Its record run passed sign-off at
+  both levels at 800 ps, but the uninterrupted `make -k signoff` with the
+  release bars and `make handoff` with its read-back in one clean clone of
+  the final commit were not made, so 2.0 stays the release.
+- The record run of 3.0 was not one uninterrupted run: the top's flow
+  stopped at a repair step of 869caf7, and the top was built again in the
+  same build with the scripts of 1c6e655 (`runs/speed_grade.rst`).
+- A seventh surviving mutant at 800 ps: top mutant 95 (control), the
+  enable term `!abort_valid && abortable[entry]` stuck at 0 in
+  `u_port3`'s commit unit. The bench at 800 ps runs 13,854 workload cycles
+  against 13,423 at 889 ps. It is not analysed, and the proposed bench has
+  no test for it.
+- `make bench-four-state` fails all twelve runs in the four-state simulator
+  on the RTL of 2.0 (commit 484d3b1) and of 3.0 alike: the bound partition
+  check stops with `page 0 slot 0 slice 0 written while it is free` in the
+  first cycles. Not investigated; the sign-off bench and `make bench` pass.
+- The spine's data-flow placement was tried and rejected (commit 380964e):
+  the APB read multiplexer and the merge's loop with the queues take the
+  whole spine in one cycle. The top keeps 3,035 slew, load and wire repair
+  buffers (3,146 in 2.0). Only the east inputs' port buffers were resized
+  (LVT); the segment inputs' port buffers were not.
+- The partition's layout moves by 10 to 20 ps of setup or hold between
+  trials with small changes, and its margins at 800 ps are +20.5 ps setup
+  and +9.6 ps hold, the top's +10.5 and +5.8 ps.
+- The partition budgets were measured on the flows' parasitics, not
+  sign-off's, and the tile's mean clock differs from the spine's own, so
+  the top alone and the flat tile time the east ports from different
+  references (Clocking, Spine trees).
+- A scan chain of the partition can start or end on a spare flop; a change
+  that gives such a flop a function must keep the chain's end buffered.
 - The top's slew, load and wire repair buffers (3,146) stay: they sit on
   the nets from the spine's logic to the partition pins (descriptor merge,
   drain outputs, counts and quotas), and capture registers or repeaters
   planned in the spine strip would remove most of them
   (`runs/area_recovery.rst`, Top repair buffers). Dropping the router's
   crosstalk cures was tried and not taken.
-- The top's 2,178 input port buffers are `BUFx2` in 2.0, where 1.1's hold
+- In 2.0 the top's 2,178 input port buffers are `BUFx2`, where 1.1's hold
   repair had made most of them delay cells; they draw 0.90 mW against 0.54,
-  and the spine's own logic draws 6.00 mW against 5.46. A resize where
-  setup allows was not tried.
+  and the spine's own logic draws 6.00 mW against 5.46.
 - Surviving mutants of the 2.0 RTL: 12, 24, 27 and 98 in the partition, 7
   and 19 in the top, each with its reason and the bench runs behind it in
   the Verification plan (Mutants). There is no formal proof of any, and the
@@ -117,9 +185,8 @@ buffers on the wires between the spine's logic and the partitions.
   flow). The integration notes ask the queue manager to restore any order
   it needs.
 - Crosstalk is not timed by sign-off at either level.
-- The partition's setup slack fell to +20.1 ps from +41.1 in 1.1; the
-  margins of the partition budgets were not measured again on the 2.0
-  layout (Timing budgets).
+- The partition budgets were measured again for 3.0 (Timing budgets,
+  Release 3.0 measurement); release 2.0's margins were not.
 - The drain can leave a closed page waiting for tens of cycles while a walk
   holds the chain's read port. The line rate is met, and a third open page
   in the drain would remove the wait.
