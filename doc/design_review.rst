@@ -265,3 +265,31 @@ B5    A cycle-moving RTL change breaks the     medium   No RTL change was needed
       bar                                               equal to release 2.0's (commit 484d3b1)    planted difference, sign-off
                                                                                                    ``mutants`` and ``coverage``
 ===== ======================================== ======== ========================================== ==============================
+
+The record run of 3.0 without the release bars (Speed grade record) gave
+these results. The release run of 3.0 has not been made, so the cases stay
+open until it covers them.
+
+===== ==========================================================================
+Case  Result of the 3.0 record run
+===== ==========================================================================
+B1    Both floorplan checks passed (55 and 75 items) and refused an unchained
+      flop with and without the prefix. Sign-off ``constrained``, ``equiv``
+      and ``rtl`` passed at both levels, and the flat timing of the tile
+      passed in both modes with the spare flops on the chains.
+B2    The spare cell check passed at both levels (490 cells, 1.46%, every
+      cell within 21.9 um in the partition; 323 cells in the strip, 23.7 um)
+      and failed on both bad layouts; the top's floorplan check refused a
+      spare cell moved into a margin row.
+B3    ``make flat-timing-bad`` cut 200 ps from the 800 ps of the constraints
+      and failed as planned; sign-off ``exceptions`` passed at both levels;
+      the bench's twelve runs and the power ran at 0.800 ns.
+B4    Sign-off ``clocks`` passed: port skew 12.3, 7.3 and 10.3 ps in the
+      partition and 18.0, 12.2 and 11.3 ps in the top at SS, TT and FF. A
+      first record run had failed it at 42.1 ps at FF before the clock
+      tree's clusters were widened.
+B5    No RTL change. ``make equivalence-release`` proved every job equal to
+      release 2.0's RTL and found the planted difference; ``mutants`` and
+      ``coverage`` passed at both levels.
+===== ==========================================================================
+
