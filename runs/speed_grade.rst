@@ -263,3 +263,14 @@ Where a row gives two figures they are the partition's and the top's, and
 the top's power is that of the tile. Energy per cycle is power times
 period. Port skew is given at SS, TT and FF, and mutants as all and
 control.
+
+The project checks of ``make signoff`` then passed in the same build, each
+with its bad case failing as planned: flat timing as in the table, clock
+latency 511.2 ps at SS and 350.5 ps at FF with skew 53.5 and 55.9 ps, tap
+spread 6.3 and 4.4 ps, scan shift of every chain, capture (97 of 166
+partition gates, 99 of 101 spine gates), four-state outputs after reset,
+cell mix (SLVT 9.75% and 9.61% of the tile, hold buffers 3.18% and 2.98% of
+cell area), the spare cells, the floorplans and the equivalence to 2.0.
+What was not checked: the release run, the hand-off and its read-back of
+3.0, and crosstalk, as in 2.0.
+

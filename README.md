@@ -122,11 +122,12 @@ are in `runs/speed_grade.rst`.
 | SLVT cells | at most 28% | 9.75% (partition), 8.39% (top), 9.61% (tile) | `scripts/slvt_leakage.py` on the routed DEFs | closed |
 | Spare cells | 1% to 2% of cell area, every cell within about 30 um, in every partition and the strip | partition 490 cells in 14 groups, 1.46% of cell area, farthest cell 21.9 um; spine 323 in 19 groups, 1.32% of the strip, 23.7 um; both bad cases fail | `make check-spares-ibw_port check-spares-ibw_top` and their `-bad` twins | closed for the record |
 | Flat timing, both levels | no negative slack, both modes, SS and FF | func setup +16.12 ps (SS), hold +9.64 ps (FF), +5.02 ps at SS; shift setup +86.02 ps (SS), hold +9.64 ps (FF) | `make flat-timing` on sign-off's netlists and parasitics of the record build | closed for the record |
-| Equivalence to release 2.0 | every output in every cycle from reset | the RTL of 3.0 is the RTL of 2.0; the check runs in `make signoff`, its record-run result is in `runs/speed_grade.rst` | `make equivalence-release` against commit 484d3b1 | see record |
+| Equivalence to release 2.0 | every output in every cycle from reset | every job equal (top 89 s at `scan_mode` 0), the planted difference found | `make equivalence-release`, `make equivalence-release-bad` against commit 484d3b1 | closed for the record |
 | Power on the workload | not a goal | 66.68 mW a partition, 540.14 mW the tile at 800 ps (2.0: 62.18 and 503.48 mW at 889 ps); 53.3 and 432.1 pJ a cycle (55.3 and 447.6) | sign-off `power` | recorded |
 | Cells | not a goal | 22,248 and 12,281 after synthesis, 27,265 and 23,465 placed | sign-off `size` | recorded |
 | Mutants and coverage | 85% of 30, 70% of 20; 90% lines and branches | partition 27 of 30, 19 of 20; top 28 of 30, 19 of 20 (new survivor 95); coverage 99.8/99.6% and 100/100% | sign-off `mutants`, `coverage` | bars met; survivors open |
 | Proposed bench | tests for the six survivors | 12, 7 and 19 killed by bound checks; 24, 27 and 98 beyond any test (Verification plan, Proposed bench) | `make bench-proposed-mutants` | closed; sign-off refuses bound checks |
+| Project checks of `make signoff` | each passes, each bad case fails | all passed in the record build: flat timing, clock latency (511.2 ps SS, skew 53.5 ps), taps 6.3 and 4.4 ps, capture (771 of 1,328 partition gates, 99 of 101 spine gates), scan, four-state, cell mix (hold buffers 3.18% and 2.98% of the tile), tile cells 241,585, spare cells, equivalence | `make signoff-checks` on the record build | closed for the record |
 | Release run | one uninterrupted `make -k signoff` and `make handoff` in a clean clone | not made | -- | open |
 
 ## Open items
