@@ -269,12 +269,71 @@ leaves out. There is no formal proof for any of them. Because the testbench
 is locked for release 2.0, better tests wait for a later release, and the
 six survivors stay open.
 
+Release 3.0 draw at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 800 ps (``+period_ns=0.800``) the top-level control draw of the 3.0
+record run and of the release run of commit 4b79d31 left one survivor that
+the bench at 889 ps catches. The other draws and survivors of both levels
+are those of release 2.0.
+
+====== ===== =============================== ==================================================
+Number Level Place                           Change
+====== ===== =============================== ==================================================
+95     top   ``ibw_port_commit.sv:633``      ``!abort_valid && abortable[entry]`` stuck at 0 in
+                                             ``state_gate`` of entry 28 of ``u_port3``'s commit
+                                             unit
+====== ===== =============================== ==================================================
+
+The term opens the gate of an entry's state flags in the cycle in which the
+abort request picks that entry, so that ``aborted`` is set. An entry is
+abortable when its packet was forwarded, then truncated for lack of a
+buffer, and its walk is done. For a packet forwarded well before its
+truncating segment, this is the cycle in which the truncation reaches the
+entry state. For one forwarded in the last cycles before that segment, it
+is the end of the walk that the truncation starts. Without the term the
+abort register still takes the packet's tag and channel, and the drain
+sends the abort beat, but ``aborted`` stays low. The entry is picked again
+as soon as ``abort_valid`` falls, so a further abort beat of the same
+packet follows every other cycle, and the entry is never released. The
+scoreboard rejects the second beat (``abort beat for tag T channel C
+matches no truncated forwarded packet``).
+
+The change therefore shows at the pins whenever a forwarded packet of
+port 3 is truncated in entry 28. The log gives a start its lowest free
+entry, so 28 lower entries must be held at the packet's start. A probe
+bound into every commit unit of a build of the current RTL counted 86
+abort requests over the twelve runs at each period (4 in ``core_reset``,
+26 in ``long_packet`` and 56 in ``truncation``), and in none of them was
+another term of the entry's gate true in the same cycle. At 0.800 ns the
+term of port 3's entry 28 was never true. Port 3's aborts fell on entries
+0, 1, 2, 8, 22, 27 and 33. Only the second part of ``truncation`` reaches
+such depths. There, port 3's 9,217-byte packet follows 8, 13, 18, 23, 28
+and 33 short dropped packets in its six rounds, and it is forwarded before
+its truncation in the rounds with 8, 23, 28 and 33. Two packets are
+offered at a time and the MAC tile model picks between them at random, so
+the long packet can start ahead of the last short packet and take one
+entry less. At 0.800 ns it did so in the rounds with 23 and 28 and took
+entries 22 and 27 (tags 186 and 223). At 0.889 ns it started last in both
+and took entries 23 and 28, and the probe counted one abort request for
+port 3's entry 28 (cycle 13,431, tag 210). With the mutant the locked
+bench, built as ``make bench`` builds it, passed all twelve runs at
+0.800 ns, and at 0.889 ns it failed ``truncation`` with::
+
+    ERROR cycle 13551: port 3 abort beat for tag 210 channel 0 matches no truncated forwarded packet
+
+The bench draws random values in every cycle, and the APB accesses, on the
+10 ns ``pclk``, take a different number of core cycles at each period, so
+the random picks of the two periods part at the first register access.
+Mutant 95 is a gap in the stimulus, not in the checks.
+
 Proposed bench
 ~~~~~~~~~~~~~~
 
 The bench proposed for the next lock stands in ``tests/bench_proposed/``.
-It holds unchanged copies of ``ibw_tb.sv``, ``ibw_tb_pkg.sv`` and
-``ibw_port_checks.sv`` and one new file, ``ibw_memory_checks.sv``, whose
+It holds unchanged copies of ``ibw_tb_pkg.sv`` and ``ibw_port_checks.sv``,
+a changed copy of ``ibw_tb.sv``, whose power-on reset waits for the APB
+reset (Four-state runs), and one new file, ``ibw_memory_checks.sv``, whose
 checker is bound into both register-file wrappers (``ibw_sram_chain`` and
 ``ibw_sram_log``) and reads the pins of the macro inside. The twelve runs
 keep their names and plusargs.
@@ -295,21 +354,80 @@ wrapper's ``write`` can be seen. Each clock pin is compared with ``clk``,
 the net that drives it, and not with the other pin, so that a simulator
 that settles the two port connections in turn cannot fail a good design.
 
+The copy of ``ibw_tb.sv`` differs from the locked file in three places.
+``start_run`` holds ``rst_n`` low until ``presetn`` has risen, because the
+core's side of the APB request crossing has no reset, and a core that left
+reset first could take an unknown request into ``QUOTA`` and ``CREDITS`` in
+a four-state run. A stalled drain can be let through for a set number of
+pages, which the bench counts by the last beats taken at the pins
+(``drain_window``). The ``long_packet`` run ends with one more case.
+
+The added case truncates a forwarded packet at every depth of the log, on
+every port, and works through the pins alone. ``QUOTA`` is first written to
+255 on every port, because the case starts packets while a port holds more
+than 96 pages. With the drain stalled, every port queues 126 pages with a
+9,216-byte packet and one of 54 pages, and two short packets take the last
+two pages. Each of them is truncated at its fifth segment, since its first
+page is then full and no page is free. The drain takes the first abort
+request with the queued pages ahead of it, and the second request waits in
+the commit unit, so the commit unit requests no further abort until the
+drain runs again. Every later truncated forwarded packet therefore keeps its
+entry, and the next start takes the lowest free entry above it.
+
+The rest of the case runs in groups. The bench lets the drain through for
+as many pages as the next group has packets, and the group's packets of 129
+to 160 bytes then start on channels 0 to 7, each sending a segment every
+eight cycles, so that all of them take one of the freed pages before the
+first fills its page. Seven groups of eight and one of five fill entries 0
+to 60. One packet of each group is forwarded one cycle before its
+truncating segment and the others on their first page, and a verdict that
+misses its planned cycle fails the run. Two such late verdicts in a row
+would stall the input, because each truncation event then waits in the end
+queue for its verdict. A packet needs three free entries for its later
+segments, so no more than 61 truncated packets can be held this way. Three
+9,217-byte packets therefore start last, in consecutive cycles, in entries
+61 to 63, which the log chose at the start before each of them. The drain
+then runs, the aborts are requested in entry order as the queued pages
+leave, and the three long packets go on once entries are free and are
+truncated past 9,216 bytes.
+
+The probe described above, bound into a build of this bench, counted 528
+abort requests in this case at each period, 66 on every port. Each of the
+64 entries was requested once by a packet truncated there, and entries 0
+and 2 once more by the first two packets. No other term of the entry's
+gate was true in any of them. Port 3's entry 28 was requested at cycle
+8,818 at 0.800 ns and 8,698 at 0.889 ns. ``long_packet`` takes 13,242
+cycles at 0.800 ns and 12,692 at 0.889 ns, against 9,667 and 9,194 with
+the locked bench.
+
 ``make bench-proposed`` builds the bench as ``make bench`` builds the locked
 one, with the same models and threads, and writes the logs to
 ``build/bench_proposed/logs``. Every run passed on the current RTL at both
-clock periods.
+clock periods, and the workload run gave 200.95 Gb/s at 0.800 ns and 200.96
+Gb/s at 0.889 ns with a commit latency of 9 cycles. The two benches were run
+in turn on the same machine with ``BENCH_THREADS=4``, each pair back to
+back, while another long job ran on it. The table gives the twelve run
+times added up.
 
-========== ========== ======== ===================== ============================
-Period     Runs       All runs Longest run           Workload figures
-========== ========== ======== ===================== ============================
-0.889 ns   12 passed  31.1 s   4.53 s (truncation)   200.96 Gb/s, 9 cycles
-0.800 ns   12 passed  31.6 s   4.41 s (log_full)     200.95 Gb/s, 9 cycles
-========== ========== ======== ===================== ============================
+========== ======== ======== ========== =============================
+Period     Locked   Proposed Difference ``long_packet``, locked and
+                                        proposed
+========== ======== ======== ========== =============================
+0.800 ns   34.32 s  39.99 s  5.67 s     2.33 s, 3.40 s
+0.889 ns   32.87 s  36.77 s  3.90 s     2.18 s, 3.11 s
+0.800 ns   34.43 s  34.61 s  0.18 s     2.16 s, 2.99 s
+0.889 ns   30.95 s  32.91 s  1.96 s     1.90 s, 2.76 s
+0.800 ns   32.35 s  35.92 s  3.57 s     2.16 s, 2.83 s
+0.800 ns   33.54 s  36.86 s  3.32 s     2.00 s, 3.71 s
+========== ======== ======== ========== =============================
 
-Run back to back with the locked bench on the same machine, the proposed
-bench took 31.3 and 31.1 s under ``make`` against 30.0 and 31.0 s, and
-23.1 and 23.9 s in sign-off's own build against 22.8 and 24.5 s.
+On average the proposed bench took 3.2 s more at 0.800 ns and 2.9 s more at
+0.889 ns. ``long_packet`` accounts for 1.1 and 0.9 s of that, and the other
+eleven runs, whose stimulus is the locked bench's, for the rest. Single
+pairs differ by several seconds with the load on the machine. Before the
+added case, the proposed bench took 31.3 and 31.1 s under ``make`` against
+30.0 and 31.0 s, and 23.1 and 23.9 s in sign-off's own build against 22.8
+and 24.5 s.
 
 Survivors against the proposed bench
 """"""""""""""""""""""""""""""""""""
@@ -319,7 +437,8 @@ copy of its file under ``build/bench_mutants``, as described above, and
 builds the bench around the copy. The table gives the first run and
 message with the proposed bench. Mutants 12, 7 and 19 fail all twelve runs
 with the same check (the page or word named changes with the run), and 24,
-27 and 98 pass all twelve.
+27 and 98 pass all twelve. At 0.800 ns mutant 95 fails ``long_packet``
+alone.
 
 ====== ========= ============================= ==================================================
 Mutant Level     Caught by                     Run and message
@@ -331,21 +450,27 @@ Mutant Level     Caught by                     Run and message
 27     partition none                          no test can catch it, see below
 98     partition none                          no test can catch it, see below
 7      top       the locked partition check    ``workload``: ``ERROR ibw_tb.dut.u_port3.u_checks:
-                                               page 1 slot 0 slice 2 written while it is open in
+                                               page 5 slot 0 slice 2 written while it is open in
                                                the drain``
 19     top       reads and writes at the pins  ``workload``: ``ERROR
-                                               ibw_tb.dut.u_port4.u_chain.u_memory_checks: word 1
+                                               ibw_tb.dut.u_port4.u_chain.u_memory_checks: word 4
                                                read and written in one cycle at the macro pins``
+95     top       aborts at every depth in      ``long_packet``: ``ERROR cycle 8824: port 3 abort
+                 ``long_packet``               beat for tag 68 channel 4 matches no truncated
+                                               forwarded packet`` (cycle 8704 at 0.889 ns)
 ====== ========= ============================= ==================================================
 
 With the locked bench, built as ``make bench`` builds it, all twelve runs
 passed with every survivor but 7, which the partition check stopped in all
 twelve. Built without ``tb/ibw_port_checks.sv``, as sign-off runs it, the
-locked bench passed all twelve runs with all six survivors.
+locked bench passed all twelve runs with all six survivors. Mutant 95
+passed all twelve runs of the locked bench at 0.800 ns and failed
+``truncation`` at 0.889 ns (Release 3.0 draw at 800 ps).
 
 Mutants 7, 12 and 19 change nothing that a pin shows, for the reasons given
-above, so a bound check is the only test that finds them. Mutants 24, 27
-and 98 are not caught by any test, bound checks included.
+above, so a bound check is the only test that finds them. Mutant 95 repeats
+an abort beat at the pins, so the added case finds it without a bound check.
+Mutants 24, 27 and 98 are not caught by any test, bound checks included.
 
 - Mutant 24 changes a reset value that no logic reads before a start loads
   it. The equivalence checker, run as for the release proof from a reset
@@ -391,7 +516,8 @@ partition the bench did not build, and the check ended with::
 
 Sign-off can therefore credit none of the bound checks, and its figures for
 the proposed bench are those of the locked bench. The kills are shown by
-hand instead.
+hand instead. These runs were made before ``long_packet`` gained its added
+case.
 
 ========================== ============== ============== ============== ==============
 Figure                     Locked, 2.0    Locked, again  Proposed       Proposed, by
@@ -439,8 +565,9 @@ Target                              Result
 ``bench-proposed``                  the twelve runs of the proposed bench on the RTL
 ``bench-proposed-mutants``          each survivor in a copy under ``build/``: 12, 7 and
                                     19 must fail ``workload`` with their check's
-                                    message, and 24, 27 and 98 must pass every run
-                                    (about 7 minutes)
+                                    message, 95 must fail ``long_packet`` with the
+                                    scoreboard's, and 24, 27 and 98 must pass every
+                                    run (about 10 minutes)
 ``bench-mutants-survey``            every run on each survivor, with the bench named by
                                     ``SURVEY_BENCH``: ``proposed``, ``locked`` (as
                                     ``make bench`` builds it) or ``pins`` (without the
@@ -450,14 +577,11 @@ Target                              Result
                                     (about 40 minutes, three threads)
 =================================== =====================================================
 
-``make bench-proposed-four-state`` fails the workload run on the current
-RTL, as ``make bench-four-state`` does with the locked bench. The locked
-partition check stops it at cycle 31 with ``page 0 slot 0 slice 0 written
-while it is free``, and without that check the scoreboard reports
-``segment ready, drain valid or descriptor valid unknown after reset`` at
-cycle 40. The new checks did not fire in that second run. The cause was
-not looked into, and the other eleven runs were not tried in that
-simulator.
+``make bench-four-state`` fails every run on the current RTL with the
+locked bench, and so did the proposed bench before its ``start_run`` waited
+for ``presetn`` (Four-state runs). With the wait, ``make
+bench-proposed-four-state`` passed all twelve runs at 0.800 ns, and
+``long_packet`` took 13,242 cycles as in two states.
 
 Runs
 ----
@@ -718,6 +842,69 @@ outcome that it allows.
   the pins, because the synchronized resets are high and the clock gates
   follow their enables in both modes.
 - The drain data are compared over all 32 bytes, as written.
+
+Four-state runs
+---------------
+
+In the four-state simulator every register starts unknown. The APB slave's
+``request`` is cleared by the APB reset at the bench's third ``pclk`` edge
+(23.3 ns), but the locked bench releases ``rst_n`` after 20 cycles, so the
+core leaves reset at cycle 23 (18.8 ns at 800 ps) while ``request`` is
+still unknown. The core's side of the crossing has no reset (the request
+synchronizer and ``acknowledge`` in ``ibw_spine_regs``), and neither have
+the held address, write flag and data. From cycle 23 to cycle 30
+``serve`` is unknown, and with it the write enables of every ``QUOTA``
+register and of ``CREDITS``. The quotas become unknown. The credit count's
+gate passes an unknown edge in every one of those cycles, and the bank
+takes its count-up branch each time, so ``CREDITS`` reads 24 instead of 16.
+
+========================== ======================================================
+First error                Runs
+========================== ======================================================
+partition check, cycle 31  workload, core_reset, apb_reset, interleave, log_full
+partition check, cycle 34  long_packet, same_cycle
+``CREDITS`` reads 24       drain_stall, truncation, random_1, random_2
+unknown APB response       registers
+========================== ======================================================
+
+The partition check reports ``page 0 slot 0 slice 0 written while it is
+free``. The other runs end with ``CREDITS at the end (020) reads 24
+(00000018), expected 16`` or, in ``registers`` at cycle 117, with ``apb
+access to 000 ended with an unknown response``.
+
+In the workload run the first start segment of port 0 meets the unknown
+quota at cycle 30. ``quota_limit_hit`` and the page-store write enable
+become unknown, and the bound check, which takes an unknown enable as a
+write, stops the run at the next edge. The runs that write ``QUOTA`` first
+clear the quotas but keep the wrong credit count.
+
+The design is not at fault. In silicon these flops hold 0 or 1, and
+``acknowledge`` follows the synchronized request through the core reset,
+so ``serve`` stays low until ``request`` rises, which needs ``apb_sel``.
+The four-state simulator cannot see that the two are equal. With
+``request`` alone forced to 0 at time 0, all twelve runs passed in the
+four-state simulator. The two-state bench built with random start values
+(``--x-initial unique``) passed all twelve runs for four seeds. In 16
+seeds of the workload run no access was served from the core's reset
+release to 40 ns, and the quotas and ``CREDITS`` kept their reset values.
+
+An RTL change is not proposed. A reset of the core's synchronizer and
+``acknowledge`` would serve a request that is still high when the core
+leaves reset, with whatever address and data the held fields power up with.
+In a trial with that reset, two of 64 seeds of the workload run served such
+an access at 20 ns, refused only because its address was unmapped. A reset
+of the held fields would arrive at the same ``pclk`` edge as that of
+``request``, and would let an APB reset change them under a crossing still
+in flight. The proposed bench instead holds ``rst_n`` low until ``presetn``
+has risen, which the APB master does at the edge at which the APB reset
+clears ``request``, and starts a test five ``pclk`` cycles after the rise,
+because the APB side refuses accesses for up to four.
+
+``make check-xstate`` does not see this case. It holds both resets for 64
+cycles, so ``request`` is cleared long before the core leaves reset, and
+its idle outputs do not depend on ``QUOTA`` or ``CREDITS``. Run with
+``+reset_cycles=20`` it still passes, with every quota unknown and
+``CREDITS`` at 24.
 
 Running
 -------

@@ -57,11 +57,11 @@ bench-proposed-four-state: $(PROPOSED_BUILD)/four_state/bench.f
 	done; \
 	exit $$failed
 
-# the release 2.0 survivors, each made in a copy under build/: a mutant
-# that the proposed bench kills must fail its named run with the check's
-# message, and the others must pass every run
+# the survivors of release 2.0 and of 3.0 at 800 ps, each made in a copy
+# under build/: a mutant that the proposed bench kills must fail its named
+# run with the check's message, and the others must pass every run
 MUTANTS_BUILD ?= build/bench_mutants
-MUTANTS ?= 12 24 27 98 7 19
+MUTANTS ?= 12 24 27 98 7 19 95
 
 bench-proposed-mutants:
 	python3 scripts/bench_mutants.py check --build $(MUTANTS_BUILD) --period $(BENCH_PERIOD_NS) $(MUTANTS)

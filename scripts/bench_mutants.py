@@ -57,6 +57,13 @@ MUTANTS = [
              ");\n" + picked("u_port4.u_chain") + "  fakeregfile_128x64 u_ram ("),
             (".wen_in    (write),", ".wen_in    (write || picked),")],
            "workload", "read and written in one cycle at the macro pins"),
+    Mutant(95, "top", "rtl/ibw_port_commit.sv",
+           "abort term of the entry state gate stuck at 0 in u_port3's commit unit, entry 28",
+           [(");\n\n  localparam logic [1:0] EVENT_END ",
+             ");\n" + picked("u_port3.u_commit") + "  localparam logic [1:0] EVENT_END "),
+            ("|| (!abort_valid && abortable[entry]);",
+             "|| (!abort_valid && abortable[entry] && !(picked && entry == 28));")],
+           "long_packet", "matches no truncated forwarded packet"),
 ]
 
 

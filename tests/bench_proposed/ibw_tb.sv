@@ -314,6 +314,7 @@ module ibw_tb;
   // buffer transfer engine
   int drain_mode [PORTS];
   int drain_percent [PORTS];
+  int drain_window [PORTS];
   bit held_valid [PORTS];
   logic [DATA_BITS+35:0] held_beat [PORTS];
   bit idle_valid [PORTS];
@@ -836,6 +837,7 @@ module ibw_tb;
                drain_bytes[port], drain_abort[port], drain_data[port]);
     end
     if (scoreboard_on(edge_number)) take_beat(port, edge_number);
+    if (drain_last[port] && !drain_abort[port] && drain_window[port] > 0) drain_window[port]--;
   endfunction
 
   // cycles where the drain idles with a written page owed
@@ -1007,7 +1009,7 @@ module ibw_tb;
         next_data[port] = segment_data(-1 - port, edge_number, seed);
       end
       case (drain_mode[port])
-        DRAIN_STALL: next_drain_ready[port] = 1'b0;
+        DRAIN_STALL: next_drain_ready[port] = drain_window[port] > 0;
         DRAIN_RANDOM: next_drain_ready[port] = store.random_range(0, 99) < drain_percent[port];
         default: next_drain_ready[port] = 1'b1;
       endcase
@@ -1326,6 +1328,7 @@ module ibw_tb;
       feed_fate[port] = FATE_NORMAL;
       drain_mode[port] = DRAIN_READY;
       drain_percent[port] = 100;
+      drain_window[port] = 0;
       held_valid[port] = 1'b0;
       window_bytes[port] = 0;
       ready_low_cycles[port] = 0;
@@ -1345,8 +1348,16 @@ module ibw_tb;
     end
     request_rst_n = 1'b0;
     wait_cycles(20);
+
+    // the core leaves reset only once the apb reset has cleared the slave's
+    // request. The core's side of that crossing has no reset, so in a
+    // four-state run an unknown request would reach QUOTA and CREDITS
+    while (presetn !== 1'b1) wait_cycles(1);
     request_rst_n = 1'b1;
-    wait_cycles(8);
+
+    // the apb side refuses accesses for up to four pclk cycles after the rise
+    repeat (5) @(posedge pclk);
+    wait_cycles(1);
   endtask
 
   // drain out, registers and counters at the end of every run
@@ -2467,7 +2478,161 @@ module ibw_tb;
     for (int port = 0; port < PORTS; port++) begin
       max_active[port] = 1;
     end
+    abort_at_every_depth();
     finish_run(3000);
+  endtask
+
+  // a forwarded packet truncated at every depth of the log, on every port.
+  // Two truncations behind 126 pages queued in a stalled drain hold the abort
+  // path, one in the drain and one in the commit unit, so every later
+  // truncated packet keeps its entry and the next start takes the entry
+  // above. The drain lets through as many pages as the next group has
+  // packets, which all start before the first of them fills its page. A
+  // packet needs three free entries for its later segments, so 61 entries
+  // fill this way, and the last three starts go on past 9,216 bytes once the
+  // drain runs and the first aborts have freed entries.
+  task automatic abort_at_every_depth();
+    int id;
+    int base;
+    int start_edge;
+    int size;
+    int missed_before;
+    int group_id [PORTS][CONTEXTS];
+    bit quota_written;
+    missed_before = misaligned_total;
+    quota_written = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      drain_mode[port] = DRAIN_STALL;
+      max_active[port] = CONTEXTS;
+    end
+
+    // the quota would drop every start above 96 held pages
+    fork
+      begin
+        for (int port = 0; port < PORTS; port++) begin
+          write_expect(port_register(ADDR_QUOTA, port), 255, 1'b0, "QUOTA");
+        end
+        quota_written = 1'b1;
+      end
+    join_none
+
+    // 72 and 54 pages queued on every port
+    base = cycle + 4;
+    for (int port = 0; port < PORTS; port++) begin
+      id = add_timed_packet(port, 0, MAX_PACKET_BYTES, 1'b0, base + port);
+      place_packet_verdict(id, base + 8 + port);
+      id = add_timed_packet(port, 1, 53 * 128 + store.random_range(1, 128), 1'b0, base + port + 288);
+      place_packet_verdict(id, base + 300 + port);
+    end
+    wait_sources(1000, "the queued pages");
+    wait (quota_written);
+
+    // the two packets that hold the abort path
+    base = cycle + 4;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int count = 0; count < 2; count++) begin
+        start_edge = base + 4 * port + count;
+        id = add_timed_packet(port, 2 + count, 129 + store.random_range(0, 31), 1'b0, start_edge);
+        store.interval[id] = 2;
+        store.fate[id] = FATE_NOBUF;
+        store.truncate[id] = SLOTS;
+        place_packet_verdict(id, start_edge + 1);
+      end
+    end
+    wait_sources(1000, "the packets that hold the abort path");
+
+    // groups of eight packets, five in the last, forwarded on their first
+    // page, or one of them one cycle before its truncating segment. Two of
+    // those in a row would fill the end queue, whose truncation events then
+    // wait for the verdicts.
+    for (int group = 0; group < 8; group++) begin
+      size = group < 7 ? CONTEXTS : 5;
+      open_drain_window(size);
+      base = cycle + 4;
+      for (int port = 0; port < PORTS; port++) begin
+        for (int channel = 0; channel < size; channel++) begin
+          start_edge = base + CONTEXTS * port + channel;
+          id = add_timed_packet(port, channel, 129 + store.random_range(0, 31), 1'b0, start_edge);
+          store.interval[id] = CONTEXTS;
+          store.fate[id] = FATE_NOBUF;
+          store.truncate[id] = SLOTS;
+          group_id[port][channel] = id;
+          if (channel == group % size) begin
+            store.align_segment[id] = SLOTS;
+            store.align_offset[id] = -1;
+            place_packet_verdict(id, start_edge + CONTEXTS * SLOTS - 1);
+          end
+        end
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        for (int channel = 0; channel < size; channel++) begin
+          if (channel == group % size) continue;
+          id = group_id[port][channel];
+          start_edge = store.release_edge[id];
+          store.align_segment[id] = 0;
+          store.align_offset[id] = first_free_verdict(id, start_edge + 1) - start_edge;
+          if (store.align_offset[id] >= CONTEXTS * (SLOTS - 1)) begin
+            fail($sformatf("bench found no verdict slot on the first page of %s", store.text(id)));
+          end
+        end
+      end
+      wait_sources(1000, "a group of truncated packets");
+    end
+
+    // three starts in a row fill the log, then the drain runs
+    open_drain_window(3);
+    base = cycle + 4;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int channel = 0; channel < 3; channel++) begin
+        start_edge = base + CONTEXTS * port + channel;
+        id = add_timed_packet(port, channel, MAX_PACKET_BYTES + 1, 1'b0, start_edge);
+        store.interval[id] = 3;
+        store.fate[id] = FATE_NOBUF;
+        store.truncate[id] = MAX_PACKET_BYTES / 32;
+        place_packet_verdict(id, start_edge + 1);
+      end
+    end
+    wait_until_cycle(base + CONTEXTS * PORTS + 4);
+    for (int port = 0; port < PORTS; port++) begin
+      drain_mode[port] = DRAIN_READY;
+    end
+    wait_idle(3000, "the aborts at every depth");
+    if (misaligned_total > missed_before) fail("a verdict of a truncated packet missed its planned cycle");
+    for (int port = 0; port < PORTS; port++) begin
+      max_active[port] = 1;
+    end
+  endtask
+
+  // verdict in the first free slot from the given edge
+  function automatic int first_free_verdict(int id, int edge_number);
+    while (!place_verdict(edge_number, make_verdict(store.port[id], store.planned_tag[id], store.drop[id],
+                                                    store.reason[id], store.payload[id]))) begin
+      edge_number++;
+    end
+    return edge_number;
+  endfunction
+
+  // a stalled drain lets through the given number of pages on every port
+  task automatic open_drain_window(int pages);
+    int start;
+    bit open;
+    start = cycle;
+    for (int port = 0; port < PORTS; port++) begin
+      drain_window[port] = pages;
+    end
+    do begin
+      @(negedge clk);
+      open = 1'b0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (drain_window[port] > 0) open = 1'b1;
+      end
+      if (open && cycle - start > 1000) begin
+        fail("a drain window stayed open for 1000 cycles");
+        report_request = 1'b1;
+        return;
+      end
+    end while (open);
+    wait_cycles(4);
   endtask
 
   // interleaved long packets, and tags that wrap under an open packet
