@@ -1,14 +1,16 @@
 Cells as placed
 ===============
 
-The routed tile holds 240,426 logic cells: 27,181 in each of the eight
-``ibw_port`` partitions and 22,978 in the top ``ibw_top``, whose own cells are
-the spine's logic and the cells that the layout adds around the partitions.
-The synthesized netlists of the nine parts hold 190,737 standard cells. Tap,
-fill and decap cells, the memories and the partitions themselves are not
-logic cells and are counted apart. The figures in this chapter are those of
-release 2.0, from the layout that the record run of commit 5d79f37 built.
-The release run rebuilds the same layout.
+The routed tile of release 3.0 holds 241,585 logic cells: 27,265 in each
+of the eight ``ibw_port`` partitions and 23,465 in the top ``ibw_top``,
+whose own cells are the spine's logic and the cells that the layout adds
+around the partitions. 4,243 of them are spare cells for metal-only
+changes. The synthesized netlists of the nine parts hold 190,265 standard
+cells. Tap, fill and decap cells, the memories and the partitions
+themselves are not logic cells and are counted apart. The table of cells
+by kind comes from the release run of commit 4b79d31, beside release 2.0's
+from the record run of commit 5d79f37. The sections after it analyse the
+layout of release 2.0.
 
 Counting
 --------
@@ -72,34 +74,39 @@ must have a buffer master (``BUF`` or a ``HB`` delay cell). The timing
 repair and the clock tree may also use inverters.
 
 From release 3.0 each level holds spare cells (Partition clock tree,
-routing and views, Spare cells), counted in a row of their own. In the
-trial layouts of the release 2.0 netlists with spares they were 476 cells
-of the partition and 323 of the top, 4,131 in the tile; the tables below
-are those of release 2.0, without spares.
+routing and views, Spare cells), counted in a row of their own.
 
 Cells by kind
 -------------
 
-============================================ ========= ========= =========
-Logic cells as routed                        ibw_port  ibw_top   tile
-============================================ ========= ========= =========
-synthesized logic kept as it was             12,919    6,939     110,291
-synthesized logic resized or swapped in VT   4,017     1,050     33,186
-flops swapped for scan flops                 4,952     4,263     43,879
-clock gates                                  166       101       1,429
-tie cells                                    107       0         856
-port buffers                                 684       4,527     9,999
-slew, load and wire repair buffers           50        3,146     3,546
-timing repair buffers and inverters          1,344     1,774     12,526
-logic rebuilt by timing repair               281       82        2,330
-hold buffers                                 2,023     389       16,573
-clock tree buffers and inverters             398       495       3,679
-H-tree and spine tap delay buffers           0         13        13
-memory clock buffers                         10        0         80
-scan enable tree buffers                     230       191       2,031
-drain_ready delay buffers                    0         8         8
-total                                        27,181    22,978    240,426
-============================================ ========= ========= =========
+============================================ ======== ======== ======== ======== ========
+Logic cells as routed                        ibw_port ibw_top  tile     ibw_port ibw_top
+                                             3.0      3.0      3.0      2.0      2.0
+============================================ ======== ======== ======== ======== ========
+synthesized logic kept as it was             11,052   5,594    94,010   12,919   6,939
+synthesized logic resized or swapped in VT   5,761    2,289    48,377   4,017    1,050
+flops swapped for scan flops                 4,952    4,263    43,879   4,952    4,263
+clock gates                                  166      101      1,429    166      101
+tie cells                                    107      0        856      107      0
+port buffers                                 684      4,549    10,021   684      4,527
+slew, load and wire repair buffers           21       3,035    3,203    50       3,146
+timing repair buffers and inverters          1,375    1,984    12,984   1,344    1,774
+logic rebuilt by timing repair               250      29       2,029    281      82
+hold buffers                                 1,794    481      14,833   2,023    389
+clock tree buffers and inverters             373      610      3,594    398      495
+H-tree and spine tap delay buffers           0        13       13       0        13
+memory clock buffers                         10       0        80       10       0
+scan enable tree buffers                     230      186      2,026    230      191
+drain_ready delay buffers                    0        8        8        0        8
+spare cells for metal-only changes           490      323      4,243    0        0
+total                                        27,265   23,465   241,585  27,181   22,978
+============================================ ======== ======== ======== ======== ========
+
+In release 3.0 the setup repair after the clock tree swaps more
+synthesized logic to another threshold voltage (5,761 cells against
+4,017), and the top's hold repair, without delay cells, needs more hold
+buffers (481 against 389) while the partition needs fewer (1,794 against
+2,023).
 
 The tile column is eight times the partition plus the top. The partition's
 tie cells are the two of its netlist and 105 that the tie repair added at
@@ -107,9 +114,9 @@ constant pins. The top has none. Its netlist's one tie cell held the
 spine's four scan outputs low through four buffers until the chains were
 stitched, and the stitch removed it.
 
-The flow's own final summary of the partition gives 27,074 cells, because
-it counts only cells of the plain core class and so leaves out the 107 tie
-cells. Sign-off and this count include them.
+In release 2.0 the flow's own final summary of the partition gave 27,074
+cells, because it counts only cells of the plain core class and so leaves
+out the 107 tie cells. Sign-off and this count include them.
 
 Against release 1.1
 ~~~~~~~~~~~~~~~~~~~

@@ -266,21 +266,22 @@ B5    A cycle-moving RTL change breaks the     medium   No RTL change was needed
                                                                                                    ``mutants`` and ``coverage``
 ===== ======================================== ======== ========================================== ==============================
 
-The record run of 3.0 without the release bars (Speed grade record) gave
-these results. The release run of 3.0 has not been made, so the cases stay
-open until it covers them.
+The release run of commit 4b79d31 (Release 3.0 runs) gave these results,
+the same as the record run's.
 
 ===== ==========================================================================
-Case  Result of the 3.0 record run
+Case  Result of the 3.0 release run
 ===== ==========================================================================
-B1    Both floorplan checks passed (55 and 75 items) and refused an unchained
-      flop with and without the prefix. Sign-off ``constrained``, ``equiv``
-      and ``rtl`` passed at both levels, and the flat timing of the tile
-      passed in both modes with the spare flops on the chains.
+B1    Both floorplan checks passed (55 and 75 items). Sign-off
+      ``constrained``, ``equiv`` and ``rtl`` passed at both levels, and the
+      flat timing of the tile passed in both modes with the spare flops on
+      the chains. On the same build after the run, the floorplan checks
+      refused an unchained flop with and without the spare prefix at both
+      levels.
 B2    The spare cell check passed at both levels (490 cells, 1.46%, every
       cell within 21.9 um in the partition; 323 cells in the strip, 23.7 um)
-      and failed on both bad layouts; the top's floorplan check refused a
-      spare cell moved into a margin row.
+      and failed on both bad layouts. On the same build after the run, the
+      top's floorplan check refused a spare cell moved into a margin row.
 B3    ``make flat-timing-bad`` cut 200 ps from the 800 ps of the constraints
       and failed as planned; sign-off ``exceptions`` passed at both levels;
       the bench's twelve runs and the power ran at 0.800 ns.

@@ -101,6 +101,11 @@ for 2.0's. The layout was run again, so every view is new: the LEF, the
 Liberty model of each corner, the GDS, the netlists and the SPEF of both
 levels, and none can be mixed with those of 2.0.
 
+The tile draws 540.14 mW on the workload at 800 ps, against 503.48 mW at
+889 ps in release 2.0 (432.1 against 447.6 pJ a cycle), and its static drop
+is 1.44% of the supply. The clock's insertion delay and the hand-off views
+of 3.0 are given below.
+
 The top's functional budget of its scan pins is 100 ps in place of 200 ps.
 These pins carry no data in functional mode, and the figure only keeps the
 chain ends timed.
@@ -178,10 +183,10 @@ Hand-off views
 
 ``make handoff`` collects the views below into ``build/handoff`` from the
 build that sign-off passed, and runs no layout step. Releases 2.0 and 3.0
-hand off the base layouts, with no ECO. The read-back and insertion figures of this
-section come from ``make handoff`` in the build of the release run of
-commit 88876c5 (Release 1.1), which took the views from the ECO'd layouts
-and their sign-off. Release 2.0's figures are in its release run record.
+hand off the base layouts, with no ECO. The read-back and insertion figures
+of this section come from ``make handoff`` in the build of the release run
+of commit 4b79d31 (Release 3.0 runs). Release 2.0's figures are in its
+release run record.
 The folder's
 ``manifest.tsv`` lists each file with its kind, level, mode, corner and
 SHA-256, and its header names the commit and both sign-off verdicts. The
@@ -254,23 +259,23 @@ uncertainty line (25 ps of setup slack) and without the ``-max`` output
 delay of the spine edge (73 setup endpoints lost, which the timer does not
 report as unconstrained).
 
-Read back from the hand-off folder of commit 88876c5, slacks in ps:
+Read back from the hand-off folder of commit 4b79d31, slacks in ps:
 
 ======== ===== ====== =============== =========== ============== ========== ============ =====
 Level    Mode  Corner Setup, sign-off Setup, read Hold, sign-off Hold, read Endpoints    Apart
 ======== ===== ====== =============== =========== ============== ========== ============ =====
-ibw_port func  SS     41.06           41.10       40.83          40.79      11205, 11203 0.04
-ibw_port func  TT     124.21          124.30      24.50          24.46      11205, 11203 0.11
-ibw_port func  FF     167.66          167.61      6.12           6.05       11205, 11203 0.07
-ibw_port shift SS     4781.02         4781.06     40.83          40.79      11204, 11204 0.04
-ibw_port shift TT     4979.36         4979.47     24.50          24.46      11204, 11204 0.11
-ibw_port shift FF     5092.87         5092.92     6.12           6.05       11204, 11204 0.07
-ibw_top  func  SS     34.61           34.61       35.58          35.58      13644, 13629 0.22
-ibw_top  func  TT     150.96          150.83      19.44          19.44      13644, 13629 0.12
-ibw_top  func  FF     198.36          198.32      9.10           9.10       13644, 13629 0.05
-ibw_top  shift SS     114.64          114.64      35.58          35.58      13642, 13631 0.22
-ibw_top  shift TT     353.34          353.33      19.44          19.44      13642, 13631 0.13
-ibw_top  shift FF     481.01          481.01      9.10           9.10       13642, 13631 0.05
+ibw_port func  SS     20.52           20.60       33.14          33.14      11247, 11245 0.08
+ibw_port func  TT     95.36           95.35       18.77          18.77      11247, 11245 0.00
+ibw_port func  FF     132.76          132.74      9.61           9.61       11247, 11245 0.03
+ibw_port shift SS     4844.73         4844.81     33.14          33.14      16406, 16406 0.08
+ibw_port shift TT     5028.72         5028.72     18.77          18.77      16406, 16406 0.00
+ibw_port shift FF     5126.30         5126.27     9.61           9.61       16406, 16406 0.03
+ibw_top  func  SS     10.52           10.58       13.72          13.66      13682, 13667 0.06
+ibw_top  func  TT     95.30           95.16       9.31           9.43       13682, 13667 0.14
+ibw_top  func  FF     128.36          128.30      5.82           5.87       13682, 13667 0.05
+ibw_top  shift SS     86.25           86.25       13.72          13.66      18090, 18079 0.06
+ibw_top  shift TT     305.39          305.39      9.31           9.43       18090, 18079 0.14
+ibw_top  shift FF     424.91          424.91      5.82           5.87       18090, 18079 0.06
 ======== ===== ====== =============== =========== ============== ========== ============ =====
 
 Endpoints counts the setup and the hold endpoints, the same as sign-off's.
@@ -287,13 +292,14 @@ build, midway between the early and late derates, gives:
 ======== ========= ========= ========= ===============
 Corner   Min (ps)  Mean (ps) Max (ps)  Latest, derated
 ======== ========= ========= ========= ===============
-SS       469.7     488.0     524.5     561.9
-FF       307.3     320.6     357.2     381.4
+SS       457.7     480.8     511.2     549.7
+FF       294.6     321.0     350.5     376.1
 ======== ========= ========= ========= ===============
 
-The figures cover all 43,817 flops of the tile (``make clock-latency`` in
-the release run of commit 88876c5, Release 1.1). ``reports/clock_latency_C.txt`` in
-the hand-off folder holds them by partition and spine.
+The figures cover all 44,191 flops of the tile, the spare flops included
+(``make clock-latency`` in the release run of commit 4b79d31).
+``reports/clock_latency_C.txt`` in the hand-off folder holds them by
+partition and spine.
 
 The timing models start their clock at the ``clk`` pin with no source
 latency, and carry the tile's own tree. ``pclk`` has its own short tree and

@@ -64,6 +64,9 @@ both, 2.0 run 484d3b1         release, PASS    --         --       --         --
 ibw_port, 2.0 at 800 ps       timing only      -74.8      -50,996  met        --         --    --          ``speed_grade.rst``
 ibw_port, 3.0 record 869caf7  sign-off, PASS   +20.5      0        +9.6       0          0     3,960.9     ``speed_grade.rst``
 ibw_top, 3.0 record 1c6e655   sign-off, PASS   +10.5      0        +5.8       0          0     3,368.9     ``speed_grade.rst``
+ibw_port, 3.0 run 4b79d31     release, PASS    +20.5      0        +9.6       0          0     3,960.9     ``release_3_0.rst``
+ibw_top, 3.0 run 4b79d31      release, PASS    +10.5      0        +5.8       0          0     3,368.9     ``release_3_0.rst``
+both, 3.0 run 4b79d31         release, PASS    --         --       --         --         --    --          ``release_3_0.rst``
 ============================= ================ ========== ======== ========== ========== ===== =========== =========================
 
 The row of the macro rows apart is a trial of a floorplan change on the
@@ -87,4 +90,6 @@ a733c35 sign-off passed and the hand-off stopped, so the run was made
 again at 484d3b1, whose sign-off, checks and hand-off passed (release 2.0).
 The 3.0 rows are the routed 2.0 partition timed at 800 ps with 2.0's
 constraints (``make period-groups``) and the record run of 3.0 without the
-release bars, whose top was built again in the same build at 1c6e655.
+release bars, whose top was built again in the same build at 1c6e655,
+and the release run of 4b79d31 with the release bars, whose sign-off,
+checks and hand-off passed with the same figures (release 3.0).

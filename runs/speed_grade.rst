@@ -219,20 +219,21 @@ Release 2.0 and 3.0 side by side
 --------------------------------
 
 The 2.0 figures are those of its release run at commit 484d3b1 (Release
-2.0 runs). The 3.0 figures come from the record run without the release
-bars: a clean clone of commit 869caf7 beside the locked limits, with an
-empty build, ``make -k signoff SIGNOFF_BARS= SIGNOFF_RECORD=--record
-SIGNOFF_THREADS=8 FLOW_THREADS=8``. The partition's sign-off passed there.
-The top's flow failed in that run at a repair step of 869caf7, so the top
-was built again in the same build with the scripts of commit 1c6e655 (which
-change the top alone), signed off with ``--record`` and followed by the
-project checks of ``make signoff`` (``signoff-checks``).
+2.0 runs), and the 3.0 figures those of its release run at commit 4b79d31
+(Release 3.0 runs): a clean clone beside the locked limits, an empty build,
+one uninterrupted ``make -k signoff SIGNOFF_THREADS=8 FLOW_THREADS=8`` with
+the release bars, and ``make handoff`` in the same build. Every figure of
+that run equals the record run's, which wrote ``runs/signoff.csv`` without
+the release bars from a clean clone of 869caf7, with the top built again in
+the same build at 1c6e655 after the top's flow had failed at a repair step
+of 869caf7. The flows repeat exactly at the pinned thread counts, and no
+constraint, flow script or setting changed between 1c6e655 and 4b79d31.
 
 =============================== ======================== ========================
 Figure                          2.0 (889 ps)             3.0 (800 ps)
 =============================== ======================== ========================
-partition sign-off              PASS (release bars)      PASS (no release bars)
-top sign-off                    PASS (release bars)      PASS (no release bars)
+partition sign-off              PASS (release bars)      PASS (release bars)
+top sign-off                    PASS (release bars)      PASS (release bars)
 partition setup, SS             +20.1 ps                 +20.5 ps
 partition hold, FF              +11.6 ps                 +9.6 ps
 partition shift setup, SS       --                       +4,844.7 ps
@@ -264,13 +265,12 @@ the top's power is that of the tile. Energy per cycle is power times
 period. Port skew is given at SS, TT and FF, and mutants as all and
 control.
 
-The project checks of ``make signoff`` then passed in the same build, each
-with its bad case failing as planned: flat timing as in the table, clock
-latency 511.2 ps at SS and 350.5 ps at FF with skew 53.5 and 55.9 ps, tap
-spread 6.3 and 4.4 ps, scan shift of every chain, capture (97 of 166
-partition gates, 99 of 101 spine gates), four-state outputs after reset,
-cell mix (SLVT 9.75% and 9.61% of the tile, hold buffers 3.18% and 2.98% of
-cell area), the spare cells, the floorplans and the equivalence to 2.0.
-What was not checked: the release run, the hand-off and its read-back of
-3.0, and crosstalk, as in 2.0.
-
+The project checks of ``make signoff`` passed in the same run, each with
+its bad case failing as planned: flat timing as in the table, clock latency
+511.2 ps at SS and 350.5 ps at FF with skew 53.5 and 55.9 ps, tap spread 6.3
+and 4.4 ps, scan shift of every chain, capture (97 of 166 partition gates,
+99 of 101 spine gates), four-state outputs after reset, cell mix (SLVT 9.75%
+and 9.61% of the tile, hold buffers 3.18% and 2.98% of cell area), the
+spare cells, the floorplans and the equivalence to 2.0. ``make handoff``
+read every view back within 0.14 ps of sign-off. What was not checked:
+crosstalk, as in 2.0.
