@@ -69,6 +69,68 @@ period). The top's control draw left
 mutant 95, as in the record run (Verification plan, Release 3.0 draw at
 800 ps).
 
+Worst paths
+-----------
+
+The worst setup and hold path of each level and of the flat tile, from
+sign-off's timing reports and the flat timing check of this run. Slacks are
+in ns in sign-off's reports and in ps in the flat check's. The worst setup
+path of the shift mode at SS is the same APB read path in the top and the
+tile (+86.3 ps, ``u_spine.u_apb.hold_addr[8]`` to
+``u_spine.u_regs.response_data[30]``, a crossing bounded to one core
+period), and the partition's shift mode has over 4.8 ns of setup slack.
+
+``ibw_port``, functional mode, SS, setup:
+
+.. code-block:: text
+
+   Startpoint: drain_ready (input port clocked by clk)
+   Endpoint: u_drain.g_skid[0].beat[157]$_DFFE_PP_
+                                           0.9110   data arrival time
+                               -0.0250    0.9533   clock uncertainty
+                               -0.0218    0.9315   library setup time
+                                           0.0205   slack (MET)
+
+``ibw_port``, functional mode, FF, hold (a hop of the scan chain between
+two spare flops):
+
+.. code-block:: text
+
+   Startpoint: spare_g5_SDFHx1_1 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: spare_g5_SDFHx1_2 (rising edge-triggered flip-flop clocked by clk)
+                                           0.1485   data arrival time
+                                           0.1389   data required time
+                                           0.0096   slack (MET)
+
+``ibw_top``, functional mode, SS, setup:
+
+.. code-block:: text
+
+   Startpoint: verdict_data[13] (input port clocked by clk)
+   Endpoint: u_spine.u_verdict.arrive_payload[13]$_DFF_P_
+                                           1.2040   data arrival time
+                                           1.2145   data required time
+                                           0.0105   slack (MET)
+
+``ibw_top``, functional mode, FF, hold:
+
+.. code-block:: text
+
+   Startpoint: verdict_data[46] (input port clocked by clk)
+   Endpoint: u_spine.u_verdict.arrive[3]$_SDFF_PP0_
+                                           0.3532   data arrival time
+                                           0.3474   data required time
+                                           0.0058   slack (MET)
+
+Flat tile, functional mode, condensed from the flat check's reports (setup
+at SS, hold at SS and FF):
+
+.. code-block:: text
+
+   setup SS  verdict_data[13] -> u_spine.u_verdict.arrive_payload[13]$_DFF_P_/D   16.12 (MET)
+   hold  SS  u_spine.u_verdict.arrive[1]$_SDFF_PP0_/D   540.19  545.21    5.02 (MET)
+   hold  FF  u_port7/spare_g5_SDFHx1_2/SI               320.30  329.93    9.64 (MET)
+
 Project checks
 --------------
 
