@@ -15,8 +15,8 @@ Attempts
 ============ ====================== =====================================================
 Commit       Result                 What followed
 ============ ====================== =====================================================
-4b79d31      sign-off, every        released as 3.0: the whole run from 22:58 to
-             project check, the     00:41 UTC on 2026-12-22
+4b79d31      sign-off, every        released as 3.0: the whole run from 22:58 on
+             project check, the     2026-12-22 to 00:41 UTC
              hand-off and its
              read-back passed
 ============ ====================== =====================================================
@@ -36,7 +36,7 @@ Sign-off at the release bars, with ``lock`` (the locked bench included),
 The flows at these thread counts repeat exactly. Every main figure below
 equals that of the record run in ``runs/signoff.csv`` (clean clone of
 869caf7 for the partition, the top built again at 1c6e655 in the same
-build), so the record's 2% tolerance was not needed.
+build), well within the record's 2% tolerance.
 
 =============================== ================ ================
 Figure                          ``ibw_port``     ``ibw_top``
@@ -65,9 +65,8 @@ router violations, DRC          0, 0             0, 0
 
 Port skew is the largest distance of a register on a port path from the
 mean arrival of ``clk`` in functional mode, against 40 ps (5% of the
-period). The top's control draw left
-mutant 95, as in the record run (Verification plan, Release 3.0 draw at
-800 ps).
+period). The top's control draw left mutant 95, as in the record run
+(Verification plan, Release 3.0 draw at 800 ps).
 
 Worst paths
 -----------
