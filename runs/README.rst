@@ -67,6 +67,7 @@ ibw_top, 3.0 record 1c6e655   sign-off, PASS   +10.5      0        +5.8       0 
 ibw_port, 3.0 run 4b79d31     release, PASS    +20.5      0        +9.6       0          0     3,960.9     ``release_3_0.rst``
 ibw_top, 3.0 run 4b79d31      release, PASS    +10.5      0        +5.8       0          0     3,368.9     ``release_3_0.rst``
 both, 3.0 run 4b79d31         release, PASS    --         --       --         --         --    --          ``release_3_0.rst``
+both, 3.0 run c255f4e         release, PASS    --         --       --         --         --    --          ``release_3_0.rst``
 ============================= ================ ========== ======== ========== ========== ===== =========== =========================
 
 The row of the macro rows apart is a trial of a floorplan change on the
@@ -92,4 +93,5 @@ The 3.0 rows are the routed 2.0 partition timed at 800 ps with 2.0's
 constraints (``make period-groups``) and the record run of 3.0 without the
 release bars, whose top was built again in the same build at 1c6e655,
 and the release run of 4b79d31 with the release bars, whose sign-off,
-checks and hand-off passed with the same figures (release 3.0).
+checks and hand-off passed with the same figures (release 3.0). The run
+was made again at c255f4e and gave the same figures.

@@ -19,6 +19,12 @@ Commit       Result                 What followed
              project check, the     2026-12-22 to 00:41 UTC
              hand-off and its
              read-back passed
+c255f4e      sign-off, every        the whole run again after the proposed bench and
+             project check, the     the release documents had landed, from 00:50 to
+             hand-off and its       02:27 UTC: every sign-off figure, the flat timing
+             read-back passed       and clock latency reports and the read-back table
+                                    equal to those of 4b79d31, the bench's run time
+                                    apart
 ============ ====================== =====================================================
 
 Sign-off

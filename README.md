@@ -34,7 +34,8 @@ GDS and gave SIGNOFF PASS at the release bars for `ibw_port` and
 applied. Every project check passed in the same run, and `make handoff`
 with its read-back passed in the same build. Later commits change only
 documents and the bench proposed for the next lock, which `make signoff`
-does not run. The run is recorded in `runs/release_3_0.rst`, and 2.0 and
+does not run, and the whole run made again at commit c255f4e gave the same
+verdicts and figures. The run is recorded in `runs/release_3_0.rst`, and 2.0 and
 3.0 stand side by side, with the levers and what each gained, in
 `runs/speed_grade.rst`.
 
@@ -83,7 +84,7 @@ repeat exactly at the pinned thread counts. Release 2.0's figures are in
 | Scan | four chains per partition and four in the spine, each in one clock domain | 36 chains shift their patterns on the signed-off netlists | `make check-scan-ibw_port check-scan-ibw_top` | closed |
 | Four-state outputs after reset | no control output unknown | none unknown for 500 cycles | `make check-xstate` | closed |
 | Hand-off views | every view from the signed-off build, read back alone | every level, mode and corner read back within 0.14 ps of sign-off, endpoint sets equal; both planted bad hand-offs fail | `make handoff` (it runs `handoff-readback` and `handoff-readback-bad`) | closed |
-| Release run | one uninterrupted `make -k signoff` and `make handoff` in a clean clone | 4b79d31: passed | `runs/release_3_0.rst` | closed |
+| Release run | one uninterrupted `make -k signoff` and `make handoff` in a clean clone | 4b79d31: passed; repeated at c255f4e with the same figures | `runs/release_3_0.rst` | closed |
 | Line rate per port | at least 200 Gb/s | 200.95 Gb/s at 800 ps | bench `workload`, top sign-off | closed |
 | Commit latency | at most 12 cycles | 9 cycles | bench `workload`, top sign-off | closed |
 | Mutants | 85% of 30, 70% of 20 | partition 27 of 30, 19 of 20; top 28 of 30, 19 of 20 | sign-off `mutants` | closed; survivors open (Verification plan, Mutants) |
