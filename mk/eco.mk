@@ -1,3 +1,42 @@
+# release 3.1: the REVISION and SCRATCH registers as a metal-only change of
+# the routed top of release 3.0. The sources of 3.0 stay as they are, so that
+# the layout targets still rebuild 3.0; the patches in eco/ change a copy of
+# them, in the order of their names
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_BUILD ?= build/eco
+ECO_SOURCE = $(ECO_BUILD)/source
+ECO_SOURCE_DIRS = rtl constraints tb model doc tests
+ECO_DESIGN_DIRS = rtl tb model doc
+ECO_DESIGN_PATHS = $(foreach dir,$(ECO_DESIGN_DIRS),-e 's|"$(dir)/|"$(ECO_SOURCE)/$(dir)/|')
+
+.PHONY: eco-source
+
+$(ECO_SOURCE)/patched: $(ECO_PATCHES) mk/eco.mk $(shell find $(ECO_SOURCE_DIRS) -type f -not -name '*.pyc') designs/ibw_top.json
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_SOURCE_DIRS) $(ECO_SOURCE)/
+	find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; done
+	sed $(ECO_DESIGN_PATHS) designs/ibw_top.json > $(ECO_SOURCE)/ibw_top.json
+	touch $@
+
+eco-source: $(ECO_SOURCE)/patched
+
+# synthesis of the patched top, which the ECO'd netlist is proved against.
+# The rules of the synthesis make include run again in a second make with
+# the patched files, which must not see this rule
+ECO_TOP_SYNTH = $(ECO_BUILD)/ibw_top/synth
+
+.PHONY: eco-synth
+
+ifndef ECO_SYNTHESIS
+$(ECO_TOP_SYNTH)/ibw_top.v: $(ECO_SOURCE)/patched
+	$(MAKE) --no-print-directory synth-ibw_top ECO_SYNTHESIS=1 IBW_TOP_SYNTH=$(ECO_TOP_SYNTH) \
+	  IBW_TOP_FILES="$(addprefix $(ECO_SOURCE)/,$(IBW_TOP_FILES))"
+endif
+
+eco-synth: $(ECO_TOP_SYNTH)/ibw_top.v
 # a scripted engineering change on a routed level. flow/scripts/eco_route.tcl
 # reads the level's routed database with the parasitics that sign-off
 # extracted from it, sources the edit script ECO_EDIT, routes the nets that
