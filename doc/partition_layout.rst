@@ -282,6 +282,41 @@ cell and once with the output of the first spare ``NAND2`` joined to
 the placed partition. The floorplan check fails on a spare flop on no chain
 as on any other flop, and at the top on a spare in the margin rows.
 
+From release 3.1 a metal-only change of the routed top uses some of its
+spares. The change's edit script writes the used list, one spare a line,
+with the instance name first and any further fields after it. Lines that
+begin with ``#`` are comments. Given the list (``--used``, from
+``SPARES_TOP_USED``, which is empty by default), the check tells used
+spares from free ones. A spare is in use when an input other than a flop's
+``CLK``, ``SE`` and ``SI`` leaves its group's tie net, or when its output
+alone drives a load. The mix, share and spread rules still count every
+spare, and every spare flop, used or free, stays on the clock, the scan
+enable and its chain. A used flop takes its signal at ``D``. The check
+reports the free spares by kind with the farthest strip cell from a group
+that still holds free spares, and the used spares by kind and group. It
+fails on the faults below, and on a list that cannot be read or holds no
+name.
+
+======================================================= =======================================
+Fault                                                   Message begins
+======================================================= =======================================
+listed name that is not a spare cell                    ``every name on the used list``
+spare in use that is not listed                         ``every spare in use on the used list``
+listed spare not in use, listed flop with ``D`` tied    ``every listed spare in use``
+free spare output connected, any output on a driven net ``every free spare output open``
+spare input open or undriven                            ``every spare input driven``
+======================================================= =======================================
+
+Without a list every spare must be free, as in release 3.0. With a list,
+``check-spares-ibw_top-bad`` joins the first spare ``NAND2`` that is not on
+the list to ``rst_n``, and checks the layout against a copy of the list
+without its first name as well, which must fail with ``every spare in use
+on the used list`` alone. ``make tile-cells`` then counts the used spares
+in a row of their own (``TILE_CELLS_TOP_USED``), and ``make handoff`` adds
+a last column to ``spares/ibw_top_spares.tsv`` that marks every spare used
+or free (``HANDOFF_TOP_SPARES_USED``). Both variables take
+``SPARES_TOP_USED`` by default.
+
 Routing
 -------
 

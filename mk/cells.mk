@@ -1,7 +1,10 @@
 # the tile's cells, with the logic cells by kind against the netlists that
-# each layout imported
+# each layout imported. With the top's used list, its used spares are
+# counted apart from the free ones
+TILE_CELLS_TOP_USED ?= $(SPARES_TOP_USED)
 tile_cells = python3 scripts/tile_cells.py --port $(1) --top $(2) \
-  --port-netlist $(PORT_RESULTS)/1_2_yosys.v --top-netlist $(TOP_RESULTS)/1_2_yosys.v
+  --port-netlist $(PORT_RESULTS)/1_2_yosys.v --top-netlist $(TOP_RESULTS)/1_2_yosys.v \
+  $(if $(TILE_CELLS_TOP_USED),--top-used $(TILE_CELLS_TOP_USED))
 TILE_CELLS = $(call tile_cells,$(PORT_RESULTS)/6_final.def,$(TOP_RESULTS)/6_final.def)
 
 # the count must stop on a cell that no rule names. The planted component is

@@ -25,12 +25,15 @@ handoff-views: | flow-router
 	$(MAKE) $(HANDOFF_KEEP_LAYOUT) $(HANDOFF_VIEW_TARGETS)
 
 # the hand-off lists each level's spare cells from its routed DEF
-# (spares/L_spares.tsv), which must pass the spare cell check first
+# (spares/L_spares.tsv), which must pass the spare cell check first. With
+# the top's used list, the top's list marks each spare used or free
+HANDOFF_TOP_SPARES_USED ?= $(SPARES_TOP_USED)
+
 handoff: handoff-views | flow-router
-	$(MAKE) check-spares-ibw_port check-spares-ibw_top
+	$(MAKE) check-spares-ibw_port check-spares-ibw_top SPARES_TOP_USED=$(HANDOFF_TOP_SPARES_USED)
 	python3 scripts/handoff.py --build build --signoff $(HANDOFF_SIGNOFF) --variant $(HANDOFF_VARIANT) \
 	  --port-views $(HANDOFF_PORT_VIEWS) --top-views $(HANDOFF_TOP_VIEWS) --flat $(FLAT_WORK) --out $(HANDOFF) \
-	  --commit $(HANDOFF_COMMIT) \
+	  --commit $(HANDOFF_COMMIT) $(if $(HANDOFF_TOP_SPARES_USED),--top-spares-used $(HANDOFF_TOP_SPARES_USED)) \
 	  --timer $(PNR_EXE) --jobs $(HANDOFF_JOBS) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--kit-libs $(corner) "$(strip $(call handoff_libs,$(corner)))") \
 	  --memory-libs "$(addprefix $(FLAT_LIB_DIR)/,fakeram_256x64.lib fakeregfile_128x64.lib fakeregfile_64x64.lib)"

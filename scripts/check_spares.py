@@ -93,6 +93,18 @@ def section(text, name):
     return int(match.group(1)), entries
 
 
+def read_used(path):
+    """Names of the spares that a metal-only change uses, the first field of each line."""
+    names = []
+    for line in read(path).splitlines():
+        fields = line.split()
+        if fields and not fields[0].startswith("#"):
+            names.append(unescape(fields[0]))
+    if not names:
+        raise CheckError(f"{path}: no spare names")
+    return names
+
+
 def read_def(path):
     """Components with their master, status and place, ports, and each net's connections."""
     text = read(path)
@@ -135,10 +147,11 @@ def read_def(path):
 
 
 class Checker:
-    def __init__(self, design, masters, band=None):
+    def __init__(self, design, masters, band=None, used=None):
         self.design = design
         self.masters = masters
         self.band = band
+        self.used = used
         self.failures = []
         self.passes = []
         self.figures = {}
@@ -292,6 +305,43 @@ class Checker:
             points = [self.centre(name) for name in members if components[name]["x"] is not None]
             if points:
                 centres.append((group, sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+        farthest, far_cell, far_group = self.farthest(logic, centres)
+        self.figures["farthest"] = (farthest, far_cell, far_group)
+        where = "every strip cell" if self.band is not None else "every standard cell"
+        self.expect(farthest <= RADIUS, f"{where} within {RADIUS:g} um of a spare group's centre "
+                                        f"(farthest {farthest:.1f} um, {far_cell} from g{far_group})")
+
+        if self.used is None:
+            self.check_connections(spares)
+            return
+
+        unknown = sorted(set(self.used) - set(spares))
+        self.expect(not unknown, f"every name on the used list a spare cell of the layout "
+                                 f"({len(unknown)} not, first {unknown[:3]})")
+        self.check_use(spares, groups)
+
+        # what is left for later changes
+        free = [name for name in spares if name not in self.used]
+        free_counts = {name: 0 for name, _ in KINDS}
+        for name in free:
+            kind = self.kind(components[name]["master"])
+            if kind is not None:
+                free_counts[kind] += 1
+        used_groups = {}
+        for name in sorted(set(self.used) & set(spares)):
+            kind = self.kind(components[name]["master"]) or "other"
+            kinds = used_groups.setdefault(int(GROUP.match(name).group(1)), {})
+            kinds[kind] = kinds.get(kind, 0) + 1
+        free_groups = {int(GROUP.match(name).group(1)) for name in free
+                       if GROUP.match(name) and self.kind(components[name]["master"]) != "tie"}
+        self.figures["free"] = free_counts
+        self.figures["used"] = used_groups
+        self.figures["free_farthest"] = self.farthest(logic, [centre for centre in centres if centre[0] in free_groups])
+
+    def farthest(self, logic, centres):
+        """The logic cell farthest from the nearest of the centres, with its distance and group."""
+        if not centres:
+            return math.inf, None, None
         farthest, far_cell, far_group = 0.0, None, None
         for name in logic:
             if name.startswith(PREFIX):
@@ -300,11 +350,34 @@ class Checker:
             distance, group = min((math.hypot(x - gx, y - gy), group) for group, gx, gy in centres)
             if distance > farthest:
                 farthest, far_cell, far_group = distance, name, group
-        self.figures["farthest"] = (farthest, far_cell, far_group)
-        where = "every strip cell" if self.band is not None else "every standard cell"
-        self.expect(farthest <= RADIUS, f"{where} within {RADIUS:g} um of a spare group's centre "
-                                        f"(farthest {farthest:.1f} um, {far_cell} from g{far_group})")
+        return farthest, far_cell, far_group
 
+    def check_flop_pins(self, inst, pin, unclocked, chained):
+        """The clock and scan pins of a spare flop, used or free. True for such a pin."""
+        if pin == "CLK":
+            driver, _ = self.source(inst, pin)
+            if driver != ("PIN", CLOCK_PORT):
+                unclocked.append(f"{inst} from {driver and '/'.join(driver)}")
+            return True
+        if pin == "SE":
+            driver, _ = self.source(inst, pin)
+            if driver != ("PIN", ENABLE_PORT):
+                chained.append(f"{inst}/SE from {driver and '/'.join(driver)}")
+            return True
+        if pin == "SI":
+            driver, _ = self.source(inst, pin)
+            if driver is None or not (driver[0] == "PIN" and driver[1].startswith("scan_in")
+                                      or driver[0] != "PIN" and driver[1] == "QN"):
+                chained.append(f"{inst}/SI from {driver and '/'.join(driver)}")
+            return True
+        return False
+
+    def flop_readers(self, net):
+        return [load for load in self.sinks(net) if not (load[1] == "SI" or load[0] == "PIN"
+                                                         and load[1].startswith("scan_out"))] if net else []
+
+    def check_connections(self, spares):
+        components = self.design["components"]
         # inputs tied, outputs open; a flop is clocked from clk, takes the scan
         # enable and sits on a chain, and only the chain reads its output
         untied, unclocked, chained, connected, wide_ties = [], [], [], [], []
@@ -319,29 +392,14 @@ class Checker:
                         if strangers:
                             wide_ties.append(f"{inst} drives {strangers[0][0]}/{strangers[0][1]}")
                     elif kind == "flop":
-                        readers = [load for load in self.sinks(net) if not (load[1] == "SI" or load[0] == "PIN"
-                                                                            and load[1].startswith("scan_out"))] if net else []
+                        readers = self.flop_readers(net)
                         if readers:
                             connected.append(f"{inst}/{pin} drives {readers[0][0]}/{readers[0][1]}")
                     elif net is not None and len(self.design["nets"][net]) > 1:
                         other_end = next(connection for connection in self.design["nets"][net] if connection != (inst, pin))
                         connected.append(f"{inst}/{pin} on {net} with {other_end[0]}/{other_end[1]}")
                     continue
-                if kind == "flop" and pin == "CLK":
-                    driver, passed = self.source(inst, pin)
-                    if driver != ("PIN", CLOCK_PORT):
-                        unclocked.append(f"{inst} from {driver and '/'.join(driver)}")
-                    continue
-                if kind == "flop" and pin == "SE":
-                    driver, _ = self.source(inst, pin)
-                    if driver != ("PIN", ENABLE_PORT):
-                        chained.append(f"{inst}/SE from {driver and '/'.join(driver)}")
-                    continue
-                if kind == "flop" and pin == "SI":
-                    driver, _ = self.source(inst, pin)
-                    if driver is None or not (driver[0] == "PIN" and driver[1].startswith("scan_in")
-                                              or driver[0] != "PIN" and driver[1] == "QN"):
-                        chained.append(f"{inst}/SI from {driver and '/'.join(driver)}")
+                if kind == "flop" and self.check_flop_pins(inst, pin, unclocked, chained):
                     continue
                 driver = self.driver(net) if net else None
                 tie = driver is not None and driver[0] != "PIN" and \
@@ -352,6 +410,71 @@ class Checker:
         self.expect(not connected, f"every spare output open, flops read by the scan chain alone "
                                    f"({len(connected)} connected, first {connected[:3]})")
         self.expect(not wide_ties, f"spare tie cells drive spare inputs alone ({len(wide_ties)} others, first {wide_ties[:3]})")
+        self.expect(not unclocked, f"every spare flop clocked from the {CLOCK_PORT} port through its tree, no gate "
+                                   f"({len(unclocked)} not, first {unclocked[:3]})")
+        self.expect(not chained, f"every spare flop on the scan enable and on a chain ({len(chained)} not, first {chained[:3]})")
+
+    def check_use(self, spares, groups):
+        # a spare is in use when an input other than a flop's clock and scan
+        # pins leaves its group's tie net, or when its output alone drives a
+        # load. An output on a net that another cell drives is a short, which
+        # on an unlisted spare with tied inputs is the fault of a free spare
+        components = self.design["components"]
+        tie_nets = {}
+        for group, members in groups.items():
+            for inst in members:
+                if self.kind(components[inst]["master"]) == "tie":
+                    tie_nets.setdefault(group, set()).update(
+                        self.design["net_of"][(inst, pin)] for pin, direction in self.master(inst)["pins"].items()
+                        if direction == "OUTPUT" and (inst, pin) in self.design["net_of"])
+        used = set(self.used)
+        untied, unclocked, chained, connected, wide_ties, unlisted, idle = [], [], [], [], [], [], []
+        for inst in spares:
+            kind = self.kind(components[inst]["master"])
+            match = GROUP.match(inst)
+            own_ties = tie_nets.get(int(match.group(1)), set()) if match else set()
+            signals, shorts, taking = [], [], False
+            for pin, direction in self.master(inst)["pins"].items():
+                net = self.design["net_of"].get((inst, pin))
+                if direction == "OUTPUT":
+                    if net is None:
+                        continue
+                    if kind == "tie":
+                        strangers = [load for load in self.loads(net) if not load[0].startswith(PREFIX)]
+                        if strangers:
+                            (signals if inst in used else wide_ties).append(
+                                f"{inst} drives {strangers[0][0]}/{strangers[0][1]}")
+                        continue
+                    others = [connection for connection in self.design["nets"][net] if connection != (inst, pin)]
+                    drivers = [connection for connection in others if self.is_output(*connection)]
+                    readers = self.flop_readers(net) if kind == "flop" else others
+                    if drivers:
+                        shorts.append(f"{inst}/{pin} on {net} with {drivers[0][0]}/{drivers[0][1]}")
+                    elif readers:
+                        signals.append(f"{inst}/{pin} drives {readers[0][0]}/{readers[0][1]}")
+                    continue
+                if kind == "flop" and self.check_flop_pins(inst, pin, unclocked, chained):
+                    continue
+                driver = self.driver(net) if net else None
+                if driver is None:
+                    untied.append(f"{inst}/{pin} {'open' if net is None else 'undriven'}")
+                elif net not in own_ties:
+                    signals.append(f"{inst}/{pin} from {'/'.join(driver)}")
+                    taking = True
+            if inst in used:
+                connected += shorts
+                if not signals or kind == "flop" and not taking:
+                    idle.append(inst)
+            elif signals:
+                unlisted.append(signals[0])
+            else:
+                connected += shorts
+        self.expect(not unlisted, f"every spare in use on the used list ({len(unlisted)} not listed, first {unlisted[:3]})")
+        self.expect(not idle, f"every listed spare in use, a flop's D off the tie net ({len(idle)} idle, first {idle[:3]})")
+        self.expect(not untied, f"every spare input driven ({len(untied)} open or undriven, first {untied[:3]})")
+        self.expect(not connected, f"every free spare output open, flops read by the scan chain alone, and no used "
+                                   f"spare output on a driven net ({len(connected)} connected, first {connected[:3]})")
+        self.expect(not wide_ties, f"free spare tie cells drive spare inputs alone ({len(wide_ties)} others, first {wide_ties[:3]})")
         self.expect(not unclocked, f"every spare flop clocked from the {CLOCK_PORT} port through its tree, no gate "
                                    f"({len(unclocked)} not, first {unclocked[:3]})")
         self.expect(not chained, f"every spare flop on the scan enable and on a chain ({len(chained)} not, first {chained[:3]})")
@@ -367,6 +490,14 @@ def spare_list(design):
     return rows
 
 
+def write_spare_list(handle, rows, used=None):
+    """The spare cells one a line; with a used list, a last column tells used from free."""
+    handle.write("# name\tcell\tx_um\ty_um\torient\tgroup" + ("\tuse" if used is not None else "") + "\n")
+    for name, master, x, y, orient, group in rows:
+        use = "" if used is None else "\tused" if name in used else "\tfree"
+        handle.write(f"{name}\t{master}\t{x:.3f}\t{y:.3f}\t{orient}\t{group}{use}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -374,6 +505,7 @@ def main():
     parser.add_argument("--level", choices=["partition", "top"], default="partition")
     parser.add_argument("--settings", nargs="*", default=[], help="the top's flow settings, for SPINE_STRIP")
     parser.add_argument("--list", help="write the spare cells, with their places, to this file")
+    parser.add_argument("--used", help="the spares that a metal-only change uses, one name a line")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
@@ -386,7 +518,8 @@ def main():
             if "SPINE_STRIP" not in settings:
                 raise CheckError("setting SPINE_STRIP is missing")
             band = [float(value) for value in settings["SPINE_STRIP"].split()]
-        checker = Checker(design, masters, band)
+        used = read_used(args.used) if args.used else None
+        checker = Checker(design, masters, band, used)
         checker.check()
     except CheckError as error:
         print(f"FAIL {error}")
@@ -400,11 +533,19 @@ def main():
         farthest = figures["farthest"]
         print(f"spare area {figures['spare_area']:.2f} um2, {figures['share']:.2f}% of {figures['logic_area']:.1f} um2; "
               f"farthest cell {farthest[0]:.1f} um from a group ({farthest[1]})")
+    if "free" in figures:
+        farthest, far_cell, far_group = figures["free_farthest"]
+        where = (f"farthest cell {farthest:.1f} um from a group with free spares ({far_cell}, g{far_group})"
+                 if far_cell else "no group with free spares")
+        print(f"free spare cells: {sum(figures['free'].values())}, "
+              + ", ".join(f"{kind} {count}" for kind, count in figures["free"].items()) + f"; {where}")
+        print(f"used spare cells: {sum(sum(kinds.values()) for kinds in figures['used'].values())} "
+              f"in {len(figures['used'])} group{'' if len(figures['used']) == 1 else 's'}" + "".join(
+                  f"; g{group} " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
+                  for group, kinds in sorted(figures["used"].items())))
     if args.list:
         with open(args.list, "w") as handle:
-            handle.write("# name\tcell\tx_um\ty_um\torient\tgroup\n")
-            for name, master, x, y, orient, group in spare_list(design):
-                handle.write(f"{name}\t{master}\t{x:.3f}\t{y:.3f}\t{orient}\t{group}\n")
+            write_spare_list(handle, spare_list(design), used)
     if args.verbose:
         for message in checker.passes:
             print(f"ok   {message}")

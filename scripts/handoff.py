@@ -73,24 +73,31 @@ class Handoff:
             handle.write("\n".join(lines) + "\n")
 
 
-def write_spares(handoff, level, layout):
-    """Lists the spare cells of a routed layout for later metal-only changes."""
+def write_spares(handoff, level, layout, used_list=None):
+    """Lists the spare cells of a routed layout for later metal-only changes, and which of them a change uses."""
     try:
         rows = check_spares.spare_list(check_spares.read_def(layout))
+        used = set(check_spares.read_used(used_list)) if used_list else None
     except check_spares.CheckError as error:
         fail(str(error))
     if not rows:
         fail(f"{layout}: no spare cells")
+    if used is not None:
+        unknown = sorted(used - {row[0] for row in rows})
+        if unknown:
+            fail(f"{used_list}: {len(unknown)} names not spare cells of {layout}, first {unknown[:3]}")
     target = f"spares/{level}_spares.tsv"
     os.makedirs(os.path.join(handoff.out, "spares"), exist_ok=True)
     with open(os.path.join(handoff.out, target), "w") as handle:
         handle.write(f"# spare cells of {level} from {os.path.basename(layout)}: instance, cell, lower left corner "
-                     "in um as placed, orientation, group\n")
-        handle.write("# name\tcell\tx_um\ty_um\torient\tgroup\n")
-        for name, master, x, y, orient, group in rows:
-            handle.write(f"{name}\t{master}\t{x:.3f}\t{y:.3f}\t{orient}\t{group}\n")
+                     "in um as placed, orientation, group" + (", used or free" if used is not None else "") + "\n")
+        check_spares.write_spare_list(handle, rows, used)
+    if used is None:
+        what = "inputs tied low, outputs open"
+    else:
+        what = f"{len(used)} used by a metal-only change, the free ones with inputs tied low and outputs open"
     handoff.list(target, "spares", level, "-", "-",
-                 f"{len(rows)} spare cells for metal-only changes, placed and fixed, inputs tied low, outputs open")
+                 f"{len(rows)} spare cells for metal-only changes, placed and fixed, {what}")
 
 
 def reference_pins(effective):
@@ -148,6 +155,7 @@ def main():
     parser.add_argument("--timer", required=True, help="the timing session's executable")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--memory-libs", required=True, help="the memories' libraries, one view for every corner")
+    parser.add_argument("--top-spares-used", help="the top's spares that a metal-only change uses, one name a line")
     args = parser.parse_args()
 
     reports = {}
@@ -190,8 +198,8 @@ def main():
         return os.path.relpath(path, os.path.dirname(args.build) or ".")
 
     # the spare cells of each level, from the routed DEF that sign-off read
-    for level, results in (("ibw_port", port_results), ("ibw_top", top_results)):
-        write_spares(handoff, level, os.path.join(results, "6_final.def"))
+    for level, results, used in (("ibw_port", port_results, None), ("ibw_top", top_results, args.top_spares_used)):
+        write_spares(handoff, level, os.path.join(results, "6_final.def"), used)
 
     port_gds = os.path.join(port_results, "6_final.gds")
     top_gds = os.path.join(top_results, "6_final.gds")

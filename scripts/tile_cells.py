@@ -4,6 +4,7 @@ import argparse
 import re
 import sys
 
+import check_spares
 import netlist
 
 CLASSES = (
@@ -87,6 +88,12 @@ KINDS = (
     ("spare", "spare cells for metal-only changes"),
 )
 
+# with the top's used list, its used spares take a row of their own
+USED_KINDS = KINDS[:-1] + (
+    ("spare", "spare cells left free"),
+    ("spare_used", "spare cells in use"),
+)
+
 
 def fail(message):
     sys.exit(f"tile_cells.py: {message}")
@@ -151,8 +158,8 @@ def read_netlist(path, design):
     return masters
 
 
-def kinds(path, components, synthesized):
-    counts = {key: 0 for key, _ in KINDS}
+def kinds(path, components, synthesized, used=frozenset()):
+    counts = {key: 0 for key, _ in USED_KINDS}
     for name, master in components:
         if cell_class(master) != "logic":
             continue
@@ -162,7 +169,7 @@ def kinds(path, components, synthesized):
             origin = f"synthesized as {before}" if before else "not in the synthesized netlist"
             verdict = "matches no kind" if not matches else f"matches {len(matches)} rules ({', '.join(matches)})"
             fail(f"{path}: cell {name} ({master}, {origin}) {verdict}")
-        counts[matches[0]] += 1
+        counts["spare_used" if matches == ["spare"] and name in used else matches[0]] += 1
 
     placed = {name for name, _ in components}
     logic = [name for name, master in synthesized.items() if cell_class(master) == "logic"]
@@ -177,9 +184,12 @@ def main():
     parser.add_argument("--top", required=True, help="routed top DEF")
     parser.add_argument("--port-netlist", help="synthesized partition netlist, for the cells by kind")
     parser.add_argument("--top-netlist", help="synthesized top netlist, for the cells by kind")
+    parser.add_argument("--top-used", help="the top's spares that a metal-only change uses, one name a line")
     args = parser.parse_args()
     if (args.port_netlist is None) != (args.top_netlist is None):
         parser.error("--port-netlist and --top-netlist go together")
+    if args.top_used and args.top_netlist is None:
+        parser.error("--top-used needs the netlists, for the cells by kind")
 
     port_design, port_components = read_def(args.port)
     top_design, top_components = read_def(args.top)
@@ -192,11 +202,20 @@ def main():
 
     # logic cells by kind, against the synthesized netlists
     if args.port_netlist is not None:
+        used = set()
+        if args.top_used:
+            try:
+                used = set(check_spares.read_used(args.top_used))
+            except check_spares.CheckError as error:
+                fail(error)
+            unknown = sorted(used - {name for name, _ in top_components if SPARE.fullmatch(name)})
+            if unknown:
+                fail(f"{args.top_used}: {len(unknown)} names not spare cells of {args.top}, first {unknown[:3]}")
         port_kinds = kinds(args.port, port_components, read_netlist(args.port_netlist, port_design))
-        top_kinds = kinds(args.top, top_components, read_netlist(args.top_netlist, top_design))
+        top_kinds = kinds(args.top, top_components, read_netlist(args.top_netlist, top_design), used)
         tile_kinds = {key: copies * port_kinds[key] + top_kinds[key] for key in port_kinds}
         for level, path, total in ((port_kinds, args.port, port["logic"]), (top_kinds, args.top, top["logic"])):
-            placed = sum(level[key] for key, _ in KINDS)
+            placed = sum(level[key] for key, _ in USED_KINDS)
             if placed != total:
                 fail(f"{path}: {placed} cells by kind against {total} logic cells")
 
@@ -207,8 +226,9 @@ def main():
     if args.port_netlist is None:
         return
 
-    width = max(len(label) for _, label in KINDS) + 2
-    rows = [(label, key) for key, label in KINDS]
+    shown = USED_KINDS if args.top_used else KINDS
+    width = max(len(label) for _, label in shown) + 2
+    rows = [(label, key) for key, label in shown]
     rows += [("total", None), (None, None), ("synthesized cells", "synthesized"), ("of which not placed", "removed")]
     print()
     print(f"{'logic cells by kind':{width}}{'partition':>10}{'top':>10}{'tile':>10}")
