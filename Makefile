@@ -29,9 +29,12 @@ ci: ci-function ci-layout ci-equivalence ci-early ci-checks
 lock:
 	$(SIGNOFF) lock
 
-ci-function:
+# release 3.0's top and the partition, then the configuration of release
+# 3.1 on the patched copy of the sources, which runs the patched bench
+ci-function: $(ECO_SOURCE)/patched
 	$(SIGNOFF_RUN) signoff/ibw_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
 	$(SIGNOFF_RUN) signoff/ibw_port.toml --only lock,design --out $(SIGNOFF_OUT)/ci_port_function
+	$(SIGNOFF_RUN) signoff/ibw_top_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_eco_function
 
 ci-layout: place-ibw_port check-place-ibw_port check-place-ibw_port-bad check-floorplan-ibw_port check-floorplan-ibw_port-bad \
   check-spares-ibw_port-placed
