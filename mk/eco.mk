@@ -75,3 +75,154 @@ eco-ibw_port: $(PORT_RESULTS)/6_final.def $(ECO_START_SIGNOFF)/ibw_port/parasiti
 	  ECO_REPORT=$(abspath $(ECO_PORT_REPORTS)/eco_summary.txt) ECO_EDIT_REPORT=$(abspath $(ECO_PORT_REPORTS)/eco_edit.tsv)
 	$(ECO_PORT_BACKEND) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cat $(ECO_PORT_REPORTS)/eco_summary.txt $(ECO_PORT_REPORTS)/6_final_summary.txt
+
+# ---------------------------------------------------------------------------
+# release 3.1 on the routed top of release 3.0: the spare mapping, the new
+# paths timed before the edit, the edit, the routing of the changed nets
+# alone and the flow's final steps under the flow variant revision
+# REVISION_TRIAL=yes makes the edit and its route even where the timing check
+# before the edit fails, for study, under a flow variant and a folder of
+# their own that sign-off never reads
+REVISION_TRIAL ?=
+REVISION_VARIANT = $(if $(filter yes,$(REVISION_TRIAL)),revision_trial,revision)
+REVISION_WORK = $(ECO_BUILD)/$(REVISION_VARIANT)
+REVISION_RESULTS = $(TOP_WORK)/results/asap7/ibw_top/$(REVISION_VARIANT)
+REVISION_REPORTS = $(TOP_WORK)/reports/asap7/ibw_top/$(REVISION_VARIANT)
+REVISION_LOGS = $(TOP_WORK)/logs/asap7/ibw_top/$(REVISION_VARIANT)
+REVISION_EDIT = flow/scripts/eco_revision_edit.tcl
+REVISION_USED = eco/revision_spares.txt
+REVISION_HELD = eco/revision_held_nets.txt
+REVISION_MAP = $(REVISION_WORK)/spare_map.txt
+# sign-off's extraction of the routed top of release 3.0
+REVISION_START = $(ECO_START_SIGNOFF)/ibw_top
+
+.PHONY: revision-map revision-time revision-edit revision-route eco-ibw_top
+
+$(REVISION_START)/parasitics/SS.spef: $(TOP_RESULTS)/6_final.def
+	$(SIGNOFF) run signoff/ibw_top.toml --only parasitics -j $(SIGNOFF_THREADS) --out $(REVISION_START)
+
+# the mapping reads the routed DEF of 3.0 and must write the committed edit
+# and list again, byte for byte
+revision-map: $(TOP_RESULTS)/6_final.def scripts/eco_revision.py
+	mkdir -p $(REVISION_WORK)
+	python3 scripts/eco_revision.py --def $(TOP_RESULTS)/6_final.def --report $(REVISION_MAP) \
+	  --used $(REVISION_WORK)/revision_spares.txt --edit $(REVISION_WORK)/eco_revision_edit.tcl \
+	  --held $(REVISION_WORK)/revision_held_nets.txt > /dev/null || { cat $(REVISION_MAP); exit 1; }
+	tail -4 $(REVISION_MAP)
+	cmp $(REVISION_WORK)/revision_spares.txt $(REVISION_USED)
+	cmp $(REVISION_WORK)/eco_revision_edit.tcl $(REVISION_EDIT)
+	cmp $(REVISION_WORK)/revision_held_nets.txt $(REVISION_HELD)
+
+REVISION_TIME_RUN = PLATFORM_DIR=$(ASAP7) TIME_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) \
+  TIME_SDC=constraints/ibw_top_func.sdc TIME_EDIT=$(abspath $(REVISION_EDIT))
+
+$(REVISION_WORK)/time_%.txt: $(TOP_RESULTS)/6_final.odb $(REVISION_START)/parasitics/SS.spef $(REVISION_EDIT) \
+  flow/scripts/revision_time.tcl
+	mkdir -p $(@D)
+	$(REVISION_TIME_RUN) TIME_CORNER=$* TIME_LIBS="$(call top_corner_libs,$*)" \
+	  TIME_SPEF=$(abspath $(REVISION_START)/parasitics/$(call top_corner_code,$*).spef) TIME_REPORT=$(abspath $@) \
+	  $(PNR_EXE) -no_init -exit flow/scripts/revision_time.tcl > $(REVISION_WORK)/time_$*.log 2>&1 || \
+	  { tail -5 $(REVISION_WORK)/time_$*.log; exit 1; }
+
+# the timing check that must pass before the edit: no new path with negative
+# setup slack at SS or negative hold slack at FF
+
+revision-time: revision-map $(REVISION_WORK)/time_slow.txt $(REVISION_WORK)/time_fast.txt
+	head -5 $(REVISION_WORK)/time_slow.txt $(REVISION_WORK)/time_fast.txt
+	@setup=$$(awk '/^new paths setup/ {print $$4}' $(REVISION_WORK)/time_slow.txt); \
+	hold=$$(awk '/^new paths setup/ {print $$7}' $(REVISION_WORK)/time_fast.txt); \
+	test -n "$$setup" -a -n "$$hold" || { echo "revision-time: FAIL, a report lacks its new paths line"; exit 1; }; \
+	if awk -v s=$$setup -v h=$$hold 'BEGIN {exit !(s >= 0 && h >= 0)}'; then \
+	  echo "revision-time: PASS, new paths setup $$setup ps at SS, hold $$hold ps at FF"; \
+	elif [ "$(REVISION_TRIAL)" = yes ]; then \
+	  echo "revision-time: the spares do not hold the change within timing (setup $$setup ps at SS, hold $$hold ps at FF); trial edit follows"; \
+	else \
+	  echo "revision-time: FAIL, the spares do not hold the change within timing: new paths setup $$setup ps at SS, hold $$hold ps at FF; the edit is not made"; \
+	  sed -n '/^Endpoint/,/^$$/p' $(REVISION_WORK)/time_slow.txt | head -14; exit 1; \
+	fi
+	touch $(REVISION_WORK)/timed
+
+REVISION_THREADS ?= 4
+REVISION_LAYERS = M2-M5
+# masks that the change must leave as they are
+REVISION_FIXED_LAYERS = M6 V6 M7
+
+.PHONY: revision-edit revision-route revision-load revision-compare
+
+$(REVISION_WORK)/timed: $(TOP_RESULTS)/6_final.def scripts/eco_revision.py $(REVISION_EDIT) flow/scripts/revision_time.tcl
+	$(MAKE) --no-print-directory revision-time
+
+$(REVISION_WORK)/edit.def: $(TOP_RESULTS)/6_final.odb $(REVISION_EDIT) flow/scripts/revision_edit.tcl $(REVISION_WORK)/timed
+	mkdir -p $(@D)
+	EDIT_ODB=$(abspath $<) EDIT_SCRIPT=$(abspath $(REVISION_EDIT)) EDIT_NETS=$(abspath $(@D)/edit_nets.txt) \
+	  EDIT_REPORT=$(abspath $(@D)/edit_summary.txt) EDIT_DEF=$(abspath $@) \
+	  $(PNR_EXE) -no_init -exit flow/scripts/revision_edit.tcl > $(@D)/edit.log 2>&1 || \
+	  { rm -f $@; tail -5 $(@D)/edit.log; exit 1; }
+	cat $(@D)/edit_summary.txt
+
+revision-edit: $(REVISION_WORK)/edit.def
+
+$(REVISION_WORK)/route.def: $(REVISION_WORK)/edit.def flow/scripts/revision_route.tcl
+	ROUTE_LEFS="$(abspath $(TOP_LEFS))" ROUTE_DEF=$(abspath $<) ROUTE_NETS=$(abspath $(@D)/edit_nets.txt) \
+	  ROUTE_LAYERS=$(REVISION_LAYERS) ROUTE_THREADS=$(REVISION_THREADS) \
+	  ROUTE_DRC=$(abspath $(@D)/route_drc.rpt) ROUTE_OUT=$(abspath $@) \
+	  $(PNR_EXE) -no_init -exit flow/scripts/revision_route.tcl > $(@D)/route.log 2>&1 || \
+	  { rm -f $@; tail -5 $(@D)/route.log; exit 1; }
+	grep -e "^held nets" -e "^changed nets with wire" $(@D)/route.log
+
+revision-route: $(REVISION_WORK)/route.def
+
+$(REVISION_WORK)/spliced.def: $(REVISION_WORK)/route.def scripts/revision_splice.py
+	python3 scripts/revision_splice.py splice --patched $(@D)/edit.def --routed $< \
+	  --nets $(@D)/edit_nets.txt --out $@
+
+# the checks of the spliced layout run in the load, which writes no
+# database when one fails
+$(REVISION_RESULTS)/6_1_fill.odb: $(REVISION_WORK)/spliced.def flow/scripts/revision_load.tcl
+	mkdir -p $(@D)
+	LOAD_LEFS="$(abspath $(TOP_LEFS))" LOAD_DEF=$(abspath $<) LOAD_THREADS=$(REVISION_THREADS) \
+	  LOAD_DRC=$(abspath $(REVISION_WORK)/final_drc.rpt) LOAD_ANTENNAS=$(abspath $(REVISION_WORK)/final_antennas.rpt) \
+	  LOAD_ODB=$(abspath $@) \
+	  $(PNR_EXE) -no_init -exit flow/scripts/revision_load.tcl > $(REVISION_WORK)/load.log 2>&1 || \
+	  { rm -f $@; tail -5 $(REVISION_WORK)/load.log; exit 1; }
+	grep "^drc violations" $(REVISION_WORK)/load.log
+
+$(REVISION_RESULTS)/6_1_fill.sdc: $(TOP_RESULTS)/6_final.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+revision-load: $(REVISION_RESULTS)/6_1_fill.odb $(REVISION_RESULTS)/6_1_fill.sdc
+
+revision-compare: $(REVISION_WORK)/spliced.def
+	python3 scripts/revision_splice.py compare --base $(TOP_RESULTS)/6_final.def --revised $< \
+	  --nets $(REVISION_WORK)/edit_nets.txt --lef $(filter %_tech_1x_201209.lef,$(TOP_LEFS)) \
+	  --fixed $(REVISION_FIXED_LAYERS) --allowed $(REVISION_HELD) --verbose > $(REVISION_WORK)/compare.txt || \
+	  { cat $(REVISION_WORK)/compare.txt; exit 1; }
+	cat $(REVISION_WORK)/compare.txt
+
+# the flow's final report, netlist, parasitics and GDS of the ECO'd top
+REVISION_BACKEND = $(TOP_BACKEND) FLOW_VARIANT=$(REVISION_VARIANT) NUM_CORES=$(REVISION_THREADS)
+
+$(REVISION_RESULTS)/6_final.def: $(REVISION_RESULTS)/6_1_fill.odb $(REVISION_RESULTS)/6_1_fill.sdc \
+  $(TOP_SCRIPTS)/top_final_report.tcl
+	cp $(TOP_RESULTS)/5_route.sdc $(REVISION_RESULTS)/5_route.sdc
+	$(REVISION_BACKEND) do-6_final.sdc do-6_report
+	cat $(REVISION_REPORTS)/6_final_summary.txt 2>/dev/null || true
+
+$(REVISION_RESULTS)/6_final.gds: $(REVISION_RESULTS)/6_final.def $(IBW_PORT_GDS)
+	$(REVISION_BACKEND) do-gds
+
+eco-ibw_top: $(REVISION_RESULTS)/6_final.gds
+
+# the routed ECO'd top timed in functional mode with the flow's extraction,
+# one corner a session, as a quick view between sign-off runs
+$(REVISION_WORK)/routed_%.txt: $(REVISION_RESULTS)/6_final.def flow/scripts/revision_report.tcl
+	PLATFORM_DIR=$(ASAP7) REPORT_ODB=$(abspath $(REVISION_RESULTS)/6_final.odb) REPORT_SDC=constraints/ibw_top_func.sdc \
+	  REPORT_SPEF=$(abspath $(REVISION_RESULTS)/6_final.spef) REPORT_USED=$(REVISION_USED) REPORT_CORNER=$* \
+	  REPORT_LIBS="$(call top_corner_libs,$*)" REPORT_WHAT="release 3.1" REPORT_FILE=$(abspath $@) \
+	  $(PNR_EXE) -no_init -exit flow/scripts/revision_report.tcl > $(REVISION_WORK)/routed_$*.log 2>&1 || \
+	  { tail -5 $(REVISION_WORK)/routed_$*.log; exit 1; }
+
+.PHONY: revision-report
+revision-report: $(REVISION_WORK)/routed_slow.txt $(REVISION_WORK)/routed_fast.txt
+	head -2 $^

@@ -10,6 +10,7 @@ HANDOFF_JOBS ?= 4
 # the signed-off layouts and their sign-off
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_VARIANT ?= base
+HANDOFF_PORT_VARIANT ?= $(HANDOFF_VARIANT)
 HANDOFF_PORT_VIEWS ?= $(PORT_VIEWS)
 HANDOFF_TOP_VIEWS ?= $(IBW_TOP_VIEWS)
 HANDOFF_VIEW_TARGETS ?= views-ibw_port views-ibw_top htree-taps-routed-ibw_top
@@ -31,7 +32,7 @@ HANDOFF_TOP_SPARES_USED ?= $(SPARES_TOP_USED)
 
 handoff: handoff-views | flow-router
 	$(MAKE) check-spares-ibw_port check-spares-ibw_top SPARES_TOP_USED=$(HANDOFF_TOP_SPARES_USED)
-	python3 scripts/handoff.py --build build --signoff $(HANDOFF_SIGNOFF) --variant $(HANDOFF_VARIANT) \
+	python3 scripts/handoff.py --build build --signoff $(HANDOFF_SIGNOFF) --variant $(HANDOFF_VARIANT) --port-variant $(HANDOFF_PORT_VARIANT) \
 	  --port-views $(HANDOFF_PORT_VIEWS) --top-views $(HANDOFF_TOP_VIEWS) --flat $(FLAT_WORK) --out $(HANDOFF) \
 	  --commit $(HANDOFF_COMMIT) $(if $(HANDOFF_TOP_SPARES_USED),--top-spares-used $(HANDOFF_TOP_SPARES_USED)) \
 	  --timer $(PNR_EXE) --jobs $(HANDOFF_JOBS) \

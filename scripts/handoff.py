@@ -145,6 +145,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--variant", default="base", help="the flow variant whose layouts were signed off")
+    parser.add_argument("--port-variant", help="the partition's flow variant, if not --variant")
     parser.add_argument("--port-views", default="build/ibw_port/views")
     parser.add_argument("--top-views", default="build/ibw_top/views")
     parser.add_argument("--flat", default="build/flat", help="the flat timing check's reports")
@@ -176,7 +177,7 @@ def main():
     os.makedirs(args.out)
     handoff = Handoff(args.out, args.commit, run)
 
-    port_results = os.path.join(args.build, "ibw_port/flow/results/asap7/ibw_port", args.variant)
+    port_results = os.path.join(args.build, "ibw_port/flow/results/asap7/ibw_port", args.port_variant or args.variant)
     top_results = os.path.join(args.build, "ibw_top/flow/results/asap7/ibw_top", args.variant)
     top_reports = os.path.join(args.build, "ibw_top/flow/reports/asap7/ibw_top", args.variant)
     port_views = args.port_views
