@@ -6,8 +6,10 @@ The new logic is the gate list below, written in the spare kinds alone. It
 changes 3.0's routed nets rather than copying the changed registers' fan-in
 cones: each changed response_data bit keeps its 3.0 D net and ORs the new
 term in, response_error's D net is masked by the new hit terms, and the
-decode of the two addresses is made once and shared. SCRATCH is held in
-spare scan flops, which keep their clock, scan enable and chain.
+decode of the two addresses is made once, registered in four spare flops
+on clk as the register block registers it, and shared. SCRATCH is held in
+spare scan flops too, and every spare flop keeps its clock, scan enable and
+chain.
 
 Steps:
   1. read the routed DEF: every cell's place, every net's pins, the spares
@@ -84,72 +86,89 @@ GATES = [
     ("dec_a98", "NOR2", {"A": "n_addr9", "B": "n_addr8"}, "a9_a8"),
     ("dec_y", "NOR2", {"A": "o54", "B": "o3"}, "low_upper"),
     ("dec_v", "NAND2", {"A": "a9_a8", "B": "low_1_0"}, "n_page"),
-    ("dec_ny", "INV", {"A": "low_upper"}, "n_low_upper"),
-    ("dec_common", "NOR2", {"A": "n_low_upper", "B": "n_page"}, "common"),
     ("dec_page", "INV", {"A": "n_page"}, "page"),
     ("dec_n_common", "NAND2", {"A": "low_upper", "B": "page"}, "n_common"),
     ("dec_n_a2", "BUF", {"A": "n_addr2"}, "n_addr2_b"),
     ("dec_a2", "INV", {"A": "n_addr2_b"}, "addr2"),
-    # selects of each access; the core's reset (rst_n, late in the cycle)
-    # joins only at the last gates of each path
-    ("sel_rev", "NOR2", {"A": "addr2", "B": "n_write_pos"}, "rev_sel"),
-    ("sel_scr", "NOR2", {"A": "n_addr2_b", "B": "n_write_pos"}, "scr_sel"),
-    ("sel_w", "NOR2", {"A": "n_addr2_b", "B": "n_write"}, "write_sel"),
+    # bit 2 and the direction of each registered term
     ("sel_write", "INV", {"A": "n_write"}, "n_write_pos"),
-    ("sel_n_ws", "NAND2", {"A": "write_sel", "B": "serve"}, "n_write_serve"),
-    # hits, each one gate behind the decode
-    ("hit_rev_read", "NAND2", {"A": "common", "B": "rev_sel"}, "n_rev_hit_read"),
-    ("hit_scr_read", "NAND2", {"A": "common", "B": "scr_sel"}, "n_scr_read"),
-    ("hit_scr", "NAND2", {"A": "common", "B": "addr2"}, "n_scr_hit"),
+    ("sel_rev", "NAND2", {"A": "n_addr2_b", "B": "n_write"}, "n_rev_sel"),
+    ("sel_scr", "NAND2", {"A": "addr2", "B": "n_write"}, "n_scr_sel"),
+    ("sel_w", "NAND2", {"A": "addr2", "B": "n_write_pos"}, "n_w_sel"),
+    ("sel_g", "NOR2", {"A": "addr2", "B": "n_write"}, "n_g_sel"),
+    # the registered decode: a REVISION read, a SCRATCH read, a SCRATCH
+    # write and an access that is granted, each in a spare flop on clk
+    ("hit_rev_d", "NOR2", {"A": "n_common", "B": "n_rev_sel"}, "rev_read_d"),
+    ("hit_scr_d", "NOR2", {"A": "n_common", "B": "n_scr_sel"}, "scr_read_d"),
+    ("hit_w_d", "NOR2", {"A": "n_common", "B": "n_w_sel"}, "scr_write_d"),
+    ("hit_g_d", "NOR2", {"A": "n_common", "B": "n_g_sel"}, "granted_d"),
+    ("hit_rev", "SDFH", {"D": "rev_read_d"}, "n_rev_hit_read"),
+    ("hit_scr", "SDFH", {"D": "scr_read_d"}, "n_scr_read"),
+    ("hit_w", "SDFH", {"D": "scr_write_d"}, "n_scr_write"),
+    ("hit_g", "SDFH", {"D": "granted_d"}, "n_granted"),
+]
+CORE = {name for name, _, _, _ in GATES}
+# the core's reset (rst_n, late in the cycle) joins only at the last gates of
+# each path behind the registered decode
+GATES += [
     ("hit_rev_up", "NOR2", {"A": "n_rev_hit_read", "B": "n_core_up"}, "rev_read"),
-    ("hit_scr_buf", "BUF4", {"A": "n_scr_read"}, "n_scr_read_b"),
-    # error mask: no error for a REVISION read or any SCRATCH access with the
-    # core up: old & ~(rst_n & (revision read | scratch))
-    ("err_hit", "NAND2", {"A": "n_rev_hit_read", "B": "n_scr_hit"}, "granted_hit"),
+    # a SCRATCH read with the core up, made once for the eight read terms
+    ("hit_scr_up", "NOR2", {"A": "n_scr_read", "B": "n_core_up"}, "scr_up"),
+    ("hit_scr_buf", "INV", {"A": "scr_up"}, "n_scr_up_b"),
+    # error mask: no error for a granted access with the core up:
+    # old & ~(rst_n & granted)
+    ("err_g", "INV", {"A": "n_granted"}, "granted_hit"),
     ("err_n_old", "INV", {"A": "old_error"}, "n_old_error"),
     ("err_out", "AOI21", {"A1": "core_up", "A2": "granted_hit", "B": "n_old_error"}, "new_error"),
     # SCRATCH load (a write served with the core up) and keep (the core up
-    # and no load), each one gate behind the decode and rst_n
-    ("wr_common", "NOR2", {"A": "n_common", "B": "n_write_serve"}, "common_write"),
-    ("wr_n_load", "NAND2", {"A": "common_write", "B": "core_up"}, "n_load"),
-    ("wr_n_keep", "OAI21", {"A1": "n_common", "A2": "n_write_serve", "B": "core_up"}, "n_keep"),
-    ("wr_load_buf", "BUF4", {"A": "n_load"}, "n_load_b"),
-    ("wr_keep_buf", "BUF4", {"A": "n_keep"}, "n_keep_b"),
-    ("wr_load_west", "BUF4", {"A": "n_load_b"}, "n_load_west"),
-    ("wr_load_east", "BUF4", {"A": "n_load_b"}, "n_load_east"),
-    ("wr_keep_west", "BUF4", {"A": "n_keep_b"}, "n_keep_west"),
-    ("wr_keep_east", "BUF4", {"A": "n_keep_b"}, "n_keep_east"),
+    # and no load)
+    ("wr_write", "INV", {"A": "n_scr_write"}, "scr_write"),
+    ("wr_keep", "AOI21", {"A1": "scr_write", "A2": "serve", "B": "n_core_up"}, "keep"),
+    ("wr_n_keep", "INV4", {"A": "keep"}, "n_keep"),
+    ("wr_n_write_serve", "NAND2", {"A": "scr_write", "B": "serve"}, "n_write_serve"),
+    ("wr_load", "NOR2", {"A": "n_write_serve", "B": "n_core_up"}, "load"),
+    ("wr_n_load", "INV4", {"A": "load"}, "n_load"),
+    # each drives the four SCRATCH bits of its side
+    ("wr_load_west", "BUF4", {"A": "n_load"}, "n_load_west"),
+    ("wr_load_east", "BUF4", {"A": "n_load"}, "n_load_east"),
+    ("wr_keep_west", "BUF4", {"A": "n_keep"}, "n_keep_west"),
+    ("wr_keep_east", "BUF4", {"A": "n_keep"}, "n_keep_east"),
 ]
-CORE = {name for name, _, _, _ in GATES}
-CORE_GROUPS = range(3, 8)
+CORE_GROUPS = range(2, 9)
 
-# the place of every gate on the APB paths, as group and master: the decode
-# beside the hold registers (group 5), the hits toward the response
-# registers (group 6), the selects in group 4, and each read term and the
-# error mask beside their cuts, which lie at the read multiplexer (x 232 to
-# 277) but for bits 3 and 5, whose D nets are cut at the flop (x 205). An
-# AOI21 or AOI22 stands in for a NAND2 or NOR2 with one short load only
+# the place of the gates on the APB paths, as group and master: the decode
+# beside the hold registers (group 5), its registers in groups 5 and 6, and
+# each read term and the error mask beside their cuts, which lie at the read
+# multiplexer (x 232 to 277) but for bits 3 and 5, whose D nets are cut at
+# the flop (x 205). An AOI21 or AOI22 stands in for a NAND2 or NOR2 with one
+# short load only
 PLAN = {
-    "dec_o54": (5, "NAND2x1"), "dec_o3": (5, "NAND2x1"), "dec_a98": (5, "NOR2x1"), "dec_y": (5, "NOR2x1"),
-    "dec_v": (5, "AOI21x1"), "sel_rev": (5, "AOI22x1"), "dec_a2": (5, "INVx2"), "rdata3_inv": (5, "INVx2"),
-    "rdata5_inv": (5, "INVx4"), "rdata3_or": (5, "OAI21x1"), "rdata5_or": (5, "OAI22x1"),
-    "dec_common": (6, "NOR2x1"), "wr_common": (7, "NOR2x1"), "hit_scr_read": (6, "NAND2x1"),
-    "hit_rev_read": (6, "NAND2x1"), "hit_scr": (7, "AOI22x1"), "dec_n_common": (6, "AOI22x1"), "dec_ny": (6, "INVx2"),
-    "dec_page": (6, "INVx2"), "rdata9_inv": (6, "INVx4"), "rdata9_or": (6, "OAI22x1"), "wr_n_keep": (6, "OAI21x1"),
-    "wr_keep_buf": (6, "BUFx4"), "hit_scr_buf": (5, "BUFx4"),
-    "sel_scr": (4, "NOR2x1"), "sel_w": (6, "NOR2x1"), "sel_n_ws": (6, "AOI21x1"), "sel_write": (4, "INVx2"),
-    "err_hit": (7, "NAND2x1"), "wr_n_load": (7, "NAND2x1"), "hit_rev_up": (7, "NOR2x1"),
-    "err_out": (7, "AOI21x1"), "err_n_old": (7, "INVx2"), "rdata4_inv": (7, "INVx2"), "rdata6_inv": (7, "INVx4"),
-    "rdata4_or": (7, "OAI21x1"), "rdata6_or": (7, "OAI22x1"), "wr_load_buf": (7, "BUFx4"),
-    "rdata0_term": (8, "NOR2x1"), "rdata0_rev": (8, "NOR2x1"), "rdata0_or": (8, "NAND2x1"), "rdata8_or": (8, "AOI21x1"),
-    "rdata7_or": (8, "OAI21x1"), "rdata2_or": (8, "OAI22x1"), "rdata1_inv": (9, "INVx4"), "rdata2_inv": (8, "INVx2"),
-    
-    "rdata1_or": (9, "OAI21x1"), "rdata7_inv": (9, "INVx2"), "rdata8_out": (8, "INVx2"),
+    # the decode terms that read a hold register's own output, beside the
+    # hold registers (x 188 to 191), with SCRATCH load and keep beside serve
+    "dec_o54": (5, "NAND2x1"), "dec_o3": (5, "NAND2x1"), "dec_n_a2": (5, "BUFx2"), "dec_a98": (5, "NOR2x1"),
+    "wr_write": (5, "INVx2"), "wr_keep": (5, "AOI21x1"), "wr_n_keep": (5, "INVx4"), "wr_n_write_serve": (5, "AOI22x1"),
+    "wr_load": (5, "NOR2x1"), "wr_load_west": (5, "BUFx4"), "rdata5_inv": (5, "INVx2"), "rdata5_or": (5, "OAI21x1"),
+    # the rest of the decode, the selects and the west SCRATCH buffer
+    "dec_y": (4, "NOR2x1"), "dec_v": (4, "AOI21x1"), "dec_n_common": (4, "AOI22x1"), "dec_page": (4, "INVx2"),
+    "dec_a2": (4, "INVx2"), "sel_write": (4, "INVx4"), "sel_rev": (4, "NAND2x1"), "sel_scr": (4, "NAND2x1"),
+    "sel_g": (4, "NOR2x1"), "wr_keep_west": (4, "BUFx4"),
+    # the registered decode, and the read terms of bits 3, 5 and 9
+    "hit_w": (6, "SDFHx1"), "hit_g": (6, "SDFHx1"), "hit_w_d": (6, "AOI21x1"), "hit_g_d": (6, "AOI22x1"),
+    "hit_rev_d": (6, "NOR2x1"), "hit_scr_d": (6, "NOR2x1"), "sel_w": (6, "NAND2x1"),
+    "rdata3_inv": (6, "INVx2"), "rdata3_or": (6, "OAI21x1"), "wr_n_load": (6, "INVx4"),
+    "rdata9_inv": (6, "INVx2"), "rdata9_or": (6, "NAND2x1"),
+    # the read selects with the core up, and bits 4, 6 and 8
+    "hit_rev": (7, "SDFHx1"), "hit_scr": (7, "SDFHx1"), "hit_rev_up": (7, "NOR2x1"), "hit_scr_up": (7, "NOR2x1"),
+    "rdata4_inv": (7, "INVx2"), "rdata4_or": (7, "OAI21x1"), "rdata6_inv": (7, "INVx4"), "rdata6_or": (7, "OAI22x1"),
+    "rdata8_or": (7, "AOI21x1"), "rdata8_out": (7, "INVx2"), "rdata9_term": (7, "NAND2x1"),
+    # bits 0, 1, 2 and 7
+    "rdata0_term": (8, "NOR2x1"), "rdata0_rev": (8, "NOR2x1"), "rdata0_or": (8, "NAND2x1"),
+    "rdata1_inv": (8, "INVx2"), "rdata1_or": (8, "OAI22x1"), "rdata2_inv": (8, "INVx2"), "rdata2_or": (8, "NAND2x1"),
+    "rdata2_term": (8, "AOI21x1"), "rdata7_or": (8, "OAI21x1"), "hit_scr_buf": (8, "INVx4"), "wr_load_east": (8, "BUFx4"),
+    # the error mask and the SCRATCH buffer of the east side
+    "err_n_old": (7, "NAND2x1"), "err_g": (9, "INVx2"), "err_out": (7, "AOI22x1"), 
+    "wr_keep_east": (9, "BUFx4"),
 }
-PLAN.update({
-    "dec_n_a2": (5, "BUFx2"), "rdata1_buf": (9, "BUFx2"), "wr_load_west": (3, "BUFx4"), "wr_load_east": (10, "BUFx4"),
-    "wr_keep_west": (2, "BUFx4"), "wr_keep_east": (11, "BUFx4"),
-})
 GROUP_PLAN = {name: group for name, (group, _) in PLAN.items()}
 
 # gates that share a group: each bit's next-state gate with its flop, and
@@ -159,42 +178,41 @@ for bit in range(8):
     SAME_GROUP["scratch%d_next" % bit] = "scratch%d" % bit
 PLAN_WEIGHT = 1000.0
 # read data: each new term joins the 3.0 net at its cut (see CUTS). A bit
-# of SCRATCH joins as old | (read select & (bit & rst_n)), in an OAI21 (or
+# of SCRATCH joins as old | ((read select & rst_n) & bit), in an OAI21 (or
 # an OAI22 with its B inputs joined) on the inverted 3.0 net, bit 0 also
-# with REVISION's bit 0, and bits 8 and 9 with REVISION alone. The bit and
-# rst_n meet beside the term, off the APB paths
+# with REVISION's bit 0, and bits 8 and 9 with REVISION alone
 for bit in range(10):
     old, new = "old_data%d" % bit, "new_data%d" % bit
-    if bit < 8:
-        GATES.append(("rdata%d_q" % bit, "INV", {"A": "n_scratch%d" % bit}, "scratch%d" % bit))
-        GATES.append(("rdata%d_qup" % bit, "NAND2", {"A": "scratch%d" % bit, "B": "core_up"}, "n_scratch_up%d" % bit))
     if bit == 8:
         GATES.append(("rdata%d_or" % bit, "NOR2", {"A": old, "B": "rev_read"}, "n_" + new))
         GATES.append(("rdata%d_out" % bit, "INV", {"A": "n_" + new}, new))
     elif bit == 9:
-        # old | (revision hit & rst_n) = ~(~old & (~hit | ~rst_n))
         GATES.append(("rdata9_inv", "INV", {"A": old}, "n_" + old))
-        GATES.append(("rdata9_or", "OAI21", {"A1": "n_rev_hit_read", "A2": "n_core_up", "B": "n_" + old}, new))
+        GATES.append(("rdata9_term", "INV", {"A": "rev_read"}, "n_rev_read"))
+        GATES.append(("rdata9_or", "NAND2", {"A": "n_" + old, "B": "n_rev_read"}, new))
     elif bit == 0:
-        GATES.append(("rdata0_term", "NOR2", {"A": "n_scr_read_b", "B": "n_scratch_up0"}, "term0"))
+        GATES.append(("rdata0_term", "NOR2", {"A": "n_scr_up_b", "B": "n_scratch0"}, "term0"))
         GATES.append(("rdata0_rev", "NOR2", {"A": "rev_read", "B": "term0"}, "n_term0_rev"))
         GATES.append(("rdata0_inv", "INV", {"A": old}, "n_" + old))
         GATES.append(("rdata0_or", "NAND2", {"A": "n_" + old, "B": "n_term0_rev"}, new))
+    elif bit == 2:
+        # bit 2 ORs in a NAND2, since its group's OAI gates serve bits 1 and 7
+        GATES.append(("rdata2_q", "INV", {"A": "n_scratch2"}, "scratch2"))
+        GATES.append(("rdata2_term", "NAND2", {"A": "scr_up", "B": "scratch2"}, "n_term2"))
+        GATES.append(("rdata2_inv", "INV", {"A": old}, "n_" + old))
+        GATES.append(("rdata2_or", "NAND2", {"A": "n_" + old, "B": "n_term2"}, new))
     else:
-        # bit 1's term lies a group east of its cut, and drives it through a buffer
-        out = "or_data1" if bit == 1 else new
         GATES.append(("rdata%d_inv" % bit, "INV", {"A": old}, "n_" + old))
         GATES.append(("rdata%d_or" % bit, "OAI21",
-                      {"A1": "n_scr_read_b", "A2": "n_scratch_up%d" % bit, "B": "n_" + old}, out))
-        if bit == 1:
-            GATES.append(("rdata1_buf", "BUF", {"A": out}, new))
+                      {"A1": "n_scr_up_b", "A2": "n_scratch%d" % bit, "B": "n_" + old}, new))
 
-# SCRATCH, each bit a spare flop with its next state beside it
-# the bits in the groups whose OAI22 the read terms leave free, within some
-# 170 um of the load and keep drivers
-SCRATCH_GROUPS = {bit: ((1, 2, 3, 4) if bit < 4 else (9, 10, 11, 12)) for bit in range(8)}
+# SCRATCH, each bit a spare flop with its next state beside it, in the
+# groups whose OAI22 the read terms leave free: the bits read at groups 5 and
+# 7 in the west groups, those read at groups 8 and 9 in the east ones
+WEST_BITS = (3, 4, 5, 6)
+SCRATCH_GROUPS = {bit: ((2, 3, 4, 5) if bit in WEST_BITS else (9, 10, 11, 12)) for bit in range(8)}
 for bit in range(8):
-    side = "west" if bit < 4 else "east"
+    side = "west" if bit in WEST_BITS else "east"
     GATES.append(("scratch%d" % bit, "SDFH", {"D": "scratch_d%d" % bit}, "n_scratch%d" % bit))
     GATES.append(("scratch%d_next" % bit, "OAI22",
                   {"A1": "n_load_" + side, "A2": "n_wdata%d" % bit, "B1": "n_keep_" + side, "B2": "n_scratch%d" % bit},
@@ -209,24 +227,22 @@ for bit in range(10):
         WEIGHT[signal % bit] = 8.0
 for signal in ("old_error", "n_old_error", "new_error"):
     WEIGHT[signal] = 8.0
-for signal in ("o54", "o3", "a9_a8", "low_upper", "n_page", "n_low_upper", "common", "addr2", "rev_sel",
-               "scr_sel", "n_rev_hit_read", "n_scr_read", "n_scr_hit", "n_strobe", "rev_read", "granted_hit",
-               "n_scr_read_b", "n_term0_rev", "term0", "low_11_10_7_6", "low_1_0", "core_up", "n_core_up",
-               "n_common", "page", "common_write", "n_write_serve", "n_load", "n_keep", "n_load_b", "n_keep_b",
-               "n_load_west", "n_load_east", "n_keep_west", "n_keep_east", "n_addr2_b") + tuple("n_addr%d" % bit for bit in range(12)) + \
-        tuple("n_scratch_up%d" % bit for bit in range(8)):
-    WEIGHT[signal] = 4.0
+for signal in ("core_up", "n_core_up", "scr_up", "n_scr_up_b", "rev_read", "n_rev_read", "serve", "scr_write",
+               "keep", "load", "n_write_serve", "n_load", "n_keep", "n_load_west", "n_load_east",
+               "n_keep_west", "n_keep_east"):
+    WEIGHT[signal] = 6.0
 
 MASTER_PLAN = {name: master for name, (_, master) in PLAN.items()}
 
 # spare masters of each kind, preferred first
 KINDS = {
-    "INV": ["INVx2", "INVx4"],
+    "INV": ["INVx2", "INVx4", "NAND2x1"],
+    "INV4": ["INVx4"],
     "BUF": ["BUFx2"],
     "BUF4": ["BUFx4"],
     "NAND2": ["NAND2x1", "AOI21x1", "AOI22x1"],
     "NOR2": ["NOR2x1", "AOI21x1", "AOI22x1"],
-    "AOI21": ["AOI21x1"],
+    "AOI21": ["AOI21x1", "AOI22x1"],
     "AOI22": ["AOI22x1"],
     "OAI21": ["OAI21x1", "OAI22x1"],
     "OAI22": ["OAI22x1"],
@@ -238,6 +254,8 @@ OUTPUT_PIN = {"SDFH": "QN"}
 # NOR2 as ~(A & A | B), ~(A & A | B & B) or ~((A | B) & (A | B)), and the
 # read term's OR as ~((A1 | A2) & (B | B))
 PIN_MAP = {
+    ("INV", "NAND2x1"): {"A": ["A", "B"]},
+    ("AOI21", "AOI22x1"): {"A1": ["A1"], "A2": ["A2"], "B": ["B1", "B2"]},
     ("NAND2", "AOI21x1"): {"A": ["A1"], "B": ["A2"]},
     ("NAND2", "AOI22x1"): {"A": ["A1"], "B": ["A2"]},
     ("NAND2", "OAI22x1"): {"A": ["A1"], "B": ["B1"]},
@@ -254,6 +272,7 @@ class Shortfall(Exception):
 
 GATE_FUNCTIONS = {
     "INV": lambda p: 1 - p["A"],
+    "INV4": lambda p: 1 - p["A"],
     "BUF": lambda p: p["A"],
     "BUF4": lambda p: p["A"],
     "NAND2": lambda p: 1 - (p["A"] & p["B"]),
@@ -268,7 +287,8 @@ REVISION_VALUE = 0x301
 
 def check_function(gates, vectors, seed):
     """The gate list against the register block's new function, on random
-    states and every address: the next response and SCRATCH value."""
+    states and every address: the next state of the registered decode, and
+    from its present state the next response and SCRATCH value."""
     draw = random.Random(seed)
     problems = []
     for count in range(vectors):
@@ -279,6 +299,7 @@ def check_function(gates, vectors, seed):
         wdata, scratch = draw.randrange(256), draw.randrange(256)
         old_data = [draw.randrange(2) for _ in range(10)]
         old_error = draw.randrange(2)
+        held = {name: draw.randrange(2) for name in ("rev_read", "scr_read", "scr_write", "granted")}
         value = {"n_addr%d" % k: 1 - (address >> k & 1) for k in range(12)}
         value["low_11_10_7_6"] = int(all(not address >> k & 1 for k in (11, 10, 7, 6)))
         value["low_1_0"] = int(not address & 3)
@@ -290,6 +311,8 @@ def check_function(gates, vectors, seed):
             value["old_data%d" % k] = old_data[k]
             value["n_old_data%d" % k] = 1 - old_data[k]
         value["old_error"] = old_error
+        value.update(n_rev_hit_read=1 - held["rev_read"], n_scr_read=1 - held["scr_read"],
+                     n_scr_write=1 - held["scr_write"], n_granted=1 - held["granted"])
         pending = [gate for gate in gates if gate[1] != "SDFH"]
         while pending:
             ready = [gate for gate in pending if all(signal in value for signal in gate[2].values())]
@@ -300,13 +323,15 @@ def check_function(gates, vectors, seed):
             pending = [gate for gate in pending if gate not in ready]
         revision = address == 0x300
         hit = address == 0x304
-        granted = up and ((revision and not write) or hit)
-        expected = {"new_error": old_error & (not granted)}
+        expected = {"rev_read_d": revision and not write, "scr_read_d": hit and not write,
+                    "scr_write_d": hit and write, "granted_d": (revision and not write) or hit}
+        expected["new_error"] = old_error & (not (up and held["granted"]))
         for k in range(10):
-            term = up and not write and ((revision and REVISION_VALUE >> k & 1) or (hit and k < 8 and scratch >> k & 1))
+            term = up and ((held["rev_read"] and REVISION_VALUE >> k & 1) or
+                           (held["scr_read"] and k < 8 and scratch >> k & 1))
             expected["new_data%d" % k] = old_data[k] | bool(term)
         for k in range(8):
-            load = serve and write and hit
+            load = serve and held["scr_write"]
             expected["scratch_d%d" % k] = up and ((wdata if load else scratch) >> k & 1)
         for signal, want in expected.items():
             if value.get(signal) != int(bool(want)):

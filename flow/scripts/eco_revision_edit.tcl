@@ -33,36 +33,34 @@ set net(a9_a8) [odb::dbNet_create $block eco_rev_a9_a8]
 $net(a9_a8) setSigType SIGNAL
 set net(addr2) [odb::dbNet_create $block eco_rev_addr2]
 $net(addr2) setSigType SIGNAL
-set net(common) [odb::dbNet_create $block eco_rev_common]
-$net(common) setSigType SIGNAL
-set net(common_write) [odb::dbNet_create $block eco_rev_common_write]
-$net(common_write) setSigType SIGNAL
+set net(granted_d) [odb::dbNet_create $block eco_rev_granted_d]
+$net(granted_d) setSigType SIGNAL
 set net(granted_hit) [odb::dbNet_create $block eco_rev_granted_hit]
 $net(granted_hit) setSigType SIGNAL
+set net(keep) [odb::dbNet_create $block eco_rev_keep]
+$net(keep) setSigType SIGNAL
+set net(load) [odb::dbNet_create $block eco_rev_load]
+$net(load) setSigType SIGNAL
 set net(low_upper) [odb::dbNet_create $block eco_rev_low_upper]
 $net(low_upper) setSigType SIGNAL
 set net(n_addr2_b) [odb::dbNet_create $block eco_rev_n_addr2_b]
 $net(n_addr2_b) setSigType SIGNAL
 set net(n_common) [odb::dbNet_create $block eco_rev_n_common]
 $net(n_common) setSigType SIGNAL
+set net(n_g_sel) [odb::dbNet_create $block eco_rev_n_g_sel]
+$net(n_g_sel) setSigType SIGNAL
 set net(n_keep) [odb::dbNet_create $block eco_rev_n_keep]
 $net(n_keep) setSigType SIGNAL
-set net(n_keep_b) [odb::dbNet_create $block eco_rev_n_keep_b]
-$net(n_keep_b) setSigType SIGNAL
 set net(n_keep_east) [odb::dbNet_create $block eco_rev_n_keep_east]
 $net(n_keep_east) setSigType SIGNAL
 set net(n_keep_west) [odb::dbNet_create $block eco_rev_n_keep_west]
 $net(n_keep_west) setSigType SIGNAL
 set net(n_load) [odb::dbNet_create $block eco_rev_n_load]
 $net(n_load) setSigType SIGNAL
-set net(n_load_b) [odb::dbNet_create $block eco_rev_n_load_b]
-$net(n_load_b) setSigType SIGNAL
 set net(n_load_east) [odb::dbNet_create $block eco_rev_n_load_east]
 $net(n_load_east) setSigType SIGNAL
 set net(n_load_west) [odb::dbNet_create $block eco_rev_n_load_west]
 $net(n_load_west) setSigType SIGNAL
-set net(n_low_upper) [odb::dbNet_create $block eco_rev_n_low_upper]
-$net(n_low_upper) setSigType SIGNAL
 set net(n_new_data8) [odb::dbNet_create $block eco_rev_n_new_data8]
 $net(n_new_data8) setSigType SIGNAL
 set net(n_old_data1) [odb::dbNet_create $block eco_rev_n_old_data1]
@@ -83,32 +81,20 @@ set net(n_old_error) [odb::dbNet_create $block eco_rev_n_old_error]
 $net(n_old_error) setSigType SIGNAL
 set net(n_page) [odb::dbNet_create $block eco_rev_n_page]
 $net(n_page) setSigType SIGNAL
-set net(n_rev_hit_read) [odb::dbNet_create $block eco_rev_n_rev_hit_read]
-$net(n_rev_hit_read) setSigType SIGNAL
-set net(n_scr_hit) [odb::dbNet_create $block eco_rev_n_scr_hit]
-$net(n_scr_hit) setSigType SIGNAL
-set net(n_scr_read) [odb::dbNet_create $block eco_rev_n_scr_read]
-$net(n_scr_read) setSigType SIGNAL
-set net(n_scr_read_b) [odb::dbNet_create $block eco_rev_n_scr_read_b]
-$net(n_scr_read_b) setSigType SIGNAL
-set net(n_scratch_up0) [odb::dbNet_create $block eco_rev_n_scratch_up0]
-$net(n_scratch_up0) setSigType SIGNAL
-set net(n_scratch_up1) [odb::dbNet_create $block eco_rev_n_scratch_up1]
-$net(n_scratch_up1) setSigType SIGNAL
-set net(n_scratch_up2) [odb::dbNet_create $block eco_rev_n_scratch_up2]
-$net(n_scratch_up2) setSigType SIGNAL
-set net(n_scratch_up3) [odb::dbNet_create $block eco_rev_n_scratch_up3]
-$net(n_scratch_up3) setSigType SIGNAL
-set net(n_scratch_up4) [odb::dbNet_create $block eco_rev_n_scratch_up4]
-$net(n_scratch_up4) setSigType SIGNAL
-set net(n_scratch_up5) [odb::dbNet_create $block eco_rev_n_scratch_up5]
-$net(n_scratch_up5) setSigType SIGNAL
-set net(n_scratch_up6) [odb::dbNet_create $block eco_rev_n_scratch_up6]
-$net(n_scratch_up6) setSigType SIGNAL
-set net(n_scratch_up7) [odb::dbNet_create $block eco_rev_n_scratch_up7]
-$net(n_scratch_up7) setSigType SIGNAL
+set net(n_rev_read) [odb::dbNet_create $block eco_rev_n_rev_read]
+$net(n_rev_read) setSigType SIGNAL
+set net(n_rev_sel) [odb::dbNet_create $block eco_rev_n_rev_sel]
+$net(n_rev_sel) setSigType SIGNAL
+set net(n_scr_sel) [odb::dbNet_create $block eco_rev_n_scr_sel]
+$net(n_scr_sel) setSigType SIGNAL
+set net(n_scr_up_b) [odb::dbNet_create $block eco_rev_n_scr_up_b]
+$net(n_scr_up_b) setSigType SIGNAL
 set net(n_term0_rev) [odb::dbNet_create $block eco_rev_n_term0_rev]
 $net(n_term0_rev) setSigType SIGNAL
+set net(n_term2) [odb::dbNet_create $block eco_rev_n_term2]
+$net(n_term2) setSigType SIGNAL
+set net(n_w_sel) [odb::dbNet_create $block eco_rev_n_w_sel]
+$net(n_w_sel) setSigType SIGNAL
 set net(n_write_pos) [odb::dbNet_create $block eco_rev_n_write_pos]
 $net(n_write_pos) setSigType SIGNAL
 set net(n_write_serve) [odb::dbNet_create $block eco_rev_n_write_serve]
@@ -139,32 +125,22 @@ set net(o3) [odb::dbNet_create $block eco_rev_o3]
 $net(o3) setSigType SIGNAL
 set net(o54) [odb::dbNet_create $block eco_rev_o54]
 $net(o54) setSigType SIGNAL
-set net(or_data1) [odb::dbNet_create $block eco_rev_or_data1]
-$net(or_data1) setSigType SIGNAL
 set net(page) [odb::dbNet_create $block eco_rev_page]
 $net(page) setSigType SIGNAL
 set net(rev_read) [odb::dbNet_create $block eco_rev_rev_read]
 $net(rev_read) setSigType SIGNAL
-set net(rev_sel) [odb::dbNet_create $block eco_rev_rev_sel]
-$net(rev_sel) setSigType SIGNAL
-set net(scr_sel) [odb::dbNet_create $block eco_rev_scr_sel]
-$net(scr_sel) setSigType SIGNAL
-set net(scratch0) [odb::dbNet_create $block eco_rev_scratch0]
-$net(scratch0) setSigType SIGNAL
-set net(scratch1) [odb::dbNet_create $block eco_rev_scratch1]
-$net(scratch1) setSigType SIGNAL
+set net(rev_read_d) [odb::dbNet_create $block eco_rev_rev_read_d]
+$net(rev_read_d) setSigType SIGNAL
+set net(scr_read_d) [odb::dbNet_create $block eco_rev_scr_read_d]
+$net(scr_read_d) setSigType SIGNAL
+set net(scr_up) [odb::dbNet_create $block eco_rev_scr_up]
+$net(scr_up) setSigType SIGNAL
+set net(scr_write) [odb::dbNet_create $block eco_rev_scr_write]
+$net(scr_write) setSigType SIGNAL
+set net(scr_write_d) [odb::dbNet_create $block eco_rev_scr_write_d]
+$net(scr_write_d) setSigType SIGNAL
 set net(scratch2) [odb::dbNet_create $block eco_rev_scratch2]
 $net(scratch2) setSigType SIGNAL
-set net(scratch3) [odb::dbNet_create $block eco_rev_scratch3]
-$net(scratch3) setSigType SIGNAL
-set net(scratch4) [odb::dbNet_create $block eco_rev_scratch4]
-$net(scratch4) setSigType SIGNAL
-set net(scratch5) [odb::dbNet_create $block eco_rev_scratch5]
-$net(scratch5) setSigType SIGNAL
-set net(scratch6) [odb::dbNet_create $block eco_rev_scratch6]
-$net(scratch6) setSigType SIGNAL
-set net(scratch7) [odb::dbNet_create $block eco_rev_scratch7]
-$net(scratch7) setSigType SIGNAL
 set net(scratch_d0) [odb::dbNet_create $block eco_rev_scratch_d0]
 $net(scratch_d0) setSigType SIGNAL
 set net(scratch_d1) [odb::dbNet_create $block eco_rev_scratch_d1]
@@ -183,8 +159,6 @@ set net(scratch_d7) [odb::dbNet_create $block eco_rev_scratch_d7]
 $net(scratch_d7) setSigType SIGNAL
 set net(term0) [odb::dbNet_create $block eco_rev_term0]
 $net(term0) setSigType SIGNAL
-set net(write_sel) [odb::dbNet_create $block eco_rev_write_sel]
-$net(write_sel) setSigType SIGNAL
 # 3.0 nets that the new logic cuts; each cut pin moves to its new signal
 set net(old_data0) [eco_net {_06033_}]
 eco_join {rebuffer7214} A $net(new_data0)
@@ -209,22 +183,30 @@ eco_join {load_slew11044} A $net(new_data9)
 set net(old_error) [eco_net {_12762_}]
 eco_join {load_slew10542} A $net(new_error)
 # SCRATCH's flops keep their scan chains: each bit is its flop's QN net
-set net(n_scratch0) [[[eco_inst spare_g2_SDFHx1_1] findITerm QN] getNet]
-if {$net(n_scratch0) eq "NULL"} { utl::error FLW 984 "spare_g2_SDFHx1_1/QN is not on a scan chain" }
-set net(n_scratch1) [[[eco_inst spare_g4_SDFHx1_1] findITerm QN] getNet]
-if {$net(n_scratch1) eq "NULL"} { utl::error FLW 984 "spare_g4_SDFHx1_1/QN is not on a scan chain" }
-set net(n_scratch2) [[[eco_inst spare_g1_SDFHx1_1] findITerm QN] getNet]
-if {$net(n_scratch2) eq "NULL"} { utl::error FLW 984 "spare_g1_SDFHx1_1/QN is not on a scan chain" }
+set net(n_rev_hit_read) [[[eco_inst spare_g7_SDFHx1_0] findITerm QN] getNet]
+if {$net(n_rev_hit_read) eq "NULL"} { utl::error FLW 984 "spare_g7_SDFHx1_0/QN is not on a scan chain" }
+set net(n_scr_read) [[[eco_inst spare_g7_SDFHx1_1] findITerm QN] getNet]
+if {$net(n_scr_read) eq "NULL"} { utl::error FLW 984 "spare_g7_SDFHx1_1/QN is not on a scan chain" }
+set net(n_scr_write) [[[eco_inst spare_g6_SDFHx1_0] findITerm QN] getNet]
+if {$net(n_scr_write) eq "NULL"} { utl::error FLW 984 "spare_g6_SDFHx1_0/QN is not on a scan chain" }
+set net(n_granted) [[[eco_inst spare_g6_SDFHx1_1] findITerm QN] getNet]
+if {$net(n_granted) eq "NULL"} { utl::error FLW 984 "spare_g6_SDFHx1_1/QN is not on a scan chain" }
+set net(n_scratch0) [[[eco_inst spare_g10_SDFHx1_1] findITerm QN] getNet]
+if {$net(n_scratch0) eq "NULL"} { utl::error FLW 984 "spare_g10_SDFHx1_1/QN is not on a scan chain" }
+set net(n_scratch1) [[[eco_inst spare_g12_SDFHx1_1] findITerm QN] getNet]
+if {$net(n_scratch1) eq "NULL"} { utl::error FLW 984 "spare_g12_SDFHx1_1/QN is not on a scan chain" }
+set net(n_scratch2) [[[eco_inst spare_g9_SDFHx1_1] findITerm QN] getNet]
+if {$net(n_scratch2) eq "NULL"} { utl::error FLW 984 "spare_g9_SDFHx1_1/QN is not on a scan chain" }
 set net(n_scratch3) [[[eco_inst spare_g3_SDFHx1_1] findITerm QN] getNet]
 if {$net(n_scratch3) eq "NULL"} { utl::error FLW 984 "spare_g3_SDFHx1_1/QN is not on a scan chain" }
-set net(n_scratch4) [[[eco_inst spare_g10_SDFHx1_1] findITerm QN] getNet]
-if {$net(n_scratch4) eq "NULL"} { utl::error FLW 984 "spare_g10_SDFHx1_1/QN is not on a scan chain" }
-set net(n_scratch5) [[[eco_inst spare_g9_SDFHx1_1] findITerm QN] getNet]
-if {$net(n_scratch5) eq "NULL"} { utl::error FLW 984 "spare_g9_SDFHx1_1/QN is not on a scan chain" }
-set net(n_scratch6) [[[eco_inst spare_g11_SDFHx1_1] findITerm QN] getNet]
-if {$net(n_scratch6) eq "NULL"} { utl::error FLW 984 "spare_g11_SDFHx1_1/QN is not on a scan chain" }
-set net(n_scratch7) [[[eco_inst spare_g12_SDFHx1_1] findITerm QN] getNet]
-if {$net(n_scratch7) eq "NULL"} { utl::error FLW 984 "spare_g12_SDFHx1_1/QN is not on a scan chain" }
+set net(n_scratch4) [[[eco_inst spare_g5_SDFHx1_1] findITerm QN] getNet]
+if {$net(n_scratch4) eq "NULL"} { utl::error FLW 984 "spare_g5_SDFHx1_1/QN is not on a scan chain" }
+set net(n_scratch5) [[[eco_inst spare_g2_SDFHx1_1] findITerm QN] getNet]
+if {$net(n_scratch5) eq "NULL"} { utl::error FLW 984 "spare_g2_SDFHx1_1/QN is not on a scan chain" }
+set net(n_scratch6) [[[eco_inst spare_g4_SDFHx1_1] findITerm QN] getNet]
+if {$net(n_scratch6) eq "NULL"} { utl::error FLW 984 "spare_g4_SDFHx1_1/QN is not on a scan chain" }
+set net(n_scratch7) [[[eco_inst spare_g11_SDFHx1_1] findITerm QN] getNet]
+if {$net(n_scratch7) eq "NULL"} { utl::error FLW 984 "spare_g11_SDFHx1_1/QN is not on a scan chain" }
 # each gate on its spare; dont_touch is cleared on used spares alone
 # dec_o54
 [eco_inst spare_g5_NAND2x1_1] setDoNotTouch 0
@@ -245,291 +227,266 @@ eco_join spare_g5_NOR2x1_0 A [eco_net {net5757}]
 eco_join spare_g5_NOR2x1_0 B [eco_net {net5756}]
 eco_join spare_g5_NOR2x1_0 Y $net(a9_a8)
 # dec_y
-[eco_inst spare_g5_NOR2x1_1] setDoNotTouch 0
-lappend eco_used spare_g5_NOR2x1_1
-eco_join spare_g5_NOR2x1_1 A $net(o54)
-eco_join spare_g5_NOR2x1_1 B $net(o3)
-eco_join spare_g5_NOR2x1_1 Y $net(low_upper)
+[eco_inst spare_g4_NOR2x1_1] setDoNotTouch 0
+lappend eco_used spare_g4_NOR2x1_1
+eco_join spare_g4_NOR2x1_1 A $net(o54)
+eco_join spare_g4_NOR2x1_1 B $net(o3)
+eco_join spare_g4_NOR2x1_1 Y $net(low_upper)
 # dec_v
-[eco_inst spare_g5_AOI21x1_0] setDoNotTouch 0
-lappend eco_used spare_g5_AOI21x1_0
-eco_join spare_g5_AOI21x1_0 A1 $net(a9_a8)
-eco_join spare_g5_AOI21x1_0 A2 [eco_net {net9438}]
-eco_join spare_g5_AOI21x1_0 Y $net(n_page)
-# dec_ny
-[eco_inst spare_g6_INVx2_1] setDoNotTouch 0
-lappend eco_used spare_g6_INVx2_1
-eco_join spare_g6_INVx2_1 A $net(low_upper)
-eco_join spare_g6_INVx2_1 Y $net(n_low_upper)
-# dec_common
-[eco_inst spare_g6_NOR2x1_1] setDoNotTouch 0
-lappend eco_used spare_g6_NOR2x1_1
-eco_join spare_g6_NOR2x1_1 A $net(n_low_upper)
-eco_join spare_g6_NOR2x1_1 B $net(n_page)
-eco_join spare_g6_NOR2x1_1 Y $net(common)
+[eco_inst spare_g4_AOI21x1_0] setDoNotTouch 0
+lappend eco_used spare_g4_AOI21x1_0
+eco_join spare_g4_AOI21x1_0 A1 $net(a9_a8)
+eco_join spare_g4_AOI21x1_0 A2 [eco_net {_05367_}]
+eco_join spare_g4_AOI21x1_0 Y $net(n_page)
 # dec_page
-[eco_inst spare_g6_INVx2_0] setDoNotTouch 0
-lappend eco_used spare_g6_INVx2_0
-eco_join spare_g6_INVx2_0 A $net(n_page)
-eco_join spare_g6_INVx2_0 Y $net(page)
+[eco_inst spare_g4_INVx2_1] setDoNotTouch 0
+lappend eco_used spare_g4_INVx2_1
+eco_join spare_g4_INVx2_1 A $net(n_page)
+eco_join spare_g4_INVx2_1 Y $net(page)
 # dec_n_common
-[eco_inst spare_g6_AOI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g6_AOI22x1_0
-eco_join spare_g6_AOI22x1_0 A1 $net(low_upper)
-eco_join spare_g6_AOI22x1_0 A2 $net(page)
-eco_join spare_g6_AOI22x1_0 Y $net(n_common)
+[eco_inst spare_g4_AOI22x1_0] setDoNotTouch 0
+lappend eco_used spare_g4_AOI22x1_0
+eco_join spare_g4_AOI22x1_0 A1 $net(low_upper)
+eco_join spare_g4_AOI22x1_0 A2 $net(page)
+eco_join spare_g4_AOI22x1_0 Y $net(n_common)
 # dec_n_a2
 [eco_inst spare_g5_BUFx2_1] setDoNotTouch 0
 lappend eco_used spare_g5_BUFx2_1
 eco_join spare_g5_BUFx2_1 A [eco_net {_00579_}]
 eco_join spare_g5_BUFx2_1 Y $net(n_addr2_b)
 # dec_a2
-[eco_inst spare_g5_INVx2_0] setDoNotTouch 0
-lappend eco_used spare_g5_INVx2_0
-eco_join spare_g5_INVx2_0 A $net(n_addr2_b)
-eco_join spare_g5_INVx2_0 Y $net(addr2)
-# sel_rev
-[eco_inst spare_g5_AOI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g5_AOI22x1_0
-eco_join spare_g5_AOI22x1_0 A1 $net(addr2)
-eco_join spare_g5_AOI22x1_0 A2 $net(addr2)
-eco_join spare_g5_AOI22x1_0 B1 $net(n_write_pos)
-eco_join spare_g5_AOI22x1_0 B2 $net(n_write_pos)
-eco_join spare_g5_AOI22x1_0 Y $net(rev_sel)
-# sel_scr
-[eco_inst spare_g4_NOR2x1_0] setDoNotTouch 0
-lappend eco_used spare_g4_NOR2x1_0
-eco_join spare_g4_NOR2x1_0 A $net(n_addr2_b)
-eco_join spare_g4_NOR2x1_0 B $net(n_write_pos)
-eco_join spare_g4_NOR2x1_0 Y $net(scr_sel)
-# sel_w
-[eco_inst spare_g6_NOR2x1_0] setDoNotTouch 0
-lappend eco_used spare_g6_NOR2x1_0
-eco_join spare_g6_NOR2x1_0 A $net(n_addr2_b)
-eco_join spare_g6_NOR2x1_0 B [eco_net {net7152}]
-eco_join spare_g6_NOR2x1_0 Y $net(write_sel)
-# sel_write
-[eco_inst spare_g4_INVx2_1] setDoNotTouch 0
-lappend eco_used spare_g4_INVx2_1
-eco_join spare_g4_INVx2_1 A [eco_net {net7152}]
-eco_join spare_g4_INVx2_1 Y $net(n_write_pos)
-# sel_n_ws
-[eco_inst spare_g6_AOI21x1_0] setDoNotTouch 0
-lappend eco_used spare_g6_AOI21x1_0
-eco_join spare_g6_AOI21x1_0 A1 $net(write_sel)
-eco_join spare_g6_AOI21x1_0 A2 [eco_net {_05619_}]
-eco_join spare_g6_AOI21x1_0 Y $net(n_write_serve)
-# hit_rev_read
-[eco_inst spare_g6_NAND2x1_1] setDoNotTouch 0
-lappend eco_used spare_g6_NAND2x1_1
-eco_join spare_g6_NAND2x1_1 A $net(common)
-eco_join spare_g6_NAND2x1_1 B $net(rev_sel)
-eco_join spare_g6_NAND2x1_1 Y $net(n_rev_hit_read)
-# hit_scr_read
-[eco_inst spare_g6_NAND2x1_0] setDoNotTouch 0
-lappend eco_used spare_g6_NAND2x1_0
-eco_join spare_g6_NAND2x1_0 A $net(common)
-eco_join spare_g6_NAND2x1_0 B $net(scr_sel)
-eco_join spare_g6_NAND2x1_0 Y $net(n_scr_read)
-# hit_scr
-[eco_inst spare_g7_AOI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g7_AOI22x1_0
-eco_join spare_g7_AOI22x1_0 A1 $net(common)
-eco_join spare_g7_AOI22x1_0 A2 $net(addr2)
-eco_join spare_g7_AOI22x1_0 Y $net(n_scr_hit)
-# hit_rev_up
-[eco_inst spare_g7_NOR2x1_0] setDoNotTouch 0
-lappend eco_used spare_g7_NOR2x1_0
-eco_join spare_g7_NOR2x1_0 A $net(n_rev_hit_read)
-eco_join spare_g7_NOR2x1_0 B [eco_net {_05382_}]
-eco_join spare_g7_NOR2x1_0 Y $net(rev_read)
-# hit_scr_buf
-[eco_inst spare_g5_BUFx4_0] setDoNotTouch 0
-lappend eco_used spare_g5_BUFx4_0
-eco_join spare_g5_BUFx4_0 A $net(n_scr_read)
-eco_join spare_g5_BUFx4_0 Y $net(n_scr_read_b)
-# err_hit
-[eco_inst spare_g7_NAND2x1_0] setDoNotTouch 0
-lappend eco_used spare_g7_NAND2x1_0
-eco_join spare_g7_NAND2x1_0 A $net(n_rev_hit_read)
-eco_join spare_g7_NAND2x1_0 B $net(n_scr_hit)
-eco_join spare_g7_NAND2x1_0 Y $net(granted_hit)
-# err_n_old
-[eco_inst spare_g7_INVx2_1] setDoNotTouch 0
-lappend eco_used spare_g7_INVx2_1
-eco_join spare_g7_INVx2_1 A $net(old_error)
-eco_join spare_g7_INVx2_1 Y $net(n_old_error)
-# err_out
-[eco_inst spare_g7_AOI21x1_0] setDoNotTouch 0
-lappend eco_used spare_g7_AOI21x1_0
-eco_join spare_g7_AOI21x1_0 A1 [eco_net {net6840}]
-eco_join spare_g7_AOI21x1_0 A2 $net(granted_hit)
-eco_join spare_g7_AOI21x1_0 B $net(n_old_error)
-eco_join spare_g7_AOI21x1_0 Y $net(new_error)
-# wr_common
-[eco_inst spare_g7_NOR2x1_1] setDoNotTouch 0
-lappend eco_used spare_g7_NOR2x1_1
-eco_join spare_g7_NOR2x1_1 A $net(n_common)
-eco_join spare_g7_NOR2x1_1 B $net(n_write_serve)
-eco_join spare_g7_NOR2x1_1 Y $net(common_write)
-# wr_n_load
-[eco_inst spare_g7_NAND2x1_1] setDoNotTouch 0
-lappend eco_used spare_g7_NAND2x1_1
-eco_join spare_g7_NAND2x1_1 A $net(common_write)
-eco_join spare_g7_NAND2x1_1 B [eco_net {net6840}]
-eco_join spare_g7_NAND2x1_1 Y $net(n_load)
-# wr_n_keep
-[eco_inst spare_g6_OAI21x1_0] setDoNotTouch 0
-lappend eco_used spare_g6_OAI21x1_0
-eco_join spare_g6_OAI21x1_0 A1 $net(n_common)
-eco_join spare_g6_OAI21x1_0 A2 $net(n_write_serve)
-eco_join spare_g6_OAI21x1_0 B [eco_net {net6840}]
-eco_join spare_g6_OAI21x1_0 Y $net(n_keep)
-# wr_load_buf
-[eco_inst spare_g7_BUFx4_0] setDoNotTouch 0
-lappend eco_used spare_g7_BUFx4_0
-eco_join spare_g7_BUFx4_0 A $net(n_load)
-eco_join spare_g7_BUFx4_0 Y $net(n_load_b)
-# wr_keep_buf
-[eco_inst spare_g6_BUFx4_0] setDoNotTouch 0
-lappend eco_used spare_g6_BUFx4_0
-eco_join spare_g6_BUFx4_0 A $net(n_keep)
-eco_join spare_g6_BUFx4_0 Y $net(n_keep_b)
-# wr_load_west
-[eco_inst spare_g3_BUFx4_0] setDoNotTouch 0
-lappend eco_used spare_g3_BUFx4_0
-eco_join spare_g3_BUFx4_0 A $net(n_load_b)
-eco_join spare_g3_BUFx4_0 Y $net(n_load_west)
-# wr_load_east
-[eco_inst spare_g10_BUFx4_0] setDoNotTouch 0
-lappend eco_used spare_g10_BUFx4_0
-eco_join spare_g10_BUFx4_0 A $net(n_load_b)
-eco_join spare_g10_BUFx4_0 Y $net(n_load_east)
-# wr_keep_west
-[eco_inst spare_g2_BUFx4_0] setDoNotTouch 0
-lappend eco_used spare_g2_BUFx4_0
-eco_join spare_g2_BUFx4_0 A $net(n_keep_b)
-eco_join spare_g2_BUFx4_0 Y $net(n_keep_west)
-# wr_keep_east
-[eco_inst spare_g11_BUFx4_0] setDoNotTouch 0
-lappend eco_used spare_g11_BUFx4_0
-eco_join spare_g11_BUFx4_0 A $net(n_keep_b)
-eco_join spare_g11_BUFx4_0 Y $net(n_keep_east)
-# rdata0_q
 [eco_inst spare_g4_INVx2_0] setDoNotTouch 0
 lappend eco_used spare_g4_INVx2_0
-eco_join spare_g4_INVx2_0 A $net(n_scratch0)
-eco_join spare_g4_INVx2_0 Y $net(scratch0)
-# rdata0_qup
-[eco_inst spare_g8_AOI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g8_AOI22x1_0
-eco_join spare_g8_AOI22x1_0 A1 $net(scratch0)
-eco_join spare_g8_AOI22x1_0 A2 [eco_net {net6840}]
-eco_join spare_g8_AOI22x1_0 Y $net(n_scratch_up0)
+eco_join spare_g4_INVx2_0 A $net(n_addr2_b)
+eco_join spare_g4_INVx2_0 Y $net(addr2)
+# sel_write
+[eco_inst spare_g4_INVx4_0] setDoNotTouch 0
+lappend eco_used spare_g4_INVx4_0
+eco_join spare_g4_INVx4_0 A [eco_net {net7152}]
+eco_join spare_g4_INVx4_0 Y $net(n_write_pos)
+# sel_rev
+[eco_inst spare_g4_NAND2x1_0] setDoNotTouch 0
+lappend eco_used spare_g4_NAND2x1_0
+eco_join spare_g4_NAND2x1_0 A $net(n_addr2_b)
+eco_join spare_g4_NAND2x1_0 B [eco_net {net7152}]
+eco_join spare_g4_NAND2x1_0 Y $net(n_rev_sel)
+# sel_scr
+[eco_inst spare_g4_NAND2x1_1] setDoNotTouch 0
+lappend eco_used spare_g4_NAND2x1_1
+eco_join spare_g4_NAND2x1_1 A $net(addr2)
+eco_join spare_g4_NAND2x1_1 B [eco_net {net7152}]
+eco_join spare_g4_NAND2x1_1 Y $net(n_scr_sel)
+# sel_w
+[eco_inst spare_g6_NAND2x1_1] setDoNotTouch 0
+lappend eco_used spare_g6_NAND2x1_1
+eco_join spare_g6_NAND2x1_1 A $net(addr2)
+eco_join spare_g6_NAND2x1_1 B $net(n_write_pos)
+eco_join spare_g6_NAND2x1_1 Y $net(n_w_sel)
+# sel_g
+[eco_inst spare_g4_NOR2x1_0] setDoNotTouch 0
+lappend eco_used spare_g4_NOR2x1_0
+eco_join spare_g4_NOR2x1_0 A $net(addr2)
+eco_join spare_g4_NOR2x1_0 B [eco_net {net7152}]
+eco_join spare_g4_NOR2x1_0 Y $net(n_g_sel)
+# hit_rev_d
+[eco_inst spare_g6_NOR2x1_0] setDoNotTouch 0
+lappend eco_used spare_g6_NOR2x1_0
+eco_join spare_g6_NOR2x1_0 A $net(n_common)
+eco_join spare_g6_NOR2x1_0 B $net(n_rev_sel)
+eco_join spare_g6_NOR2x1_0 Y $net(rev_read_d)
+# hit_scr_d
+[eco_inst spare_g6_NOR2x1_1] setDoNotTouch 0
+lappend eco_used spare_g6_NOR2x1_1
+eco_join spare_g6_NOR2x1_1 A $net(n_common)
+eco_join spare_g6_NOR2x1_1 B $net(n_scr_sel)
+eco_join spare_g6_NOR2x1_1 Y $net(scr_read_d)
+# hit_w_d
+[eco_inst spare_g6_AOI21x1_0] setDoNotTouch 0
+lappend eco_used spare_g6_AOI21x1_0
+eco_join spare_g6_AOI21x1_0 A1 $net(n_common)
+eco_join spare_g6_AOI21x1_0 A2 $net(n_common)
+eco_join spare_g6_AOI21x1_0 B $net(n_w_sel)
+eco_join spare_g6_AOI21x1_0 Y $net(scr_write_d)
+# hit_g_d
+[eco_inst spare_g6_AOI22x1_0] setDoNotTouch 0
+lappend eco_used spare_g6_AOI22x1_0
+eco_join spare_g6_AOI22x1_0 A1 $net(n_common)
+eco_join spare_g6_AOI22x1_0 A2 $net(n_common)
+eco_join spare_g6_AOI22x1_0 B1 $net(n_g_sel)
+eco_join spare_g6_AOI22x1_0 B2 $net(n_g_sel)
+eco_join spare_g6_AOI22x1_0 Y $net(granted_d)
+# hit_rev
+[eco_inst spare_g7_SDFHx1_0] setDoNotTouch 0
+lappend eco_used spare_g7_SDFHx1_0
+eco_join spare_g7_SDFHx1_0 D $net(rev_read_d)
+# hit_scr
+[eco_inst spare_g7_SDFHx1_1] setDoNotTouch 0
+lappend eco_used spare_g7_SDFHx1_1
+eco_join spare_g7_SDFHx1_1 D $net(scr_read_d)
+# hit_w
+[eco_inst spare_g6_SDFHx1_0] setDoNotTouch 0
+lappend eco_used spare_g6_SDFHx1_0
+eco_join spare_g6_SDFHx1_0 D $net(scr_write_d)
+# hit_g
+[eco_inst spare_g6_SDFHx1_1] setDoNotTouch 0
+lappend eco_used spare_g6_SDFHx1_1
+eco_join spare_g6_SDFHx1_1 D $net(granted_d)
+# hit_rev_up
+[eco_inst spare_g7_NOR2x1_1] setDoNotTouch 0
+lappend eco_used spare_g7_NOR2x1_1
+eco_join spare_g7_NOR2x1_1 A $net(n_rev_hit_read)
+eco_join spare_g7_NOR2x1_1 B [eco_net {_05382_}]
+eco_join spare_g7_NOR2x1_1 Y $net(rev_read)
+# hit_scr_up
+[eco_inst spare_g7_NOR2x1_0] setDoNotTouch 0
+lappend eco_used spare_g7_NOR2x1_0
+eco_join spare_g7_NOR2x1_0 A $net(n_scr_read)
+eco_join spare_g7_NOR2x1_0 B [eco_net {_05382_}]
+eco_join spare_g7_NOR2x1_0 Y $net(scr_up)
+# hit_scr_buf
+[eco_inst spare_g8_INVx4_0] setDoNotTouch 0
+lappend eco_used spare_g8_INVx4_0
+eco_join spare_g8_INVx4_0 A $net(scr_up)
+eco_join spare_g8_INVx4_0 Y $net(n_scr_up_b)
+# err_g
+[eco_inst spare_g9_INVx2_1] setDoNotTouch 0
+lappend eco_used spare_g9_INVx2_1
+eco_join spare_g9_INVx2_1 A $net(n_granted)
+eco_join spare_g9_INVx2_1 Y $net(granted_hit)
+# err_n_old
+[eco_inst spare_g7_NAND2x1_1] setDoNotTouch 0
+lappend eco_used spare_g7_NAND2x1_1
+eco_join spare_g7_NAND2x1_1 A $net(old_error)
+eco_join spare_g7_NAND2x1_1 B $net(old_error)
+eco_join spare_g7_NAND2x1_1 Y $net(n_old_error)
+# err_out
+[eco_inst spare_g7_AOI22x1_0] setDoNotTouch 0
+lappend eco_used spare_g7_AOI22x1_0
+eco_join spare_g7_AOI22x1_0 A1 [eco_net {net6840}]
+eco_join spare_g7_AOI22x1_0 A2 $net(granted_hit)
+eco_join spare_g7_AOI22x1_0 B1 $net(n_old_error)
+eco_join spare_g7_AOI22x1_0 B2 $net(n_old_error)
+eco_join spare_g7_AOI22x1_0 Y $net(new_error)
+# wr_write
+[eco_inst spare_g5_INVx2_0] setDoNotTouch 0
+lappend eco_used spare_g5_INVx2_0
+eco_join spare_g5_INVx2_0 A $net(n_scr_write)
+eco_join spare_g5_INVx2_0 Y $net(scr_write)
+# wr_keep
+[eco_inst spare_g5_AOI21x1_0] setDoNotTouch 0
+lappend eco_used spare_g5_AOI21x1_0
+eco_join spare_g5_AOI21x1_0 A1 $net(scr_write)
+eco_join spare_g5_AOI21x1_0 A2 [eco_net {_05619_}]
+eco_join spare_g5_AOI21x1_0 B [eco_net {_05382_}]
+eco_join spare_g5_AOI21x1_0 Y $net(keep)
+# wr_n_keep
+[eco_inst spare_g5_INVx4_0] setDoNotTouch 0
+lappend eco_used spare_g5_INVx4_0
+eco_join spare_g5_INVx4_0 A $net(keep)
+eco_join spare_g5_INVx4_0 Y $net(n_keep)
+# wr_n_write_serve
+[eco_inst spare_g5_AOI22x1_0] setDoNotTouch 0
+lappend eco_used spare_g5_AOI22x1_0
+eco_join spare_g5_AOI22x1_0 A1 $net(scr_write)
+eco_join spare_g5_AOI22x1_0 A2 [eco_net {_05619_}]
+eco_join spare_g5_AOI22x1_0 Y $net(n_write_serve)
+# wr_load
+[eco_inst spare_g5_NOR2x1_1] setDoNotTouch 0
+lappend eco_used spare_g5_NOR2x1_1
+eco_join spare_g5_NOR2x1_1 A $net(n_write_serve)
+eco_join spare_g5_NOR2x1_1 B [eco_net {_05382_}]
+eco_join spare_g5_NOR2x1_1 Y $net(load)
+# wr_n_load
+[eco_inst spare_g6_INVx4_0] setDoNotTouch 0
+lappend eco_used spare_g6_INVx4_0
+eco_join spare_g6_INVx4_0 A $net(load)
+eco_join spare_g6_INVx4_0 Y $net(n_load)
+# wr_load_west
+[eco_inst spare_g5_BUFx4_0] setDoNotTouch 0
+lappend eco_used spare_g5_BUFx4_0
+eco_join spare_g5_BUFx4_0 A $net(n_load)
+eco_join spare_g5_BUFx4_0 Y $net(n_load_west)
+# wr_load_east
+[eco_inst spare_g8_BUFx4_0] setDoNotTouch 0
+lappend eco_used spare_g8_BUFx4_0
+eco_join spare_g8_BUFx4_0 A $net(n_load)
+eco_join spare_g8_BUFx4_0 Y $net(n_load_east)
+# wr_keep_west
+[eco_inst spare_g4_BUFx4_0] setDoNotTouch 0
+lappend eco_used spare_g4_BUFx4_0
+eco_join spare_g4_BUFx4_0 A $net(n_keep)
+eco_join spare_g4_BUFx4_0 Y $net(n_keep_west)
+# wr_keep_east
+[eco_inst spare_g9_BUFx4_0] setDoNotTouch 0
+lappend eco_used spare_g9_BUFx4_0
+eco_join spare_g9_BUFx4_0 A $net(n_keep)
+eco_join spare_g9_BUFx4_0 Y $net(n_keep_east)
 # rdata0_term
-[eco_inst spare_g8_NOR2x1_1] setDoNotTouch 0
-lappend eco_used spare_g8_NOR2x1_1
-eco_join spare_g8_NOR2x1_1 A $net(n_scr_read_b)
-eco_join spare_g8_NOR2x1_1 B $net(n_scratch_up0)
-eco_join spare_g8_NOR2x1_1 Y $net(term0)
-# rdata0_rev
 [eco_inst spare_g8_NOR2x1_0] setDoNotTouch 0
 lappend eco_used spare_g8_NOR2x1_0
-eco_join spare_g8_NOR2x1_0 A $net(rev_read)
-eco_join spare_g8_NOR2x1_0 B $net(term0)
-eco_join spare_g8_NOR2x1_0 Y $net(n_term0_rev)
+eco_join spare_g8_NOR2x1_0 A $net(n_scr_up_b)
+eco_join spare_g8_NOR2x1_0 B $net(n_scratch0)
+eco_join spare_g8_NOR2x1_0 Y $net(term0)
+# rdata0_rev
+[eco_inst spare_g8_NOR2x1_1] setDoNotTouch 0
+lappend eco_used spare_g8_NOR2x1_1
+eco_join spare_g8_NOR2x1_1 A $net(rev_read)
+eco_join spare_g8_NOR2x1_1 B $net(term0)
+eco_join spare_g8_NOR2x1_1 Y $net(n_term0_rev)
 # rdata0_or
 [eco_inst spare_g8_NAND2x1_0] setDoNotTouch 0
 lappend eco_used spare_g8_NAND2x1_0
 eco_join spare_g8_NAND2x1_0 A [eco_net {_06032_}]
 eco_join spare_g8_NAND2x1_0 B $net(n_term0_rev)
 eco_join spare_g8_NAND2x1_0 Y $net(new_data0)
-# rdata1_q
-[eco_inst spare_g8_INVx4_0] setDoNotTouch 0
-lappend eco_used spare_g8_INVx4_0
-eco_join spare_g8_INVx4_0 A $net(n_scratch1)
-eco_join spare_g8_INVx4_0 Y $net(scratch1)
-# rdata1_qup
-[eco_inst spare_g9_NAND2x1_0] setDoNotTouch 0
-lappend eco_used spare_g9_NAND2x1_0
-eco_join spare_g9_NAND2x1_0 A $net(scratch1)
-eco_join spare_g9_NAND2x1_0 B [eco_net {net6840}]
-eco_join spare_g9_NAND2x1_0 Y $net(n_scratch_up1)
 # rdata1_inv
-[eco_inst spare_g9_INVx4_0] setDoNotTouch 0
-lappend eco_used spare_g9_INVx4_0
-eco_join spare_g9_INVx4_0 A $net(old_data1)
-eco_join spare_g9_INVx4_0 Y $net(n_old_data1)
+[eco_inst spare_g8_INVx2_1] setDoNotTouch 0
+lappend eco_used spare_g8_INVx2_1
+eco_join spare_g8_INVx2_1 A $net(old_data1)
+eco_join spare_g8_INVx2_1 Y $net(n_old_data1)
 # rdata1_or
-[eco_inst spare_g9_OAI21x1_0] setDoNotTouch 0
-lappend eco_used spare_g9_OAI21x1_0
-eco_join spare_g9_OAI21x1_0 A1 $net(n_scr_read_b)
-eco_join spare_g9_OAI21x1_0 A2 $net(n_scratch_up1)
-eco_join spare_g9_OAI21x1_0 B $net(n_old_data1)
-eco_join spare_g9_OAI21x1_0 Y $net(or_data1)
-# rdata1_buf
-[eco_inst spare_g9_BUFx2_1] setDoNotTouch 0
-lappend eco_used spare_g9_BUFx2_1
-eco_join spare_g9_BUFx2_1 A $net(or_data1)
-eco_join spare_g9_BUFx2_1 Y $net(new_data1)
+[eco_inst spare_g8_OAI22x1_0] setDoNotTouch 0
+lappend eco_used spare_g8_OAI22x1_0
+eco_join spare_g8_OAI22x1_0 A1 $net(n_scr_up_b)
+eco_join spare_g8_OAI22x1_0 A2 $net(n_scratch1)
+eco_join spare_g8_OAI22x1_0 B1 $net(n_old_data1)
+eco_join spare_g8_OAI22x1_0 B2 $net(n_old_data1)
+eco_join spare_g8_OAI22x1_0 Y $net(new_data1)
 # rdata2_q
-[eco_inst spare_g4_INVx4_0] setDoNotTouch 0
-lappend eco_used spare_g4_INVx4_0
-eco_join spare_g4_INVx4_0 A $net(n_scratch2)
-eco_join spare_g4_INVx4_0 Y $net(scratch2)
-# rdata2_qup
-[eco_inst spare_g8_NAND2x1_1] setDoNotTouch 0
-lappend eco_used spare_g8_NAND2x1_1
-eco_join spare_g8_NAND2x1_1 A $net(scratch2)
-eco_join spare_g8_NAND2x1_1 B [eco_net {net6840}]
-eco_join spare_g8_NAND2x1_1 Y $net(n_scratch_up2)
+[eco_inst spare_g9_NAND2x1_1] setDoNotTouch 0
+lappend eco_used spare_g9_NAND2x1_1
+eco_join spare_g9_NAND2x1_1 A $net(n_scratch2)
+eco_join spare_g9_NAND2x1_1 B $net(n_scratch2)
+eco_join spare_g9_NAND2x1_1 Y $net(scratch2)
+# rdata2_term
+[eco_inst spare_g8_AOI21x1_0] setDoNotTouch 0
+lappend eco_used spare_g8_AOI21x1_0
+eco_join spare_g8_AOI21x1_0 A1 $net(scr_up)
+eco_join spare_g8_AOI21x1_0 A2 $net(scratch2)
+eco_join spare_g8_AOI21x1_0 Y $net(n_term2)
 # rdata2_inv
 [eco_inst spare_g8_INVx2_0] setDoNotTouch 0
 lappend eco_used spare_g8_INVx2_0
 eco_join spare_g8_INVx2_0 A $net(old_data2)
 eco_join spare_g8_INVx2_0 Y $net(n_old_data2)
 # rdata2_or
-[eco_inst spare_g8_OAI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g8_OAI22x1_0
-eco_join spare_g8_OAI22x1_0 A1 $net(n_scr_read_b)
-eco_join spare_g8_OAI22x1_0 A2 $net(n_scratch_up2)
-eco_join spare_g8_OAI22x1_0 B1 $net(n_old_data2)
-eco_join spare_g8_OAI22x1_0 B2 $net(n_old_data2)
-eco_join spare_g8_OAI22x1_0 Y $net(new_data2)
-# rdata3_q
-[eco_inst spare_g3_INVx2_0] setDoNotTouch 0
-lappend eco_used spare_g3_INVx2_0
-eco_join spare_g3_INVx2_0 A $net(n_scratch3)
-eco_join spare_g3_INVx2_0 Y $net(scratch3)
-# rdata3_qup
-[eco_inst spare_g4_AOI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g4_AOI22x1_0
-eco_join spare_g4_AOI22x1_0 A1 $net(scratch3)
-eco_join spare_g4_AOI22x1_0 A2 [eco_net {net10395}]
-eco_join spare_g4_AOI22x1_0 Y $net(n_scratch_up3)
+[eco_inst spare_g8_NAND2x1_1] setDoNotTouch 0
+lappend eco_used spare_g8_NAND2x1_1
+eco_join spare_g8_NAND2x1_1 A $net(n_old_data2)
+eco_join spare_g8_NAND2x1_1 B $net(n_term2)
+eco_join spare_g8_NAND2x1_1 Y $net(new_data2)
 # rdata3_inv
-[eco_inst spare_g5_INVx2_1] setDoNotTouch 0
-lappend eco_used spare_g5_INVx2_1
-eco_join spare_g5_INVx2_1 A $net(old_data3)
-eco_join spare_g5_INVx2_1 Y $net(n_old_data3)
+[eco_inst spare_g6_INVx2_0] setDoNotTouch 0
+lappend eco_used spare_g6_INVx2_0
+eco_join spare_g6_INVx2_0 A $net(old_data3)
+eco_join spare_g6_INVx2_0 Y $net(n_old_data3)
 # rdata3_or
-[eco_inst spare_g5_OAI21x1_0] setDoNotTouch 0
-lappend eco_used spare_g5_OAI21x1_0
-eco_join spare_g5_OAI21x1_0 A1 $net(n_scr_read_b)
-eco_join spare_g5_OAI21x1_0 A2 $net(n_scratch_up3)
-eco_join spare_g5_OAI21x1_0 B $net(n_old_data3)
-eco_join spare_g5_OAI21x1_0 Y $net(new_data3)
-# rdata4_q
-[eco_inst spare_g9_INVx2_0] setDoNotTouch 0
-lappend eco_used spare_g9_INVx2_0
-eco_join spare_g9_INVx2_0 A $net(n_scratch4)
-eco_join spare_g9_INVx2_0 Y $net(scratch4)
-# rdata4_qup
-[eco_inst spare_g9_AOI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g9_AOI22x1_0
-eco_join spare_g9_AOI22x1_0 A1 $net(scratch4)
-eco_join spare_g9_AOI22x1_0 A2 [eco_net {net6840}]
-eco_join spare_g9_AOI22x1_0 Y $net(n_scratch_up4)
+[eco_inst spare_g6_OAI21x1_0] setDoNotTouch 0
+lappend eco_used spare_g6_OAI21x1_0
+eco_join spare_g6_OAI21x1_0 A1 $net(n_scr_up_b)
+eco_join spare_g6_OAI21x1_0 A2 $net(n_scratch3)
+eco_join spare_g6_OAI21x1_0 B $net(n_old_data3)
+eco_join spare_g6_OAI21x1_0 Y $net(new_data3)
 # rdata4_inv
 [eco_inst spare_g7_INVx2_0] setDoNotTouch 0
 lappend eco_used spare_g7_INVx2_0
@@ -538,45 +495,22 @@ eco_join spare_g7_INVx2_0 Y $net(n_old_data4)
 # rdata4_or
 [eco_inst spare_g7_OAI21x1_0] setDoNotTouch 0
 lappend eco_used spare_g7_OAI21x1_0
-eco_join spare_g7_OAI21x1_0 A1 $net(n_scr_read_b)
-eco_join spare_g7_OAI21x1_0 A2 $net(n_scratch_up4)
+eco_join spare_g7_OAI21x1_0 A1 $net(n_scr_up_b)
+eco_join spare_g7_OAI21x1_0 A2 $net(n_scratch4)
 eco_join spare_g7_OAI21x1_0 B $net(n_old_data4)
 eco_join spare_g7_OAI21x1_0 Y $net(new_data4)
-# rdata5_q
-[eco_inst spare_g9_INVx2_1] setDoNotTouch 0
-lappend eco_used spare_g9_INVx2_1
-eco_join spare_g9_INVx2_1 A $net(n_scratch5)
-eco_join spare_g9_INVx2_1 Y $net(scratch5)
-# rdata5_qup
-[eco_inst spare_g4_NAND2x1_0] setDoNotTouch 0
-lappend eco_used spare_g4_NAND2x1_0
-eco_join spare_g4_NAND2x1_0 A $net(scratch5)
-eco_join spare_g4_NAND2x1_0 B [eco_net {net10395}]
-eco_join spare_g4_NAND2x1_0 Y $net(n_scratch_up5)
 # rdata5_inv
-[eco_inst spare_g5_INVx4_0] setDoNotTouch 0
-lappend eco_used spare_g5_INVx4_0
-eco_join spare_g5_INVx4_0 A $net(old_data5)
-eco_join spare_g5_INVx4_0 Y $net(n_old_data5)
+[eco_inst spare_g5_INVx2_1] setDoNotTouch 0
+lappend eco_used spare_g5_INVx2_1
+eco_join spare_g5_INVx2_1 A $net(old_data5)
+eco_join spare_g5_INVx2_1 Y $net(n_old_data5)
 # rdata5_or
-[eco_inst spare_g5_OAI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g5_OAI22x1_0
-eco_join spare_g5_OAI22x1_0 A1 $net(n_scr_read_b)
-eco_join spare_g5_OAI22x1_0 A2 $net(n_scratch_up5)
-eco_join spare_g5_OAI22x1_0 B1 $net(n_old_data5)
-eco_join spare_g5_OAI22x1_0 B2 $net(n_old_data5)
-eco_join spare_g5_OAI22x1_0 Y $net(new_data5)
-# rdata6_q
-[eco_inst spare_g10_INVx4_0] setDoNotTouch 0
-lappend eco_used spare_g10_INVx4_0
-eco_join spare_g10_INVx4_0 A $net(n_scratch6)
-eco_join spare_g10_INVx4_0 Y $net(scratch6)
-# rdata6_qup
-[eco_inst spare_g9_NAND2x1_1] setDoNotTouch 0
-lappend eco_used spare_g9_NAND2x1_1
-eco_join spare_g9_NAND2x1_1 A $net(scratch6)
-eco_join spare_g9_NAND2x1_1 B [eco_net {net6840}]
-eco_join spare_g9_NAND2x1_1 Y $net(n_scratch_up6)
+[eco_inst spare_g5_OAI21x1_0] setDoNotTouch 0
+lappend eco_used spare_g5_OAI21x1_0
+eco_join spare_g5_OAI21x1_0 A1 $net(n_scr_up_b)
+eco_join spare_g5_OAI21x1_0 A2 $net(n_scratch5)
+eco_join spare_g5_OAI21x1_0 B $net(n_old_data5)
+eco_join spare_g5_OAI21x1_0 Y $net(new_data5)
 # rdata6_inv
 [eco_inst spare_g7_INVx4_0] setDoNotTouch 0
 lappend eco_used spare_g7_INVx4_0
@@ -585,90 +519,83 @@ eco_join spare_g7_INVx4_0 Y $net(n_old_data6)
 # rdata6_or
 [eco_inst spare_g7_OAI22x1_0] setDoNotTouch 0
 lappend eco_used spare_g7_OAI22x1_0
-eco_join spare_g7_OAI22x1_0 A1 $net(n_scr_read_b)
-eco_join spare_g7_OAI22x1_0 A2 $net(n_scratch_up6)
+eco_join spare_g7_OAI22x1_0 A1 $net(n_scr_up_b)
+eco_join spare_g7_OAI22x1_0 A2 $net(n_scratch6)
 eco_join spare_g7_OAI22x1_0 B1 $net(n_old_data6)
 eco_join spare_g7_OAI22x1_0 B2 $net(n_old_data6)
 eco_join spare_g7_OAI22x1_0 Y $net(new_data6)
-# rdata7_q
-[eco_inst spare_g10_INVx2_1] setDoNotTouch 0
-lappend eco_used spare_g10_INVx2_1
-eco_join spare_g10_INVx2_1 A $net(n_scratch7)
-eco_join spare_g10_INVx2_1 Y $net(scratch7)
-# rdata7_qup
-[eco_inst spare_g9_AOI21x1_0] setDoNotTouch 0
-lappend eco_used spare_g9_AOI21x1_0
-eco_join spare_g9_AOI21x1_0 A1 $net(scratch7)
-eco_join spare_g9_AOI21x1_0 A2 [eco_net {net6840}]
-eco_join spare_g9_AOI21x1_0 Y $net(n_scratch_up7)
 # rdata7_or
 [eco_inst spare_g8_OAI21x1_0] setDoNotTouch 0
 lappend eco_used spare_g8_OAI21x1_0
-eco_join spare_g8_OAI21x1_0 A1 $net(n_scr_read_b)
-eco_join spare_g8_OAI21x1_0 A2 $net(n_scratch_up7)
+eco_join spare_g8_OAI21x1_0 A1 $net(n_scr_up_b)
+eco_join spare_g8_OAI21x1_0 A2 $net(n_scratch7)
 eco_join spare_g8_OAI21x1_0 B [eco_net {_06235_}]
 eco_join spare_g8_OAI21x1_0 Y $net(new_data7)
 # rdata8_or
-[eco_inst spare_g8_AOI21x1_0] setDoNotTouch 0
-lappend eco_used spare_g8_AOI21x1_0
-eco_join spare_g8_AOI21x1_0 A1 $net(old_data8)
-eco_join spare_g8_AOI21x1_0 A2 $net(old_data8)
-eco_join spare_g8_AOI21x1_0 B $net(rev_read)
-eco_join spare_g8_AOI21x1_0 Y $net(n_new_data8)
+[eco_inst spare_g7_AOI21x1_0] setDoNotTouch 0
+lappend eco_used spare_g7_AOI21x1_0
+eco_join spare_g7_AOI21x1_0 A1 $net(old_data8)
+eco_join spare_g7_AOI21x1_0 A2 $net(old_data8)
+eco_join spare_g7_AOI21x1_0 B $net(rev_read)
+eco_join spare_g7_AOI21x1_0 Y $net(n_new_data8)
 # rdata8_out
-[eco_inst spare_g8_INVx2_1] setDoNotTouch 0
-lappend eco_used spare_g8_INVx2_1
-eco_join spare_g8_INVx2_1 A $net(n_new_data8)
-eco_join spare_g8_INVx2_1 Y $net(new_data8)
+[eco_inst spare_g7_INVx2_1] setDoNotTouch 0
+lappend eco_used spare_g7_INVx2_1
+eco_join spare_g7_INVx2_1 A $net(n_new_data8)
+eco_join spare_g7_INVx2_1 Y $net(new_data8)
 # rdata9_inv
-[eco_inst spare_g6_INVx4_0] setDoNotTouch 0
-lappend eco_used spare_g6_INVx4_0
-eco_join spare_g6_INVx4_0 A $net(old_data9)
-eco_join spare_g6_INVx4_0 Y $net(n_old_data9)
+[eco_inst spare_g6_INVx2_1] setDoNotTouch 0
+lappend eco_used spare_g6_INVx2_1
+eco_join spare_g6_INVx2_1 A $net(old_data9)
+eco_join spare_g6_INVx2_1 Y $net(n_old_data9)
+# rdata9_term
+[eco_inst spare_g7_NAND2x1_0] setDoNotTouch 0
+lappend eco_used spare_g7_NAND2x1_0
+eco_join spare_g7_NAND2x1_0 A $net(rev_read)
+eco_join spare_g7_NAND2x1_0 B $net(rev_read)
+eco_join spare_g7_NAND2x1_0 Y $net(n_rev_read)
 # rdata9_or
-[eco_inst spare_g6_OAI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g6_OAI22x1_0
-eco_join spare_g6_OAI22x1_0 A1 $net(n_rev_hit_read)
-eco_join spare_g6_OAI22x1_0 A2 [eco_net {_05382_}]
-eco_join spare_g6_OAI22x1_0 B1 $net(n_old_data9)
-eco_join spare_g6_OAI22x1_0 B2 $net(n_old_data9)
-eco_join spare_g6_OAI22x1_0 Y $net(new_data9)
+[eco_inst spare_g6_NAND2x1_0] setDoNotTouch 0
+lappend eco_used spare_g6_NAND2x1_0
+eco_join spare_g6_NAND2x1_0 A $net(n_old_data9)
+eco_join spare_g6_NAND2x1_0 B $net(n_rev_read)
+eco_join spare_g6_NAND2x1_0 Y $net(new_data9)
 # scratch0
-[eco_inst spare_g2_SDFHx1_1] setDoNotTouch 0
-lappend eco_used spare_g2_SDFHx1_1
-eco_join spare_g2_SDFHx1_1 D $net(scratch_d0)
+[eco_inst spare_g10_SDFHx1_1] setDoNotTouch 0
+lappend eco_used spare_g10_SDFHx1_1
+eco_join spare_g10_SDFHx1_1 D $net(scratch_d0)
 # scratch0_next
-[eco_inst spare_g2_OAI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g2_OAI22x1_0
-eco_join spare_g2_OAI22x1_0 A1 $net(n_load_west)
-eco_join spare_g2_OAI22x1_0 A2 [eco_net {net9086}]
-eco_join spare_g2_OAI22x1_0 B1 $net(n_keep_west)
-eco_join spare_g2_OAI22x1_0 B2 $net(n_scratch0)
-eco_join spare_g2_OAI22x1_0 Y $net(scratch_d0)
+[eco_inst spare_g10_OAI22x1_0] setDoNotTouch 0
+lappend eco_used spare_g10_OAI22x1_0
+eco_join spare_g10_OAI22x1_0 A1 $net(n_load_east)
+eco_join spare_g10_OAI22x1_0 A2 [eco_net {net9086}]
+eco_join spare_g10_OAI22x1_0 B1 $net(n_keep_east)
+eco_join spare_g10_OAI22x1_0 B2 $net(n_scratch0)
+eco_join spare_g10_OAI22x1_0 Y $net(scratch_d0)
 # scratch1
-[eco_inst spare_g4_SDFHx1_1] setDoNotTouch 0
-lappend eco_used spare_g4_SDFHx1_1
-eco_join spare_g4_SDFHx1_1 D $net(scratch_d1)
+[eco_inst spare_g12_SDFHx1_1] setDoNotTouch 0
+lappend eco_used spare_g12_SDFHx1_1
+eco_join spare_g12_SDFHx1_1 D $net(scratch_d1)
 # scratch1_next
-[eco_inst spare_g4_OAI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g4_OAI22x1_0
-eco_join spare_g4_OAI22x1_0 A1 $net(n_load_west)
-eco_join spare_g4_OAI22x1_0 A2 [eco_net {net7122}]
-eco_join spare_g4_OAI22x1_0 B1 $net(n_keep_west)
-eco_join spare_g4_OAI22x1_0 B2 $net(n_scratch1)
-eco_join spare_g4_OAI22x1_0 Y $net(scratch_d1)
+[eco_inst spare_g12_OAI22x1_0] setDoNotTouch 0
+lappend eco_used spare_g12_OAI22x1_0
+eco_join spare_g12_OAI22x1_0 A1 $net(n_load_east)
+eco_join spare_g12_OAI22x1_0 A2 [eco_net {net7122}]
+eco_join spare_g12_OAI22x1_0 B1 $net(n_keep_east)
+eco_join spare_g12_OAI22x1_0 B2 $net(n_scratch1)
+eco_join spare_g12_OAI22x1_0 Y $net(scratch_d1)
 # scratch2
-[eco_inst spare_g1_SDFHx1_1] setDoNotTouch 0
-lappend eco_used spare_g1_SDFHx1_1
-eco_join spare_g1_SDFHx1_1 D $net(scratch_d2)
+[eco_inst spare_g9_SDFHx1_1] setDoNotTouch 0
+lappend eco_used spare_g9_SDFHx1_1
+eco_join spare_g9_SDFHx1_1 D $net(scratch_d2)
 # scratch2_next
-[eco_inst spare_g1_OAI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g1_OAI22x1_0
-eco_join spare_g1_OAI22x1_0 A1 $net(n_load_west)
-eco_join spare_g1_OAI22x1_0 A2 [eco_net {net9087}]
-eco_join spare_g1_OAI22x1_0 B1 $net(n_keep_west)
-eco_join spare_g1_OAI22x1_0 B2 $net(n_scratch2)
-eco_join spare_g1_OAI22x1_0 Y $net(scratch_d2)
+[eco_inst spare_g9_OAI22x1_0] setDoNotTouch 0
+lappend eco_used spare_g9_OAI22x1_0
+eco_join spare_g9_OAI22x1_0 A1 $net(n_load_east)
+eco_join spare_g9_OAI22x1_0 A2 [eco_net {net9087}]
+eco_join spare_g9_OAI22x1_0 B1 $net(n_keep_east)
+eco_join spare_g9_OAI22x1_0 B2 $net(n_scratch2)
+eco_join spare_g9_OAI22x1_0 Y $net(scratch_d2)
 # scratch3
 [eco_inst spare_g3_SDFHx1_1] setDoNotTouch 0
 lappend eco_used spare_g3_SDFHx1_1
@@ -682,51 +609,51 @@ eco_join spare_g3_OAI22x1_0 B1 $net(n_keep_west)
 eco_join spare_g3_OAI22x1_0 B2 $net(n_scratch3)
 eco_join spare_g3_OAI22x1_0 Y $net(scratch_d3)
 # scratch4
-[eco_inst spare_g10_SDFHx1_1] setDoNotTouch 0
-lappend eco_used spare_g10_SDFHx1_1
-eco_join spare_g10_SDFHx1_1 D $net(scratch_d4)
+[eco_inst spare_g5_SDFHx1_1] setDoNotTouch 0
+lappend eco_used spare_g5_SDFHx1_1
+eco_join spare_g5_SDFHx1_1 D $net(scratch_d4)
 # scratch4_next
-[eco_inst spare_g10_OAI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g10_OAI22x1_0
-eco_join spare_g10_OAI22x1_0 A1 $net(n_load_east)
-eco_join spare_g10_OAI22x1_0 A2 [eco_net {net7125}]
-eco_join spare_g10_OAI22x1_0 B1 $net(n_keep_east)
-eco_join spare_g10_OAI22x1_0 B2 $net(n_scratch4)
-eco_join spare_g10_OAI22x1_0 Y $net(scratch_d4)
+[eco_inst spare_g5_OAI22x1_0] setDoNotTouch 0
+lappend eco_used spare_g5_OAI22x1_0
+eco_join spare_g5_OAI22x1_0 A1 $net(n_load_west)
+eco_join spare_g5_OAI22x1_0 A2 [eco_net {net7125}]
+eco_join spare_g5_OAI22x1_0 B1 $net(n_keep_west)
+eco_join spare_g5_OAI22x1_0 B2 $net(n_scratch4)
+eco_join spare_g5_OAI22x1_0 Y $net(scratch_d4)
 # scratch5
-[eco_inst spare_g9_SDFHx1_1] setDoNotTouch 0
-lappend eco_used spare_g9_SDFHx1_1
-eco_join spare_g9_SDFHx1_1 D $net(scratch_d5)
+[eco_inst spare_g2_SDFHx1_1] setDoNotTouch 0
+lappend eco_used spare_g2_SDFHx1_1
+eco_join spare_g2_SDFHx1_1 D $net(scratch_d5)
 # scratch5_next
-[eco_inst spare_g9_OAI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g9_OAI22x1_0
-eco_join spare_g9_OAI22x1_0 A1 $net(n_load_east)
-eco_join spare_g9_OAI22x1_0 A2 [eco_net {net7126}]
-eco_join spare_g9_OAI22x1_0 B1 $net(n_keep_east)
-eco_join spare_g9_OAI22x1_0 B2 $net(n_scratch5)
-eco_join spare_g9_OAI22x1_0 Y $net(scratch_d5)
+[eco_inst spare_g2_OAI22x1_0] setDoNotTouch 0
+lappend eco_used spare_g2_OAI22x1_0
+eco_join spare_g2_OAI22x1_0 A1 $net(n_load_west)
+eco_join spare_g2_OAI22x1_0 A2 [eco_net {net9621}]
+eco_join spare_g2_OAI22x1_0 B1 $net(n_keep_west)
+eco_join spare_g2_OAI22x1_0 B2 $net(n_scratch5)
+eco_join spare_g2_OAI22x1_0 Y $net(scratch_d5)
 # scratch6
+[eco_inst spare_g4_SDFHx1_1] setDoNotTouch 0
+lappend eco_used spare_g4_SDFHx1_1
+eco_join spare_g4_SDFHx1_1 D $net(scratch_d6)
+# scratch6_next
+[eco_inst spare_g4_OAI22x1_0] setDoNotTouch 0
+lappend eco_used spare_g4_OAI22x1_0
+eco_join spare_g4_OAI22x1_0 A1 $net(n_load_west)
+eco_join spare_g4_OAI22x1_0 A2 [eco_net {net7127}]
+eco_join spare_g4_OAI22x1_0 B1 $net(n_keep_west)
+eco_join spare_g4_OAI22x1_0 B2 $net(n_scratch6)
+eco_join spare_g4_OAI22x1_0 Y $net(scratch_d6)
+# scratch7
 [eco_inst spare_g11_SDFHx1_1] setDoNotTouch 0
 lappend eco_used spare_g11_SDFHx1_1
-eco_join spare_g11_SDFHx1_1 D $net(scratch_d6)
-# scratch6_next
+eco_join spare_g11_SDFHx1_1 D $net(scratch_d7)
+# scratch7_next
 [eco_inst spare_g11_OAI22x1_0] setDoNotTouch 0
 lappend eco_used spare_g11_OAI22x1_0
 eco_join spare_g11_OAI22x1_0 A1 $net(n_load_east)
-eco_join spare_g11_OAI22x1_0 A2 [eco_net {net7127}]
+eco_join spare_g11_OAI22x1_0 A2 [eco_net {net9092}]
 eco_join spare_g11_OAI22x1_0 B1 $net(n_keep_east)
-eco_join spare_g11_OAI22x1_0 B2 $net(n_scratch6)
-eco_join spare_g11_OAI22x1_0 Y $net(scratch_d6)
-# scratch7
-[eco_inst spare_g12_SDFHx1_1] setDoNotTouch 0
-lappend eco_used spare_g12_SDFHx1_1
-eco_join spare_g12_SDFHx1_1 D $net(scratch_d7)
-# scratch7_next
-[eco_inst spare_g12_OAI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g12_OAI22x1_0
-eco_join spare_g12_OAI22x1_0 A1 $net(n_load_east)
-eco_join spare_g12_OAI22x1_0 A2 [eco_net {net9092}]
-eco_join spare_g12_OAI22x1_0 B1 $net(n_keep_east)
-eco_join spare_g12_OAI22x1_0 B2 $net(n_scratch7)
-eco_join spare_g12_OAI22x1_0 Y $net(scratch_d7)
+eco_join spare_g11_OAI22x1_0 B2 $net(n_scratch7)
+eco_join spare_g11_OAI22x1_0 Y $net(scratch_d7)
 set eco_nets [lsort -unique $eco_nets]
