@@ -226,3 +226,69 @@ $(REVISION_WORK)/routed_%.txt: $(REVISION_RESULTS)/6_final.def flow/scripts/revi
 .PHONY: revision-report
 revision-report: $(REVISION_WORK)/routed_slow.txt $(REVISION_WORK)/routed_fast.txt
 	head -2 $^
+
+# views and tap arrivals of the ECO'd top, one corner a session, from an SDC
+# without the driving cell, as for release 3.0
+REVISION_VIEWS = $(ECO_BUILD)/$(REVISION_VARIANT)_views
+
+$(REVISION_VIEWS)/ibw_top.sdc: constraints/ibw_top.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(REVISION_VIEWS)/ibw_top_%.lib: $(REVISION_RESULTS)/6_final.def $(REVISION_VIEWS)/ibw_top.sdc $(TOP_SCRIPTS)/top_views.tcl
+	$(REVISION_BACKEND) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_views.tcl) RUN_LOG_NAME_STEM=7_views_$* \
+	  CORNERS=$* VIEW_SDC=$(abspath $(REVISION_VIEWS)/ibw_top.sdc) VIEW_DIR=$(abspath $(REVISION_VIEWS))
+
+$(REVISION_VIEWS)/ibw_top.lef: $(REVISION_VIEWS)/ibw_top_slow.lib
+
+$(REVISION_REPORTS)/htree_taps_routed_%.txt: $(REVISION_RESULTS)/6_final.def $(TOP_SCRIPTS)/htree_taps.tcl
+	$(TAPS_RUN) TAPS_CORNER=$* TAPS_ODB=$(abspath $(REVISION_RESULTS)/6_final.odb) \
+	  TAPS_SPEF=$(abspath $(REVISION_RESULTS)/6_final.spef) TAPS_REPORT=$(abspath $@) TAPS_LIBS="$(call top_corner_libs,$*)" \
+	  $(PNR_EXE) -no_init -exit $(TOP_SCRIPTS)/htree_taps.tcl > $(REVISION_WORK)/htree_taps_routed_$*.log 2>&1 || \
+	  { tail -3 $(REVISION_WORK)/htree_taps_routed_$*.log; exit 1; }
+
+.PHONY: views-revision-ibw_top htree-taps-routed-revision
+
+views-revision-ibw_top: $(foreach corner,$(IBW_TOP_CORNERS),$(REVISION_VIEWS)/ibw_top_$(corner).lib) $(REVISION_VIEWS)/ibw_top.lef
+htree-taps-routed-revision: $(REVISION_REPORTS)/htree_taps_routed_slow.txt $(REVISION_REPORTS)/htree_taps_routed_fast.txt
+	cat $^
+
+# sign-off of release 3.1: the partition of 3.0 with its 3.0 configuration,
+# and the ECO'd top with the configuration of 3.1, which shares the top's
+# name, folder and record row. Release 3.0's top stays runnable in a folder
+# of its own (signoff-ibw_top-3.0)
+.PHONY: signoff-revision signoff-revision-ibw_top signoff-revision-checks signoff-ibw_top-3.0 handoff-revision
+
+signoff-revision-ibw_top: signoff-ibw_port eco-ibw_top $(ECO_TOP_SYNTH)/ibw_top.v
+	$(SIGNOFF) run signoff/ibw_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS) $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF_OUT)
+
+signoff-ibw_top-3.0: signoff-ibw_port gds-ibw_top
+	$(SIGNOFF) run signoff/ibw_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ibw_top_3_0
+
+# every project check of make signoff on the ECO'd top: the netlists of its
+# sign-off, the patched RTL for the four-state check, the ECO'd DEF with the
+# used-spare list for the spare and tile checks, the patched bench and model
+REVISION_CHECK_VARS = CHECK_PORT_NETLIST=$(PORT_SIGNOFF_OUT)/layout/final.v \
+  CHECK_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v IBW_TOP_FILES="$(addprefix $(ECO_SOURCE)/,$(IBW_TOP_FILES))"
+REVISION_LAYOUT_VARS = SPARES_TOP_DEF=$(REVISION_RESULTS)/6_final.def SPARES_TOP_USED=$(REVISION_USED) \
+  TILE_CELLS_TOP_DEF=$(REVISION_RESULTS)/6_final.def
+
+signoff-revision-checks: signoff-revision-ibw_top
+	$(MAKE) checks checks-bad check-cell-mix-ibw_top $(REVISION_CHECK_VARS)
+	$(MAKE) check-scan-ibw_top check-scan-ibw_top-bad $(REVISION_CHECK_VARS)
+	$(MAKE) check-capture-ibw_port check-capture-ibw_top check-capture-ibw_port-bad check-capture-ibw_top-bad \
+	  $(REVISION_CHECK_VARS)
+	$(MAKE) flat-timing flat-timing-bad clock-latency clock-latency-bad \
+	  FLAT_TOP_SIGNOFF=$(TOP_SIGNOFF_OUT) FLAT_PORT_SIGNOFF=$(PORT_SIGNOFF_OUT)
+	$(MAKE) htree-taps-routed-revision check-floorplan-ibw_port check-floorplan-ibw_top eco-model-bench
+	$(MAKE) tile-cells tile-cells-bad $(REVISION_LAYOUT_VARS)
+	$(MAKE) check-spares-ibw_port check-spares-ibw_top check-spares-ibw_port-bad check-spares-ibw_top-bad \
+	  $(REVISION_LAYOUT_VARS)
+	$(MAKE) equivalence-release equivalence-release-bad
+
+signoff-revision: signoff-ibw_port signoff-revision-ibw_top signoff-revision-checks
+
+# the hand-off of release 3.1: the partition's views of 3.0 and the ECO'd top's
+handoff-revision:
+	$(MAKE) handoff HANDOFF_VARIANT=$(REVISION_VARIANT) HANDOFF_PORT_VARIANT=base HANDOFF_TOP_VIEWS=$(REVISION_VIEWS) \
+	  HANDOFF_VIEW_TARGETS="views-ibw_port views-revision-ibw_top htree-taps-routed-revision" $(REVISION_LAYOUT_VARS)
