@@ -1,4 +1,4 @@
-include = ["signoff/ibw_top.limits.toml", "signoff/ibw_top.common.toml"]
+include = ["signoff/ibw_top.limits.toml", "signoff/ibw_top_eco.crossings.toml", "signoff/ibw_top.common.toml"]
 # release 3.1 shares the top's name, and with it the locked limits, the
 # sign-off folder and the record's row
 name = "ibw_top"
@@ -33,7 +33,8 @@ lib = { slow = "$port_views/ibw_port_slow.lib", typical = "$port_views/ibw_port_
 start = "build/ibw_top/flow/results/asap7/ibw_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M6", "V6", "M7"]
-reason = "a metal-only change: every cell of release 3.0 keeps its master, name and place, and the clock trunk, the H-tree and the top's straps on M6, V6 and M7 keep their shapes; only spare cells are joined, by wires on M2 to M5"
+except = ["_06106_", "_06166_"]
+reason = "a metal-only change: every cell of release 3.0 keeps its master, name and place, and the clock trunk, the H-tree and the top's straps on M6, V6 and M7 keep their shapes; only spare cells are joined, by wires on M2 to M5. The D nets of response_data bits 3 and 5 (_06106_, _06166_) are the exception: each runs on M6 and M7 from the NOR2 that drives it straight to its flip-flop, whose D pin moves to the new OR term, so their upper wiring is routed again"
 
 # the targets of release 3.1, in the outline of release 3.0
 [[goal]]
@@ -59,3 +60,4 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
