@@ -192,8 +192,8 @@ clean checkout into `build/`.
 | `make bench-proposed`, `make bench-proposed-four-state`, `make bench-proposed-mutants` | the bench proposed for the next lock in each simulator, and the survivors of releases 2.0 and 3.0 against it (Verification plan, Proposed bench) |
 | `make gds-ibw_port views-ibw_port` | the partition to GDS, LEF and Liberty |
 | `make gds-ibw_top` | the top level to the merged GDS |
-| `make -k signoff` | both levels to GDS, sign-off at the release bars against `runs/signoff.csv` (`SIGNOFF_BARS= SIGNOFF_RECORD=--record` renews the record) and the project's own checks on them, the capture test's bad case on release 1.0's netlists (rebuilt from daeedca) and the equivalence to release 2.0 among them |
-| `make equivalence-release` | the RTL proved equal to release 2.0's (`rtl/` of 484d3b1, read from git) |
+| `make -k signoff` | both levels to GDS, sign-off at the release bars against `runs/signoff.csv` (`SIGNOFF_BARS= SIGNOFF_RECORD=--record` renews the record) and the project's own checks on them, the capture test's bad case on release 1.0's netlists (rebuilt from daeedca) and `make equivalence-release` among them, which now compares release 3.1 with 3.0 |
+| `make equivalence-release` | release 3.1's patched RTL (`make eco-source`) against 3.0's (`rtl/` of 4b79d31, read from git), the top inside `tests/ibw_top_apb_guard.sv`, which keeps APB accesses off 0x300 and 0x304; it fails for now, since neither proof of the top from reset reaches an answer (Checks, Equivalence of release 3.1 to 3.0); `make equivalence-release-bad` finds its three planted differences |
 | `make release-1.0-netlists` | release 1.0's routed netlists, rebuilt from its commit |
 | `make buffer-classes` | each level's repair and hold buffers by the paths and nets they serve |
 | `make eco-ibw_port ECO_EDIT=script.tcl` | a scripted engineering change on the routed partition (`doc/eco.rst`) |
