@@ -102,10 +102,12 @@ GATES = [
     ("hit_scr_d", "NOR2", {"A": "n_common", "B": "n_scr_sel"}, "scr_read_d"),
     ("hit_w_d", "NOR2", {"A": "n_common", "B": "n_w_sel"}, "scr_write_d"),
     ("hit_g_d", "NOR2", {"A": "n_common", "B": "n_g_sel"}, "granted_d"),
+    # the granted flag's flop stands beside the error mask
+    ("hit_g_buf", "BUF", {"A": "granted_d"}, "granted_d_b"),
     ("hit_rev", "SDFH", {"D": "rev_read_d"}, "n_rev_hit_read"),
     ("hit_scr", "SDFH", {"D": "scr_read_d"}, "n_scr_read"),
     ("hit_w", "SDFH", {"D": "scr_write_d"}, "n_scr_write"),
-    ("hit_g", "SDFH", {"D": "granted_d"}, "n_granted"),
+    ("hit_g", "SDFH", {"D": "granted_d_b"}, "n_granted"),
 ]
 CORE = {name for name, _, _, _ in GATES}
 # the core's reset (rst_n, late in the cycle) joins only at the last gates of
@@ -153,7 +155,7 @@ PLAN = {
     "dec_a2": (4, "INVx2"), "sel_write": (4, "INVx4"), "sel_rev": (4, "NAND2x1"), "sel_scr": (4, "NAND2x1"),
     "sel_g": (4, "NOR2x1"), "wr_keep_west": (4, "BUFx4"),
     # the registered decode, and the read terms of bits 3, 5 and 9
-    "hit_w": (6, "SDFHx1"), "hit_g": (6, "SDFHx1"), "hit_w_d": (6, "AOI21x1"), "hit_g_d": (6, "AOI22x1"),
+    "hit_w": (6, "SDFHx1"), "hit_g": (9, "SDFHx1"), "hit_w_d": (6, "AOI21x1"), "hit_g_d": (6, "AOI22x1"), "hit_g_buf": (6, "BUFx2"),
     "hit_rev_d": (6, "NOR2x1"), "hit_scr_d": (6, "NOR2x1"), "sel_w": (6, "NAND2x1"),
     "rdata3_inv": (6, "INVx2"), "rdata3_or": (6, "OAI21x1"), "wr_n_load": (6, "INVx4"),
     "rdata9_inv": (6, "INVx2"), "rdata9_or": (6, "NAND2x1"),
@@ -191,20 +193,20 @@ for bit in range(10):
         GATES.append(("rdata9_term", "INV", {"A": "rev_read"}, "n_rev_read"))
         GATES.append(("rdata9_or", "NAND2", {"A": "n_" + old, "B": "n_rev_read"}, new))
     elif bit == 0:
-        GATES.append(("rdata0_term", "NOR2", {"A": "n_scr_up_b", "B": "n_scratch0"}, "term0"))
+        GATES.append(("rdata0_term", "NOR2", {"A": "n_scr_up_b", "B": "n_scratch0_b"}, "term0"))
         GATES.append(("rdata0_rev", "NOR2", {"A": "rev_read", "B": "term0"}, "n_term0_rev"))
         GATES.append(("rdata0_inv", "INV", {"A": old}, "n_" + old))
         GATES.append(("rdata0_or", "NAND2", {"A": "n_" + old, "B": "n_term0_rev"}, new))
     elif bit == 2:
         # bit 2 ORs in a NAND2, since its group's OAI gates serve bits 1 and 7
-        GATES.append(("rdata2_q", "INV", {"A": "n_scratch2"}, "scratch2"))
+        GATES.append(("rdata2_q", "INV", {"A": "n_scratch2_b"}, "scratch2"))
         GATES.append(("rdata2_term", "NAND2", {"A": "scr_up", "B": "scratch2"}, "n_term2"))
         GATES.append(("rdata2_inv", "INV", {"A": old}, "n_" + old))
         GATES.append(("rdata2_or", "NAND2", {"A": "n_" + old, "B": "n_term2"}, new))
     else:
         GATES.append(("rdata%d_inv" % bit, "INV", {"A": old}, "n_" + old))
         GATES.append(("rdata%d_or" % bit, "OAI21",
-                      {"A1": "n_scr_up_b", "A2": "n_scratch%d" % bit, "B": "n_" + old}, new))
+                      {"A1": "n_scr_up_b", "A2": "n_scratch%d_b" % bit, "B": "n_" + old}, new))
 
 # SCRATCH, each bit a spare flop with its next state beside it, in the
 # groups whose OAI22 the read terms leave free: the bits read at groups 5 and
@@ -215,8 +217,14 @@ for bit in range(8):
     side = "west" if bit in WEST_BITS else "east"
     GATES.append(("scratch%d" % bit, "SDFH", {"D": "scratch_d%d" % bit}, "n_scratch%d" % bit))
     GATES.append(("scratch%d_next" % bit, "OAI22",
-                  {"A1": "n_load_" + side, "A2": "n_wdata%d" % bit, "B1": "n_keep_" + side, "B2": "n_scratch%d" % bit},
+                  {"A1": "n_load_" + side, "A2": "n_wdata%d_b" % bit, "B1": "n_keep_" + side, "B2": "n_scratch%d" % bit},
                   "scratch_d%d" % bit))
+    # the bit's way to its read term, and the write data's way from its hold
+    # register, each through a buffer of its own, so that neither the flop
+    # nor the 3.0 net drives the long wire
+    GATES.append(("scratch%d_rbuf" % bit, "BUF", {"A": "n_scratch%d" % bit}, "n_scratch%d_b" % bit))
+    GATES.append(("scratch%d_wbuf" % bit, "BUF", {"A": "n_wdata%d" % bit}, "n_wdata%d_b" % bit))
+    SAME_GROUP["scratch%d_rbuf" % bit] = "scratch%d" % bit
 
 # weights of the nets in the mapping: the 3.0 read data path has some
 # 110 ps to spare at SS and the new select path must stay within the
@@ -324,7 +332,7 @@ def check_function(gates, vectors, seed):
         revision = address == 0x300
         hit = address == 0x304
         expected = {"rev_read_d": revision and not write, "scr_read_d": hit and not write,
-                    "scr_write_d": hit and write, "granted_d": (revision and not write) or hit}
+                    "scr_write_d": hit and write, "granted_d_b": (revision and not write) or hit}
         expected["new_error"] = old_error & (not (up and held["granted"]))
         for k in range(10):
             term = up and ((held["rev_read"] and REVISION_VALUE >> k & 1) or

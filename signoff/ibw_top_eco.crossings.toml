@@ -8,5 +8,5 @@
 [[crossing]]
 scheme = "other"
 from = ["u_spine.u_apb.hold_*"]
-to = ["spare_g6_SDFHx1_0", "spare_g6_SDFHx1_1", "spare_g7_SDFHx1_0", "spare_g7_SDFHx1_1"]
+to = ["spare_g6_SDFHx1_0", "spare_g7_SDFHx1_0", "spare_g7_SDFHx1_1", "spare_g9_SDFHx1_0"]
 reason = "registered decode of release 3.1: held fields stable for one clk period before serve reads these flip-flops"

@@ -35,6 +35,8 @@ set net(addr2) [odb::dbNet_create $block eco_rev_addr2]
 $net(addr2) setSigType SIGNAL
 set net(granted_d) [odb::dbNet_create $block eco_rev_granted_d]
 $net(granted_d) setSigType SIGNAL
+set net(granted_d_b) [odb::dbNet_create $block eco_rev_granted_d_b]
+$net(granted_d_b) setSigType SIGNAL
 set net(granted_hit) [odb::dbNet_create $block eco_rev_granted_hit]
 $net(granted_hit) setSigType SIGNAL
 set net(keep) [odb::dbNet_create $block eco_rev_keep]
@@ -89,12 +91,44 @@ set net(n_scr_sel) [odb::dbNet_create $block eco_rev_n_scr_sel]
 $net(n_scr_sel) setSigType SIGNAL
 set net(n_scr_up_b) [odb::dbNet_create $block eco_rev_n_scr_up_b]
 $net(n_scr_up_b) setSigType SIGNAL
+set net(n_scratch0_b) [odb::dbNet_create $block eco_rev_n_scratch0_b]
+$net(n_scratch0_b) setSigType SIGNAL
+set net(n_scratch1_b) [odb::dbNet_create $block eco_rev_n_scratch1_b]
+$net(n_scratch1_b) setSigType SIGNAL
+set net(n_scratch2_b) [odb::dbNet_create $block eco_rev_n_scratch2_b]
+$net(n_scratch2_b) setSigType SIGNAL
+set net(n_scratch3_b) [odb::dbNet_create $block eco_rev_n_scratch3_b]
+$net(n_scratch3_b) setSigType SIGNAL
+set net(n_scratch4_b) [odb::dbNet_create $block eco_rev_n_scratch4_b]
+$net(n_scratch4_b) setSigType SIGNAL
+set net(n_scratch5_b) [odb::dbNet_create $block eco_rev_n_scratch5_b]
+$net(n_scratch5_b) setSigType SIGNAL
+set net(n_scratch6_b) [odb::dbNet_create $block eco_rev_n_scratch6_b]
+$net(n_scratch6_b) setSigType SIGNAL
+set net(n_scratch7_b) [odb::dbNet_create $block eco_rev_n_scratch7_b]
+$net(n_scratch7_b) setSigType SIGNAL
 set net(n_term0_rev) [odb::dbNet_create $block eco_rev_n_term0_rev]
 $net(n_term0_rev) setSigType SIGNAL
 set net(n_term2) [odb::dbNet_create $block eco_rev_n_term2]
 $net(n_term2) setSigType SIGNAL
 set net(n_w_sel) [odb::dbNet_create $block eco_rev_n_w_sel]
 $net(n_w_sel) setSigType SIGNAL
+set net(n_wdata0_b) [odb::dbNet_create $block eco_rev_n_wdata0_b]
+$net(n_wdata0_b) setSigType SIGNAL
+set net(n_wdata1_b) [odb::dbNet_create $block eco_rev_n_wdata1_b]
+$net(n_wdata1_b) setSigType SIGNAL
+set net(n_wdata2_b) [odb::dbNet_create $block eco_rev_n_wdata2_b]
+$net(n_wdata2_b) setSigType SIGNAL
+set net(n_wdata3_b) [odb::dbNet_create $block eco_rev_n_wdata3_b]
+$net(n_wdata3_b) setSigType SIGNAL
+set net(n_wdata4_b) [odb::dbNet_create $block eco_rev_n_wdata4_b]
+$net(n_wdata4_b) setSigType SIGNAL
+set net(n_wdata5_b) [odb::dbNet_create $block eco_rev_n_wdata5_b]
+$net(n_wdata5_b) setSigType SIGNAL
+set net(n_wdata6_b) [odb::dbNet_create $block eco_rev_n_wdata6_b]
+$net(n_wdata6_b) setSigType SIGNAL
+set net(n_wdata7_b) [odb::dbNet_create $block eco_rev_n_wdata7_b]
+$net(n_wdata7_b) setSigType SIGNAL
 set net(n_write_pos) [odb::dbNet_create $block eco_rev_n_write_pos]
 $net(n_write_pos) setSigType SIGNAL
 set net(n_write_serve) [odb::dbNet_create $block eco_rev_n_write_serve]
@@ -189,14 +223,14 @@ set net(n_scr_read) [[[eco_inst spare_g7_SDFHx1_1] findITerm QN] getNet]
 if {$net(n_scr_read) eq "NULL"} { utl::error FLW 984 "spare_g7_SDFHx1_1/QN is not on a scan chain" }
 set net(n_scr_write) [[[eco_inst spare_g6_SDFHx1_0] findITerm QN] getNet]
 if {$net(n_scr_write) eq "NULL"} { utl::error FLW 984 "spare_g6_SDFHx1_0/QN is not on a scan chain" }
-set net(n_granted) [[[eco_inst spare_g6_SDFHx1_1] findITerm QN] getNet]
-if {$net(n_granted) eq "NULL"} { utl::error FLW 984 "spare_g6_SDFHx1_1/QN is not on a scan chain" }
-set net(n_scratch0) [[[eco_inst spare_g10_SDFHx1_1] findITerm QN] getNet]
-if {$net(n_scratch0) eq "NULL"} { utl::error FLW 984 "spare_g10_SDFHx1_1/QN is not on a scan chain" }
-set net(n_scratch1) [[[eco_inst spare_g12_SDFHx1_1] findITerm QN] getNet]
-if {$net(n_scratch1) eq "NULL"} { utl::error FLW 984 "spare_g12_SDFHx1_1/QN is not on a scan chain" }
-set net(n_scratch2) [[[eco_inst spare_g9_SDFHx1_1] findITerm QN] getNet]
-if {$net(n_scratch2) eq "NULL"} { utl::error FLW 984 "spare_g9_SDFHx1_1/QN is not on a scan chain" }
+set net(n_granted) [[[eco_inst spare_g9_SDFHx1_0] findITerm QN] getNet]
+if {$net(n_granted) eq "NULL"} { utl::error FLW 984 "spare_g9_SDFHx1_0/QN is not on a scan chain" }
+set net(n_scratch0) [[[eco_inst spare_g12_SDFHx1_1] findITerm QN] getNet]
+if {$net(n_scratch0) eq "NULL"} { utl::error FLW 984 "spare_g12_SDFHx1_1/QN is not on a scan chain" }
+set net(n_scratch1) [[[eco_inst spare_g10_SDFHx1_1] findITerm QN] getNet]
+if {$net(n_scratch1) eq "NULL"} { utl::error FLW 984 "spare_g10_SDFHx1_1/QN is not on a scan chain" }
+set net(n_scratch2) [[[eco_inst spare_g11_SDFHx1_1] findITerm QN] getNet]
+if {$net(n_scratch2) eq "NULL"} { utl::error FLW 984 "spare_g11_SDFHx1_1/QN is not on a scan chain" }
 set net(n_scratch3) [[[eco_inst spare_g3_SDFHx1_1] findITerm QN] getNet]
 if {$net(n_scratch3) eq "NULL"} { utl::error FLW 984 "spare_g3_SDFHx1_1/QN is not on a scan chain" }
 set net(n_scratch4) [[[eco_inst spare_g5_SDFHx1_1] findITerm QN] getNet]
@@ -205,8 +239,8 @@ set net(n_scratch5) [[[eco_inst spare_g2_SDFHx1_1] findITerm QN] getNet]
 if {$net(n_scratch5) eq "NULL"} { utl::error FLW 984 "spare_g2_SDFHx1_1/QN is not on a scan chain" }
 set net(n_scratch6) [[[eco_inst spare_g4_SDFHx1_1] findITerm QN] getNet]
 if {$net(n_scratch6) eq "NULL"} { utl::error FLW 984 "spare_g4_SDFHx1_1/QN is not on a scan chain" }
-set net(n_scratch7) [[[eco_inst spare_g11_SDFHx1_1] findITerm QN] getNet]
-if {$net(n_scratch7) eq "NULL"} { utl::error FLW 984 "spare_g11_SDFHx1_1/QN is not on a scan chain" }
+set net(n_scratch7) [[[eco_inst spare_g9_SDFHx1_1] findITerm QN] getNet]
+if {$net(n_scratch7) eq "NULL"} { utl::error FLW 984 "spare_g9_SDFHx1_1/QN is not on a scan chain" }
 # each gate on its spare; dont_touch is cleared on used spares alone
 # dec_o54
 [eco_inst spare_g5_NAND2x1_1] setDoNotTouch 0
@@ -315,6 +349,11 @@ eco_join spare_g6_AOI22x1_0 A2 $net(n_common)
 eco_join spare_g6_AOI22x1_0 B1 $net(n_g_sel)
 eco_join spare_g6_AOI22x1_0 B2 $net(n_g_sel)
 eco_join spare_g6_AOI22x1_0 Y $net(granted_d)
+# hit_g_buf
+[eco_inst spare_g6_BUFx2_1] setDoNotTouch 0
+lappend eco_used spare_g6_BUFx2_1
+eco_join spare_g6_BUFx2_1 A $net(granted_d)
+eco_join spare_g6_BUFx2_1 Y $net(granted_d_b)
 # hit_rev
 [eco_inst spare_g7_SDFHx1_0] setDoNotTouch 0
 lappend eco_used spare_g7_SDFHx1_0
@@ -328,9 +367,9 @@ eco_join spare_g7_SDFHx1_1 D $net(scr_read_d)
 lappend eco_used spare_g6_SDFHx1_0
 eco_join spare_g6_SDFHx1_0 D $net(scr_write_d)
 # hit_g
-[eco_inst spare_g6_SDFHx1_1] setDoNotTouch 0
-lappend eco_used spare_g6_SDFHx1_1
-eco_join spare_g6_SDFHx1_1 D $net(granted_d)
+[eco_inst spare_g9_SDFHx1_0] setDoNotTouch 0
+lappend eco_used spare_g9_SDFHx1_0
+eco_join spare_g9_SDFHx1_0 D $net(granted_d_b)
 # hit_rev_up
 [eco_inst spare_g7_NOR2x1_1] setDoNotTouch 0
 lappend eco_used spare_g7_NOR2x1_1
@@ -425,7 +464,7 @@ eco_join spare_g9_BUFx4_0 Y $net(n_keep_east)
 [eco_inst spare_g8_NOR2x1_0] setDoNotTouch 0
 lappend eco_used spare_g8_NOR2x1_0
 eco_join spare_g8_NOR2x1_0 A $net(n_scr_up_b)
-eco_join spare_g8_NOR2x1_0 B $net(n_scratch0)
+eco_join spare_g8_NOR2x1_0 B $net(n_scratch0_b)
 eco_join spare_g8_NOR2x1_0 Y $net(term0)
 # rdata0_rev
 [eco_inst spare_g8_NOR2x1_1] setDoNotTouch 0
@@ -448,16 +487,16 @@ eco_join spare_g8_INVx2_1 Y $net(n_old_data1)
 [eco_inst spare_g8_OAI22x1_0] setDoNotTouch 0
 lappend eco_used spare_g8_OAI22x1_0
 eco_join spare_g8_OAI22x1_0 A1 $net(n_scr_up_b)
-eco_join spare_g8_OAI22x1_0 A2 $net(n_scratch1)
+eco_join spare_g8_OAI22x1_0 A2 $net(n_scratch1_b)
 eco_join spare_g8_OAI22x1_0 B1 $net(n_old_data1)
 eco_join spare_g8_OAI22x1_0 B2 $net(n_old_data1)
 eco_join spare_g8_OAI22x1_0 Y $net(new_data1)
 # rdata2_q
-[eco_inst spare_g9_NAND2x1_1] setDoNotTouch 0
-lappend eco_used spare_g9_NAND2x1_1
-eco_join spare_g9_NAND2x1_1 A $net(n_scratch2)
-eco_join spare_g9_NAND2x1_1 B $net(n_scratch2)
-eco_join spare_g9_NAND2x1_1 Y $net(scratch2)
+[eco_inst spare_g9_NAND2x1_0] setDoNotTouch 0
+lappend eco_used spare_g9_NAND2x1_0
+eco_join spare_g9_NAND2x1_0 A $net(n_scratch2_b)
+eco_join spare_g9_NAND2x1_0 B $net(n_scratch2_b)
+eco_join spare_g9_NAND2x1_0 Y $net(scratch2)
 # rdata2_term
 [eco_inst spare_g8_AOI21x1_0] setDoNotTouch 0
 lappend eco_used spare_g8_AOI21x1_0
@@ -484,7 +523,7 @@ eco_join spare_g6_INVx2_0 Y $net(n_old_data3)
 [eco_inst spare_g6_OAI21x1_0] setDoNotTouch 0
 lappend eco_used spare_g6_OAI21x1_0
 eco_join spare_g6_OAI21x1_0 A1 $net(n_scr_up_b)
-eco_join spare_g6_OAI21x1_0 A2 $net(n_scratch3)
+eco_join spare_g6_OAI21x1_0 A2 $net(n_scratch3_b)
 eco_join spare_g6_OAI21x1_0 B $net(n_old_data3)
 eco_join spare_g6_OAI21x1_0 Y $net(new_data3)
 # rdata4_inv
@@ -496,7 +535,7 @@ eco_join spare_g7_INVx2_0 Y $net(n_old_data4)
 [eco_inst spare_g7_OAI21x1_0] setDoNotTouch 0
 lappend eco_used spare_g7_OAI21x1_0
 eco_join spare_g7_OAI21x1_0 A1 $net(n_scr_up_b)
-eco_join spare_g7_OAI21x1_0 A2 $net(n_scratch4)
+eco_join spare_g7_OAI21x1_0 A2 $net(n_scratch4_b)
 eco_join spare_g7_OAI21x1_0 B $net(n_old_data4)
 eco_join spare_g7_OAI21x1_0 Y $net(new_data4)
 # rdata5_inv
@@ -508,7 +547,7 @@ eco_join spare_g5_INVx2_1 Y $net(n_old_data5)
 [eco_inst spare_g5_OAI21x1_0] setDoNotTouch 0
 lappend eco_used spare_g5_OAI21x1_0
 eco_join spare_g5_OAI21x1_0 A1 $net(n_scr_up_b)
-eco_join spare_g5_OAI21x1_0 A2 $net(n_scratch5)
+eco_join spare_g5_OAI21x1_0 A2 $net(n_scratch5_b)
 eco_join spare_g5_OAI21x1_0 B $net(n_old_data5)
 eco_join spare_g5_OAI21x1_0 Y $net(new_data5)
 # rdata6_inv
@@ -520,7 +559,7 @@ eco_join spare_g7_INVx4_0 Y $net(n_old_data6)
 [eco_inst spare_g7_OAI22x1_0] setDoNotTouch 0
 lappend eco_used spare_g7_OAI22x1_0
 eco_join spare_g7_OAI22x1_0 A1 $net(n_scr_up_b)
-eco_join spare_g7_OAI22x1_0 A2 $net(n_scratch6)
+eco_join spare_g7_OAI22x1_0 A2 $net(n_scratch6_b)
 eco_join spare_g7_OAI22x1_0 B1 $net(n_old_data6)
 eco_join spare_g7_OAI22x1_0 B2 $net(n_old_data6)
 eco_join spare_g7_OAI22x1_0 Y $net(new_data6)
@@ -528,7 +567,7 @@ eco_join spare_g7_OAI22x1_0 Y $net(new_data6)
 [eco_inst spare_g8_OAI21x1_0] setDoNotTouch 0
 lappend eco_used spare_g8_OAI21x1_0
 eco_join spare_g8_OAI21x1_0 A1 $net(n_scr_up_b)
-eco_join spare_g8_OAI21x1_0 A2 $net(n_scratch7)
+eco_join spare_g8_OAI21x1_0 A2 $net(n_scratch7_b)
 eco_join spare_g8_OAI21x1_0 B [eco_net {_06235_}]
 eco_join spare_g8_OAI21x1_0 Y $net(new_data7)
 # rdata8_or
@@ -561,41 +600,71 @@ eco_join spare_g6_NAND2x1_0 A $net(n_old_data9)
 eco_join spare_g6_NAND2x1_0 B $net(n_rev_read)
 eco_join spare_g6_NAND2x1_0 Y $net(new_data9)
 # scratch0
-[eco_inst spare_g10_SDFHx1_1] setDoNotTouch 0
-lappend eco_used spare_g10_SDFHx1_1
-eco_join spare_g10_SDFHx1_1 D $net(scratch_d0)
-# scratch0_next
-[eco_inst spare_g10_OAI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g10_OAI22x1_0
-eco_join spare_g10_OAI22x1_0 A1 $net(n_load_east)
-eco_join spare_g10_OAI22x1_0 A2 [eco_net {net9086}]
-eco_join spare_g10_OAI22x1_0 B1 $net(n_keep_east)
-eco_join spare_g10_OAI22x1_0 B2 $net(n_scratch0)
-eco_join spare_g10_OAI22x1_0 Y $net(scratch_d0)
-# scratch1
 [eco_inst spare_g12_SDFHx1_1] setDoNotTouch 0
 lappend eco_used spare_g12_SDFHx1_1
-eco_join spare_g12_SDFHx1_1 D $net(scratch_d1)
-# scratch1_next
+eco_join spare_g12_SDFHx1_1 D $net(scratch_d0)
+# scratch0_next
 [eco_inst spare_g12_OAI22x1_0] setDoNotTouch 0
 lappend eco_used spare_g12_OAI22x1_0
 eco_join spare_g12_OAI22x1_0 A1 $net(n_load_east)
-eco_join spare_g12_OAI22x1_0 A2 [eco_net {net7122}]
+eco_join spare_g12_OAI22x1_0 A2 $net(n_wdata0_b)
 eco_join spare_g12_OAI22x1_0 B1 $net(n_keep_east)
-eco_join spare_g12_OAI22x1_0 B2 $net(n_scratch1)
-eco_join spare_g12_OAI22x1_0 Y $net(scratch_d1)
+eco_join spare_g12_OAI22x1_0 B2 $net(n_scratch0)
+eco_join spare_g12_OAI22x1_0 Y $net(scratch_d0)
+# scratch0_rbuf
+[eco_inst spare_g11_BUFx2_0] setDoNotTouch 0
+lappend eco_used spare_g11_BUFx2_0
+eco_join spare_g11_BUFx2_0 A $net(n_scratch0)
+eco_join spare_g11_BUFx2_0 Y $net(n_scratch0_b)
+# scratch0_wbuf
+[eco_inst spare_g10_BUFx2_1] setDoNotTouch 0
+lappend eco_used spare_g10_BUFx2_1
+eco_join spare_g10_BUFx2_1 A [eco_net {net9086}]
+eco_join spare_g10_BUFx2_1 Y $net(n_wdata0_b)
+# scratch1
+[eco_inst spare_g10_SDFHx1_1] setDoNotTouch 0
+lappend eco_used spare_g10_SDFHx1_1
+eco_join spare_g10_SDFHx1_1 D $net(scratch_d1)
+# scratch1_next
+[eco_inst spare_g10_OAI22x1_0] setDoNotTouch 0
+lappend eco_used spare_g10_OAI22x1_0
+eco_join spare_g10_OAI22x1_0 A1 $net(n_load_east)
+eco_join spare_g10_OAI22x1_0 A2 $net(n_wdata1_b)
+eco_join spare_g10_OAI22x1_0 B1 $net(n_keep_east)
+eco_join spare_g10_OAI22x1_0 B2 $net(n_scratch1)
+eco_join spare_g10_OAI22x1_0 Y $net(scratch_d1)
+# scratch1_rbuf
+[eco_inst spare_g10_BUFx2_0] setDoNotTouch 0
+lappend eco_used spare_g10_BUFx2_0
+eco_join spare_g10_BUFx2_0 A $net(n_scratch1)
+eco_join spare_g10_BUFx2_0 Y $net(n_scratch1_b)
+# scratch1_wbuf
+[eco_inst spare_g8_BUFx2_0] setDoNotTouch 0
+lappend eco_used spare_g8_BUFx2_0
+eco_join spare_g8_BUFx2_0 A [eco_net {net7122}]
+eco_join spare_g8_BUFx2_0 Y $net(n_wdata1_b)
 # scratch2
-[eco_inst spare_g9_SDFHx1_1] setDoNotTouch 0
-lappend eco_used spare_g9_SDFHx1_1
-eco_join spare_g9_SDFHx1_1 D $net(scratch_d2)
+[eco_inst spare_g11_SDFHx1_1] setDoNotTouch 0
+lappend eco_used spare_g11_SDFHx1_1
+eco_join spare_g11_SDFHx1_1 D $net(scratch_d2)
 # scratch2_next
-[eco_inst spare_g9_OAI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g9_OAI22x1_0
-eco_join spare_g9_OAI22x1_0 A1 $net(n_load_east)
-eco_join spare_g9_OAI22x1_0 A2 [eco_net {net9087}]
-eco_join spare_g9_OAI22x1_0 B1 $net(n_keep_east)
-eco_join spare_g9_OAI22x1_0 B2 $net(n_scratch2)
-eco_join spare_g9_OAI22x1_0 Y $net(scratch_d2)
+[eco_inst spare_g11_OAI22x1_0] setDoNotTouch 0
+lappend eco_used spare_g11_OAI22x1_0
+eco_join spare_g11_OAI22x1_0 A1 $net(n_load_east)
+eco_join spare_g11_OAI22x1_0 A2 $net(n_wdata2_b)
+eco_join spare_g11_OAI22x1_0 B1 $net(n_keep_east)
+eco_join spare_g11_OAI22x1_0 B2 $net(n_scratch2)
+eco_join spare_g11_OAI22x1_0 Y $net(scratch_d2)
+# scratch2_rbuf
+[eco_inst spare_g11_BUFx2_1] setDoNotTouch 0
+lappend eco_used spare_g11_BUFx2_1
+eco_join spare_g11_BUFx2_1 A $net(n_scratch2)
+eco_join spare_g11_BUFx2_1 Y $net(n_scratch2_b)
+# scratch2_wbuf
+[eco_inst spare_g9_BUFx2_1] setDoNotTouch 0
+lappend eco_used spare_g9_BUFx2_1
+eco_join spare_g9_BUFx2_1 A [eco_net {net9087}]
+eco_join spare_g9_BUFx2_1 Y $net(n_wdata2_b)
 # scratch3
 [eco_inst spare_g3_SDFHx1_1] setDoNotTouch 0
 lappend eco_used spare_g3_SDFHx1_1
@@ -604,10 +673,20 @@ eco_join spare_g3_SDFHx1_1 D $net(scratch_d3)
 [eco_inst spare_g3_OAI22x1_0] setDoNotTouch 0
 lappend eco_used spare_g3_OAI22x1_0
 eco_join spare_g3_OAI22x1_0 A1 $net(n_load_west)
-eco_join spare_g3_OAI22x1_0 A2 [eco_net {net7124}]
+eco_join spare_g3_OAI22x1_0 A2 $net(n_wdata3_b)
 eco_join spare_g3_OAI22x1_0 B1 $net(n_keep_west)
 eco_join spare_g3_OAI22x1_0 B2 $net(n_scratch3)
 eco_join spare_g3_OAI22x1_0 Y $net(scratch_d3)
+# scratch3_rbuf
+[eco_inst spare_g3_BUFx2_1] setDoNotTouch 0
+lappend eco_used spare_g3_BUFx2_1
+eco_join spare_g3_BUFx2_1 A $net(n_scratch3)
+eco_join spare_g3_BUFx2_1 Y $net(n_scratch3_b)
+# scratch3_wbuf
+[eco_inst spare_g4_BUFx2_1] setDoNotTouch 0
+lappend eco_used spare_g4_BUFx2_1
+eco_join spare_g4_BUFx2_1 A [eco_net {net7124}]
+eco_join spare_g4_BUFx2_1 Y $net(n_wdata3_b)
 # scratch4
 [eco_inst spare_g5_SDFHx1_1] setDoNotTouch 0
 lappend eco_used spare_g5_SDFHx1_1
@@ -616,10 +695,20 @@ eco_join spare_g5_SDFHx1_1 D $net(scratch_d4)
 [eco_inst spare_g5_OAI22x1_0] setDoNotTouch 0
 lappend eco_used spare_g5_OAI22x1_0
 eco_join spare_g5_OAI22x1_0 A1 $net(n_load_west)
-eco_join spare_g5_OAI22x1_0 A2 [eco_net {net7125}]
+eco_join spare_g5_OAI22x1_0 A2 $net(n_wdata4_b)
 eco_join spare_g5_OAI22x1_0 B1 $net(n_keep_west)
 eco_join spare_g5_OAI22x1_0 B2 $net(n_scratch4)
 eco_join spare_g5_OAI22x1_0 Y $net(scratch_d4)
+# scratch4_rbuf
+[eco_inst spare_g5_BUFx2_0] setDoNotTouch 0
+lappend eco_used spare_g5_BUFx2_0
+eco_join spare_g5_BUFx2_0 A $net(n_scratch4)
+eco_join spare_g5_BUFx2_0 Y $net(n_scratch4_b)
+# scratch4_wbuf
+[eco_inst spare_g7_BUFx2_1] setDoNotTouch 0
+lappend eco_used spare_g7_BUFx2_1
+eco_join spare_g7_BUFx2_1 A [eco_net {net7125}]
+eco_join spare_g7_BUFx2_1 Y $net(n_wdata4_b)
 # scratch5
 [eco_inst spare_g2_SDFHx1_1] setDoNotTouch 0
 lappend eco_used spare_g2_SDFHx1_1
@@ -628,10 +717,20 @@ eco_join spare_g2_SDFHx1_1 D $net(scratch_d5)
 [eco_inst spare_g2_OAI22x1_0] setDoNotTouch 0
 lappend eco_used spare_g2_OAI22x1_0
 eco_join spare_g2_OAI22x1_0 A1 $net(n_load_west)
-eco_join spare_g2_OAI22x1_0 A2 [eco_net {net9621}]
+eco_join spare_g2_OAI22x1_0 A2 $net(n_wdata5_b)
 eco_join spare_g2_OAI22x1_0 B1 $net(n_keep_west)
 eco_join spare_g2_OAI22x1_0 B2 $net(n_scratch5)
 eco_join spare_g2_OAI22x1_0 Y $net(scratch_d5)
+# scratch5_rbuf
+[eco_inst spare_g3_BUFx2_0] setDoNotTouch 0
+lappend eco_used spare_g3_BUFx2_0
+eco_join spare_g3_BUFx2_0 A $net(n_scratch5)
+eco_join spare_g3_BUFx2_0 Y $net(n_scratch5_b)
+# scratch5_wbuf
+[eco_inst spare_g2_BUFx2_1] setDoNotTouch 0
+lappend eco_used spare_g2_BUFx2_1
+eco_join spare_g2_BUFx2_1 A [eco_net {net9621}]
+eco_join spare_g2_BUFx2_1 Y $net(n_wdata5_b)
 # scratch6
 [eco_inst spare_g4_SDFHx1_1] setDoNotTouch 0
 lappend eco_used spare_g4_SDFHx1_1
@@ -640,20 +739,40 @@ eco_join spare_g4_SDFHx1_1 D $net(scratch_d6)
 [eco_inst spare_g4_OAI22x1_0] setDoNotTouch 0
 lappend eco_used spare_g4_OAI22x1_0
 eco_join spare_g4_OAI22x1_0 A1 $net(n_load_west)
-eco_join spare_g4_OAI22x1_0 A2 [eco_net {net7127}]
+eco_join spare_g4_OAI22x1_0 A2 $net(n_wdata6_b)
 eco_join spare_g4_OAI22x1_0 B1 $net(n_keep_west)
 eco_join spare_g4_OAI22x1_0 B2 $net(n_scratch6)
 eco_join spare_g4_OAI22x1_0 Y $net(scratch_d6)
+# scratch6_rbuf
+[eco_inst spare_g4_BUFx2_0] setDoNotTouch 0
+lappend eco_used spare_g4_BUFx2_0
+eco_join spare_g4_BUFx2_0 A $net(n_scratch6)
+eco_join spare_g4_BUFx2_0 Y $net(n_scratch6_b)
+# scratch6_wbuf
+[eco_inst spare_g6_BUFx2_0] setDoNotTouch 0
+lappend eco_used spare_g6_BUFx2_0
+eco_join spare_g6_BUFx2_0 A [eco_net {net7127}]
+eco_join spare_g6_BUFx2_0 Y $net(n_wdata6_b)
 # scratch7
-[eco_inst spare_g11_SDFHx1_1] setDoNotTouch 0
-lappend eco_used spare_g11_SDFHx1_1
-eco_join spare_g11_SDFHx1_1 D $net(scratch_d7)
+[eco_inst spare_g9_SDFHx1_1] setDoNotTouch 0
+lappend eco_used spare_g9_SDFHx1_1
+eco_join spare_g9_SDFHx1_1 D $net(scratch_d7)
 # scratch7_next
-[eco_inst spare_g11_OAI22x1_0] setDoNotTouch 0
-lappend eco_used spare_g11_OAI22x1_0
-eco_join spare_g11_OAI22x1_0 A1 $net(n_load_east)
-eco_join spare_g11_OAI22x1_0 A2 [eco_net {net9092}]
-eco_join spare_g11_OAI22x1_0 B1 $net(n_keep_east)
-eco_join spare_g11_OAI22x1_0 B2 $net(n_scratch7)
-eco_join spare_g11_OAI22x1_0 Y $net(scratch_d7)
+[eco_inst spare_g9_OAI22x1_0] setDoNotTouch 0
+lappend eco_used spare_g9_OAI22x1_0
+eco_join spare_g9_OAI22x1_0 A1 $net(n_load_east)
+eco_join spare_g9_OAI22x1_0 A2 $net(n_wdata7_b)
+eco_join spare_g9_OAI22x1_0 B1 $net(n_keep_east)
+eco_join spare_g9_OAI22x1_0 B2 $net(n_scratch7)
+eco_join spare_g9_OAI22x1_0 Y $net(scratch_d7)
+# scratch7_rbuf
+[eco_inst spare_g9_BUFx2_0] setDoNotTouch 0
+lappend eco_used spare_g9_BUFx2_0
+eco_join spare_g9_BUFx2_0 A $net(n_scratch7)
+eco_join spare_g9_BUFx2_0 Y $net(n_scratch7_b)
+# scratch7_wbuf
+[eco_inst spare_g8_BUFx2_1] setDoNotTouch 0
+lappend eco_used spare_g8_BUFx2_1
+eco_join spare_g8_BUFx2_1 A [eco_net {net9092}]
+eco_join spare_g8_BUFx2_1 Y $net(n_wdata7_b)
 set eco_nets [lsort -unique $eco_nets]
