@@ -17,7 +17,7 @@ SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 help:
 	@echo "make ci          the checks that run at every landing"
 	@echo "make bench       every testbench run on the RTL"
-	@echo "make signoff     both levels to GDS, sign-off and the own checks (use -k)"
+	@echo "make signoff     release 3.1: both levels to GDS, the ECO, sign-off and the own checks (use -k)"
 	@echo "make handoff     the hand-off views in build/handoff"
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make checks      scan shift, four-state after reset and cell mix checks"
@@ -59,7 +59,11 @@ TOP_SIGNOFF_OUT = $(SIGNOFF_OUT)/ibw_top
 
 .PHONY: signoff signoff-ibw_port signoff-ibw_top signoff-checks handoff
 
-signoff: signoff-ibw_port signoff-ibw_top signoff-checks
+# release 3.1: the partition of 3.0 and the ECO'd top with every project
+# check (mk/eco.mk). Release 3.0's top and checks stay below as
+# signoff-ibw_top and signoff-checks, and signoff-ibw_top-3.0 runs 3.0's top
+# configuration into a folder of its own
+signoff: signoff-revision
 
 signoff-ibw_port: gds-ibw_port views-ibw_port
 	$(SIGNOFF) run signoff/ibw_port.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS) $(SIGNOFF_RECORD) --out $(PORT_SIGNOFF_OUT)

@@ -257,7 +257,7 @@ htree-taps-routed-revision: $(REVISION_REPORTS)/htree_taps_routed_slow.txt $(REV
 # and the ECO'd top with the configuration of 3.1, which shares the top's
 # name, folder and record row. Release 3.0's top stays runnable in a folder
 # of its own (signoff-ibw_top-3.0)
-.PHONY: signoff-revision signoff-revision-ibw_top signoff-revision-checks signoff-ibw_top-3.0 handoff-revision
+.PHONY: signoff-revision signoff-revision-ibw_top signoff-revision-checks signoff-ibw_top-3.0 handoff-3.0
 
 signoff-revision-ibw_top: signoff-ibw_port eco-ibw_top $(ECO_TOP_SYNTH)/ibw_top.v
 	$(SIGNOFF) run signoff/ibw_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS) $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF_OUT)
@@ -269,12 +269,15 @@ signoff-ibw_top-3.0: signoff-ibw_port gds-ibw_top
 # sign-off, the patched RTL for the four-state check, the ECO'd DEF with the
 # used-spare list for the spare and tile checks, the patched bench and model
 REVISION_CHECK_VARS = CHECK_PORT_NETLIST=$(PORT_SIGNOFF_OUT)/layout/final.v \
-  CHECK_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v IBW_TOP_FILES="$(addprefix $(ECO_SOURCE)/,$(IBW_TOP_FILES))"
+  CHECK_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v
+# the patched RTL goes to the four-state check alone, since the capture
+# check's bad case rebuilds release 1.0 with its own sources
+REVISION_RTL_VARS = IBW_TOP_FILES="$(addprefix $(ECO_SOURCE)/,$(IBW_TOP_FILES))"
 REVISION_LAYOUT_VARS = SPARES_TOP_DEF=$(REVISION_RESULTS)/6_final.def SPARES_TOP_USED=$(REVISION_USED) \
   TILE_CELLS_TOP_DEF=$(REVISION_RESULTS)/6_final.def
 
 signoff-revision-checks: signoff-revision-ibw_top
-	$(MAKE) checks checks-bad check-cell-mix-ibw_top $(REVISION_CHECK_VARS)
+	$(MAKE) checks checks-bad check-cell-mix-ibw_top $(REVISION_CHECK_VARS) $(REVISION_RTL_VARS)
 	$(MAKE) check-scan-ibw_top check-scan-ibw_top-bad $(REVISION_CHECK_VARS)
 	$(MAKE) check-capture-ibw_port check-capture-ibw_top check-capture-ibw_port-bad check-capture-ibw_top-bad \
 	  $(REVISION_CHECK_VARS)
@@ -288,7 +291,6 @@ signoff-revision-checks: signoff-revision-ibw_top
 
 signoff-revision: signoff-ibw_port signoff-revision-ibw_top signoff-revision-checks
 
-# the hand-off of release 3.1: the partition's views of 3.0 and the ECO'd top's
-handoff-revision:
-	$(MAKE) handoff HANDOFF_VARIANT=$(REVISION_VARIANT) HANDOFF_PORT_VARIANT=base HANDOFF_TOP_VIEWS=$(REVISION_VIEWS) \
-	  HANDOFF_VIEW_TARGETS="views-ibw_port views-revision-ibw_top htree-taps-routed-revision" $(REVISION_LAYOUT_VARS)
+# the hand-off of release 3.0's top, in place of 3.1's (mk/handoff.mk)
+handoff-3.0:
+	$(MAKE) handoff HANDOFF_RELEASE=3.0
