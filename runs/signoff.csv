@@ -21,13 +21,13 @@ ibw_top,bench_port_gbps,200.95
 ibw_top,cell_area_um2,3368.88
 ibw_top,core_area_um2,186721
 ibw_top,die_area_um2,188740
-ibw_top,excepted_endpoints,13854
+ibw_top,excepted_endpoints,13902
 ibw_top,exceptions,15
-ibw_top,hold_slack_ns,0.005823
+ibw_top,hold_slack_ns,0.006693
 ibw_top,max_delays_ns,10.8
 ibw_top,period_ns,0.8
-ibw_top,power_mw,540.144
-ibw_top,setup_slack_ns,0.010519
-ibw_top,synth_cells,12281
-ibw_top,timed_endpoints,31772
-ibw_top,wire_length_um,305695
+ibw_top,power_mw,540.155
+ibw_top,setup_slack_ns,0.009054
+ibw_top,synth_cells,12907
+ibw_top,timed_endpoints,31796
+ibw_top,wire_length_um,309783
