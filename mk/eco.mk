@@ -11,7 +11,7 @@ ECO_DESIGN_PATHS = $(foreach dir,$(ECO_DESIGN_DIRS),-e 's|"$(dir)/|"$(ECO_SOURCE
 
 .PHONY: eco-source
 
-$(ECO_SOURCE)/patched: $(ECO_PATCHES) mk/eco.mk $(shell find $(ECO_SOURCE_DIRS) -type f -not -name '*.pyc') designs/ibw_top.json
+$(ECO_SOURCE)/patched: $(ECO_PATCHES) mk/eco.mk $(shell find $(ECO_SOURCE_DIRS) -type f -not -name '*.pyc' -not -name '*.png') designs/ibw_top.json
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_SOURCE_DIRS) $(ECO_SOURCE)/
@@ -223,7 +223,18 @@ $(REVISION_WORK)/routed_%.txt: $(REVISION_RESULTS)/6_final.def flow/scripts/revi
 	  $(PNR_EXE) -no_init -exit flow/scripts/revision_report.tcl > $(REVISION_WORK)/routed_$*.log 2>&1 || \
 	  { tail -5 $(REVISION_WORK)/routed_$*.log; exit 1; }
 
-.PHONY: revision-report
+# the spine strip of the ECO'd top: cells, used and free spares and the
+# wires of the changed nets
+REVISION_IMAGE ?= doc/images/ibw_top_revision.png
+
+$(REVISION_IMAGE): $(REVISION_RESULTS)/6_final.def $(REVISION_USED) scripts/revision_picture.py
+	python3 scripts/revision_picture.py --def $< --lef $(TOP_LEFS) --used $(REVISION_USED) \
+	  --nets $(REVISION_WORK)/edit_nets.txt --area 140 138 340 162 --scale 8 --out $(REVISION_WORK)/strip.svg
+	convert -density 96 $(REVISION_WORK)/strip.svg -resize 1200x -colors 32 -strip $@
+
+.PHONY: picture-revision revision-report
+picture-revision: $(REVISION_IMAGE)
+
 revision-report: $(REVISION_WORK)/routed_slow.txt $(REVISION_WORK)/routed_fast.txt
 	head -2 $^
 
