@@ -294,3 +294,73 @@ B5    No RTL change. ``make equivalence-release`` proved every job equal to
       ``coverage`` passed at both levels.
 ===== ==========================================================================
 
+
+Release 3.1 plan
+----------------
+
+The plan of release 3.1, the ``REVISION`` and ``SCRATCH`` registers as a
+metal-only change of the routed 3.0 top, was reviewed against the project
+as it stood at release 3.0.
+
+===== ======================================== ======== ========================================== ==============================
+Case  Failing case                             Severity Fix                                        Covered by
+===== ======================================== ======== ========================================== ==============================
+C1    The ECO stage of 3.0 unwires each edited high     A routing step of 3.1's own: every         sign-off ``frozen`` with M6,
+      net and routes the whole top on M2 to             untouched net made special with its        V6 and M7 and ``clock_tree``;
+      M7, so the router moves clock trunks              shapes, the changed nets routed on M2 to   router violations, DRC and
+      and straps on the held layers                     M5 and spliced into the edited DEF         antennas of the load step;
+                                                                                                   ``htree-taps-routed-revision``
+                                                                                                   and ``clock-latency`` on the
+                                                                                                   ECO'd top
+C2    The equivalence checker cannot take the  high     Both tops inside one wrapper that keeps    ``make equivalence-release``
+      assumption that no access names 0x300             accesses off 0x300 and 0x304, proved       and its bad twin, with run
+      or 0x304, and the register-paired proof           from reset at ``scan_mode`` 0 and 1; the   times
+      differs when ``hold_addr`` holds one              run without the wrapper and a planted
+                                                        difference at 0x308 must fail
+C3    The change does not fit the spares       medium   Change 3.0's routed nets and share one     ``runs/eco_revision.rst``
+      beside the register block, and copied             decode; the script lists gates by kind     (counts and distances); sign-off
+      fan-in cones would copy the read                  against free spares and stops on a         ``slack`` and ``electrical``
+      multiplexer                                       shortfall; the new paths are timed before  on the ECO'd top
+                                                        the edit. The decode is registered, since
+                                                        the spares could not hold it within the
+                                                        crossing's bound in series with the read
+                                                        path
+C4    The spare check's bad case plants on a   medium   Each fault on a spare off the used list,   ``make check-spares-ibw_top``
+      spare that the ECO may use                        and the case of a used spare missing from  and its bad twin on the ECO'd
+                                                        the list                                   DEF
+C5    Two top configurations share one name,   medium   ``make signoff`` runs the ECO              ``make ci``; the sign-off run
+      folder and record row, and CI never               configuration in the top's place, 3.0's    of the ECO configuration
+      runs the patched bench                            runs with ``make signoff-ibw_top-3.0``,
+                                                        and ``make ci`` runs the ECO
+                                                        configuration's ``lock``, ``design`` and
+                                                        ``bench``
+===== ======================================== ======== ========================================== ==============================
+
+No release run of 3.1 has been made. The record run of the ECO
+configuration and the checks on the same build (``runs/eco_revision.rst``)
+gave these results.
+
+===== ==========================================================================
+Case  Result
+===== ==========================================================================
+C1    Sign-off ``frozen`` passed 11 of 11 items with M6, V6 and M7 and the
+      clock tree, the D nets of ``response_data`` bits 3 and 5 excepted with
+      their reason. The route had no router violation, DRC or antenna
+      violation, and the taps (5.3 ps at SS), insertion delay (517.0 ps) and
+      skew (50.3 ps) were measured again on the ECO'd top.
+C2    ``make equivalence-release`` fails: the partition and netlist jobs are
+      equal, and both jobs of the top inside the wrapper stay undecided
+      (1,053 and 987 s). ``make equivalence-release-bad`` found all three planted
+      differences.
+C3    94 spares in 11 groups, longest join 134.7 um. The new paths passed
+      before the edit (setup +64.6 ps at SS, hold +23.0 ps at FF).
+      Sign-off ``slack`` and ``electrical`` passed on the ECO'd top, the
+      worst APB read crossing at +35.9 ps.
+C4    The spare check passed on the ECO'd DEF with the used list (94 used,
+      229 free). Its bad cases failed each for its own reason: no spares, a
+      free spare's output on ``rst_n`` (``spare_g0_NAND2x1_0``, off the
+      list), and a used spare missing from the list.
+C5    ``make signoff`` runs the ECO configuration into the top's folder, and
+      the record run of it passed. ``make ci`` runs its ``lock``,
+      ``design`` and ``bench`` on the patched copy.
+===== ==========================================================================

@@ -85,6 +85,27 @@ lie on the south edge and those of ports 4 to 7 on the north edge, each
 within its partition's span. Verdict and descriptor pins lie on the east
 edge and APB, resets and scan on the west edge.
 
+Reading the release
+-------------------
+
+From release 3.1 the APB register ``REVISION`` (0x300) reads 0x0000_0301:
+the major number in bits 15:8 and the minor number in bits 7:0. Releases
+3.0 and earlier do not list 0x300, so a read there ends with
+``apb_slverr`` high and zero data, which tells them apart from 3.1 and
+later. Read it once the core is out of reset, because any access while the
+core is in reset also ends with ``apb_slverr``. ``SCRATCH`` (0x304) holds
+eight bits with no other effect, keeps its value through an APB reset and
+clears with the core reset. It is meant for a test of the APB path at
+bring-up.
+
+Changes from release 3.0
+------------------------
+
+Release 3.1 changes only the metal layers of the top level, with the
+partition of release 3.0. Its pins, outline, placement and clock tree are
+those of 3.0, so it drops in for 3.0. The ECO'd top has views of its own in
+the hand-off, whose spare list marks the spares that 3.1 uses.
+
 Changes from release 2.0
 ------------------------
 

@@ -68,6 +68,10 @@ ibw_port, 3.0 run 4b79d31     release, PASS    +20.5      0        +9.6       0 
 ibw_top, 3.0 run 4b79d31      release, PASS    +10.5      0        +5.8       0          0     3,368.9     ``release_3_0.rst``
 both, 3.0 run 4b79d31         release, PASS    --         --       --         --         --    --          ``release_3_0.rst``
 both, 3.0 run c255f4e         release, PASS    --         --       --         --         --    --          ``release_3_0.rst``
+ibw_top, 3.1 first mapping    before the edit  -50.9      --       +27.4      --         --    --          ``eco_revision.rst``
+ibw_top, 3.1 first trial      ECO, GDS         -103.4     --       +7.9       --         0     --          ``eco_revision.rst``
+ibw_top, 3.1 registered       ECO, GDS         +8.5       0        +7.8       --         0     3,368.9     ``eco_revision.rst``
+ibw_top, 3.1 record 425990b   sign-off, PASS   +9.1       0        +6.7       --         0     3,368.9     ``eco_revision.rst``
 ============================= ================ ========== ======== ========== ========== ===== =========== =========================
 
 The row of the macro rows apart is a trial of a floorplan change on the
@@ -94,4 +98,9 @@ constraints (``make period-groups``) and the record run of 3.0 without the
 release bars, whose top was built again in the same build at 1c6e655,
 and the release run of 4b79d31 with the release bars, whose sign-off,
 checks and hand-off passed with the same figures (release 3.0). The run
-was made again at c255f4e and gave the same figures.
+was made again at c255f4e and gave the same figures. The 3.1 rows
+are release 3.1's change of the routed 3.0 top: the new paths of the first
+mapping timed before the edit (commit 31ab597), its trial edit routed to the
+end with the flow's extraction, the edit with the registered decode at
+425990b with the flow's extraction (``make revision-report``), and the record
+run of the ECO configuration without the release bars.

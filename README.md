@@ -39,6 +39,27 @@ verdicts and figures. The run is recorded in `runs/release_3_0.rst`, and 2.0 and
 3.0 stand side by side, with the levers and what each gained, in
 `runs/speed_grade.rst`.
 
+**Release 3.1 is in progress and not released.** It adds the read-only
+`REVISION` register (0x300, value 0x301) and the 8-bit `SCRATCH` register
+(0x304) as a metal-only change of the routed top of 3.0, with 3.0's
+partition. The RTL, bench and model changes are patches in `eco/` that
+`make eco-source` applies to a copy, so `rtl/`, `tb/` and `model/` still
+build 3.0. The change registers the decode of the two addresses in spare
+flip-flops, maps the new logic onto 94 of the spine strip's 323 spare
+cells, and routes only the changed nets on M2 to M5 with every other net
+held (`doc/eco.rst`, Release 3.1). `make signoff` now signs off 3.1: the
+partition with its 3.0 configuration and the ECO'd top with
+`signoff/ibw_top_eco.toml`, which shares the top's name, folder and record
+row. The record run of that configuration and every project check on the
+same build are in `runs/eco_revision.rst` and the table below. Two items
+keep 3.1 from release: the equivalence of its RTL to 3.0's stays undecided
+at the top, so `make equivalence-release` fails, and no release run has
+been made. Until then 3.0 is the release. In this tree
+`make signoff-ibw_top-3.0` runs 3.0's top configuration into a folder of
+its own and `make handoff-3.0` hands off 3.0's top. Release 3.0 rebuilds
+as a whole with `git checkout 4b79d31` and `make -k signoff` in a clean
+clone beside the locked limits.
+
 **Release 2.0, built from commit 484d3b1,** stays the 1.125 GHz grade. It
 rebuilds with `git checkout 484d3b1`, then `make -k signoff` in a clean
 clone beside the locked limits, which are the same for both grades. Its
@@ -97,6 +118,36 @@ repeat exactly at the pinned thread counts. Release 2.0's figures are in
 | Channels between partitions | at most 12 um | 10.368 um | `make check-floorplan-ibw_top` | closed |
 | Macros | 80 | 80 (ten in each partition) | `make tile-cells` | closed |
 
+### Release 3.1 (not released)
+
+Figures of the record run of the ECO configuration at commit 425990b
+and the project checks on the same build (`runs/eco_revision.rst`). The
+partition is 3.0's, signed off with its 3.0 configuration in the same
+build (SIGNOFF PASS, 29 checks passed).
+
+| Target | Limit | Measured | Run | State |
+| --- | --- | --- | --- | --- |
+| Top sign-off of 3.1 (`ibw_top`) | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed, `frozen`, `levels` and `goals` (9 of 9) included, without the release bars | `signoff run signoff/ibw_top_eco.toml --record` | open: no release run |
+| Frozen start | 3.0's routed top; ports, pins, pin order, outline, placement, base layers and clock tree kept; M6, V6 and M7 held | 11 of 11 items; M6, V6 and M7 changed only by the D nets of `response_data[3]` and `[5]` (33, 12 and 18 shapes removed), excepted with their reason | sign-off `frozen`, `make revision-compare` | open: two nets excepted |
+| Cells added, removed, moved, resized | 0 (goals) | 0, 0, 0, 0 | sign-off `frozen`, `goals` | closed |
+| Period, die area | 0.800 ns, at most 188,741 um2 (goals) | 0.800 ns, 188,739.8 um2 | sign-off `goals` | closed |
+| Spares used | from the strip's spares alone | 94 of 323 in 11 of 19 groups, longest join 134.7 um; 229 free | `make revision-map`, `make check-spares-ibw_top` | closed |
+| New paths before the edit | met before any edit | setup +64.6 ps at SS, hold +23.0 ps at FF | `make revision-time` | closed |
+| Route of the changed nets | no router violation, clean DRC and antennas | 138 nets on M2 to M5, 0 violations, 0 DRC, 0 antennas | `make eco-ibw_top` | closed |
+| Core clock, top | 800 ps at SS, setup and hold met | setup +9.1 ps (3.0: +10.5), hold +6.7 ps at FF (3.0: +5.8) | sign-off `slack` | closed |
+| APB crossing through the new terms | one core period, setup only | +35.9 ps at SS (3.0's worst crossing +86.3 ps) | sign-off `slack`, shift and func | closed |
+| Flat timing | no negative slack, both modes, SS and FF | func setup +13.12 ps (SS), hold +4.59 ps (SS) and +9.64 ps (FF); shift setup +31.94 ps (SS) | `make flat-timing` | closed |
+| Insertion delay, skew | at most 595 ps, 100 ps | 517.0 ps, 50.3 ps (SS); 356.2 ps, 54.8 ps (FF) | `make clock-latency` | closed |
+| Tap arrivals | within 15 ps | 5.3 ps (SS), 4.2 ps (FF) | `make htree-taps-routed-revision` | closed |
+| Scan | every chain shifts, `SCRATCH` flops included | 36 chains shift on the ECO'd netlist | `make check-scan-ibw_top` | closed |
+| Scan capture | as for 3.0 | observed 97 of 166 in the partition, 99 of 101 in the spine and 771 of 1,328 partition gates in the top, as in 3.0; both levels of 1.0 fail | `make check-capture-ibw_port check-capture-ibw_top` and their `-bad` twins | closed |
+| Four-state outputs | none unknown after reset | none unknown for 500 cycles on the patched RTL | `make check-xstate` | closed |
+| Bench and model | the locked bench's twelve runs with the added checks, on the patched copy | all twelve pass in sign-off `bench`; every trace agrees with the patched model | sign-off `bench`, `make eco-model-bench` | closed |
+| Mutants and coverage | as for 3.0 | passed; survivors 7, 19 and 95 as in 3.0, none in the new logic (its one drawn mutant, `scratch[7]` stuck at 0, is caught by `registers`); coverage with 1 of 415 points left out, with its reason | sign-off `mutants`, `coverage` | closed |
+| Power on the workload | not a goal | 540.155 mW the tile (3.0: 540.144 mW) | sign-off `power` | recorded |
+| Equivalence to 3.0 | every output in every cycle from reset, outside 0x300 and 0x304 | partition and netlist jobs equal; the top inside the APB guard undecided at `scan_mode` 0 (1,053 s) and 1 (987 s); the bad cases all differ | `make equivalence-release`, `make equivalence-release-bad` | open: undecided |
+| Hand-off | views of the ECO'd top, read back | the ECO'd top's views with the partition's 3.0 views; the spare list marks 94 used and 229 free; every level, mode and corner read back within 0.13 ps of sign-off; both planted bad hand-offs fail | `make handoff` | closed |
+
 The tile's estimate of 191,000 cells was made before the RTL. Synthesis of
 the 2.0 RTL, which 3.0 keeps, gives 190,265 cells over the nine parts
 (`make tile-cells`), and the tile as placed holds 241,585 logic cells, of
@@ -106,6 +157,28 @@ buffers on the wires between the spine's logic and the partitions.
 
 ## Open items
 
+- Release 3.1 is not released. `make equivalence-release` fails, since the
+  proofs of the top inside the APB guard from reset stay undecided at both
+  values of `scan_mode` (1,053 and 987 s), and the checker's hints cannot
+  name the clock gate's enable that would carry the invariant on
+  `hold_addr` (`tools/README.rst`). No release run of 3.1 was made, so its
+  top was signed off without the release bars and the README's release
+  remains 3.0.
+- The D nets of `response_data[3]` and `[5]` lost their wiring on M6, V6
+  and M7 (33, 12 and 18 shapes), because each is driven straight by a NOR2
+  and the new term must take its flip-flop's D pin. Sign-off's `frozen`
+  excepts them with that reason. Gating the NOR2 inputs instead, which
+  keeps those nets, was not tried (`runs/eco_revision.rst`).
+- The crossing from the hold registers into 3.1's registered decode is
+  listed as scheme `other`, which sign-off takes on its reason. Its margin
+  is the request's own delay to the first synchronizer stage over the
+  skew, with 193.5 ps of slack against the crossing's bound at SS, and no
+  bench asserts it.
+- 3.1's new read terms take the worst APB read crossing from +86.3 ps to
+  +35.9 ps at SS, and the new wires load the H-tree's trunk so that every
+  clock arrival is about 4 ps later. The worst input path at TT lost 2.5 ps.
+- 3.1 uses 94 spares, 18 of them buffers that repair slews, against the
+  70 to 80 cells first estimated; 229 of the strip's 323 stay free.
 - Surviving mutants: 12, 24, 27 and 98 in the partition and 7 and 19 in
   the top, as in 2.0, and at 800 ps top mutant 95 (control), which the
   bench at 889 ps catches. Each has its reason and runs in the Verification
@@ -192,12 +265,15 @@ clean checkout into `build/`.
 | `make bench-proposed`, `make bench-proposed-four-state`, `make bench-proposed-mutants` | the bench proposed for the next lock in each simulator, and the survivors of releases 2.0 and 3.0 against it (Verification plan, Proposed bench) |
 | `make gds-ibw_port views-ibw_port` | the partition to GDS, LEF and Liberty |
 | `make gds-ibw_top` | the top level to the merged GDS |
-| `make -k signoff` | both levels to GDS, sign-off at the release bars against `runs/signoff.csv` (`SIGNOFF_BARS= SIGNOFF_RECORD=--record` renews the record) and the project's own checks on them, the capture test's bad case on release 1.0's netlists (rebuilt from daeedca) and `make equivalence-release` among them, which now compares release 3.1 with 3.0 |
+| `make -k signoff` | release 3.1: both levels to GDS, the ECO of the top, sign-off at the release bars against `runs/signoff.csv` (`SIGNOFF_BARS= SIGNOFF_RECORD=--record` renews the record) and the project's own checks on them, the capture test's bad case on release 1.0's netlists (rebuilt from daeedca) and `make equivalence-release` among them, which now compares release 3.1 with 3.0 |
+| `make eco-source`, `make eco-bench`, `make eco-model-bench` | the sources with release 3.1's patches from `eco/` applied in `build/eco/source`, and the bench and model runs on them |
+| `make revision-time`, `make eco-ibw_top`, `make revision-compare` | release 3.1's change of the routed top: the new paths timed before the edit, then the edit, the route of the changed nets and the final steps, and the masks it changed (`doc/eco.rst`, Release 3.1); `REVISION_TRIAL=yes` builds a trial even where the timing fails |
+| `make signoff-ibw_top-3.0`, `make handoff-3.0` | release 3.0's top configuration into a folder of its own, and 3.0's hand-off |
 | `make equivalence-release` | release 3.1's patched RTL (`make eco-source`) against 3.0's (`rtl/` of 4b79d31, read from git), the top inside `tests/ibw_top_apb_guard.sv`, which keeps APB accesses off 0x300 and 0x304; it fails for now, since neither proof of the top from reset reaches an answer (Checks, Equivalence of release 3.1 to 3.0); `make equivalence-release-bad` finds its three planted differences |
 | `make release-1.0-netlists` | release 1.0's routed netlists, rebuilt from its commit |
 | `make buffer-classes` | each level's repair and hold buffers by the paths and nets they serve |
 | `make eco-ibw_port ECO_EDIT=script.tcl` | a scripted engineering change on the routed partition (`doc/eco.rst`) |
-| `make handoff` | the hand-off views in `build/handoff/` from the signed-off build, with their manifest and read-back |
+| `make handoff` | the hand-off views in `build/handoff/` from the signed-off build, with their manifest and read-back; the top's views are those of the ECO'd top, and its spare list marks the spares that 3.1 uses |
 | `make tile-cells` | the tile's cells, and the logic cells of both levels by kind |
 | `make model` | the Murphi models of the page protocol (outside CI) |
 
@@ -207,6 +283,6 @@ The specification is `doc/specification.rst`, with the ports and registers
 in `doc/interface.rst`, the units in `doc/partition.rst` and `doc/spine.rst`,
 the floorplan in `doc/floorplan.rst`, the clock tree in `doc/clocking.rst`,
 the budgets in `doc/budgets.rst`, the cells as placed in `doc/cells.rst` and
-the integration notes in `doc/integration.rst`, and the ECO stage in `doc/eco.rst`. The review table is `doc/design_review.rst`, the test
+the integration notes in `doc/integration.rst`, and the ECO stage and release 3.1's change in `doc/eco.rst`. The review table is `doc/design_review.rst`, the test
 plan `doc/verification.rst`, the models `doc/models.rst` and the project's
 own checks `doc/checks.rst`. Runs are recorded in `runs/`.
