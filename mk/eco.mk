@@ -98,6 +98,9 @@ REVISION_START = $(ECO_START_SIGNOFF)/ibw_top
 
 .PHONY: revision-map revision-time revision-edit revision-route eco-ibw_top
 
+# the flow's final step writes the routed database with the DEF
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.def ;
+
 $(REVISION_START)/parasitics/SS.spef: $(TOP_RESULTS)/6_final.def
 	$(SIGNOFF) run signoff/ibw_top.toml --only parasitics -j $(SIGNOFF_THREADS) --out $(REVISION_START)
 
