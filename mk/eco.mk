@@ -101,7 +101,9 @@ REVISION_START = $(ECO_START_SIGNOFF)/ibw_top
 # the flow's final step writes the routed database with the DEF
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.def ;
 
-$(REVISION_START)/parasitics/SS.spef: $(TOP_RESULTS)/6_final.def
+# sign-off's extraction reads the partition's views of every corner
+$(REVISION_START)/parasitics/SS.spef: $(TOP_RESULTS)/6_final.def \
+  $(foreach corner,$(PORT_CORNERS),$(PORT_VIEWS)/ibw_port_$(corner).lib) $(PORT_VIEWS)/ibw_port.lef
 	$(SIGNOFF) run signoff/ibw_top.toml --only parasitics -j $(SIGNOFF_THREADS) --out $(REVISION_START)
 
 # the mapping reads the routed DEF of 3.0 and must write the committed edit
