@@ -293,6 +293,18 @@ hand-off                    every level, mode and corner read back within  both 
                             used spares
 =========================== ============================================== =================================
 
+Rebuild from the committed files
+--------------------------------
+
+``make eco-ibw_top FLOW_THREADS=8`` in a clean clone of commit 78cf4d0 with
+an empty build folder built both levels of 3.0 in 6 minutes and then stopped at the start extraction, which reads the
+partition's typical view that this target alone did not build. Commit
+78c9f03 makes that extraction depend on the partition's views. Run again
+in the same folder, it made the views, the extraction and the ECO in 4 minutes: the routed DEFs
+of 3.0 and the ECO'd DEF and netlist have the same SHA-256 as those of the
+build above. The merged GDS differs in its bytes and was not compared
+shape by shape.
+
 What was not checked
 --------------------
 
@@ -305,4 +317,5 @@ What was not checked
 - The masks of M6, V6 and M7 changed for two nets, as above.
 - The floorplan check reads the placed DEF of 3.0, which the ECO leaves as
   it is (sign-off ``frozen``, placement).
-- No release run of 3.1 was made.
+- No release run of 3.1 was made, and ``make -k signoff`` of 3.1 has not run
+  as one target from an empty build: its stages ran one by one as above.
