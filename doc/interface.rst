@@ -328,12 +328,22 @@ Address      Name           Access  Reset  Meaning
 0x108 + 16N  NOBUF_DROPS    RO      0      no-buffer drops of port N
 0x10C + 16N  STRAY          RO      0      stray verdicts for port N
 0x200 + 4R   REASON_DROPS   RO      0      drop verdicts with reason R
+0x300        REVISION       RO      0x301  from release 3.1, the release's
+                                           major number (3) in bits 15:8 and
+                                           minor number (1) in bits 7:0
+0x304        SCRATCH        RW      0      from release 3.1, bits 7:0, read
+                                           back as written, with no other
+                                           effect
 ============ ============== ======= ====== ===================================
 
 Unused bits read as zero, and writes to them have no effect. The counters
 are 32 bits wide and wrap. A drop verdict counts in ``VERDICT_DROPS`` and
 ``REASON_DROPS`` when it arrives, whether it matches a packet or not. A write to ``CREDITS`` sets the count,
 and is meant for start-up, before descriptors flow.
+
+Releases 3.0 and earlier do not list 0x300 and 0x304, so they answer an
+access to either with ``apb_slverr`` high and no effect, as for any unlisted
+address. A read of ``REVISION`` therefore tells the releases apart.
 
 Credits
    The spine sends a descriptor only while it holds a credit. Each
@@ -357,10 +367,12 @@ Core reset (``rst_n`` low)
 
 APB reset (``presetn`` low)
    The APB slave returns to idle and abandons an access in flight. Core
-   registers keep their values, and the core completes or discards a
-   crossing in flight without harm. An access that starts in the first cycle
-   after ``presetn`` rises is served, with wait states until the slave has
-   left reset. The first access after an APB reset sees the core as it is.
+   registers, ``SCRATCH`` included, keep their values, and the core
+   completes or discards a crossing in flight without harm. A write that the
+   APB reset cuts off can therefore still land. An access that starts in the
+   first cycle after ``presetn`` rises is served, with wait states until the
+   slave has left reset. The first access after an APB reset sees the core
+   as it is.
 
 An APB access that starts while the APB side still sees the core in reset,
 up to four ``pclk`` cycles after ``rst_n`` rises, ends with ``apb_slverr``

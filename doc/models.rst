@@ -279,8 +279,8 @@ Reference model
 interface specification, and ``model/check_trace.py`` replays a testbench
 trace through it. The checker reads the trace on standard input, applies each
 cycle's resets, segments and verdicts in that order, and then checks the
-cycle's beats, descriptors and counters against the model. It exits with 1
-when any check fails.
+cycle's beats, descriptors, counters and APB accesses against the model. It
+exits with 1 when any check fails.
 
 The trace holds one line per event. Blank lines and lines that begin with
 ``#`` are skipped, and any other line that does not parse fails the check, as
@@ -295,6 +295,8 @@ Line                                                                     Event
 ``T cycle DESC port tag length channel payload``                         descriptor sent
 ``T cycle RESET level``                                                  ``rst_n`` falls (1) or rises (0)
 ``T cycle COUNTERS port verdict_drops quota_drops nobuf_drops stray``    counters read over APB
+``T cycle APB address write wdata error rdata``                          APB access completed
+``T cycle APBCUT address write wdata``                                   APB access cut off by ``presetn``
 ======================================================================== ===============================
 
 Data is 64 hexadecimal digits and a payload is 8. The model is untimed where
@@ -328,6 +330,27 @@ after the rise are discarded uncounted, and a segment in the cycle of the
 rise or the next one fails the check. The latency bound is measured by the
 testbench, not by the checker.
 
+An ``APB`` line, from release 3.1, is given in the cycle in which the access
+completes, with the address as three hexadecimal digits, the write data and
+the read data as eight, and ``apb_slverr`` as the error flag. The model holds
+the register map of the Interface specification (Registers). It expects the
+error for an unlisted or unaligned address, for a write to a read-only
+register and while the core is in reset, and zero read data for every write
+and every access with the error. A read must leave the bits above the
+register's width zero, ``REVISION`` must read 0x301, and ``SCRATCH`` must
+read bits 7:0 of the last write to it since the core reset. The values of the other
+registers are checked by the testbench and the ``COUNTERS`` lines.
+
+An access that completes within 80 cycles of an ``rst_n`` edge is counted
+but not judged, because its crossing and the APB side's view of the core
+reset each pass a ``pclk`` synchronizer, so it may see the core on either
+side of the edge for up to 55 cycles at 1.25 GHz. A write to ``SCRATCH``
+among these leaves its value unknown until the next judged write or core
+reset. An access that an APB reset cuts off never completes, although its
+write can land: the testbench gives it an ``APBCUT`` line in the cycle in
+which ``presetn`` falls, and a write to ``SCRATCH`` so cut off leaves the
+register's value unknown until the next judged write or core reset.
+
 ``make model-check`` runs the checker on ``MODEL_TRACE``, by default the good
 trace in ``tests/cases``. ``make model-test`` runs its unit tests, which
 include hand-written traces that must pass or fail:
@@ -347,6 +370,11 @@ trace_bad_stray_count.txt       fail: the stray counter is wrong
 trace_bad_unparsed.txt          fail: a line that is not an event
 trace_bad_empty.txt             fail: no events
 =============================== ==================================================
+
+From release 3.1 the unit tests also replay register accesses around a core
+reset, which must pass, and copies of them with one fault each, which must
+fail. The faults include a wrong ``REVISION`` value, a ``SCRATCH`` value that
+was not kept, and no error for a write to 0x302.
 
 Running
 -------

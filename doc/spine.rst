@@ -23,7 +23,8 @@ descriptor merge    ``ibw_spine_merge``      clk     round-robin arbiter, east o
 drop counters       ``ibw_spine_counters``   clk     48 counters of 32 bits, entry
                                                      registers of the drop pulses
 register block      ``ibw_spine_regs``       clk     core side of the crossing, address
-                                                     decode, quotas, page counts
+                                                     decode, quotas, page counts,
+                                                     ``SCRATCH``
 APB slave           ``ibw_spine_apb``        pclk    APB side of the crossing
 =================== ======================== ======= =====================================
 
@@ -174,13 +175,30 @@ all = 0x020     ``CREDITS``                     credit count in the merge
                 kind = bits 3:2                 ``VERDICT_DROPS``, ``QUOTA_DROPS``,
                                                 ``NOBUF_DROPS``, ``STRAY``
 11:6 = 8        ``REASON_DROPS`` R = bits 5:2   counters
+all = 0x300     ``REVISION``                    constant 0x301, from release 3.1
+all = 0x304     ``SCRATCH``                     ``scratch`` register, from release 3.1
 =============== =============================== ============================================
 
-A write to ``QUOTA`` or ``CREDITS`` stores bits 7:0. A write to any other
-listed address, an unlisted address, or an access served while the core is
-in reset ends with ``apb_slverr`` high, leaves every register unchanged and
-returns zero. A write returns zero read data. ``QUOTA`` values above 128 are
-stored as written, and the partition treats them as 128.
+A write to ``QUOTA``, ``CREDITS`` or ``SCRATCH`` stores bits 7:0. A write to
+any other listed address, an unlisted address, or an access served while the
+core is in reset ends with ``apb_slverr`` high, leaves every register
+unchanged and returns zero. A write returns zero read data. ``QUOTA`` values
+above 128 are stored as written, and the partition treats them as 128.
+
+From release 3.1, ``REVISION`` and ``SCRATCH`` are decoded beside the map of
+release 3.0, which is unchanged and refuses both addresses. Four ``clk``
+flip-flops without reset register a ``REVISION`` read, a ``SCRATCH`` read, a
+``SCRATCH`` write and an access to either that is granted (any of the three)
+from the held fields in every cycle. With the core out of reset, a granted
+access clears the error flag of release 3.0 and a read ORs its value into
+the read data. A served ``SCRATCH`` write loads ``scratch`` in the next edge.
+The held fields reach these flip-flops within the crossing's bound of one
+``clk`` period, and the synchronized request rises at least one period after
+its first stage takes the request, so the flip-flops hold the decode of the
+present access in every cycle in which it is served. Their paths to the
+response registers and ``scratch`` are single-cycle ``clk`` paths. The
+decode is registered because the spare cells of the routed top cannot hold
+it within the crossing's bound in series with the read path of release 3.0.
 
 Every counter is a 32-bit incrementer that receives at most one event a
 cycle: each verdict names one port and one reason, and each partition pulse
@@ -275,6 +293,9 @@ These banks of eight or more flip-flops are not gated:
   ``arrive_reason`` and ``arrive_payload``, 45 flip-flops) load in every
   cycle. A gate on ``verdict_valid`` would add the gate's setup to an input
   that arrives 490 ps into the cycle.
+- ``scratch`` (8, from release 3.1) holds its value through its own logic
+  between served writes. Release 3.1 changes only the metal layers of the
+  routed top, and its change adds no clock gate.
 
 No ``clk`` gate has an enable that depends on a port input in the same
 cycle. ``verdict_valid`` and ``desc_credit`` are registered at the east edge

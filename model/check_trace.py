@@ -8,6 +8,7 @@ NUMBER = r"(\d+)"
 FLAG = r"([01])"
 HEX64 = r"([0-9a-fA-F]{64})"
 HEX8 = r"([0-9a-fA-F]{8})"
+HEX3 = r"([0-9a-fA-F]{3})"
 
 FORMATS = {
     "SEG": [NUMBER, FLAG, FLAG, NUMBER, NUMBER, HEX64],
@@ -17,11 +18,13 @@ FORMATS = {
     "RESET": [FLAG],
     "TESTMODE": [FLAG],
     "COUNTERS": [NUMBER, NUMBER, NUMBER, NUMBER, NUMBER],
+    "APB": [HEX3, FLAG, HEX8, FLAG, HEX8],
+    "APBCUT": [HEX3, FLAG, HEX8],
 }
 PATTERNS = {kind: re.compile(r"T (\d+) %s %s$" % (kind, " ".join(fields))) for kind, fields in FORMATS.items()}
 
 # within one cycle, inputs are applied before the outputs are checked
-ORDER = ["TESTMODE", "RESET", "SEG", "VERDICT", "DRAIN", "DESC", "COUNTERS"]
+ORDER = ["TESTMODE", "RESET", "SEG", "VERDICT", "DRAIN", "DESC", "COUNTERS", "APB", "APBCUT"]
 
 
 def parse(line):
@@ -33,7 +36,7 @@ def parse(line):
         return None
     values = []
     for text, pattern in zip(match.groups()[1:], FORMATS[words[2]]):
-        values.append(int(text, 16) if pattern in (HEX64, HEX8) else int(text))
+        values.append(int(text, 16) if pattern in (HEX64, HEX8, HEX3) else int(text))
     return int(match.group(1)), words[2], values
 
 
@@ -96,6 +99,12 @@ def check(lines):
             block.descriptor(event_cycle, port, tag, length, channel, payload)
         elif kind == "COUNTERS":
             counters[values[0]] = [event_cycle] + values[1:]
+        elif kind == "APB":
+            address, write, wdata, error, rdata = values
+            block.access(event_cycle, address, write == 1, wdata, error == 1, rdata)
+        elif kind == "APBCUT":
+            address, write, wdata = values
+            block.access_cut(event_cycle, address, write == 1, wdata)
 
     summary = block.finish(cycle, counters)
     return problems + block.errors, summary, len(events)
@@ -110,6 +119,9 @@ def main():
     print("check_trace: %d events, %d forwarded, %d dropped, %d truncated, %d dropped by the port, "
           "%d unresolved, %d stray" % (count, summary["forwarded"], summary["dropped"], summary["truncated"],
                                        summary["local"], summary["unresolved"], summary["stray"]))
+    if summary["apb"] or summary["unjudged"]:
+        print("check_trace: %d APB accesses judged, %d near a core reset edge not judged"
+              % (summary["apb"], summary["unjudged"]))
     print("check_trace: %s" % ("FAIL, %d errors" % len(problems) if problems else "PASS"))
     return 1 if problems else 0
 

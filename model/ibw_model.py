@@ -7,11 +7,52 @@ SLOTS = 4
 PAGE_BYTES = SLOT_BYTES * SLOTS
 MAX_PACKET_BYTES = 9216
 TAG_MODULO = 256
+REASONS = 16
+REVISION = 0x301
 
 # a verdict this many cycles after rst_n rises is still discarded
 RESET_VERDICT_CYCLES = 1
 # segN_ready rises at the earliest this many cycles after rst_n rises
 RESET_READY_CYCLES = 2
+# an apb access that completes this many cycles or fewer after an rst_n edge
+# is not judged, because the crossing and the apb side's view of the core
+# reset each pass a pclk synchronizer. either outcome is legal for up to 55
+# cycles at 1.25 GHz, and for fewer at a slower clk
+APB_RESET_CYCLES = 80
+
+
+@dataclass(frozen=True)
+class Register:
+    name: str
+    base: int
+    count: int
+    stride: int
+    access: str
+    reset: int
+    bits: int
+
+
+# register map
+REGISTERS = [
+    Register("QUOTA", 0x000, PORTS, 4, "RW", 96, 8),
+    Register("CREDITS", 0x020, 1, 4, "RW", 16, 8),
+    Register("PAGES", 0x040, PORTS, 4, "RO", 0, 8),
+    Register("VERDICT_DROPS", 0x100, PORTS, 16, "RO", 0, 32),
+    Register("QUOTA_DROPS", 0x104, PORTS, 16, "RO", 0, 32),
+    Register("NOBUF_DROPS", 0x108, PORTS, 16, "RO", 0, 32),
+    Register("STRAY", 0x10C, PORTS, 16, "RO", 0, 32),
+    Register("REASON_DROPS", 0x200, REASONS, 4, "RO", 0, 32),
+    Register("REVISION", 0x300, 1, 4, "RO", REVISION, 16),
+    Register("SCRATCH", 0x304, 1, 4, "RW", 0, 8),
+]
+
+
+def register_at(address):
+    for register in REGISTERS:
+        offset = address - register.base
+        if 0 <= offset < register.count * register.stride and offset % register.stride == 0:
+            return register
+    return None
 
 
 @dataclass
@@ -86,11 +127,15 @@ class Block:
         self.errors = []
         self.ports = [Port(index) for index in range(PORTS)]
         self.in_reset = False
+        self.fall_cycle = None
         self.rise_cycle = None
         self.test_mode = False
         self.frozen = []
         self.events = 0
         self.last_input_cycle = -1
+        self.scratch = 0
+        self.apb_judged = 0
+        self.apb_unjudged = 0
 
     def error(self, cycle, text):
         self.errors.append("cycle %d: %s" % (cycle, text))
@@ -102,6 +147,7 @@ class Block:
             if self.in_reset:
                 self.error(cycle, "rst_n fell twice")
             self.in_reset = True
+            self.fall_cycle = cycle
             for port in self.ports:
                 self.frozen.extend(port.packets)
             self.ports = [Port(index) for index in range(PORTS)]
@@ -112,6 +158,7 @@ class Block:
             self.rise_cycle = cycle
             self.frozen = []
             self.ports = [Port(index) for index in range(PORTS)]
+        self.scratch = 0
 
     def after_reset(self, cycle, cycles):
         # test mode bypasses the reset synchronizers
@@ -266,6 +313,53 @@ class Block:
                                                                                  packet.payload))
         packet.desc_cycle = cycle
 
+    # apb
+
+    def near_reset_edge(self, cycle):
+        return any(edge is not None and cycle <= edge + APB_RESET_CYCLES
+                   for edge in (self.fall_cycle, self.rise_cycle))
+
+    def access_cut(self, cycle, address, write, wdata):
+        # an access that an APB reset cut off may still land in the core, so
+        # a write to SCRATCH leaves its value unknown until the next judged
+        # write or core reset
+        register = register_at(address)
+        if write and register and register.name == "SCRATCH":
+            self.scratch = None
+
+    def access(self, cycle, address, write, wdata, error, rdata):
+        what = "APB %s of %03x" % ("write" if write else "read", address)
+        register = register_at(address)
+        if (error or write) and rdata:
+            self.error(cycle, "%s returned data %08x, expected 0" % (what, rdata))
+
+        # an unjudged write may have landed, so SCRATCH stays unknown until
+        # the next judged write or core reset
+        if self.near_reset_edge(cycle):
+            self.apb_unjudged += 1
+            if write and not error and register and register.name == "SCRATCH":
+                self.scratch = None
+            return
+        self.apb_judged += 1
+
+        refused = self.in_reset or not register or (write and register.access == "RO")
+        if error != refused:
+            self.error(cycle, "%s ended with apb_slverr %d, expected %d" % (what, error, refused))
+            return
+        if error:
+            return
+        if write:
+            if register.name == "SCRATCH":
+                self.scratch = wdata & ((1 << register.bits) - 1)
+            return
+
+        # other registers' values are left to the bench and the COUNTERS lines
+        expected = {"REVISION": REVISION, "SCRATCH": self.scratch}.get(register.name)
+        if rdata >> register.bits:
+            self.error(cycle, "%s reads %08x, above its %d bits" % (register.name, rdata, register.bits))
+        elif expected is not None and rdata != expected:
+            self.error(cycle, "%s reads %08x, expected %08x" % (register.name, rdata, expected))
+
     # end of trace
 
     def outcome(self, packet):
@@ -280,7 +374,8 @@ class Block:
         return "local"
 
     def finish(self, cycle, counters):
-        summary = {"forwarded": 0, "dropped": 0, "truncated": 0, "local": 0, "unresolved": 0, "stray": 0}
+        summary = {"forwarded": 0, "dropped": 0, "truncated": 0, "local": 0, "unresolved": 0, "stray": 0,
+                   "apb": self.apb_judged, "unjudged": self.apb_unjudged}
         for port in self.ports:
             outcomes = {}
             for packet in port.packets:

@@ -19,6 +19,35 @@ BAD = {
     "trace_bad_empty.txt": "the trace holds no events",
 }
 
+# register accesses around a core reset that starts in cycle 400
+APB_TRACE = ["T 0 RESET 1",
+             "T 4 RESET 0",
+             "T 100 APB 300 0 00000000 0 00000301",
+             "T 130 APB 304 1 000003a5 0 00000000",
+             "T 160 APB 304 0 00000000 0 000000a5",
+             "T 190 APB 300 1 00000007 1 00000000",
+             "T 220 APB 302 1 00000001 1 00000000",
+             "T 250 APB 308 0 00000000 1 00000000",
+             "T 280 APB 000 1 000000ff 0 00000000",
+             "T 310 APB 000 0 00000000 0 000000ff",
+             "T 340 APB 040 1 00000001 1 00000000",
+             "T 400 RESET 1",
+             "T 420 APB 304 0 00000000 0 000000a5",
+             "T 500 APB 304 1 00000011 1 00000000",
+             "T 600 RESET 0",
+             "T 700 APB 304 0 00000000 0 00000000"]
+
+APB_FAULTS = {
+    "T 100 APB 300 0 00000000 0 00000300": "REVISION reads 00000300, expected 00000301",
+    "T 160 APB 304 0 00000000 0 00000000": "SCRATCH reads 00000000, expected 000000a5",
+    "T 220 APB 302 1 00000001 0 00000000": "APB write of 302 ended with apb_slverr 0, expected 1",
+    "T 250 APB 308 0 00000000 1 00000308": "APB read of 308 returned data 00000308, expected 0",
+    "T 280 APB 000 1 000000ff 1 00000000": "APB write of 000 ended with apb_slverr 1, expected 0",
+    "T 310 APB 000 0 00000000 0 000001ff": "QUOTA reads 000001ff, above its 8 bits",
+    "T 500 APB 304 1 00000011 0 00000000": "APB write of 304 ended with apb_slverr 0, expected 1",
+    "T 700 APB 304 0 00000000 0 000000a5": "SCRATCH reads 000000a5, expected 00000000",
+}
+
 
 def lines(name):
     return (CASES / name).read_text().splitlines()
@@ -101,6 +130,36 @@ class CheckTraceTest(unittest.TestCase):
         self.assertEqual(summary["dropped"], 1)
         problems, _, _ = check(trace + ["T 31 RESET 0"])
         self.assertIn("rst_n rose without falling", problems[0])
+
+    def test_revision_and_scratch(self):
+        problems, summary, _ = check(APB_TRACE)
+        self.assertEqual(problems, [])
+        self.assertEqual((summary["apb"], summary["unjudged"]), (11, 1))
+
+    def test_revision_and_scratch_faults(self):
+        for line, message in APB_FAULTS.items():
+            with self.subTest(line=line):
+                prefix = " ".join(line.split()[:3])
+                trace = [line if entry.startswith(prefix + " ") else entry for entry in APB_TRACE]
+                self.assertNotEqual(trace, APB_TRACE)
+                problems, _, _ = check(trace)
+                self.assertEqual(len(problems), 1, problems)
+                self.assertIn(message, problems[0])
+
+    def test_scratch_unknown_after_an_unjudged_write(self):
+        trace = ["T 0 RESET 1",
+                 "T 4 RESET 0",
+                 "T 50 APB 304 1 0000005a 0 00000000",
+                 "T 150 APB 304 0 00000000 0 0000005a"]
+        problems, summary, _ = check(trace)
+        self.assertEqual(problems, [])
+        self.assertEqual(summary["unjudged"], 1)
+        problems, _, _ = check(trace[:3] + ["T 150 APB 304 0 00000000 0 0000015a"])
+        self.assertIn("SCRATCH reads 0000015a, above its 8 bits", problems[0])
+
+    def test_apb_address_is_three_digits(self):
+        problems, _, _ = check(["T 10 APB 0300 0 00000000 0 00000301"])
+        self.assertIn("cannot parse", problems[0])
 
 
 if __name__ == "__main__":
