@@ -2,7 +2,7 @@
 # the routed top of release 3.0. The sources of 3.0 stay as they are, so that
 # the layout targets still rebuild 3.0; the patches in eco/ change a copy of
 # them, in the order of their names
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = $(sort $(wildcard bench/*.patch))
 ECO_BUILD ?= build/eco
 ECO_SOURCE = $(ECO_BUILD)/source
 ECO_SOURCE_DIRS = rtl constraints tb model doc tests
