@@ -170,29 +170,40 @@ module ibw_port_commit
   assign entry_found = held_entry_found;
   assign entry_candidate = held_entry;
 
-  // tag match
+  // tag match. A verdict reaches this match three cycles after the pins and
+  // a start enters the entry state two cycles after them, so the entry
+  // started in the previous cycle, whose start came one cycle after the
+  // verdict, is left out: a verdict sees only the starts of its own cycle and
+  // earlier ones
+  logic                    started_valid;
+  logic [ENTRY_BITS-1:0]   started_entry;
   logic [LOG_ENTRIES-1:0]  tag_match;
-  logic                    start_match;
   logic                    match_hit;
   logic [ENTRY_BITS-1:0]   match_entry;
   logic [CHANNEL_BITS-1:0] match_channel;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      started_valid <= 1'b0;
+      started_entry <= '0;
+    end else begin
+      started_valid <= start_valid;
+      started_entry <= held_entry;
+    end
+  end
 
   always_comb begin
     match_entry = '0;
     match_channel = '0;
     for (int entry = 0; entry < LOG_ENTRIES; entry++) begin
-      tag_match[entry] = entry_waiting[entry] && entry_tag[entry] == port_verdict_tag;
+      tag_match[entry] = entry_waiting[entry] && entry_tag[entry] == port_verdict_tag
+                      && !(started_valid && started_entry == ENTRY_BITS'(entry));
       if (tag_match[entry]) begin
         match_entry = match_entry | ENTRY_BITS'(entry);
         match_channel = match_channel | entry_channel[entry];
       end
     end
-    start_match = start_valid && start_tag == port_verdict_tag;
-    match_hit = port_verdict_valid && (start_match || tag_match != '0);
-    if (start_match) begin
-      match_entry = held_entry;
-      match_channel = start_channel;
-    end
+    match_hit = port_verdict_valid && tag_match != '0;
   end
 
   // matched verdict registers
@@ -676,7 +687,7 @@ module ibw_port_commit
 
         if (start_here) begin
           busy <= 1'b1;
-          waiting <= !(port_verdict_valid && start_match);
+          waiting <= 1'b1;
           quota <= start_quota;
           verdict <= 1'b0;
           forward <= 1'b0;

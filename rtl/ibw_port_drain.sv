@@ -143,11 +143,17 @@ module ibw_port_drain
     end
   end
 
-  // next candidate per bank, as for page allocation
+  // next candidate per bank: the first queued page after the one the bank
+  // took last, in turn, so that a queued page leaves before every other page
+  // of its bank has been taken once. held_index keeps the page taken last
+  // while the bank holds no candidate
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic [BANK_PAGES-1:0]      bank_queued;
-    logic                       spare_found;
-    logic [BANK_INDEX_BITS-1:0] spare_index;
+    logic [BANK_PAGES-1:0]      bank_after;
+    logic                       after_found;
+    logic [BANK_INDEX_BITS-1:0] after_index;
+    logic                       wrap_found;
+    logic [BANK_INDEX_BITS-1:0] wrap_index;
 
     always_comb begin
       for (int slot = 0; slot < BANK_PAGES; slot++) begin
@@ -156,20 +162,37 @@ module ibw_port_drain
       if (held_found[bank]) begin
         bank_queued[held_index[bank]] = 1'b0;
       end
+      for (int slot = 0; slot < BANK_PAGES; slot++) begin
+        bank_after[slot] = bank_queued[slot] && BANK_INDEX_BITS'(slot) > held_index[bank];
+      end
     end
 
     ibw_port_first_set #(
       .WIDTH (BANK_PAGES)
-    ) u_first (
+    ) u_after (
+      .bits  (bank_after),
+      .found (after_found),
+      .index (after_index)
+    );
+
+    ibw_port_first_set #(
+      .WIDTH (BANK_PAGES)
+    ) u_wrap (
       .bits  (bank_queued),
-      .found (spare_found),
-      .index (spare_index)
+      .found (wrap_found),
+      .index (wrap_index)
     );
 
     always_comb begin
       if ((fill && fill_bank == bank) || !held_found[bank]) begin
-        next_found[bank] = spare_found;
-        next_index[bank] = spare_index;
+        next_found[bank] = after_found || wrap_found;
+        if (after_found) begin
+          next_index[bank] = after_index;
+        end else if (wrap_found) begin
+          next_index[bank] = wrap_index;
+        end else begin
+          next_index[bank] = held_index[bank];
+        end
       end else begin
         next_found[bank] = 1'b1;
         next_index[bank] = held_index[bank];
