@@ -102,4 +102,3 @@ equivalence-ibw_port-layout: $(IBW_PORT_SYNTH)/ibw_port.v $(IBW_PORT_PLACED_DEF)
 SIM_THREADS ?= 3
 SIM_FOUR_STATE = $(POPPY) sim --threads $(SIM_THREADS) --cache $(3)/cache -f $(1) --top $(2)
 
-include tools/equivalence_release.mk
