@@ -17,7 +17,7 @@ SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 help:
 	@echo "make ci          the checks that run at every landing"
 	@echo "make bench       every testbench run on the RTL"
-	@echo "make signoff     release 3.1: both levels to GDS, the ECO, sign-off and the own checks (use -k)"
+	@echo "make signoff     both levels to GDS, sign-off and the own checks (use -k)"
 	@echo "make handoff     the hand-off views in build/handoff"
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make checks      scan shift, four-state after reset and cell mix checks"
@@ -29,23 +29,21 @@ ci: ci-function ci-layout ci-equivalence ci-early ci-checks
 lock:
 	$(SIGNOFF) lock
 
-# release 3.0's top and the partition, then the configuration of release
-# 3.1 on the patched copy of the sources, which runs the patched bench
-ci-function: $(ECO_SOURCE)/patched
+# both configurations read the patched copy of the sources
+ci-function: $(PATCHED_SOURCE)/patched
 	$(SIGNOFF_RUN) signoff/ibw_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
 	$(SIGNOFF_RUN) signoff/ibw_port.toml --only lock,design --out $(SIGNOFF_OUT)/ci_port_function
-	$(SIGNOFF_RUN) signoff/ibw_top_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_eco_function
 
 ci-layout: place-ibw_port check-place-ibw_port check-place-ibw_port-bad check-floorplan-ibw_port check-floorplan-ibw_port-bad \
   check-spares-ibw_port-placed
 
 ci-equivalence: equivalence-ibw_port-layout
 
-ci-early: $(PORT_RESULTS)/3_place.def $(IBW_TOP_SYNTH)/ibw_top.v
+ci-early: $(PORT_RESULTS)/3_place.def $(IBW_TOP_SYNTH)/ibw_top.v $(PATCHED_SOURCE)/patched
 	$(SIGNOFF_RUN) signoff/ibw_port.toml --early $(PORT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ci_port_early
 	$(SIGNOFF_RUN) signoff/ibw_top.toml --early $(IBW_TOP_SYNTH)/ibw_top.v --out $(SIGNOFF_OUT)/ci_top_early
 
-ci-checks: model-test model-bench checks checks-bad bench-checks-bad
+ci-checks: model-test model-bench-patched checks checks-bad bench-checks-bad
 
 # every level from a clean checkout to GDS, then sign-off of both levels and
 # the project's own checks on them; run with -k to see every miss
@@ -59,13 +57,9 @@ TOP_SIGNOFF_OUT = $(SIGNOFF_OUT)/ibw_top
 
 .PHONY: signoff signoff-ibw_port signoff-ibw_top signoff-checks handoff
 
-# release 3.1: the partition of 3.0 and the ECO'd top with every project
-# check (mk/eco.mk). Release 3.0's top and checks stay below as
-# signoff-ibw_top and signoff-checks, and signoff-ibw_top-3.0 runs 3.0's top
-# configuration into a folder of its own
-signoff: signoff-revision
+signoff: signoff-ibw_port signoff-ibw_top signoff-checks
 
-signoff-ibw_port: gds-ibw_port views-ibw_port
+signoff-ibw_port: gds-ibw_port views-ibw_port $(PATCHED_SOURCE)/patched
 	$(SIGNOFF) run signoff/ibw_port.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS) $(SIGNOFF_RECORD) --out $(PORT_SIGNOFF_OUT)
 
 signoff-ibw_top: signoff-ibw_port gds-ibw_top
@@ -80,9 +74,8 @@ signoff-checks: signoff-ibw_top
 	  CHECK_PORT_NETLIST=$(PORT_SIGNOFF_OUT)/layout/final.v CHECK_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v
 	$(MAKE) flat-timing flat-timing-bad clock-latency clock-latency-bad \
 	  FLAT_TOP_SIGNOFF=$(TOP_SIGNOFF_OUT) FLAT_PORT_SIGNOFF=$(PORT_SIGNOFF_OUT)
-	$(MAKE) htree-taps-routed-ibw_top check-floorplan-ibw_port check-floorplan-ibw_top model-bench tile-cells tile-cells-bad
+	$(MAKE) htree-taps-routed-ibw_top check-floorplan-ibw_port check-floorplan-ibw_top model-bench-patched tile-cells tile-cells-bad
 	$(MAKE) check-spares-ibw_port check-spares-ibw_top check-spares-ibw_port-bad check-spares-ibw_top-bad
-	$(MAKE) equivalence-release equivalence-release-bad
 
 # the tile's cells as routed, eight partitions and the top
 .PHONY: tile-cells

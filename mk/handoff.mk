@@ -9,17 +9,6 @@ HANDOFF_LEVELS = ibw_port ibw_top
 HANDOFF_JOBS ?= 4
 # the signed-off layouts and their sign-off
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
-# release 3.1 hands off the partition of 3.0 and the ECO'd top;
-# HANDOFF_RELEASE=3.0 hands off release 3.0's top
-HANDOFF_RELEASE ?= 3.1
-ifeq ($(HANDOFF_RELEASE),3.1)
-HANDOFF_VARIANT ?= $(REVISION_VARIANT)
-HANDOFF_PORT_VARIANT ?= base
-HANDOFF_TOP_VIEWS ?= $(REVISION_VIEWS)
-HANDOFF_VIEW_TARGETS ?= views-ibw_port views-revision-ibw_top htree-taps-routed-revision
-HANDOFF_TOP_SPARES_USED ?= $(REVISION_USED)
-HANDOFF_LAYOUT_VARS ?= $(REVISION_LAYOUT_VARS)
-endif
 HANDOFF_VARIANT ?= base
 HANDOFF_PORT_VARIANT ?= $(HANDOFF_VARIANT)
 HANDOFF_PORT_VIEWS ?= $(PORT_VIEWS)
@@ -27,9 +16,6 @@ HANDOFF_TOP_VIEWS ?= $(IBW_TOP_VIEWS)
 HANDOFF_VIEW_TARGETS ?= views-ibw_port views-ibw_top htree-taps-routed-ibw_top
 HANDOFF_KEEP_LAYOUT = $(foreach file,6_final.def 6_final.odb 6_final.gds 6_final.spef,\
   -o $(PORT_RESULTS)/$(file) -o $(TOP_RESULTS)/$(file))
-ifeq ($(HANDOFF_RELEASE),3.1)
-HANDOFF_KEEP_LAYOUT += $(foreach file,6_final.def 6_final.odb 6_final.gds 6_final.spef,-o $(REVISION_RESULTS)/$(file))
-endif
 
 handoff_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(firstword $(sort $(wildcard $(FLAT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))))

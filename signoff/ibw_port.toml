@@ -1,5 +1,7 @@
 include = ["signoff/ibw_port.limits.toml", "signoff/ibw_port.common.toml"]
-design = "designs/ibw_port.json"
+# the design as the patched copy names it, with the runs that the bench's
+# patches add
+design = "build/patched/source/ibw_port.json"
 
 [files]
 synth = "build/ibw_port/synth/ibw_port.v"

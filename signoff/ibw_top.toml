@@ -1,5 +1,7 @@
-include = ["signoff/ibw_top.limits.toml", "signoff/ibw_top.common.toml"]
-design = "designs/ibw_top.json"
+include = ["signoff/ibw_top.limits.toml", "signoff/ibw_top.crossings.toml", "signoff/ibw_top.common.toml"]
+# the design as the patched copy names it, with the runs that the bench's
+# patches add
+design = "build/patched/source/ibw_top.json"
 
 [vars]
 port_views = "build/ibw_port/views"

@@ -1,4 +1,4 @@
-include = ["signoff/ibw_top.limits.toml", "signoff/ibw_top.common.toml"]
+include = ["signoff/ibw_top.limits.toml", "signoff/ibw_top.crossings.toml", "signoff/ibw_top.common.toml"]
 design = "designs/ibw_top_proposed.json"
 
 [vars]
