@@ -53,7 +53,8 @@ segN_data      in    256    bytes, byte 0 in bits 7:0
 
 A segment is transferred in a cycle where ``segN_valid`` and ``segN_ready``
 are both high. ``segN_ready`` does not depend on ``segN_valid`` in the same
-cycle. A packet of one segment has ``start`` and ``end`` both high.
+cycle. An offered segment may be withdrawn or changed until it is taken. A
+packet of one segment has ``start`` and ``end`` both high.
 
 Drain output to the buffer transfer engine, one group per port ``N``:
 
@@ -164,7 +165,8 @@ Sequence tags
    Each port counts accepted start segments from 0 after a core reset and
    gives each start the count modulo 256 as its tag. Every start gets a tag,
    including packets that are later dropped by the port. The packet
-   processor numbers packets the same way.
+   processor numbers packets the same way. Starts may come in consecutive
+   cycles, as long as no two packets awaiting a verdict share a tag.
 
 Pages
    A page is 128 bytes in four 32-byte slots. The segments of a packet fill
@@ -189,7 +191,9 @@ Verdicts
 
    A verdict can arrive in the same cycle as, or before, the segment that
    ends or extends its packet. It then acts on the packet as updated by
-   every segment accepted in the same or an earlier cycle.
+   every segment accepted in the same or an earlier cycle. A verdict in the
+   same cycle as its packet's start acts on the packet, and a verdict before
+   the start is stray.
 
    At line rate a port starts at most one packet every 3.36 ns (64 bytes plus
    20 bytes of preamble and gap at 25 bytes a nanosecond), which is 4.2
@@ -198,13 +202,14 @@ Verdicts
    comes within 320 cycles, so no two packets awaiting a verdict share a
    tag. The channel together with the tag tells apart packets whose
    lifetimes overlap otherwise, such as a long packet and a later one that
-   was given the same tag.
+   was given the same tag. This holds while every page leaves the drain
+   before 256 further packets start on its port.
 
 Descriptors
    A forwarded packet's descriptor is sent once both its verdict and its
    last segment have been accepted, at most 12 cycles after the later of the
-   two when the queue manager has credit and no other port's descriptor is
-   waiting. The latency is counted from the verdict at ``verdict_data`` or
+   two when the queue manager has credit and no other descriptor, of this
+   port or another, is sent in between. The latency is counted from the verdict at ``verdict_data`` or
    the last segment at ``segN_data``, whichever is accepted later, to
    ``desc_valid``. The order of descriptors is free, also within one port.
    A packet is recorded as ready when the later of its verdict and its end
@@ -220,8 +225,12 @@ Drain
    pages of different packets, can leave in any order and interleave beat by
    beat. Every forwarded page is sent exactly once and then freed. The drain
    keeps up with the line rate on average, but a beat can wait while the
-   writer uses the page's bank or a walk holds the chain's read port, so the
-   first beat of a page can leave some tens of cycles after the page closed.
+   writer uses the page's bank or a walk holds the chain's read port. Each
+   of the two banks of a port's pages sends its queued pages in turn, from
+   the page after the one it sent last, so a queued page leaves before its
+   bank has sent each of its other 63 pages once. While both banks have
+   pages queued, the drain keeps a page of each open and issues their beats
+   in turn.
 
    With ``scan_en`` low, in functional operation and in test mode alike,
    from the cycle after ``rst_n`` rises until it falls again,
@@ -241,8 +250,10 @@ Quota drop
 
 No-buffer drop
    A packet whose next page cannot be allocated because none is free, or
-   whose length would pass 9,216 bytes, is truncated. The next page is taken
-   when a page fills. If none is free, the packet is truncated at its next
+   whose length would pass 9,216 bytes, is truncated. This applies to a
+   start below the quota too, because a freed page stops counting as held
+   one cycle before it can be allocated. The next page is taken when a page
+   fills, unless the packet has reached 9,216 bytes. If none is free, the packet is truncated at its next
    segment, which would need that page, and a verdict accepted before that
    segment counts as before the truncation. The segment that
    would overflow and all later ones are discarded, the pages already
@@ -252,8 +263,10 @@ No-buffer drop
    abort beat: ``drainN_abort`` high, the packet's tag and channel,
    ``drainN_last`` high and the other fields zero. This holds even when none
    of the packet's pages had reached the drain yet. The abort beat follows
-   every beat of the packet's pages that are sent. The page that was full
-   when the truncation came may be sent or freed. A verdict that arrives
+   every beat of the packet's pages that are sent. If a forward verdict
+   came before the truncation, every page closed before it is sent once,
+   except that the page that was full when the truncation came may be sent
+   or freed. A verdict that arrives
    after the truncation is consumed without effect, and a packet dropped by
    its verdict is never counted as a no-buffer drop.
 
@@ -284,9 +297,10 @@ Requests that meet                              Outcome
 =============================================== ============================================
 Writer and drain on one page-store bank         The writer goes first. The drain reads a
                                                 page in the other bank, or waits.
-Page freed and page allocated in one cycle      The freed page is free from the next cycle.
-                                                A page allocated in one cycle is never
-                                                allocated again in the next.
+Page freed and page allocated in one cycle      The freed page can be allocated from the
+                                                second cycle after it is freed. A page
+                                                allocated in one cycle is never allocated
+                                                again in the next.
 Verdict with the packet's ending or             The verdict sees the packet as updated by
 page-closing segment                            that segment. A forward sends every page
                                                 including the one just closed, and a drop
@@ -348,7 +362,8 @@ address. A read of ``REVISION`` therefore tells the releases apart.
 Credits
    The spine sends a descriptor only while it holds a credit. Each
    descriptor sent takes one, and each cycle with ``desc_credit`` high
-   returns one. The count starts at 16 after a core reset.
+   returns one. A returned credit is counted from the second cycle after its
+   cycle at ``desc_credit``. The count starts at 16 after a core reset.
 
 Resets
 ------

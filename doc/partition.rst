@@ -108,8 +108,8 @@ rising edge of ``clk``.
 Cycle Commit action
 ===== ========================================================================
 2     The verdict is registered at the port.
-3     The tag is matched against the 64 entries that await a verdict, and
-      against a start in the writer's cycle 2. A verdict that matches none
+3     The tag is matched against the entries that await a verdict, except
+      the entry started in the previous cycle. A verdict that matches none
       gives a ``drop_stray`` pulse. The matched entry's channel is
       registered with it.
 4     The context of that channel shows whether the packet is still open.
@@ -124,6 +124,13 @@ Cycle Commit action
 A segment's end event reaches the log write port in the writer's cycle 3 at
 the earliest, so a descriptor leaves four cycles after either port register.
 Every write lands before any read of the same entry.
+
+A start enters the entry state in the writer's cycle 2, two cycles after the
+pins, and a verdict is matched in its cycle 3, three cycles after them. The
+entry started in the previous cycle therefore belongs to a start accepted
+one cycle after the verdict, and is left out of the match, so a verdict sees
+only the starts of its own cycle and earlier ones and one sent before its
+packet's start is stray.
 
 A verdict reaches cycle 4 three cycles after a segment accepted at the pins in
 the same cycle reaches the writer's cycle 2. A verdict accepted three or more
@@ -178,7 +185,11 @@ reads was written in or before the cycle of the walk's log write, and the
 walk's first chain read comes two cycles later.
 
 The drain holds handed pages in a 128-bit bitmap, with one held candidate
-page per bank. An empty open page is filled when the walker leaves the chain
+page per bank. When a bank's candidate is taken, the next one is the first
+queued page of the bank above the page just taken, wrapping to the lowest,
+so the bank takes its queued pages in turn and a queued page waits for at
+most the bank's other 63 pages. A bank without a candidate keeps the number
+of the page it took last and searches from there. An empty open page is filled when the walker leaves the chain
 read port free, from the bank opposite the other open page where it can. Each
 cycle the drain reads one beat of an open page whose bank the writer is not
 writing. Beats go through a read register, a two-beat skid buffer and the

@@ -89,10 +89,12 @@ Partition to spine
    core reset and sends a descriptor only while it holds one. The spine pulses
    ``part_desc_credit`` from a register in the cycle after it pops an entry.
    A queue that holds four entries has therefore given out all four credits,
-   and no descriptor can arrive for it. Four credits sustain one descriptor a
-   cycle from a single port while the loop from a pop to the next entry takes
-   at most four cycles, two of which are the spine's credit register and
-   queue entry. Eight ports need only one descriptor each in eight cycles.
+   and no descriptor can arrive for it. From a pop to the next entry of the
+   same port takes six cycles: the spine's credit register, the partition's
+   credit register, the credit count that the sender's pop needs, the log
+   read, the descriptor register and the queue entry. One port alone
+   therefore sends at most four descriptors in six cycles, and eight ports
+   need only one each in eight cycles.
 
 Spine to queue manager
    The count starts at 16 (``CREDIT_DEFAULT``) and is read and written as
@@ -185,20 +187,20 @@ core is in reset ends with ``apb_slverr`` high, leaves every register
 unchanged and returns zero. A write returns zero read data. ``QUOTA`` values
 above 128 are stored as written, and the partition treats them as 128.
 
-From release 3.1, ``REVISION`` and ``SCRATCH`` are decoded beside the map of
-release 3.0, which is unchanged and refuses both addresses. Four ``clk``
+``REVISION`` and ``SCRATCH`` are decoded beside the rest of the map, which
+refuses both addresses. Four ``clk``
 flip-flops without reset register a ``REVISION`` read, a ``SCRATCH`` read, a
 ``SCRATCH`` write and an access to either that is granted (any of the three)
 from the held fields in every cycle. With the core out of reset, a granted
-access clears the error flag of release 3.0 and a read ORs its value into
+access clears the map's error flag and a read ORs its value into
 the read data. A served ``SCRATCH`` write loads ``scratch`` in the next edge.
 The held fields reach these flip-flops within the crossing's bound of one
 ``clk`` period, and the synchronized request rises at least one period after
 its first stage takes the request, so the flip-flops hold the decode of the
 present access in every cycle in which it is served. Their paths to the
-response registers and ``scratch`` are single-cycle ``clk`` paths. The
-decode is registered because the spare cells of the routed top cannot hold
-it within the crossing's bound in series with the read path of release 3.0.
+response registers and ``scratch`` are single-cycle ``clk`` paths, and the
+decode stays out of the crossing's one-period paths through the read
+multiplexer.
 
 Every counter is a 32-bit incrementer that receives at most one event a
 cycle: each verdict names one port and one reason, and each partition pulse
@@ -293,9 +295,9 @@ These banks of eight or more flip-flops are not gated:
   ``arrive_reason`` and ``arrive_payload``, 45 flip-flops) load in every
   cycle. A gate on ``verdict_valid`` would add the gate's setup to an input
   that arrives 490 ps into the cycle.
-- ``scratch`` (8, from release 3.1) holds its value through its own logic
-  between served writes. Release 3.1 changes only the metal layers of the
-  routed top, and its change adds no clock gate.
+- ``scratch`` (8) holds its value through its own logic between served
+  writes. Its logic was written for the spare cells of the routed top of
+  release 3.0, which hold no clock gate, and is kept as it was.
 
 No ``clk`` gate has an enable that depends on a port input in the same
 cycle. ``verdict_valid`` and ``desc_credit`` are registered at the east edge

@@ -40,7 +40,7 @@ module ibw_spine_regs
   localparam logic [APB_ADDR_BITS-1:0] PAGES_BASE = 12'h040;
   localparam logic [APB_ADDR_BITS-1:0] COUNTERS_BASE = 12'h100;
   localparam logic [APB_ADDR_BITS-1:0] REASONS_BASE = 12'h200;
-  // from release 3.1: the release's number and a register for bring-up
+  // release number and bring-up register
   localparam logic [APB_ADDR_BITS-1:0] REVISION_ADDR = 12'h300;
   localparam logic [APB_ADDR_BITS-1:0] SCRATCH_ADDR = 12'h304;
   localparam logic [APB_DATA_BITS-1:0] REVISION_VALUE = 32'h0000_0301;
@@ -115,10 +115,9 @@ module ibw_spine_regs
   assign listed = (hold_addr[1:0] == 2'b00) && (quota_hit || credits_hit || pages_hit || counters_hit || reasons_hit);
   assign refused = !rst_n || !listed || (hold_write && !quota_hit && !credits_hit);
 
-  // release 3.1 adds REVISION and SCRATCH beside the decode above, which
-  // stays as in release 3.0 and refuses both addresses: their accesses are
-  // granted by terms of their own, registered from the held request in
-  // every cycle. The held address and direction settle within the crossing's
+  // REVISION and SCRATCH are decoded beside the map above, which refuses
+  // both addresses: their accesses are granted by terms of their own,
+  // registered from the held request in every cycle. The held address and direction settle within the crossing's
   // bound of one core period after the request leaves pclk, and serve rises
   // at least one core period after the request's first synchronizer stage
   // takes it, so these registers hold the present request whenever serve is
@@ -133,7 +132,7 @@ module ibw_spine_regs
 
   // with the core up, a read of REVISION or an access to SCRATCH ends without
   // an error, and a read's value joins the response. A write to REVISION is
-  // refused as in release 3.0
+  // refused
   assign granted = rst_n && granted_held;
   always_comb begin
     added_data = '0;
