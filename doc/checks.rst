@@ -372,50 +372,18 @@ an edit.
 Equivalence of release 3.1 to 3.0
 ---------------------------------
 
-Release 3.1 adds REVISION (0x300) and SCRATCH (0x304) to the spine's
-register block as patches in ``eco/``, and ``make equivalence-release`` now
-compares the patched RTL in ``build/eco/source/rtl`` (``make eco-source``)
-with the RTL of release 3.0, ``rtl/`` of commit 4b79d31, read from git at
-every run. The claim asked for is that the patched RTL equals 3.0's at
-every output in every cycle from reset, with ``scan_mode`` at 0 and at 1,
-under one assumption: no APB access names 0x300 or 0x304.
-
-The equivalence checker cannot take that assumption as it stands, so both
-tops are compared inside one wrapper, ``tests/ibw_top_apb_guard.sv``, the
-same file for both releases, which holds ``apb_sel`` and ``apb_enable`` low
-while ``apb_addr`` equals 0x300 or 0x304 in all twelve bits. Both top
-proofs start from reset, both resets held low for three rounds of both
-clocks and one ``clk`` cycle, because the APB slave's held address has no
-reset and a proof from any common state would start with 0x300 or 0x304
-held there. The partition's RTL is unchanged and is proved from reset as
-before. The netlist of the new RTL is also proved equal to that RTL, as in
-the check against release 2.0 below. Only a proof that ends equal passes;
-one without an answer fails.
-
-Status: the check fails. The partition's proofs and both netlist proofs end
-equal, but neither proof of the wrapped top reaches an answer within its 20
-minutes, at ``scan_mode`` 0 or 1. The two releases differ only in responses
-to an address that the wrapper never lets into the held address. Showing
-that needs a fact about states that the runs reach: while a request is
-crossing to the core clock, the held address is neither 0x300 nor 0x304, so
-3.1's four registered decode flags are low whenever the core serves it. The
-checker does not find this fact by itself, and we found no way to give it
-to the checker that it accepted (``tools/README.rst`` lists what was
-tried). The release is therefore not proved equal to 3.0 by this check.
-
-In the run on commit 103a394 (34 minutes) the partition's proofs took 8
-and 9 seconds, the netlist proofs 9 and 7, and the top's proofs ended
-without an answer after 1029 seconds at ``scan_mode`` 0 and 972 seconds at
-1, so the run ended with ``equivalence-release: FAIL``.
-
-``make equivalence-release-bad`` must find a difference in each of three
-cases, and passed: the partition with a planted fault (the same as against
-release 2.0), the 3.1 top without the wrapper, which shows that the change
-is seen at the top's outputs, and the top inside the wrapper from 3.1 RTL
-in which 0x308 is answered without an error. Every proof of the three cases
-ended different in 66 to 164 seconds, with both top cases differing at
-``apb_slverr``, and every netlist proof stayed equal. That run took 11
-minutes.
+Release 3.1 changes what the partition does with a verdict sent before its
+packet's start and the order in which the drain takes queued pages, so its
+RTL is not equal to that of release 3.0 and ``make signoff`` runs no
+release equivalence. Sign-off's ``equiv`` still proves each level's netlist
+equal to its RTL. The comparison made for the metal-only change of 3.1,
+which left the partition as in 3.0, lives in ``eco/equivalence_release.mk``
+with ``tests/ibw_top_apb_guard.sv`` and runs at commit f19bd77. It compared
+the patched RTL with the RTL of 3.0 inside a wrapper that keeps APB accesses
+off 0x300 and 0x304. There the partition's proofs and both netlist proofs
+ended equal, and neither proof of the wrapped top reached an answer within
+its 20 minutes, at ``scan_mode`` 0 (1,029 s) or 1 (972 s), so the check
+failed. Its three planted differences were all found.
 
 Equivalence to release 2.0
 --------------------------
@@ -428,8 +396,8 @@ enable (Design review, Release 2.0 review, A2). In release 2.0 the check
 compared the RTL with that of release 1.1 (commit ad9d0db). The RTL of
 release 3.0 is unchanged from release 2.0, and up to release 3.0
 ``make equivalence-release`` showed that the RTL in ``rtl/`` behaves as the
-RTL of release 2.0 at every output, as this section describes. Since
-release 3.1 the target runs the comparison above.
+RTL of release 2.0 at every output, as this section describes, and it runs
+so at commit 4b79d31.
 
 The RTL of release 2.0 is that of commit 484d3b1. The check reads it from
 git at every run (``EQUIV_RELEASE_BASE``) and stops with ``commit ... cannot

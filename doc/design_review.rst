@@ -336,9 +336,10 @@ C5    Two top configurations share one name,   medium   ``make signoff`` runs th
                                                         ``bench``
 ===== ======================================== ======== ========================================== ==============================
 
-No release run of 3.1 has been made. The record run of the ECO
-configuration and the checks on the same build (``runs/eco_revision.rst``)
-gave these results.
+The metal-only change was later replaced by a layout of 3.1 from its RTL,
+because 3.1 also repairs the partition. The record run of the ECO
+configuration and the checks on the same build at commit 425990b
+(``runs/eco_revision.rst``) gave these results for the change as reviewed.
 
 ===== ==========================================================================
 Case  Result

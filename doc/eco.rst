@@ -109,50 +109,11 @@ changes chapter describes the change.
 Release 3.1
 -----------
 
-Release 3.1 adds ``REVISION`` and ``SCRATCH`` to the routed top of release
-3.0 from the spine strip's spare cells, with the partition of 3.0. The
-sources of 3.0 stay as they are. ``make eco-source`` copies them to
-``build/eco/source`` and applies the patches in ``eco/`` in the order of
-their names: the register block, the Interface specification and spine
-chapters, the reference model and checks added to the bench's
-``registers`` run. ``make eco-synth`` synthesizes the patched top, against
-which sign-off's ``equiv`` proves the ECO'd netlist.
-
-The change does not use the ECO stage above, because that stage unwires
-each edited net and runs the detailed router over the whole top on M2 to
-M7, which moves neighbours and clock trunks on the held layers. Its own
-stages, under the flow variant ``revision``, are the following.
-
-======================== =====================================================
-Target                   Does
-======================== =====================================================
-``revision-map``         runs ``scripts/eco_revision.py`` on the routed DEF of
-                         3.0 and compares its output with the committed edit
-                         (``flow/scripts/eco_revision_edit.tcl``) and used
-                         spare list (``eco/revision_spares.txt``)
-``revision-time``        times the new paths on the routed 3.0 top with
-                         sign-off's parasitics and placement estimates on
-                         the edited nets, and stops unless setup at SS and
-                         hold at FF are met
-``revision-edit``        applies the edit to the database of 3.0 and writes
-                         the edited DEF and the list of changed nets
-``revision-route``       makes every other net special with its shapes,
-                         routes the changed nets on M2 to M5 and fails on a
-                         router violation
-``revision-load``        splices that wiring into the edited DEF and checks
-                         DRC, antennas and that every net is routed
-``eco-ibw_top``          the flow's final report, netlist, parasitics and GDS
-``revision-compare``     shapes removed and added by layer against 3.0, and
-                         each changed net with what it kept of its wiring
-``revision-report``      the ECO'd top timed with the flow's extraction
-======================== =====================================================
-
-``REVISION_TRIAL=yes`` builds the same stages under the variant
-``revision_trial`` even when ``revision-time`` fails, for study. Sign-off
-never reads that variant. ``signoff/ibw_top_eco.toml`` is the sign-off
-configuration of 3.1. It carries the top's name, so it takes the top's
-locked limits, folder and record row, and ``make signoff`` runs it in the
-top's place after the partition's 3.0 configuration. Its ``[frozen]``
-table starts from the routed top of 3.0. The record of the change, with
-the spares used, the nets and masks changed and the timing before and
-after, is ``runs/eco_revision.rst``.
+Release 3.1 was first made as a metal-only change of the routed top of
+release 3.0, which joined spare cells of the spine strip into the
+``REVISION`` and ``SCRATCH`` decode. The partition's repairs of 3.1 need a
+new layout of both levels, so 3.1 is laid out from its RTL instead, and the
+metal-only change is no longer part of the build. Its stages, edit, spare
+list, patches and sign-off configuration stay in ``eco/`` and in the
+``revision`` scripts of ``flow/scripts/`` and ``scripts/``, and run at
+commit f19bd77, where ``runs/eco_revision.rst`` records them.

@@ -88,7 +88,7 @@ edge and APB, resets and scan on the west edge.
 Reading the release
 -------------------
 
-From release 3.1 the APB register ``REVISION`` (0x300) reads 0x0000_0301:
+The APB register ``REVISION`` (0x300) reads 0x0000_0301 in release 3.1:
 the major number in bits 15:8 and the minor number in bits 7:0. Releases
 3.0 and earlier do not list 0x300, so a read there ends with
 ``apb_slverr`` high and zero data, which tells them apart from 3.1 and
@@ -101,10 +101,14 @@ bring-up.
 Changes from release 3.0
 ------------------------
 
-Release 3.1 changes only the metal layers of the top level, with the
-partition of release 3.0. Its pins, outline, placement and clock tree are
-those of 3.0, so it drops in for 3.0. The ECO'd top has views of its own in
-the hand-off, whose spare list marks the spares that 3.1 uses.
+Release 3.1 adds ``REVISION`` and ``SCRATCH`` and repairs two faults of the
+partition. A verdict sent one or two cycles before a start no longer acts
+on the new packet: it is stray, as the Interface specification has it. The
+drain now takes each bank's queued pages in turn, so a page waits for at
+most the other pages of its bank, where a high-numbered page could wait as
+long as traffic lasted. Both levels are laid out again in the outline of
+release 3.0 at the same period, so the hand-off's views, spare lists and
+timing figures are new.
 
 Changes from release 2.0
 ------------------------

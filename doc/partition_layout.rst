@@ -282,8 +282,8 @@ cell and once with the output of the first spare ``NAND2`` joined to
 the placed partition. The floorplan check fails on a spare flop on no chain
 as on any other flop, and at the top on a spare in the margin rows.
 
-From release 3.1 a metal-only change of the routed top uses some of its
-spares. The change's edit script writes the used list, one spare a line,
+A metal-only change that uses spares lists them for the check. Its edit
+script writes the used list, one spare a line,
 with the instance name first and any further fields after it. Lines that
 begin with ``#`` are comments. Given the list (``--used``, from
 ``SPARES_TOP_USED``, which is empty by default), the check tells used
