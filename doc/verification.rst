@@ -727,6 +727,58 @@ R13 and R14 concern the clock tree and cell counts and are not covered by
 simulation. The directed tests of the Murphi models are listed with the runs
 that cover them in the protocol models document (Directed tests).
 
+Patched bench
+-------------
+
+The locked bench stays as it is, and the checks of release 3.1 are patches
+in ``bench/``, applied in the order of their names to a copy of the sources
+(``make patched-source``, ``build/patched/source``). Sign-off, ``make
+bench-patched`` and ``make model-bench-patched`` read that copy. The
+sign-off bench takes at most twelve runs, so the added tests run inside two
+of the existing runs: after a run's own end checks, the run resets the
+core, starts the added test from a cleared scoreboard and ends with that
+test's end checks. Each also runs alone under its own ``+test`` name.
+
+=================== =============== =====================================================
+Patch               Run             Checks
+=================== =============== =====================================================
+``revision.patch``  registers       ``REVISION`` reads 0x301 and refuses writes,
+                                    ``SCRATCH`` keeps bits 7:0 through accesses to
+                                    other addresses and an APB reset, an abandoned
+                                    write may land, and a core reset clears it, with
+                                    accesses during the core reset refused
+``verdict_drain``   same_cycle,     ``early_verdict``: on every port, forward and drop
+``.patch``          then            verdicts for the tag of the next start one, two and
+                    early_verdict   three cycles before the start, each after a core
+                                    reset, so that every port's first start takes tag
+                                    0. ``STRAY`` is read before the packet's own
+                                    verdict and must count the early one, and the
+                                    packet must follow its own verdict (a forward
+                                    sends the descriptor with the own payload). 48
+                                    packets a lead, and 16 whose only verdict comes in
+                                    the cycle of the start and must act on them
+``verdict_drain``   drain_stall,    ``drain_wait``: on port 2 with ``QUOTA`` at 128 and
+``.patch``          then            the drain stalled, packets of 288 and 64 segments
+                    drain_wait      queue 88 pages, then page V of a one-page packet.
+                                    The drain then takes beats in a random 75% of
+                                    cycles while 160-byte packets start on channels 3
+                                    to 7 at the line rate, forwarded 20 cycles after
+                                    their starts. The run fails if 256 or more other
+                                    pages leave between V's verdict and V's page, or
+                                    if V's page has not left within 4,000 cycles
+=================== =============== =====================================================
+
+``drain_wait`` queues 88 pages ahead of V, not the 122 of the case that
+showed the fault, because with 122 the later packets run into the quota
+and the pool, and the bench plans each packet's fate in advance. Its bound
+of 256 pages is the run's own limit, since the pins do not show the bank of
+a page. Both tests fail on the partition RTL before the repair (commit
+f19bd77), each only on the fault it is written for: ``early_verdict`` read
+``STRAY`` as 0 where 1 was expected and saw 16 of 32 descriptors at leads of
+one and two cycles, and in ``drain_wait`` 626 other pages left ahead of V.
+On the repaired RTL V left after the 85 pages queued ahead of it and none
+of the later packets. ``drain_wait`` covers one port and one seed.
+
 Resets behind clock gates
 -------------------------
 
