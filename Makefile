@@ -62,7 +62,7 @@ signoff: signoff-ibw_port signoff-ibw_top signoff-checks
 signoff-ibw_port: gds-ibw_port views-ibw_port $(PATCHED_SOURCE)/patched
 	$(SIGNOFF) run signoff/ibw_port.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS) $(SIGNOFF_RECORD) --out $(PORT_SIGNOFF_OUT)
 
-signoff-ibw_top: signoff-ibw_port gds-ibw_top
+signoff-ibw_top: signoff-ibw_port eco-ibw_top
 	$(SIGNOFF) run signoff/ibw_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS) $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF_OUT)
 
 signoff-checks: signoff-ibw_top

@@ -5,7 +5,7 @@ TILE_CELLS_TOP_USED ?= $(SPARES_TOP_USED)
 tile_cells = python3 scripts/tile_cells.py --port $(1) --top $(2) \
   --port-netlist $(PORT_RESULTS)/1_2_yosys.v --top-netlist $(TOP_RESULTS)/1_2_yosys.v \
   $(if $(TILE_CELLS_TOP_USED),--top-used $(TILE_CELLS_TOP_USED))
-TILE_CELLS_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+TILE_CELLS_TOP_DEF ?= $(TOP_SIGNED_RESULTS)/6_final.def
 TILE_CELLS = $(call tile_cells,$(PORT_RESULTS)/6_final.def,$(TILE_CELLS_TOP_DEF))
 
 # the count must stop on a cell that no rule names. The planted component is

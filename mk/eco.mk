@@ -36,3 +36,41 @@ eco-ibw_port: $(PORT_RESULTS)/6_final.def $(ECO_START_SIGNOFF)/ibw_port/parasiti
 	  ECO_REPORT=$(abspath $(ECO_PORT_REPORTS)/eco_summary.txt) ECO_EDIT_REPORT=$(abspath $(ECO_PORT_REPORTS)/eco_edit.tsv)
 	$(ECO_PORT_BACKEND) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cat $(ECO_PORT_REPORTS)/eco_summary.txt $(ECO_PORT_REPORTS)/6_final_summary.txt
+
+# the top: the routed top of the base flow with the edit TOP_ECO_EDIT, which
+# make signoff signs off and hands off (flow variant eco, TOP_SIGNED_RESULTS).
+# The start's parasitics are sign-off's extraction of the base layout
+TOP_ECO_EDIT ?= flow/scripts/top_eco_hold.tcl
+ECO_TOP_RESULTS = $(TOP_SIGNED_RESULTS)
+ECO_TOP_REPORTS = $(TOP_SIGNED_REPORTS)
+ECO_TOP_BACKEND = $(TOP_BACKEND) FLOW_VARIANT=$(TOP_SIGNED_VARIANT) NUM_CORES=$(ECO_THREADS)
+ECO_TOP_START = $(ECO_START_SIGNOFF)/ibw_top
+
+.PHONY: eco-ibw_top
+
+# the flow's final step writes the routed database with the DEF
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.def ;
+
+$(ECO_TOP_START)/parasitics/SS.spef: $(TOP_RESULTS)/6_final.def \
+  $(foreach corner,$(PORT_CORNERS),$(PORT_VIEWS)/ibw_port_$(corner).lib) $(PORT_VIEWS)/ibw_port.lef
+	$(SIGNOFF) run signoff/ibw_top.toml --only parasitics -D top_layout=$(TOP_RESULTS) -j $(SIGNOFF_THREADS) --out $(ECO_TOP_START)
+
+$(ECO_TOP_RESULTS)/6_1_fill.odb: ECO_EDIT = $(TOP_ECO_EDIT)
+$(ECO_TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO_TOP_START)/parasitics/SS.spef $(TOP_ECO_EDIT) \
+  $(ECO_SCRIPTS)/eco_route.tcl
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_REPORTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_TOP_RESULTS)/5_route.sdc
+	$(ECO_TOP_BACKEND) $(call eco_run,$(TOP_RESULTS),$(ECO_TOP_START)/parasitics) \
+	  ECO_REPORT=$(abspath $(ECO_TOP_REPORTS)/eco_summary.txt)
+	cat $(ECO_TOP_REPORTS)/eco_summary.txt
+
+$(ECO_TOP_RESULTS)/6_final.def: $(ECO_TOP_RESULTS)/6_1_fill.odb $(TOP_SCRIPTS)/top_final_report.tcl
+	$(ECO_TOP_BACKEND) do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cat $(ECO_TOP_REPORTS)/6_final_summary.txt
+
+$(ECO_TOP_RESULTS)/6_final.odb: $(ECO_TOP_RESULTS)/6_final.def ;
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.def $(IBW_PORT_GDS)
+	$(ECO_TOP_BACKEND) do-gds
+
+eco-ibw_top: $(ECO_TOP_RESULTS)/6_final.gds

@@ -1,6 +1,6 @@
 # flat timing of both levels
 FLAT_WORK ?= build/flat
-FLAT_TOP_RESULTS ?= build/ibw_top/flow/results/asap7/ibw_top/base
+FLAT_TOP_RESULTS ?= $(TOP_SIGNED_RESULTS)
 FLAT_PORT_RESULTS ?= build/ibw_port/flow/results/asap7/ibw_port/base
 
 # the flows' netlists and parasitics by default. FLAT_TOP_SIGNOFF or

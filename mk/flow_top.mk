@@ -28,6 +28,11 @@ TOP_CONSTRAINTS ?= constraints/ibw_top.sdc
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/ibw_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/ibw_top/base
+# the top that sign-off and the hand-off read: the base layout after the ECO
+# stage (mk/eco.mk)
+TOP_SIGNED_VARIANT = eco
+TOP_SIGNED_RESULTS = $(TOP_WORK)/results/asap7/ibw_top/$(TOP_SIGNED_VARIANT)
+TOP_SIGNED_REPORTS = $(TOP_WORK)/reports/asap7/ibw_top/$(TOP_SIGNED_VARIANT)
 TOP_LOGS = $(TOP_WORK)/logs/asap7/ibw_top/base
 TOP_SCRIPTS = flow/scripts
 TOP_SETTINGS = flow/ibw_top/config.mk $(TOP_FLOORPLAN)
@@ -173,8 +178,9 @@ $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(TOP_SCRIPTS)/top_final_
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(IBW_PORT_GDS)
 	$(TOP_BACKEND) do-gds
 
-# the top's own views for the chip, one session for each corner with only its
-# libraries loaded, from the constraints without the driving cells
+# the signed-off top's own views for the chip, one session for each corner
+# with only its libraries loaded, from the constraints without the driving
+# cells
 IBW_TOP_VIEWS ?= build/ibw_top/views
 IBW_TOP_CORNERS = slow typical fast
 
@@ -182,8 +188,8 @@ $(IBW_TOP_VIEWS)/ibw_top.sdc: constraints/ibw_top.sdc
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(IBW_TOP_VIEWS)/ibw_top_%.lib: $(TOP_RESULTS)/6_final.def $(IBW_TOP_VIEWS)/ibw_top.sdc $(TOP_SCRIPTS)/top_views.tcl
-	$(TOP_BACKEND) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_views.tcl) RUN_LOG_NAME_STEM=7_views_$* \
+$(IBW_TOP_VIEWS)/ibw_top_%.lib: $(TOP_SIGNED_RESULTS)/6_final.def $(IBW_TOP_VIEWS)/ibw_top.sdc $(TOP_SCRIPTS)/top_views.tcl
+	$(TOP_BACKEND) FLOW_VARIANT=$(TOP_SIGNED_VARIANT) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_views.tcl) RUN_LOG_NAME_STEM=7_views_$* \
 	  CORNERS=$* VIEW_SDC=$(abspath $(IBW_TOP_VIEWS)/ibw_top.sdc) VIEW_DIR=$(abspath $(IBW_TOP_VIEWS))
 
 $(IBW_TOP_VIEWS)/ibw_top.lef: $(IBW_TOP_VIEWS)/ibw_top_slow.lib
@@ -260,14 +266,15 @@ htree-taps-ibw_top-bad: $(TOP_RESULTS)/4_cts.odb
 	  $(PNR_EXE) -no_init -exit $(TOP_SCRIPTS)/htree_taps.tcl > $(TOP_LOGS)/htree_taps_fault.log 2>&1
 	grep FLW-0973 $(TOP_LOGS)/htree_taps_fault.log
 
-# tap arrivals on the routed top, with its extracted parasitics
-$(TOP_REPORTS)/htree_taps_routed_%.txt: $(TOP_RESULTS)/6_final.def $(TOP_SCRIPTS)/htree_taps.tcl
-	$(TAPS_RUN) TAPS_CORNER=$* TAPS_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) TAPS_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
+# tap arrivals on the signed-off top, with its extracted parasitics
+$(TOP_SIGNED_REPORTS)/htree_taps_routed_%.txt: $(TOP_SIGNED_RESULTS)/6_final.def $(TOP_SCRIPTS)/htree_taps.tcl
+	$(TAPS_RUN) TAPS_CORNER=$* TAPS_ODB=$(abspath $(TOP_SIGNED_RESULTS)/6_final.odb) \
+	  TAPS_SPEF=$(abspath $(TOP_SIGNED_RESULTS)/6_final.spef) \
 	  TAPS_REPORT=$(abspath $@) TAPS_LIBS="$(call top_corner_libs,$*)" \
-	  $(PNR_EXE) -no_init -exit $(TOP_SCRIPTS)/htree_taps.tcl > $(TOP_LOGS)/htree_taps_routed_$*.log 2>&1 || \
-	  { tail -3 $(TOP_LOGS)/htree_taps_routed_$*.log; exit 1; }
+	  $(PNR_EXE) -no_init -exit $(TOP_SCRIPTS)/htree_taps.tcl > $(@D)/htree_taps_routed_$*.log 2>&1 || \
+	  { tail -3 $(@D)/htree_taps_routed_$*.log; exit 1; }
 
-htree-taps-routed-ibw_top: $(TOP_REPORTS)/htree_taps_routed_slow.txt $(TOP_REPORTS)/htree_taps_routed_fast.txt
+htree-taps-routed-ibw_top: $(TOP_SIGNED_REPORTS)/htree_taps_routed_slow.txt $(TOP_SIGNED_REPORTS)/htree_taps_routed_fast.txt
 	cat $^
 
 # the routed clock on M6 and M7

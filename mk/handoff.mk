@@ -9,13 +9,14 @@ HANDOFF_LEVELS = ibw_port ibw_top
 HANDOFF_JOBS ?= 4
 # the signed-off layouts and their sign-off
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
-HANDOFF_VARIANT ?= base
-HANDOFF_PORT_VARIANT ?= $(HANDOFF_VARIANT)
+# the top is signed off after the ECO stage (mk/eco.mk)
+HANDOFF_VARIANT ?= $(TOP_SIGNED_VARIANT)
+HANDOFF_PORT_VARIANT ?= base
 HANDOFF_PORT_VIEWS ?= $(PORT_VIEWS)
 HANDOFF_TOP_VIEWS ?= $(IBW_TOP_VIEWS)
 HANDOFF_VIEW_TARGETS ?= views-ibw_port views-ibw_top htree-taps-routed-ibw_top
 HANDOFF_KEEP_LAYOUT = $(foreach file,6_final.def 6_final.odb 6_final.gds 6_final.spef,\
-  -o $(PORT_RESULTS)/$(file) -o $(TOP_RESULTS)/$(file))
+  -o $(PORT_RESULTS)/$(file) -o $(TOP_RESULTS)/$(file) -o $(TOP_SIGNED_RESULTS)/$(file))
 
 handoff_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(firstword $(sort $(wildcard $(FLAT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))))

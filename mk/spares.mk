@@ -5,7 +5,7 @@
 # SPARES_PORT_DEF or SPARES_TOP_DEF at a placed DEF to check it before routing
 SPARES_WORK ?= build/spares
 SPARES_PORT_DEF ?= $(PORT_RESULTS)/6_final.def
-SPARES_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+SPARES_TOP_DEF ?= $(TOP_SIGNED_RESULTS)/6_final.def
 # the functional net that the planted fault joins a spare output to
 SPARES_PLANT_NET ?= rst_n
 # the spares that a metal-only change of the top uses, one name a line as

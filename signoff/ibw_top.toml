@@ -3,13 +3,16 @@ include = ["signoff/ibw_top.limits.toml", "signoff/ibw_top.crossings.toml", "sig
 # patches add
 design = "build/patched/source/ibw_top.json"
 
+# the routed top after the ECO stage (flow variant eco); the start's
+# extraction gives the base layout
 [vars]
 port_views = "build/ibw_port/views"
+top_layout = "build/ibw_top/flow/results/asap7/ibw_top/eco"
 
 [files]
 synth = "build/ibw_top/synth/ibw_top.v"
-def = "build/ibw_top/flow/results/asap7/ibw_top/base/6_final.def"
-gds = "build/ibw_top/flow/results/asap7/ibw_top/base/6_final.gds"
+def = "$top_layout/6_final.def"
+gds = "$top_layout/6_final.gds"
 
 [[mode]]
 name = "func"
