@@ -248,7 +248,11 @@ top's own for the mode (``constraints/ibw_top_func.sdc`` or
 lines are taken from the partition's constraints because the top holds no
 memory. The clock tree is marked as built, so the port delays count from the
 mean clock arrival, which in a flat session is the mean over the flops of
-both levels.
+both levels. The delays take the flop nearest that mean as their reference
+pin, and a change far from the ports can make a neighbouring flop the
+nearest: two extractions of the same top gave references 2.4 ps apart, which
+moves every east port's hold and setup by that much (Engineering changes,
+Release 3.1, the top).
 
 ============================ ========================================== ==========================================
 Target                       Measures                                   Limit
@@ -276,8 +280,8 @@ and the flow's single file serves both corners.
 ============================================= ==================================================
 Variable                                      Default
 ============================================= ==================================================
-``FLAT_TOP_NETLIST``                          ``6_final.v`` of the top's flow
-``FLAT_TOP_SPEF_slow``, ``_fast``             ``6_final.spef`` of the top's flow
+``FLAT_TOP_NETLIST``                          ``6_final.v`` of the top's ECO variant
+``FLAT_TOP_SPEF_slow``, ``_fast``             ``6_final.spef`` of the top's ECO variant
 ``FLAT_PORT_NETLIST``                         ``6_final.v`` of the partition's flow
 ``FLAT_PORT_SPEF_slow``, ``_fast``            ``6_final.spef`` of the partition's flow
 ``FLAT_TOP_SIGNOFF``, ``FLAT_PORT_SIGNOFF``   empty, or the output folder of a whole sign-off

@@ -89,10 +89,33 @@ An edit is written for one layout, so it should check the cells that it
 expects to touch before it changes anything and stop with an error when
 they differ.
 
-The make rule covers the partition only. A change to the top, or one that
-goes to sign-off, adds its own rules for the top's start parasitics, the
-views and a sign-off configuration that checks the ECO'd layout against
-the released one.
+``make eco-ibw_top`` runs the same stage on the routed top with the edit
+``TOP_ECO_EDIT``, and its results are the flow variant ``eco`` of the top
+(``TOP_SIGNED_RESULTS``). The start parasitics are sign-off's extraction of
+the base layout, taken with ``-D top_layout`` pointing the top's
+configuration at it. Sign-off, the top's views, the tap arrivals, the spare
+and tile checks and the hand-off read the ECO'd top, and ``make signoff``
+runs the stage after the top's layout. An edit that changes no net leaves
+every wire in place, and the detailed router then has nothing to route.
+
+Release 3.1, the top
+--------------------
+
+The top of release 3.1 goes through the stage with
+``flow/scripts/top_eco_hold.tcl``, which changes threshold voltages alone.
+The flat tile times the east ports from the tile's mean clock, and takes
+the register nearest that mean as the reference of the port budgets, so
+the reference can move by a few ps from one extraction to the next (2.4 ps
+between two extractions of the same layout). On the base layout the verdict
+input ``verdict_data[46]`` missed hold at SS into ``arrive[5]`` and
+``arrive[4]`` by up to 1.4 ps, and ``desc_data[48]`` had 0.8 ps of setup.
+The edit takes the worst hold path into ``arrive[5]`` and swaps the inverter
+that only ``verdict_data[46]`` drives from SLVT to RVT, because the AND
+gates after it also carry ``verdict_valid``, whose setup is short. It then
+swaps the inverter and the five repeaters on the worst setup path of
+``desc_data[48]`` from LVT to SLVT. Each swap keeps the cell's footprint and
+pins, so seven cells change master and no cell or wire moves.
+
 
 Release 1.1
 -----------
