@@ -756,7 +756,11 @@ Patch               Run             Checks
                                     packet must follow its own verdict (a forward
                                     sends the descriptor with the own payload). 48
                                     packets a lead, and 16 whose only verdict comes in
-                                    the cycle of the start and must act on them
+                                    the cycle of the start and must act on them. Then,
+                                    at leads of one and two cycles with credits
+                                    withheld, starts on every port that land at log
+                                    depths 0 to 61, each followed by its own forward
+                                    verdict, whose payload its descriptor must carry
 ``verdict_drain``   drain_stall,    ``drain_wait``: on port 2 with ``QUOTA`` at 128 and
 ``.patch``          then            the drain stalled, packets of 288 and 64 segments
                     drain_wait      queue 88 pages, then page V of a one-page packet.
@@ -765,7 +769,13 @@ Patch               Run             Checks
                                     to 7 at the line rate, forwarded 20 cycles after
                                     their starts. The run fails if 256 or more other
                                     pages leave between V's verdict and V's page, or
-                                    if V's page has not left within 4,000 cycles
+                                    if V's page has not left within 4,000 cycles.
+                                    Then on every port, with the drains stalled, 40
+                                    one-page packets and two waiting ones, whose pages
+                                    stand at index 20 of each bank, while every page
+                                    that leaves is replaced at up to the line rate with
+                                    the drains ready in half the cycles; each waiting
+                                    page must leave before 256 other pages
 =================== =============== =====================================================
 
 ``drain_wait`` queues 88 pages ahead of V, not the 122 of the case that
@@ -777,7 +787,14 @@ f19bd77), each only on the fault it is written for: ``early_verdict`` read
 ``STRAY`` as 0 where 1 was expected and saw 16 of 32 descriptors at leads of
 one and two cycles, and in ``drain_wait`` 626 other pages left ahead of V.
 On the repaired RTL V left after the 85 pages queued ahead of it and none
-of the later packets. ``drain_wait`` covers one port and one seed.
+of the later packets. The parts at every log depth and on every port were
+added for the two survivors of the first release run's draws in the new
+logic: the tag match's exclusion stuck off for one entry (tried at entries
+0, 30, 60 and 61, each caught, the first by the earlier part) and the
+drain's search start moved by 32 pages in one bank of ``u_port4`` (295
+other pages left ahead of the waiting page in that bank, where the repaired
+drain lets 38 to 43 go first). Entries 62 and 63 are out of reach, because
+a start needs three free entries. ``drain_wait`` uses one seed.
 
 Resets behind clock gates
 -------------------------
