@@ -284,23 +284,23 @@ uncertainty line (25 ps of setup slack) and without the ``-max`` output
 delay of the spine edge (73 setup endpoints lost, which the timer does not
 report as unconstrained).
 
-Read back from the hand-off folder of commit 4b79d31, slacks in ps:
+Read back from the hand-off folder of commit a683da1, slacks in ps:
 
 ======== ===== ====== =============== =========== ============== ========== ============ =====
 Level    Mode  Corner Setup, sign-off Setup, read Hold, sign-off Hold, read Endpoints    Apart
 ======== ===== ====== =============== =========== ============== ========== ============ =====
-ibw_port func  SS     20.52           20.60       33.14          33.14      11247, 11245 0.08
-ibw_port func  TT     95.36           95.35       18.77          18.77      11247, 11245 0.00
-ibw_port func  FF     132.76          132.74      9.61           9.61       11247, 11245 0.03
-ibw_port shift SS     4844.73         4844.81     33.14          33.14      16406, 16406 0.08
-ibw_port shift TT     5028.72         5028.72     18.77          18.77      16406, 16406 0.00
-ibw_port shift FF     5126.30         5126.27     9.61           9.61       16406, 16406 0.03
-ibw_top  func  SS     10.52           10.58       13.72          13.66      13682, 13667 0.06
-ibw_top  func  TT     95.30           95.16       9.31           9.43       13682, 13667 0.14
-ibw_top  func  FF     128.36          128.30      5.82           5.87       13682, 13667 0.05
-ibw_top  shift SS     86.25           86.25       13.72          13.66      18090, 18079 0.06
-ibw_top  shift TT     305.39          305.39      9.31           9.43       18090, 18079 0.14
-ibw_top  shift FF     424.91          424.91      5.82           5.87       18090, 18079 0.06
+ibw_port func  SS     19.23           19.28       37.97          37.97      11261, 11259 0.06
+ibw_port func  TT     97.53           97.54       23.62          23.62      11261, 11259 0.04
+ibw_port func  FF     133.01          133.00      11.64          11.63      11261, 11259 0.01
+ibw_port shift SS     4840.77         4840.81     37.97          37.97      16427, 16427 0.06
+ibw_port shift TT     5039.48         5039.49     23.62          23.62      16427, 16427 0.04
+ibw_port shift FF     5139.87         5139.88     11.64          11.63      16427, 16427 0.01
+ibw_top  func  SS     7.77            7.81        17.84          17.75      13706, 13687 0.10
+ibw_top  func  TT     79.27           79.16       14.49          14.57      13706, 13687 0.11
+ibw_top  func  FF     116.36          116.33      8.84           8.86       13706, 13687 0.03
+ibw_top  shift SS     100.74          100.74      17.84          17.75      18126, 18111 0.10
+ibw_top  shift TT     309.39          309.39      14.49          14.57      18126, 18111 0.12
+ibw_top  shift FF     423.52          423.52      8.84           8.86       18126, 18111 0.03
 ======== ===== ====== =============== =========== ============== ========== ============ =====
 
 Endpoints counts the setup and the hold endpoints, the same as sign-off's.
@@ -317,12 +317,13 @@ build, midway between the early and late derates, gives:
 ======== ========= ========= ========= ===============
 Corner   Min (ps)  Mean (ps) Max (ps)  Latest, derated
 ======== ========= ========= ========= ===============
-SS       457.7     480.8     511.2     549.7
-FF       294.6     321.0     350.5     376.1
+SS       475.4     493.5     525.5     563.9
+FF       315.2     330.4     362.2     386.3
 ======== ========= ========= ========= ===============
 
-The figures cover all 44,191 flops of the tile, the spare flops included
-(``make clock-latency`` in the release run of commit 4b79d31).
+The figures cover all 44,259 flops of the tile, the spare flops included
+(``make clock-latency`` in the release run of commit a683da1; the mean is
+weighted from the report's means for the spine and each partition).
 ``reports/clock_latency_C.txt`` in the hand-off folder holds them by
 partition and spine.
 

@@ -72,6 +72,14 @@ ibw_top, 3.1 first mapping    before the edit  -50.9      --       +27.4      --
 ibw_top, 3.1 first trial      ECO, GDS         -103.4     --       +7.9       --         0     --          ``eco_revision.rst``
 ibw_top, 3.1 registered       ECO, GDS         +8.5       0        +7.8       --         0     3,368.9     ``eco_revision.rst``
 ibw_top, 3.1 record 425990b   sign-off, PASS   +9.1       0        +6.7       --         0     3,368.9     ``eco_revision.rst``
+ibw_port, 3.1 layout          GDS and views    +18.0      0        +3.0       0          0     4,007.4     ``release_3_1.rst``
+ibw_top, 3.1 layout           GDS              +9.6       0        +9.5       0          0     3,556.4     ``release_3_1.rst``
+ibw_port, 3.1 record          sign-off, PASS   +19.2      0        +11.6      0          0     4,012.7     ``release_3_1.rst``
+ibw_top, 3.1 record           sign-off, FAIL   +7.8       0        +8.8       0          0     3,557.3     ``release_3_1.rst``
+ibw_top, 3.1 ECO trials       ECO, flat timing see record 0        see record --         --    --          ``release_3_1.rst``
+ibw_port, 3.1 run f217004     release, PASS    +19.2      0        +11.6      0          0     4,012.7     ``release_3_1.rst``
+ibw_top, 3.1 run f217004      release, PASS    +7.8       0        +8.8       0          0     3,557.3     ``release_3_1.rst``
+both, 3.1 run a683da1         release, PASS    --         --       --         --         --    --          ``release_3_1.rst``
 ============================= ================ ========== ======== ========== ========== ===== =========== =========================
 
 The row of the macro rows apart is a trial of a floorplan change on the
