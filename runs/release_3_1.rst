@@ -166,7 +166,7 @@ bad case failed as planned (``make -k`` ended with status 0):
 - Floorplans: 55 and 75 rules passed. Tile cells: 249,485 logic cells, and
   the bad case's stray cell fails.
 - Reference model: every run's trace of the patched bench agrees.
-- Hand-off: every level, mode and corner read back within 0.11 ps of
+- Hand-off: every level, mode and corner read back within 0.12 ps of
   sign-off with equal endpoint sets; both planted bad hand-offs fail.
 
 Mutants

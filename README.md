@@ -27,7 +27,9 @@ stage that swaps the threshold voltage of seven cells on the east edge, so
 that the flat tile meets hold and setup there (`doc/eco.rst`, Release 3.1,
 the top). The locked bench stays as it is, and the patches in `bench/` add
 the checks of `REVISION` and `SCRATCH` and a test for each repair, which
-fails on the RTL before it (Verification plan, Patched bench). One uninterrupted run of `make -k signoff` in a clean clone of commit
+fails on the RTL before it (Verification plan, Patched bench).
+
+One uninterrupted run of `make -k signoff` in a clean clone of commit
 a683da1 beside the locked limits, with an empty build folder, built both
 levels to GDS and gave SIGNOFF PASS at the release bars for `ibw_port` and
 `ibw_top`, with `lock` (the locked bench included), `goals` and `record`
@@ -35,8 +37,7 @@ applied. Every project check passed in the same run, and `make handoff`
 with its read-back passed in the same build. An earlier full run of commit
 f217004, whose bench patch lacked the tests written for two of its mutant
 survivors, gave the same verdicts and layout figures. Later commits change
-only documents.
-The run is recorded in `runs/release_3_1.rst`.
+only documents. The run is recorded in `runs/release_3_1.rst`.
 
 Release 3.1 was first made as a metal-only change of the routed top of 3.0
 (commit f19bd77), which left the partition as it was. The repairs need a new
