@@ -1,7 +1,9 @@
 # the locked bench stays as it is: the patches in bench/ add the checks and
 # runs of later releases to a copy of the sources, which the bench, the
-# model runs and sign-off read. The copy's design files name its own paths
-PATCHED_PATCHES = $(sort $(wildcard bench/*.patch))
+# model runs and sign-off read. They apply in the order listed, each to the
+# sources as the earlier ones left them. The copy's design files name its
+# own paths
+PATCHED_PATCHES = bench/revision.patch bench/verdict_drain.patch
 PATCHED_BUILD ?= build/patched
 PATCHED_SOURCE = $(PATCHED_BUILD)/source
 PATCHED_SOURCE_DIRS = rtl constraints tb model doc tests
