@@ -185,7 +185,9 @@ Verdicts
      it closes, and the descriptor is sent once the packet ends.
    - A drop verdict returns the packet's pages to the free pool. If the
      packet is still open, its later segments are accepted and discarded.
-     Nothing reaches the drain or the queue manager.
+     A segment accepted one or two cycles after the verdict is still
+     written, and one that fills a page takes the next page, which is freed
+     with the others. Nothing reaches the drain or the queue manager.
    - A verdict whose tag matches no packet awaiting a verdict is discarded
      and counted as stray.
 

@@ -138,8 +138,9 @@ Drop
    After a drop verdict, or a quota or no-buffer drop, the writer never writes
    the entry again, and the context alone discards the packet's later
    segments. The entry is released when the drop walk ends, which can be
-   before the packet ends. A packet dropped by its verdict takes no new page,
-   so it is never also counted as a no-buffer drop.
+   before the packet ends. A packet dropped by its verdict takes no new page
+   from the third cycle after its verdict, so it is never also counted as a
+   no-buffer drop.
 
 Local drop
    A packet dropped by the port keeps its entry until its verdict arrives, so
