@@ -265,7 +265,11 @@ No-buffer drop
    abort beat: ``drainN_abort`` high, the packet's tag and channel,
    ``drainN_last`` high and the other fields zero. This holds even when none
    of the packet's pages had reached the drain yet. The abort beat follows
-   every beat of the packet's pages that are sent. If a forward verdict
+   every beat of the packet's pages that are sent. A port sends its abort
+   beats in the order of the truncations, so an abort beat waits only for
+   the abort beats of packets truncated before it, once each. The drain
+   takes one abort at a time and sends its beat after every page that was
+   queued or open when it took it. If a forward verdict
    came before the truncation, every page closed before it is sent once,
    except that the page that was full when the truncation came may be sent
    or freed. A verdict that arrives

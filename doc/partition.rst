@@ -98,6 +98,13 @@ drain if a forward verdict has landed before it starts. After a forward
 verdict, every written page has gone to the drain or is on its walk, and the
 entry is marked for an abort beat.
 
+An entry whose forward verdict has landed before its truncation, or in the
+same cycle, joins the abort queue when the truncation reaches the entry
+state. The queue has one place for each entry and holds the entries in the
+order of their truncations. The commit unit requests one abort at a time,
+for the entry at the head of the queue once its walk is done, so the next
+abort is always that of the earliest truncation still waiting.
+
 Verdict pipeline
 ----------------
 
@@ -166,7 +173,9 @@ quota or no-buffer drop           none                   none, verdict consumed
 An entry is released once its verdict has landed and its walk is done, and,
 for a forward, once its descriptor is sent or, for a truncated forward, its
 abort beat is taken. A quota drop is released at its verdict. One entry is
-released a cycle.
+released a cycle, in turn from the entry released last, because starts
+take the lowest free entries and would otherwise keep the lowest entries
+ahead of the others.
 
 ``seg_ready`` is low while fewer than three entries are free, which covers
 the starts in the port register and on the pins. It is also low while the
@@ -290,6 +299,8 @@ Instance                                           Unit   Bank                  
                                                                                                                                                       ``write_pointer`` loads
 ``u_send_queue.g_shared.u_gate_storage``           commit send queue, 64 places of 6 bits           384   a push                                      only the place at
                                                                                                                                                       ``write_pointer`` loads
+``u_abort_queue.g_shared.u_gate_storage``          commit abort queue, 64 places of 6 bits          384   a push                                      only the place at
+                                                                                                                                                      ``write_pointer`` loads
 ``u_gate_queued``                                  drain  ``queued``                                128   a fill or either handoff                    loads
 ``g_open[N].u_gate_open_page``                     drain  last beat, last bytes, tag, index and     26    chain data loaded into open page N          loads
                                                           channel of open page N
@@ -312,15 +323,15 @@ the send queue, while its walk is fetched or in progress, and while it can
 be aborted and no abort is requested. Each flag keeps its own condition
 behind the gate and holds while the gate is open for another event.
 
-The walk and send queues have one gate each, because a place holds only six
-flip-flops. A push opens the gate, and only the place at the write pointer
+The walk, send and abort queues have one gate each, because a place holds
+only six flip-flops. A push opens the gate, and only the place at the write pointer
 loads, so the other places hold behind the open gate.
 
 ============ ===== ================ ============== =====
 ``CONTEXTS`` Gates Gated flip-flops All flip-flops Share
 ============ ===== ================ ============== =====
-8            166   4,586            4,952          93%
-16           182   4,996            5,411          92%
+8            167   4,970            5,362          93%
+16           183   5,380            5,821          92%
 ============ ===== ================ ============== =====
 
 The flip-flop counts are those of synthesis, and the gates are 8 or 16 for

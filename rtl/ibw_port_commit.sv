@@ -487,8 +487,14 @@ module ibw_port_commit
   assign fetch_head = log_rdata[HEAD_LSB +: PAGE_BITS];
   assign fetch_last = log_rdata[LAST_LSB +: PAGE_BITS];
 
-  // entry release, one a cycle
+  // entry release, one a cycle, in turn from the entry released last,
+  // because starts refill the lowest entries
   logic [LOG_ENTRIES-1:0] releasable;
+  logic [LOG_ENTRIES-1:0] release_after;
+  logic                   after_found;
+  logic [ENTRY_BITS-1:0]  after_pick;
+  logic                   wrap_found;
+  logic [ENTRY_BITS-1:0]  wrap_pick;
   logic                   release_found;
   logic [ENTRY_BITS-1:0]  release_pick;
   logic                   release_valid;
@@ -505,30 +511,60 @@ module ibw_port_commit
     if (release_valid) begin
       releasable[release_entry] = 1'b0;
     end
+    for (int entry = 0; entry < LOG_ENTRIES; entry++) begin
+      release_after[entry] = releasable[entry] && ENTRY_BITS'(entry) > release_entry;
+    end
   end
 
   ibw_port_first_set #(
     .WIDTH (LOG_ENTRIES)
-  ) u_release (
-    .bits  (releasable),
-    .found (release_found),
-    .index (release_pick)
+  ) u_release_after (
+    .bits  (release_after),
+    .found (after_found),
+    .index (after_pick)
   );
 
-  // abort requests, one at a time
+  ibw_port_first_set #(
+    .WIDTH (LOG_ENTRIES)
+  ) u_release_wrap (
+    .bits  (releasable),
+    .found (wrap_found),
+    .index (wrap_pick)
+  );
+
+  assign release_found = after_found || wrap_found;
+  assign release_pick = after_found ? after_pick : wrap_pick;
+
+  // abort requests, one at a time, in the order of the truncations. A
+  // truncated entry joins the queue if its forward verdict landed before the
+  // truncation or with it, and its abort is requested once it is walked
   logic [LOG_ENTRIES-1:0] abortable;
+  logic                   abort_join;
   logic                   abort_found;
   logic [ENTRY_BITS-1:0]  abort_pick;
 
   assign abortable = entry_busy & entry_forward & entry_no_buffer & entry_walked & ~entry_aborted;
+  assign abort_join = truncate_valid
+                   && (entry_forward[truncate_entry]
+                       || (matched_valid && matched_entry == truncate_entry && verdict_forward));
 
-  ibw_port_first_set #(
-    .WIDTH (LOG_ENTRIES)
-  ) u_abort (
-    .bits  (abortable),
-    .found (abort_found),
-    .index (abort_pick)
+  /* verilator lint_off PINCONNECTEMPTY */
+  ibw_port_fifo #(
+    .WIDTH (ENTRY_BITS),
+    .DEPTH (LOG_ENTRIES)
+  ) u_abort_queue (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .pin_reset_n (pin_reset_n),
+    .scan_en     (scan_en),
+    .push        (abort_join),
+    .push_data   (truncate_entry),
+    .pop         (abort_request),
+    .valid       (abort_found),
+    .head        (abort_pick),
+    .count       ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // free entries and the start limit
   logic [ENTRY_BITS:0] entries_free;
@@ -538,7 +574,7 @@ module ibw_port_commit
   // abort picked
   logic abort_request;
 
-  assign abort_request = !abort_valid && abort_found;
+  assign abort_request = !abort_valid && abort_found && abortable[abort_pick];
 
   // entry count, release and abort
   always_ff @(posedge clk) begin
@@ -563,7 +599,9 @@ module ibw_port_commit
                  || (truncate_count && !(entry_verdict[truncate_count_entry] && !entry_forward[truncate_count_entry]));
 
       release_valid <= release_found;
-      release_entry <= release_pick;
+      if (release_found) begin
+        release_entry <= release_pick;
+      end
 
       if (abort_valid && abort_accept) begin
         abort_valid <= 1'b0;
@@ -748,6 +786,9 @@ module ibw_port_commit
 
   // the reset pin holds the checks off until the synchronized reset is known
   event_room: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n) !(event_valid && event_count == (EVENT_DEPTH_BITS+1)'(EVENT_DEPTH) && !event_pop));
+  abort_queued_forward: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n)
+                                         !abort_found || (entry_busy[abort_pick] && entry_forward[abort_pick]
+                                                          && entry_no_buffer[abort_pick] && !entry_aborted[abort_pick]));
   start_has_entry: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n) !(start_valid && entry_busy[held_entry]));
 
 endmodule
