@@ -6,6 +6,14 @@ POPPY ?= poppy
 # the router runs the flow's stages in place of openroad
 PNR_EXE ?= $(shell command -v $(LAYPNR))
 
+# the top's repairs after the tree and at global route close every end
+# within reach. Without it the router's repair stops short of the others
+# when one end misses by more than 4% of the period, as a scan input path
+# to a partition did on the router's estimates (-46 ps at global route),
+# which extraction then showed met; the descriptor merge then kept -25 ps
+TOP_ROUTER_SETTINGS = ROUTER_REPAIR_TCL=$(abspath tools/router_repair.tcl) \
+  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/router_repair.tcl)
+
 # netlist of a DEF, given LEF_FILES, DEF_FILE and NETLIST_FILE
 DEF_NETLIST = $(LAYPNR) -no_init -exit $(abspath tools/def_netlist.tcl)
 
