@@ -4,7 +4,7 @@
 # the edit names again, and writes 6_1_fill.odb of FLOW_VARIANT=eco, after
 # which the flow's final report, GDS and views follow as for the base layout.
 # Release 1.1 ran it with the edit that moved the clock gates' test enable
-# (commit 88876c5, mk/eco.mk); no change of this release uses it
+# (commit 88876c5, mk/eco.mk). The top runs it in every build, below
 ECO_VARIANT = eco
 ECO_SCRIPTS = flow/scripts
 ECO_THREADS ?= $(FLOW_THREADS)
@@ -39,8 +39,12 @@ eco-ibw_port: $(PORT_RESULTS)/6_final.def $(ECO_START_SIGNOFF)/ibw_port/parasiti
 
 # the top: the routed top of the base flow with the edit TOP_ECO_EDIT, which
 # make signoff signs off and hands off (flow variant eco, TOP_SIGNED_RESULTS).
-# The start's parasitics are sign-off's extraction of the base layout
-TOP_ECO_EDIT ?= flow/scripts/top_eco_hold.tcl
+# The start's parasitics are sign-off's extraction of the base layout. The
+# margins are in ps: the descriptor outputs' margin covers the flat check's
+# earlier reference clock and its few ps of jitter between extractions
+TOP_ECO_EDIT ?= flow/scripts/top_eco_setup.tcl
+TOP_ECO_MARGINS = ECO_SETUP_MARGIN=3 ECO_EAST_MARGIN=30 ECO_HOLD_MARGIN=8 \
+  ECO_CONSTRAINTS=$(abspath constraints/ibw_top_func.sdc)
 ECO_TOP_RESULTS = $(TOP_SIGNED_RESULTS)
 ECO_TOP_REPORTS = $(TOP_SIGNED_REPORTS)
 ECO_TOP_BACKEND = $(TOP_BACKEND) FLOW_VARIANT=$(TOP_SIGNED_VARIANT) NUM_CORES=$(ECO_THREADS)
@@ -61,7 +65,7 @@ $(ECO_TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO_TOP_START)/par
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_REPORTS)
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_TOP_RESULTS)/5_route.sdc
 	$(ECO_TOP_BACKEND) $(call eco_run,$(TOP_RESULTS),$(ECO_TOP_START)/parasitics) \
-	  ECO_REPORT=$(abspath $(ECO_TOP_REPORTS)/eco_summary.txt)
+	  ECO_REPORT=$(abspath $(ECO_TOP_REPORTS)/eco_summary.txt) $(TOP_ECO_MARGINS)
 	cat $(ECO_TOP_REPORTS)/eco_summary.txt
 
 $(ECO_TOP_RESULTS)/6_final.def: $(ECO_TOP_RESULTS)/6_1_fill.odb $(TOP_SCRIPTS)/top_final_report.tcl

@@ -57,7 +57,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' \
-  ASAP7_USE_VT='$(TOP_VT)'
+  ASAP7_USE_VT='$(TOP_VT)' \
+  $(TOP_ROUTER_SETTINGS)
 
 # the delay cells (HB*) stay barred in the top. Their delay at SS is two to
 # three times that at FF, and on the verdict inputs the hold they gave at FF
@@ -74,7 +75,8 @@ TOP_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(TOP_BACKEND_DONT_USE)' \
-  ASAP7_USE_VT='$(TOP_VT)'
+  ASAP7_USE_VT='$(TOP_VT)' \
+  $(TOP_ROUTER_SETTINGS)
 
 .PHONY: settings-ibw_top abstract-ibw_top import-ibw_top floorplan-ibw_top place-ibw_top cts-ibw_top report-ibw_top \
   grt-ibw_top route-ibw_top final-ibw_top gds-ibw_top views-ibw_top \

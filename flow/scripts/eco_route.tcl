@@ -3,11 +3,18 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START_ODB)
 
-# the released layout, timed with the parasitics that sign-off extracted
-read_sdc $::env(ECO_SDC)
+# the released layout, timed with the parasitics that sign-off extracted.
+# Constraints read after them (ECO_CONSTRAINTS) take their reference
+# registers from the extracted tree, as sign-off does
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+}
+if {[env_var_exists_and_non_empty ECO_CONSTRAINTS]} {
+  set ::clock_tree_built 1
+  source $::env(ECO_CONSTRAINTS)
+} else {
+  read_sdc $::env(ECO_SDC)
 }
 set_propagated_clock [all_clocks]
 

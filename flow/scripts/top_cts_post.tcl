@@ -16,9 +16,13 @@ report_worst_slack -min
 # the verdict inputs then lose that much hold and the descriptor outputs
 # that much setup, so the repair aims 20 ps past both. The verdict inputs
 # lost another 15 ps to routing and extraction, 2.7 ps short at FF in
-# sign-off with a 20 ps aim, so their hold aim is 35 ps
+# sign-off with a 20 ps aim, so their hold aim is 35 ps. Sign-off takes as
+# its reference the register nearest the mean of the extracted tree, which
+# was 20 ps away from the one taken here, and verdict_data[47] missed setup
+# by 10 ps there, so the verdict inputs' setup aim is 20 ps too
 set core_outside [at_mean_arrival clk]
 set_input_delay {*}$core_outside -min -35 [get_ports {verdict_valid verdict_data desc_credit}]
+set_input_delay {*}$core_outside -max 510 [get_ports {verdict_valid verdict_data desc_credit}]
 set_output_delay {*}$core_outside -max 465 [get_ports {desc_valid desc_data}]
 
 # the east inputs' port buffers are LVT. On those paths the clock tree's
@@ -38,6 +42,7 @@ foreach port [get_ports {verdict_valid verdict_data* desc_credit}] {
 utl::info FLW 945 "$count east input buffers made LVT"
 
 source [file join [file dirname [info script]] slvt_repair.tcl]
+source_env_var_if_exists ROUTER_REPAIR_TCL
 repair_timing_with_slvt
 
 set ::clock_tree_built 1

@@ -1,3 +1,6 @@
+# the edit of release 3.1's ECO stage on the top, which ran at commit a683da1
+# as flow/scripts/top_eco_hold.tcl. Its cells and paths are those of that
+# layout, so make no longer runs it
 # the flat tile times the east ports from the tile's mean clock, which comes
 # before the spine's, and picks the register nearest that mean as its
 # reference, which moves by a few ps from one extraction to the next. Two
