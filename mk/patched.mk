@@ -3,7 +3,7 @@
 # model runs and sign-off read. They apply in the order listed, each to the
 # sources as the earlier ones left them. The copy's design files name its
 # own paths
-PATCHED_PATCHES = bench/revision.patch bench/verdict_drain.patch bench/abort_order.patch
+PATCHED_PATCHES = bench/revision.patch bench/verdict_drain.patch bench/abort_order.patch bench/abort_queue.patch
 PATCHED_BUILD ?= build/patched
 PATCHED_SOURCE = $(PATCHED_BUILD)/source
 PATCHED_SOURCE_DIRS = rtl constraints tb model doc tests
