@@ -98,23 +98,32 @@ and tile checks and the hand-off read the ECO'd top, and ``make signoff``
 runs the stage after the top's layout. An edit that changes no net leaves
 every wire in place, and the detailed router then has nothing to route.
 
-Release 3.1, the top
---------------------
+The top's edit
+--------------
 
-The top of release 3.1 goes through the stage with
-``flow/scripts/top_eco_hold.tcl``, which changes threshold voltages alone.
-The flat tile times the east ports from the tile's mean clock, and takes
-the register nearest that mean as the reference of the port budgets, so
-the reference can move by a few ps from one extraction to the next (2.4 ps
-between two extractions of the same layout). On the base layout the verdict
-input ``verdict_data[46]`` missed hold at SS into ``arrive[5]`` and
-``arrive[4]`` by up to 1.4 ps, and ``desc_data[48]`` had 0.8 ps of setup.
-The edit takes the worst hold path into ``arrive[5]`` and swaps the inverter
-that only ``verdict_data[46]`` drives from SLVT to RVT, because the AND
-gates after it also carry ``verdict_valid``, whose setup is short. It then
-swaps the inverter and the five repeaters on the worst setup path of
-``desc_data[48]`` from LVT to SLVT. Each swap keeps the cell's footprint and
-pins, so seven cells change master and no cell or wire moves.
+The top goes through the stage with ``flow/scripts/top_eco_setup.tcl``,
+which changes threshold voltages alone. The stage reads the functional
+constraints (``ECO_CONSTRAINTS``) after sign-off's parasitics, so the port
+budgets take their reference registers from the extracted tree, as
+sign-off does; the flow's own constraints name the registers chosen when
+the tree was built, which sat 20 ps away. Each round takes every endpoint
+short of its margin at SS and swaps the RVT and LVT cells of its worst path
+to SLVT, and stops once a round swaps nothing. The margin is 3 ps, and 30
+ps at the descriptor outputs, because the flat tile times the east ports
+from the tile's mean clock, which comes before the spine's, and takes the
+register nearest that mean as its reference, which can move by a few ps
+from one extraction to the next. A swapped cell on a path that then has
+less than 8 ps of hold at FF goes back. Each swap keeps the cell's
+footprint and pins, so no cell or wire moves.
+
+On the routed top of commit fe1b1b6 the stage started at -4.5 ps of setup
+at SS, on the verdict input ``verdict_data[16]`` into ``arrive_payload[16]``,
+whose path holds the hold buffers of the verdict inputs, swapped six cells
+of that path and ended at +1.4 ps. No swap was taken back.
+
+Release 3.1's edit, ``eco/top_eco_hold.tcl``, swapped seven cells of that
+layout's worst east-edge paths, which the new layout does not have. It runs
+at commit a683da1, where it is ``flow/scripts/top_eco_hold.tcl``.
 
 
 Release 1.1

@@ -65,7 +65,10 @@ page.
 A forwarded packet can still be truncated by the tile when it runs out of
 pages or passes 9,216 bytes. The engine then sees one beat with
 ``drainN_abort`` high after the packet's last page. It must discard the
-packet's pages, and no descriptor follows.
+packet's pages, and no descriptor follows. A port sends its abort beats in
+the order of the truncations, so the engine holds a truncated packet's
+pages until the abort beats of the packets truncated before it have been
+sent, each after the pages that were queued when the drain took it.
 
 Clock, scan and pins
 --------------------
@@ -106,9 +109,15 @@ partition. A verdict sent one or two cycles before a start no longer acts
 on the new packet: it is stray, as the Interface specification has it. The
 drain now takes each bank's queued pages in turn, so a page waits for at
 most the other pages of its bank, where a high-numbered page could wait as
-long as traffic lasted. Both levels are laid out again in the outline of
-release 3.0 at the same period, so the hand-off's views, spare lists and
-timing figures are new.
+long as traffic lasted. The commit unit now requests abort beats in the
+order of the truncations and releases log entries in turn, where it took
+the lowest entry of each, so an abort beat of a truncated forwarded packet
+could wait as long as packets on lower entries kept being truncated, and
+the engine held that packet's pages meanwhile. Both levels are laid out
+again in the outline of release 3.0 at the same period, so the hand-off's
+views, spare lists and timing figures are new, and the pins stand where
+they were. ``REVISION`` reads 0x301 with and without the abort repair, so
+the hand-off's commit tells the two layouts apart.
 
 Changes from release 2.0
 ------------------------
@@ -208,11 +217,11 @@ Hand-off views
 
 ``make handoff`` collects the views below into ``build/handoff`` from the
 build that sign-off passed, and runs no layout step. Releases 2.0 and 3.0
-hand off the base layouts, with no ECO. The read-back and insertion figures
-of this section come from ``make handoff`` in the build of the release run
-of commit 4b79d31 (Release 3.0 runs). Release 2.0's figures are in its
-release run record.
-The folder's
+hand off the base layouts, with no ECO, and release 3.1 the partition's
+base layout and the top after its ECO stage. The read-back and insertion
+figures of this section come from ``make handoff`` in the build of the
+release run of commit 89919cf. Earlier releases' figures are in their
+release run records. The folder's
 ``manifest.tsv`` lists each file with its kind, level, mode, corner and
 SHA-256, and its header names the commit and both sign-off verdicts. The
 GDS, the partition's LEF and the partition's Liberty are checked against the
@@ -284,23 +293,23 @@ uncertainty line (25 ps of setup slack) and without the ``-max`` output
 delay of the spine edge (73 setup endpoints lost, which the timer does not
 report as unconstrained).
 
-Read back from the hand-off folder of commit a683da1, slacks in ps:
+Read back from the hand-off folder of commit 89919cf, slacks in ps:
 
 ======== ===== ====== =============== =========== ============== ========== ============ =====
 Level    Mode  Corner Setup, sign-off Setup, read Hold, sign-off Hold, read Endpoints    Apart
 ======== ===== ====== =============== =========== ============== ========== ============ =====
-ibw_port func  SS     19.23           19.28       37.97          37.97      11261, 11259 0.06
-ibw_port func  TT     97.53           97.54       23.62          23.62      11261, 11259 0.04
-ibw_port func  FF     133.01          133.00      11.64          11.63      11261, 11259 0.01
-ibw_port shift SS     4840.77         4840.81     37.97          37.97      16427, 16427 0.06
-ibw_port shift TT     5039.48         5039.49     23.62          23.62      16427, 16427 0.04
-ibw_port shift FF     5139.87         5139.88     11.64          11.63      16427, 16427 0.01
-ibw_top  func  SS     7.77            7.81        17.84          17.75      13706, 13687 0.10
-ibw_top  func  TT     79.27           79.16       14.49          14.57      13706, 13687 0.11
-ibw_top  func  FF     116.36          116.33      8.84           8.86       13706, 13687 0.03
-ibw_top  shift SS     100.74          100.74      17.84          17.75      18126, 18111 0.10
-ibw_top  shift TT     309.39          309.39      14.49          14.57      18126, 18111 0.12
-ibw_top  shift FF     423.52          423.52      8.84           8.86       18126, 18111 0.03
+ibw_port func  SS     0.68            0.72        33.65          33.65      12068, 12066 0.04
+ibw_port func  TT     83.95           83.92       20.84          20.84      12068, 12066 0.03
+ibw_port func  FF     121.76          121.83      11.05          11.05      12068, 12066 0.06
+ibw_port shift SS     4851.43         4851.47     33.65          33.65      17638, 17638 0.04
+ibw_port shift TT     5029.24         5029.21     20.84          20.84      17638, 17638 0.03
+ibw_port shift FF     5122.15         5122.09     11.05          11.05      17638, 17638 0.06
+ibw_top  func  SS     1.08            1.27        34.48          34.31      13706, 13687 0.19
+ibw_top  func  TT     76.15           76.03       21.10          21.10      13706, 13687 0.11
+ibw_top  func  FF     112.07          112.02      10.83          10.83      13706, 13687 0.05
+ibw_top  shift SS     94.67           94.67       34.48          34.31      18126, 18111 0.19
+ibw_top  shift TT     307.92          307.92      21.10          21.10      18126, 18111 0.11
+ibw_top  shift FF     423.42          423.42      10.83          10.83      18126, 18111 0.05
 ======== ===== ====== =============== =========== ============== ========== ============ =====
 
 Endpoints counts the setup and the hold endpoints, the same as sign-off's.
@@ -317,12 +326,12 @@ build, midway between the early and late derates, gives:
 ======== ========= ========= ========= ===============
 Corner   Min (ps)  Mean (ps) Max (ps)  Latest, derated
 ======== ========= ========= ========= ===============
-SS       475.4     493.5     525.5     563.9
-FF       315.2     330.4     362.2     386.3
+SS       479.8     497.8     550.2     589.0
+FF       320.1     333.2     392.8     419.9
 ======== ========= ========= ========= ===============
 
-The figures cover all 44,259 flops of the tile, the spare flops included
-(``make clock-latency`` in the release run of commit a683da1; the mean is
+The figures cover all 47,483 flops of the tile, the spare flops included
+(``make clock-latency`` in the release run of commit 89919cf; the mean is
 weighted from the report's means for the spine and each partition).
 ``reports/clock_latency_C.txt`` in the hand-off folder holds them by
 partition and spine.

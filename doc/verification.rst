@@ -327,6 +327,73 @@ The bench draws random values in every cycle, and the APB accesses, on the
 the random picks of the two periods part at the first register access.
 Mutant 95 is a gap in the stimulus, not in the checks.
 
+Draws of the abort repair
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commit unit's abort queue and release in turn changed both netlists,
+so sign-off drew new mutants. The figures are those of the release run of
+commit 89919cf, and the first two columns are those of the run of d9abc33,
+whose bench lacked ``abort_queue``.
+
+========= ================ ================ ================ ================
+Level     All, d9abc33     Control, d9abc33 All, 89919cf     Control, 89919cf
+========= ================ ================ ================ ================
+partition 26 of 30 (86.7%) 19 of 20 (95.0%) 26 of 30 (86.7%) 19 of 20 (95.0%)
+top       25 of 30 (83.3%) 19 of 20 (95.0%) 26 of 30 (86.7%) 20 of 20 (100%)
+========= ================ ================ ================ ================
+
+====== ========= ================================ ===============================================
+Number Level     Place                            Change
+====== ========= ================================ ===============================================
+12     partition ``ibw_sram_chain.sv:13``         a gate's clock inverted at ``wclk`` of the
+                                                  chain register file
+17     partition ``ibw_port_commit.sv:515``       ``releasable[43]`` stuck at 0 in the search for
+                                                  the next entry after the one released last
+24     partition ``ibw_port_writer.sv:381``       bit 5 of the reset value of context 4's
+                                                  ``current`` inverted
+27     partition ``ibw_port_writer.sv:385``       bit 4 of context 4's ``previous`` inverted in
+                                                  the start branch
+98     partition ``ibw_port_drain.sv:252``        ``issue_slot`` stuck at 1 in ``!issue_slot``,
+                                                  in the logic of ``turn``
+6      top       ``ibw_port_fifo.sv:74``          bit 1 of place 35 of ``u_port5``'s abort queue
+                                                  inverted; caught by ``abort_queue``
+7      top       ``ibw_port_first_set.sv:20``     node 1 of level 1 of ``u_port1``'s search after
+                                                  the last released entry stuck at 0, so entries 2
+                                                  and 3 are not found there
+8      top       ``ibw_sram_page.sv:10``          write enable stuck at 1 at ``we_in`` of a
+                                                  page-store macro of ``u_port3``
+19     top       ``ibw_sram_chain.sv:13``         write enable stuck at 1 at ``wen_in`` of
+                                                  ``u_port4``'s chain register file
+21     top       ``ibw_port_drain.sv:166``        bit 5 of ``held_index`` inverted in one slot's
+                                                  comparison in ``u_port4``'s drain
+96     top       ``ibw_port_commit.sv:682``       ``!abort_valid && abortable[entry]`` stuck at 0
+                                                  in ``state_gate`` of entry 28 of ``u_port3``;
+                                                  caught by ``abort_queue``
+====== ========= ================================ ===============================================
+
+Mutants 12, 24, 27, 98, 8 and 19 are the kinds of survivor described for
+release 2.0 above, renumbered by the new netlists, and 21 is the drain's
+survivor of release 3.1, which moves a page within the drain's bound
+(``runs/release_3_1.rst``, Mutants).
+
+Mutant 6 hands out a wrong entry number from one place of the queue, which
+none of the earlier tests used on port 5. Mutant 96 is the term that
+release 3.0's mutant 95 held off. With the queue the entry is popped once,
+so its abort beat leaves once and no repeated beat shows it, but its
+``aborted`` flag stays low and the entry is never released. ``abort_queue``
+writes every place of every port's queue and compares each log's count of
+starts before and after, and it catches both.
+
+Mutants 7 and 17 leave an entry out of the search that starts after the
+entry released last, so that entry is released only when the search wraps
+and it is the lowest releasable entry. It is still released, once no lower
+entry is waiting, so the log's count of free entries recovers and no
+descriptor, beat or counter changes. The delay lasts as long as lower
+entries keep becoming releasable, which is the kind of preference that the
+repair removed, but the Interface specification gives no bound on when
+an entry is released after its descriptor or drop, so a check at the pins
+would reject a correct design that released later. Both stay open.
+
 Proposed bench
 ~~~~~~~~~~~~~~
 
@@ -730,12 +797,12 @@ that cover them in the protocol models document (Directed tests).
 Patched bench
 -------------
 
-The locked bench stays as it is, and the checks of release 3.1 are patches
-in ``bench/``, applied in the order of their names to a copy of the sources
-(``make patched-source``, ``build/patched/source``). Sign-off, ``make
+The locked bench stays as it is, and the later checks are patches in
+``bench/``, applied in the order that ``mk/patched.mk`` lists them to a
+copy of the sources (``make patched-source``, ``build/patched/source``). Sign-off, ``make
 bench-patched`` and ``make model-bench-patched`` read that copy. The
-sign-off bench takes at most twelve runs, so the added tests run inside two
-of the existing runs: after a run's own end checks, the run resets the
+sign-off bench takes at most twelve runs, so the added tests run inside
+four of the existing runs: after a run's own end checks, the run resets the
 core, starts the added test from a cleared scoreboard and ends with that
 test's end checks. Each also runs alone under its own ``+test`` name.
 
@@ -776,6 +843,35 @@ Patch               Run             Checks
                                     that leaves is replaced at up to the line rate with
                                     the drains ready in half the cycles; each waiting
                                     page must leave before 256 other pages
+``abort_order``     truncation,     ``abort_order``: on ports 0 to 3 with ``QUOTA`` at
+``.patch``          then            128, a segment offered in every cycle on all eight
+                    abort_order     channels for 6,000 cycles, packets of 1 to 9,216
+                                    bytes, about a third forwarded one or two cycles
+                                    after their start, 45% forwarded 3 to 280 cycles
+                                    after it and a fifth dropped, each drain stalled
+                                    for 100 to 1,500 cycles or ready in 30% to 90% of
+                                    cycles. The scoreboard learns each truncation from
+                                    the pins. A packet forwarded within two cycles of
+                                    its start must send its abort beat ahead of every
+                                    packet of its port whose truncating segment came 8
+                                    or more cycles after its own, and every forwarded
+                                    packet that sent pages must end with a descriptor
+                                    or an abort beat
+``abort_queue``     apb_reset,      ``abort_queue``: on all eight ports with ``QUOTA``
+``.patch``          then            at 255, packets of four to six pages on every
+                    abort_queue     channel, each forwarded one or two cycles after its
+                                    start, in two rounds. The drains stall until the
+                                    pools are full and are then ready in 20% to 40% of
+                                    cycles for 1,800 cycles, so that each freed page
+                                    goes to a packet that is truncated at its next page
+                                    boundary, and the aborts wait until the log is
+                                    full. Every forwarded packet that sent beats must
+                                    end with exactly one descriptor or abort beat, the
+                                    drop counters must match, every port must send more
+                                    than 64 abort beats, and the number of one-segment
+                                    starts that each port's log takes before its input
+                                    waits must be the same after the traffic as after
+                                    reset
 =================== =============== =====================================================
 
 ``drain_wait`` queues 88 pages ahead of V, not the 122 of the case that
@@ -795,6 +891,44 @@ drain's search start moved by 32 pages in one bank of ``u_port4`` (295
 other pages left ahead of the waiting page in that bank, where the repaired
 drain lets 38 to 43 go first). Entries 62 and 63 are out of reach, because
 a start needs three free entries. ``drain_wait`` uses one seed.
+
+``abort_order`` judges only packets forwarded on their first page, because
+the abort of a packet forwarded later also waits for the walk of its
+earlier pages, which the pins do not show. The truncating segment is the
+first segment of the page after the last whole page sent, or of the page
+after that one where the full page was freed, so the pins give each
+truncation a window of two such cycles, and a pair counts only when the
+windows lie 8 or more cycles apart. A forwarded packet that sent no page cannot be told at the
+pins from one truncated at its start, so its missing abort beat would go
+unseen; such packets are counted and bound only by ``NOBUF_DROPS``. On the
+partition RTL of release 3.1, where the commit unit requested the lowest
+abortable entry, the test failed in ``truncation`` with 37 aborts ahead of
+11 earlier truncations, the worst a packet of port 2 that waited 3,929
+cycles behind 8 later truncations, and alone with 16 (seeds 2 to 7: 26 to
+59). On the repaired RTL it found no inversion in 159 pairs in
+``truncation``, 115 alone, and 126 to 281 at seeds 2 to 7 and at 889 ps.
+
+``abort_queue`` was added for two mutants of the abort queue's logic that
+the other tests did not reach (Mutants, Draws of the abort repair). Every
+port sends 95 to 119 abort beats, so every place of its 64-place queue is
+written and the queue's pointers wrap, and a place that hands out a wrong
+entry number leaves a forwarded packet without its abort beat. An entry
+that is never released lowers the count of starts that the log takes with
+the verdicts held back, which is 64 on every port after reset. In a copy of
+the RTL with bit 1 of place 35 of ``u_port5``'s queue inverted on read (and
+the queue's own assertion taken out, since sign-off's bench sees only the
+pins), the test failed with a forwarded packet of port 5 that sent 4 beats
+and neither a descriptor nor an abort beat, and port 5's log then took 56
+starts. With the abort term of entry 28's state gate held off in
+``u_port3``, port 3's log took 63 starts. The drop-counter check failed on
+neither copy. The test starts at most 248 packets on a port, because a
+forwarded packet that the pool drops before its first page shows nothing at
+the pins and could be matched to a later packet of its tag and channel, and
+entries 48 to 63 of a port are seldom or never aborted, because the input
+waits while three entries are still free. About 200 to 250 of each port's
+384 queue bits take both values, so a bit stuck at one value can still
+escape. ``apb_reset`` grows from 6,517 to 20,367 cycles (2.0 to 5.1 s),
+and ``truncation`` stays the longest run.
 
 Resets behind clock gates
 -------------------------
