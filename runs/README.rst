@@ -80,6 +80,13 @@ ibw_top, 3.1 ECO trials       ECO, flat timing see record 0        see record --
 ibw_port, 3.1 run f217004     release, PASS    +19.2      0        +11.6      0          0     4,012.7     ``release_3_1.rst``
 ibw_top, 3.1 run f217004      release, PASS    +7.8       0        +8.8       0          0     3,557.3     ``release_3_1.rst``
 both, 3.1 run a683da1         release, PASS    --         --       --         --         --    --          ``release_3_1.rst``
+ibw_port, abort repair        GDS and views    -5.4       -24.5    +7.3       0          0     4,313.1     ``abort_order.rst``
+ibw_top, abort repair trials  GDS, sign-off    see record --       see record 0          0     --          ``abort_order.rst``
+ibw_top, abort repair, aim    GDS              -9.6       -9.6     +11.5      0          0     3,432.1     ``abort_order.rst``
+ibw_port, run d9abc33         release, PASS    +0.68      0        +11.1      0          0     4,318.4     ``abort_order.rst``
+ibw_top, run d9abc33          release, FAIL    +1.08      0        +10.8      0          0     3,432.9     ``abort_order.rst``
+ibw_port, run 89919cf         release, PASS    +0.68      0        +11.1      0          0     4,318.4     ``abort_order.rst``
+ibw_top, run 89919cf          release, PASS    +1.08      0        +10.8      0          0     3,432.9     ``abort_order.rst``
 ============================= ================ ========== ======== ========== ========== ===== =========== =========================
 
 The row of the macro rows apart is a trial of a floorplan change on the
@@ -111,4 +118,8 @@ are release 3.1's change of the routed 3.0 top: the new paths of the first
 mapping timed before the edit (commit 31ab597), its trial edit routed to the
 end with the flow's extraction, the edit with the registered decode at
 425990b with the flow's extraction (``make revision-report``), and the record
-run of the ECO configuration without the release bars.
+run of the ECO configuration without the release bars. The abort repair rows
+are the flows' final reports of the new layouts against the flows' own
+references, the top's trials before the verdict inputs' setup aim, and the
+release runs of d9abc33, whose top failed only its mutant draw, and of
+89919cf, with the ECO'd top.
