@@ -171,8 +171,9 @@ placed holds 264,385 logic cells, of which 4,374 are spare cells.
   does not carry the checks of `bench/`.
 - Surviving mutants: 12, 17, 24 and 27 (all) and 98 (control) in the
   partition, and 7, 8, 19 and 21 in the top. 12, 24, 27, 98, 8 and 19 are
-  the kinds of survivor listed for 2.0 and 3.0, and 21 that of 3.1 (the
-  drain's turn within its bound). 17 and 7 leave one or two log entries out
+  the kinds of survivor listed for 2.0 and 3.0, and 21 that of 3.1 (a bit
+  of the drain's pointer in one slot's comparison, which moves a page within
+  the drain's bound). 17 and 7 leave one or two log entries out
   of the release search after the entry released last, so such an entry is
   freed only when the search wraps and no lower entry is waiting. That is
   the lowest-first preference that the repair removed, but the Interface
